@@ -1,0 +1,151 @@
+lumbini_sync design review
+==========================
+
+The plan was reviewed before design work against the requirements alone, by working concrete cases through
+it (area and pins against the floorplan, timing budgets across boundaries and corners, clock and power, and
+the design's own hazards). A second review of the plan added cases C1 to C4. Each row gives the failing
+case, its severity, the fix taken into the specification, and the test or run that covers it. Bench runs are
+those of the top-level testbench (``tb/README.rst``); unit tests are named by file.
+
+Serious
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 28 26
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - O1
+     - An inverse FFT built as the forward structure with conjugate twiddles reads bit-reversed bins as
+       natural order; a lone bin 1 of a 4-point stream comes out as bin 2, and a chirp at lag 10 peaks at
+       lag 27 with less than half its height.
+     - ``ls_fft`` has two forms: decimation in frequency forward, decimation in time inverse with the
+       rotations ahead of the butterflies.
+     - unit bench ``tb/ls_fft_tb.sv`` (each form at N = 32, 64, 128 against the model); bench detection runs
+   * - O2
+     - The window energy for the threshold was formed as samples arrived and used 180 to 211 cycles later
+       without storage, so the threshold used the energy of other samples: a preamble followed by silence
+       crossed at noise lags, one followed by strong data was missed.
+     - The energy of each sample's window is kept in an energy queue shared by both branches and read with
+       the correlation output of the same window.
+     - bench run ``review`` (cases ``silence_after`` and ``strong_after``)
+   * - L1
+     - An asynchronously asserted reset cleared registers feeding the other clock domain at an untimed
+       instant, so a register write in flight could land mangled.
+     - Both edges of each reset pass through the domain's synchronizer, the chip keeps both clocks running
+       in reset, the register file copies address and data when it takes a request, and the minimum reset
+       lengths include the synchronizers.
+     - recovery and removal at sign-off; bench run ``resets`` (each reset in each cycle of a transfer)
+   * - L2
+     - The reference table's port 0 serves the host and the down-chirp multiplier; a table write right after
+       the disable write could meet the multiplier's reads, and a restart with half a block in the delay
+       lines could raise a false detection.
+     - Disable takes effect at a block boundary and sets STATUS.IDLE once the reads have stopped; table
+       accesses before that get SLVERR; a restart ignores the outputs of its first two blocks.
+     - bench run ``control`` (table write in the first cycle after disable, access while enabled, restart)
+   * - L3
+     - Back-to-back frames could be detected while the previous frame was still replayed, and read slots
+       lost under back-pressure were never recovered.
+     - A two-entry frame queue, banks interleaved on the low count bits, and replay reads in any cycle whose
+       bank is not being written, up to one a cycle.
+     - bench runs ``review`` (case ``back_to_back``) and ``overflow`` (stalls of 1,000 slots, overflow)
+   * - L4
+     - A lone noise crossing in one branch was paired with an unrelated peak thousands of samples away,
+       giving a nonsense carrier estimate and replaying stale data.
+     - A down-chirp peak pairs only within S ± D of the stored up-chirp peak; unpaired peaks are counted.
+     - bench run ``review`` (case ``noise_cross``)
+   * - L5
+     - Timing as the plain mean of two ring addresses failed across the wrap, starting the replay 2,048
+       samples off.
+     - Timing and spacing in modular arithmetic on 16-bit sample counts, extended to 16.8 fixed point.
+     - bench run ``wrap``
+   * - B1
+     - The SRAM address pins allow 0.04 ns of transition, which no buffer meets at ss, and a bus shared by
+       eight banks cannot meet at all.
+     - A dedicated size-8 or size-16 inverter at every address pin inside the wrapper, each bank its own
+       address net, wmask0 tied high.
+     - slew at every SRAM pin at ss after placement (``runs/``)
+   * - C1
+     - The clock insertion delay had only an upper limit, so a tree of 2.3 ns passes here while the
+       neighbours, built to 3.5 ns, miss setup on the sample input by 1.2 ns.
+     - A target mean insertion delay with a tolerance at both corners, included in the port budgets
+       (Clock and power).
+     - not built yet: check of the routed database (insertion delay report)
+   * - C2
+     - A later, weaker up-chirp echo replaced the stored up-chirp peak, so the frame started at the echo.
+     - A newer up-chirp peak replaces an unpaired one only if its metric is larger; the stored peak expires
+       after S + D + 32 output positions.
+     - bench run ``review`` (case ``echo``)
+   * - C3
+     - Estimates left with their frame through the replay queue, so under back-pressure they came long after
+       the 520-cycle limit.
+     - The ``est_`` ports are driven by the estimator as soon as an estimate is formed, with a tag that the
+       frame carries on ``m_axis_tuser``.
+     - bench run ``overflow`` (estimate latency while the replay is stalled)
+   * - C4
+     - A queued frame could be overwritten before its first beat, and a full queue had no rule.
+     - Queued frames are checked for overwriting and sent as one beat marked first, last and cut short; a
+       frame that finds the queue full is dropped with STATUS.DROP and an interrupt.
+     - bench run ``overflow`` (lost frame and drop)
+
+Minor
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - id
+     - failing case
+     - fix
+   * - O3, B2
+     - The latency table added a block wait and a spill that cannot coincide, and left out the output's
+       position in the block.
+     - Blocks enter the FFT at their first new sample; the latency is derived in the specification and the
+       bench measures it at every block position.
+   * - O4
+     - Radix-2² needs an even log2 N, which 32 and 128 lack.
+     - One radix-2 stage completes the pipeline; the FFT unit bench runs all three lengths.
+   * - O6
+     - A combinational path from an ``s_axil`` input to an output has -0.33 ns.
+     - Every ``s_axil`` output and ``irq`` comes from an ``axil_clk`` register.
+   * - O7
+     - ``axil_clk`` trails ``clk`` at the ports by up to 0.57 ns, so aligned clocks make hold optimistic.
+     - A source latency range on ``axil_clk`` in the constraints.
+   * - O8, B3
+     - Utilization named no stage, left out taps and underestimated the scan flop.
+     - Measured right after the scan swap, taps included; outline from the first synthesis.
+   * - O9, B7
+     - ``axil_clk`` was on no edge.
+     - South, with the AXI4-Lite pins.
+   * - O10, L-a, B4
+     - Port 1 pins of the outer banks face the core edge, with no row beside them for ties.
+     - Outer banks stand about 20 µm inside the core edge.
+   * - L-b
+     - With 12-bit pointers a full ring reads as empty.
+     - 16-bit sample counts; the ring address is the low 12 bits.
+   * - L-c
+     - All-zero input gives zero energy, and a non-strict compare fires on every output.
+     - Strict compare and a minimum-energy register.
+   * - L-d
+     - A metric saturated over three lags gives a zero parabola denominator.
+     - The divider is guarded and the fraction clamped to ±0.5.
+   * - L-e
+     - At overflow the held beat cannot change, so the frame ended short with no error on the stream.
+     - An extra beat with ``m_axis_tuser[1]`` and ``m_axis_tlast`` ends the frame, with STATUS.CUT and an
+       interrupt.
+   * - L-f
+     - A request held until the host takes its SLVERR lets a freshly reset register file perform it.
+     - The front end withdraws the request at once; the register file takes one only after seeing it low.
+   * - L-g
+     - In shift mode the SRAM chip selects follow shifted data and write the macros.
+     - Chip selects are held inactive while ``scan_mode`` is 1.
+   * - B5
+     - Seven of the eight up-chirp address pins of the reference table lie on its east and south edges.
+     - Each address inverter is placed where its pin lies; the table has channels on all sides.
+   * - B6
+     - Adding 8 mW to every SRAM on top of its Liberty power overstates the requirement.
+     - Kept as a deliberate upper bound and marked as an estimate.

@@ -1,0 +1,362 @@
+lumbini_sync specification
+==========================
+
+lumbini_sync finds the Zadoff-Chu preamble of a microwave backhaul frame, estimates the frame's timing and
+carrier offset, and replays the frame from its first sample to the demodulator. It is one flat block on
+sky130hd with a 75 MHz core clock, about 37,000 standard cells and nine SRAM macros, built to the 15-year
+long-life grade. Ports and registers are specified in the interface document (``doc/interface.rst``), and the
+findings of the design review with their tests are in the design review table (``doc/design_review.rst``).
+
+The transform length is the parameter ``FFT_LEN`` (N), which is 32, 64 or 128. It is fixed at 64 by the
+first synthesis (see Size). Figures below are given for N = 64 where a single value is stated.
+
+Data flow
+---------
+
+Samples arrive on ``s_axis`` at one per two core cycles and are counted from the core reset by a 16-bit
+sample count s. Every accepted sample is written to the frame ring at its count. The input stage also rounds
+a copy to 8-bit I/Q for the correlator and forms the window energy of each sample.
+
+The correlator works in overlap-save blocks. Block b holds the N samples with counts b·N/2 - N/2 to
+b·N/2 + N/2 - 1 (block positions 0 to N - 1). Its second half is new and its first half is the second half
+of block b - 1. A block is read into the forward FFT, one point a cycle, as soon as its first new sample has
+arrived, old half first. Reading never overtakes writing, because new samples arrive at half the read rate.
+At one sample every two cycles a block is read every N cycles, so the transform is busy on every cycle.
+
+The forward FFT output feeds two branches. In each branch a spectral multiplier multiplies every bin by the
+conjugate of a reference spectrum read from the reference table, and an inverse FFT returns the circular
+cross-correlation of the block with the reference. The references are N/2 + 1 samples long, so the first
+N/2 outputs of each block (index m = 0 to N/2 - 1) are free of wrap-around. Output m is the correlation of the
+window of N/2 + 1 samples ending at count b·N/2 + m, which is called the output's position. The up-chirp
+branch uses the up-chirp reference and the down-chirp branch the down-chirp reference.
+
+Each peak search forms a metric from |c|² and compares it with the threshold times the energy of the same
+window. After the first crossing it tracks the largest metric over a window of W outputs, interpolates the
+peak's fractional position from the largest metric and its neighbours, and reports the peak. The estimator
+pairs a down-chirp peak with the stored up-chirp peak, forms the timing and carrier estimates, drives them on
+the ``est_`` ports, and queues the frame. The replay unit reads the ring from the frame start and streams the
+frame on ``m_axis``.
+
+All pipelines of the correlator advance with the points that enter them (a valid bit per point). Samples are
+never stalled, so ``s_axis_tready`` is high whenever the core is out of reset.
+
+Units
+-----
+
+============== ==================== ======================================================================
+unit           module               contents
+============== ==================== ======================================================================
+input stage    ``ls_input``         stream slave, sample count, rounding, window energy, block buffer,
+                                    block reader, energy queue, ring write request
+FFT            ``ls_fft``           radix-2² single-path delay feedback pipeline, one forward and two
+                                    inverse instances (parameter ``INVERSE``)
+multipliers    ``ls_specmul`` (x2)  complex multiply by the conjugate reference, rounding, saturation
+peak searches  ``ls_peak`` (x2)     metric, normalized threshold, running maximum, interpolation divider
+estimator      ``ls_estimate``      pairing, timing and carrier estimates, ``est_`` outputs, frame push
+replay         ``ls_replay``        frame queue, ring reads, ``m_axis`` master
+memories       ``ls_ring``,         ring banks and write/read arbitration, reference table and host port
+               ``ls_reftable``
+registers      ``ls_regs``          register file, table access, status and counters
+host port      ``ls_axil``          AXI4-Lite slave on ``axil_clk``, request handshake, ``irq``
+wrappers       ``ls_sram_512x32``,  the only places where kit cells and macros are instantiated
+               ``ls_sram_256x32``,
+               ``ls_clock_gate``,
+               ``ls_reset_sync``,
+               ``ls_sync``
+============== ==================== ======================================================================
+
+Arithmetic
+----------
+
+All values are two's complement integers unless stated. "Round by k" means (x + 2^(k-1)) >> k with an
+arithmetic shift (halves round up), and "saturate to w bits" clips to [-2^(w-1), 2^(w-1) - 1]. The reference
+model implements exactly this arithmetic, and the RTL must match it bit for bit.
+
+Input rounding
+  The 12-bit I and Q of each sample are rounded by 4 and saturated to 8 bits.
+
+Window energy
+  e(s) = I8² + Q8² (16 bits unsigned) for the sample with count s. The window energy E(s) is the sum of e over
+  the N/2 + 1 samples ending at s, at most 2^15·65 < 2^21, so it is 21 bits unsigned at every N. Samples before
+  the core reset count as zero. The running sum adds e(s) and subtracts e(s - N/2 - 1), and both the sum and
+  its delay line are cleared by the core reset, so that the sum is exact from the first sample.
+
+Twiddles
+  W_M^k = exp(-j·2πk/M) is stored as wr = round(16384·cos(2πk/M)) and wi = round(-16384·sin(2πk/M)), rounded
+  to the nearest integer with halves away from zero (no half occurs). The inverse FFT uses the conjugates.
+  A rotation of x by W is (xr·wr - xi·wi) and (xr·wi + xi·wr), each rounded by 14. The tables are generated by
+  ``model/gen_twiddles.py`` into ``rtl/ls_twiddle_pkg.sv``.
+
+Forward FFT (decimation in frequency, natural order in, bit-reversed order out)
+  The N points of a block pass log2(N)/2 radix-2² stages, and for N = 32 and 128 one final radix-2 stage.
+  A radix-2² stage of span M (M = N, N/4, N/16, ...) takes, for n = 0 to M/4 - 1 in each group of M points,
+  x0..x3 = x[n], x[n + M/4], x[n + M/2], x[n + 3M/4] and forms
+
+  - a0 = x0 + x2, a1 = x1 + x3, b0 = x0 - x2, b1 = x1 - x3 (first butterfly);
+  - y0 = a0 + a1, y1 = a0 - a1, y2 = b0 - j·b1, y3 = b0 + j·b1 (second butterfly, -j as a swap and negation);
+  - y1, y2 and y3 rotated by W_M^(2n), W_M^(n) and W_M^(3n) (all by W^0 when M = 4).
+
+  The results replace x[n], x[n + M/4], x[n + M/2], x[n + 3M/4]. The final radix-2 stage (M = 2) forms
+  x[0] + x[1] and x[0] - x[1] of each pair. Every addition is exact. After k butterflies a component is at
+  most 2^k·128·√2, so it is held in 9 + k bits and nothing overflows. Output point i is bin bitrev(i), rounded
+  by log2(N) - 3 to 12 bits (at most 1,449, so no saturation is needed).
+
+Spectral multiplier
+  Y = X·conj(R) with X the 12-bit bin and R = Rr + j·Ri the 16-bit table word: Yr = Xr·Rr + Xi·Ri and
+  Yi = Xi·Rr - Xr·Ri, each rounded by 15 and saturated to 12 bits.
+
+Inverse FFT (decimation in time, bit-reversed order in, natural order out)
+  The conjugate transpose of the forward FFT, stage by stage, in reverse order: for N = 32 and 128 the
+  radix-2 stage comes first, then the radix-2² stages from the smallest span to M = N. In a stage of span M,
+  for each n, the points y0..y3 at n, n + M/4, n + M/2, n + 3M/4 are first rotated (y1 by conj W_M^(2n), y2 by
+  conj W_M^(n), y3 by conj W_M^(3n)), then
+
+  - a0 = y0 + y1, a1 = y0 - y1, b0 = y2 + y3, b1 = j·(y2 - y3) (first butterfly, span M/4);
+  - x0 = a0 + b0, x1 = a1 + b1, x2 = a0 - b0, x3 = a1 - b1 (second butterfly, span M/2),
+
+  and x0..x3 replace the four points. The delay lines therefore run from 1 up to N/2. Inputs are the 12-bit
+  multiplier outputs in the order that the forward FFT delivers them, and after k butterflies a component is
+  held in 13 + k bits. The result y(n) = sum of Y(k)·exp(+j·2πkn/N) is not divided by N. Each output is
+  saturated to 14 bits (a matched full-scale preamble peaks at about 4,500 at N = 64, so saturation is reached
+  only by inputs far beyond the preamble's level).
+
+  A rotation by W^0 leaves a value unchanged, so a stage may skip it. For the order of stages, points and
+  rotations the reference model is normative.
+
+Metric
+  metric = (cr² + ci²) >> 10, 18 bits unsigned, never saturated (at most 2^17).
+
+Threshold
+  An output crosses when E ≥ MIN_ENERGY and metric > (THRESHOLD·E) >> 16. Both compares use the output's own
+  window energy E. The product is 37 bits and is compared in full.
+
+Peak search and interpolation
+  A search is idle until an output crosses. That output opens a window of W outputs (W from the WINDOW
+  register, 0 read as 1) and is the first candidate. Within the window the search keeps the largest metric
+  m0, the metric of the output before it (m-1) and, once it arrives, the one after it (m+1), replacing the
+  candidate only when a metric is strictly larger. The output after the window is read for the last
+  candidate's right neighbour and is not itself a candidate. Outputs arrive at consecutive positions, also
+  across block boundaries, and m-1 of the first output after a restart is 0.
+
+  With a = m+1 - m-1 and d = 2·m0 - m-1 - m+1, the fraction is f = sign(a)·min(128, floor(128·|a| / d)) in
+  units of 1/256 sample, and f = 0 where d ≤ 0. Within the window d ≥ 0, but the output before the first
+  candidate and the output after the window did not compete for the maximum and may exceed m0. The peak is
+  reported with position P = (n0·256 + f) mod 2^24 (n0 the position of m0, 16.8 fixed point) and metric m0.
+  The search is then idle again, so the output after the window can open the next window only if it crosses
+  once the search is idle, that is from the output after it.
+
+Pairing
+  The estimator stores one unpaired up-chirp peak. Peaks are taken in order of arrival, and where both
+  branches report in the same cycle the down-chirp peak is taken first. With S from SPACING and D from
+  SHIFT_MAX, and all distances on the integer positions n0 of the peaks modulo 2^16:
+
+  - A down-chirp peak at n_d pairs with the stored up-chirp peak at n_u if (n_d - n_u) mod 2^16 lies in
+    [S - D, S + D]. The stored peak is then cleared. A down-chirp peak that pairs with nothing is counted as
+    unpaired.
+  - A new up-chirp peak is stored if none is stored. If one is stored, the new one replaces it only if its
+    metric is strictly larger. The peak that is dropped is counted as unpaired.
+  - The stored up-chirp peak expires, and is counted as unpaired, once the correlator's output position
+    reaches n_u + S + D + 32. The margin of 32 covers the down-chirp search window (at most 16 outputs) and
+    the interpolation divider, so a down-chirp peak within S + D always arrives before the expiry.
+
+Estimates
+  With spacing σ = (P_d - P_u) mod 2^24:
+
+  - timing T = (P_u + (σ >> 1)) mod 2^24, 16.8 fixed point on the sample count;
+  - carrier estimate C = (σ - 256·S) >>> 1, 16 bits signed, in units of 1/256 sample of peak shift;
+  - metric M = min(m0 of the up-chirp peak, m0 of the down-chirp peak);
+  - tag: a 4-bit count of estimates since the core reset, starting at 0;
+  - frame start F = ((T + FRAME_OFFSET) mod 2^24) >> 8, a sample count.
+
+  Because SHIFT_MAX is at most 127, |σ - 256·S| ≤ 128·256 and C fits 16 bits. Timing and spacing are taken
+  modulo the counter's length, so a pair that straddles the ring's or the counter's wrap is handled.
+
+Frames
+  Each estimate pushes the frame (start F, length FRAME_LENGTH + 1, tag) into a two-entry frame queue. The
+  ``est_`` ports show every estimate on the cycle it is formed, whatever the queue holds, and the tag on the
+  ``est_`` ports and on ``m_axis_tuser`` ties the two together.
+
+Memories
+--------
+
+=========================== ===================================== ==============================================
+instance                    macro                                 use
+=========================== ===================================== ==============================================
+``u_ring.u_bank[0..7]``     sky130_sram_2kbyte_1rw1r_32x512_8     4,096-sample ring; count bits [2:0] select the
+                                                                  bank and [11:3] the word
+``u_reftable.u_ram``        sky130_sram_1kbyte_1rw1r_32x256_8     both reference spectra; words 0 to 127 the
+                                                                  up-chirp, 128 to 255 the down-chirp
+=========================== ===================================== ==============================================
+
+A ring word is the replay word: I in bits [15:0] and Q in bits [31:16], each sign-extended from 12 bits. Only
+port 0 of each bank is used. Each accepted sample is written to its bank in the cycle after it is accepted,
+and a replay read may use any cycle in which its bank is not being written. Port 1 is disabled (csb1 high,
+clk1 and addr1 tied) and wmask0 is tied high.
+
+The reference table holds R at entry i for bin bitrev(i), i = 0 to N - 1, so that the table is read in the
+order in which the forward FFT delivers its bins. Port 1 reads the up-chirp spectrum (word i) and port 0 the
+down-chirp spectrum (word 128 + i), one word each per point. Port 0 also serves the host, only while the
+correlator is idle. The table has no reset and keeps its contents through both resets.
+
+Both macros give read data after the falling edge of their clock. Every read port is captured by a register
+at the macro's pins with no logic in between, and the ring's bank select follows in the next cycle. The
+address pins allow only 0.04 ns of transition, so each address pin has its own inverter of size 8 or 16 in
+the wrapper, placed at the pin and kept from resizing, and each bank has its own address net. Chip selects
+are held inactive while ``scan_mode`` is 1, so shift never writes or reads a macro.
+
+Ring and replay
+---------------
+
+The ring holds the last 4,096 samples. The write count w is the sample count of the next sample to be
+written. The head frame of the queue is replayed from its start F: a read of count r is issued only when
+r < w (by signed 16-bit difference), and at most one read is issued per cycle. Beats leave on ``m_axis`` in
+order, with ``m_axis_tuser[0]`` on the first beat, ``m_axis_tlast`` on the last, and the frame's tag on
+``m_axis_tuser[5:2]``. The next frame starts after the last beat of the previous one.
+
+A frame is cut short when a sample that it still has to read is overwritten: the write of count w reaches a
+frame's unread count r when w - r = 4,096. For the head frame after its first beat, the beat already
+presented is completed unchanged, and the next beat is an extra beat with data 0, ``m_axis_tuser[1]`` (cut
+short) and ``m_axis_tlast`` set, which ends the frame. A queued frame whose start is overwritten before its
+first beat is sent as one beat with data 0 and ``m_axis_tuser[1:0]``, ``m_axis_tlast`` and its tag set. Both
+cases set STATUS.CUT. A frame whose start is not yet written waits for it. When an estimate finds both queue
+entries taken, the new frame is dropped, STATUS.DROP is set and the drop counter advances; its ``est_`` output
+is still given.
+
+Enable, idle and restart
+------------------------
+
+CTRL.ENABLE starts and stops the correlator at block boundaries. After ENABLE is set, the first block read is
+the first one whose first new sample has not yet been accepted (block b0). The peak searches ignore the
+outputs of blocks b0 and b0 + 1, and take outputs from block b0 + 2 on, because the pipelines hold points of
+earlier blocks until then. The energy queue and the peak searches and estimator are cleared at the restart.
+The window energy, the sample count and the ring run whatever the enable.
+
+When ENABLE is cleared, the block being read is completed and no further block is read. Once the last point
+has left the multipliers' table reads, STATUS.IDLE is set; this takes at most 32 cycles after the last point
+is read. STATUS.IDLE is 0 whenever ENABLE is 1. A table access is answered SLVERR, without touching the
+macro, unless STATUS.IDLE is 1. Peaks and frames already in the estimator and replay complete normally.
+
+Clocks, resets and modes
+------------------------
+
+============ ============ ========== ===========================================================================
+clock        port         period     clocks
+============ ============ ========== ===========================================================================
+``clk``      ``clk``      13.333 ns  everything except the AXI4-Lite front end
+``axil_clk`` ``axil_clk`` 26.667 ns  ``ls_axil`` only; divided from the core clock outside the block, each
+                                     rising edge aligned with every second ``clk`` edge
+============ ============ ========== ===========================================================================
+
+The two clocks are related, so paths between them are timed as ordinary synchronous paths, with no
+synchronizer. ``axil_clk`` arrives up to 0.6 ns after ``clk`` at the ports, which the constraints model as a
+source latency range. A ``clk`` cycle can fall between two ``axil_clk`` edges, so the front end and the
+register file exchange requests by a four-phase level handshake: the request is held until the acknowledge
+rises, and the acknowledge is held until the request falls. The register file copies address and data when
+it takes a request. A ``core_ready`` level from the core domain tells the front end whether the register file
+is out of reset. Every ``s_axil_`` output and ``irq`` comes from an ``axil_clk`` register.
+
+Each domain has its own active-low reset, whose assertion and release both pass through a two-stage
+``ls_reset_sync`` on the domain's own clock, so that every register that feeds the other domain or a port
+changes at a timed instant. The chip must keep both clocks running while either reset is asserted.
+
+Core reset alone (``rst_n``)
+  Clears the control logic, the sample count, the ring and replay pointers, the frame queue, the energy sum,
+  the peak searches, the estimator and the register file (registers to their reset values). It deasserts
+  ``s_axis_tready``, ``m_axis_tvalid`` and ``est_valid`` and drops ``core_ready``. Datapath registers of the
+  FFTs and multipliers are not reset. The reference table keeps its contents. The front end withdraws a
+  request at once and answers an accepted request with SLVERR. It accepts again once ``core_ready`` is high.
+  The register file takes a request only after it has seen the request low since its reset.
+
+AXI4-Lite reset alone (``axil_rst_n``)
+  Clears the front end and ``irq``. The core keeps its configuration and keeps running. An access in progress
+  in the core completes, and its response is dropped. The front end accepts again after its reset ends and
+  the register file has dropped its acknowledge.
+
+No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` is low during a core
+reset, and ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low during either reset.
+
+Minimum reset lengths
+  ``rst_n`` must be held low for at least 10 ``clk`` cycles and ``axil_rst_n`` for at least 6 ``axil_clk``
+  cycles. The core figure is the two synchronizer stages, one cycle for the synchronized reset to reach every
+  register, and six ``clk`` cycles (three ``axil_clk`` cycles) in which the front end sees ``core_ready`` low
+  and withdraws its request, plus one cycle of margin. The AXI4-Lite figure is its two synchronizer stages,
+  one cycle to reach every register, two cycles (four ``clk`` cycles) in which the register file sees the
+  request low and drops its acknowledge, and one of margin. ``scan_mode`` bypasses both synchronizers, so
+  that a reset cannot disturb shift.
+
+========= ======================== ============================================== =============================
+mode      constraints              clocks                                         held
+========= ======================== ============================================== =============================
+``func``  functional constraints   ``clk`` 13.333 ns, ``axil_clk`` 26.667 ns      ``scan_en`` 0, ``scan_mode`` 0
+``shift`` scan shift constraints   the 25 MHz test clock (40 ns) on both ports    ``scan_en`` 1, ``scan_mode`` 1
+========= ======================== ============================================== =============================
+
+Full scan uses 16 chains. Chains never mix clock domains, and the ``axil_clk`` registers form one chain of
+their own. No chain ends on a synchronizer's first stage. Clock gates are ``ls_clock_gate`` around
+sky130_fd_sc_hd__sdlclkp, with the test enable on ``scan_en``. Scan flops are swapped in after the floorplan
+and stitched by location after the first global placement. The scan ports are declared in the RTL, with
+``scan_out`` tied low until stitching.
+
+Port budgets
+------------
+
+=========================================== ======================================== ==========================
+ports                                       budget                                   clock
+=========================================== ======================================== ==========================
+``s_axis_tdata``, ``s_axis_tvalid``,        input delay 5.3 ns, plus the insertion   ``clk``
+``m_axis_tready``                           delay tolerance (below)
+``m_axis_*``, ``est_*``, ``s_axis_tready``  output delay 6.0 ns, plus the tolerance  ``clk``
+``s_axil_*``, ``irq``                       input and output delay 13.3 ns           ``axil_clk``
+every timed port in shift mode              10 ns                                    test clock
+=========================================== ======================================== ==========================
+
+Budgets count from the mean clock arrival at the block's registers. The front end and the demodulator are
+built to the same mean insertion delay as this block (Clock and power), each within a tolerance of 0.25 ns,
+so the clocks of two neighbours may differ by up to 0.5 ns. The stream budgets therefore carry 0.5 ns more:
+inputs are constrained with -max 5.8 ns and -min -0.5 ns, outputs with -max 6.5 ns and -min -0.5 ns.
+The driver of every input is sky130_fd_sc_hd__buf_2, and every output drives 20 fF (40 fF on the AXI4-Lite
+side). Every port has a buffer at its pin.
+
+Timing plan
+-----------
+
+Setup is closed at ss_100C_1v60 with 5% OCV on cells and nets and a 5% aging derate on top of it for late
+cell delays (late cell derate 1.05 × 1.05), 0.4 ns setup uncertainty, a 0.75 ns transition limit on data
+nets and 0.5 ns on clock nets. Hold is closed at ss_100C_1v60 and ff_n40C_1v95 with 50 ps uncertainty. The
+SRAM views are typical only and take a 10% derate. The long-life grade (derates, transition limits and the
+clock routing rule) is one script applied over the installed kit, ``constraints/long_life_grade.tcl``, and it
+only tightens.
+
+=============================================== =============================================================
+known risk                                      design
+=============================================== =============================================================
+SRAM read data after the falling edge           a capture register at each read port, placed at the pins,
+                                                with about 5.5 ns of the half cycle left after the derated
+                                                access
+SRAM address pins limited to 0.04 ns            a dedicated inverter at every address pin, kept from
+                                                resizing, its slew checked at ss after placement
+forward FFT output fans out to both branches    one input register copy in each multiplier
+running-maximum update loops on itself          metric and threshold product registered ahead of it, so the
+                                                loop is one 18-bit compare and select
+twiddle and spectral multipliers                each complex multiply split over two pipeline stages
+estimates leave from the east edge              the estimator's output registers placed near the east edge
+=============================================== =============================================================
+
+Clock and power
+---------------
+
+``clk`` enters at the north mouth of a vertical channel. A trunk on met3 and met4 at twice the minimum width
+runs to the centre and branches along the four channels, with leaf clusters below it. Leaf nets may use met1
+to met4. The ``axil_clk`` tree is local to the south-edge front end and is built to the insertion delay of
+``clk`` so that paths between the two need little hold repair.
+
+The insertion delay of ``clk`` at every register and macro clock pin is at most 3.5 ns at ss, with clock
+transitions of at most 0.5 ns. Its mean is built to a target of 3.0 ns at ss_100C_1v60 within ±0.25 ns, and
+the same tree's mean at ff_n40C_1v95 is stated with the result, so that the neighbours can be held to the
+same figures. The tolerance is part of the port budgets above.
+
+Signals route on met1 to met4, and met5 carries power only. The grid has met1 rails, met4 vertical straps in
+the channels and met5 horizontal straps over the whole die, including over the macros, which join their met4
+supply rings. Static IR drop must stay within 2% per rail at the workload's power. Every SRAM is taken as
+active, since the interleaved ring reaches each bank in turn, and 8 mW is added to each on top of its Liberty
+power, so the figure is an upper bound and, resting on the typical-only SRAM model, an estimate.
