@@ -89,11 +89,11 @@ address name             access reset        fields
 0x000   CTRL             RW     0            [0] ENABLE: run the correlator
 0x004   STATUS           mixed  0x1          [0] IDLE (RO), [1] CUT, [2] DROP, [3] DETECT (write 1 to clear)
 0x008   IRQ_ENABLE       RW     0            [3:1] enables STATUS[3:1] onto ``irq``
-0x00C   THRESHOLD        RW     0x0280       [15:0] threshold, 16 fractional bits
+0x00C   THRESHOLD        RW     0x0480       [15:0] threshold, 16 fractional bits
 0x010   MIN_ENERGY       RW     0x00400      [20:0] smallest window energy that may cross
-0x014   WINDOW           RW     8            [3:0] W, peak search window in outputs (0 behaves as 1)
+0x014   WINDOW           RW     8            [3:0] W, peak search window in outputs (below 8 behaves as 8)
 0x018   SPACING          RW     N/2 + 1      [15:0] S, nominal distance from up-chirp to down-chirp peak
-0x01C   SHIFT_MAX        RW     8            [6:0] D, largest peak shift accepted
+0x01C   SHIFT_MAX        RW     8            [6:0] D, largest peak shift accepted; must be below S
 0x020   FRAME_OFFSET     RW     0            [23:0] signed offset from T to the frame start, 1/256 sample
 0x024   FRAME_LENGTH     RW     0x7FF        [11:0] frame length in samples, minus one
 0x028   UNPAIRED         RO     0            [15:0] unpaired up-chirp peaks, [31:16] unpaired down-chirp peaks

@@ -7,8 +7,8 @@ sky130hd with a 75 MHz core clock, about 37,000 standard cells and nine SRAM mac
 long-life grade. Ports and registers are specified in the interface document (``doc/interface.rst``), and the
 findings of the design review with their tests are in the design review table (``doc/design_review.rst``).
 
-The transform length is the parameter ``FFT_LEN`` (N), which is 32, 64 or 128. It is fixed at 64 by the
-first synthesis (see Size). Figures below are given for N = 64 where a single value is stated.
+The transform length is the parameter ``FFT_LEN`` (N), which is 32, 64 or 128. The first synthesis fixed it
+at 32 (see Size). Figures below are given for N = 32 where a single value is stated.
 
 Data flow
 ---------
@@ -30,7 +30,7 @@ N/2 outputs of each block (index m = 0 to N/2 - 1) are free of wrap-around. Outp
 window of N/2 + 1 samples ending at count b·N/2 + m, which is called the output's position. The up-chirp
 branch uses the up-chirp reference and the down-chirp branch the down-chirp reference.
 
-Each peak search forms a metric from |c|² and compares it with the threshold times the energy of the same
+Each peak search forms a metric from the squared magnitude of each output and compares it with the threshold times the energy of the same
 window. After the first crossing it tracks the largest metric over a window of W outputs, interpolates the
 peak's fractional position from the largest metric and its neighbours, and reports the peak. The estimator
 pairs a down-chirp peak with the stored up-chirp peak, forms the timing and carrier estimates, drives them on
@@ -78,8 +78,9 @@ Input rounding
 Window energy
   e(s) = I8² + Q8² (16 bits unsigned) for the sample with count s. The window energy E(s) is the sum of e over
   the N/2 + 1 samples ending at s, at most 2^15·65 < 2^21, so it is 21 bits unsigned at every N. Samples before
-  the core reset count as zero. The running sum adds e(s) and subtracts e(s - N/2 - 1), and both the sum and
-  its delay line are cleared by the core reset, so that the sum is exact from the first sample.
+  the core reset count as zero. The running sum adds e(s) and subtracts e(s - N/2 - 1), read back from the
+  block buffer. The sum is cleared by the core reset and the subtraction is masked until N/2 + 1 samples
+  have been written, so that the sum is exact from the first sample whatever the buffer held.
 
 Twiddles
   W_M^k = exp(-j·2πk/M) is stored as wr = round(16384·cos(2πk/M)) and wi = round(-16384·sin(2πk/M)), rounded
@@ -117,7 +118,7 @@ Inverse FFT (decimation in time, bit-reversed order in, natural order out)
   and x0..x3 replace the four points. The delay lines therefore run from 1 up to N/2. Inputs are the 12-bit
   multiplier outputs in the order that the forward FFT delivers them, and after k butterflies a component is
   held in 13 + k bits. The result y(n) = sum of Y(k)·exp(+j·2πkn/N) is not divided by N. Each output is
-  saturated to 14 bits (a matched full-scale preamble peaks at about 4,500 at N = 64, so saturation is reached
+  saturated to 14 bits (a matched full-scale preamble peaks at about 3,500 at N = 32, so saturation is reached
   only by inputs far beyond the preamble's level).
 
   A rotation by W^0 leaves a value unchanged, so a stage may skip it. For the order of stages, points and
@@ -132,13 +133,14 @@ Threshold
 
 Peak search and interpolation
   A search is idle until an output crosses. That output opens a window of W outputs (W from the WINDOW
-  register, 0 read as 1) and is the first candidate. Within the window the search keeps the largest metric
+  register, values below 8 taken as 8, because the interpolation divider takes a new peak at most every
+  nine outputs) and is the first candidate. Within the window the search keeps the largest metric
   m0, the metric of the output before it (m-1) and, once it arrives, the one after it (m+1), replacing the
   candidate only when a metric is strictly larger. The output after the window is read for the last
   candidate's right neighbour and is not itself a candidate. Outputs arrive at consecutive positions, also
   across block boundaries, and m-1 of the first output after a restart is 0.
 
-  With a = m+1 - m-1 and d = 2·m0 - m-1 - m+1, the fraction is f = sign(a)·min(128, floor(128·|a| / d)) in
+  With a = m+1 - m-1 and d = 2·m0 - m-1 - m+1, the fraction is f = sign(a)·min(128, floor(128·abs(a) / d)) in
   units of 1/256 sample, and f = 0 where d ≤ 0. Within the window d ≥ 0, but the output before the first
   candidate and the output after the window did not compete for the maximum and may exceed m0. The peak is
   reported with position P = (n0·256 + f) mod 2^24 (n0 the position of m0, 16.8 fixed point) and metric m0.
@@ -168,7 +170,8 @@ Estimates
   - tag: a 4-bit count of estimates since the core reset, starting at 0;
   - frame start F = ((T + FRAME_OFFSET) mod 2^24) >> 8, a sample count.
 
-  Because SHIFT_MAX is at most 127, |σ - 256·S| ≤ 128·256 and C fits 16 bits. Timing and spacing are taken
+  Because SHIFT_MAX is at most 127 and below SPACING, abs(σ - 256·S) ≤ 128·256 and C fits 16 bits. The
+  ``est_`` data ports are undefined until the first ``est_valid`` after a core reset. Timing and spacing are taken
   modulo the counter's length, so a pair that straddles the ring's or the counter's wrap is handled.
 
 Frames
@@ -360,3 +363,66 @@ the channels and met5 horizontal straps over the whole die, including over the m
 supply rings. Static IR drop must stay within 2% per rail at the workload's power. Every SRAM is taken as
 active, since the interleaved ring reaches each bank in turn, and 8 mW is added to each on top of its Liberty
 power, so the figure is an upper bound and, resting on the typical-only SRAM model, an estimate.
+
+Latency
+-------
+
+The latency is counted from the cycle in which the last preamble sample is accepted on ``s_axis`` to the
+cycle in which ``est_valid`` is high. With a zero carrier offset the down-chirp peak lies at the last
+preamble sample, whose count is b·N/2 + m (output m of block b, 0 ≤ m < N/2). At one sample every two cycles
+the block reader delivers one point a cycle without a gap. The steps are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - cycles
+   * - sample accepted to its own point out of the block reader
+     - 3 + N/2 - m
+   * - that point to the reader's point 2·DEPTH - N/2 later
+     - 2·DEPTH - N/2
+   * - forward FFT (an output leaves after the point DEPTH later is taken), spectral multiplier and inverse
+       FFT, for the last of those points
+     - 7
+   * - window: the output W positions after the peak leaves the inverse FFT
+     - W, or N/2 + W (below)
+   * - closing output to peak report (search, interpolation divider)
+     - 16
+   * - peak report to ``est_valid``
+     - 3
+
+DEPTH is 40 points at N = 32 for both forms. Output m of block b needs every point of its block and DEPTH
+more behind it in each FFT, so it leaves the inverse FFT 2·DEPTH + 10 - m cycles after its sample was
+accepted. The peak is reported once the output W positions later has left. Within a block, outputs leave one
+a cycle; where the window runs past output N/2 - 1, the rest of it waits N/2 cycles for the next block.
+The latency is therefore
+
+- 2·DEPTH + 29 + W - m, where m + W < N/2 (the window ends inside the block), and
+- 2·DEPTH + 29 + W + N/2 - m, where m + W ≥ N/2 (the window ends in the next block).
+
+The worst case is m = N/2 - W, which gives 2·DEPTH + 29 + 2·W = 125 cycles at N = 32 and W = 8. A carrier
+offset that moves the down-chirp peak k samples after the last preamble sample adds k cycles, at most
+SHIFT_MAX (8 at reset), so the bound is 133 cycles against the limit of 520. Where the first crossing lies
+before the largest metric, the window closes earlier and the latency is shorter.
+
+Size
+----
+
+The first synthesis counted the cells at each length, with the registers kept as written:
+
+========== ======== ============ ==================
+FFT_LEN    cells    registers    area (µm², macros
+                                 included)
+========== ======== ============ ==================
+32         38,701   9,139        2,901,692
+64         46,267   13,639       3,016,415
+128        66,679   23,296       3,298,057
+========== ======== ============ ==================
+
+N = 32 comes nearest the planned 37,000 cells and was chosen. Its cost is detection gain: the preamble halves
+are 17 samples, and a matched preamble reaches about 2,200 on the THRESHOLD scale (metric·65,536/E) where its
+peak falls on an output, but only about 1,000 where it falls half a sample between two. Noise alone reaches
+1,070 to 1,110 once in 10,000 outputs. At the reset THRESHOLD of 0x0480 (1,152), noise crosses about once in
+26,000 outputs per branch, and a preamble whose peak lies more than about 0.35 sample from an output is not
+detected. At N = 64 both were met with a clear gap (preambles above 825, noise below 550 once in 10,000).

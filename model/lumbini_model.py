@@ -283,10 +283,10 @@ def window_energy(i8, q8, length):
 
 @dataclass
 class Config:
-    threshold: int = 0x0100
+    threshold: int = 0x0480
     min_energy: int = 0x400
     window: int = 8
-    spacing: int = 33
+    spacing: int = 17
     shift_max: int = 8
     frame_offset: int = 0
     frame_length: int = 0x7FF
@@ -297,6 +297,7 @@ class Config:
         assert 0 <= self.window < 16
         assert 0 <= self.spacing < (1 << 16)
         assert 0 <= self.shift_max < 128
+        assert self.shift_max < self.spacing, "SHIFT_MAX must be below SPACING"
         assert 0 <= self.frame_offset < (1 << 24)
         assert 0 <= self.frame_length < (1 << 12)
         assert 16 < self.spacing + self.shift_max + 32 < (1 << 16)
@@ -384,7 +385,7 @@ def interpolate(before, centre, after):
 
 
 def search_peaks(branch, metric, crossing, positions, window):
-    width = max(window, 1)
+    width = max(window, 8)
     peaks = []
     open_at = None
     for index in range(len(metric)):
@@ -489,7 +490,7 @@ def make_estimate(up, down, count, config):
 
 # whole datapath on a sample stream
 
-def run(i12, q12, config, length=64, enable_count=0, words=None, last_block=None):
+def run(i12, q12, config, length=32, enable_count=0, words=None, last_block=None):
     config.check()
     if words is None:
         words = table_words(length)

@@ -9,6 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import lumbini_model as model
 
 LENGTHS = (32, 64, 128)
+LENGTH = 32
+SPACING = LENGTH // 2 + 1
 
 
 def bit_reversed(length):
@@ -117,17 +119,18 @@ class Datapath(unittest.TestCase):
     def test_rounding(self):
         self.assertEqual(model.round_input(np.array([2047, -2048, 7, 8, -8, -9])).tolist(), [127, -128, 0, 1, 0, -1])
 
-    def test_clean_preamble(self):
-        length = 64
-        size = model.chirp_length(length)
+    def clean_preamble(self, config):
+        size = model.chirp_length(LENGTH)
         start = 301
         signal = np.zeros(900, dtype=complex)
-        signal[start:start + size] = 100 * model.up_chirp(length)
-        signal[start + size:start + 2 * size] = 100 * np.conj(model.up_chirp(length))
+        signal[start:start + size] = 100 * model.up_chirp(LENGTH)
+        signal[start + size:start + 2 * size] = 100 * np.conj(model.up_chirp(LENGTH))
         i12 = np.rint(16 * signal.real).astype(np.int64)
         q12 = np.rint(16 * signal.imag).astype(np.int64)
-        config = model.Config(threshold=0x0280)
-        result = model.run(i12, q12, config, length)
+        return start, size, model.run(i12, q12, config, LENGTH)
+
+    def test_clean_preamble(self):
+        start, size, result = self.clean_preamble(model.Config())
         self.assertEqual(len(result.estimates), 1)
         estimate = result.estimates[0]
         self.assertEqual(estimate.timing, (start + size - 1) * 256 + size * 128)
@@ -135,29 +138,42 @@ class Datapath(unittest.TestCase):
         self.assertEqual((result.unpaired_up, result.unpaired_down), (0, 0))
         self.assertEqual(result.notes, [])
 
+    def test_short_window_is_eight(self):
+        _, _, eight = self.clean_preamble(model.Config(window=8))
+        _, _, short = self.clean_preamble(model.Config(window=3))
+        self.assertEqual([(p.branch, p.position, p.close_index) for p in short.peaks],
+                         [(p.branch, p.position, p.close_index) for p in eight.peaks])
+
+    def test_shift_below_spacing(self):
+        model.Config(spacing=SPACING, shift_max=SPACING - 1).check()
+        with self.assertRaises(AssertionError):
+            model.Config(spacing=SPACING, shift_max=SPACING).check()
+
     def test_pairing_rules(self):
         config = model.Config()
+        self.assertEqual(config.spacing, SPACING)
         positions = np.arange(400)
-        peaks = [peak("up", 10, 500), peak("up", 20, 400), peak("down", 43, 600), peak("up", 100, 300),
+        peaks = [peak("up", 10, 500), peak("up", 20, 400), peak("down", 10 + SPACING, 600), peak("up", 100, 300),
                  peak("up", 110, 900), peak("down", 160, 700), peak("up", 200, 100)]
         estimates, up, down, events, stored, notes = model.pair_peaks(peaks, positions, config)
-        self.assertEqual([(e.up.position, e.down.position) for e in estimates], [(10, 43)])
-        self.assertEqual(events[-1][0], "expire")
-        self.assertEqual(events[-1][1], 200 + 33 + 8 + 32)
+        self.assertEqual([(e.up.position, e.down.position) for e in estimates], [(10, 10 + SPACING)])
+        self.assertEqual([event[0] for event in events],
+                         ["store", "drop", "pair", "store", "replace", "unpaired_down", "expire", "store", "expire"])
+        self.assertEqual(events[-1][1], 200 + SPACING + 8 + 32)
         self.assertEqual((up, down), (4, 1))
 
-        tie = [peak("up", 50, 100), peak("up", 83, 200), peak("down", 83, 200)]
+        tie = [peak("up", 50, 100), peak("up", 50 + SPACING, 200), peak("down", 50 + SPACING, 200)]
         tie[2].close_index = tie[1].close_index
         estimates, up, down, events, stored, notes = model.pair_peaks(tie, positions[:120], config)
-        self.assertEqual([(e.up.position, e.down.position) for e in estimates], [(50, 83)])
-        self.assertEqual(stored.position, 83)
+        self.assertEqual([(e.up.position, e.down.position) for e in estimates], [(50, 50 + SPACING)])
+        self.assertEqual(stored.position, 50 + SPACING)
 
     def test_wrapped_estimate(self):
         config = model.Config()
         up = peak("up", 65520, 800, 40)
-        down = peak("down", (65520 + 33) % 65536, 700, -20)
+        down = peak("down", (65520 + SPACING) % 65536, 700, -20)
         estimate = model.make_estimate(up, down, 17, config)
-        self.assertEqual(estimate.timing, (65520 * 256 + 40 + (33 * 256 - 60) // 2) % (1 << 24))
+        self.assertEqual(estimate.timing, (65520 * 256 + 40 + (SPACING * 256 - 60) // 2) % (1 << 24))
         self.assertEqual(estimate.cfo, -30)
         self.assertEqual(estimate.metric, 700)
         self.assertEqual(estimate.tag, 1)
