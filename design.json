@@ -8,6 +8,8 @@
     "rtl/ls_clock_gate.sv",
     "rtl/ls_sram_512x32.sv",
     "rtl/ls_sram_256x32.sv",
+    "rtl/ls_fft_butterfly.sv",
+    "rtl/ls_fft_rotator.sv",
     "rtl/ls_fft.sv",
     "rtl/ls_input.sv",
     "rtl/ls_specmul.sv",
@@ -22,24 +24,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "axil_clk", "period_ns": 26.667, "target_ns": 26.667}
+    {
+      "port": "clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "axil_clk",
+      "period_ns": 26.667,
+      "target_ns": 26.667
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axil_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axil_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lumbini_sync_tb",
-    "files": ["tb/lumbini_sync_tb.sv"],
+    "files": [
+      "tb/lumbini_sync_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +case=workload",
+      "+test=resets +case=silence_after +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=detect +case=silence_after +case2=strong_after",
+      "+test=restart +case=echo",
+      "+test=stalls +case=back_to_back",
+      "+test=overflow +case=back_to_back",
+      "+test=detect +case=noise_cross +case2=echo",
+      "+test=detect +case=wrap",
+      "+test=latency +case=block_positions"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lumbini_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/lumbini_sync_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/lumbini_sync_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
