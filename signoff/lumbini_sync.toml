@@ -32,3 +32,23 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# clock and reset pins, driven like the other inputs
+[[timing.port]]
+name = "*clk"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_2"
+
+# scan ports in functional mode: the shift budgets of the test clock's chains
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20

@@ -1,0 +1,99 @@
+FFT_LEN ?= 32
+NUM_CORES ?= 8
+export NUM_CORES
+
+include tools/tools.mk
+
+BUILD := build
+VIEWS := $(BUILD)/views
+KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_VIEWS := $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef $(VIEWS)/$(sram)_TT_1p8V_25C.lib)
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONSTRAINTS := constraints/lumbini_sync_func.sdc constraints/lumbini_sync_shift.sdc constraints/long_life_grade.tcl
+
+# trial lengths synthesize into a folder of their own
+ifeq ($(FFT_LEN),32)
+SYNTH_DIR := $(BUILD)/synth
+else
+SYNTH_DIR := $(BUILD)/synth_fft$(FFT_LEN)
+endif
+NETLIST ?= $(BUILD)/synth/lumbini_sync.v
+
+FLOW_WORK := $(CURDIR)/$(BUILD)/flow
+RESULTS := $(FLOW_WORK)/results/sky130hd/lumbini_sync/base
+FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  BUILD_DIR=$(CURDIR)/$(BUILD) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) NUM_CORES=$(NUM_CORES) $(FLOW_TOOLS) \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth views floorplan place early check-floorplan picture clean
+.DELETE_ON_ERROR:
+
+# run-time SRAM views: Liberty without the 0.04 ns pin limit, LEF with gate area on every input
+views: $(SRAM_VIEWS)
+
+$(VIEWS)/%_TT_1p8V_25C.lib: $(KIT)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(VIEWS)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(VIEWS)/%.lef: $(KIT)/lef/%.lef
+	@mkdir -p $(VIEWS)
+	awk '/^ *PIN /{pin=1} pin && /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; next} /^ *END /{pin=0} {print}' $< > $@
+
+synth: $(SYNTH_DIR)/lumbini_sync.v
+
+$(SYNTH_DIR)/lumbini_sync.v: $(RTL) $(CONSTRAINTS) tools/synth.tcl $(SRAM_VIEWS)
+	@mkdir -p $(SYNTH_DIR)
+	SRAM_VIEWS=$(VIEWS) $(SYNTH_RUN) $(SYNTH_DIR) $(FFT_LEN) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || \
+	  (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+
+# the layout flow starts from this netlist and the functional constraints
+$(RESULTS)/1_2_yosys.v: $(NETLIST)
+	@mkdir -p $(RESULTS)
+	cp $< $@
+	rm -f $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_2_yosys.sdc: $(CONSTRAINTS)
+	@mkdir -p $(RESULTS)
+	cp constraints/lumbini_sync_func.sdc $@
+	rm -f $(RESULTS)/1_synth.odb
+
+# A stage is made again when its own scripts or the settings are newer than its result.
+stale = for input in $(2); do [ ! -e $(RESULTS)/$(1) ] || [ $$input -ot $(RESULTS)/$(1) ] || rm -f $(RESULTS)/$(1); done
+
+floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(SRAM_VIEWS)
+	$(call stale,2_1_floorplan.odb,flow/config.mk flow/grid.tcl flow/pins.tcl flow/scan_swap.tcl)
+	$(call stale,2_2_floorplan_macro.odb,flow/grid.tcl flow/macros.tcl)
+	$(call stale,2_3_floorplan_tapcell.odb,flow/tapcell.tcl)
+	$(call stale,2_4_floorplan_pdn.odb,flow/pdn.tcl)
+	$(FLOW) floorplan
+	@mkdir -p $(BUILD)/floorplan
+	cp $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan/floorplan.odb
+	DB=$(RESULTS)/2_floorplan.odb DEF=$(BUILD)/floorplan/floorplan.def $(PNR_RUN) flow/write_def.tcl
+
+place: floorplan
+	$(call stale,3_1_place_gp_skip_io.odb,flow/scan_stitch.tcl)
+	$(FLOW) place
+	@mkdir -p $(BUILD)/place
+	cp $(RESULTS)/3_3_place_gp.odb $(BUILD)/place/global.odb
+	cp $(RESULTS)/3_place.odb $(BUILD)/place/placed.odb
+	DB=$(RESULTS)/3_3_place_gp.odb DEF=$(BUILD)/place/global.def $(PNR_RUN) flow/write_def.tcl
+	DB=$(RESULTS)/3_place.odb DEF=$(BUILD)/place/placed.def $(PNR_RUN) flow/write_def.tcl
+
+early:
+	signoff run signoff/lumbini_sync.toml --early $(BUILD)/place/placed.def
+
+PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+check-floorplan: $(SRAM_VIEWS)
+	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(BUILD)/floorplan/floorplan.def \
+	  --placed $(BUILD)/place/placed.def --lef $(PLATFORM_LEF) $(foreach sram,$(SRAMS),--lef $(VIEWS)/$(sram).lef)
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/synth_fft* $(BUILD)/views $(BUILD)/flow $(BUILD)/floorplan $(BUILD)/place
+
+# layout picture of the placed design, for the README
+picture: $(SRAM_VIEWS)
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow VIEWS_DIR=$(VIEWS) DEF=$(BUILD)/place/placed.def \
+	  IMAGE=$(CURDIR)/doc/images/placed.png openroad -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1

@@ -1,0 +1,63 @@
+# aging on top of on-chip variation
+set_timing_derate -cell_delay -late [expr {1.05 * 1.05}]
+set_timing_derate -cell_delay -early 0.95
+set_timing_derate -net_delay -late 1.05
+set_timing_derate -net_delay -early 0.95
+
+# The SRAMs have a typical view only, so they take 10% of variation before the aging.
+set sram_cells [get_lib_cells -quiet {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
+if {[llength $sram_cells] > 0} {
+  set_timing_derate -cell_delay -late [expr {1.10 * 1.05}] $sram_cells
+  set_timing_derate -cell_delay -early 0.90 $sram_cells
+}
+
+# transition limits
+set_max_transition 0.75 [current_design]
+set_max_transition -clock_path 0.5 [all_clocks]
+
+# clock trunks on met3 and met4 at twice the minimum width and spacing
+# The layout flow sets APPLY_CLOCK_TRUNK_RULE, because the rule needs the built tree and the router's commands.
+if {[info exists ::env(APPLY_CLOCK_TRUNK_RULE)] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_routing_layers -clock met3-met4
+
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
+    create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
+  }
+
+  set register_clock_pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set register_clock_pins [get_full_name $pin] 1
+  }
+
+  # walk each tree from its port, through buffers and gates, down to the register and macro pins
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_ports -quiet [get_property $clock sources]] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend nets [$bterm getNet] }
+    }
+  }
+  set seen {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [dict exists $register_clock_pins "[$inst getName]/[[$iterm getMTerm] getName]"]} {
+        set leaf 1
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+      }
+    }
+    if {!$leaf} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+  }
+}

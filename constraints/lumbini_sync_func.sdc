@@ -1,0 +1,85 @@
+# core clock
+create_clock -name clk -period 13.333 [get_ports clk]
+set_clock_uncertainty -setup 0.4 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# AXI4-Lite clock
+# axil_clk is divided from clk outside the block and reaches its port up to 0.6 ns after clk, so the two are
+# timed as related clocks with that source latency range. Its period is exactly twice that of clk, so that
+# the timer finds their common period and times each crossing from the nearest edge.
+create_clock -name axil_clk -period 26.666 [get_ports axil_clk]
+set_clock_latency -source -early 0.0 [get_clocks axil_clk]
+set_clock_latency -source -late 0.6 [get_clocks axil_clk]
+set_clock_uncertainty -setup 0.4 [get_clocks axil_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks axil_clk]
+
+# scan controls
+# functional mode: reset synchronizers and SRAM selects in use
+set_case_analysis 0 [get_ports scan_mode]
+if {[info exists ::env(LAYOUT_SCAN_FREE)]} {
+  # The layout flow leaves scan_en free, so that repair also sees the shift paths through the scan inputs of
+  # the flip-flops. Its delay is a placeholder for layout only: shift is timed at 40 ns in its own mode.
+  set_input_delay -clock clk -max 2.0 [get_ports scan_en]
+  set_input_delay -clock clk -min 0.0 [get_ports scan_en]
+} else {
+  # functional mode: shift off
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# drivers and loads
+set host_inputs [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid}]
+lappend host_inputs {*}[get_ports {s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
+set host_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready}]
+lappend host_outputs {*}[get_ports {s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid irq}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_load 0.040 $host_outputs
+
+source constraints/long_life_grade.tcl
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set host [at_mean_arrival axil_clk]
+
+# sample input (west)
+set samples [get_ports {s_axis_tdata[*] s_axis_tvalid}]
+set_input_delay {*}$core -max 5.8 $samples
+set_input_delay {*}$core -min -0.5 $samples
+set_output_delay {*}$core -max 6.5 [get_ports s_axis_tready]
+set_output_delay {*}$core -min -0.5 [get_ports s_axis_tready]
+
+# replay stream (east)
+set replay [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tuser[*] m_axis_tlast}]
+set_output_delay {*}$core -max 6.5 $replay
+set_output_delay {*}$core -min -0.5 $replay
+set_input_delay {*}$core -max 5.8 [get_ports m_axis_tready]
+set_input_delay {*}$core -min -0.5 [get_ports m_axis_tready]
+
+# estimates (east)
+set estimates [get_ports {est_valid est_timing[*] est_cfo[*] est_metric[*] est_tag[*]}]
+set_output_delay {*}$core -max 6.5 $estimates
+set_output_delay {*}$core -min -0.5 $estimates
+
+# AXI4-Lite (south)
+set_input_delay {*}$host -max 13.3 $host_inputs
+set_input_delay {*}$host -min 0.0 $host_inputs
+set_output_delay {*}$host -max 13.3 $host_outputs
+set_output_delay {*}$host -min 0.0 $host_outputs
+
+# scan ports (north)
+# Chain 15 holds the axil_clk registers and the other chains the clk registers.
+set_input_delay {*}$core -max 10.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay {*}$host -max 10.0 [get_ports {scan_in[15]}]
+set_input_delay {*}$host -min 0.0 [get_ports {scan_in[15]}]
+set_output_delay {*}$host -max 10.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$host -min 0.0 [get_ports {scan_out[15]}]
+
+# resets
+# rst_n and axil_rst_n are asynchronous at the pins and reach only the first registers of their two-stage
+# synchronizers, which time their release. The bound keeps the wire from each pin short, and hold is not
+# checked because the second stage resolves either outcome.
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
+set_false_path -hold -from [get_ports {rst_n axil_rst_n}]

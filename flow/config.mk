@@ -1,0 +1,62 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+export BUILD_DIR ?= $(PROJECT_DIR)/build
+export VIEWS_DIR = $(BUILD_DIR)/views
+
+export DESIGN_NAME = lumbini_sync
+export PLATFORM = sky130hd
+
+# netlist from synthesis, constraints and SRAM views
+export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/synth/lumbini_sync.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/lumbini_sync_func.sdc
+export LAYOUT_SCAN_FREE = 1
+export APPLY_CLOCK_TRUNK_RULE = 1
+export ADDITIONAL_LEFS = $(VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+                         $(VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+export SRAM_LIBS = $(VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+                   $(VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+                        $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+
+# corners
+export CORNERS = slow fast
+export CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+
+# floorplan
+# The core holds the cells and taps at 45% of the area that the macros leave, measured right after the scan
+# swap (516,351 um2 at the first synthesis with FFT_LEN = 32), at 1.5:1 on the site grid. The die adds
+# 15.18 um at the sides and about 8 to 11 um at the bottom and top, so that the outline is 1.5:1 as well.
+export DIE_AREA = 0 0 2358.88 1572.6
+export CORE_AREA = 15.18 8.16 2343.70 1561.28
+export MACRO_EDGE_GAP = 20
+export MACRO_ROW_HALO_X = 4.6
+export MACRO_ROW_HALO_Y = 2.72
+export MACRO_PLACE_HALO = 4.6 2.72
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# scan
+export SCAN_CHAINS = 16
+export SCAN_NO_TAIL_PATTERN = sync
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_CLK_ROUTING_LAYER = met4
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export LAYOUT_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.0
