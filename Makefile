@@ -27,7 +27,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk W
   BUILD_DIR=$(CURDIR)/$(BUILD) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) NUM_CORES=$(NUM_CORES) $(FLOW_TOOLS) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth views floorplan place early check-floorplan picture clean
+.PHONY: synth views floorplan place early check-floorplan check-placed picture model fft-bench function ci clean
 .DELETE_ON_ERROR:
 
 # run-time SRAM views: Liberty without the 0.04 ns pin limit, LEF with gate area on every input
@@ -82,7 +82,7 @@ place: floorplan
 	DB=$(RESULTS)/3_place.odb DEF=$(BUILD)/place/placed.def $(PNR_RUN) flow/write_def.tcl
 
 early:
-	signoff run signoff/lumbini_sync.toml --early $(BUILD)/place/placed.def
+	signoff run signoff/lumbini_sync.toml --early $(BUILD)/place/placed.def --out $(BUILD)/signoff/early -j $(NUM_CORES)
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
@@ -97,3 +97,35 @@ clean:
 picture: $(SRAM_VIEWS)
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow VIEWS_DIR=$(VIEWS) DEF=$(BUILD)/place/placed.def \
 	  IMAGE=$(CURDIR)/doc/images/placed.png openroad -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies
+check-placed: $(SRAM_VIEWS)
+	@mkdir -p $(BUILD)/checks
+	DB=$(BUILD)/place/placed.odb VIEWS_DIR=$(VIEWS) SDC=constraints/lumbini_sync_func.sdc REPORT_DIR=$(BUILD)/checks \
+	  $(call CHECK_PLACED_RUN,$(BUILD)/checks/check_placed.log)
+
+# reference model self-checks, and the committed cases equal to what the generator writes now
+model:
+	python3 model/test_model.py
+	@mkdir -p $(BUILD)/cases
+	python3 model/make_cases.py --out $(BUILD)/cases > $(BUILD)/cases/make_cases.log
+	diff -r -x README.rst -x make_cases.log tests/cases $(BUILD)/cases
+
+# transform unit bench (design review O1): both forms at N = 32, 64 and 128 against the model
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+fft-bench:
+	@mkdir -p $(BUILD)/fft_bench
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(NUM_CORES) -DFUNCTIONAL -DUNIT_DELAY= \
+	  --top-module ls_fft_tb -Mdir $(BUILD)/fft_bench/obj -o sim $(CELL_MODELS)/primitives.v \
+	  $(CELL_MODELS)/sky130_fd_sc_hd.v rtl/ls_fft_pkg.sv rtl/ls_twiddle_pkg.sv rtl/ls_clock_gate.sv \
+	  rtl/ls_fft_rotator.sv rtl/ls_fft_butterfly.sv rtl/ls_fft.sv tb/ls_fft_tb.sv > $(BUILD)/fft_bench/build.log 2>&1
+	$(BUILD)/fft_bench/obj/sim +period_ns=13.333 | tee $(BUILD)/fft_bench/run.log | grep -v "^-"
+	tail -n 20 $(BUILD)/fft_bench/run.log | grep -qx "BENCH PASS"
+
+# the sign-off command's function checks on the RTL and the testbench
+FUNCTION_CHECKS ?= lock,design,bench
+function:
+	signoff run signoff/lumbini_sync.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function -j $(NUM_CORES)
+
+# continuous integration: model, benches, the flow through placement with its checks, equivalence, early sign-off
+ci: model fft-bench function synth place check-placed check-floorplan equiv early

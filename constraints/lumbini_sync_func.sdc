@@ -68,10 +68,15 @@ set_output_delay {*}$host -min 0.0 $host_outputs
 
 # scan ports (north)
 # Chain 15 holds the axil_clk registers and the other chains the clk registers.
-set_input_delay {*}$core -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+lappend core_scan_in {*}[get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+lappend core_scan_out {*}[get_ports {scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]}]
+lappend core_scan_out {*}[get_ports {scan_out[13] scan_out[14]}]
+set_input_delay {*}$core -max 10.0 $core_scan_in
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_output_delay {*}$core -max 10.0 $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
 set_input_delay {*}$host -max 10.0 [get_ports {scan_in[15]}]
 set_input_delay {*}$host -min 0.0 [get_ports {scan_in[15]}]
 set_output_delay {*}$host -max 10.0 [get_ports {scan_out[15]}]
