@@ -91,6 +91,14 @@ Serious
        frame that finds the queue full is dropped with STATUS.DROP and an interrupt.
      - bench run ``overflow`` (lost frame and drop)
 
+   * - L3b
+     - With the write winning every bank conflict and reads in order, a replay that is behind the writer
+       locks onto it once the two counts are equal modulo eight: every write cycle blocks the read, and
+       the replay runs at exactly the input rate, so the backlog of a stall never clears while samples
+       arrive. Found by the bench's stall run after the first RTL.
+     - The read wins a bank conflict and the write follows one cycle later from a one-entry buffer.
+     - bench run ``stalls`` (read slots after stalls of 1,000 cycles)
+
 Minor
 -----
 

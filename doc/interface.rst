@@ -128,9 +128,10 @@ Reference table port 0
   happen, because the register file handles one request at a time.
 
 Ring bank port 0
-  The sample write and a replay read can target the same bank in one cycle. The write always wins and the
-  read is issued in a later cycle, so no sample is ever dropped. A read and a write of the same word cannot
-  meet, because a read is issued only for a count below the write count and above it minus 4,096.
+  The sample write and a replay read can target the same bank in one cycle. The read goes first and the
+  write follows in the next cycle, so neither is dropped and reads never wait for writes. A read and a write
+  of the same word cannot meet, because a read is issued only for a sample already written and not yet
+  overwritten.
 
 Register file between the two clocks
   The front end holds one request at a time, so the register file sees accesses in the order the front end

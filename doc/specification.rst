@@ -193,8 +193,11 @@ instance                    macro                                 use
 
 A ring word is the replay word: I in bits [15:0] and Q in bits [31:16], each sign-extended from 12 bits. Only
 port 0 of each bank is used. Each accepted sample is written to its bank in the cycle after it is accepted,
-and a replay read may use any cycle in which its bank is not being written. Port 1 is disabled (csb1 high,
-clk1 and addr1 tied) and wmask0 is tied high.
+unless a replay read of the same bank is issued in that cycle. The read then goes first, and the write
+follows in the next cycle from a one-entry buffer; the next read, if any, is to the next bank, so the write
+never waits longer. A sample can be read once its write is done. Reads therefore never wait for writes, and
+the replay catches up with the write pointer after a stall at up to one sample a cycle. Port 1 is disabled
+(csb1 high, clk1 and addr1 tied) and wmask0 is tied high.
 
 The reference table holds R at entry i for bin bitrev(i), i = 0 to N - 1, so that the table is read in the
 order in which the forward FFT delivers its bins. Port 1 reads the up-chirp spectrum (word i) and port 0 the
@@ -212,7 +215,7 @@ Ring and replay
 
 The ring holds the last 4,096 samples. The write count w is the sample count of the next sample to be
 written. The head frame of the queue is replayed from its start F: a read of count r is issued only when
-r < w (by signed 16-bit difference), and at most one read is issued per cycle. Beats leave on ``m_axis`` in
+sample r has been written (r < w by signed 16-bit difference), and at most one read is issued per cycle. Beats leave on ``m_axis`` in
 order, with ``m_axis_tuser[0]`` on the first beat, ``m_axis_tlast`` on the last, and the frame's tag on
 ``m_axis_tuser[5:2]``. The next frame starts after the last beat of the previous one.
 
@@ -364,6 +367,55 @@ supply rings. Static IR drop must stay within 2% per rail at the workload's powe
 active, since the interleaved ring reaches each bank in turn, and 8 mW is added to each on top of its Liberty
 power, so the figure is an upper bound and, resting on the typical-only SRAM model, an estimate.
 
+Floorplan
+---------
+
+The nine macros take two thirds of the core, so the logic lives in the channels between them. They are
+placed in a three-by-three grid, found by their master names. The reference table is in the centre with
+channels on all four sides, so that each of its address inverters can sit where its pin lies. The ring banks
+take the eight outer places, each turned so that its port 0 data and address edges face the nearest
+channel crossing and its port 1 pins face the core edge. The outer banks stand about 20 µm inside the core
+edge, which leaves rows for taps and for the ties of those port 1 pins.
+
+Utilization is the standard-cell area, taps included and fill excluded, over the core area less the
+macros, measured right after the scan flops are swapped in and before placement and repair. The macros take
+2,467,020 µm² (eight banks of 683.10 × 416.54 µm and the table of 479.78 × 397.50 µm). At the first
+synthesis with N = 32 the cells and taps took 516,351 µm², so 45% needs 1,147,447 µm² of placeable area and
+a core of 3,614,467 µm². At 1.5:1 on the site grid (0.46 µm) and the row grid (2.72 µm) the core is
+2,328.52 × 1,553.12 µm, and the die adds 15.18 µm at the sides, 8.16 µm at the bottom and 11.32 µm at the
+top:
+
+=============================== ====================================================
+outline                         value
+=============================== ====================================================
+die                             2,358.88 × 1,572.60 µm (3,709,575 µm², 1.5:1)
+core                            (15.18, 8.16) to (2,343.70, 1,561.28) µm
+bank columns (x)                35.42, 837.66, 1,640.36 µm
+bank rows (y)                   29.92, 576.64, 1,123.36 µm
+reference table                 (939.32, 584.80) µm
+vertical channels               119.1 and 119.6 µm wide
+horizontal channels             130.2 µm wide
+channels around the table       221 µm east and west, 138 and 141 µm south and north
+=============================== ====================================================
+
+Every channel is wider than the 60 µm that the SRAMs need between them. The sample input sits in the west
+channel near the west pins, together with the block buffer and the forward transform. The spectral
+multipliers sit at the reference table, the up-chirp branch runs along the north channel and the down-chirp
+branch along the south one, and the estimator, replay and output registers sit in the east channel. The
+register file and the AXI4-Lite front end sit at the south mouth of a vertical channel. Pins lie only at
+channel mouths, never behind a macro: the sample input on the west edge, the replay stream and estimates on
+the east edge, AXI4-Lite, ``axil_clk``, ``axil_rst_n`` and ``irq`` on the south edge, and ``clk``, ``rst_n``
+and the scan ports on the north edge. The outline is frozen with the RTL and then joins the limits.
+
+Power grid
+----------
+
+The grid has met1 rails under every row, met4 vertical straps of 1.6 µm at a 27.14 µm pitch, and met5
+horizontal straps of 1.6 µm at a 27.2 µm pitch over the whole die, including the macros, whose met4 supply
+rings join the met5 straps that cross them. The block's supply pins are its met5 straps. The chip's grid
+feeds the block at both ends of every met5 strap, on the west and east edges of the die, and the static IR
+drop is computed with those feed points.
+
 Latency
 -------
 
@@ -409,20 +461,22 @@ before the largest metric, the window closes earlier and the latency is shorter.
 Size
 ----
 
-The first synthesis counted the cells at each length, with the registers kept as written:
+Synthesis counted the cells at each length, with the registers kept as written:
 
 ========== ======== ============ ==================
 FFT_LEN    cells    registers    area (µm², macros
                                  included)
 ========== ======== ============ ==================
-32         38,701   9,139        2,901,692
-64         46,267   13,639       3,016,415
-128        66,679   23,296       3,298,057
+32         40,348   9,571        2,917,638
+64         47,919   14,087       3,030,800
+128        69,780   23,932       3,324,015
 ========== ======== ============ ==================
 
-N = 32 comes nearest the planned 37,000 cells and was chosen. Its cost is detection gain: the preamble halves
-are 17 samples, and a matched preamble reaches about 2,200 on the THRESHOLD scale (metric·65,536/E) where its
-peak falls on an output, but only about 1,000 where it falls half a sample between two. Noise alone reaches
-1,070 to 1,110 once in 10,000 outputs. At the reset THRESHOLD of 0x0480 (1,152), noise crosses about once in
-26,000 outputs per branch, and a preamble whose peak lies more than about 0.35 sample from an output is not
-detected. At N = 64 both were met with a clear gap (preambles above 825, noise below 550 once in 10,000).
+N = 32 comes nearest the planned 37,000 cells and was chosen (the first synthesis, before the multipliers
+were split over their two stages, gave 38,701, 46,267 and 66,679 and the same choice). Its cost is detection
+gain: the preamble halves are 17 samples, and a matched preamble reaches about 2,200 on the THRESHOLD scale
+(metric·65,536/E) where its peak falls on an output, but only about 1,000 where it falls half a sample
+between two. Noise alone reaches 1,070 to 1,110 once in 10,000 outputs. At the reset THRESHOLD of 0x0480
+(1,152), noise crosses about once in 26,000 outputs per branch, and a preamble whose peak lies more than
+about 0.35 sample from an output is not detected. At N = 64 both were met with a clear gap (preambles above
+825, noise below 550 once in 10,000).
