@@ -195,7 +195,9 @@ A ring word is the replay word: I in bits [15:0] and Q in bits [31:16], each sig
 port 0 of each bank is used. Each accepted sample is written to its bank in the cycle after it is accepted,
 unless a replay read of the same bank is issued in that cycle. The read then goes first, and the write
 follows in the next cycle from a one-entry buffer; the next read, if any, is to the next bank, so the write
-never waits longer. A sample can be read once its write is done. Reads therefore never wait for writes, and
+never waits longer. Because a new frame's first read could fall on the bank of a waiting write, the replay
+leaves one cycle without a read after a frame's last read. A sample can be read once its write has been
+issued to its bank. Reads therefore never wait for writes, and
 the replay catches up with the write pointer after a stall at up to one sample a cycle. Port 1 is disabled
 (csb1 high, clk1 and addr1 tied) and wmask0 is tied high.
 
