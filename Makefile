@@ -27,7 +27,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk W
   BUILD_DIR=$(CURDIR)/$(BUILD) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) NUM_CORES=$(NUM_CORES) $(FLOW_TOOLS) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth views floorplan place early check-floorplan check-placed picture model fft-bench function ci clean
+.PHONY: synth views floorplan place early check-floorplan check-placed picture model fft-bench function ci equiv clean
 .DELETE_ON_ERROR:
 
 # run-time SRAM views: Liberty without the 0.04 ns pin limit, LEF with gate area on every input
@@ -63,7 +63,7 @@ $(RESULTS)/1_2_yosys.sdc: $(CONSTRAINTS)
 stale = for input in $(2); do [ ! -e $(RESULTS)/$(1) ] || [ $$input -ot $(RESULTS)/$(1) ] || rm -f $(RESULTS)/$(1); done
 
 floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(SRAM_VIEWS)
-	$(call stale,2_1_floorplan.odb,flow/config.mk flow/grid.tcl flow/pins.tcl flow/scan_swap.tcl)
+	$(call stale,2_1_floorplan.odb,flow/config.mk flow/grid.tcl flow/pins.tcl flow/scan_swap.tcl flow/address_inverters.tcl flow/address_inverters_keep.tcl)
 	$(call stale,2_2_floorplan_macro.odb,flow/grid.tcl flow/macros.tcl)
 	$(call stale,2_3_floorplan_tapcell.odb,flow/tapcell.tcl)
 	$(call stale,2_4_floorplan_pdn.odb,flow/pdn.tcl)
@@ -74,6 +74,7 @@ floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(SRAM_VIEWS)
 
 place: floorplan
 	$(call stale,3_1_place_gp_skip_io.odb,flow/scan_stitch.tcl)
+	$(call stale,3_3_place_gp.odb,flow/address_inverters_place.tcl)
 	$(FLOW) place
 	@mkdir -p $(BUILD)/place
 	cp $(RESULTS)/3_3_place_gp.odb $(BUILD)/place/global.odb
@@ -89,6 +90,16 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 check-floorplan: $(SRAM_VIEWS)
 	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(BUILD)/floorplan/floorplan.def \
 	  --placed $(BUILD)/place/placed.def --lef $(PLATFORM_LEF) $(foreach sram,$(SRAMS),--lef $(VIEWS)/$(sram).lef)
+
+# gate netlist of the placed design, with the scan chains stitched
+$(BUILD)/equiv/placed.v: $(BUILD)/place/placed.odb
+	@mkdir -p $(dir $@)
+	DB=$< NETLIST=$@ $(PNR_RUN) flow/write_netlist.tcl > $(BUILD)/equiv/write_netlist.log 2>&1 || \
+	  (cat $(BUILD)/equiv/write_netlist.log; exit 1)
+
+# equivalence of the placed netlist with the RTL
+equiv: $(EQUIV_NETLIST) $(SRAM_VIEWS)
+	$(EQUIV_RUN)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/synth_fft* $(BUILD)/views $(BUILD)/flow $(BUILD)/floorplan $(BUILD)/place

@@ -36,6 +36,8 @@ export MACRO_EDGE_GAP = 20
 export MACRO_ROW_HALO_X = 4.6
 export MACRO_ROW_HALO_Y = 2.72
 export MACRO_PLACE_HALO = 4.6 2.72
+# The address inverters are kept before the floorplan's first repair, which would otherwise resize them.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/address_inverters_keep.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -46,6 +48,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export SCAN_CHAINS = 16
 export SCAN_NO_TAIL_PATTERN = sync
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/address_inverters_place.tcl
+# the address inverters stand just outside the macros' halo
+export ADDRESS_INVERTER_HALO = $(MACRO_PLACE_HALO)
 
 # placement
 export PLACE_DENSITY = 0.55

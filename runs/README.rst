@@ -1,0 +1,82 @@
+Runs
+====
+
+Each row is one run of the flow or of a trial. A run whose inputs were not yet committed names the commit
+that first held the same RTL and constraints, or says that none did. Slack is at ss_100C_1v60 with the
+long-life grade in force, from the placed database with estimated wires and ideal clocks, unless the stage
+says otherwise. Records of the runs that decided something are beside this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 14 9 9 8 8 6 12 16
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - decided
+   * - r01
+     - none (first assembly)
+     - synthesis at N = 32, 64, 128
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 38,701 / 46,267 / 66,679 cells
+     - FFT_LEN = 32 (``r01_r04_lengths.rst``)
+   * - r02
+     - none (first assembly)
+     - detailed placement
+     - -15.52 (-1.60 register to register)
+     - -4,310
+     - not timed
+     - 0.10 (global placement)
+     - -
+     - 35.4% utilization
+     - constraints fixed, products split (``r02_r03_placement.rst``)
+   * - r03
+     - 9c94f94 RTL without its counter and phase changes
+     - detailed placement
+     - +0.34
+     - 0
+     - not timed
+     - not recorded
+     - -
+     - 46.1% utilization, 40,354 cells
+     - placed timing met at the slow corner
+   * - r04
+     - 634fb27
+     - synthesis at N = 32, 64, 128
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 40,348 / 47,919 / 69,780 cells
+     - N = 32 confirmed
+   * - r05
+     - 634fb27 RTL, flow as in r06
+     - detailed placement
+     - +0.15
+     - 0
+     - not timed
+     - not recorded
+     - -
+     - 46.1% utilization
+     - address inverters fixed at their pins (``r05_r06_placement.rst``)
+   * - r06
+     - 7464120 RTL, flow of the commit after it
+     - detailed placement
+     - -0.20
+     - -0.46
+     - not timed
+     - not recorded
+     - -
+     - 46.3% utilization, 40,273 cells
+     - placed timing within 5% of the period; replay change timed

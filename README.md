@@ -10,31 +10,37 @@ trunks on met3 and met4 at twice the minimum width).
 
 ![placed design](doc/images/placed.png)
 
-The placed design (run r05): ring banks in the outer places of a three-by-three grid, the reference table in
+The placed design (run r06): ring banks in the outer places of a three-by-three grid, the reference table in
 the centre, logic in the channels, met4 straps of the power grid.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cells (estimate) | about 37,000 | 40,348 at N = 32 | r04, 634fb27 |
-| throughput | 2.0 cycles a sample, no input stall | not yet measured: the workload run does not pass | - |
-| latency, last preamble sample to `est_valid` | 520 cycles | 133 derived (specification, Latency); not yet measured | - |
-| setup at ss_100C_1v60, placed, ideal clocks | slack ≥ 0 (within 5% of the period at placement) | see runs/README.rst | r05 |
-| utilization after the scan swap | 45% | 46.1% | r03 |
-| scan chains | 16, one for `axil_clk` | 16 (15 of 630 or 631, one of 115) | r03 |
+| cells (estimate) | about 37,000 | 40,273 at N = 32 | r06, 7464120 |
+| throughput | 2.0 cycles a sample | 2 (`bench_cycles_per_sample`) | bench workload, 7464120 |
+| input stalls | 0 | 0 (`bench_input_stalls`) | bench workload, 7464120 |
+| latency, last preamble sample to `est_valid` | 520 cycles | 125 (`bench_latency_cycles`), 133 derived with the largest carrier shift | bench, 7464120 |
+| setup at ss_100C_1v60, placed, ideal clocks | within 5% of the period (-0.67 ns) at placement | -0.20 ns (TNS -0.46 ns) | r06, 7464120 |
+| utilization after the scan swap | 45% | 46.3% | r06 |
+| scan chains | 16, one for `axil_clk` | 16 (632 or 633 flops, and 115 on `axil_clk`) | r06 |
+| SRAM address pin transition at ss | 0.04 ns | 0.130 ns worst, 87 of 88 over | r06 (open) |
 | clock insertion delay | ≤ 3.5 ns, mean 3.0 ± 0.25 ns | no clock tree yet | - |
 | static IR drop | ≤ 2% per rail | no analysis yet | - |
-| sign-off | SIGNOFF PASS | not signed off: see signoff/pending | - |
+| sign-off | SIGNOFF PASS | not signed off: see `signoff/pending` | - |
+
+The bench figures are those of the sign-off command's bench check (`signoff run signoff/lumbini_sync.toml
+--only bench,mutants`), in which all nine runs passed and the mutant bars were met with five survivors.
 
 ## Status
 
-Closed: the specification, reference model and cases, the RTL of every unit at `FFT_LEN` = 32, the FFT unit
-bench (both forms at N = 32, 64 and 128 against the model), constraints by mode with the long-life grade, and
-the flow through detailed placement on the designed floorplan with scan stitched.
+Closed: the specification, reference model and cases, the RTL of every unit at `FFT_LEN` = 32, the top-level
+testbench (all nine runs pass) and the FFT unit bench (both forms at N = 32, 64 and 128 against the model),
+constraints by mode with the long-life grade, and the flow through detailed placement on the designed
+floorplan with scan stitched and placed setup within 5% of the period.
 
-Open: the top-level testbench does not pass yet, so mutants are not in CI; no clock tree, routing or GDS
-exists yet, and no whole sign-off run has been made. Every open item is listed in `signoff/pending`.
+Open: the SRAM address pins' transition at the slow corner, the five surviving mutants, and everything from
+the clock tree on (tree, routing, GDS, a whole sign-off run). Every open item is listed in `signoff/pending`.
 
 ## Layout of the repository
 
