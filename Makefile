@@ -134,7 +134,7 @@ fft-bench:
 	tail -n 20 $(BUILD)/fft_bench/run.log | grep -qx "BENCH PASS"
 
 # the sign-off command's function checks on the RTL and the testbench
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 function:
 	signoff run signoff/lumbini_sync.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function -j $(NUM_CORES)
 
