@@ -29,7 +29,10 @@ link_design lumbini_sync
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__sdlclkp_4" *]
 
 read_sdc -read_dir /opt/signoff constraints/lumbini_sync_func.sdc
-synthesize -effort medium
+# inner stages guide the equivalence check and leave the netlist as it is
+set stages {}
+if {[info exists ::env(SYNTH_STAGES)]} { set stages [list -stages $::env(SYNTH_STAGES)] }
+synthesize -effort medium {*}$stages
 report_design_area
 report_cell_usage
 report_checks -path_count 5

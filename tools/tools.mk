@@ -10,3 +10,14 @@ FLOW_TOOLS = OPENROAD_EXE=$(PNR_TOOL)
 # placed-design checks: the script's own failures, and any name in the constraints that matches nothing
 CHECK_PLACED_RUN = $(PNR_RUN) flow/check_placed.tcl > $(1) 2>&1 || { tail -20 $(1); exit 1; }; \
   if grep -E "\[WARNING STA-[0-9]+\] .* not found" $(1); then echo "constraints name objects that do not exist"; exit 1; fi
+
+# equivalence of a netlist with the RTL, by default the placed one
+EQUIV_NETLIST ?= $(BUILD)/equiv/placed.v
+EQUIV_RUN = $(MAKE) --no-print-directory -f tools/equiv.mk BUILD=$(BUILD) VIEWS=$(VIEWS) SRAMS="$(SRAMS)" \
+  RTL="$(RTL)" NETLIST=$(EQUIV_NETLIST) check
+
+# simulation of a file list: the bench's top, the log, and a seed for a random two-state start instead of X
+SIM_TOOL ?= poppy
+FOUR_STATE_RUN = timeout 900 $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 --threads 1 --build-threads 1 \
+  -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps $(if $(4),+random_start --two-state=random:$(4) \
+  --two-state-module lumbini_sync) > $(3) 2>&1 || { grep -v -e "warning" -e "^control " $(3) | tail -20; exit 1; }
