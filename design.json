@@ -60,12 +60,12 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=resets +case=silence_after +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=detect +case=silence_after +case2=strong_after",
+      "+test=detect +case=silence_after +case2=strong_after +case3=half_sample",
       "+test=restart +case=echo",
       "+test=stalls +case=back_to_back",
       "+test=overflow +case=back_to_back",
       "+test=detect +case=noise_cross +case2=echo",
-      "+test=detect +case=wrap",
+      "+test=detect +case=wrap +case2=pairing_edges",
       "+test=latency +case=block_positions"
     ]
   },

@@ -31,7 +31,7 @@ Serious
        crossed at noise lags, one followed by strong data was missed.
      - The energy of each sample's window is kept in an energy queue shared by both branches and read with
        the correlation output of the same window.
-     - bench run ``review`` (cases ``silence_after`` and ``strong_after``)
+     - bench run ``detect`` (cases ``silence_after``, ``strong_after`` and ``half_sample``)
    * - L1
      - An asynchronously asserted reset cleared registers feeding the other clock domain at an untimed
        instant, so a register write in flight could land mangled.
@@ -45,23 +45,25 @@ Serious
        lines could raise a false detection.
      - Disable takes effect at a block boundary and sets STATUS.IDLE once the reads have stopped; table
        accesses before that get SLVERR; a restart ignores the outputs of its first two blocks.
-     - bench run ``control`` (table write in the first cycle after disable, access while enabled, restart)
+     - bench run ``restart`` (table write in the first cycle after disable, access while enabled, restart,
+       STATUS.IDLE within its bounds)
    * - L3
      - Back-to-back frames could be detected while the previous frame was still replayed, and read slots
        lost under back-pressure were never recovered.
      - A two-entry frame queue, banks interleaved on the low count bits, and replay reads in any cycle whose
        bank is not being written, up to one a cycle.
-     - bench runs ``review`` (case ``back_to_back``) and ``overflow`` (stalls of 1,000 slots, overflow)
+     - bench runs ``stalls`` (case ``back_to_back``, stalls of 1,000 cycles) and ``overflow``
    * - L4
      - A lone noise crossing in one branch was paired with an unrelated peak thousands of samples away,
        giving a nonsense carrier estimate and replaying stale data.
      - A down-chirp peak pairs only within S ± D of the stored up-chirp peak; unpaired peaks are counted.
-     - bench run ``review`` (case ``noise_cross``)
+     - bench run ``detect`` (case ``noise_cross``); case ``pairing_edges`` (down-chirp peaks just outside
+       S ± D)
    * - L5
      - Timing as the plain mean of two ring addresses failed across the wrap, starting the replay 2,048
        samples off.
      - Timing and spacing in modular arithmetic on 16-bit sample counts, extended to 16.8 fixed point.
-     - bench run ``wrap``
+     - bench run ``detect`` (case ``wrap``)
    * - B1
      - The SRAM address pins allow 0.04 ns of transition, which no buffer meets at ss, and a bus shared by
        eight banks cannot meet at all.
@@ -73,23 +75,23 @@ Serious
        neighbours, built to 3.5 ns, miss setup on the sample input by 1.2 ns.
      - A target mean insertion delay with a tolerance at both corners, included in the port budgets
        (Clock and power).
-     - not built yet: check of the routed database (insertion delay report)
+     - not built yet: the insertion delay report on the routed database
    * - C2
      - A later, weaker up-chirp echo replaced the stored up-chirp peak, so the frame started at the echo.
      - A newer up-chirp peak replaces an unpaired one only if its metric is larger; the stored peak expires
        after S + D + 32 output positions.
-     - bench run ``review`` (case ``echo``)
+     - bench run ``detect`` (case ``echo``)
    * - C3
      - Estimates left with their frame through the replay queue, so under back-pressure they came long after
        the 520-cycle limit.
      - The ``est_`` ports are driven by the estimator as soon as an estimate is formed, with a tag that the
        frame carries on ``m_axis_tuser``.
-     - bench run ``overflow`` (estimate latency while the replay is stalled)
+     - bench run ``overflow`` (the latency of every estimate, formed while the replay is held)
    * - C4
      - A queued frame could be overwritten before its first beat, and a full queue had no rule.
      - Queued frames are checked for overwriting and sent as one beat marked first, last and cut short; a
        frame that finds the queue full is dropped with STATUS.DROP and an interrupt.
-     - bench run ``overflow`` (lost frame and drop)
+     - bench run ``overflow`` (lost frame, cut beat and drop)
 
    * - L3b
      - With the write winning every bank conflict and reads in order, a replay that is behind the writer

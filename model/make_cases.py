@@ -29,20 +29,27 @@ def chirp(t, direction):
     return np.exp(1j * phase * direction)
 
 
+# gap is the number of samples between the end of the up-chirp and the start of the down-chirp, 0 in a
+# preamble; a negative gap overlaps the two
 @dataclass
 class Planted:
     start: int
     delay: float
     offset: float
     detect: bool = True
+    gap: int = 0
 
     @property
     def up_peak(self):
         return self.start + CHIRP - 1 + self.delay + self.offset
 
     @property
+    def down_peak(self):
+        return self.start + 2 * CHIRP + self.gap - 1 + self.delay - self.offset
+
+    @property
     def last(self):
-        return self.start + 2 * CHIRP - 1
+        return max(self.start + CHIRP, self.start + 2 * CHIRP + self.gap) - 1
 
 
 @dataclass
@@ -70,16 +77,18 @@ class Stream:
         self.signal[start:start + count] += values
 
     # both peaks stay within a quarter sample of an output, because a peak near a half sample falls
-    # below the threshold at N = 32
-    def preamble(self, start, delay=0.0, offset=0.0, amplitude=AMPLITUDE, detect=True):
-        for peak in (delay + offset, delay - offset):
-            assert abs(peak - round(peak)) <= 0.25, f"preamble at {start} peaks between two outputs"
-        n = np.arange(2 * CHIRP)
-        t = n - delay
-        values = np.where(n < CHIRP, chirp(t, 1), chirp(t - CHIRP, -1))
-        values = amplitude * values * np.exp(2j * np.pi * offset * n / CHIRP)
-        self.signal[start:start + 2 * CHIRP] += values
-        self.planted.append(Planted(start, delay, offset, detect))
+    # below the threshold 0x0480 at N = 32; only a case with a lower threshold may place them between
+    def preamble(self, start, delay=0.0, offset=0.0, amplitude=AMPLITUDE, detect=True, gap=0, between=False):
+        if not between:
+            for peak in (delay + offset, delay - offset):
+                assert abs(peak - round(peak)) <= 0.25, f"preamble at {start} peaks between two outputs"
+        n = np.arange(CHIRP)
+        carrier = np.exp(2j * np.pi * offset * n / CHIRP)
+        self.signal[start:start + CHIRP] += amplitude * chirp(n - delay, 1) * carrier
+        down = start + CHIRP + gap
+        carrier = np.exp(2j * np.pi * offset * (n + CHIRP + gap) / CHIRP)
+        self.signal[down:down + CHIRP] += amplitude * chirp(n - delay, -1) * carrier
+        self.planted.append(Planted(start, delay, offset, detect, gap))
 
     def samples(self):
         i12 = np.clip(np.rint(16 * self.signal.real), -2048, 2047).astype(np.int64)
@@ -95,6 +104,8 @@ class Case:
     enable_count: int = 0
     unpaired: tuple = None
     block_positions: list = None
+    extra_check: object = None
+    expected_notes: list = field(default_factory=list)
 
 
 def config(**changes):
@@ -207,7 +218,90 @@ def block_positions():
                 block_positions=list(range(HALF, LENGTH)))
 
 
-CASES = [workload, silence_after, strong_after, noise_cross, wrap, echo, back_to_back, block_positions]
+# An up-chirp and a down-chirp whose peaks lie S + D + k and S - D - k apart (k = 0 to 8), so only k = 0 pairs.
+# Every down-chirp peak closes while its up-chirp peak is stored. Beyond k = 8 the down-chirp peak would close
+# within 16 outputs of the expiry, whose order against the peak the specification does not tie to one output.
+# At S - D the down-chirp peak has a negative fraction, so its P[23:8] lies S - D - 1 away and only n0 pairs it.
+PAIRING_STEP = 110
+
+
+def pairing_edges():
+    shift = DEFAULTS["shift_max"]
+    gaps = [shift + k for k in range(9)] + [-shift - k for k in range(9)]
+    stream = Stream(200 + PAIRING_STEP * len(gaps) + 400, 119)
+    stream.noise(0, stream.length, 3)
+    for number, gap in enumerate(gaps):
+        stream.preamble(200 + PAIRING_STEP * number, 0.0, 0.0, amplitude=60, detect=abs(gap) <= shift, gap=gap)
+    return Case("pairing_edges", stream, config(frame_length=0x3F), unpaired=(16, 16), extra_check=check_pairing,
+                expected_notes=["depends on the integer position"])
+
+
+def check_pairing(case, result):
+    problems = []
+    cfg = case.config
+    above = 0
+    below = 0
+    for planted in case.stream.planted:
+        up = int(round(planted.up_peak)) % (1 << 16)
+        down = int(round(planted.down_peak)) % (1 << 16)
+        distance = (down - up) % (1 << 16)
+        if distance != (cfg.spacing + planted.gap) % (1 << 16):
+            problems.append(f"peaks at {up} and {down} are not {cfg.spacing + planted.gap} apart")
+        stored = None
+        outcome = None
+        compared = None
+        for event in result.events:
+            kind = event[0]
+            if kind in ("pair", "unpaired_down") and event[-1].position == down:
+                outcome = kind
+                compared = stored
+            if kind in ("store", "replace"):
+                stored = event[-1]
+            elif kind in ("pair", "expire"):
+                stored = None
+        if outcome is None:
+            problems.append(f"no down-chirp peak at {down}")
+            continue
+        inside = abs(planted.gap) <= cfg.shift_max
+        if outcome != ("pair" if inside else "unpaired_down"):
+            problems.append(f"down-chirp peak {distance} after the up-chirp peak: {outcome}")
+        if compared is not None and compared.position == up:
+            if planted.gap > cfg.shift_max:
+                above += 1
+            elif planted.gap < -cfg.shift_max:
+                below += 1
+        else:
+            problems.append(f"down-chirp peak {distance} after the up-chirp peak met no stored up-chirp peak")
+    if (above, below) != (8, 8):
+        problems.append(f"{above} above and {below} below the range of 8 down-chirp peaks met their up-chirp peak")
+    print(f"  pairing_edges: {above} peaks above the range and {below} below it met a stored up-chirp peak")
+    return problems
+
+
+# Peaks within a hundredth of a sample of the middle between two outputs, where the fraction comes near its
+# limit of 128/256 on both sides. Only a low threshold detects them at N = 32, so the background is silent.
+def half_sample():
+    stream = Stream(1600, 120)
+    for number, (delay, offset) in enumerate(((0.4975, 0.0), (0.4985, 0.0), (0.4995, 0.0), (0.5, 0.0),
+                                              (0.0, -0.5), (0.497, 0.0))):
+        stream.preamble(200 + 170 * number, delay, offset, between=True)
+    return Case("half_sample", stream, config(threshold=0x0300, frame_length=0x7F), unpaired=(0, 0),
+                extra_check=check_half_sample)
+
+
+def check_half_sample(case, result):
+    fractions = sorted(peak.fraction for peak in result.peaks)
+    print(f"  half_sample: fractions {fractions}")
+    problems = []
+    if fractions[0] > -125 or fractions[-1] < 125:
+        problems.append("the fraction does not come within 3/256 of both limits")
+    if sum(1 for fraction in fractions if abs(fraction) >= 118) < 10:
+        problems.append("fewer than ten fractions of 118/256 or more")
+    return problems
+
+
+CASES = [workload, silence_after, strong_after, noise_cross, wrap, echo, back_to_back, block_positions,
+         pairing_edges, half_sample]
 
 
 # checks on a case
@@ -226,7 +320,9 @@ def match(estimate, planted):
 
 def check(case, result, shorter):
     stream = case.stream
-    problems = list(result.notes)
+    problems = [note for note in result.notes if not any(text in note for text in case.expected_notes)]
+    if any(not any(text in note for note in result.notes) for text in case.expected_notes):
+        problems.append(f"none of the model's notes says {case.expected_notes}")
     if result.open_windows:
         problems.append(f"search open at the end: {result.open_windows}")
     key = [(e.timing, e.cfo, e.metric, e.tag) for e in result.estimates]
@@ -242,20 +338,21 @@ def check(case, result, shorter):
             continue
         found[number] = found.get(number, 0) + 1
         planted = stream.planted[number]
-        expected_timing = planted.start + 1.5 * CHIRP - 1 + planted.delay
+        expected_timing = planted.start + 1.5 * CHIRP - 1 + planted.delay + planted.gap / 2
         timing = unwrap(estimate.timing >> 8, int(expected_timing)) + (estimate.timing & 0xFF) / 256
         if abs(timing - expected_timing) > 1.0:
             problems.append(f"timing {timing:.2f} against {expected_timing:.2f}")
-        if abs(estimate.cfo / 256 + planted.offset) > 1.0:
-            problems.append(f"carrier {estimate.cfo / 256:.2f} against {-planted.offset:.2f}")
-        expected_start = planted.start + 2 * CHIRP + planted.delay
+        expected_cfo = planted.gap / 2 - planted.offset
+        if abs(estimate.cfo / 256 - expected_cfo) > 1.0:
+            problems.append(f"carrier {estimate.cfo / 256:.2f} against {expected_cfo:.2f}")
+        expected_start = planted.start + 2 * CHIRP + planted.delay + planted.gap / 2
         frame_start = unwrap(estimate.frame_start, int(expected_start))
         if abs(frame_start - expected_start) > 1.0:
             problems.append(f"frame start {frame_start} against {expected_start:.2f}")
         if stream.length < planted.last + 1 + case.config.frame_length + 1 + 64:
             problems.append("stream ends before the frame is written")
     for number, planted in enumerate(stream.planted):
-        if planted.detect and found.get(number, 0) != 1:
+        if found.get(number, 0) != (1 if planted.detect else 0):
             problems.append(f"preamble at {planted.start} found {found.get(number, 0)} times")
     if case.block_positions is not None:
         ends = [planted.last % HALF + HALF for planted in stream.planted]
@@ -263,6 +360,8 @@ def check(case, result, shorter):
             problems.append(f"preambles end at block positions {ends}, expected {case.block_positions}")
     if case.unpaired is not None and case.unpaired != (result.unpaired_up, result.unpaired_down):
         problems.append(f"unpaired {result.unpaired_up}/{result.unpaired_down}, expected {case.unpaired}")
+    if case.extra_check is not None:
+        problems.extend(case.extra_check(case, result))
     return problems, found
 
 

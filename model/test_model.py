@@ -168,6 +168,24 @@ class Datapath(unittest.TestCase):
         self.assertEqual([(e.up.position, e.down.position) for e in estimates], [(50, 50 + SPACING)])
         self.assertEqual(stored.position, 50 + SPACING)
 
+    def test_fraction_limits(self):
+        self.assertEqual(model.interpolate(100, 200, 200), (128, 100))
+        self.assertEqual(model.interpolate(200, 200, 100), (-128, 100))
+        self.assertEqual(model.interpolate(0, 200, 199), (126, 201))
+        self.assertEqual(model.interpolate(300, 200, 100), (0, 0))
+        self.assertEqual(model.interpolate(100, 200, 350), (0, -50))
+
+    def test_pairing_range_edges(self):
+        config = model.Config()
+        low = config.spacing - config.shift_max
+        high = config.spacing + config.shift_max
+        self.assertTrue(model.in_range(low, config))
+        self.assertTrue(model.in_range(high, config))
+        self.assertFalse(model.in_range(low - 1, config))
+        self.assertFalse(model.in_range(high + 1, config))
+        self.assertFalse(model.in_range(high + 32, config))
+        self.assertTrue(model.in_range(low - 65536, config))
+
     def test_wrapped_estimate(self):
         config = model.Config()
         up = peak("up", 65520, 800, 40)
