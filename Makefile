@@ -27,7 +27,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk W
   BUILD_DIR=$(CURDIR)/$(BUILD) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) NUM_CORES=$(NUM_CORES) $(FLOW_TOOLS) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth views floorplan place early check-floorplan check-placed picture model fft-bench function ci equiv clean
+.PHONY: synth views floorplan place cts route final early check-floorplan check-placed picture model fft-bench function ci equiv clean
 .DELETE_ON_ERROR:
 
 # run-time SRAM views: Liberty without the 0.04 ns pin limit, LEF with gate area on every input
@@ -82,6 +82,30 @@ place: floorplan
 	DB=$(RESULTS)/3_3_place_gp.odb DEF=$(BUILD)/place/global.def $(PNR_RUN) flow/write_def.tcl
 	DB=$(RESULTS)/3_place.odb DEF=$(BUILD)/place/placed.def $(PNR_RUN) flow/write_def.tcl
 
+# Each stage is made again when its own scripts are newer than its result, and the flow then redoes the
+# stages after it.
+cts: place
+	$(call stale,4_1_cts.odb,flow/clock_tree.tcl flow/post_cts.tcl constraints/long_life_grade.tcl constraints/lumbini_sync_func.sdc)
+	$(FLOW) cts
+	@mkdir -p $(BUILD)/cts
+	cp $(RESULTS)/4_cts.odb $(BUILD)/cts/cts.odb
+
+route: cts
+	$(call stale,5_1_grt.odb,flow/global_route.tcl flow/antennas.tcl)
+	$(FLOW) route
+	@mkdir -p $(BUILD)/route
+	cp $(RESULTS)/5_1_grt.odb $(BUILD)/route/global.odb
+	cp $(RESULTS)/5_route.odb $(BUILD)/route/routed.odb
+
+# routed DEF, netlist and GDS, with the top cell's pin shapes also on the drawing datatype
+final: route
+	$(FLOW) finish
+	@mkdir -p $(BUILD)/final
+	cp $(RESULTS)/6_final.odb $(BUILD)/final/lumbini_sync.odb
+	cp $(RESULTS)/6_final.def $(BUILD)/final/lumbini_sync.def
+	cp $(RESULTS)/6_final.v $(BUILD)/final/lumbini_sync.v
+	$(PYTHON_EXE) flow/gds_pins.py $(RESULTS)/6_final.gds $(BUILD)/final/lumbini_sync.gds
+
 early:
 	signoff run signoff/lumbini_sync.toml --early $(BUILD)/place/placed.def --out $(BUILD)/signoff/early -j $(NUM_CORES)
 
@@ -134,7 +158,7 @@ fft-bench:
 	tail -n 20 $(BUILD)/fft_bench/run.log | grep -qx "BENCH PASS"
 
 # the sign-off command's function checks on the RTL and the testbench
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 function:
 	signoff run signoff/lumbini_sync.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function -j $(NUM_CORES)
 
