@@ -74,7 +74,7 @@ floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(SRAM_VIEWS)
 
 place: floorplan
 	$(call stale,3_1_place_gp_skip_io.odb,flow/scan_stitch.tcl)
-	$(call stale,3_3_place_gp.odb,flow/address_inverters_place.tcl)
+	$(call stale,3_1_place_gp_skip_io.odb,flow/address_inverters_place.tcl)
 	$(FLOW) place
 	@mkdir -p $(BUILD)/place
 	cp $(RESULTS)/3_3_place_gp.odb $(BUILD)/place/global.odb
@@ -161,6 +161,53 @@ fft-bench:
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 function:
 	signoff run signoff/lumbini_sync.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function -j $(NUM_CORES)
+
+.PHONY: scan-shift four-state
+
+# pattern through every scan chain of the placed netlist in shift mode, each chain as long as its traced count
+SCAN_DB ?= $(BUILD)/place/placed.odb
+SCAN_WORK ?= $(BUILD)/scan_shift
+SCAN_NETLIST ?= $(SCAN_WORK)/placed.v
+
+$(SCAN_WORK)/placed.v: $(SCAN_DB)
+	@mkdir -p $(dir $@)
+	DB=$< NETLIST=$@ $(PNR_RUN) flow/write_netlist.tcl > $(SCAN_WORK)/write_netlist.log 2>&1 || \
+	  (cat $(SCAN_WORK)/write_netlist.log; exit 1)
+
+scan-shift: $(SCAN_NETLIST) $(SRAM_VIEWS)
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --work $(SCAN_WORK) --jobs $(NUM_CORES) \
+	  --lef $(PLATFORM_LEF) $(foreach sram,$(SRAMS),--lef $(VIEWS)/$(sram).lef)
+
+# RTL from an unknown start: every control output known after both resets at their minimum lengths, and the
+# same from random starts, which an X-optimistic if statement cannot hide
+FOUR_STATE_SOURCE ?= .
+FOUR_STATE_WORK ?= $(BUILD)/four_state
+FOUR_STATE_FILES := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+  $(foreach sram,$(SRAMS),$(FOUR_STATE_WORK)/$(sram).v) $(addprefix $(FOUR_STATE_SOURCE)/,$(RTL)) tb/four_state_tb.sv
+RANDOM_STARTS ?= 1 2 3
+
+# run-time SRAM models, quiet
+$(FOUR_STATE_WORK)/%.v: $(KIT)/verilog/%.v
+	@mkdir -p $(dir $@)
+	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
+	grep -q "parameter VERBOSE = 0 ;" $@
+
+four-state: $(FOUR_STATE_FILES)
+	printf "%s\n" $(FOUR_STATE_FILES) > $(FOUR_STATE_WORK)/files.f
+	$(call FOUR_STATE_RUN,$(FOUR_STATE_WORK)/files.f,four_state_tb,$(FOUR_STATE_WORK)/unknown.log)
+	grep -qx "FOUR STATE PASS [0-9]* cycles" $(FOUR_STATE_WORK)/unknown.log
+	grep "^control " $(FOUR_STATE_WORK)/unknown.log > $(FOUR_STATE_WORK)/unknown.txt
+	test "$$(wc -l < $(FOUR_STATE_WORK)/unknown.txt)" = \
+	  "$$(sed -n 's/^FOUR STATE PASS \([0-9]*\) cycles$$/\1/p' $(FOUR_STATE_WORK)/unknown.log)"
+	for start in $(RANDOM_STARTS); do \
+	  $(call FOUR_STATE_RUN,$(FOUR_STATE_WORK)/files.f,four_state_tb,$(FOUR_STATE_WORK)/random_$$start.log,$$start) \
+	    || exit 1; \
+	  grep -qx "FOUR STATE PASS [0-9]* cycles" $(FOUR_STATE_WORK)/random_$$start.log || exit 1; \
+	  grep "^control " $(FOUR_STATE_WORK)/random_$$start.log > $(FOUR_STATE_WORK)/random_$$start.txt; \
+	  diff $(FOUR_STATE_WORK)/unknown.txt $(FOUR_STATE_WORK)/random_$$start.txt | head -6; \
+	  cmp -s $(FOUR_STATE_WORK)/unknown.txt $(FOUR_STATE_WORK)/random_$$start.txt || \
+	    { echo "control outputs after reset depend on the start state ($$start)"; exit 1; }; \
+	done
 
 # continuous integration: model, benches, the flow through placement with its checks, equivalence, early sign-off
 ci: model fft-bench function synth place check-placed check-floorplan equiv early

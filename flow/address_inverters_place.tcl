@@ -1,6 +1,7 @@
-# Each inverter is fixed just outside its macro's halo, level with its pin, before the main global
-# placement, so that the net from the inverter to the pin is a few micrometres long and its transition stays
-# within the pin's 0.04 ns, and so that repair sees the real length of the net that feeds the inverter.
+# Each inverter is fixed just outside its macro's halo, level with its pin, and the cell that drives it
+# (the address register, or the table's address select) beside it, before the first global placement. The
+# nets into and out of the inverter are then a few micrometres long, so that the pin's transition can stay
+# within its 0.04 ns, and the scan chains are stitched with those registers where they stand.
 source $::env(FLOW_DIR)/address_inverters.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -69,6 +70,7 @@ proc legal_place {inverter x y} {
 }
 
 set moved 0
+set drivers 0
 foreach entry [address_inverters] {
   lassign $entry inverter net pin
   set macro [[$pin getInst] getBBox]
@@ -92,5 +94,24 @@ foreach entry [address_inverters] {
   }
   legal_place $inverter $x $y
   incr moved
+
+  set input [[$inverter findITerm A] getNet]
+  foreach driver [$input getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set cell [$driver getInst]
+    if {[[$cell getMaster] isBlock] || [$cell getPlacementStatus] in {FIRM LOCKED}} continue
+    # The strongest size of the driver keeps the inverter's input, and so its output, sharp.
+    regsub {_[0-9]+$} [[$cell getMaster] getName] {} family
+    foreach size {4 2} {
+      set strong [[ord::get_db] findMaster ${family}_$size]
+      if {$strong ne "NULL"} {
+        $cell swapMaster $strong
+        break
+      }
+    }
+    lassign [$inverter getLocation] inverter_x inverter_y
+    legal_place $cell $inverter_x $inverter_y
+    incr drivers
+  }
 }
-puts "address inverters fixed at their pins: $moved"
+puts "address inverters fixed at their pins: $moved, with $drivers of their drivers"

@@ -48,7 +48,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export SCAN_CHAINS = 16
 export SCAN_NO_TAIL_PATTERN = sync
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/address_inverters_place.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/address_inverters_place.tcl
 # the address inverters stand just outside the macros' halo
 export ADDRESS_INVERTER_HALO = $(MACRO_PLACE_HALO)
 

@@ -1,0 +1,279 @@
+#!/usr/bin/env python3
+"""Shifts a pattern through every scan chain of a gate netlist and holds each chain to its traced length."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+
+from check_floorplan import read_lef
+
+# Shift alone is run, at zero delay. Capture, shift timing and the chip selects of the SRAMs are not checked.
+#
+# Seen to fail on bad inputs, each a copy of the placed netlist with one change:
+#   SCD of the 301st flip-flop of chain 5 tied low: the trace stops after 300 flip-flops, and with both seeds
+#   no delay brings chain 5's pattern back;
+#   SCE of one flip-flop of chain 9 tied low: the trace passes, and with both seeds chain 9 gives no pattern
+#   back.
+
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
+CELL_MODELS = os.path.join(KIT, "sky130_fd_sc_hd", "verilog")
+SRAM_MODELS = os.path.join(KIT, "sky130_sram_macros", "verilog")
+BENCH = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb", "scan_shift_tb.sv"))
+
+CHAINS = 16
+
+# Verilator has no X, so the flip-flops start from values drawn at random, and every chain has to return its
+# pattern intact from two such starts.
+SEEDS = (3, 11)
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def check(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}", flush=True)
+        if not passed:
+            self.failed += 1
+
+
+def read_netlist(path):
+    """Instances as (master, name, {pin: net}), and the top's ports with their directions."""
+    text = open(path).read()
+    text = re.sub(r"//[^\n]*", "", text)
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    modules = re.findall(r"\bmodule\s+(\S+)\s*\([^;]*;(.*?)\bendmodule\b", text, flags=re.S)
+    if len(modules) != 1:
+        raise SystemExit(f"expected one flat module in {path}, found {len(modules)}")
+    body = modules[0][1]
+    ports = {}
+    instances = []
+    name = r"(?:\\\S+|[A-Za-z_][\w$]*)"
+    for statement in re.split(r";", body):
+        statement = statement.strip()
+        if not statement:
+            continue
+        words = statement.split()
+        if words[0] in ("input", "output", "inout"):
+            match = re.match(r"(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?(.+)$", statement, re.S)
+            for port in match.group(4).split(","):
+                port = port.strip()
+                if match.group(2) is None:
+                    ports[port] = match.group(1)
+                else:
+                    high, low = int(match.group(2)), int(match.group(3))
+                    for bit in range(min(high, low), max(high, low) + 1):
+                        ports[f"{port}[{bit}]"] = match.group(1)
+            continue
+        if words[0] in ("wire", "reg", "supply0", "supply1"):
+            continue
+        if words[0] == "assign":
+            raise SystemExit(f"assign statements are not handled: {statement[:80]}")
+        match = re.match(rf"({name})\s+({name})\s*\((.*)\)$", statement, re.S)
+        if not match:
+            raise SystemExit(f"unparsed statement in {path}: {statement[:120]}")
+        pins = {}
+        for pin, net in re.findall(rf"\.(\w+)\s*\(\s*((?:\\\S+\s*|[^()\s]+)(?:\[\d+\])?)?\s*\)", match.group(3)):
+            pins[pin] = re.sub(r"\s+", " ", net.strip()) if net else None
+        instances.append((match.group(1), match.group(2), pins))
+    return ports, instances
+
+
+def trace(ports, instances, directions, report):
+    """Chains from scan_in[i] to scan_out[i] through buffers and inverters, with their inversion parity."""
+    loads, driven_by = {}, {}
+    masters = {}
+    for master, name, pins in instances:
+        masters[name] = master
+        if master not in directions:
+            if pins:
+                raise SystemExit(f"no LEF pin directions for {master}")
+            continue
+        for pin, net in pins.items():
+            if net is None:
+                continue
+            way = directions[master].get(pin)
+            if way == "INPUT":
+                loads.setdefault(net, []).append((name, pin))
+            elif way == "OUTPUT":
+                driven_by[net] = (name, pin)
+    pins_of = {name: pins for master, name, pins in instances}
+    scan_flops = {name for master, name, pins in instances if "SCD" in directions.get(master, {})}
+    falling = sorted(name for name in scan_flops if "CLK_N" in directions[masters[name]])
+    report.check("rising-edge scan flip-flops", not falling,
+                 f"{len(falling)} falling-edge scan flip-flops, which this bench does not time {falling[:3]}")
+
+    def single_input(master):
+        inputs = [pin for pin, way in directions[master].items() if way == "INPUT"]
+        outputs = [pin for pin, way in directions[master].items() if way == "OUTPUT"]
+        return inputs == ["A"] and len(outputs) == 1
+
+    def reached(net):
+        """Scan data pins and output ports a net reaches, each with the number of inversions on the way."""
+        found, ends, queue, seen = [], [], [(net, 0)], set()
+        while queue:
+            net, parity = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if ports.get(net) == "output":
+                ends.append((net, parity))
+            for name, pin in loads.get(net, []):
+                master = masters[name]
+                if pin == "SCD" and name in scan_flops:
+                    found.append((name, parity))
+                elif single_input(master):
+                    # sky130 names an inverting output Y and a true one X
+                    output = next(p for p, way in directions[master].items() if way == "OUTPUT")
+                    after = pins_of[name].get(output)
+                    if after is not None:
+                        queue.append((after, parity ^ (output == "Y")))
+        return found, ends
+
+    chains, chained = [], set()
+    for index in range(CHAINS):
+        net, parity, members, ended, reason = f"scan_in[{index}]", 0, [], None, ""
+        if ports.get(net) != "input":
+            reason = "no such input port"
+        while not reason:
+            found, ends = reached(net)
+            ends = [(port, bit) for port, bit in ends if port == f"scan_out[{index}]"]
+            if ends and not found:
+                ended = parity ^ ends[0][1]
+                break
+            if len(found) != 1:
+                reason = f"after {len(members)} flip-flops the chain reaches {len(found)} scan inputs"
+                break
+            flop, bit = found[0]
+            if flop in chained or flop in members:
+                reason = f"{flop} is reached twice"
+                break
+            members.append(flop)
+            parity ^= bit
+            net = pins_of[flop].get("Q")
+            if net is None:
+                reason = f"{flop} has no Q net"
+        chains.append({"members": members, "inverted": ended, "reason": reason})
+        chained.update(members)
+
+    broken = [(index, chain["reason"]) for index, chain in enumerate(chains) if chain["reason"]]
+    report.check("chains traced", not broken,
+                 f"{CHAINS - len(broken)} of {CHAINS} run from scan_in to scan_out; broken: {broken}")
+    report.check("every scan flip-flop on a chain", chained == scan_flops,
+                 f"{len(chained)} chained of {len(scan_flops)}")
+    return chains
+
+
+def build(args, work):
+    models = os.path.join(work, "models")
+    os.makedirs(models, exist_ok=True)
+    srams = []
+    for name in sorted(os.listdir(SRAM_MODELS)):
+        if name.startswith("sky130_sram_") and name.endswith(".v"):
+            text = open(os.path.join(SRAM_MODELS, name)).read()
+            text, count = re.subn(r"parameter\s+VERBOSE\s*=\s*1", "parameter VERBOSE = 0", text)
+            if count != 1:
+                raise SystemExit(f"VERBOSE parameter not found in {name}")
+            srams.append(os.path.join(models, name))
+            open(srams[-1], "w").write(text)
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--timescale", "1ns/1ps", "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique",
+               "--x-assign", "unique", "-j", str(args.jobs), "--top-module", "scan_shift_tb",
+               # optimization takes many minutes on the flat netlist and gains little in a short run
+               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", "--output-split", "20000",
+               "-Mdir", os.path.join(work, "obj"), "-o", "sim",
+               os.path.join(CELL_MODELS, "primitives.v"), os.path.join(CELL_MODELS, "sky130_fd_sc_hd.v"),
+               *srams, args.netlist, BENCH]
+    with open(os.path.join(work, "build.log"), "w") as log:
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
+    return result.returncode == 0 and os.path.exists(os.path.join(work, "obj", "sim"))
+
+
+def run(args, work, seed, cycles):
+    stream = os.path.join(work, f"shift_{seed}.txt")
+    if os.path.exists(stream):
+        os.remove(stream)
+    command = [os.path.join(work, "obj", "sim"), f"+cycles={cycles}", f"+log={stream}",
+               "+verilator+rand+reset+2", f"+verilator+seed+{seed}"]
+    with open(os.path.join(work, f"run_{seed}.log"), "w") as log:
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
+    done = f"SHIFT DONE {cycles} cycles" in open(os.path.join(work, f"run_{seed}.log")).read()
+    if result.returncode != 0 or not done or not os.path.exists(stream):
+        return None
+    inputs, outputs = [], []
+    for number, line in enumerate(open(stream)):
+        match = re.fullmatch(r"(\d+) ([0-9a-f]{4}) ([0-9a-f]{4})", line.strip())
+        if not match or int(match.group(1)) != number:
+            raise SystemExit(f"unparsed line {number} of {stream}: {line.strip()}")
+        inputs.append(int(match.group(2), 16))
+        outputs.append(int(match.group(3), 16))
+    if len(inputs) != cycles:
+        raise SystemExit(f"{stream} holds {len(inputs)} cycles of {cycles}")
+    return inputs, outputs
+
+
+def delays(inputs, outputs, index, inverted):
+    """Every delay at which scan_out[index] repeats scan_in[index] for the rest of the run."""
+    sent = [(word >> index) & 1 for word in inputs]
+    seen = [((word >> index) & 1) ^ inverted for word in outputs]
+    return [delay for delay in range(len(sent) // 2)
+            if seen[delay:] == sent[:len(sent) - delay]]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--timeout", type=int, default=1800)
+    args = parser.parse_args()
+    work = os.path.abspath(args.work)
+    os.makedirs(work, exist_ok=True)
+    report = Report()
+
+    start = time.time()
+    sizes, directions = read_lef(args.lef)
+    ports, instances = read_netlist(args.netlist)
+    chains = trace(ports, instances, directions, report)
+    lengths = [len(chain["members"]) for chain in chains]
+    print(f"traced lengths {lengths} in {time.time() - start:.0f} s", flush=True)
+
+    start = time.time()
+    if not build(args, work):
+        report.check("bench build", False, f"see {os.path.join(work, 'build.log')}")
+        return 1
+    print(f"bench built in {time.time() - start:.0f} s", flush=True)
+
+    # twice the longest chain, so that every chain is filled and then flushed by the pattern
+    cycles = 2 * max(max(lengths), 1) + 64
+    starts = []
+    for seed in SEEDS:
+        start = time.time()
+        streams = run(args, work, seed, cycles)
+        if streams is None:
+            report.check(f"shift run, seed {seed}", False, f"see {os.path.join(work, f'run_{seed}.log')}")
+            continue
+        print(f"shifted {cycles} cycles with seed {seed} in {time.time() - start:.0f} s", flush=True)
+        starts.append(streams[1][:max(lengths)])
+        wrong = []
+        for index, chain in enumerate(chains):
+            inverted = chain["inverted"] if chain["inverted"] is not None else 0
+            found = delays(*streams, index, inverted)
+            if found != [lengths[index]]:
+                wrong.append((index, lengths[index], found[:3]))
+        report.check(f"pattern through every chain, seed {seed}", not wrong,
+                     f"{CHAINS - len(wrong)} of {CHAINS} chains give back their pattern after their flip-flop "
+                     f"count; (chain, count, delays that fit): {wrong}")
+
+    report.check("random starts", len(starts) == len(SEEDS) and len(set(map(tuple, starts))) == len(SEEDS),
+                 "the chains' first contents differ between the seeds")
+    print(f"{report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
