@@ -80,3 +80,13 @@ says otherwise. Records of the runs that decided something are beside this table
      - -
      - 46.3% utilization, 40,273 cells
      - placed timing within 5% of the period; replay change timed
+   * - r07
+     - d560208 (RTL of 7464120)
+     - detailed placement
+     - 0.00 (met)
+     - 0
+     - not timed
+     - 0.10 (first global placement)
+     - -
+     - 46.3% utilization
+     - address registers beside their inverters (``r05_r06_placement.rst``)

@@ -21,10 +21,10 @@ the centre, logic in the channels, met4 straps of the power grid.
 | throughput | 2.0 cycles a sample | 2 (`bench_cycles_per_sample`) | bench workload, 7464120 |
 | input stalls | 0 | 0 (`bench_input_stalls`) | bench workload, 7464120 |
 | latency, last preamble sample to `est_valid` | 520 cycles | 125 (`bench_latency_cycles`), 133 derived with the largest carrier shift | bench, 7464120 |
-| setup at ss_100C_1v60, placed, ideal clocks | within 5% of the period (-0.67 ns) at placement | -0.20 ns (TNS -0.46 ns) | r06, 7464120 |
+| setup at ss_100C_1v60, placed, ideal clocks | within 5% of the period (-0.67 ns) at placement | 0.00 ns (met) | r07, d560208 |
 | utilization after the scan swap | 45% | 46.3% | r06 |
 | scan chains | 16, one for `axil_clk` | 16 (632 or 633 flops, and 115 on `axil_clk`) | r06 |
-| SRAM address pin transition at ss | 0.04 ns | 0.130 ns worst, 87 of 88 over | r06 (open) |
+| SRAM address pin transition at ss | 0.04 ns | 0.084 ns worst, 87 of 88 over | r07 (open) |
 | clock insertion delay | ≤ 3.5 ns, mean 3.0 ± 0.25 ns | no clock tree yet | - |
 | static IR drop | ≤ 2% per rail | no analysis yet | - |
 | sign-off | SIGNOFF PASS | not signed off: see `signoff/pending` | - |
