@@ -10,7 +10,7 @@ trunks on met3 and met4 at twice the minimum width).
 
 ![placed design](doc/images/placed.png)
 
-The placed design (run r06): ring banks in the outer places of a three-by-three grid, the reference table in
+The placed design (run r07): ring banks in the outer places of a three-by-three grid, the reference table in
 the centre, logic in the channels, met4 straps of the power grid.
 
 ## Targets and results
