@@ -416,7 +416,9 @@ The grid has met1 rails under every row, met4 vertical straps of 1.6 µm at a 27
 horizontal straps of 1.6 µm at a 27.2 µm pitch over the whole die, including the macros, whose met4 supply
 rings join the met5 straps that cross them. The block's supply pins are its met5 straps. The chip's grid
 feeds the block at both ends of every met5 strap, on the west and east edges of the die, and the static IR
-drop is computed with those feed points.
+drop is computed with those feed points. The sign-off configuration lists them as its power sources, one
+strap width inside each end of the 58 VDD and 57 VSS straps, where the straps stop at the core edge. They are
+read from the floorplan database by ``flow/power_sources.tcl``.
 
 Latency
 -------
@@ -482,3 +484,32 @@ between two. Noise alone reaches 1,070 to 1,110 once in 10,000 outputs. At the r
 (1,152), noise crosses about once in 26,000 outputs per branch, and a preamble whose peak lies more than
 about 0.35 sample from an output is not detected. At N = 64 both were met with a clear gap (preambles above
 825, noise below 550 once in 10,000).
+
+Verification
+------------
+
+The reference model (``model/lumbini_model.py``) implements this specification's arithmetic and rules on a
+sample stream and writes the expected estimates of each case in ``tests/cases``. The top-level testbench
+checks every ``est_`` output against the model, every replayed beat against the samples it sent, and the
+rules of the interface document, in nine runs:
+
+============================ =====================================================================
+run                          cases and purpose
+============================ =====================================================================
+``workload``                 several frames with different delays and carrier offsets at one sample
+                             every two cycles; throughput, input stalls and latency figures
+``resets``                   each reset alone in mid-traffic, the first cycle after each reset, both
+                             at their minimum lengths alone and together, a reset in each cycle of
+                             a transfer between the clocks, resets in scan mode
+``detect`` (three runs)      a preamble followed by silence and by strong data, peaks half a sample
+                             between outputs, lone crossings in each branch, echoes, peaks across
+                             the counter's wrap, down-chirp peaks just outside S ± D
+``restart``                  table accesses around a disable, STATUS.IDLE bounds, restart
+``stalls``                   back-to-back frames and stalls of 1,000 cycles with the read slots owed
+``overflow``                 the queue full, a frame cut in mid-frame and one lost before its beat
+``latency``                  a preamble ending at every block position
+============================ =====================================================================
+
+A unit bench holds each form of ``ls_fft`` to the model at N = 32, 64 and 128. The project's own checks
+shift a pattern through every scan chain of the placed netlist, run a four-state start-up of the RTL, and
+hold the placed design to the floorplan and scan targets and to its constraints.
