@@ -27,7 +27,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk W
   BUILD_DIR=$(CURDIR)/$(BUILD) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) NUM_CORES=$(NUM_CORES) $(FLOW_TOOLS) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth views floorplan place cts route final early check-floorplan check-placed picture model fft-bench function ci equiv clean
+.PHONY: synth views floorplan place cts route final check-clock-trunk check-clock-tree early check-floorplan check-placed picture model fft-bench function ci equiv clean
 .DELETE_ON_ERROR:
 
 # run-time SRAM views: Liberty without the 0.04 ns pin limit, LEF with gate area on every input
@@ -91,7 +91,7 @@ cts: place
 	cp $(RESULTS)/4_cts.odb $(BUILD)/cts/cts.odb
 
 route: cts
-	$(call stale,5_1_grt.odb,flow/global_route.tcl flow/antennas.tcl)
+	$(call stale,5_1_grt.odb,flow/global_route.tcl flow/post_global_route.tcl)
 	$(FLOW) route
 	@mkdir -p $(BUILD)/route
 	cp $(RESULTS)/5_1_grt.odb $(BUILD)/route/global.odb
@@ -105,6 +105,25 @@ final: route
 	cp $(RESULTS)/6_final.def $(BUILD)/final/lumbini_sync.def
 	cp $(RESULTS)/6_final.v $(BUILD)/final/lumbini_sync.v
 	$(PYTHON_EXE) flow/gds_pins.py $(RESULTS)/6_final.gds $(BUILD)/final/lumbini_sync.gds
+
+# clock slew at every clock-tree pin at each corner and mode, and the insertion delay at the slow corner,
+# on the sign-off command's extraction of the final layout
+SIGNOFF_OUT ?= $(BUILD)/signoff/lumbini_sync
+LIBERTY_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+check-clock-tree:
+	@mkdir -p $(BUILD)/checks
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do for mode in func shift; do \
+	  echo "clock tree, $$corner, $$mode"; \
+	  target=; [ $$corner = ss_100C_1v60 ] && [ $$mode = func ] && target=INSERTION_TARGET=3.0; \
+	  env $$target DB=$(BUILD)/final/lumbini_sync.odb LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__$$corner.lib VIEWS_DIR=$(VIEWS) \
+	    SDC=constraints/lumbini_sync_$$mode.sdc SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef REPORT_DIR=$(BUILD)/checks \
+	    $(PNR_RUN) flow/report_clock_tree.tcl > $(BUILD)/checks/clock_tree_$${corner}_$$mode.log 2>&1; \
+	  status=$$?; grep -E "clock slew|insertion|macro clock|clock tree:" $(BUILD)/checks/clock_tree_$${corner}_$$mode.log; \
+	  [ $$status -eq 0 ] || failed=1; done; done; [ -z "$$failed" ]
+
+# clock nets above the leaf level on the trunk rule, and on met3 and met4 apart from the jogs into pins
+check-clock-trunk:
+	python3 flow/report_clock_trunk.py $(BUILD)/final/lumbini_sync.def clock_trunk 5 clk axil_clk
 
 early:
 	signoff run signoff/lumbini_sync.toml --early $(BUILD)/place/placed.def --out $(BUILD)/signoff/early -j $(NUM_CORES)

@@ -25,12 +25,9 @@ if {[info exists ::env(APPLY_CLOCK_TRUNK_RULE)] && [info exists ::clock_tree_bui
     create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
   }
 
-  set register_clock_pins {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    dict set register_clock_pins [get_full_name $pin] 1
-  }
-
-  # walk each tree from its port, through buffers and gates, down to the register and macro pins
+  # The walk passes only through cells that carry the clock on: buffers, inverters, delay cells and clock
+  # gates, entered at their clock input. Any other load ends the tree, and a net with such a load is a leaf.
+  set passing {^sky130_fd_sc_hd__(clkbuf|clkinv|clkdlybuf4s[0-9]+|buf|inv|sdlclkp|dlclkp)_[0-9]+$}
   set nets {}
   foreach clock [all_clocks] {
     foreach source [get_ports -quiet [get_property $clock sources]] {
@@ -39,25 +36,30 @@ if {[info exists ::env(APPLY_CLOCK_TRUNK_RULE)] && [info exists ::clock_tree_bui
     }
   }
   set seen {}
+  set trunks 0
   while {[llength $nets] > 0} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
     if {[dict exists $seen [$net getName]]} continue
     dict set seen [$net getName] 1
     set leaf 0
+    set next {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] || [dict exists $register_clock_pins "[$inst getName]/[[$iterm getMTerm] getName]"]} {
+      if {![regexp $passing [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ni {A CLK}} {
         set leaf 1
         continue
       }
       foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
       }
     }
+    lappend nets {*}$next
     if {!$leaf} {
       assign_ndr -ndr clock_trunk -net [$net getName]
+      incr trunks
     }
   }
+  puts "clock trunk rule on $trunks nets"
 }

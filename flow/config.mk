@@ -60,8 +60,31 @@ export MIN_CLK_ROUTING_LAYER = met3
 export MAX_CLK_ROUTING_LAYER = met4
 
 # clock tree and repair
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CTS_MAX_SLEW = 0.4
+export CTS_MAX_SINK_SLEW = 0.25
+export CTS_MAX_SKEW = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export LAYOUT_SDC = $(SDC_FILE)
+# mean insertion delay of clk at the slow corner, and the least shortfall that a delay stage is added for
+export CLOCK_LATENCY_TARGET = 3.0
+export CLOCK_LATENCY_STEP = 0.1
+export CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2
 export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.0
+
+# global and detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export ROUTING_ADJUSTMENT_MET1 = 0.2
+export ROUTING_ADJUSTMENT_MET2 = 0.2
+export ROUTING_ADJUSTMENT_MET3 = 0.0
+export ROUTING_ADJUSTMENT_MET4 = 0.1
+# antenna repair with a margin in place of the stock one
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+export PORT_HOLD_CELL = sky130_fd_sc_hd__dlygate4sd3_1
+export OR_SEED = 7
+
+# fill cells go in after detailed routing; metal density fill is left out
+export USE_FILL = 0

@@ -31,3 +31,29 @@ foreach inst $banks place $bank_places {
 set table [lindex $tables 0]
 place_macro -macro_name [$table getName] -location [list $table_x $table_y] -orientation R0 -exact
 $table setPlacementStatus FIRM
+
+# The rows between the outer banks and the core edge are kept for taps and the ties of the port 1 pins.
+# Logic placed there routes along a strip that the banks close above it, so the global placer is kept out.
+set strips 0
+foreach inst $banks {
+  set box [$inst getBBox]
+  set pieces {}
+  if {[$box yMin] - [$core yMin] < [$bank_master getHeight] / 4} {
+    lappend pieces [list [$box xMin] [$core yMin] [$box xMax] [$box yMin]]
+  }
+  if {[$core yMax] - [$box yMax] < [$bank_master getHeight] / 4} {
+    lappend pieces [list [$box xMin] [$box yMax] [$box xMax] [$core yMax]]
+  }
+  if {[$box xMin] - [$core xMin] < [$bank_master getWidth] / 4} {
+    lappend pieces [list [$core xMin] [$box yMin] [$box xMin] [$box yMax]]
+  }
+  if {[$core xMax] - [$box xMax] < [$bank_master getWidth] / 4} {
+    lappend pieces [list [$box xMax] [$box yMin] [$core xMax] [$box yMax]]
+  }
+  foreach piece $pieces {
+    set blockage [odb::dbBlockage_create $block {*}$piece]
+    $blockage setSoft
+    incr strips
+  }
+}
+puts "edge strips kept from the global placer: $strips"

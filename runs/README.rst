@@ -90,3 +90,33 @@ says otherwise. Records of the runs that decided something are beside this table
      - -
      - 46.3% utilization
      - address registers beside their inverters (``r05_r06_placement.rst``)
+   * - r08
+     - none (58e9de7 with the stages after placement, uncommitted)
+     - GDS, whole sign-off
+     - +0.275 (ss, extracted)
+     - 0
+     - -0.303 (ff, AXI4-Lite outputs)
+     - none over capacity (327 tracks over the adjusted capacity)
+     - 8 (ct.1_b)
+     - 602,280 um2 of cells, 85% with macros
+     - trunk rule on the trunks alone (``r08_r10_clock_tree_route.rst``)
+   * - r09
+     - as r08
+     - GDS, whole sign-off
+     - +0.210 (ss, extracted)
+     - 0
+     - -0.301 (ff), -0.106 (tt), AXI4-Lite outputs
+     - none over capacity (260 tracks over the adjusted capacity)
+     - 0
+     - 596,852 um2 of cells, 85.2% with macros
+     - clock-pin and scan_mode slews met (``r08_r10_clock_tree_route.rst``)
+   * - r10
+     - as r08
+     - GDS, whole sign-off
+     - +0.208 (ss, extracted)
+     - 0
+     - +0.121 (ff)
+     - none over capacity (259 tracks over the adjusted capacity)
+     - 0
+     - 597,733 um2 of cells, 85.2% with macros
+     - hold of the AXI4-Lite outputs met, all slack items pass (``r08_r10_clock_tree_route.rst``)

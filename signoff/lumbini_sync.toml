@@ -2,10 +2,13 @@ include = "signoff/lumbini_sync.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axil_clk"]]
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/lumbini_sync.v"
-def = "build/final/lumbini_sync.def"
-gds = "build/final/lumbini_sync.gds"
+synth = "$build/synth/lumbini_sync.v"
+def = "$build/final/lumbini_sync.def"
+gds = "$build/final/lumbini_sync.gds"
 
 [[mode]]
 name = "func"
@@ -15,11 +18,15 @@ sdc = ["constraints/lumbini_sync_func.sdc"]
 name = "shift"
 sdc = ["constraints/lumbini_sync_shift.sdc"]
 
+# The layout is made with run-time copies of the SRAM LEFs that give every input a gate area, so that
+# antenna repair protects the macros' pins.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[crossing]]
 scheme = "reset"
@@ -52,3 +59,263 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
+
+
+# The SRAM views limit the address and mask pins to 0.04 ns, which no cell of the library meets at these
+# loads. Sign-off holds them to the constraints' 0.75 ns, and the project's own check (sram_address_slew)
+# to the views' 0.04 ns.
+[[timing.macro_pin]]
+name = ["u_ring.u_bank*.u_sram.u_macro/addr*", "u_ring.u_bank*.u_sram.u_macro/wmask0*",
+        "u_reftable.u_ram.u_macro/addr0*", "u_reftable.u_ram.u_macro/wmask0*", "u_reftable.u_ram.u_macro/addr1*"]
+reason = "the SRAM views' 0.04 ns input transition, which no standard cell meets"
+
+# The chip's grid feeds both ends of every met5 strap, on the west and east edges of the core. The points are
+# those that flow/power_sources.tcl prints from the floorplan database.
+[power]
+# VDD: 58 straps
+sources.VDD = [
+  ["met5", 16.78, 11.90],
+  ["met5", 2342.10, 11.90],
+  ["met5", 16.78, 35.36],
+  ["met5", 2342.10, 35.36],
+  ["met5", 16.78, 62.56],
+  ["met5", 2342.10, 62.56],
+  ["met5", 16.78, 89.76],
+  ["met5", 2342.10, 89.76],
+  ["met5", 16.78, 116.96],
+  ["met5", 2342.10, 116.96],
+  ["met5", 16.78, 144.16],
+  ["met5", 2342.10, 144.16],
+  ["met5", 16.78, 171.36],
+  ["met5", 2342.10, 171.36],
+  ["met5", 16.78, 198.56],
+  ["met5", 2342.10, 198.56],
+  ["met5", 16.78, 225.76],
+  ["met5", 2342.10, 225.76],
+  ["met5", 16.78, 252.96],
+  ["met5", 2342.10, 252.96],
+  ["met5", 16.78, 280.16],
+  ["met5", 2342.10, 280.16],
+  ["met5", 16.78, 307.36],
+  ["met5", 2342.10, 307.36],
+  ["met5", 16.78, 334.56],
+  ["met5", 2342.10, 334.56],
+  ["met5", 16.78, 361.76],
+  ["met5", 2342.10, 361.76],
+  ["met5", 16.78, 388.96],
+  ["met5", 2342.10, 388.96],
+  ["met5", 16.78, 416.16],
+  ["met5", 2342.10, 416.16],
+  ["met5", 16.78, 443.36],
+  ["met5", 2342.10, 443.36],
+  ["met5", 16.78, 470.56],
+  ["met5", 2342.10, 470.56],
+  ["met5", 16.78, 497.76],
+  ["met5", 2342.10, 497.76],
+  ["met5", 16.78, 524.96],
+  ["met5", 2342.10, 524.96],
+  ["met5", 16.78, 552.16],
+  ["met5", 2342.10, 552.16],
+  ["met5", 16.78, 579.36],
+  ["met5", 2342.10, 579.36],
+  ["met5", 16.78, 606.56],
+  ["met5", 2342.10, 606.56],
+  ["met5", 16.78, 633.76],
+  ["met5", 2342.10, 633.76],
+  ["met5", 16.78, 660.96],
+  ["met5", 2342.10, 660.96],
+  ["met5", 16.78, 688.16],
+  ["met5", 2342.10, 688.16],
+  ["met5", 16.78, 715.36],
+  ["met5", 2342.10, 715.36],
+  ["met5", 16.78, 742.56],
+  ["met5", 2342.10, 742.56],
+  ["met5", 16.78, 769.76],
+  ["met5", 2342.10, 769.76],
+  ["met5", 16.78, 796.96],
+  ["met5", 2342.10, 796.96],
+  ["met5", 16.78, 824.16],
+  ["met5", 2342.10, 824.16],
+  ["met5", 16.78, 851.36],
+  ["met5", 2342.10, 851.36],
+  ["met5", 16.78, 878.56],
+  ["met5", 2342.10, 878.56],
+  ["met5", 16.78, 905.76],
+  ["met5", 2342.10, 905.76],
+  ["met5", 16.78, 932.96],
+  ["met5", 2342.10, 932.96],
+  ["met5", 16.78, 960.16],
+  ["met5", 2342.10, 960.16],
+  ["met5", 16.78, 987.36],
+  ["met5", 2342.10, 987.36],
+  ["met5", 16.78, 1014.56],
+  ["met5", 2342.10, 1014.56],
+  ["met5", 16.78, 1041.76],
+  ["met5", 2342.10, 1041.76],
+  ["met5", 16.78, 1068.96],
+  ["met5", 2342.10, 1068.96],
+  ["met5", 16.78, 1096.16],
+  ["met5", 2342.10, 1096.16],
+  ["met5", 16.78, 1123.36],
+  ["met5", 2342.10, 1123.36],
+  ["met5", 16.78, 1150.56],
+  ["met5", 2342.10, 1150.56],
+  ["met5", 16.78, 1177.76],
+  ["met5", 2342.10, 1177.76],
+  ["met5", 16.78, 1204.96],
+  ["met5", 2342.10, 1204.96],
+  ["met5", 16.78, 1232.16],
+  ["met5", 2342.10, 1232.16],
+  ["met5", 16.78, 1259.36],
+  ["met5", 2342.10, 1259.36],
+  ["met5", 16.78, 1286.56],
+  ["met5", 2342.10, 1286.56],
+  ["met5", 16.78, 1313.76],
+  ["met5", 2342.10, 1313.76],
+  ["met5", 16.78, 1340.96],
+  ["met5", 2342.10, 1340.96],
+  ["met5", 16.78, 1368.16],
+  ["met5", 2342.10, 1368.16],
+  ["met5", 16.78, 1395.36],
+  ["met5", 2342.10, 1395.36],
+  ["met5", 16.78, 1422.56],
+  ["met5", 2342.10, 1422.56],
+  ["met5", 16.78, 1449.76],
+  ["met5", 2342.10, 1449.76],
+  ["met5", 16.78, 1476.96],
+  ["met5", 2342.10, 1476.96],
+  ["met5", 16.78, 1504.16],
+  ["met5", 2342.10, 1504.16],
+  ["met5", 16.78, 1531.36],
+  ["met5", 2342.10, 1531.36],
+  ["met5", 16.78, 1558.56],
+  ["met5", 2342.10, 1558.56],
+]
+# VSS: 57 straps
+sources.VSS = [
+  ["met5", 16.78, 21.76],
+  ["met5", 2342.10, 21.76],
+  ["met5", 16.78, 48.96],
+  ["met5", 2342.10, 48.96],
+  ["met5", 16.78, 76.16],
+  ["met5", 2342.10, 76.16],
+  ["met5", 16.78, 103.36],
+  ["met5", 2342.10, 103.36],
+  ["met5", 16.78, 130.56],
+  ["met5", 2342.10, 130.56],
+  ["met5", 16.78, 157.76],
+  ["met5", 2342.10, 157.76],
+  ["met5", 16.78, 184.96],
+  ["met5", 2342.10, 184.96],
+  ["met5", 16.78, 212.16],
+  ["met5", 2342.10, 212.16],
+  ["met5", 16.78, 239.36],
+  ["met5", 2342.10, 239.36],
+  ["met5", 16.78, 266.56],
+  ["met5", 2342.10, 266.56],
+  ["met5", 16.78, 293.76],
+  ["met5", 2342.10, 293.76],
+  ["met5", 16.78, 320.96],
+  ["met5", 2342.10, 320.96],
+  ["met5", 16.78, 348.16],
+  ["met5", 2342.10, 348.16],
+  ["met5", 16.78, 375.36],
+  ["met5", 2342.10, 375.36],
+  ["met5", 16.78, 402.56],
+  ["met5", 2342.10, 402.56],
+  ["met5", 16.78, 429.76],
+  ["met5", 2342.10, 429.76],
+  ["met5", 16.78, 456.96],
+  ["met5", 2342.10, 456.96],
+  ["met5", 16.78, 484.16],
+  ["met5", 2342.10, 484.16],
+  ["met5", 16.78, 511.36],
+  ["met5", 2342.10, 511.36],
+  ["met5", 16.78, 538.56],
+  ["met5", 2342.10, 538.56],
+  ["met5", 16.78, 565.76],
+  ["met5", 2342.10, 565.76],
+  ["met5", 16.78, 592.96],
+  ["met5", 2342.10, 592.96],
+  ["met5", 16.78, 620.16],
+  ["met5", 2342.10, 620.16],
+  ["met5", 16.78, 647.36],
+  ["met5", 2342.10, 647.36],
+  ["met5", 16.78, 674.56],
+  ["met5", 2342.10, 674.56],
+  ["met5", 16.78, 701.76],
+  ["met5", 2342.10, 701.76],
+  ["met5", 16.78, 728.96],
+  ["met5", 2342.10, 728.96],
+  ["met5", 16.78, 756.16],
+  ["met5", 2342.10, 756.16],
+  ["met5", 16.78, 783.36],
+  ["met5", 2342.10, 783.36],
+  ["met5", 16.78, 810.56],
+  ["met5", 2342.10, 810.56],
+  ["met5", 16.78, 837.76],
+  ["met5", 2342.10, 837.76],
+  ["met5", 16.78, 864.96],
+  ["met5", 2342.10, 864.96],
+  ["met5", 16.78, 892.16],
+  ["met5", 2342.10, 892.16],
+  ["met5", 16.78, 919.36],
+  ["met5", 2342.10, 919.36],
+  ["met5", 16.78, 946.56],
+  ["met5", 2342.10, 946.56],
+  ["met5", 16.78, 973.76],
+  ["met5", 2342.10, 973.76],
+  ["met5", 16.78, 1000.96],
+  ["met5", 2342.10, 1000.96],
+  ["met5", 16.78, 1028.16],
+  ["met5", 2342.10, 1028.16],
+  ["met5", 16.78, 1055.36],
+  ["met5", 2342.10, 1055.36],
+  ["met5", 16.78, 1082.56],
+  ["met5", 2342.10, 1082.56],
+  ["met5", 16.78, 1109.76],
+  ["met5", 2342.10, 1109.76],
+  ["met5", 16.78, 1136.96],
+  ["met5", 2342.10, 1136.96],
+  ["met5", 16.78, 1164.16],
+  ["met5", 2342.10, 1164.16],
+  ["met5", 16.78, 1191.36],
+  ["met5", 2342.10, 1191.36],
+  ["met5", 16.78, 1218.56],
+  ["met5", 2342.10, 1218.56],
+  ["met5", 16.78, 1245.76],
+  ["met5", 2342.10, 1245.76],
+  ["met5", 16.78, 1272.96],
+  ["met5", 2342.10, 1272.96],
+  ["met5", 16.78, 1300.16],
+  ["met5", 2342.10, 1300.16],
+  ["met5", 16.78, 1327.36],
+  ["met5", 2342.10, 1327.36],
+  ["met5", 16.78, 1354.56],
+  ["met5", 2342.10, 1354.56],
+  ["met5", 16.78, 1381.76],
+  ["met5", 2342.10, 1381.76],
+  ["met5", 16.78, 1408.96],
+  ["met5", 2342.10, 1408.96],
+  ["met5", 16.78, 1436.16],
+  ["met5", 2342.10, 1436.16],
+  ["met5", 16.78, 1463.36],
+  ["met5", 2342.10, 1463.36],
+  ["met5", 16.78, 1490.56],
+  ["met5", 2342.10, 1490.56],
+  ["met5", 16.78, 1517.76],
+  ["met5", 2342.10, 1517.76],
+  ["met5", 16.78, 1544.96],
+  ["met5", 2342.10, 1544.96],
+]
+
+# AXI4-Lite inputs that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "transfers are 32-bit on word addresses, and the interface ignores address bits [1:0]"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wstrb[3]"]
+reason = "no register has a writable bit in byte 3, and table writes take the whole word whatever the strobes"

@@ -1,0 +1,39 @@
+set_case_analysis 0 [get_ports scan_mode]
+
+# The AXI4-Lite outputs miss hold at sign-off by up to 0.3 ns at the fast corner, because the 0.6 ns source
+# latency range of axil_clk counts early at the launch and late at the reference register. The flow's timer
+# takes that range back as reconvergence pessimism, so these paths are judged here with the pessimism kept,
+# and delay cells go ahead of the port buffer of each output that misses, where setup leaves room.
+proc port_slack {port side} {
+  set paths [find_timing_paths -to $port -path_delay $side]
+  if {![llength $paths]} { return 1e9 }
+  return [get_property [lindex $paths 0] slack]
+}
+
+global_route -start_incremental
+set ::sta_crpr_enabled 0
+set padded 0
+foreach port [all_outputs] {
+  set slack [port_slack $port min]
+  for {set stage 0} {$stage < 3 && $slack < $::env(HOLD_SLACK_MARGIN) && [port_slack $port max] > 2.0} {incr stage} {
+    set driver [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    set buffer ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq ""} break
+    insert_buffer -buffer_cell $::env(PORT_HOLD_CELL) -load_pins [list "[$buffer getName]/A"] \
+      -buffer_name port_hold -net_name port_hold
+    incr padded
+    set slack [port_slack $port min]
+  }
+}
+set ::sta_crpr_enabled 1
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "port hold: $padded delay cells"
+
+# The margin leaves room for what the detailed routes add to the global ones.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_antennas
