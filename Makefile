@@ -27,7 +27,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk W
   BUILD_DIR=$(CURDIR)/$(BUILD) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) NUM_CORES=$(NUM_CORES) $(FLOW_TOOLS) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth views floorplan place cts route final check-clock-trunk check-clock-tree early check-floorplan check-placed picture model fft-bench function ci equiv clean
+.PHONY: synth views floorplan place cts route final check-clock-trunk check-clock-tree check-sram-pins signoff early check-floorplan check-placed picture model fft-bench function ci equiv clean
 .DELETE_ON_ERROR:
 
 # run-time SRAM views: Liberty without the 0.04 ns pin limit, LEF with gate area on every input
@@ -120,6 +120,23 @@ check-clock-tree:
 	    $(PNR_RUN) flow/report_clock_tree.tcl > $(BUILD)/checks/clock_tree_$${corner}_$$mode.log 2>&1; \
 	  status=$$?; grep -E "clock slew|insertion|macro clock|clock tree:" $(BUILD)/checks/clock_tree_$${corner}_$$mode.log; \
 	  [ $$status -eq 0 ] || failed=1; done; done; [ -z "$$failed" ]
+
+# transition at every SRAM address and mask pin at the slow corner, held to the views' 0.04 ns
+check-sram-pins: $(SRAM_VIEWS)
+	@mkdir -p $(BUILD)/checks
+	DB=$(BUILD)/place/placed.odb VIEWS_DIR=$(VIEWS) SDC=constraints/lumbini_sync_func.sdc \
+	  REPORT=$(BUILD)/checks/sram_pins.txt $(PNR_RUN) flow/report_sram_pins.tcl > $(BUILD)/checks/sram_pins.log 2>&1
+	grep "SRAM address and mask pins" $(BUILD)/checks/sram_pins.log
+	grep -q "over 0.04 ns: 0$$" $(BUILD)/checks/sram_pins.log
+
+# the level rebuilt to GDS, the sign-off command on it, and the project's own checks; every step runs, and
+# the target fails if any did
+signoff: final
+	status=0; \
+	signoff run signoff/lumbini_sync.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
+	for check in check-floorplan check-placed check-sram-pins check-clock-tree check-clock-trunk scan-shift four-state; do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final/lumbini_sync.odb || status=1; \
+	done; exit $$status
 
 # clock nets above the leaf level on the trunk rule, and on met3 and met4 apart from the jogs into pins
 check-clock-trunk:

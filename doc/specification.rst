@@ -381,23 +381,24 @@ edge, which leaves rows for taps and for the ties of those port 1 pins.
 
 Utilization is the standard-cell area, taps included and fill excluded, over the core area less the
 macros, measured right after the scan flops are swapped in and before placement and repair. The macros take
-2,467,020 µm² (eight banks of 683.10 × 416.54 µm and the table of 479.78 × 397.50 µm). At the first
-synthesis with N = 32 the cells and taps took 516,351 µm², so 45% needs 1,147,447 µm² of placeable area and
-a core of 3,614,467 µm². At 1.5:1 on the site grid (0.46 µm) and the row grid (2.72 µm) the core is
-2,328.52 × 1,553.12 µm, and the die adds 15.18 µm at the sides, 8.16 µm at the bottom and 11.32 µm at the
-top:
+2,467,020 µm² (eight banks of 683.10 × 416.54 µm and the table of 479.78 × 397.50 µm). With the frozen RTL
+the cells and taps take 532,304 µm², so 45% needs 1,182,898 µm² of placeable area and a core of
+3,649,918 µm². At 1.5:1 on the site grid (0.46 µm) and the row grid (2.72 µm) the core is
+2,340.02 × 1,558.56 µm, and the die adds 15.18 µm at the sides, 8.16 µm at the bottom and 13.53 µm at the
+top. This outline is frozen with the RTL:
 
 =============================== ====================================================
 outline                         value
 =============================== ====================================================
-die                             2,358.88 × 1,572.60 µm (3,709,575 µm², 1.5:1)
-core                            (15.18, 8.16) to (2,343.70, 1,561.28) µm
-bank columns (x)                35.42, 837.66, 1,640.36 µm
-bank rows (y)                   29.92, 576.64, 1,123.36 µm
-reference table                 (939.32, 584.80) µm
-vertical channels               119.1 and 119.6 µm wide
-horizontal channels             130.2 µm wide
-channels around the table       221 µm east and west, 138 and 141 µm south and north
+die                             2,370.38 × 1,580.25 µm (3,745,793 µm², 1.5:1)
+core                            (15.18, 8.16) to (2,355.20, 1,566.72) µm
+utilization after the scan swap 45.2% (532,977 µm² with the taps of this core)
+bank columns (x)                35.42, 843.64, 1,651.86 µm
+bank rows (y)                   29.92, 579.36, 1,128.80 µm
+reference table                 (945.30, 587.52) µm
+vertical channels               125.1 µm wide
+horizontal channels             132.9 µm wide
+channels around the table       227 µm east and west, 141 and 144 µm south and north
 =============================== ====================================================
 
 Every channel is wider than the 60 µm that the SRAMs need between them. The sample input sits in the west
@@ -407,7 +408,7 @@ branch along the south one, and the estimator, replay and output registers sit i
 register file and the AXI4-Lite front end sit at the south mouth of a vertical channel. Pins lie only at
 channel mouths, never behind a macro: the sample input on the west edge, the replay stream and estimates on
 the east edge, AXI4-Lite, ``axil_clk``, ``axil_rst_n`` and ``irq`` on the south edge, and ``clk``, ``rst_n``
-and the scan ports on the north edge. The outline is frozen with the RTL and then joins the limits.
+and the scan ports on the north edge.
 
 Power grid
 ----------

@@ -28,10 +28,10 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LI
 
 # floorplan
 # The core holds the cells and taps at 45% of the area that the macros leave, measured right after the scan
-# swap (516,351 um2 at the first synthesis with FFT_LEN = 32), at 1.5:1 on the site grid. The die adds
-# 15.18 um at the sides and about 8 to 11 um at the bottom and top, so that the outline is 1.5:1 as well.
-export DIE_AREA = 0 0 2358.88 1572.6
-export CORE_AREA = 15.18 8.16 2343.70 1561.28
+# swap (532,304 um2 with the frozen RTL), at 1.5:1 on the site grid. The die adds 15.18 um at the sides,
+# 8.16 um at the bottom and 13.53 um at the top, so that the outline is 1.5:1 as well.
+export DIE_AREA = 0 0 2370.38 1580.25
+export CORE_AREA = 15.18 8.16 2355.20 1566.72
 export MACRO_EDGE_GAP = 20
 export MACRO_ROW_HALO_X = 4.6
 export MACRO_ROW_HALO_Y = 2.72
