@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow or of a trial. A run whose inputs were not yet committed names the commit
+The RTL is frozen at commit 7464120; every run from r06 on uses it. Each row is one run of the flow or of a
+trial. A run whose inputs were not yet committed names the commit
 that first held the same RTL and constraints, or says that none did. Slack is at ss_100C_1v60 with the
 long-life grade in force, from the placed database with estimated wires and ideal clocks, unless the stage
 says otherwise. Records of the runs that decided something are beside this table.
@@ -120,3 +121,13 @@ says otherwise. Records of the runs that decided something are beside this table
      - 0
      - 597,733 um2 of cells, 85.2% with macros
      - hold of the AXI4-Lite outputs met, all slack items pass (``r08_r10_clock_tree_route.rst``)
+   * - r11
+     - 634a743 (RTL frozen at 7464120)
+     - GDS, whole sign-off with --record
+     - +0.157 (ss, extracted)
+     - 0
+     - +0.049 (ff)
+     - none over capacity
+     - 2 (ct.1_b)
+     - 605,362 um2 of cells, 45.2% after the scan swap
+     - outline at 45%; every sign-off check but drc passes (``r11_signoff.rst``)

@@ -10,37 +10,49 @@ trunks on met3 and met4 at twice the minimum width).
 
 ![placed design](doc/images/placed.png)
 
-The placed design (run r07): ring banks in the outer places of a three-by-three grid, the reference table in
+The placed design of run r11: ring banks in the outer places of a three-by-three grid, the reference table in
 the centre, logic in the channels, met4 straps of the power grid.
+
+The design is not signed off. In run r11 the sign-off command passed every check but one: the DRC deck finds
+two markers of one contact at a flip-flop's set pin. Three of the project's own targets are missed: the
+clock insertion delay, the clock trunk layers and the SRAM address pin transition.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cells (estimate) | about 37,000 | 40,273 at N = 32 | r06, 7464120 |
-| throughput | 2.0 cycles a sample | 2 (`bench_cycles_per_sample`) | bench workload, 7464120 |
-| input stalls | 0 | 0 (`bench_input_stalls`) | bench workload, 7464120 |
-| latency, last preamble sample to `est_valid` | 520 cycles | 125 (`bench_latency_cycles`), 133 derived with the largest carrier shift | bench, 7464120 |
-| setup at ss_100C_1v60, placed, ideal clocks | within 5% of the period (-0.67 ns) at placement | 0.00 ns (met) | r07, d560208 |
-| utilization after the scan swap | 45% | 46.3% | r06 |
-| scan chains | 16, one for `axil_clk` | 16 (632 or 633 flops, and 115 on `axil_clk`) | r06 |
-| SRAM address pin transition at ss | 0.04 ns | 0.084 ns worst, 87 of 88 over | r07 (open) |
-| clock insertion delay | ≤ 3.5 ns, mean 3.0 ± 0.25 ns | no clock tree yet | - |
-| static IR drop | ≤ 2% per rail | no analysis yet | - |
-| sign-off | SIGNOFF PASS | not signed off: see `signoff/pending` | - |
+| cells (estimate) | about 37,000 | 39,970 logic cells (40,264 synthesized) at N = 32 | r11, 634a743 |
+| throughput | 2.0 cycles a sample | 2 (`bench_cycles_per_sample`) | r11 |
+| input stalls | 0 | 0 (`bench_input_stalls`) | r11 |
+| latency, last preamble sample to `est_valid` | 520 cycles | 125 (`bench_latency_cycles`), 133 derived with the largest carrier shift | r11 |
+| setup at ss_100C_1v60, extracted | slack ≥ 0 | +0.157 ns | r11 |
+| hold at ss and ff_n40C_1v95 | slack ≥ 0 | +0.542 ns ss, +0.049 ns ff | r11 |
+| clock insertion delay at ss | mean 3.0 ± 0.25 ns, at most 3.5 ns | mean 3.461 ns, most 3.621 ns (missed) | r11 |
+| clock slew at every tree pin | 0.5 ns | 0.430 ns ss | r11 |
+| clock trunks on met3 and met4 at double width | every net above the leaf level | 45 of 177 off (missed) | r11 |
+| SRAM address pin transition at ss | 0.04 ns | 0.089 ns worst (missed) | r11 |
+| static IR drop (estimate) | 2% per rail | 0.36% | r11 |
+| DRC, LVS, antennas | clean | 2 DRC markers (ct.1_b); LVS and antennas clean | r11 |
+| utilization after the scan swap | 45% | 45.2% | r11 |
+| outline | 1.5:1 | 2,370.38 × 1,580.25 µm (3,745,793 µm²) | 634a743 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (drc) | r11 |
 
-The bench figures are those of the sign-off command's bench check (`signoff run signoff/lumbini_sync.toml
---only bench,mutants`), in which all nine runs passed and the mutant bars were met with five survivors.
+Figures are from the whole sign-off run r11 (`runs/r11_signoff.rst`, recorded in `runs/signoff.csv`) and the
+project's own checks on the same layout. Power and IR figures rest on the typical-only SRAM model and are
+estimates.
 
 ## Status
 
-Closed: the specification, reference model and cases, the RTL of every unit at `FFT_LEN` = 32, the top-level
-testbench (all nine runs pass) and the FFT unit bench (both forms at N = 32, 64 and 128 against the model),
-constraints by mode with the long-life grade, and the flow through detailed placement on the designed
-floorplan with scan stitched and placed setup within 5% of the period.
+The RTL is frozen at commit 7464120, and the outline above, which gives 45% utilization with it, is frozen
+with it.
 
-Open: the SRAM address pins' transition at the slow corner, the five surviving mutants, and everything from
-the clock tree on (tree, routing, GDS, a whole sign-off run). Every open item is listed in `signoff/pending`.
+Closed: the specification, reference model and cases, the RTL of every unit at `FFT_LEN` = 32, the top-level
+testbench (nine runs) and the FFT unit bench, mutants (93% and 95% caught) and coverage (100% of lines,
+99.7% of branches), constraints by mode with the long-life grade, the flow to GDS with scan, clock tree,
+routing and fill, equivalence, and a whole sign-off run in which every check but DRC passes.
+
+Open, each in `signoff/pending` with its figure: the two DRC markers, the clock insertion delay, the clock
+trunk layers and the SRAM address pin transition.
 
 ## Layout of the repository
 
@@ -61,11 +73,14 @@ the clock tree on (tree, routing, GDS, a whole sign-off run). Every open item is
 ## Use
 
 The test command is `bash .ci/run`, which runs `make ci`: the model's self-checks and its cases, the FFT unit
-bench, the sign-off command's function checks, synthesis and the layout flow through placement with its
-checks, the equivalence of the placed netlist with the RTL, and the early sign-off on the placed DEF. Single
-steps are `make synth`, `make floorplan`, `make place`, `make check-placed`, `make check-floorplan`,
-`make equiv`, `make early` and `make picture`. `FFT_LEN=64 make synth` synthesizes another length into a
-folder of its own.
+bench, the sign-off command's function checks (bench, mutants, coverage), synthesis and the layout flow
+through placement with its checks, the equivalence of the placed netlist with the RTL, and the early sign-off
+on the placed DEF. `make signoff` rebuilds the block to GDS, runs the sign-off command whole and then the
+project's own checks (scan shift, four-state start-up, clock tree, clock trunks, SRAM pins, floorplan), and
+fails if any of them failed. Single steps are `make synth`, `make place`, `make final`, `make equiv`,
+`make early`, `make check-*`, `make scan-shift`, `make four-state` and `make picture`. `FFT_LEN=64 make synth`
+synthesizes another length into a folder of its own. The hand-off views are the routed DEF, netlist and GDS
+that `make final` writes under `build/final/`.
 
 The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-scripts with the sky130hd
 platform, the sky130A kit with its SRAM macros, Verilator and Python 3 with NumPy. The tools that run
