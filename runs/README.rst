@@ -131,3 +131,13 @@ says otherwise. Records of the runs that decided something are beside this table
      - 2 (ct.1_b)
      - 605,362 um2 of cells, 45.2% after the scan swap
      - outline at 45%; every sign-off check but drc passes (``r11_signoff.rst``)
+   * - r12
+     - none (24b542b with padding added)
+     - GDS; sign-off drc, slack and electrical only
+     - +0.230 (ss, extracted)
+     - 0
+     - +0.067
+     - none over capacity
+     - 2 (ct.1_b, elsewhere)
+     - as r11
+     - padding does not cure ct.1_b; not kept (``r12_padding.rst``)
