@@ -27,7 +27,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk W
   BUILD_DIR=$(CURDIR)/$(BUILD) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) NUM_CORES=$(NUM_CORES) $(FLOW_TOOLS) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth views floorplan place cts route final check-clock-trunk check-clock-tree check-sram-pins signoff early check-floorplan check-placed picture model fft-bench function ci equiv clean
+.PHONY: synth views floorplan place cts route final check-clock-trunk check-clock-tree check-sram-pins signoff handoff early check-floorplan check-placed picture model fft-bench function ci equiv clean
 .DELETE_ON_ERROR:
 
 # run-time SRAM views: Liberty without the 0.04 ns pin limit, LEF with gate area on every input
@@ -134,9 +134,44 @@ check-sram-pins: $(SRAM_VIEWS)
 signoff: final
 	status=0; \
 	signoff run signoff/lumbini_sync.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
-	for check in check-floorplan check-placed check-sram-pins check-clock-tree check-clock-trunk scan-shift four-state; do \
+	for check in handoff check-floorplan check-placed check-sram-pins check-clock-tree check-clock-trunk scan-shift four-state; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final/lumbini_sync.odb || status=1; \
 	done; exit $$status
+
+# hand-off views of the routed block, and their check
+# The SPEF and the parasitics under the Liberty models are the sign-off command's extraction of the final
+# layout, which the whole run of make signoff writes to $(SIGNOFF_OUT)/parasitics (a run with --only slack
+# writes the same files).
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+handoff: $(SRAM_VIEWS)
+	rm -rf $(HANDOFF)
+	@for corner in $(HANDOFF_CORNERS); do [ -s $(SIGNOFF_OUT)/parasitics/$$corner.spef ] || \
+	  { echo "no extraction at $$corner: $(SIGNOFF_OUT)/parasitics/$$corner.spef is missing, run make signoff"; \
+	    exit 1; }; done
+	mkdir -p $(HANDOFF)/lib $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/work
+	$(PYTHON_EXE) scripts/check_gds_macros.py $(BUILD)/final/lumbini_sync.gds $(BUILD)/final/lumbini_sync.def \
+	  $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef)
+	cp $(BUILD)/final/lumbini_sync.gds $(HANDOFF)/lumbini_sync.gds
+	DB=$(BUILD)/final/lumbini_sync.odb NETLIST=$(HANDOFF)/lumbini_sync.v NETLIST_PG=$(HANDOFF)/lumbini_sync.pg.v \
+	  LEF=$(HANDOFF)/lumbini_sync.lef $(PNR_RUN) flow/handoff_layout.tcl > $(HANDOFF)/work/layout.log 2>&1 || \
+	  { tail -20 $(HANDOFF)/work/layout.log; exit 1; }
+	cp constraints/lumbini_sync_func.sdc constraints/lumbini_sync_shift.sdc $(HANDOFF)/sdc/
+	sed '/^[[:space:]]*set_driving_cell /d' constraints/lumbini_sync_func.sdc > $(HANDOFF)/work/lumbini_sync_func_model.sdc
+	! grep -n set_driving_cell $(HANDOFF)/work/lumbini_sync_func_model.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/spef/lumbini_sync_$$corner.spef || exit 1; \
+	  env CORNER=$$corner DB=$(BUILD)/final/lumbini_sync.odb LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__$$corner.lib \
+	    VIEWS_DIR=$(VIEWS) SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef SDC=$(HANDOFF)/work/lumbini_sync_func_model.sdc \
+	    MODEL=$(HANDOFF)/lib/lumbini_sync_$$corner.lib $(PNR_RUN) flow/handoff_timing.tcl \
+	    > $(HANDOFF)/work/timing_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/work/timing_$$corner.log; exit 1; }; \
+	  grep "worst slack" $(HANDOFF)/work/timing_$$corner.log | sed "s/^/$$corner /"; \
+	done
+	python3 scripts/check_views.py --top lumbini_sync --netlist $(HANDOFF)/lumbini_sync.v \
+	  --netlist-pg $(HANDOFF)/lumbini_sync.pg.v --lef $(HANDOFF)/lumbini_sync.lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF)/lib/lumbini_sync_$(corner).lib) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--spef $(HANDOFF)/spef/lumbini_sync_$(corner).spef) \
+	  --def $(BUILD)/final/lumbini_sync.def --signoff-report $(SIGNOFF_OUT)/report.json
 
 # clock nets above the leaf level on the trunk rule, and on met3 and met4 apart from the jogs into pins
 check-clock-trunk:

@@ -65,7 +65,7 @@ trunk layers and the SRAM address pin transition.
 | `tb/` | top-level testbench and the FFT unit bench |
 | `constraints/` | functional and shift constraints, long-life grade script |
 | `flow/` | floorplan, macro, pin, power grid, scan and check scripts for OpenROAD-flow-scripts |
-| `scripts/` | floorplan and scan check of the placed design |
+| `scripts/` | floorplan and scan check of the placed design, check of the hand-off views |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | the tools that run each step and their commands |
@@ -75,12 +75,18 @@ trunk layers and the SRAM address pin transition.
 The test command is `bash .ci/run`, which runs `make ci`: the model's self-checks and its cases, the FFT unit
 bench, the sign-off command's function checks (bench, mutants, coverage), synthesis and the layout flow
 through placement with its checks, the equivalence of the placed netlist with the RTL, and the early sign-off
-on the placed DEF. `make signoff` rebuilds the block to GDS, runs the sign-off command whole and then the
-project's own checks (scan shift, four-state start-up, clock tree, clock trunks, SRAM pins, floorplan), and
-fails if any of them failed. Single steps are `make synth`, `make place`, `make final`, `make equiv`,
-`make early`, `make check-*`, `make scan-shift`, `make four-state` and `make picture`. `FFT_LEN=64 make synth`
-synthesizes another length into a folder of its own. The hand-off views are the routed DEF, netlist and GDS
-that `make final` writes under `build/final/`.
+on the placed DEF. `make signoff` rebuilds the block to GDS, runs the sign-off command whole, then builds the
+hand-off views and runs the project's own checks (scan shift, four-state start-up, clock tree, clock trunks,
+SRAM pins, floorplan), and fails if any of them failed. Single steps are `make synth`, `make place`,
+`make final`, `make equiv`, `make early`, `make check-*`, `make scan-shift`, `make four-state`,
+`make handoff` and `make picture`. `FFT_LEN=64 make synth` synthesizes another length into a folder of its
+own.
+
+`make handoff` writes the hand-off views of the routed block to `build/handoff/`: the GDS with the SRAMs
+merged, the netlist with and without supply ports, a LEF abstract with the met5 straps as VDD and VSS pins,
+Liberty models and SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and the SDC of each mode. The SPEF is
+the sign-off command's own extraction, so the target needs a sign-off run of the same layout first, and it
+ends with a check that every view has the netlist's ports (`runs/handoff_views.rst`).
 
 The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-scripts with the sky130hd
 platform, the sky130A kit with its SRAM macros, Verilator and Python 3 with NumPy. The tools that run
