@@ -247,3 +247,9 @@ four-state: $(FOUR_STATE_FILES)
 
 # continuous integration: model, benches, the flow through placement with its checks, equivalence, early sign-off
 ci: model fft-bench function synth place check-placed check-floorplan equiv early
+
+# pin order table of the routed layout, for the integration notes; RUN names the run that made the DEF
+.PHONY: pin-table
+PIN_DEF ?= $(BUILD)/final/lumbini_sync.def
+pin-table:
+	python3 scripts/pin_table.py --def $(PIN_DEF) --run "$(RUN)" --out doc/pins.rst
