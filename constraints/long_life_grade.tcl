@@ -1,17 +1,19 @@
-# aging on top of on-chip variation
+# 5% on-chip variation on cells and nets, and a 5% aging derate on top of it for late cell delays. Aging only
+# slows the cells, so early delays take the variation alone.
 set_timing_derate -cell_delay -late [expr {1.05 * 1.05}]
 set_timing_derate -cell_delay -early 0.95
 set_timing_derate -net_delay -late 1.05
 set_timing_derate -net_delay -early 0.95
 
-# The SRAMs have a typical view only, so they take 10% of variation before the aging.
+# The SRAMs have a typical view only, so they take 10% of variation, and the aging on top of it for late delays.
 set sram_cells [get_lib_cells -quiet {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
 if {[llength $sram_cells] > 0} {
   set_timing_derate -cell_delay -late [expr {1.10 * 1.05}] $sram_cells
   set_timing_derate -cell_delay -early 0.90 $sram_cells
 }
 
-# transition limits
+# The grade limits transitions to 0.75 ns on data nets and 0.5 ns on clock nets, below the cell library's own
+# limits.
 set_max_transition 0.75 [current_design]
 set_max_transition -clock_path 0.5 [all_clocks]
 

@@ -22,7 +22,7 @@ if {[info exists ::env(LAYOUT_SCAN_FREE)]} {
   set_input_delay -clock clk -max 2.0 [get_ports scan_en]
   set_input_delay -clock clk -min 0.0 [get_ports scan_en]
 } else {
-  # functional mode: shift off
+  # functional mode: shift off; the shift paths are timed in the shift mode at 40 ns
   set_case_analysis 0 [get_ports scan_en]
 }
 

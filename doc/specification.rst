@@ -350,6 +350,115 @@ twiddle and spectral multipliers                each complex multiply split over
 estimates leave from the east edge              the estimator's output registers placed near the east edge
 =============================================== =============================================================
 
+Constraints
+-----------
+
+The constraints are written by mode (Clocks, resets and modes), and both modes read the long-life grade
+script on top of the installed kit. The sign-off configuration adds the entries that the sign-off command
+accepts only with a written reason. Every exception carries its reason where it stands, and the table below
+gives all of them once more. The constraints hold no multicycle path and no false path between registers of
+one clock. The only false path is the hold check from the two reset pins, which carry no clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 13 33 28
+
+   * - exception
+     - where
+     - reason
+     - proof or check
+   * - ``set_clock_latency -source`` on ``axil_clk``, 0 ns early and 0.6 ns late
+     - functional constraints
+     - ``axil_clk`` is divided from ``clk`` outside the block and reaches its port up to 0.6 ns after ``clk``,
+       so the two are timed as related clocks over that range
+     - not a path exception. Paths between the clocks are timed at both ends of the range.
+   * - ``set_case_analysis 0`` on ``scan_mode``
+     - functional constraints
+     - functional mode, with the reset synchronizers and the SRAM selects in use
+     - mode setting. The reset bypass serves only in test, where the shift constraints hold both resets
+       released. No capture mode is constrained.
+   * - ``set_case_analysis 0`` on ``scan_en``; the layout flow leaves it free with a 2.0 ns input delay
+     - functional constraints
+     - functional mode, shift off. In layout, repair also sees the shift paths through the scan inputs.
+     - mode setting. The shift paths are timed in the shift mode at 40 ns.
+   * - ``set_max_delay 5.0 -ignore_clock_latency`` from ``rst_n`` and ``axil_rst_n``
+     - functional constraints
+     - the pins are asynchronous and reach only the first stages of their two-stage synchronizers, and the
+       bound keeps the wire from each pin short
+     - not inside one clock. The sign-off crossings check holds each raw reset to its synchronizer (the
+       ``[[crossing]]`` entry below).
+   * - ``set_false_path -hold`` from ``rst_n`` and ``axil_rst_n``
+     - functional constraints
+     - the second synchronizer stage resolves either outcome of the first
+     - not inside one clock, as above. The testbench task ``transfer_sweep`` in ``tb/lumbini_sync_tb.sv``
+       asserts each reset 0.4 ns before each of 28 ``clk`` edges of a register write and of a register read,
+       without cell delays.
+   * - ``set_case_analysis 1`` on ``scan_en``
+     - scan shift constraints
+     - shift mode, in which ``scan_en`` selects the chains
+     - mode setting
+   * - ``set_case_analysis 1`` on ``scan_mode``
+     - scan shift constraints
+     - shift mode, which bypasses the reset synchronizers and blocks the SRAM selects
+     - mode setting
+   * - ``set_case_analysis 1`` on ``rst_n`` and ``axil_rst_n``
+     - scan shift constraints
+     - the tester holds both resets released through shift, and ``scan_mode`` takes them straight to the
+       registers
+     - mode setting
+   * - ``set_timing_derate -cell_delay``, 1.1025 late and 0.95 early
+     - long-life grade
+     - 5% on-chip variation, and 5% aging on top of it for late cell delays. Aging only slows the cells, so
+       early delays take the variation alone.
+     - tightens only
+   * - ``set_timing_derate -net_delay``, 1.05 late and 0.95 early
+     - long-life grade
+     - 5% on-chip variation on nets
+     - tightens only
+   * - ``set_timing_derate -cell_delay`` on the SRAM cells, 1.155 late and 0.90 early
+     - long-life grade
+     - the SRAMs have a typical view only, so they take 10% of variation, and the aging on top of it for
+       late delays
+     - tightens only
+   * - ``set_max_transition 0.75`` on the design
+     - long-life grade
+     - data transition limit of the grade, below the cell library's own limits
+     - tightens only
+   * - ``set_max_transition -clock_path 0.5`` on every clock
+     - long-life grade
+     - clock transition limit of the grade
+     - tightens only
+   * - ``related_clocks`` ``clk`` and ``axil_clk``
+     - sign-off configuration
+     - ``axil_clk`` is ``clk`` divided by two outside the block, with aligned rising edges, so paths between
+       the two are timed as synchronous paths
+     - the crossings check leaves these paths to timing, where the functional constraints time them
+       together
+   * - ``[[crossing]]``, scheme reset, ``rst_n`` and ``axil_rst_n``, functional mode
+     - sign-off configuration
+     - each reset is asserted and released through its own two-stage synchronizer
+     - the sign-off crossings check (passed in run r11)
+   * - ``[[inserted]]``, ``scan_in*`` and ``scan_out*``, held with ``scan_en`` and ``scan_mode`` at 0
+     - sign-off configuration
+     - scan flops are swapped in after the floorplan and stitched after global placement
+     - equivalence with the RTL is checked with both held at 0 and without the scan outputs. The project's
+       scan shift check shifts a pattern through every chain.
+   * - ``[[timing.macro_pin]]``, the address and mask pins of the ring banks (``addr*``, ``wmask0*``) and of
+       the reference table (``addr0*``, ``wmask0*``, ``addr1*``)
+     - sign-off configuration
+     - the SRAM views' 0.04 ns input transition, which no standard cell meets. Sign-off holds these pins to
+       the constraints' 0.75 ns, and the layout's run-time copies of the views leave the 0.04 ns limit out.
+     - the project's SRAM address pin check holds them to 0.04 ns at ss after placement. It is not met
+       (0.089 ns worst in run r11).
+   * - ``[[allow]]`` unread inputs ``s_axil_araddr[1:0]`` and ``s_axil_awaddr[1:0]``
+     - sign-off configuration
+     - transfers are 32-bit on word addresses, and the interface ignores address bits [1:0]
+     - interface document (AXI4-Lite)
+   * - ``[[allow]]`` unread input ``s_axil_wstrb[3]``
+     - sign-off configuration
+     - no register has a writable bit in byte 3, and table writes take the whole word whatever the strobes
+     - interface document (Register map)
+
 Clock and power
 ---------------
 

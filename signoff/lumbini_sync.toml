@@ -1,5 +1,7 @@
 include = "signoff/lumbini_sync.limits.toml"
 design = "design.json"
+# axil_clk is clk divided by two outside the block, with aligned rising edges, so paths between the two are
+# timed as synchronous paths
 related_clocks = [["clk", "axil_clk"]]
 
 [vars]
@@ -67,7 +69,7 @@ load_ff = 20
 [[timing.macro_pin]]
 name = ["u_ring.u_bank*.u_sram.u_macro/addr*", "u_ring.u_bank*.u_sram.u_macro/wmask0*",
         "u_reftable.u_ram.u_macro/addr0*", "u_reftable.u_ram.u_macro/wmask0*", "u_reftable.u_ram.u_macro/addr1*"]
-reason = "the SRAM views' 0.04 ns input transition, which no standard cell meets"
+reason = "the SRAM views' 0.04 ns input transition, which no standard cell meets; held to the constraints' 0.75 ns"
 
 # The chip's grid feeds both ends of every met5 strap, on the west and east edges of the core. The points are
 # those that flow/power_sources.tcl prints from the floorplan database.
