@@ -1,60 +1,251 @@
 lumbini_sync integration notes
 ==============================
 
-These notes are for the chip that instantiates lumbini_sync. The block is flat, with its supplies on met5
-and its signal pins on met2 and met3 at the channel mouths of its edges.
+lumbini_sync, the Zadoff-Chu preamble synchronizer of the modem, is one flat sky130hd block of
+2,370.38 × 1,580.25 µm. It takes samples from the front end on its west edge, hands the replayed frames and
+the estimates to the demodulator on its east edge, is configured over AXI4-Lite from the south, and takes its
+core clock, core reset and scan ports from the north. Its supplies are met5 straps across the whole core.
+These notes give what the chip must provide and what it can rely on. The behaviour at the ports is specified in the interface document
+(lumbini_sync interface), and the design in the specification (lumbini_sync specification).
+
+Figures are from run r11 at commit 634a743, whose record is "r11: the frozen RTL on the 45% outline, to GDS and
+sign-off", and from the project's checks on the same layout. The block is not signed off in that run: the DRC
+deck finds two markers of one contact, and three of the specification's targets are missed (the clock insertion
+delay, the clock trunk layers and the SRAM address pin transition). Clock figures that the r11 record does not
+give are given by the final run record.
 
 Clocks
 ------
 
-``clk`` is the 75 MHz core clock. ``axil_clk`` must come from the chip's clock unit as ``clk`` divided by two,
-with each rising edge aligned with every second rising edge of ``clk``. The block's constraints allow
-``axil_clk`` to reach its port from 0 to 0.6 ns after ``clk``, as a source latency range; a divider whose
-output trails by more breaks the hold and setup budgets of the paths between the two domains. In scan shift
-both clock ports carry the 25 MHz test clock.
+============ ============ ========== =============================================================================
+clock        pin          period     source
+============ ============ ========== =============================================================================
+``clk``      north, met2  13.333 ns  the chip's 75 MHz core clock
+``axil_clk`` south, met2  26.666 ns  ``clk`` divided by two in the chip's clock unit, each rising edge aligned with
+                                     every second rising edge of ``clk``
+============ ============ ========== =============================================================================
 
-The ``clk`` tree is built to a mean insertion delay of 3.0 ns at ss_100C_1v60, within ±0.25 ns, and never
-more than 3.5 ns at any register or macro clock pin. The front end and the demodulator must be built to the
-same mean within the same tolerance, because the stream budgets below assume that the clocks of two
-neighbours differ by at most 0.5 ns.
+The two clocks are related, and every path between them is timed as an ordinary synchronous path, with no
+synchronizer. The constraints give ``axil_clk`` a source latency of 0 ns early and 0.6 ns late against ``clk``,
+so its rising edge must reach the ``axil_clk`` pin between 0 and 0.6 ns after the matching ``clk`` edge
+reaches the ``clk`` pin, at every corner. A divider whose output arrives earlier than ``clk`` or more than
+0.6 ns after it breaks the setup and hold budgets of the paths between the two domains. The ``axil_clk``
+period is written as exactly twice the ``clk`` period, so that the timer finds their common period. The
+``axil_clk`` tree is local to the AXI4-Lite front end at the south edge and is built to the mean insertion delay
+of ``clk``.
+
+The ``clk`` tree is built to a mean insertion delay of 3.0 ns at ss_100C_1v60 within ±0.25 ns, and to at most
+3.5 ns at any register or macro clock pin (specification, Clock and power). The neighbours on the stream ports
+must be built to the same mean within the same tolerance at each corner, because the port budgets below
+assume that the clocks of two neighbours differ by at most 0.5 ns. Run r11 gives:
+
+============== =========== ============================================ ==================================
+corner         mean        spread at the registers                      latest macro clock pin
+============== =========== ============================================ ==================================
+ss_100C_1v60   3.461 ns    most 3.621 ns, the least given by the final  3.859 ns
+                           run record
+tt_025C_1v80   1.93 ns     given by the final run record                given by the final run record
+ff_n40C_1v95   1.28 ns     given by the final run record                given by the final run record
+============== =========== ============================================ ==================================
+
+The r11 tree misses its target at ss (mean 3.461 ns against 3.0 ± 0.25 ns, 3.621 ns at a register and
+3.859 ns at a macro clock pin against 3.5 ns). The means that the neighbours must match are therefore those
+of the final run record. The clock transition in r11 is at most 0.430 ns at ss, 0.262 ns at tt and 0.195 ns at
+ff, against the limit of 0.5 ns. The ``axil_clk`` insertion delay is given by the final run record.
 
 Resets
 ------
 
-``rst_n`` and ``axil_rst_n`` are active low and asynchronous at the pins. Both clocks must keep running
-while either reset is low. ``rst_n`` must stay low for at least 10 ``clk`` cycles and ``axil_rst_n`` for at
-least 6 ``axil_clk`` cycles. The block synchronizes both edges of each reset itself. ``scan_mode`` takes both
-resets straight from the pins, so the tester holds them high during shift.
+``rst_n`` and ``axil_rst_n`` are active low and asynchronous at the pins. Each passes through a two-stage
+synchronizer on its own clock for both assertion and release, so the chip need not time either edge against
+a clock. In functional mode each pin reaches only the first stage of its synchronizer inside the block, within
+5.0 ns.
+
+=============== ============ ================================= ================================================
+reset           pin          minimum low time                  clears
+=============== ============ ================================= ================================================
+``rst_n``       north, met2  10 ``clk`` cycles                 the core's control logic and the register file
+``axil_rst_n``  south, met2  6 ``axil_clk`` cycles             the AXI4-Lite front end and ``irq``
+=============== ============ ================================= ================================================
+
+Both clocks must keep running while either reset is low, because the minimum lengths include the cycles in
+which the other domain sees the reset (specification, Clocks, resets and modes). The reference table keeps its
+contents through both resets. In functional operation ``scan_mode`` and ``scan_en`` must be held at 0. With
+``scan_mode`` at 1 both resets bypass their synchronizers and act at once.
 
 Port budgets
 ------------
 
-================================ =============================== ====================================
-ports                            budget inside the block         the neighbour must give
-================================ =============================== ====================================
-``s_axis_tdata``,                input delay 5.8 ns max,         data within 5.3 ns of its clock,
-``s_axis_tvalid``,               -0.5 ns min                     held at least 0 ns
-``m_axis_tready``
-``m_axis_*``, ``est_*``,         output delay 6.5 ns max,        capture with 6.0 ns of setup budget,
-``s_axis_tready``                -0.5 ns min                     no hold need beyond 0 ns
-``s_axil_*``, ``irq``            13.3 ns each way, of            the same, across the die
-                                 ``axil_clk``
-================================ =============================== ====================================
+Budgets count from the mean clock arrival at the block's registers. The stream ports carry 0.5 ns more than the
+specification's budget, which is the insertion delay tolerance of the two neighbours.
 
-The extra 0.5 ns on each stream budget is the insertion delay tolerance of the two neighbours. Every input
-is driven as by sky130_fd_sc_hd__buf_2, every output drives 20 fF (40 fF on the AXI4-Lite side), and every
-port has a buffer at its pin.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - ports
+     - constrained in the block
+     - the neighbour must give
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``m_axis_tready``
+     - input delay 5.8 ns max and -0.5 ns min, on ``clk``
+     - data valid within 5.3 ns of its own clock, held for 0 ns after it
+   * - ``s_axis_tready``, ``m_axis_`` outputs, ``est_*``
+     - output delay 6.5 ns max and -0.5 ns min, on ``clk``
+     - capture within a 6.0 ns budget, with no hold need beyond 0 ns
+   * - ``s_axil_*``, ``irq``
+     - 13.3 ns max and 0 ns min each way, on ``axil_clk``
+     - inputs valid within 13.3 ns of its clock and held for 0 ns after it, outputs captured within a
+       13.3 ns budget
+   * - ``scan_in``, ``scan_out`` in functional mode
+     - 10 ns max and 0 ns min, on ``clk`` (chain 15 on ``axil_clk``)
+     - none in functional operation, where ``scan_en`` is 0
+   * - every timed port in shift mode
+     - 10 ns max and 0 ns min, on the test clock
+     - the tester's own budget
+
+Every input is driven as by sky130_fd_sc_hd__buf_2, every output drives 20 fF (40 fF on the AXI4-Lite side), and
+every port has a buffer at its pin.
 
 Pins
 ----
 
-The sample input is on the west edge, the replay stream and the estimates on the east edge, AXI4-Lite,
-``axil_clk``, ``axil_rst_n`` and ``irq`` on the south edge, and ``clk``, ``rst_n`` and the scan ports on
-the north edge, each group at a channel mouth. The placed DEF gives the pin order. Scan chain 15 runs
-through the ``axil_clk`` registers and chains 0 to 14 through the ``clk`` registers.
+The pin order document (lumbini_sync pin order) lists every pin with its edge, its order along the edge, its
+offset from the die's lower-left corner, its layer and its size, and the runs of each bus. It is generated
+from the routed layout of run r11. Pins on the west and east edges are met3 shapes of 0.80 × 0.30 µm, and those
+on the north and south edges are met2 shapes of 0.14 × 0.49 µm. Pins lie only at the mouths of the channels
+between the macros, never behind a macro.
+
+Every bus runs from bit 0 upwards in the direction in which its edge is counted: from the bottom on the west
+and east edges, from the left on the north and south edges. A neighbour across an edge counts its own facing
+edge along the same axis, so a neighbour that orders its pins the same way joins the block with parallel wires
+that never cross. Each group lies at the channel mouth nearest the logic that it serves.
+
+============ ======================================= ================================================================
+edge         group and position                      order along the edge, and why
+============ ======================================= ================================================================
+west         sample input, y 1,004.02 to             ``s_axis_tdata[0]`` to ``[23]``, ``s_axis_tvalid``,
+             1,120.98 µm, at the mouth of the north  ``s_axis_tready``. The input stage, block buffer and forward
+             horizontal channel                      transform sit in the west channel just inside. I[0] is the
+                                                     lowest pin and Q[11] the highest, below the handshake.
+east         estimates, y 454.58 to 571.54 µm, at    ``est_valid``, ``est_timing[0]`` to ``[23]``, ``est_cfo``,
+             the mouth of the south horizontal       ``est_metric``, ``est_tag``, each from bit 0. The estimator's
+             channel                                 output registers sit in the east channel.
+east         replay stream, y 1,004.02 to 1,120.98   ``m_axis_tdata[0]`` to ``[31]``, ``m_axis_tvalid``,
+             µm, at the mouth of the north           ``m_axis_tready``, ``m_axis_tuser[0]`` to ``[5]``,
+             horizontal channel                      ``m_axis_tlast``. It leaves at the height at which the
+                                                     samples enter on the west edge, from the replay unit in the
+                                                     east channel.
+south        AXI4-Lite, x 1,534.79 to 1,643.81 µm,   ``axil_clk``, ``axil_rst_n``, ``irq``, then the write
+             at the mouth of the east vertical       address, write data, write response, read address and read
+             channel                                 data channels, each with its payload from bit 0 and then its
+                                                     valid and ready. The register file and the front end sit at
+                                                     this mouth, so the ``axil_clk`` tree stays local.
+north        clock, reset and scan inputs, x 726.57  ``scan_in[0]`` to ``[15]``, ``rst_n``, ``clk``, ``scan_en``,
+             to 835.59 µm, at the mouth of the west  ``scan_mode``. ``clk`` enters here, and its trunk runs to the
+             vertical channel                        centre of the die.
+north        scan outputs, x 1,534.79 to 1,643.81    ``scan_out[0]`` to ``[15]``. Chain k below 15 is the k-th strip
+             µm, at the mouth of the east vertical   of ``clk`` registers from the west (Scan), so both scan buses
+             channel                                 follow the chains from west to east.
+============ ======================================= ================================================================
 
 Power
 -----
 
-VDD and VSS are the block's met5 straps, 1.6 µm wide at a 27.2 µm pitch across the whole die. The chip's
-grid joins them at both ends of every strap, on the west and east edges.
+The block has one supply pair, VDD and VSS, and its supply pins are its met5 straps (lumbini_sync pin order,
+Supply pins). Each net has 58 horizontal straps of 1.6 µm at a 27.2 µm pitch, VDD and VSS alternating, across
+the whole core and over the macros. Inside, met4 straps of 1.6 µm at a 27.14 µm pitch in the channels
+join them to the met1 rails of the cells, and each SRAM's met4 supply ring joins the met5 straps that cross it.
+Signals use met1 to met4 only.
+
+The straps end at the core edge, 15.18 µm inside the west and east edges of the die (x 15.18 and
+2,355.20 µm). The chip's grid must join every strap at both ends, on the west and the east, by met5 that
+reaches those ends. The lowest VDD strap (y 11.90 µm) ends at x 2,350.02 µm in the east, and the highest VSS
+strap (y 1,552.10 µm) begins at x 27.95 µm in the west. Both are cut at the mouths of the two vertical channels,
+so their middle pieces are fed only through the met4 straps.
+
+The static IR drop in run r11 is 0.36% (6.5 mV) per rail against the specification's 2%, with ideal supplies
+at one strap width inside each end of every strap. It is an estimate: every SRAM is taken as active with 8 mW
+added to its Liberty power, and the SRAM model is typical only. The power in the same run is 146.7 mW, an
+estimate on the same grounds. The drop of the chip's grid up to the strap ends adds to the block's own.
+
+Scan
+----
+
+The block has full scan in 16 chains of multiplexed scan flip-flops. Chains never mix clock domains: chains 0
+to 14 hold the ``clk`` registers and chain 15 the ``axil_clk`` registers. The ``clk`` registers are cut into 15
+vertical strips of equal count from west to east, and each chain runs down the west half of its strip and back
+up the east half, so that it starts and ends near the north edge. No chain ends on the first stage of a
+synchronizer, and a falling-edge register, if any, leads its chain (r11 has none). The chains have no lock-up
+latches. The project's scan shift check on the layout of run r11 traced these lengths in the final netlist and
+shifted a pattern through all 16 chains:
+
+============================= =============== ================================
+chains                        clock           flip-flops each (r11)
+============================= =============== ================================
+0 and 7                       ``clk``         632
+1 to 6, 8 to 14               ``clk``         633
+15                            ``axil_clk``    115
+============================= =============== ================================
+
+That is 9,608 scan flip-flops in all. Every clock gate is ``ls_clock_gate`` around sky130_fd_sc_hd__sdlclkp,
+with its test enable on ``scan_en``, so every gated branch clocks during shift.
+
+================================= =============== ====================================================
+signal                            shift           functional operation
+================================= =============== ====================================================
+``scan_en``                       1               0
+``scan_mode``                     1               0
+``rst_n``, ``axil_rst_n``         1 (released)    as described under Resets
+``clk``, ``axil_clk``             25 MHz test     75 MHz and 37.5 MHz
+                                  clock on both
+================================= =============== ====================================================
+
+The shift constraints take the test clock as one clock at both clock pins, with 10 ns of budget at every port.
+``scan_mode`` at 1 takes both resets straight from their pins and holds every SRAM select inactive, so shift
+never writes or reads a macro. Capture (``scan_en`` at 0 with ``scan_mode`` at 1) has no constraints of its
+own, and the block provides no test patterns. The SRAMs are not covered by scan.
+
+Long-life grade script
+----------------------
+
+The long-life grade is one script that the constraints of both modes read, so synthesis, the layout flow,
+the sign-off and the project's checks all apply it on top of the installed kit. The kit's libraries and
+technology files stay as installed, and the script adds only timer settings and, in the layout database, a
+routing rule for the clock. (The run-time copies of the SRAM views, which leave out the 0.04 ns pin limit and
+give every input a gate area for antenna repair, are made by the build, not by this script.) It tightens:
+
+- A 5% aging derate on every cell on top of 5% on-chip variation, so late cell delays take 1.05 × 1.05
+  and early ones 0.95. Nets take 1.05 late and 0.95 early. The SRAMs, whose views are typical only, take
+  1.10 × 1.05 late and 0.90 early.
+- A transition limit of 0.75 ns on data nets and 0.5 ns on clock nets.
+- Clock nets above the leaf level on met3 and met4, at twice the minimum width and spacing.
+
+It only tightens: every late derate is above 1 and every early one below, both limits lie below the cell
+library's own, and the routing rule only narrows the clock's layers and widens its trunk nets. Its commands
+replace earlier settings of the same kind rather than combining with them, so a chip flow that sets derates or
+limits of its own must read the one it means to keep last. The SRAM derate is set only where the SRAM
+Liberty is already loaded when the script is read, and is skipped without a message otherwise.
+
+The routing part acts only where the environment variable ``APPLY_CLOCK_TRUNK_RULE`` exists (its value is
+not read, so 0 enables it too), the Tcl variable ``::clock_tree_built`` is 1, and the layout database is open
+in a tool with OpenROAD's commands. The constraints must therefore be read again once the clock tree is built,
+and again before global routing, because the router keeps no layer range from an earlier step. The script
+then sets the clock layer range to met3 and met4, creates the rule ``clock_trunk`` once, and assigns it to
+every clock net above the leaf level. It finds those nets from each clock's source port through buffers,
+inverters, delay cells and clock gates, entered at their clock input. A net with any other load is a leaf and
+keeps the default rule. It reports the number of nets that it ruled. In run r11, 45 of the 177 trunk nets were
+off the rule or off met3 and met4.
+
+Left to the chip
+----------------
+
+- Metal density fill is not done at the block level. The layout has filler cells but no metal fill, and the
+  sign-off DRC of run r11 did not check density. The chip must fill the block's area and check density over
+  it.
+- The ``axil_clk`` divider, with the phase given under Clocks, and both resets with their minimum lengths.
+- ``scan_en`` and ``scan_mode`` held at 0 in functional operation, the test clock on both clock pins in shift,
+  the capture constraints and the test patterns, and the test of the SRAMs.
+- The chip's grid up to both ends of every met5 strap, and its own drop.
+- The neighbours' clock trees built to the block's mean insertion delay within 0.25 ns, and their port timing
+  to the budgets above.
+- Design-rule and antenna checks of the chip's own wires at the block's pins.
