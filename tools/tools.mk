@@ -21,3 +21,13 @@ SIM_TOOL ?= poppy
 FOUR_STATE_RUN = timeout 900 $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 --threads 1 --build-threads 1 \
   -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps $(if $(4),+random_start --two-state=random:$(4) \
   --two-state-module lumbini_sync) > $(3) 2>&1 || { grep -v -e "warning" -e "^control " $(3) | tail -20; exit 1; }
+
+# unit benches and netlist runs: four states from X, zero delay, one thread
+SIM_OPTIONS = --seed 1 --threads 1 --build-threads 1 -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps -nospecify
+
+# a file list with the bench's top, the log, and the bench's plusargs
+SIM_RUN = timeout 900 $(SIM_TOOL) sim -f $(1) --top $(2) $(SIM_OPTIONS) $(4) > $(3) 2>&1 || \
+  { grep -v "warning" $(3) | tail -20; exit 1; }
+
+# the same for scripts, which fill in {files}, {top} and {plusargs}
+SIM_COMMAND = $(SIM_TOOL) sim -f {files} --top {top} $(SIM_OPTIONS) {plusargs}
