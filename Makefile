@@ -186,11 +186,11 @@ model:
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 fft-bench:
 	@mkdir -p $(BUILD)/fft_bench
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(NUM_CORES) -DFUNCTIONAL -DUNIT_DELAY= \
-	  --top-module ls_fft_tb -Mdir $(BUILD)/fft_bench/obj -o sim $(CELL_MODELS)/primitives.v \
-	  $(CELL_MODELS)/sky130_fd_sc_hd.v rtl/ls_fft_pkg.sv rtl/ls_twiddle_pkg.sv rtl/ls_clock_gate.sv \
-	  rtl/ls_fft_rotator.sv rtl/ls_fft_butterfly.sv rtl/ls_fft.sv tb/ls_fft_tb.sv > $(BUILD)/fft_bench/build.log 2>&1
-	$(BUILD)/fft_bench/obj/sim +period_ns=13.333 | tee $(BUILD)/fft_bench/run.log | grep -v "^-"
+	printf "%s\n" $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v rtl/ls_fft_pkg.sv rtl/ls_twiddle_pkg.sv \
+	  rtl/ls_clock_gate.sv rtl/ls_fft_rotator.sv rtl/ls_fft_butterfly.sv rtl/ls_fft.sv tb/ls_fft_tb.sv \
+	  > $(BUILD)/fft_bench/files.f
+	$(call SIM_RUN,$(BUILD)/fft_bench/files.f,ls_fft_tb,$(BUILD)/fft_bench/run.log,+period_ns=13.333)
+	grep -E "^(fft|ERROR|BENCH)" $(BUILD)/fft_bench/run.log
 	tail -n 20 $(BUILD)/fft_bench/run.log | grep -qx "BENCH PASS"
 
 # the sign-off command's function checks on the RTL and the testbench
@@ -211,7 +211,7 @@ $(SCAN_WORK)/placed.v: $(SCAN_DB)
 	  (cat $(SCAN_WORK)/write_netlist.log; exit 1)
 
 scan-shift: $(SCAN_NETLIST) $(SRAM_VIEWS)
-	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --work $(SCAN_WORK) --jobs $(NUM_CORES) \
+	SIMULATOR="$(SIM_COMMAND)" python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --work $(SCAN_WORK) \
 	  --lef $(PLATFORM_LEF) $(foreach sram,$(SRAMS),--lef $(VIEWS)/$(sram).lef)
 
 # RTL from an unknown start: every control output known after both resets at their minimum lengths, and the

@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import shlex
 import subprocess
 import sys
 import time
@@ -12,11 +13,12 @@ from check_floorplan import read_lef
 
 # Shift alone is run, at zero delay. Capture, shift timing and the chip selects of the SRAMs are not checked.
 #
-# Seen to fail on bad inputs, each a copy of the placed netlist with one change:
-#   SCD of the 301st flip-flop of chain 5 tied low: the trace stops after 300 flip-flops, and with both seeds
-#   no delay brings chain 5's pattern back;
-#   SCE of one flip-flop of chain 9 tied low: the trace passes, and with both seeds chain 9 gives no pattern
-#   back.
+# Seen to fail on bad inputs: copies of the placed netlist with one change each, and a run with the cells
+# started at 0.
+#   SCD of the 301st flip-flop of chain 5 tied low: the trace stops after 300 flip-flops, and no delay brings
+#   chain 5's pattern back;
+#   SCE of one flip-flop of chain 9 tied low: the trace passes, and chain 9 gives no pattern back;
+#   cells started at 0: every chain fails the unknown start.
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
 CELL_MODELS = os.path.join(KIT, "sky130_fd_sc_hd", "verilog")
@@ -24,10 +26,6 @@ SRAM_MODELS = os.path.join(KIT, "sky130_sram_macros", "verilog")
 BENCH = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb", "scan_shift_tb.sv"))
 
 CHAINS = 16
-
-# Verilator has no X, so the flip-flops start from values drawn at random, and every chain has to return its
-# pattern intact from two such starts.
-SEEDS = (3, 11)
 
 
 class Report:
@@ -167,7 +165,7 @@ def trace(ports, instances, directions, report):
     return chains
 
 
-def build(args, work):
+def file_list(args, work):
     models = os.path.join(work, "models")
     os.makedirs(models, exist_ok=True)
     srams = []
@@ -179,37 +177,40 @@ def build(args, work):
                 raise SystemExit(f"VERBOSE parameter not found in {name}")
             srams.append(os.path.join(models, name))
             open(srams[-1], "w").write(text)
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--timescale", "1ns/1ps", "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique",
-               "--x-assign", "unique", "-j", str(args.jobs), "--top-module", "scan_shift_tb",
-               # optimization takes many minutes on the flat netlist and gains little in a short run
-               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", "--output-split", "20000",
-               "-Mdir", os.path.join(work, "obj"), "-o", "sim",
-               os.path.join(CELL_MODELS, "primitives.v"), os.path.join(CELL_MODELS, "sky130_fd_sc_hd.v"),
-               *srams, args.netlist, BENCH]
-    with open(os.path.join(work, "build.log"), "w") as log:
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
-    return result.returncode == 0 and os.path.exists(os.path.join(work, "obj", "sim"))
+    files = [os.path.join(CELL_MODELS, "primitives.v"), os.path.join(CELL_MODELS, "sky130_fd_sc_hd.v"),
+             *srams, os.path.abspath(args.netlist), BENCH]
+    path = os.path.join(work, "files.f")
+    open(path, "w").write("".join(f"{name}\n" for name in files))
+    return path
 
 
-def run(args, work, seed, cycles):
-    stream = os.path.join(work, f"shift_{seed}.txt")
+def run(args, work, files, cycles):
+    """Input and output bits of every cycle, an output bit None where it is unknown."""
+    stream = os.path.join(work, "shift.txt")
     if os.path.exists(stream):
         os.remove(stream)
-    command = [os.path.join(work, "obj", "sim"), f"+cycles={cycles}", f"+log={stream}",
-               "+verilator+rand+reset+2", f"+verilator+seed+{seed}"]
-    with open(os.path.join(work, f"run_{seed}.log"), "w") as log:
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
-    done = f"SHIFT DONE {cycles} cycles" in open(os.path.join(work, f"run_{seed}.log")).read()
+    template = os.environ.get("SIMULATOR")
+    if not template:
+        raise SystemExit("SIMULATOR is not set")
+    command = shlex.split(template.format(files=shlex.quote(files), top="scan_shift_tb",
+                                          plusargs=f"+cycles={cycles} +log={shlex.quote(stream)}"))
+    log_name = os.path.join(work, "run.log")
+    with open(log_name, "w") as log:
+        try:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            print(error, file=log)
+            return None
+    done = f"SHIFT DONE {cycles} cycles" in open(log_name).read()
     if result.returncode != 0 or not done or not os.path.exists(stream):
         return None
     inputs, outputs = [], []
     for number, line in enumerate(open(stream)):
-        match = re.fullmatch(r"(\d+) ([0-9a-f]{4}) ([0-9a-f]{4})", line.strip())
+        match = re.fullmatch(r"(\d+) ([01]{16}) ([01xzXZ]{16})", line.strip())
         if not match or int(match.group(1)) != number:
             raise SystemExit(f"unparsed line {number} of {stream}: {line.strip()}")
-        inputs.append(int(match.group(2), 16))
-        outputs.append(int(match.group(3), 16))
+        inputs.append([int(bit) for bit in reversed(match.group(2))])
+        outputs.append([int(bit) if bit in "01" else None for bit in reversed(match.group(3))])
     if len(inputs) != cycles:
         raise SystemExit(f"{stream} holds {len(inputs)} cycles of {cycles}")
     return inputs, outputs
@@ -217,8 +218,8 @@ def run(args, work, seed, cycles):
 
 def delays(inputs, outputs, index, inverted):
     """Every delay at which scan_out[index] repeats scan_in[index] for the rest of the run."""
-    sent = [(word >> index) & 1 for word in inputs]
-    seen = [((word >> index) & 1) ^ inverted for word in outputs]
+    sent = [bits[index] for bits in inputs]
+    seen = [None if bits[index] is None else bits[index] ^ inverted for bits in outputs]
     return [delay for delay in range(len(sent) // 2)
             if seen[delay:] == sent[:len(sent) - delay]]
 
@@ -228,7 +229,6 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
     work = os.path.abspath(args.work)
@@ -242,35 +242,36 @@ def main():
     lengths = [len(chain["members"]) for chain in chains]
     print(f"traced lengths {lengths} in {time.time() - start:.0f} s", flush=True)
 
-    start = time.time()
-    if not build(args, work):
-        report.check("bench build", False, f"see {os.path.join(work, 'build.log')}")
-        return 1
-    print(f"bench built in {time.time() - start:.0f} s", flush=True)
-
     # twice the longest chain, so that every chain is filled and then flushed by the pattern
     cycles = 2 * max(max(lengths), 1) + 64
-    starts = []
-    for seed in SEEDS:
-        start = time.time()
-        streams = run(args, work, seed, cycles)
-        if streams is None:
-            report.check(f"shift run, seed {seed}", False, f"see {os.path.join(work, f'run_{seed}.log')}")
-            continue
-        print(f"shifted {cycles} cycles with seed {seed} in {time.time() - start:.0f} s", flush=True)
-        starts.append(streams[1][:max(lengths)])
-        wrong = []
-        for index, chain in enumerate(chains):
-            inverted = chain["inverted"] if chain["inverted"] is not None else 0
-            found = delays(*streams, index, inverted)
-            if found != [lengths[index]]:
-                wrong.append((index, lengths[index], found[:3]))
-        report.check(f"pattern through every chain, seed {seed}", not wrong,
-                     f"{CHAINS - len(wrong)} of {CHAINS} chains give back their pattern after their flip-flop "
-                     f"count; (chain, count, delays that fit): {wrong}")
+    start = time.time()
+    streams = run(args, work, file_list(args, work), cycles)
+    if streams is None:
+        report.check("shift run", False, f"see {os.path.join(work, 'run.log')}")
+        print(f"{report.failed} failed")
+        return 1
+    print(f"built and shifted {cycles} cycles in {time.time() - start:.0f} s", flush=True)
 
-    report.check("random starts", len(starts) == len(SEEDS) and len(set(map(tuple, starts))) == len(SEEDS),
-                 "the chains' first contents differ between the seeds")
+    wrong = []
+    for index, chain in enumerate(chains):
+        inverted = chain["inverted"] if chain["inverted"] is not None else 0
+        found = delays(*streams, index, inverted)
+        if found != [lengths[index]]:
+            wrong.append((index, lengths[index], found[:3]))
+    report.check("pattern through every chain", not wrong,
+                 f"{CHAINS - len(wrong)} of {CHAINS} chains give back their pattern after their flip-flop count; "
+                 f"(chain, count, delays that fit): {wrong}")
+
+    # Every flip-flop starts unknown. The bench holds scan_in at 0 through the first edge, and that bit leaves
+    # a chain one cycle ahead of the pattern, so the output must be unknown in every cycle before it.
+    known = []
+    for index, length in enumerate(lengths):
+        early = [cycle for cycle in range(max(length - 1, 0)) if streams[1][cycle][index] is not None]
+        if early:
+            known.append((index, early[0]))
+    report.check("unknown start", not known,
+                 f"{CHAINS - len(known)} of {CHAINS} chains show only unknown bits before their pattern; "
+                 f"(chain, first known cycle): {known[:8]}")
     print(f"{report.failed} failed")
     return 1 if report.failed else 0
 
