@@ -31,3 +31,6 @@ SIM_RUN = timeout 900 $(SIM_TOOL) sim -f $(1) --top $(2) $(SIM_OPTIONS) $(4) > $
 
 # the same for scripts, which fill in {files}, {top} and {plusargs}
 SIM_COMMAND = $(SIM_TOOL) sim -f {files} --top {top} $(SIM_OPTIONS) {plusargs}
+
+# routing layers of the clock trunk nets, by net, in the router's own command
+export CLOCK_TRUNK_LAYERS_TCL = $(CURDIR)/tools/clock_trunk_layers.tcl
