@@ -9,6 +9,9 @@ VIEWS := $(BUILD)/views
 KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEWS := $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef $(VIEWS)/$(sram)_TT_1p8V_25C.lib)
+PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+CELL_LEF := $(VIEWS)/sky130_fd_sc_hd_merged.lef
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := constraints/lumbini_sync_func.sdc constraints/lumbini_sync_shift.sdc constraints/long_life_grade.tcl
@@ -25,13 +28,19 @@ FLOW_WORK := $(CURDIR)/$(BUILD)/flow
 RESULTS := $(FLOW_WORK)/results/sky130hd/lumbini_sync/base
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   BUILD_DIR=$(CURDIR)/$(BUILD) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) NUM_CORES=$(NUM_CORES) $(FLOW_TOOLS) \
+  SC_LEF=$(CURDIR)/$(CELL_LEF) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth views floorplan place cts route final check-clock-trunk check-clock-tree check-sram-pins signoff handoff early check-floorplan check-placed picture model fft-bench function ci equiv clean
 .DELETE_ON_ERROR:
 
 # run-time SRAM views: Liberty without the 0.04 ns pin limit, LEF with gate area on every input
-views: $(SRAM_VIEWS)
+views: $(SRAM_VIEWS) $(CELL_LEF)
+
+# run-time cell LEF with the contacts that the cells' own LEF leaves out, as obstructions
+$(CELL_LEF): $(PLATFORM_LEF) $(CELL_GDS) flow/cell_contacts.py
+	@mkdir -p $(VIEWS)
+	$(PYTHON_EXE) flow/cell_contacts.py $(CELL_GDS) $(PLATFORM_LEF) $@
 
 $(VIEWS)/%_TT_1p8V_25C.lib: $(KIT)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(VIEWS)
@@ -52,54 +61,53 @@ $(SYNTH_DIR)/lumbini_sync.v: $(RTL) $(CONSTRAINTS) tools/synth.tcl $(SRAM_VIEWS)
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	@mkdir -p $(RESULTS)
 	cp $< $@
-	rm -f $(RESULTS)/1_synth.odb
 
 $(RESULTS)/1_2_yosys.sdc: $(CONSTRAINTS)
 	@mkdir -p $(RESULTS)
 	cp constraints/lumbini_sync_func.sdc $@
-	rm -f $(RESULTS)/1_synth.odb
 
-# A stage is made again when its own scripts or the settings are newer than its result.
-stale = for input in $(2); do [ ! -e $(RESULTS)/$(1) ] || [ $$input -ot $(RESULTS)/$(1) ] || rm -f $(RESULTS)/$(1); done
+# A stage is made again when the content of its inputs has changed, whatever their dates (flow/stages.py).
+STAGES = python3 flow/stages.py
+FLOW_INPUTS := $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(SRAM_VIEWS) $(CELL_LEF)
 
-floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(SRAM_VIEWS)
-	$(call stale,2_1_floorplan.odb,flow/config.mk flow/grid.tcl flow/pins.tcl flow/scan_swap.tcl flow/address_inverters.tcl flow/address_inverters_keep.tcl)
-	$(call stale,2_2_floorplan_macro.odb,flow/grid.tcl flow/macros.tcl)
-	$(call stale,2_3_floorplan_tapcell.odb,flow/tapcell.tcl)
-	$(call stale,2_4_floorplan_pdn.odb,flow/pdn.tcl)
+floorplan: $(FLOW_INPUTS)
+	$(STAGES) check $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD)
 	$(FLOW) floorplan
+	$(STAGES) record $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD)
 	@mkdir -p $(BUILD)/floorplan
 	cp $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan/floorplan.odb
 	DB=$(RESULTS)/2_floorplan.odb DEF=$(BUILD)/floorplan/floorplan.def $(PNR_RUN) flow/write_def.tcl
 
 place: floorplan
-	$(call stale,3_1_place_gp_skip_io.odb,flow/scan_stitch.tcl)
-	$(call stale,3_1_place_gp_skip_io.odb,flow/address_inverters_place.tcl)
+	$(STAGES) check $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD)
 	$(FLOW) place
+	$(STAGES) record $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD)
 	@mkdir -p $(BUILD)/place
 	cp $(RESULTS)/3_3_place_gp.odb $(BUILD)/place/global.odb
 	cp $(RESULTS)/3_place.odb $(BUILD)/place/placed.odb
 	DB=$(RESULTS)/3_3_place_gp.odb DEF=$(BUILD)/place/global.def $(PNR_RUN) flow/write_def.tcl
 	DB=$(RESULTS)/3_place.odb DEF=$(BUILD)/place/placed.def $(PNR_RUN) flow/write_def.tcl
 
-# Each stage is made again when its own scripts are newer than its result, and the flow then redoes the
-# stages after it.
 cts: place
-	$(call stale,4_1_cts.odb,flow/clock_tree.tcl flow/post_cts.tcl constraints/long_life_grade.tcl constraints/lumbini_sync_func.sdc)
+	$(STAGES) check $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD)
 	$(FLOW) cts
+	$(STAGES) record $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD)
 	@mkdir -p $(BUILD)/cts
 	cp $(RESULTS)/4_cts.odb $(BUILD)/cts/cts.odb
 
 route: cts
-	$(call stale,5_1_grt.odb,flow/global_route.tcl flow/post_global_route.tcl)
+	$(STAGES) check $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD)
 	$(FLOW) route
+	$(STAGES) record $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD)
 	@mkdir -p $(BUILD)/route
 	cp $(RESULTS)/5_1_grt.odb $(BUILD)/route/global.odb
 	cp $(RESULTS)/5_route.odb $(BUILD)/route/routed.odb
 
 # routed DEF, netlist and GDS, with the top cell's pin shapes also on the drawing datatype
 final: route
+	$(STAGES) check $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD)
 	$(FLOW) finish
+	$(STAGES) record $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD)
 	@mkdir -p $(BUILD)/final
 	cp $(RESULTS)/6_final.odb $(BUILD)/final/lumbini_sync.odb
 	cp $(RESULTS)/6_final.def $(BUILD)/final/lumbini_sync.def
@@ -121,10 +129,12 @@ check-clock-tree:
 	  status=$$?; grep -E "clock slew|insertion|macro clock|clock tree:" $(BUILD)/checks/clock_tree_$${corner}_$$mode.log; \
 	  [ $$status -eq 0 ] || failed=1; done; done; [ -z "$$failed" ]
 
-# transition at every SRAM address and mask pin at the slow corner, held to the views' 0.04 ns
+# transition at every SRAM address and mask pin at the slow corner, held to the views' 0.04 ns, on the
+# sign-off command's extraction of the final layout
 check-sram-pins: $(SRAM_VIEWS)
 	@mkdir -p $(BUILD)/checks
-	DB=$(BUILD)/place/placed.odb VIEWS_DIR=$(VIEWS) SDC=constraints/lumbini_sync_func.sdc \
+	DB=$(BUILD)/final/lumbini_sync.odb VIEWS_DIR=$(VIEWS) SDC=constraints/lumbini_sync_func.sdc \
+	  SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
 	  REPORT=$(BUILD)/checks/sram_pins.txt $(PNR_RUN) flow/report_sram_pins.tcl > $(BUILD)/checks/sram_pins.log 2>&1
 	grep "SRAM address and mask pins" $(BUILD)/checks/sram_pins.log
 	grep -q "over 0.04 ns: 0$$" $(BUILD)/checks/sram_pins.log
@@ -179,8 +189,6 @@ check-clock-trunk:
 
 early:
 	signoff run signoff/lumbini_sync.toml --early $(BUILD)/place/placed.def --out $(BUILD)/signoff/early -j $(NUM_CORES)
-
-PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
 check-floorplan: $(SRAM_VIEWS)
 	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(BUILD)/floorplan/floorplan.def \

@@ -1,12 +1,13 @@
-# slew at every SRAM address and mask pin at the slow corner, after placement (design review B1)
+# slew at every SRAM address and mask pin at the slow corner, on the routed layout with the sign-off
+# extraction (design review B1)
 read_db $::env(DB)
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 foreach lib [glob $::env(VIEWS_DIR)/*.lib] {
   read_liberty $lib
 }
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(SPEF)
 
 set limit 0.04
 set worst 0.0
