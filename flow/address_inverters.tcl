@@ -9,7 +9,7 @@ proc address_inverters {} {
       set net [$iterm getNet]
       if {$net eq "NULL"} continue
       foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal] && [string match "sky130_fd_sc_hd__inv_*" [[[$driver getInst] getMaster] getName]]} {
+        if {[$driver isOutputSignal] && [regexp {^sky130_fd_sc_hd__(clk)?inv_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
           lappend found [list [$driver getInst] $net $iterm]
         }
       }

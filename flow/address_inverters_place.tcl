@@ -1,7 +1,8 @@
-# Each inverter is fixed just outside its macro's halo, level with its pin, and the cell that drives it
-# (the address register, or the table's address select) beside it, before the first global placement. The
-# nets into and out of the inverter are then a few micrometres long, so that the pin's transition can stay
-# within its 0.04 ns, and the scan chains are stitched with those registers where they stand.
+# Each inverter is fixed just outside its macro's halo, level with its pin, with a buffer of its own and then
+# the cell that drives the buffer (the address register, or the table's address select) beside it, before the
+# first global placement. The nets into and out of the inverter are then a few micrometres long, so that the
+# pin's transition can stay within its 0.04 ns, and the scan chains are stitched with those registers where
+# they stand.
 source $::env(FLOW_DIR)/address_inverters.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -95,7 +96,19 @@ foreach entry [address_inverters] {
   legal_place $inverter $x $y
   incr moved
 
-  set input [[$inverter findITerm A] getNet]
+  # The inverter's input is driven by a buffer of its own beside it, because the inverter's edge into the
+  # pin follows its input's.
+  $inverter setDoNotTouch 0
+  set buffer [insert_buffer -buffer_cell $::env(ADDRESS_DRIVER_CELL) \
+    -load_pins [get_pins "[$inverter getName]/A"] -buffer_name address_driver -net_name address_driver]
+  $inverter setDoNotTouch 1
+  set buffer [$block findInst [get_full_name $buffer]]
+  lassign [$inverter getLocation] inverter_x inverter_y
+  legal_place $buffer $inverter_x $inverter_y
+  $buffer setDoNotTouch 1
+  [[$inverter findITerm A] getNet] setDoNotTouch 1
+
+  set input [[$buffer findITerm A] getNet]
   foreach driver [$input getITerms] {
     if {![$driver isOutputSignal]} continue
     set cell [$driver getInst]
@@ -109,8 +122,8 @@ foreach entry [address_inverters] {
         break
       }
     }
-    lassign [$inverter getLocation] inverter_x inverter_y
-    legal_place $cell $inverter_x $inverter_y
+    lassign [$buffer getLocation] buffer_x buffer_y
+    legal_place $cell $buffer_x $buffer_y
     incr drivers
   }
 }

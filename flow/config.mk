@@ -36,8 +36,11 @@ export MACRO_EDGE_GAP = 20
 export MACRO_ROW_HALO_X = 4.6
 export MACRO_ROW_HALO_Y = 2.72
 export MACRO_PLACE_HALO = 4.6 2.72
-# The address inverters are kept before the floorplan's first repair, which would otherwise resize them.
+# The address inverters take the strongest clock inverter and are kept before the floorplan's first repair,
+# which would otherwise resize them. A buffer of the driver cell is put in ahead of each at placement.
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/address_inverters_keep.tcl
+export ADDRESS_INVERTER_CELL = sky130_fd_sc_hd__clkinv_16
+export ADDRESS_DRIVER_CELL = sky130_fd_sc_hd__buf_16
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

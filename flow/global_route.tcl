@@ -14,5 +14,9 @@ set_global_routing_layer_adjustment met2 $::env(ROUTING_ADJUSTMENT_MET2)
 set_global_routing_layer_adjustment met3 $::env(ROUTING_ADJUSTMENT_MET3)
 set_global_routing_layer_adjustment met4 $::env(ROUTING_ADJUSTMENT_MET4)
 
-# The router keeps no layer range from the floorplan, so the clock nets get theirs again here.
+# The router keeps no layer range from the floorplan, so the clock nets get theirs again here, and each
+# trunk net its own where the router needs that by net.
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_CLK_ROUTING_LAYER)
+if {[info exists ::env(CLOCK_TRUNK_LAYERS_TCL)]} {
+  source $::env(CLOCK_TRUNK_LAYERS_TCL)
+}
