@@ -64,13 +64,9 @@ export MAX_CLK_ROUTING_LAYER = met4
 
 # clock tree and repair
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
-# own clock trees: cell, fanout and load (pF) of a leaf driver, of the drivers above it and of a clock gate
-export CLOCK_TREE_CELL = sky130_fd_sc_hd__clkbuf_16
-export CLOCK_LEAF_FANOUT = 24
-export CLOCK_LEAF_LOAD = 0.11
-export CLOCK_FANOUT = 12
-export CLOCK_LOAD = 0.28
-export CLOCK_GATE_LOAD = 0.08
+export CTS_MAX_SLEW = 0.4
+export CTS_MAX_SINK_SLEW = 0.25
+export CTS_MAX_SKEW = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export LAYOUT_SDC = $(SDC_FILE)
