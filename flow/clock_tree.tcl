@@ -1,24 +1,112 @@
-# The tree builder starts at each clock pin. clk enters at the north mouth of the west channel, and the
-# builder buffers the wire from the pin to the tree's centre, from where its branches follow the channels to
-# the leaf clusters. The trunk rule of the long-life grade is assigned once the tree stands (post_cts.tcl),
-# so the builder adds no rule of its own. A trunk of the project's own buffers down the west channel ahead
-# of the builder did not serve: with the trunk's end and the gated nets as the only roots (-clk_nets), the
-# builder delayed the ungated registers to 7 ns to meet the gated ones, and without that list it moved the
-# trunk's buffers and the tree reached 4.5 ns, against 3.5 ns from the pin (run r08). A whole tree of the
-# project's own, built level by level from the sinks up, reached the same mean with three times the spread
-# (run r13).
+# The clock trees are the project's own, built level by level from the sinks up (flow/clock_tree_plan.py),
+# so that every register, gate and SRAM clock pin sits the same number of cells from its pin. The tree
+# builder then keeps them as they stand. Its own trees were binary, eight to ten levels of clkbuf_16 deep,
+# and reached 3.46 to 4.1 ns at ss (runs r08 to r11).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# clock buffers of the library, found by function and drive
-set clock_buffers {}
-foreach cell [get_lib_cells */sky130_fd_sc_hd__clkbuf_*] {
-  set name [get_name $cell]
-  if {[regexp {_(4|8|16)$} $name] && $name ni $clock_buffers} { lappend clock_buffers $name }
-}
-set root_buffer [lindex [lsort -dictionary $clock_buffers] end]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::tree_dbu $dbu
+set tree_cell $::env(CLOCK_TREE_CELL)
+set gate_pattern {^sky130_fd_sc_hd__s?dlclkp_[0-9]+$}
 
-# Sink slew is aimed well below the grade's 0.5 ns, because the clock pins must also stay within 150 ps at
-# the typical corner.
-set ::env(CTS_ARGS) [list -buf_list $clock_buffers -root_buf $root_buffer -apply_ndr none \
-  -max_slew $::env(CTS_MAX_SLEW) -max_sink_slew $::env(CTS_MAX_SINK_SLEW) -max_skew $::env(CTS_MAX_SKEW)]
-puts "clock tree: [join $::env(CTS_ARGS)]"
+proc pin_capacitance {iterm} {
+  set lib_pin [get_lib_pins -quiet "*/[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"]
+  if {$lib_pin eq ""} {
+    error "clock tree: no timing view for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [get_property [lindex $lib_pin 0] capacitance]
+}
+
+proc pin_line {kind clock group iterm} {
+  set dbu $::tree_dbu
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [format "%s %s %s %s %.3f %.3f %.6f" $kind $clock $group $name \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [pin_capacitance $iterm]]
+}
+
+# sinks of each clock, by the net that reaches them: the pin's own, or a clock gate's output
+set sinks_file $::env(OBJECTS_DIR)/clock_sinks.txt
+set handle [open $sinks_file w]
+set core [$block getCoreArea]
+puts $handle [format "core %.3f %.3f %.3f %.3f" [expr {[$core xMin] / double($dbu)}] \
+  [expr {[$core yMin] / double($dbu)}] [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  puts $handle [format "blockage %.3f %.3f %.3f %.3f" [expr {[$box xMin] / double($dbu)}] \
+    [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+set gate_drive [expr {$::env(CLOCK_GATE_LOAD)}]
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set bterm [$block findBTerm $clock_name]
+  set box [$bterm getBBox]
+  puts $handle [format "pin %s %.3f %.3f" $clock_name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[regexp $gate_pattern [$master getName]]} {
+      puts $handle "[pin_line gate $clock_name root $iterm] [$inst getName] $gate_drive"
+      set output [$inst findITerm GCLK]
+      foreach sink [[$output getNet] getITerms] {
+        if {[$sink isInputSignal]} { puts $handle [pin_line sink $clock_name [$inst getName] $sink] }
+      }
+    } elseif {[$master isBlock]} {
+      puts $handle [pin_line macro $clock_name root $iterm]
+    } else {
+      puts $handle [pin_line sink $clock_name root $iterm]
+    }
+  }
+}
+close $handle
+
+# the plan, and its buffers put in from the leaves up
+set plan_file $::env(OBJECTS_DIR)/clock_tree_plan.txt
+set cell_cap [get_property [lindex [get_lib_pins */$tree_cell/A] 0] capacitance]
+puts [exec python3 $::env(FLOW_DIR)/clock_tree_plan.py $sinks_file $plan_file --cell $tree_cell \
+  --cell-cap $cell_cap --leaf-fanout $::env(CLOCK_LEAF_FANOUT) --leaf-cap $::env(CLOCK_LEAF_LOAD) \
+  --fanout $::env(CLOCK_FANOUT) --cap $::env(CLOCK_LOAD)]
+
+set made [dict create]
+set handle [open $plan_file]
+while {[gets $handle line] >= 0} {
+  set loads [lassign $line name cell x y]
+  if {$cell eq "gate"} {
+    set gate [$block findInst $name]
+    set master [$gate getMaster]
+    $gate setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] \
+      [expr {round($y * $dbu - [$master getHeight] / 2)}]
+    $gate setPlacementStatus PLACED
+    continue
+  }
+  set pins {}
+  foreach load $loads {
+    if {[string index $load 0] eq "@"} {
+      lappend pins "[dict get $made [string range $load 1 end]]/A"
+    } else {
+      lappend pins $load
+    }
+  }
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net]
+  dict set made $name [get_full_name $buffer]
+}
+close $handle
+puts "clock tree: [dict size $made] buffers put in"
+
+# The builder keeps the standing trees. The trunk rule of the long-life grade is assigned once the tree
+# stands (post_cts.tcl).
+set ::env(CTS_ARGS) [list -keep_tree -apply_ndr none]
+
+# port budgets and the clock trunk rule follow the built tree
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)

@@ -36,4 +36,12 @@ puts "port hold: $padded delay cells"
 
 # The margin leaves room for what the detailed routes add to the global ones.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+
+# Antenna repair also splits long nets with buffers, whose inputs can then miss the slew limit (r14), so
+# slew is repaired once more on the routes that it leaves.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(SLEW_MARGIN)
+detailed_placement
+global_route -end_incremental
 check_antennas

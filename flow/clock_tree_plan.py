@@ -1,0 +1,237 @@
+#!/usr/bin/env python3
+"""Plans the clock trees of the block from the sinks that flow/clock_tree.tcl lists.
+
+Every sink reaches its clock pin through the same number of cells. Sinks are grouped by halving along the
+longer side of their box until each group fits a driver's fanout and load, a buffer goes to the middle of
+each group, and the buffers are grouped in turn. From the second level on, each buffer moves from the
+middle of its group toward the clock pin as far as its load allows, so that the tree ends at the pin. A clock gate counts as a node of the level that its own
+subtree gives it, and each SRAM clock pin gets a leaf buffer of its own.
+"""
+
+import argparse
+import math
+import sys
+
+
+def parse(path):
+    clocks = {}
+    blockages = []
+    core = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            kind = fields[0]
+            try:
+                if kind == "core":
+                    core = tuple(float(value) for value in fields[1:5])
+                elif kind == "blockage":
+                    blockages.append(tuple(float(value) for value in fields[1:5]))
+                elif kind in ("sink", "gate", "macro"):
+                    clock, group, pin, x, y, cap = fields[1:7]
+                    tree = clocks.setdefault(clock, {"root": [], "gates": {}})
+                    node = {"pin": pin, "x": float(x), "y": float(y), "cap": float(cap), "depth": 0,
+                            "macro": kind == "macro"}
+                    if kind == "gate":
+                        node["gate"] = fields[7]
+                        node["drive"] = float(fields[8])
+                    if group == "root":
+                        tree["root"].append(node)
+                    else:
+                        tree["gates"].setdefault(group, []).append(node)
+                elif kind == "pin":
+                    clock, x, y = fields[1:4]
+                    clocks.setdefault(clock, {"root": [], "gates": {}})["pin"] = (float(x), float(y))
+                else:
+                    raise ValueError(kind)
+            except (ValueError, IndexError) as error:
+                sys.exit(f"{path}:{number}: cannot read '{line.strip()}' ({error})")
+    if core is None:
+        sys.exit(f"{path}: no core line")
+    return core, blockages, clocks
+
+
+class Planner:
+    def __init__(self, core, blockages, args):
+        self.core = core
+        self.blockages = blockages
+        self.args = args
+        self.ops = []
+
+    def outside(self, x, y):
+        """nearest point to (x, y) inside the core and clear of every blockage"""
+        x0, y0, x1, y1 = self.core
+        margin = self.args.margin
+        x = min(max(x, x0 + margin), x1 - margin)
+        y = min(max(y, y0 + margin), y1 - margin)
+        for _ in range(8):
+            moved = False
+            for bx0, by0, bx1, by1 in self.blockages:
+                if bx0 < x < bx1 and by0 < y < by1:
+                    exits = [(x - bx0 + margin, bx0 - margin, y), (bx1 - x + margin, bx1 + margin, y),
+                             (y - by0 + margin, x, by0 - margin), (by1 - y + margin, x, by1 + margin)]
+                    exits = [exit for exit in exits if x0 < exit[1] < x1 and y0 < exit[2] < y1]
+                    _, x, y = min(exits)
+                    moved = True
+            if not moved:
+                break
+        return x, y
+
+    def load(self, nodes, x, y):
+        """pin capacitance and an estimate of the wire, as a minimum spanning tree from the driver"""
+        points = [(x, y)] + [(node["x"], node["y"]) for node in nodes]
+        reached = [False] * len(points)
+        distance = [math.inf] * len(points)
+        distance[0] = 0.0
+        length = 0.0
+        for _ in points:
+            index = min((i for i in range(len(points)) if not reached[i]), key=lambda i: distance[i])
+            reached[index] = True
+            length += distance[index]
+            px, py = points[index]
+            for other, (qx, qy) in enumerate(points):
+                if not reached[other]:
+                    distance[other] = min(distance[other], abs(px - qx) + abs(py - qy))
+        return sum(node["cap"] for node in nodes) + length * self.args.wire_cap
+
+    def centre(self, nodes):
+        weight = sum(node["cap"] for node in nodes)
+        x = sum(node["x"] * node["cap"] for node in nodes) / weight
+        y = sum(node["y"] * node["cap"] for node in nodes) / weight
+        return self.outside(x, y)
+
+    def fits(self, nodes, fanout, cap):
+        if len(nodes) > fanout:
+            return False
+        x, y = self.centre(nodes)
+        return self.load(nodes, x, y) <= cap
+
+    def split(self, nodes, fanout, cap):
+        if len(nodes) == 1 or self.fits(nodes, fanout, cap):
+            return [nodes]
+        xs = [node["x"] for node in nodes]
+        ys = [node["y"] for node in nodes]
+        axis = "x" if max(xs) - min(xs) >= max(ys) - min(ys) else "y"
+        ordered = sorted(nodes, key=lambda node: (node[axis], node["pin"]))
+        parts = math.ceil(len(nodes) / fanout)
+        half = len(ordered) // 2 if parts < 2 else (parts // 2) * len(ordered) // parts
+        half = min(max(half, 1), len(ordered) - 1)
+        return self.split(ordered[:half], fanout, cap) + self.split(ordered[half:], fanout, cap)
+
+    def toward(self, nodes, target, cap):
+        """the group's centre, moved toward the tree's centre as far as the load allows"""
+        x, y = self.centre(nodes)
+        near, far = 0.0, 1.0
+        for _ in range(12):
+            step = (near + far) / 2
+            px, py = self.outside(x + step * (target[0] - x), y + step * (target[1] - y))
+            if self.load(nodes, px, py) <= cap:
+                near = step
+            else:
+                far = step
+        return self.outside(x + near * (target[0] - x), y + near * (target[1] - y))
+
+    def buffer(self, clock, level, nodes, target=None, cap=None):
+        if level > self.args.max_levels:
+            sys.exit(f"clock {clock}: more than {self.args.max_levels} levels")
+        if target is None or all(node["depth"] == 0 for node in nodes):
+            x, y = self.centre(nodes)
+        else:
+            x, y = self.toward(nodes, target, cap)
+        name = f"{clock}_tree_{level}_{len(self.ops)}"
+        self.ops.append((name, self.args.cell, x, y, [node["pin"] for node in nodes]))
+        return {"pin": f"@{name}", "x": x, "y": y, "cap": self.args.cell_cap, "depth": level, "macro": False}
+
+    def level_limits(self, depth):
+        if depth == 0:
+            return self.args.leaf_fanout, self.args.leaf_cap
+        return self.args.fanout, self.args.cap
+
+    def subtree(self, clock, gate, sinks, target):
+        """buffers under one clock gate, until the gate can drive what is left; returns the gate's depth
+
+        The gate moves to the middle of what it drives, and from there toward the tree's centre as far as
+        its load allows.
+        """
+        nodes = sinks
+        depth = 0
+        while not self.fits(nodes, self.args.leaf_fanout if depth == 0 else self.args.fanout, gate["drive"]):
+            fanout, cap = self.level_limits(depth)
+            depth += 1
+            nodes = [self.buffer(clock, depth, group) for group in self.split(nodes, fanout, cap)]
+        if depth == 0:
+            gate["x"], gate["y"] = self.centre(nodes)
+        else:
+            gate["x"], gate["y"] = self.toward(nodes, target, gate["drive"])
+        self.ops.append((f"{gate['gate']}", "gate", gate["x"], gate["y"], [node["pin"] for node in nodes]))
+        return depth + 1
+
+    def tree(self, clock, tree):
+        sinks = tree["root"] + [sink for group in tree["gates"].values() for sink in group]
+        target = self.centre(sinks) if self.args.toward == "centre" else self.outside(*tree["pin"])
+        nodes = []
+        for node in tree["root"]:
+            if "gate" in node:
+                sinks = tree["gates"].get(node["gate"], [])
+                if not sinks:
+                    sys.exit(f"clock gate {node['gate']} drives no sink")
+                node["depth"] = self.subtree(clock, node, sinks, target)
+            nodes.append(node)
+        depth = 0
+        while True:
+            deepest = max(node["depth"] for node in nodes)
+            fanout, cap = self.level_limits(depth)
+            if deepest == depth and len(nodes) == 1 and not nodes[0]["macro"] and depth > 0:
+                top = nodes[0]
+                pin_x, pin_y = self.outside(*tree["pin"])
+                if self.args.toward == "centre" or abs(top["x"] - pin_x) + abs(top["y"] - pin_y) <= self.args.reach:
+                    return top, depth
+            here = [node for node in nodes if node["depth"] == depth]
+            later = [node for node in nodes if node["depth"] > depth]
+            groups = [[node] for node in here if node["macro"]]
+            groups += self.split([node for node in here if not node["macro"]], fanout, cap) if any(
+                not node["macro"] for node in here) else []
+            nodes = later + [self.buffer(clock, depth + 1, group, target, cap) for group in groups]
+            depth += 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("sinks")
+    parser.add_argument("plan")
+    parser.add_argument("--cell", required=True)
+    parser.add_argument("--cell-cap", type=float, required=True, help="input capacitance of the cell, pF")
+    parser.add_argument("--leaf-fanout", type=int, default=24)
+    parser.add_argument("--leaf-cap", type=float, default=0.10, help="pF")
+    parser.add_argument("--fanout", type=int, default=12)
+    parser.add_argument("--cap", type=float, default=0.20, help="pF")
+    parser.add_argument("--wire-cap", type=float, default=0.0003, help="pF per um")
+    parser.add_argument("--margin", type=float, default=8.0, help="um from a blockage or the core edge")
+    parser.add_argument("--max-levels", type=int, default=12)
+    parser.add_argument("--reach", type=float, default=60.0, help="um from the clock pin to the first cell")
+    parser.add_argument("--toward", choices=("centre", "pin"), default="centre")
+    args = parser.parse_args()
+
+    core, blockages, clocks = parse(args.sinks)
+    planner = Planner(core, blockages, args)
+    summary = []
+    for clock in sorted(clocks):
+        tree = clocks[clock]
+        if "pin" not in tree or not tree["root"]:
+            sys.exit(f"clock {clock}: no pin or no sinks listed")
+        top, depth = planner.tree(clock, tree)
+        pin_x, pin_y = planner.outside(*tree["pin"])
+        if abs(top["x"] - pin_x) + abs(top["y"] - pin_y) > args.reach:
+            planner.ops.append((f"{clock}_root", args.cell, pin_x, pin_y, [top["pin"]]))
+            depth += 1
+        summary.append(f"{clock}: {depth} levels")
+    with open(args.plan, "w") as handle:
+        for name, cell, x, y, loads in planner.ops:
+            handle.write(f"{name} {cell} {x:.3f} {y:.3f} {' '.join(loads)}\n")
+    buffers = sum(1 for op in planner.ops if op[1] == args.cell)
+    print(f"clock tree plan: {buffers} buffers, {'; '.join(summary)}")
+
+
+if __name__ == "__main__":
+    main()
