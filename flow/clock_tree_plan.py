@@ -176,7 +176,7 @@ class Planner:
                 sinks = tree["gates"].get(node["gate"], [])
                 if not sinks:
                     sys.exit(f"clock gate {node['gate']} drives no sink")
-                node["depth"] = self.subtree(clock, node, sinks, target)
+                node["depth"] = self.subtree(clock, node, sinks, target) + self.args.gate_levels
             nodes.append(node)
         depth = 0
         while True:
@@ -206,9 +206,11 @@ def main():
     parser.add_argument("--leaf-cap", type=float, default=0.10, help="pF")
     parser.add_argument("--fanout", type=int, default=12)
     parser.add_argument("--cap", type=float, default=0.20, help="pF")
-    parser.add_argument("--wire-cap", type=float, default=0.0003, help="pF per um")
+    parser.add_argument("--wire-cap", type=float, default=0.00022, help="pF per um")
     parser.add_argument("--margin", type=float, default=8.0, help="um from a blockage or the core edge")
     parser.add_argument("--max-levels", type=int, default=12)
+    parser.add_argument("--gate-levels", type=int, default=0,
+                        help="buffer levels that a clock gate stands for, beyond its own")
     parser.add_argument("--reach", type=float, default=60.0, help="um from the clock pin to the first cell")
     parser.add_argument("--toward", choices=("centre", "pin"), default="centre")
     args = parser.parse_args()

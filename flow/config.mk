@@ -64,18 +64,29 @@ export MAX_CLK_ROUTING_LAYER = met4
 
 # clock tree and repair
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
-export CTS_MAX_SLEW = 0.4
-export CTS_MAX_SINK_SLEW = 0.25
-export CTS_MAX_SKEW = 0.3
+# own clock trees: cell, fanout and load (pF) of a leaf driver, of the drivers above it and of a clock gate
+export CLOCK_TREE_CELL = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_LEAF_FANOUT = 24
+export CLOCK_LEAF_LOAD = 0.10
+export CLOCK_FANOUT = 12
+export CLOCK_LOAD = 0.18
+export CLOCK_GATE_LOAD = 0.08
+export CLOCK_GATE_LEVELS = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export LAYOUT_SDC = $(SDC_FILE)
-# mean insertion delay of clk at the slow corner, and the least shortfall that a delay stage is added for
-export CLOCK_LATENCY_TARGET = 3.0
+# Mean insertion delay of clk at the slow corner, and the least shortfall that a delay stage is added for.
+# The flow's estimate after the tree reads the own tree about 0.4 ns short of the sign-off extraction (r13:
+# 3.10 ns against 3.50 ns), so the flow aims at the specification's 3.0 ns less that.
+export CLOCK_LATENCY_TARGET = 2.6
 export CLOCK_LATENCY_STEP = 0.1
 export CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2
 export HOLD_SLACK_MARGIN = 0.15
-export SETUP_SLACK_MARGIN = 0.0
+# Setup and slew keep a margin for what the sign-off extraction adds to the router's estimates: r14 met setup
+# in the flow and missed it by 0.27 ns at sign-off, and three data pins reached 0.83 ns against 0.75 ns.
+export SETUP_SLACK_MARGIN = 0.1
+export SLEW_MARGIN = 20
+export MAX_WIRE_LENGTH = 500
 
 # global and detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

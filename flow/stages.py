@@ -30,7 +30,7 @@ STAGES = [
     ("place", ["3_2_place_iop.odb", "3_2_place_iop.tcl", "3_3_place_gp.odb", "3_4_place_resized.odb",
                "3_5_place_dp.odb", "3_place.odb", "3_place.sdc"], []),
     ("cts", ["4_1_cts.odb", "4_cts.odb", "4_cts.sdc"],
-     ["flow/clock_tree.tcl", "flow/post_cts.tcl"]),
+     ["flow/clock_tree.tcl", "flow/clock_tree_plan.py", "flow/post_cts.tcl"]),
     ("global_route", ["5_1_grt.odb", "5_1_grt.sdc", "route.guide"],
      ["flow/global_route.tcl", "flow/post_global_route.tcl", "tools/clock_trunk_layers.tcl"]),
     ("route", ["5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"], []),
