@@ -140,10 +140,11 @@ check-sram-pins: $(SRAM_VIEWS)
 	grep -q "over 0.04 ns: 0$$" $(BUILD)/checks/sram_pins.log
 
 # the level rebuilt to GDS, the sign-off command on it, and the project's own checks; every step runs, and
-# the target fails if any did
+# the target fails if any did (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
-	signoff run signoff/lumbini_sync.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
+	signoff run signoff/lumbini_sync.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	for check in handoff check-floorplan check-placed check-sram-pins check-clock-tree check-clock-trunk scan-shift four-state; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final/lumbini_sync.odb || status=1; \
 	done; exit $$status
@@ -188,7 +189,7 @@ check-clock-trunk:
 	python3 flow/report_clock_trunk.py $(BUILD)/final/lumbini_sync.def clock_trunk 5 clk axil_clk
 
 early:
-	signoff run signoff/lumbini_sync.toml --early $(BUILD)/place/placed.def --out $(BUILD)/signoff/early -j $(NUM_CORES)
+	signoff run signoff/lumbini_sync.toml -D build=$(BUILD) --early $(BUILD)/place/placed.def --out $(BUILD)/signoff/early -j $(NUM_CORES)
 
 check-floorplan: $(SRAM_VIEWS)
 	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(BUILD)/floorplan/floorplan.def \
@@ -239,7 +240,7 @@ fft-bench:
 # the sign-off command's function checks on the RTL and the testbench
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 function:
-	signoff run signoff/lumbini_sync.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function -j $(NUM_CORES)
+	signoff run signoff/lumbini_sync.toml -D build=$(BUILD) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function -j $(NUM_CORES)
 
 .PHONY: scan-shift four-state
 
