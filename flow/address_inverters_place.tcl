@@ -95,13 +95,9 @@ foreach entry [address_inverters] {
   }
   legal_place $inverter $x $y
   incr moved
-}
 
-# The inverters take the sites by the macros first, because a buffer or register placed earlier kept the
-# next pin's inverter a cell's width further out (run r14). Each inverter's input is then driven by a buffer
-# of its own beside it, because the inverter's edge into the pin follows its input's.
-foreach entry [address_inverters] {
-  lassign $entry inverter net pin
+  # The inverter's input is driven by a buffer of its own beside it, because the inverter's edge into the
+  # pin follows its input's.
   $inverter setDoNotTouch 0
   set buffer [insert_buffer -buffer_cell $::env(ADDRESS_DRIVER_CELL) \
     -load_pins [get_pins "[$inverter getName]/A"] -buffer_name address_driver -net_name address_driver]
