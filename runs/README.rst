@@ -141,3 +141,44 @@ says otherwise. Records of the runs that decided something are beside this table
      - 2 (ct.1_b, elsewhere)
      - as r11
      - padding does not cure ct.1_b; not kept (``r12_padding.rst``)
+   * - r13
+     - none (52e97af with the own clock tree of b9479c1 at leaf 0.10 pF, 0.20 pF above and 0.22 fF/um)
+     - GDS; sign-off drc, slack and electrical only
+     - -0.226 (ss, extracted; scan input to a scan data pin)
+     - -0.391
+     - +0.124
+     - none over capacity
+     - 0
+     - not recorded
+     - ct.1_b gone with the cell contacts; own tree's mean 3.497 ns, most 3.992 ns (``r13_r16_closure.rst``)
+   * - r14
+     - de39873 (layout); whole sign-off at 876abb9
+     - GDS, whole sign-off with --record
+     - +0.118 (ss, extracted)
+     - 0
+     - +0.097 (ff)
+     - none over capacity (672 tracks over the adjusted capacity)
+     - 0
+     - 609,448 um2 of cells, 45.3% after the scan swap
+     - SIGNOFF PASS; clock, trunk and slew targets met; SRAM address pins 0.0427 ns (``r14_signoff.rst``,
+       ``r13_r16_closure.rst``)
+   * - r15
+     - none (de39873 with clkinv_8 at the SRAM address pins)
+     - GDS; sign-off slack and electrical only
+     - +0.049 (ss, extracted)
+     - 0
+     - +0.060
+     - not recorded
+     - -
+     - not recorded
+     - clkinv_8 worse at the SRAM pins (0.0435 ns); not kept (``r13_r16_closure.rst``)
+   * - r16
+     - 358c340
+     - GDS; sign-off slack and electrical only
+     - +0.290 (ss, extracted)
+     - 0
+     - +0.094
+     - not recorded
+     - -
+     - not recorded
+     - SRAM pins 0.0412 ns, clock tree 3.701 ns most; taken back (``r13_r16_closure.rst``)
