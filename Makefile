@@ -208,10 +208,13 @@ equiv: $(EQUIV_NETLIST) $(SRAM_VIEWS)
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/synth_fft* $(BUILD)/views $(BUILD)/flow $(BUILD)/floorplan $(BUILD)/place
 
-# layout picture of the placed design, for the README
+# pictures of the routed layout and of its clock nets, for the README
 picture: $(SRAM_VIEWS)
-	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow VIEWS_DIR=$(VIEWS) DEF=$(BUILD)/place/placed.def \
-	  IMAGE=$(CURDIR)/doc/images/placed.png openroad -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	for picture in routed clock; do \
+	  QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow VIEWS_DIR=$(VIEWS) DEF=$(BUILD)/final/lumbini_sync.def \
+	    PICTURE=$$picture IMAGE=$(CURDIR)/doc/images/$$picture.png openroad -exit flow/picture.tcl \
+	    > $(BUILD)/picture_$$picture.log 2>&1 || { tail -5 $(BUILD)/picture_$$picture.log; exit 1; }; \
+	done
 
 # no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies
 check-placed: $(SRAM_VIEWS)

@@ -8,11 +8,10 @@ core clock, core reset and scan ports from the north. Its supplies are met5 stra
 These notes give what the chip must provide and what it can rely on. The behaviour at the ports is specified in the interface document
 (lumbini_sync interface), and the design in the specification (lumbini_sync specification).
 
-Figures are from run r11 at commit 634a743, whose record is "r11: the frozen RTL on the 45% outline, to GDS and
-sign-off", and from the project's checks on the same layout. The block is not signed off in that run: the DRC
-deck finds two markers of one contact, and three of the specification's targets are missed (the clock insertion
-delay, the clock trunk layers and the SRAM address pin transition). Clock figures that the r11 record does not
-give are given by the final run record.
+Figures are from run r14, whose layout the flow of commit de39873 makes and whose whole sign-off ran at
+commit 876abb9 (runs record "r14: whole sign-off"), and from the project's checks on the same layout. The
+block is not signed off: the SRAM address pins miss their 0.04 ns transition by up to 2.7 ps, which the
+project's own check holds them to.
 
 Clocks
 ------
@@ -37,21 +36,20 @@ of ``clk``.
 The ``clk`` tree is built to a mean insertion delay of 3.0 ns at ss_100C_1v60 within ±0.25 ns, and to at most
 3.5 ns at any register or macro clock pin (specification, Clock and power). The neighbours on the stream ports
 must be built to the same mean within the same tolerance at each corner, because the port budgets below
-assume that the clocks of two neighbours differ by at most 0.5 ns. Run r11 gives:
+assume that the clocks of two neighbours differ by at most 0.5 ns. Run r14 gives, midway between early and
+late delay on the sign-off extraction:
 
-============== =========== ============================================ ==================================
-corner         mean        spread at the registers                      latest macro clock pin
-============== =========== ============================================ ==================================
-ss_100C_1v60   3.461 ns    most 3.621 ns, the least given by the final  3.859 ns
-                           run record
-tt_025C_1v80   1.93 ns     given by the final run record                given by the final run record
-ff_n40C_1v95   1.28 ns     given by the final run record                given by the final run record
-============== =========== ============================================ ==================================
+============== =========== ======================== ==================== ===================== ============
+corner         ``clk``     spread at the registers  latest macro clock   ``axil_clk`` mean     clock slew
+               mean                                 pin (late)                                 (worst pin)
+============== =========== ======================== ==================== ===================== ============
+ss_100C_1v60   3.070 ns    2.711 to 3.443 ns        3.216 ns             2.917 ns              0.438 ns
+tt_025C_1v80   1.717 ns    1.538 to 1.900 ns        1.826 ns             1.751 ns              0.253 ns
+ff_n40C_1v95   1.152 ns    1.040 to 1.262 ns        1.229 ns             1.270 ns              0.175 ns
+============== =========== ======================== ==================== ===================== ============
 
-The r11 tree misses its target at ss (mean 3.461 ns against 3.0 ± 0.25 ns, 3.621 ns at a register and
-3.859 ns at a macro clock pin against 3.5 ns). The means that the neighbours must match are therefore those
-of the final run record. The clock transition in r11 is at most 0.430 ns at ss, 0.262 ns at tt and 0.195 ns at
-ff, against the limit of 0.5 ns. The ``axil_clk`` insertion delay is given by the final run record.
+The latest registers are those behind the clock gates of the down-chirp inverse transform, whose gate
+stage is slower than a buffer's. In shift mode the test clock reaches the same pins through the same trees.
 
 Resets
 ------
@@ -111,7 +109,7 @@ Pins
 
 The pin order document (lumbini_sync pin order) lists every pin with its edge, its order along the edge, its
 offset from the die's lower-left corner, its layer and its size, and the runs of each bus. It is generated
-from the routed layout of run r11. Pins on the west and east edges are met3 shapes of 0.80 × 0.30 µm, and those
+from the routed layout of run r14. Pins on the west and east edges are met3 shapes of 0.80 × 0.30 µm, and those
 on the north and south edges are met2 shapes of 0.14 × 0.49 µm. Pins lie only at the mouths of the channels
 between the macros, never behind a macro.
 
@@ -163,9 +161,9 @@ reaches those ends. The lowest VDD strap (y 11.90 µm) ends at x 2,350.02 µm in
 strap (y 1,552.10 µm) begins at x 27.95 µm in the west. Both are cut at the mouths of the two vertical channels,
 so their middle pieces are fed only through the met4 straps.
 
-The static IR drop in run r11 is 0.36% (6.5 mV) per rail against the specification's 2%, with ideal supplies
+The static IR drop in run r14 is 0.37% (6.7 mV) per rail against the specification's 2%, with ideal supplies
 at one strap width inside each end of every strap. It is an estimate: every SRAM is taken as active with 8 mW
-added to its Liberty power, and the SRAM model is typical only. The power in the same run is 146.7 mW, an
+added to its Liberty power, and the SRAM model is typical only. The power in the same run is 149.5 mW, an
 estimate on the same grounds. The drop of the chip's grid up to the strap ends adds to the block's own.
 
 Scan
@@ -175,12 +173,12 @@ The block has full scan in 16 chains of multiplexed scan flip-flops. Chains neve
 to 14 hold the ``clk`` registers and chain 15 the ``axil_clk`` registers. The ``clk`` registers are cut into 15
 vertical strips of equal count from west to east, and each chain runs down the west half of its strip and back
 up the east half, so that it starts and ends near the north edge. No chain ends on the first stage of a
-synchronizer, and a falling-edge register, if any, leads its chain (r11 has none). The chains have no lock-up
-latches. The project's scan shift check on the layout of run r11 traced these lengths in the final netlist and
+synchronizer, and a falling-edge register, if any, leads its chain (r14 has none). The chains have no lock-up
+latches. The project's scan shift check on the layout of run r14 traced these lengths in the final netlist and
 shifted a pattern through all 16 chains:
 
 ============================= =============== ================================
-chains                        clock           flip-flops each (r11)
+chains                        clock           flip-flops each (r14)
 ============================= =============== ================================
 0 and 7                       ``clk``         632
 1 to 6, 8 to 14               ``clk``         633
@@ -233,14 +231,16 @@ and again before global routing, because the router keeps no layer range from an
 then sets the clock layer range to met3 and met4, creates the rule ``clock_trunk`` once, and assigns it to
 every clock net above the leaf level. It finds those nets from each clock's source port through buffers,
 inverters, delay cells and clock gates, entered at their clock input. A net with any other load is a leaf and
-keeps the default rule. It reports the number of nets that it ruled. In run r11, 45 of the 177 trunk nets were
-off the rule or off met3 and met4.
+keeps the default rule. It reports the number of nets that it ruled. The layout flow also gives every ruled
+net the layer range met3 to met4 by name before global routing, because the router keeps the clock layer
+range only for nets that reach no register or clock gate. In run r14 none of the 140 trunk nets is off the
+rule or off met3 and met4.
 
 Left to the chip
 ----------------
 
 - Metal density fill is not done at the block level. The layout has filler cells but no metal fill, and the
-  sign-off DRC of run r11 did not check density. The chip must fill the block's area and check density over
+  sign-off DRC of run r14 did not check density. The chip must fill the block's area and check density over
   it.
 - The ``axil_clk`` divider, with the phase given under Clocks, and both resets with their minimum lengths.
 - ``scan_en`` and ``scan_mode`` held at 0 in functional operation, the test clock on both clock pins in shift,

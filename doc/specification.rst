@@ -462,10 +462,35 @@ one clock. The only false path is the hold check from the two reset pins, which 
 Clock and power
 ---------------
 
-``clk`` enters at the north mouth of a vertical channel. A trunk on met3 and met4 at twice the minimum width
-runs to the centre and branches along the four channels, with leaf clusters below it. Leaf nets may use met1
-to met4. The ``axil_clk`` tree is local to the south-edge front end and is built to the insertion delay of
-``clk`` so that paths between the two need little hold repair.
+``clk`` enters at the north mouth of a vertical channel. A root buffer at the pin drives a trunk on met3 and
+met4 at twice the minimum width to the centre of the sinks, from where the tree branches along the channels
+to leaf clusters. Leaf nets may use met1 to met4. The ``axil_clk`` tree is local to the south-edge front end
+and is built to the insertion delay of ``clk`` so that paths between the two need little hold repair.
+
+Clock tree
+~~~~~~~~~~
+
+Every register, clock gate and SRAM clock pin is the same number of cells from its clock pin, and the tree
+is built from the sinks up. A leaf driver takes at most 24 sinks and 0.10 pF, a driver above it at most 12
+loads and 0.18 pF, and a clock gate at most 0.08 pF. Each SRAM clock pin has a leaf driver of its own, and
+a gate counts as a level of the tree and stands beside what it drives.
+
+The level budget follows from the cells at ss_100C_1v60 with the aging derate, midway between early and
+late delay. A clkbuf_16 takes 0.33 to 0.45 ns into 0.05 to 0.18 pF, a clock gate 0.5 to 0.8 ns, and the
+clock port about 0.08 ns. At 0.3 fF/µm of trunk a driver at 0.18 pF reaches about 550 µm.
+
+================================ ============ ===================================================
+level                            count        reason
+================================ ============ ===================================================
+leaf                             about 500    9,513 ``clk`` sinks, at most 24 and 0.10 pF each
+two cluster levels               70, then 18  12 loads and 0.18 pF each
+three trunk levels               11, 4, 1     from the channels to the centre, 550 µm a step
+root                             1            from the pin to the centre, about 800 µm
+================================ ============ ===================================================
+
+Seven levels at about 0.42 ns give the 3.0 ns mean, and a gate in place of a buffer makes its registers up
+to 0.4 ns later. The layout flow's estimate after the tree reads about 0.4 ns below the sign-off extraction,
+so the flow pads ``clk`` only up to 2.6 ns on its own estimate.
 
 The insertion delay of ``clk`` at every register and macro clock pin is at most 3.5 ns at ss, with clock
 transitions of at most 0.5 ns. Its mean is built to a target of 3.0 ns at ss_100C_1v60 within ±0.25 ns, and

@@ -1,7 +1,19 @@
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/met4" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
+if {$::env(PICTURE) eq "clock"} {
+  # routed clock nets over the macros
+  foreach layer {met1 met2 met3 met4} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Nets/Clock" visible true
+} else {
+  # routed signal and clock nets
+  foreach layer {met1 met2 met3 met4} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+}
 save_image -width 900 $::env(IMAGE)

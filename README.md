@@ -8,63 +8,69 @@ eight 512x32 SRAMs for a 4,096-sample frame ring and one 256x32 SRAM for the ref
 15-year long-life grade (5% aging derate on top of 5% OCV, 0.75 ns data and 0.5 ns clock transitions, clock
 trunks on met3 and met4 at twice the minimum width).
 
-![placed design](doc/images/placed.png)
+![routed layout](doc/images/routed.png)
 
-The placed design of run r11: ring banks in the outer places of a three-by-three grid, the reference table in
-the centre, logic in the channels, met4 straps of the power grid.
+The routed layout of run r14: ring banks in the outer places of a three-by-three grid, the reference table in
+the centre, and the logic and its routes in the channels. The routed clock nets alone are in
+`doc/images/clock.png`.
 
-The design is not signed off. In run r11 the sign-off command passed every check but one: the DRC deck finds
-two markers of one contact at a flip-flop's set pin. Three of the project's own targets are missed: the
-clock insertion delay, the clock trunk layers and the SRAM address pin transition.
+The sign-off command passes on r14 (`SIGNOFF PASS lumbini_sync: 29 passed`), but the block is not signed off,
+because one of the project's own checks fails: 18 of the 88 SRAM address pins reach 0.0427 ns at ss against
+the SRAM views' 0.04 ns (`signoff/pending`, `runs/r13_r16_closure.rst`).
 
 ## Targets and results
 
+Layout and sign-off figures are from run r14, made by the flow of commit de39873 and signed off at commit
+876abb9 (`runs/r14_signoff.rst`, recorded in `runs/signoff.csv`), with the project's own checks on the same
+layout. The function figures are from the same run.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cells (estimate) | about 37,000 | 39,970 logic cells (40,264 synthesized) at N = 32 | r11, 634a743 |
-| throughput | 2.0 cycles a sample | 2 (`bench_cycles_per_sample`) | r11 |
-| input stalls | 0 | 0 (`bench_input_stalls`) | r11 |
-| latency, last preamble sample to `est_valid` | 520 cycles | 125 (`bench_latency_cycles`), 133 derived with the largest carrier shift | r11 |
-| setup at ss_100C_1v60, extracted | slack ≥ 0 | +0.157 ns | r11 |
-| hold at ss and ff_n40C_1v95 | slack ≥ 0 | +0.542 ns ss, +0.049 ns ff | r11 |
-| clock insertion delay at ss | mean 3.0 ± 0.25 ns, at most 3.5 ns | mean 3.461 ns, most 3.621 ns (missed) | r11 |
-| clock slew at every tree pin | 0.5 ns | 0.430 ns ss | r11 |
-| clock trunks on met3 and met4 at double width | every net above the leaf level | 45 of 177 off (missed) | r11 |
-| SRAM address pin transition at ss | 0.04 ns | 0.089 ns worst (missed) | r11 |
-| static IR drop (estimate) | 2% per rail | 0.36% | r11 |
-| DRC, LVS, antennas | clean | 2 DRC markers (ct.1_b); LVS and antennas clean | r11 |
-| utilization after the scan swap | 45% | 45.2% | r11 |
-| outline | 1.5:1 | 2,370.38 × 1,580.25 µm (3,745,793 µm²) | 634a743 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (drc) | r11 |
+| cells (estimate) | about 37,000 | 39,970 logic cells (40,264 synthesized) at N = 32 | r14, 876abb9 |
+| throughput | 2.0 cycles a sample | 2 (`bench_cycles_per_sample`) | r14, 876abb9 |
+| input stalls | 0 | 0 (`bench_input_stalls`) | r14, 876abb9 |
+| latency, last preamble sample to `est_valid` | 520 cycles | 125 (`bench_latency_cycles`), 133 derived with the largest carrier shift | r14, 876abb9 |
+| setup at ss_100C_1v60 with the grade, extracted | slack ≥ 0 | +0.118 ns | r14, 876abb9 |
+| hold at ss and ff_n40C_1v95 | slack ≥ 0 | +0.453 ns ss, +0.097 ns ff | r14, 876abb9 |
+| clk insertion delay at ss | mean 3.0 ± 0.25 ns, at most 3.5 ns | mean 3.070 ns, 2.711 to 3.443 ns, macro clock pins 3.216 ns | r14, 876abb9 |
+| clock slew at every tree pin | 0.5 ns | 0.438 ns ss | r14, 876abb9 |
+| clock trunks on met3 and met4 at double width | every net above the leaf level | 140 of 140 | r14, 876abb9 |
+| SRAM address pin transition at ss | 0.04 ns | 0.0427 ns worst, 18 of 88 pins over (missed) | r14, 876abb9 |
+| static IR drop (estimate) | 2% per rail | 0.37% (6.7 mV) | r14, 876abb9 |
+| power (estimate) | - | 149.5 mW, 91.6 mW of it the SRAMs | r14, 876abb9 |
+| DRC, LVS, antennas | clean | clean | r14, 876abb9 |
+| utilization after the scan swap | 45% | 45.3% | r14, 876abb9 |
+| outline | 1.5:1, at most 3,745,800 µm² | 2,370.38 × 1,580.25 µm (3,745,793 µm²) | r14, 876abb9 |
+| sign-off command | SIGNOFF PASS | SIGNOFF PASS | r14, 876abb9 |
+| project's own checks | all pass | all but the SRAM address pins | r14, 876abb9 |
 
-Figures are from the whole sign-off run r11 (`runs/r11_signoff.rst`, recorded in `runs/signoff.csv`) and the
-project's own checks on the same layout. Power and IR figures rest on the typical-only SRAM model and are
-estimates.
+Power and IR figures rest on the typical-only SRAM model and are estimates.
 
 ## Status
 
 The RTL is frozen at commit 7464120, and the outline above, which gives 45% utilization with it, is frozen
-with it.
+with it. Release 1.0 is described in `doc/release_notes.rst`.
 
-Closed: the specification, reference model and cases, the RTL of every unit at `FFT_LEN` = 32, the top-level
-testbench (nine runs) and the FFT unit bench, mutants (93% and 95% caught) and coverage (100% of lines,
-99.7% of branches), constraints by mode with the long-life grade, the flow to GDS with scan, clock tree,
-routing and fill, equivalence, and a whole sign-off run in which every check but DRC passes.
+Signed off by the sign-off command: function (bench, coverage, mutants, gate-level simulation), equivalence,
+crossings, timing in both modes at three corners, slew, capacitance and fanout, placement, routing, antennas,
+power grid and IR drop, DRC and LVS. The project's own checks pass for the clock tree (insertion delay and
+slew at every corner and mode), the clock trunk layers, the scan shift through all 16 chains, the four-state
+start-up, the floorplan and scan targets and the hand-off views.
 
-Open, each in `signoff/pending` with its figure: the two DRC markers, the clock insertion delay, the clock
-trunk layers and the SRAM address pin transition.
+Open in `signoff/pending`: the SRAM address pin transition, best 0.0427 ns after four arrangements. Metal
+density fill is not done at the block level and is left to the chip (integration notes).
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review table |
+| `doc/` | specification, interface, integration notes, pin order, design review table, release notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-accurate reference model, case and twiddle generators |
 | `tests/cases/` | generated test inputs and expected results |
-| `tb/` | top-level testbench and the FFT unit bench |
+| `tb/` | top-level testbench, the FFT unit bench, and the scan shift and four-state benches |
 | `constraints/` | functional and shift constraints, long-life grade script |
-| `flow/` | floorplan, macro, pin, power grid, scan and check scripts for OpenROAD-flow-scripts |
+| `flow/` | floorplan, macro, pin, power grid, scan, clock tree, routing, hand-off and check scripts for OpenROAD-flow-scripts |
 | `scripts/` | floorplan and scan check of the placed design, check of the hand-off views |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -79,8 +85,10 @@ on the placed DEF. `make signoff` rebuilds the block to GDS, runs the sign-off c
 hand-off views and runs the project's own checks (scan shift, four-state start-up, clock tree, clock trunks,
 SRAM pins, floorplan), and fails if any of them failed. Single steps are `make synth`, `make place`,
 `make final`, `make equiv`, `make early`, `make check-*`, `make scan-shift`, `make four-state`,
-`make handoff` and `make picture`. `FFT_LEN=64 make synth` synthesizes another length into a folder of its
-own.
+`make handoff`, `make pin-table` and `make picture`. `FFT_LEN=64 make synth` synthesizes another length into
+a folder of its own. `BUILD=build/NAME` keeps a run in a folder of its own, and the layout flow redoes a stage
+only when the content of its inputs has changed. Runs of the flow repeat exactly at a fixed `NUM_CORES`; r14
+was made at 8.
 
 `make handoff` writes the hand-off views of the routed block to `build/handoff/`: the GDS with the SRAMs
 merged, the netlist with and without supply ports, a LEF abstract with the met5 straps as VDD and VSS pins,
