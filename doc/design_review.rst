@@ -5,7 +5,7 @@ The plan was reviewed before design work against the requirements alone, by work
 it (area and pins against the floorplan, timing budgets across boundaries and corners, clock and power, and
 the design's own hazards). A second review of the plan added cases C1 to C4. Each row gives the failing
 case, its severity, the fix taken into the specification, and the test or run that covers it. Bench runs are
-those of the top-level testbench (``tb/README.rst``); unit tests are named by file.
+those of the top-level testbench (Testbenches, Runs); unit tests are named by file.
 
 Serious
 -------

@@ -4,8 +4,8 @@ lumbini_sync specification
 lumbini_sync finds the Zadoff-Chu preamble of a microwave backhaul frame, estimates the frame's timing and
 carrier offset, and replays the frame from its first sample to the demodulator. It is one flat block on
 sky130hd with a 75 MHz core clock, about 37,000 standard cells and nine SRAM macros, built to the 15-year
-long-life grade. Ports and registers are specified in the interface document (``doc/interface.rst``), and the
-findings of the design review with their tests are in the design review table (``doc/design_review.rst``).
+long-life grade. Ports and registers are specified in lumbini_sync interface, and the findings of the design
+review with their tests are in lumbini_sync design review.
 
 The transform length is the parameter ``FFT_LEN`` (N), which is 32, 64 or 128. The first synthesis fixed it
 at 32 (see Size). Figures below are given for N = 32 where a single value is stated.

@@ -16,12 +16,12 @@ the centre, and the logic and its routes in the channels. The routed clock nets 
 
 The sign-off command passes on r14 (`SIGNOFF PASS lumbini_sync: 29 passed`), but the block is not signed off,
 because one of the project's own checks fails: 18 of the 88 SRAM address pins reach 0.0427 ns at ss against
-the SRAM views' 0.04 ns (`signoff/pending`, `runs/r13_r16_closure.rst`).
+the SRAM views' 0.04 ns (`signoff/pending`, and the runs record "r13 to r16: DRC class, clock trees, trunk layers and SRAM address pins").
 
 ## Targets and results
 
 Layout and sign-off figures are from run r14, made by the flow of commit de39873 and signed off at commit
-876abb9 (`runs/r14_signoff.rst`, recorded in `runs/signoff.csv`), with the project's own checks on the same
+876abb9 (runs record "r14: whole sign-off and exit criteria", figures in `runs/signoff.csv`), with the project's own checks on the same
 layout. The function figures are from the same run.
 
 | target | limit | measured | run, commit |
@@ -49,7 +49,7 @@ Power and IR figures rest on the typical-only SRAM model and are estimates.
 ## Status
 
 The RTL is frozen at commit 7464120, and the outline above, which gives 45% utilization with it, is frozen
-with it. Release 1.0 is described in `doc/release_notes.rst`.
+with it. Release 1.0 is described in the release notes (lumbini_sync release notes, Release 1.0).
 
 Signed off by the sign-off command: function (bench, coverage, mutants, gate-level simulation), equivalence,
 crossings, timing in both modes at three corners, slew, capacitance and fanout, placement, routing, antennas,
@@ -94,7 +94,7 @@ was made at 8.
 merged, the netlist with and without supply ports, a LEF abstract with the met5 straps as VDD and VSS pins,
 Liberty models and SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and the SDC of each mode. The SPEF is
 the sign-off command's own extraction, so the target needs a sign-off run of the same layout first, and it
-ends with a check that every view has the netlist's ports (`runs/handoff_views.rst`).
+ends with a check that every view has the netlist's ports (runs record "Hand-off views of r11").
 
 The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-scripts with the sky130hd
 platform, the sky130A kit with its SRAM macros, Verilator and Python 3 with NumPy. The tools that run
