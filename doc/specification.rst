@@ -261,7 +261,9 @@ source latency range. A ``clk`` cycle can fall between two ``axil_clk`` edges, s
 register file exchange requests by a four-phase level handshake: the request is held until the acknowledge
 rises, and the acknowledge is held until the request falls. The register file copies address and data when
 it takes a request. A ``core_ready`` level from the core domain tells the front end whether the register file
-is out of reset. Every ``s_axil_`` output and ``irq`` comes from an ``axil_clk`` register.
+is out of reset. Every ``s_axil_`` output and ``irq`` comes from an ``axil_clk`` register. The constraints write the
+``axil_clk`` period as 26.666 ns, exactly twice 13.333 ns, so that the timer finds the common period of the
+two clocks.
 
 Each domain has its own active-low reset, whose assertion and release both pass through a two-stage
 ``ls_reset_sync`` on the domain's own clock, so that every register that feeds the other domain or a port
@@ -552,7 +554,7 @@ horizontal straps of 1.6 µm at a 27.2 µm pitch over the whole die, including t
 rings join the met5 straps that cross them. The block's supply pins are its met5 straps. The chip's grid
 feeds the block at both ends of every met5 strap, on the west and east edges of the die, and the static IR
 drop is computed with those feed points. The sign-off configuration lists them as its power sources, one
-strap width inside each end of the 58 VDD and 57 VSS straps, where the straps stop at the core edge. They are
+strap width inside each end of the 58 VDD and 58 VSS straps, where the straps stop at the core edge. They are
 read from the floorplan database by ``flow/power_sources.tcl``.
 
 Latency
