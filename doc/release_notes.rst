@@ -25,8 +25,9 @@ The release contains:
 Status
 ~~~~~~
 
-The sign-off command passes on r14 (``SIGNOFF PASS lumbini_sync: 29 passed``). The block is not signed off,
-because one of the project's own checks is missed and stays in ``signoff/pending``:
+``make signoff`` from a clean checkout rebuilds r14's layout exactly (the same DEF) and gives
+``SIGNOFF PASS lumbini_sync: 30 passed``, with the hand-off views and every project check passing but one
+(runs table, r17). The block is therefore not signed off: the missed check stays in ``signoff/pending``.
 
 ============================ =================================================================
 miss                         figure
