@@ -182,3 +182,14 @@ says otherwise. Records of the runs that decided something are beside this table
      - -
      - not recorded
      - SRAM pins 0.0412 ns, clock tree 3.701 ns most; taken back (``r13_r16_closure.rst``)
+   * - r17
+     - ffb4f85, clean checkout (release 1.0)
+     - make signoff from synthesis: GDS, whole sign-off, hand-off views, own checks
+     - +0.118 (ss, extracted)
+     - 0
+     - +0.097 (ff)
+     - as r14
+     - 0
+     - as r14 (the same final DEF, SHA-256 ec8ce16e…)
+     - SIGNOFF PASS, 30 checks with record; views pass; every own check passes but the SRAM address pins
+       (0.0427 ns); 17 minutes at 8 threads
