@@ -31,7 +31,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk W
   SC_LEF=$(CURDIR)/$(CELL_LEF) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth views floorplan place cts route final check-clock-trunk check-clock-tree check-sram-pins signoff handoff early check-floorplan check-placed picture model fft-bench function ci equiv clean
+.PHONY: synth views floorplan place cts route final check-clock-trunk check-clock-tree check-sram-pins check-grade signoff handoff early check-floorplan check-placed picture model fft-bench function ci equiv clean
 .DELETE_ON_ERROR:
 
 # run-time SRAM views: Liberty without the 0.04 ns pin limit, LEF with gate area on every input
@@ -128,6 +128,25 @@ check-clock-tree:
 	    $(PNR_RUN) flow/report_clock_tree.tcl > $(BUILD)/checks/clock_tree_$${corner}_$$mode.log 2>&1; \
 	  status=$$?; grep -E "clock slew|insertion|macro clock|clock tree:" $(BUILD)/checks/clock_tree_$${corner}_$$mode.log; \
 	  [ $$status -eq 0 ] || failed=1; done; done; [ -z "$$failed" ]
+
+# The long-life grade script in sessions that lack the SRAM Liberty, or set APPLY_CLOCK_TRUNK_RULE to 0, 1
+# or another value, on the placed layout: the first and the last must stop with the script's error, 0 must
+# leave the trunk rule out and 1 must apply it.
+GRADE_DB ?= $(BUILD)/place/placed.odb
+GRADE_RUN = env DB=$(GRADE_DB) VIEWS_DIR=$(VIEWS) $(1) $(PNR_RUN) flow/check_grade.tcl > $(BUILD)/checks/grade_$(2).log 2>&1
+check-grade: $(SRAM_VIEWS)
+	@mkdir -p $(BUILD)/checks
+	$(call GRADE_RUN,SRAM_VIEWS=0 APPLY_CLOCK_TRUNK_RULE=0,no_views)
+	grep -q "constraints stopped: .*long-life grade: no timing view of sky130_sram_2kbyte_1rw1r_32x512_8, sky130_sram_1kbyte_1rw1r_32x256_8 is loaded" $(BUILD)/checks/grade_no_views.log
+	$(call GRADE_RUN,SRAM_VIEWS=1 APPLY_CLOCK_TRUNK_RULE=0,rule_0)
+	grep -q "^constraints read" $(BUILD)/checks/grade_rule_0.log
+	! grep -q "clock trunk rule on" $(BUILD)/checks/grade_rule_0.log
+	$(call GRADE_RUN,SRAM_VIEWS=1 APPLY_CLOCK_TRUNK_RULE=1,rule_1)
+	grep -q "^constraints read" $(BUILD)/checks/grade_rule_1.log
+	grep -q "clock trunk rule on [0-9][0-9]* nets" $(BUILD)/checks/grade_rule_1.log
+	$(call GRADE_RUN,SRAM_VIEWS=1 APPLY_CLOCK_TRUNK_RULE=yes,rule_yes)
+	grep -q "constraints stopped: .*long-life grade: APPLY_CLOCK_TRUNK_RULE is 'yes', it takes 0 or 1" $(BUILD)/checks/grade_rule_yes.log
+	@echo "grade script: stops without the SRAM views and on a bad rule value, rule off at 0 and on at 1"
 
 # transition at every SRAM address and mask pin at the slow corner, held to the views' 0.04 ns, on the
 # sign-off command's extraction of the final layout
@@ -293,7 +312,7 @@ four-state: $(FOUR_STATE_FILES)
 	done
 
 # continuous integration: model, benches, the flow through placement with its checks, equivalence, early sign-off
-ci: model fft-bench function synth place check-placed check-floorplan equiv early
+ci: model fft-bench function synth place check-placed check-floorplan check-grade equiv early
 
 # pin order table of the routed layout, for the integration notes; RUN names the run that made the DEF
 .PHONY: pin-table

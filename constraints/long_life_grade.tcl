@@ -6,11 +6,23 @@ set_timing_derate -net_delay -late 1.05
 set_timing_derate -net_delay -early 0.95
 
 # The SRAMs have a typical view only, so they take 10% of variation, and the aging on top of it for late delays.
-set sram_cells [get_lib_cells -quiet {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
-if {[llength $sram_cells] > 0} {
-  set_timing_derate -cell_delay -late [expr {1.10 * 1.05}] $sram_cells
-  set_timing_derate -cell_delay -early 0.90 $sram_cells
+# The derate needs their timing views: a session that reads these constraints before them stops here, since
+# its SRAM timing would otherwise lack the derate.
+set sram_cells {}
+set missing_views {}
+foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
+  set cells [get_lib_cells -quiet */$sram]
+  if {[llength $cells] == 0} {
+    lappend missing_views $sram
+  }
+  lappend sram_cells {*}$cells
 }
+if {[llength $missing_views] > 0} {
+  error "long-life grade: no timing view of [join $missing_views {, }] is loaded, so the SRAM derate cannot be\
+    set; read their Liberty files before these constraints"
+}
+set_timing_derate -cell_delay -late [expr {1.10 * 1.05}] $sram_cells
+set_timing_derate -cell_delay -early 0.90 $sram_cells
 
 # The grade limits transitions to 0.75 ns on data nets and 0.5 ns on clock nets, below the cell library's own
 # limits.
@@ -18,8 +30,16 @@ set_max_transition 0.75 [current_design]
 set_max_transition -clock_path 0.5 [all_clocks]
 
 # clock trunks on met3 and met4 at twice the minimum width and spacing
-# The layout flow sets APPLY_CLOCK_TRUNK_RULE, because the rule needs the built tree and the router's commands.
-if {[info exists ::env(APPLY_CLOCK_TRUNK_RULE)] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+# The layout flow sets APPLY_CLOCK_TRUNK_RULE to 1, because the rule needs the built tree and the router's
+# commands; 0 or no such variable leaves the rule out, and any other value stops here.
+set apply_trunk_rule 0
+if {[info exists ::env(APPLY_CLOCK_TRUNK_RULE)]} {
+  set apply_trunk_rule [string trim $::env(APPLY_CLOCK_TRUNK_RULE)]
+  if {$apply_trunk_rule ni {0 1}} {
+    error "long-life grade: APPLY_CLOCK_TRUNK_RULE is '$::env(APPLY_CLOCK_TRUNK_RULE)', it takes 0 or 1"
+  }
+}
+if {$apply_trunk_rule && [info exists ::clock_tree_built] && $::clock_tree_built} {
   set_routing_layers -clock met3-met4
 
   set block [ord::get_db_block]

@@ -221,12 +221,14 @@ give every input a gate area for antenna repair, are made by the build, not by t
 It only tightens: every late derate is above 1 and every early one below, both limits lie below the cell
 library's own, and the routing rule only narrows the clock's layers and widens its trunk nets. Its commands
 replace earlier settings of the same kind rather than combining with them, so a chip flow that sets derates or
-limits of its own must read the one it means to keep last. The SRAM derate is set only where the SRAM
-Liberty is already loaded when the script is read, and is skipped without a message otherwise.
+limits of its own must read the one it means to keep last. The SRAM derate needs the SRAM Liberty: a session
+that reads the script before the timing views of both SRAMs are loaded stops with an error that names the
+missing ones, so no timing of the block can lack the derate (``make check-grade`` shows it).
 
-The routing part acts only where the environment variable ``APPLY_CLOCK_TRUNK_RULE`` exists (its value is
-not read, so 0 enables it too), the Tcl variable ``::clock_tree_built`` is 1, and the layout database is open
-in a tool with OpenROAD's commands. The constraints must therefore be read again once the clock tree is built,
+The routing part acts only where the environment variable ``APPLY_CLOCK_TRUNK_RULE`` is 1, the Tcl variable
+``::clock_tree_built`` is 1, and the layout database is open in a tool with OpenROAD's commands. The variable
+takes 0 or 1: 0, or no such variable, leaves the routing part out, and any other value stops the script with
+an error. The constraints must therefore be read again once the clock tree is built,
 and again before global routing, because the router keeps no layer range from an earlier step. The script
 then sets the clock layer range to met3 and met4, creates the rule ``clock_trunk`` once, and assigns it to
 every clock net above the leaf level. It finds those nets from each clock's source port through buffers,
