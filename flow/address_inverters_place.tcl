@@ -1,8 +1,8 @@
-# Each inverter is fixed just outside its macro's halo, level with its pin, with a buffer of its own and then
-# the cell that drives the buffer (the address register, or the table's address select) beside it, before the
-# first global placement. The nets into and out of the inverter are then a few micrometres long, so that the
-# pin's transition can stay within its 0.04 ns, and the scan chains are stitched with those registers where
-# they stand.
+# Each inverter is fixed just outside its macro's halo, level with its pin, with a chain of pre-drivers of
+# its own and then the cell that drives the chain (the address register, or the table's address select)
+# beside it, before the first global placement. The nets into and out of the inverter are then a few
+# micrometres long, so that the pin's transition can stay within its 0.04 ns, and the scan chains are
+# stitched with those registers where they stand.
 source $::env(FLOW_DIR)/address_inverters.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -70,9 +70,11 @@ proc legal_place {inverter x y} {
   lappend ::inverter_taken [list $bx $by [expr {$bx + $width}] [expr {$by + $height}]]
 }
 
+# First every inverter goes to the free site nearest its pin, so that no chain takes another pin's site and
+# each pin's own net is a few micrometres long.
+set entries [address_inverters]
 set moved 0
-set drivers 0
-foreach entry [address_inverters] {
+foreach entry $entries {
   lassign $entry inverter net pin
   set macro [[$pin getInst] getBBox]
   set shape [$pin getBBox]
@@ -95,25 +97,56 @@ foreach entry [address_inverters] {
   }
   legal_place $inverter $x $y
   incr moved
+}
 
-  # The inverter's input is driven by a buffer of its own beside it, because the inverter's edge into the
-  # pin follows its input's.
-  $inverter setDoNotTouch 0
-  set buffer [insert_buffer -buffer_cell $::env(ADDRESS_DRIVER_CELL) \
-    -load_pins [get_pins "[$inverter getName]/A"] -buffer_name address_driver -net_name address_driver]
-  $inverter setDoNotTouch 1
-  set buffer [$block findInst [get_full_name $buffer]]
-  lassign [$inverter getLocation] inverter_x inverter_y
-  legal_place $buffer $inverter_x $inverter_y
-  $buffer setDoNotTouch 1
-  [[$inverter findITerm A] getNet] setDoNotTouch 1
+# Then each inverter gets its pre-drivers, an even number of inverters from the address register (or the
+# table's address select) to the inverter's input, so that the logic is unchanged. The last of them drives
+# the inverter's 38 fF with an edge sharp enough that the inverter's own edge into the pin stays within the
+# view's limit (specification, Memories). Each stands on the free site nearest the cell that it drives, and
+# the register beside the first of them.
+set chain $::env(ADDRESS_DRIVER_CELLS)
+if {[llength $chain] % 2 != 0} {
+  error "ADDRESS_DRIVER_CELLS must list an even number of inverters: $chain"
+}
+set masters {}
+foreach cell $chain {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL" || ![regexp {__(clk)?inv_[0-9]+$} $cell]} {
+    error "ADDRESS_DRIVER_CELLS: $cell is not an inverter of the library"
+  }
+  lappend masters $master
+}
+set drivers 0
+set index 0
+foreach entry $entries {
+  lassign $entry inverter net pin
+  incr index
+  set input [$inverter findITerm A]
+  set source [$input getNet]
+  $source setDoNotTouch 0
+  $input disconnect
+  # from the inverter back towards the register: each new cell drives the one placed before it
+  set load $input
+  set next $inverter
+  for {set k [expr {[llength $masters] - 1}]} {$k >= 0} {incr k -1} {
+    set cell [odb::dbInst_create $block [lindex $masters $k] address_driver_${index}_$k]
+    set wire [odb::dbNet_create $block address_driver_${index}_${k}_net]
+    [$cell findITerm Y] connect $wire
+    $load connect $wire
+    $wire setDoNotTouch 1
+    lassign [$next getLocation] next_x next_y
+    legal_place $cell $next_x $next_y
+    $cell setDoNotTouch 1
+    set load [$cell findITerm A]
+    set next $cell
+  }
+  $load connect $source
 
-  set input [[$buffer findITerm A] getNet]
-  foreach driver [$input getITerms] {
+  foreach driver [$source getITerms] {
     if {![$driver isOutputSignal]} continue
     set cell [$driver getInst]
     if {[[$cell getMaster] isBlock] || [$cell getPlacementStatus] in {FIRM LOCKED}} continue
-    # The strongest size of the driver keeps the inverter's input, and so its output, sharp.
+    # the strongest size of the driver keeps the first inverter's input sharp
     regsub {_[0-9]+$} [[$cell getMaster] getName] {} family
     foreach size {4 2} {
       set strong [[ord::get_db] findMaster ${family}_$size]
@@ -122,9 +155,9 @@ foreach entry [address_inverters] {
         break
       }
     }
-    lassign [$buffer getLocation] buffer_x buffer_y
-    legal_place $cell $buffer_x $buffer_y
+    lassign [$next getLocation] next_x next_y
+    legal_place $cell $next_x $next_y
     incr drivers
   }
 }
-puts "address inverters fixed at their pins: $moved, with $drivers of their drivers"
+puts "address inverters fixed at their pins: $moved, each with [llength $masters] pre-drivers, and $drivers of their drivers"

@@ -20,6 +20,10 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS)
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
                         $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 
+# Wire resistance and capacitance of the estimates, per layer and for clock and signal nets before routing,
+# fitted to the sign-off extraction of a routed layout (scripts/correlate_rc.py writes the file).
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+
 # corners
 export CORNERS = slow fast
 export CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -37,10 +41,11 @@ export MACRO_ROW_HALO_X = 4.6
 export MACRO_ROW_HALO_Y = 2.72
 export MACRO_PLACE_HALO = 4.6 2.72
 # The address inverters take the strongest clock inverter and are kept before the floorplan's first repair,
-# which would otherwise resize them. A buffer of the driver cell is put in ahead of each at placement.
+# which would otherwise resize them. Two inverters are put in ahead of each at placement, from the register:
+# clkinv_8, then clkinv_16, whose edge into the last inverter's 38 fF is about 0.05 ns at ss.
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/address_inverters_keep.tcl
 export ADDRESS_INVERTER_CELL = sky130_fd_sc_hd__clkinv_16
-export ADDRESS_DRIVER_CELL = sky130_fd_sc_hd__buf_16
+export ADDRESS_DRIVER_CELLS = sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -70,15 +75,15 @@ export CLOCK_LEAF_FANOUT = 24
 export CLOCK_LEAF_LOAD = 0.10
 export CLOCK_FANOUT = 12
 export CLOCK_LOAD = 0.18
-export CLOCK_GATE_LOAD = 0.08
+export CLOCK_GATE_LOAD = 0.04
 export CLOCK_GATE_LEVELS = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export LAYOUT_SDC = $(SDC_FILE)
 # Mean insertion delay of clk at the slow corner, and the least shortfall that a delay stage is added for.
-# The flow's estimate after the tree reads the own tree about 0.4 ns short of the sign-off extraction (r13:
-# 3.10 ns against 3.50 ns), so the flow aims at the specification's 3.0 ns less that.
-export CLOCK_LATENCY_TARGET = 2.6
+# With the fitted wire values the flow's estimate reads r14's tree 0.04 ns short of the sign-off extraction
+# on average (the platform's values read it 0.25 ns short), so the flow aims at the specification's 3.0 ns.
+export CLOCK_LATENCY_TARGET = 3.0
 export CLOCK_LATENCY_STEP = 0.1
 export CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2
 export HOLD_SLACK_MARGIN = 0.15

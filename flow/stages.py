@@ -20,7 +20,7 @@ STAGES = [
      ["{results}/1_2_yosys.v", "{results}/1_2_yosys.sdc", "{build}/views/*.lef", "{build}/views/*.lib",
       "$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef", "tools/tools.mk"]),
     ("floorplan", ["2_1_floorplan.odb", "2_1_floorplan.sdc"],
-     ["flow/config.mk", "flow/grid.tcl", "flow/pins.tcl", "flow/scan_swap.tcl", "flow/address_inverters.tcl",
+     ["flow/config.mk", "flow/set_rc.tcl", "flow/grid.tcl", "flow/pins.tcl", "flow/scan_swap.tcl", "flow/address_inverters.tcl",
       "flow/address_inverters_keep.tcl", "constraints/*.sdc", "constraints/*.tcl"]),
     ("macros", ["2_2_floorplan_macro.odb", "2_2_floorplan_macro.tcl"], ["flow/macros.tcl"]),
     ("taps", ["2_3_floorplan_tapcell.odb"], ["flow/tapcell.tcl"]),
