@@ -124,23 +124,28 @@ foreach entry $entries {
   set input [$inverter findITerm A]
   set source [$input getNet]
   $source setDoNotTouch 0
+  $inverter setDoNotTouch 0
   $input disconnect
   # from the inverter back towards the register: each new cell drives the one placed before it
   set load $input
   set next $inverter
+  set made {}
   for {set k [expr {[llength $masters] - 1}]} {$k >= 0} {incr k -1} {
     set cell [odb::dbInst_create $block [lindex $masters $k] address_driver_${index}_$k]
     set wire [odb::dbNet_create $block address_driver_${index}_${k}_net]
     [$cell findITerm Y] connect $wire
     $load connect $wire
-    $wire setDoNotTouch 1
+    lappend made $cell $wire
     lassign [$next getLocation] next_x next_y
     legal_place $cell $next_x $next_y
-    $cell setDoNotTouch 1
     set load [$cell findITerm A]
     set next $cell
   }
   $load connect $source
+  $inverter setDoNotTouch 1
+  foreach object $made {
+    $object setDoNotTouch 1
+  }
 
   foreach driver [$source getITerms] {
     if {![$driver isOutputSignal]} continue
