@@ -78,8 +78,22 @@ class Planner:
                 break
         return x, y
 
+    def distance(self, px, py, qx, qy):
+        """route length between two points: Manhattan, and around a macro that lies across every L-shaped
+        path between them, by its nearer side"""
+        length = abs(px - qx) + abs(py - qy)
+        low_x, high_x = min(px, qx), max(px, qx)
+        low_y, high_y = min(py, qy), max(py, qy)
+        for bx0, by0, bx1, by1 in self.blockages:
+            if low_y < by0 and high_y > by1 and bx0 < low_x and high_x < bx1:
+                length += 2 * min(low_x - bx0, bx1 - high_x)
+            elif low_x < bx0 and high_x > bx1 and by0 < low_y and high_y < by1:
+                length += 2 * min(low_y - by0, by1 - high_y)
+        return length
+
     def load(self, nodes, x, y):
-        """pin capacitance and an estimate of the wire, as a minimum spanning tree from the driver"""
+        """pin capacitance and an estimate of the wire, as a minimum spanning tree from the driver, with
+        routes around the macros"""
         points = [(x, y)] + [(node["x"], node["y"]) for node in nodes]
         reached = [False] * len(points)
         distance = [math.inf] * len(points)
@@ -92,7 +106,7 @@ class Planner:
             px, py = points[index]
             for other, (qx, qy) in enumerate(points):
                 if not reached[other]:
-                    distance[other] = min(distance[other], abs(px - qx) + abs(py - qy))
+                    distance[other] = min(distance[other], self.distance(px, py, qx, qy))
         return sum(node["cap"] for node in nodes) + length * self.args.wire_cap
 
     def centre(self, nodes):
@@ -151,15 +165,18 @@ class Planner:
     def subtree(self, clock, gate, sinks, target):
         """buffers under one clock gate, until the gate can drive what is left; returns the gate's depth
 
-        The gate moves to the middle of what it drives, and from there toward the tree's centre as far as
-        its load allows.
+        Above the leaves the buffers move toward the tree's centre as far as their load allows, as in the tree
+        above the gates. The gate moves to the middle of what it drives, and from there toward the tree's
+        centre as far as its own load allows.
         """
         nodes = sinks
         depth = 0
         while not self.fits(nodes, self.args.leaf_fanout if depth == 0 else self.args.fanout, gate["drive"]):
             fanout, cap = self.level_limits(depth)
             depth += 1
-            nodes = [self.buffer(clock, depth, group) for group in self.split(nodes, fanout, cap)]
+            # above the leaves, each buffer moves toward the tree's centre as in the tree above the gates, so
+            # that a gate that drives a light load still stands where the tree above it reaches
+            nodes = [self.buffer(clock, depth, group, target, cap) for group in self.split(nodes, fanout, cap)]
         if depth == 0:
             gate["x"], gate["y"] = self.centre(nodes)
         else:
