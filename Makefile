@@ -34,7 +34,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk W
 .PHONY: synth views floorplan place cts route final check-clock-trunk check-clock-tree check-sram-pins check-grade signoff handoff early check-floorplan check-placed picture model fft-bench function ci equiv clean
 .DELETE_ON_ERROR:
 
-# run-time SRAM views: Liberty without the 0.04 ns pin limit, LEF with gate area on every input
+# run-time SRAM views: the kit's Liberty as it stands, LEF with gate area on every input
 views: $(SRAM_VIEWS) $(CELL_LEF)
 
 # run-time cell LEF with the contacts that the cells' own LEF leaves out, as obstructions
@@ -44,7 +44,7 @@ $(CELL_LEF): $(PLATFORM_LEF) $(CELL_GDS) flow/cell_contacts.py
 
 $(VIEWS)/%_TT_1p8V_25C.lib: $(KIT)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(VIEWS)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	cp $< $@
 
 $(VIEWS)/%.lef: $(KIT)/lef/%.lef
 	@mkdir -p $(VIEWS)

@@ -63,15 +63,6 @@ driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
 
-# The SRAM views limit the address and mask pins to 0.04 ns. A clkinv_16 can meet that into a bare pin from
-# a sharp input, but at each pin the best arrangement tried, a clkinv_16 with a buf_16 of its own at the
-# nearest free site, reaches 0.0427 ns on the sign-off extraction (run r14). Sign-off holds the pins to the
-# constraints' 0.75 ns, and the project's own check (sram_address_slew) to the views' 0.04 ns.
-[[timing.macro_pin]]
-name = ["u_ring.u_bank*.u_sram.u_macro/addr*", "u_ring.u_bank*.u_sram.u_macro/wmask0*",
-        "u_reftable.u_ram.u_macro/addr0*", "u_reftable.u_ram.u_macro/wmask0*", "u_reftable.u_ram.u_macro/addr1*"]
-reason = "the SRAM views' 0.04 ns input transition, missed by up to 2.7 ps at 18 address pins in r14; held to the constraints' 0.75 ns"
-
 # The chip's grid feeds both ends of every met5 strap, on the west and east edges of the core. The points are
 # those that flow/power_sources.tcl prints from the floorplan database.
 [power]
