@@ -59,8 +59,9 @@ class Planner:
         self.args = args
         self.ops = []
 
-    def outside(self, x, y):
-        """nearest point to (x, y) inside the core and clear of every blockage"""
+    def outside(self, x, y, toward=None):
+        """nearest point to (x, y) inside the core and clear of every blockage; with toward, the exit from a
+        blockage that leaves the shortest way on to that point"""
         x0, y0, x1, y1 = self.core
         margin = self.args.margin
         x = min(max(x, x0 + margin), x1 - margin)
@@ -72,6 +73,9 @@ class Planner:
                     exits = [(x - bx0 + margin, bx0 - margin, y), (bx1 - x + margin, bx1 + margin, y),
                              (y - by0 + margin, x, by0 - margin), (by1 - y + margin, x, by1 + margin)]
                     exits = [exit for exit in exits if x0 < exit[1] < x1 and y0 < exit[2] < y1]
+                    if toward is not None:
+                        exits = [(shift + abs(ex - toward[0]) + abs(ey - toward[1]), ex, ey)
+                                 for shift, ex, ey in exits]
                     _, x, y = min(exits)
                     moved = True
             if not moved:
@@ -109,11 +113,11 @@ class Planner:
                     distance[other] = min(distance[other], self.distance(px, py, qx, qy))
         return sum(node["cap"] for node in nodes) + length * self.args.wire_cap
 
-    def centre(self, nodes):
+    def centre(self, nodes, toward=None):
         weight = sum(node["cap"] for node in nodes)
         x = sum(node["x"] * node["cap"] for node in nodes) / weight
         y = sum(node["y"] * node["cap"] for node in nodes) / weight
-        return self.outside(x, y)
+        return self.outside(x, y, toward)
 
     def fits(self, nodes, fanout, cap):
         if len(nodes) > fanout:
@@ -186,7 +190,12 @@ class Planner:
 
     def tree(self, clock, tree):
         sinks = tree["root"] + [sink for group in tree["gates"].values() for sink in group]
-        target = self.centre(sinks) if self.args.toward == "centre" else self.outside(*tree["pin"])
+        # The tree converges on the centre of its sinks; where that lies on a macro, on the macro's side that
+        # faces the clock pin, so that the root's route does not go round it.
+        if self.args.toward == "centre":
+            target = self.centre(sinks, toward=tree["pin"])
+        else:
+            target = self.outside(*tree["pin"])
         nodes = []
         for node in tree["root"]:
             if "gate" in node:
