@@ -165,4 +165,6 @@ foreach entry $entries {
     incr drivers
   }
 }
+# the new cells' supply pins join the supply nets like every other cell's
+global_connect
 puts "address inverters fixed at their pins: $moved, each with [llength $masters] pre-drivers, and $drivers of their drivers"
