@@ -8,10 +8,9 @@ core clock, core reset and scan ports from the north. Its supplies are met5 stra
 These notes give what the chip must provide and what it can rely on. The behaviour at the ports is specified in the interface document
 (lumbini_sync interface), and the design in the specification (lumbini_sync specification).
 
-Figures are from run r14, whose layout the flow of commit de39873 makes and whose whole sign-off ran at
-commit 876abb9 (runs record "r14: whole sign-off"), and from the project's checks on the same layout. The
-block is not signed off: the SRAM address pins miss their 0.04 ns transition by up to 2.7 ps, which the
-project's own check holds them to.
+Figures are from run r25, whose layout the flow of commit ede009a makes and whose whole sign-off ran at
+commit ede009a (runs record "r18 to r26: SRAM address pre-drivers, light clock gates, fitted wire parasitics and
+a second placement"), and from the project's checks on the same layout.
 
 Clocks
 ------
@@ -36,20 +35,21 @@ of ``clk``.
 The ``clk`` tree is built to a mean insertion delay of 3.0 ns at ss_100C_1v60 within ±0.25 ns, and to at most
 3.5 ns at any register or macro clock pin (specification, Clock and power). The neighbours on the stream ports
 must be built to the same mean within the same tolerance at each corner, because the port budgets below
-assume that the clocks of two neighbours differ by at most 0.5 ns. Run r14 gives, midway between early and
+assume that the clocks of two neighbours differ by at most 0.5 ns. Run r25 gives, midway between early and
 late delay on the sign-off extraction:
 
 ============== =========== ======================== ==================== ===================== ============
 corner         ``clk``     spread at the registers  latest macro clock   ``axil_clk`` mean     clock slew
                mean                                 pin (late)                                 (worst pin)
 ============== =========== ======================== ==================== ===================== ============
-ss_100C_1v60   3.070 ns    2.711 to 3.443 ns        3.216 ns             2.917 ns              0.438 ns
-tt_025C_1v80   1.717 ns    1.538 to 1.900 ns        1.826 ns             1.751 ns              0.253 ns
-ff_n40C_1v95   1.152 ns    1.040 to 1.262 ns        1.229 ns             1.270 ns              0.175 ns
+ss_100C_1v60   2.952 ns    2.626 to 3.431 ns        3.259 ns             2.936 ns              0.384 ns
+tt_025C_1v80   1.658 ns    1.461 to 1.917 ns        1.847 ns             1.760 ns              0.249 ns
+ff_n40C_1v95   1.113 ns    0.984 to 1.270 ns        1.239 ns             1.275 ns              0.182 ns
 ============== =========== ======================== ==================== ===================== ============
 
-The latest registers are those behind the clock gates of the down-chirp inverse transform, whose gate
-stage is slower than a buffer's. In shift mode the test clock reaches the same pins through the same trees.
+Registers behind a clock gate arrive as early as the others on average (2.940 ns against 2.957 ns at ss),
+since a gate drives no more than 0.04 pF. The latest register, 3.431 ns, is behind a gate that stands about
+730 µm from its driver. In shift mode the test clock reaches the same pins through the same trees.
 
 Resets
 ------
@@ -109,7 +109,7 @@ Pins
 
 The pin order document (lumbini_sync pin order) lists every pin with its edge, its order along the edge, its
 offset from the die's lower-left corner, its layer and its size, and the runs of each bus. It is generated
-from the routed layout of run r14. Pins on the west and east edges are met3 shapes of 0.80 × 0.30 µm, and those
+from the routed layout of run r25. Pins on the west and east edges are met3 shapes of 0.80 × 0.30 µm, and those
 on the north and south edges are met2 shapes of 0.14 × 0.49 µm. Pins lie only at the mouths of the channels
 between the macros, never behind a macro.
 
@@ -161,9 +161,9 @@ reaches those ends. The lowest VDD strap (y 11.90 µm) ends at x 2,350.02 µm in
 strap (y 1,552.10 µm) begins at x 27.95 µm in the west. Both are cut at the mouths of the two vertical channels,
 so their middle pieces are fed only through the met4 straps.
 
-The static IR drop in run r14 is 0.37% (6.7 mV) per rail against the specification's 2%, with ideal supplies
+The static IR drop in run r25 is 0.38% (6.8 mV) per rail against the specification's 2%, with ideal supplies
 at one strap width inside each end of every strap. It is an estimate: every SRAM is taken as active with 8 mW
-added to its Liberty power, and the SRAM model is typical only. The power in the same run is 149.5 mW, an
+added to its Liberty power, and the SRAM model is typical only. The power in the same run is 150.2 mW, an
 estimate on the same grounds. The drop of the chip's grid up to the strap ends adds to the block's own.
 
 Scan
@@ -203,14 +203,24 @@ The shift constraints take the test clock as one clock at both clock pins, with 
 never writes or reads a macro. Capture (``scan_en`` at 0 with ``scan_mode`` at 1) has no constraints of its
 own, and the block provides no test patterns. The SRAMs are not covered by scan.
 
+SRAM address pins
+-----------------
+
+The SRAM views allow 0.04 ns of transition at the address and mask pins, and sign-off holds the block to it.
+Each of the 88 driven address pins has its own clkinv_16 at the free site nearest the pin, with two inverters
+ahead of it (clkinv_8, then clkinv_16) and the address register beside them; all are fixed and kept from
+resizing. The mask pins and the unused port 1 address pins of the ring banks are tied. In run r25 the worst
+pin reads 0.0388 ns at ss on the sign-off extraction. A chip flow that re-times the block flat keeps these
+cells as they are.
+
 Long-life grade script
 ----------------------
 
 The long-life grade is one script that the constraints of both modes read, so synthesis, the layout flow,
 the sign-off and the project's checks all apply it on top of the installed kit. The kit's libraries and
 technology files stay as installed, and the script adds only timer settings and, in the layout database, a
-routing rule for the clock. (The run-time copies of the SRAM views, which leave out the 0.04 ns pin limit and
-give every input a gate area for antenna repair, are made by the build, not by this script.) It tightens:
+routing rule for the clock. (The run-time copies of the SRAM LEF views, which give every input a gate area for
+antenna repair, are made by the build, not by this script; the SRAM Liberty is the kit's own.) It tightens:
 
 - A 5% aging derate on every cell on top of 5% on-chip variation, so late cell delays take 1.05 × 1.05
   and early ones 0.95. Nets take 1.05 late and 0.95 early. The SRAMs, whose views are typical only, take
@@ -235,7 +245,7 @@ every clock net above the leaf level. It finds those nets from each clock's sour
 inverters, delay cells and clock gates, entered at their clock input. A net with any other load is a leaf and
 keeps the default rule. It reports the number of nets that it ruled. The layout flow also gives every ruled
 net the layer range met3 to met4 by name before global routing, because the router keeps the clock layer
-range only for nets that reach no register or clock gate. In run r14 none of the 140 trunk nets is off the
+range only for nets that reach no register or clock gate. In run r25 none of the 143 trunk nets is off the
 rule or off met3 and met4.
 
 Left to the chip

@@ -131,6 +131,16 @@ says otherwise. Records of the runs that decided something are beside this table
      - 2 (ct.1_b)
      - 605,362 um2 of cells, 45.2% after the scan swap
      - outline at 45%; every sign-off check but drc passes (``r11_signoff.rst``)
+   * - r11 views
+     - 26ac796 (scripts), on r11's layout and extraction
+     - ``make handoff`` on the routed layout of r11
+     - -
+     - -
+     - -
+     - -
+     - -
+     - as r11
+     - hand-off views built and their ports checked; VIEWS PASS (``handoff_views.rst``)
    * - r12
      - none (24b542b with padding added)
      - GDS; sign-off drc, slack and electrical only
@@ -193,3 +203,96 @@ says otherwise. Records of the runs that decided something are beside this table
      - as r14 (the same final DEF, SHA-256 ec8ce16e…)
      - SIGNOFF PASS, 30 checks with record; views pass; every own check passes but the SRAM address pins
        (0.0427 ns); 17 minutes at 8 threads
+   * - r18
+     - none (97fbe89 with 0e3a77a's fix)
+     - GDS; sign-off slack and electrical only
+     - +0.475 (ss, extracted)
+     - 0
+     - +0.008 (ff)
+     - not recorded
+     - -
+     - not recorded
+     - SRAM pre-drivers 0.0373 ns; gates at 0.04 pF balanced but 8 levels, clk mean 3.304 ns, most 3.578 ns
+       (``r18_r26_release_1_1.rst``)
+   * - r19
+     - none (0e3a77a with 721d2fb's subtree rule)
+     - final report (stopped)
+     - not measured
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7 levels; a trial delay stage left in (3.846 ns estimated); padding fixed
+   * - r20
+     - none (0e3a77a with 721d2fb's subtree rule and padding)
+     - GDS; sign-off slack and electrical only
+     - +0.477 (ss, extracted)
+     - 0
+     - +0.048 (ff)
+     - not recorded
+     - -
+     - not recorded
+     - kit SRAM Liberty held by sign-off (electrical 19 of 19, 0.0375 ns); clk 3.016 ns mean, 3.234 most,
+       slew 0.479 ns
+   * - r21
+     - as r20, PLACE_DENSITY 0.60, 4 threads
+     - GDS; sign-off slack and electrical only
+     - +0.563 (ss, extracted)
+     - 0
+     - +0.033 (ff)
+     - not recorded
+     - -
+     - not recorded
+     - other placement over the cap (3.577 ns, macro 3.603, slew 0.502); routes round the reference table
+   * - r22
+     - 721d2fb
+     - GDS; sign-off slack and electrical only
+     - +0.461 (ss, extracted)
+     - 0
+     - -0.060 (ff, clk to axil_clk)
+     - not recorded
+     - -
+     - not recorded
+     - clk 2.960 ns mean, 3.224 most, slew 0.326; hold miss read +0.013 ns by the flow: fast-corner fit
+   * - r23
+     - 721d2fb, PLACE_DENSITY 0.60, 4 threads
+     - GDS; sign-off slack and electrical only
+     - +0.413 (ss, extracted)
+     - 0
+     - +0.041 (ff)
+     - not recorded
+     - -
+     - not recorded
+     - other placement over the cap (3.588 ns, macro 3.725): tree converged south of the reference table
+   * - r24
+     - 95bc514
+     - stopped in placement
+     - not measured
+     - -
+     - -
+     - -
+     - -
+     - -
+     - superseded by r25 once r23 showed the south-edge convergence
+   * - r25
+     - ede009a (layout); whole sign-off at the commit after it
+     - GDS, whole sign-off with --record
+     - +0.413 (ss, extracted)
+     - 0
+     - +0.102 (ff)
+     - see the record
+     - 0
+     - see the record
+     - release 1.1 layout: SRAM pins 0.0388 ns, clk 2.952 ns mean, 2.626 to 3.431 ns, macro 3.259, slew 0.384
+       (``r18_r26_release_1_1.rst``)
+   * - r26
+     - ede009a, PLACE_DENSITY 0.60, 4 threads
+     - GDS; sign-off slack and electrical only
+     - +0.511 (ss, extracted)
+     - 0
+     - +0.112 (ff)
+     - not recorded
+     - -
+     - not recorded
+     - the same tree on another placement: clk 2.989 ns mean, 3.276 most, macro 3.421, slew 0.330; SRAM 0.0373

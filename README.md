@@ -10,55 +10,60 @@ trunks on met3 and met4 at twice the minimum width).
 
 ![routed layout](doc/images/routed.png)
 
-The routed layout of run r14: ring banks in the outer places of a three-by-three grid, the reference table in
+The routed layout of run r25: ring banks in the outer places of a three-by-three grid, the reference table in
 the centre, and the logic and its routes in the channels. The routed clock nets alone are in
 `doc/images/clock.png`.
 
-The sign-off command passes on r14 (`SIGNOFF PASS lumbini_sync: 29 passed`), but the block is not signed off,
-because one of the project's own checks fails: 18 of the 88 SRAM address pins reach 0.0427 ns at ss against
-the SRAM views' 0.04 ns (`signoff/pending`, and the runs record "r13 to r16: DRC class, clock trees, trunk layers and SRAM address pins").
+The sign-off command passes on r25 (`SIGNOFF PASS lumbini_sync: 29 passed`), and every project check passes
+on the same layout but one: the placed-design check found the 176 new SRAM address pre-driver cells with their
+supply pins not joined to VDD and VSS in the placed database. Commit b201f21 joins them; the verdict of
+`make signoff` from a clean checkout of the release commit is in the runs table (r27) and the release notes.
 
 ## Targets and results
 
-Layout and sign-off figures are from run r14, made by the flow of commit de39873 and signed off at commit
-876abb9 (runs record "r14: whole sign-off and exit criteria", figures in `runs/signoff.csv`), with the project's own checks on the same
-layout. The function figures are from the same run.
+Layout and sign-off figures are from run r25, made by the flow of commit ede009a and signed off at commit
+ede009a (runs record "r18 to r26: SRAM address pre-drivers, light clock gates, fitted wire parasitics and
+a second placement", figures in `runs/signoff.csv`), with the project's own checks on the same layout. The
+function figures are from the same run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cells (estimate) | about 37,000 | 39,970 logic cells (40,264 synthesized) at N = 32 | r14, 876abb9 |
-| throughput | 2.0 cycles a sample | 2 (`bench_cycles_per_sample`) | r14, 876abb9 |
-| input stalls | 0 | 0 (`bench_input_stalls`) | r14, 876abb9 |
-| latency, last preamble sample to `est_valid` | 520 cycles | 125 (`bench_latency_cycles`), 133 derived with the largest carrier shift | r14, 876abb9 |
-| setup at ss_100C_1v60 with the grade, extracted | slack ≥ 0 | +0.118 ns | r14, 876abb9 |
-| hold at ss and ff_n40C_1v95 | slack ≥ 0 | +0.453 ns ss, +0.097 ns ff | r14, 876abb9 |
-| clk insertion delay at ss | mean 3.0 ± 0.25 ns, at most 3.5 ns | mean 3.070 ns, 2.711 to 3.443 ns, macro clock pins 3.216 ns | r14, 876abb9 |
-| clock slew at every tree pin | 0.5 ns | 0.438 ns ss | r14, 876abb9 |
-| clock trunks on met3 and met4 at double width | every net above the leaf level | 140 of 140 | r14, 876abb9 |
-| SRAM address pin transition at ss | 0.04 ns | 0.0427 ns worst, 18 of 88 pins over (missed) | r14, 876abb9 |
-| static IR drop (estimate) | 2% per rail | 0.37% (6.7 mV) | r14, 876abb9 |
-| power (estimate) | - | 149.5 mW, 91.6 mW of it the SRAMs | r14, 876abb9 |
-| DRC, LVS, antennas | clean | clean | r14, 876abb9 |
-| utilization after the scan swap | 45% | 45.3% | r14, 876abb9 |
-| outline | 1.5:1, at most 3,745,800 µm² | 2,370.38 × 1,580.25 µm (3,745,793 µm²) | r14, 876abb9 |
-| sign-off command | SIGNOFF PASS | SIGNOFF PASS | r14, 876abb9 |
-| project's own checks | all pass | all but the SRAM address pins | r14, 876abb9 |
+| cells (estimate) | about 37,000 | 40,264 synthesized at N = 32 (the netlist of 1.0) | r25, ede009a |
+| throughput | 2.0 cycles a sample | 2 (`bench_cycles_per_sample`) | r25, ede009a |
+| input stalls | 0 | 0 (`bench_input_stalls`) | r25, ede009a |
+| latency, last preamble sample to `est_valid` | 520 cycles | 125 (`bench_latency_cycles`), 133 derived with the largest carrier shift | r25, ede009a |
+| setup at ss_100C_1v60 with the grade, extracted | slack ≥ 0 | +0.413 ns | r25, ede009a |
+| hold at ss and ff_n40C_1v95 | slack ≥ 0 | +0.102 ns (worst corner) | r25, ede009a |
+| clk insertion delay at ss | mean 3.0 ± 0.25 ns, at most 3.5 ns | mean 2.952 ns, 2.626 to 3.431 ns, macro clock pins 3.259 ns | r25, ede009a |
+| clock slew at every tree pin | 0.5 ns | 0.384 ns ss | r25, ede009a |
+| clock trunks on met3 and met4 at double width | every net above the leaf level | 143 of 143 | r25, ede009a |
+| SRAM address pin transition at ss | 0.04 ns | 0.0388 ns worst, none over (sign-off holds it) | r25, ede009a |
+| static IR drop (estimate) | 2% per rail | 0.38% (6.8 mV) | r25, ede009a |
+| power (estimate) | - | 150.2 mW | r25, ede009a |
+| DRC, LVS, antennas | clean | clean | r25, ede009a |
+| cell area | - | 626,590 µm² | r25, ede009a |
+| utilization after the scan swap | 45% | 45.3% | r25, ede009a |
+| outline | 1.5:1, at most 3,745,800 µm² | 2,370.38 × 1,580.25 µm (3,745,793 µm²) | r25, ede009a |
+| sign-off command | SIGNOFF PASS | SIGNOFF PASS | r25, ede009a |
+| project's own checks | all pass | all but the placed-design check (supply pins of the pre-drivers, fixed in b201f21) | r25, ede009a |
 
 Power and IR figures rest on the typical-only SRAM model and are estimates.
 
 ## Status
 
 The RTL is frozen at commit 7464120, and the outline above, which gives 45% utilization with it, is frozen
-with it. Release 1.0 is described in the release notes (lumbini_sync release notes, Release 1.0).
+with it. Release 1.1 is described in the release notes (lumbini_sync release notes, Release 1.1).
 
 Signed off by the sign-off command: function (bench, coverage, mutants, gate-level simulation), equivalence,
-crossings, timing in both modes at three corners, slew, capacitance and fanout, placement, routing, antennas,
-power grid and IR drop, DRC and LVS. The project's own checks pass for the clock tree (insertion delay and
-slew at every corner and mode), the clock trunk layers, the scan shift through all 16 chains, the four-state
-start-up, the floorplan and scan targets and the hand-off views.
+crossings, timing in both modes at three corners, slew (the SRAM address pins to their views' 0.04 ns),
+capacitance and fanout, placement, routing, antennas, power grid and IR drop, DRC and LVS. The project's own
+checks pass for the SRAM address pins, the clock tree (insertion delay and slew at every corner and mode),
+the clock trunk layers, the scan shift through all 16 chains, the four-state start-up, the floorplan and scan
+targets, the grade script and the hand-off views.
 
-Open in `signoff/pending`: the SRAM address pin transition, best 0.0427 ns after four arrangements. Metal
-density fill is not done at the block level and is left to the chip (integration notes).
+Open in `signoff/pending`: the latest `clk` register at 3.431 ns, under the 3.5 ns cap but short of the
+release's aim of 3.35 ns. Metal density fill is not done at the block level and is left to the chip
+(integration notes).
 
 ## Layout of the repository
 
@@ -83,11 +88,12 @@ bench, the sign-off command's function checks (bench, mutants, coverage), synthe
 through placement with its checks, the equivalence of the placed netlist with the RTL, and the early sign-off
 on the placed DEF. `make signoff` rebuilds the block to GDS, runs the sign-off command whole, then builds the
 hand-off views and runs the project's own checks (scan shift, four-state start-up, clock tree, clock trunks,
-SRAM pins, floorplan), and fails if any of them failed. Single steps are `make synth`, `make place`,
+SRAM pins, floorplan), and fails if any of them failed. `make check-grade` (in CI) shows the grade script
+stopping without the SRAM views and on a bad `APPLY_CLOCK_TRUNK_RULE`. Single steps are `make synth`, `make place`,
 `make final`, `make equiv`, `make early`, `make check-*`, `make scan-shift`, `make four-state`,
 `make handoff`, `make pin-table` and `make picture`. `FFT_LEN=64 make synth` synthesizes another length into
 a folder of its own. `BUILD=build/NAME` keeps a run in a folder of its own, and the layout flow redoes a stage
-only when the content of its inputs has changed. Runs of the flow repeat exactly at a fixed `NUM_CORES`; r14
+only when the content of its inputs has changed. Runs of the flow repeat exactly at a fixed `NUM_CORES`; r25
 was made at 8.
 
 `make handoff` writes the hand-off views of the routed block to `build/handoff/`: the GDS with the SRAMs
