@@ -59,10 +59,9 @@ class Planner:
         self.args = args
         self.ops = []
 
-    def outside(self, x, y, toward=None, sinks=None):
-        """nearest point to (x, y) inside the core and clear of every blockage; with toward and sinks, the exit
-        from a blockage with the shortest sum of its shift, its way from that point and its way on to the
-        farthest sink"""
+    def outside(self, x, y, toward=None):
+        """nearest point to (x, y) inside the core and clear of every blockage; with toward, the exit from a
+        blockage that leaves the shortest way on to that point"""
         x0, y0, x1, y1 = self.core
         margin = self.args.margin
         x = min(max(x, x0 + margin), x1 - margin)
@@ -75,14 +74,7 @@ class Planner:
                              (y - by0 + margin, x, by0 - margin), (by1 - y + margin, x, by1 + margin)]
                     exits = [exit for exit in exits if x0 < exit[1] < x1 and y0 < exit[2] < y1]
                     if toward is not None:
-                        sums = [node["x"] + node["y"] for node in sinks]
-                        differences = [node["x"] - node["y"] for node in sinks]
-                        def farthest(ex, ey):
-                            return max(ex + ey - min(sums), max(sums) - ex - ey,
-                                       ex - ey - min(differences), max(differences) - ex + ey)
-                        # the way in from the pin, the way out to the farthest sink, and the shift from the
-                        # centre, which every branch on the far side pays
-                        exits = [(shift + abs(ex - toward[0]) + abs(ey - toward[1]) + farthest(ex, ey), ex, ey)
+                        exits = [(shift + abs(ex - toward[0]) + abs(ey - toward[1]), ex, ey)
                                  for shift, ex, ey in exits]
                     _, x, y = min(exits)
                     moved = True
@@ -125,7 +117,7 @@ class Planner:
         weight = sum(node["cap"] for node in nodes)
         x = sum(node["x"] * node["cap"] for node in nodes) / weight
         y = sum(node["y"] * node["cap"] for node in nodes) / weight
-        return self.outside(x, y, toward, nodes)
+        return self.outside(x, y, toward)
 
     def fits(self, nodes, fanout, cap):
         if len(nodes) > fanout:
@@ -198,9 +190,8 @@ class Planner:
 
     def tree(self, clock, tree):
         sinks = tree["root"] + [sink for group in tree["gates"].values() for sink in group]
-        # The tree converges on the centre of its sinks; where that lies on a macro, on the macro's side from
-        # which the way from the clock pin on to the farthest sink is shortest, so that neither the root's
-        # route nor the far branches go round it.
+        # The tree converges on the centre of its sinks; where that lies on a macro, on the macro's side that
+        # faces the clock pin, so that the root's route does not go round it.
         if self.args.toward == "centre":
             target = self.centre(sinks, toward=tree["pin"])
         else:
