@@ -231,7 +231,8 @@ def main():
     parser.add_argument("--leaf-fanout", type=int, default=24)
     parser.add_argument("--leaf-cap", type=float, default=0.10, help="pF")
     parser.add_argument("--fanout", type=int, default=12)
-    parser.add_argument("--cap", type=float, default=0.20, help="pF")
+    parser.add_argument("--cap", type=float, default=0.20, help="pF, the most above the leaves")
+    parser.add_argument("--min-cap", type=float, help="pF, the least above the leaves that is tried")
     parser.add_argument("--wire-cap", type=float, default=0.00022, help="pF per um")
     parser.add_argument("--margin", type=float, default=8.0, help="um from a blockage or the core edge")
     parser.add_argument("--max-levels", type=int, default=12)
@@ -241,25 +242,42 @@ def main():
     parser.add_argument("--toward", choices=("centre", "pin"), default="centre")
     args = parser.parse_args()
 
+    # Each clock's tree takes the lightest load above the leaves, from --min-cap up to --cap in steps of
+    # 0.01 pF, that still gives it the fewest levels: every level's stage is then as fast as the level count
+    # allows.
     core, blockages, clocks = parse(args.sinks)
-    planner = Planner(core, blockages, args)
+    steps = max(0, round((args.cap - (args.min_cap or args.cap)) / 0.01))
+    caps = [round(args.cap - step * 0.01, 4) for step in range(steps, -1, -1)]
+    ops = []
     summary = []
     for clock in sorted(clocks):
-        tree = clocks[clock]
-        if "pin" not in tree or not tree["root"]:
+        if "pin" not in clocks[clock] or not clocks[clock]["root"]:
             sys.exit(f"clock {clock}: no pin or no sinks listed")
-        top, depth = planner.tree(clock, tree)
-        pin_x, pin_y = planner.outside(*tree["pin"])
-        if abs(top["x"] - pin_x) + abs(top["y"] - pin_y) > args.reach:
-            planner.ops.append((f"{clock}_root", args.cell, pin_x, pin_y, [top["pin"]]))
-            depth += 1
-        summary.append(f"{clock}: {depth} levels")
+        best = None
+        for cap in caps:
+            trial = argparse.Namespace(**dict(vars(args), cap=cap))
+            tree = parse(args.sinks)[2][clock]
+            planner = Planner(core, blockages, trial)
+            try:
+                top, depth = planner.tree(clock, tree)
+            except SystemExit:
+                continue
+            pin_x, pin_y = planner.outside(*tree["pin"])
+            if abs(top["x"] - pin_x) + abs(top["y"] - pin_y) > args.reach:
+                planner.ops.append((f"{clock}_root", args.cell, pin_x, pin_y, [top["pin"]]))
+                depth += 1
+            if best is None or depth < best[0]:
+                best = (depth, cap, planner.ops)
+        if best is None:
+            sys.exit(f"clock {clock}: more than {args.max_levels} levels at every load from {caps[0]} to {caps[-1]} pF")
+        depth, cap, clock_ops = best
+        ops += clock_ops
+        summary.append(f"{clock}: {depth} levels at {cap:.2f} pF")
     with open(args.plan, "w") as handle:
-        for name, cell, x, y, loads in planner.ops:
+        for name, cell, x, y, loads in ops:
             handle.write(f"{name} {cell} {x:.3f} {y:.3f} {' '.join(loads)}\n")
-    buffers = sum(1 for op in planner.ops if op[1] == args.cell)
+    buffers = sum(1 for op in ops if op[1] == args.cell)
     print(f"clock tree plan: {buffers} buffers, {'; '.join(summary)}")
-
 
 if __name__ == "__main__":
     main()

@@ -75,6 +75,8 @@ export CLOCK_LEAF_FANOUT = 24
 export CLOCK_LEAF_LOAD = 0.10
 export CLOCK_FANOUT = 12
 export CLOCK_LOAD = 0.18
+# the lightest load above the leaves that the planner tries: it takes the lightest that keeps the fewest levels
+export CLOCK_LOAD_MIN = 0.14
 export CLOCK_GATE_LOAD = 0.04
 export CLOCK_GATE_LEVELS = 0
 export SKIP_CTS_REPAIR_TIMING = 1
