@@ -8,8 +8,8 @@ core clock, core reset and scan ports from the north. Its supplies are met5 stra
 These notes give what the chip must provide and what it can rely on. The behaviour at the ports is specified in the interface document
 (lumbini_sync interface), and the design in the specification (lumbini_sync specification).
 
-Figures are from run r25, whose layout the flow of commit ede009a makes and whose whole sign-off ran at
-commit ede009a (runs record "r18 to r26: SRAM address pre-drivers, light clock gates, fitted wire parasitics and
+Figures are from run r31, whose layout the flow of commit ca2fe3b makes and whose whole sign-off ran at the
+same commit (runs record "r18 to r32: SRAM address pre-drivers, light clock gates, fitted wire parasitics and
 a second placement"), and from the project's checks on the same layout.
 
 Clocks
@@ -35,21 +35,20 @@ of ``clk``.
 The ``clk`` tree is built to a mean insertion delay of 3.0 ns at ss_100C_1v60 within ±0.25 ns, and to at most
 3.5 ns at any register or macro clock pin (specification, Clock and power). The neighbours on the stream ports
 must be built to the same mean within the same tolerance at each corner, because the port budgets below
-assume that the clocks of two neighbours differ by at most 0.5 ns. Run r25 gives, midway between early and
+assume that the clocks of two neighbours differ by at most 0.5 ns. Run r31 gives, midway between early and
 late delay on the sign-off extraction:
 
 ============== =========== ======================== ==================== ===================== ============
 corner         ``clk``     spread at the registers  latest macro clock   ``axil_clk`` mean     clock slew
                mean                                 pin (late)                                 (worst pin)
 ============== =========== ======================== ==================== ===================== ============
-ss_100C_1v60   2.952 ns    2.626 to 3.431 ns        3.259 ns             2.936 ns              0.384 ns
-tt_025C_1v80   1.658 ns    1.461 to 1.917 ns        1.847 ns             1.760 ns              0.249 ns
-ff_n40C_1v95   1.113 ns    0.984 to 1.270 ns        1.239 ns             1.275 ns              0.182 ns
+ss_100C_1v60   3.001 ns    2.616 to 3.335 ns        3.343 ns             2.949 ns              0.313 ns
+tt_025C_1v80   1.683 ns    1.483 to 1.851 ns        1.881 ns             1.767 ns              0.196 ns
+ff_n40C_1v95   1.132 ns    1.004 to 1.234 ns        1.261 ns             1.280 ns              0.143 ns
 ============== =========== ======================== ==================== ===================== ============
 
-Registers behind a clock gate arrive as early as the others on average (2.940 ns against 2.957 ns at ss),
-since a gate drives no more than 0.04 pF. The latest register, 3.431 ns, is behind a gate that stands about
-730 µm from its driver. In shift mode the test clock reaches the same pins through the same trees.
+Registers behind a clock gate arrive as early as the others on average (2.989 ns against 2.997 ns at ss),
+since a gate drives no more than 0.04 pF. In shift mode the test clock reaches the same pins through the same trees.
 
 Resets
 ------
@@ -109,7 +108,7 @@ Pins
 
 The pin order document (lumbini_sync pin order) lists every pin with its edge, its order along the edge, its
 offset from the die's lower-left corner, its layer and its size, and the runs of each bus. It is generated
-from the routed layout of run r25. Pins on the west and east edges are met3 shapes of 0.80 × 0.30 µm, and those
+from the routed layout of run r31. Pins on the west and east edges are met3 shapes of 0.80 × 0.30 µm, and those
 on the north and south edges are met2 shapes of 0.14 × 0.49 µm. Pins lie only at the mouths of the channels
 between the macros, never behind a macro.
 
@@ -161,9 +160,9 @@ reaches those ends. The lowest VDD strap (y 11.90 µm) ends at x 2,350.02 µm in
 strap (y 1,552.10 µm) begins at x 27.95 µm in the west. Both are cut at the mouths of the two vertical channels,
 so their middle pieces are fed only through the met4 straps.
 
-The static IR drop in run r25 is 0.38% (6.8 mV) per rail against the specification's 2%, with ideal supplies
+The static IR drop in run r31 is 0.38% (6.9 mV) per rail against the specification's 2%, with ideal supplies
 at one strap width inside each end of every strap. It is an estimate: every SRAM is taken as active with 8 mW
-added to its Liberty power, and the SRAM model is typical only. The power in the same run is 150.2 mW, an
+added to its Liberty power, and the SRAM model is typical only. The power in the same run is 150.8 mW, an
 estimate on the same grounds. The drop of the chip's grid up to the strap ends adds to the block's own.
 
 Scan
@@ -209,8 +208,8 @@ SRAM address pins
 The SRAM views allow 0.04 ns of transition at the address and mask pins, and sign-off holds the block to it.
 Each of the 88 driven address pins has its own clkinv_16 at the free site nearest the pin, with two inverters
 ahead of it (clkinv_8, then clkinv_16) and the address register beside them; all are fixed and kept from
-resizing. The mask pins and the unused port 1 address pins of the ring banks are tied. In run r25 the worst
-pin reads 0.0388 ns at ss on the sign-off extraction. A chip flow that re-times the block flat keeps these
+resizing. The mask pins and the unused port 1 address pins of the ring banks are tied. In run r31 the worst
+pin reads 0.0378 ns at ss on the sign-off extraction. A chip flow that re-times the block flat keeps these
 cells as they are.
 
 Long-life grade script
@@ -245,7 +244,7 @@ every clock net above the leaf level. It finds those nets from each clock's sour
 inverters, delay cells and clock gates, entered at their clock input. A net with any other load is a leaf and
 keeps the default rule. It reports the number of nets that it ruled. The layout flow also gives every ruled
 net the layer range met3 to met4 by name before global routing, because the router keeps the clock layer
-range only for nets that reach no register or clock gate. In run r25 none of the 143 trunk nets is off the
+range only for nets that reach no register or clock gate. In run r31 none of the 162 trunk nets is off the
 rule or off met3 and met4.
 
 Left to the chip

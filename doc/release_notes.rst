@@ -5,23 +5,24 @@ Release 1.1
 -----------
 
 Release 1.1 closes the SRAM address pin transition, balances the clock gates against the buffers of the
-``clk`` tree, builds the tree against wire parasitics fitted to the sign-off extraction, and mends two
-defects of the long-life grade script. The RTL is unchanged (frozen at commit 7464120) and so is the
-synthesized netlist. Its figures come from run r25, whose layout the flow of commit ede009a makes and whose
-whole sign-off ran at commit ede009a (runs record "r18 to r26: SRAM address pre-drivers, light clock
-gates, fitted wire parasitics and a second placement").
+``clk`` tree and gives the tree margin under its cap, builds the tree against wire parasitics fitted to the
+sign-off extraction, and mends two defects of the long-life grade script. The RTL is unchanged (frozen at
+commit 7464120) and so is the synthesized netlist. Its figures come from run r31, whose layout the flow of
+commit ca2fe3b makes and whose whole sign-off ran at the same commit (runs record "r18 to r32: SRAM address
+pre-drivers, light clock gates, fitted wire parasitics and a second placement").
 
 What changed:
 
 - Each SRAM address pin's clkinv_16 has two inverters ahead of it (clkinv_8, then clkinv_16) in place of a
-  buf_16, and every pin inverter takes its site before any chain does. Worst pin 0.0388 ns at ss (0.0427 ns
+  buf_16, and every pin inverter takes its site before any chain does. Worst pin 0.0378 ns at ss (0.0427 ns
   in 1.0). The SRAM views are now the kit's own, with the 0.04 ns limit, in synthesis, layout and sign-off,
   and the ``[[timing.macro_pin]]`` exception is gone.
 - Clock gates drive at most 0.04 pF, where a gate takes what a buffer takes at 0.18 pF; buffers under a gate
   move toward the tree's centre like those above; the planner's load estimate routes round macros; the tree
-  converges on the side of the reference table that faces the clock pin. ``clk`` at ss: mean 2.952 ns,
-  2.626 to 3.431 ns (3.070, 2.711 to 3.443 ns in 1.0), macro clock pins 3.259 ns, clock slew 0.384 ns.
-  ``axil_clk`` is matched to the nearest delay stage (2.936 ns).
+  converges on the side of the reference table that faces the clock pin; and each tree takes the lightest
+  load above the leaves (0.14 to 0.18 pF) that keeps its fewest levels. ``clk`` at ss: mean 3.001 ns, 2.616
+  to 3.335 ns (3.070, 2.711 to 3.443 ns in 1.0), macro clock pins 3.343 ns, clock slew 0.313 ns; on another
+  placement (r32) 3.247 and 3.340 ns. ``axil_clk`` is matched to the nearest delay stage (2.949 ns).
 - The layout flow estimates wires with per-layer resistance and capacitance fitted to the sign-off
   extraction of r14, at ss and at ff (``scripts/correlate_rc.py``, ``flow/set_rc.tcl``); its estimate of the
   tree moved from 0.254 ns to 0.055 ns below sign-off on average, and it builds ``clk`` to 3.0 ns.
@@ -32,18 +33,13 @@ What changed:
 Status
 ~~~~~~
 
-The sign-off command passes on r25 (``SIGNOFF PASS lumbini_sync: 29 passed``), with the hand-off views
-(VIEWS PASS) and every project check but the placed-design check, which found the 176 pre-driver cells'
-supply pins not joined to the supply nets in the placed database; commit b201f21 joins them. The verdict of
-``make signoff`` from a clean checkout of the release commit is run r27 in the runs table.
+The sign-off command passes on r31 (``SIGNOFF PASS lumbini_sync: 29 passed``), with the hand-off views
+(VIEWS PASS) and every project check passing, so ``make signoff`` passes and the block is signed off. The
+verdict of ``make signoff`` from a clean checkout of the release commit is run r33 in the runs table.
 
-Still listed:
-
-- The latest ``clk`` register is 3.431 ns at ss, under the 3.5 ns cap but short of this release's aim of
-  3.35 ns: a clock gate 730 µm from its driver gets a 0.35 ns edge (``signoff/pending``). The same tree rules
-  on another placement (r26) gave 3.276 ns at the registers and 3.421 ns at the macro pins.
-- Metal density fill is not done at the block level, and density was not checked.
-
+Still listed: metal density fill is not done at the block level, and density was not checked. The denser
+placement run for the clock tree alone (r32) failed the data slew limit on one scan net routed 2,386 µm; the
+release layout has no such net.
 
 Release 1.0
 -----------

@@ -472,7 +472,8 @@ Clock tree
 
 Every register, clock gate and SRAM clock pin is the same number of cells from its clock pin, and the tree
 is built from the sinks up. A leaf driver takes at most 24 sinks and 0.10 pF, a driver above it at most 12
-loads and 0.18 pF, and a clock gate at most 0.04 pF. Each SRAM clock pin has a leaf driver of its own, and a
+loads and the lightest load from 0.14 to 0.18 pF that keeps the tree at its fewest levels (0.16 pF in run
+r31), and a clock gate at most 0.04 pF. Each SRAM clock pin has a leaf driver of its own, and a
 gate counts as a level of the tree and stands beside what it drives. From the second level on, every driver,
 under a gate or above the gates, moves toward the tree's centre as far as its load allows, and the load
 counts a route round a macro that lies across the way. Where the centre of the sinks lies on a macro (the
@@ -480,8 +481,9 @@ reference table), the tree converges on the macro's side that leaves the shortes
 
 The level budget follows from the cells at ss_100C_1v60 with the aging derate, midway between early and
 late delay. A clkbuf_16 takes 0.33 to 0.45 ns into 0.05 to 0.18 pF. A clock gate (sdlclkp_4) into 0.04 pF
-takes 0.49 ns from a 0.26 ns edge and gives a 0.22 ns edge, what a clkbuf_16 takes into 0.18 pF (0.49 ns,
-0.29 ns edge), so a path through a gate costs what a path through a buffer does. At 0.08 pF a gate took 0.62
+takes 0.49 ns from a 0.26 ns edge and gives a 0.22 ns edge, about what a clkbuf_16 takes into 0.16 to
+0.18 pF (0.47 to 0.49 ns, 0.25 to 0.29 ns edge), so a path through a gate costs what a path through a buffer
+does. At 0.08 pF a gate took 0.62
 ns and its 0.39 ns edge slowed the next buffer by up to 0.15 ns, so registers behind a gate came 0.2 ns later
 on average. The clock port adds about 0.08 ns.
 
@@ -489,12 +491,14 @@ on average. The clock port adds about 0.08 ns.
 level                            count        reason
 ================================ ============ ===================================================
 leaf                             about 500    9,513 ``clk`` sinks, at most 24 and 0.10 pF each
-two cluster levels               about 80, 20 12 loads and 0.18 pF each, 26 gates among them
-three trunk levels               7, 3, 1      toward the centre, as far as 0.18 pF reaches
+two cluster levels               about 90, 21 12 loads and 0.16 pF each, 26 gates among them
+three trunk levels               10, 4, 1     toward the centre, as far as 0.16 pF reaches
 root                             1            from the pin to the trunk, about 900 µm
 ================================ ============ ===================================================
 
-Seven levels at about 0.41 ns give the 3.0 ns mean (run r25: 508, 78, 20, 7, 3 and 1 buffers, and the root). The layout flow estimates wires with resistance and
+Seven levels at about 0.41 ns give the 3.0 ns mean (run r31: 508, 92, 21, 10, 4 and 1 buffers, and the root).
+A clkbuf_16 from a 0.26 ns edge takes 0.489 ns into 0.18 pF and 0.467 ns into 0.16 pF, with edges of 0.29 and
+0.25 ns, so the lightest load that keeps seven levels also makes the latest registers earliest. The layout flow estimates wires with resistance and
 capacitance per layer fitted to the sign-off extraction of a routed layout, one set for the slow corner and
 one for the fast; on run r14's placement its estimate of the tree read 0.055 ns below the sign-off extraction
 on average, and 0.15 ns below at the latest registers. The flow pads ``clk`` with delay stages toward 3.0 ns,

@@ -83,8 +83,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export LAYOUT_SDC = $(SDC_FILE)
 # Mean insertion delay of clk at the slow corner, and the least shortfall that a delay stage is added for.
-# With the fitted wire values the flow's estimate reads r14's tree 0.04 ns short of the sign-off extraction
-# on average (the platform's values read it 0.25 ns short), so the flow aims at the specification's 3.0 ns.
+# With the fitted wire values the flow's estimate reads r14's tree 0.055 ns short of the sign-off extraction
+# on average (the platform's values read it 0.254 ns short), so the flow aims at the specification's 3.0 ns.
 export CLOCK_LATENCY_TARGET = 3.0
 export CLOCK_LATENCY_STEP = 0.1
 export CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2

@@ -213,7 +213,7 @@ says otherwise. Records of the runs that decided something are beside this table
      - -
      - not recorded
      - SRAM pre-drivers 0.0373 ns; gates at 0.04 pF balanced but 8 levels, clk mean 3.304 ns, most 3.578 ns
-       (``r18_r26_release_1_1.rst``)
+       (``r18_r32_release_1_1.rst``)
    * - r19
      - none (0e3a77a with 721d2fb's subtree rule)
      - final report (stopped)
@@ -284,8 +284,8 @@ says otherwise. Records of the runs that decided something are beside this table
      - see the record
      - 0
      - see the record
-     - release 1.1 layout: SRAM pins 0.0388 ns, clk 2.952 ns mean, 2.626 to 3.431 ns, macro 3.259, slew 0.384
-       (``r18_r26_release_1_1.rst``)
+     - first release 1.1 candidate: SRAM pins 0.0388 ns, clk 2.952 ns mean, 2.626 to 3.431 ns, macro 3.259, slew 0.384
+       (``r18_r32_release_1_1.rst``)
    * - r26
      - ede009a, PLACE_DENSITY 0.60, 4 threads
      - GDS; sign-off slack and electrical only
@@ -296,3 +296,65 @@ says otherwise. Records of the runs that decided something are beside this table
      - -
      - not recorded
      - the same tree on another placement: clk 2.989 ns mean, 3.276 most, macro 3.421, slew 0.330; SRAM 0.0373
+   * - r27
+     - 3b05db7, clean clone
+     - stopped in the floorplan
+     - not measured
+     - -
+     - -
+     - -
+     - -
+     - -
+     - superseded; ``.ci/run`` on a clean clone of 3b05db7 passed
+   * - r28
+     - 0015d48
+     - GDS; sign-off slack and electrical only
+     - not recorded
+     - -
+     - -
+     - not recorded
+     - -
+     - not recorded
+     - north-side convergence: clk 3.137 ns mean, 3.414 most, macro 3.543 (over the cap); reverted
+   * - r29
+     - 0015d48, PLACE_DENSITY 0.60, 4 threads
+     - GDS
+     - not measured
+     - -
+     - -
+     - -
+     - -
+     - -
+     - not measured once r28 was read
+   * - r30
+     - 8c9c0b4 (ede009a's flow with b201f21)
+     - GDS
+     - as r25
+     - 0
+     - as r25
+     - as r25
+     - -
+     - as r25
+     - final DEF equal to r25's (SHA-256 5875e808…); placed-design check passes
+   * - r31
+     - ca2fe3b (layout); whole sign-off at the commit after it
+     - GDS, whole sign-off with --record
+     - +0.602 (ss, extracted)
+     - 0
+     - +0.117 (ff)
+     - see the record
+     - 0
+     - see the record
+     - release 1.1 layout: clk 3.001 ns mean, 2.616 to 3.335 ns, macro 3.343, slew 0.313; SRAM pins 0.0378 ns
+       (``r18_r32_release_1_1.rst``)
+   * - r32
+     - ca2fe3b, PLACE_DENSITY 0.60, 4 threads
+     - GDS; sign-off slack and electrical only
+     - +0.472 (ss, extracted)
+     - 0
+     - +0.116 (ff)
+     - not recorded
+     - -
+     - not recorded
+     - the same tree on another placement: 3.009 ns mean, 3.247 most, macro 3.340; electrical fails on one
+       scan net routed 2,386 µm

@@ -1,4 +1,4 @@
-r18 to r26: SRAM address pre-drivers, light clock gates, fitted wire parasitics and a second placement
+r18 to r32: SRAM address pre-drivers, light clock gates, fitted wire parasitics and a second placement
 ======================================================================================================
 
 All runs are of the frozen RTL (7464120) and the same synthesized netlist (40,273 cells; the kit's SRAM
@@ -132,4 +132,51 @@ SRAM pins (0.0388 ns), clock tree at every corner and mode, clock trunks (143 ne
 four-state start-up pass. The placed-design check failed with five lines such as ``supply pin
 address_driver_1_1/VGND is not on a supply net``: the pre-driver cells, made after the floorplan's supply
 connection, had their supply pins unconnected in the placed database. Fix (b201f21): the placement script
-joins them (``global_connect``). r27 is the clean-checkout run of the release commit with it.
+joins them (``global_connect``).
+
+After the whole sign-off
+------------------------
+
+- r27: ``make signoff`` from a clean clone of 3b05db7, stopped in the floorplan when 0015d48 was written;
+  ``.ci/run`` on a clean clone of the same commit passed (``1 passed, 0 failed``).
+- r28 (0015d48: the tree converges on the macro side with the shortest sum of its shift, the way in from the
+  pin and the way on to the farthest sink; north of the reference table): clk mean 3.137 ns, 2.599 to
+  3.414 ns, macro clock pins 3.543 ns, over the cap; SRAM pins 0.0371 ns. Reverted.
+- r29 (0015d48 with PLACE_DENSITY 0.60): built, not measured, once r28 was read.
+- r30 (ede009a's flow with b201f21, 8 threads): the final DEF is r25's byte for byte (SHA-256 5875e808…), so
+  r25's figures stand for it, and its placed database passes ``make check-placed``.
+
+Lighter stages above the leaves: r31 and r32
+---------------------------------------------
+
+r25's latest register path ran root 0.41, then 0.43, 0.50, 0.57 (plus 0.06 of wire), the gate 0.60, 0.51 and
+0.43 ns: every stage above the leaves loaded to the 0.18 pF cap, since each driver moves toward the centre
+until its load reaches it. A clkbuf_16 from a 0.26 ns edge takes 0.489 ns with a 0.29 ns edge into 0.18 pF,
+and 0.467 ns with a 0.25 ns edge into 0.16 pF. The planner found 7 levels at some lighter loads and 8 at
+others (on r25's sinks: 0.13 pF 8, 0.14 pF 7, 0.15 pF 8, 0.16 pF 7), so a lighter fixed load can add a level.
+Fix (ca2fe3b): each tree takes the lightest load from CLOCK_LOAD_MIN (0.14 pF) to CLOCK_LOAD (0.18 pF), in
+steps of 0.01 pF, that keeps its fewest levels.
+
+- r31 (ca2fe3b, 8 threads): clk 7 levels at 0.16 pF (508, 92, 21, 10, 4 and 1 buffers and the root). At ss:
+  mean 3.001 ns, 2.616 to 3.335 ns, macro clock pins 3.343 ns (late), clock slew 0.313 ns, axil_clk 2.949 ns;
+  tt 1.683 ns (1.483 to 1.851), ff 1.132 ns (1.004 to 1.234). Gated leaves 2.989 ns on average, the others
+  2.997 ns. Setup +0.602 ns, hold +0.117 ns, electrical 19 of 19; SRAM pins 0.0378 ns. The latest register
+  and the latest macro clock pin are 0.165 and 0.157 ns under the cap.
+- r32 (ca2fe3b with PLACE_DENSITY 0.60, 4 threads): 7 levels at 0.16 pF; mean 3.009 ns, 2.753 to 3.247 ns,
+  macro clock pins 3.340 ns, clock slew 0.305 ns; SRAM pins 0.0373 ns; setup +0.472 ns, hold +0.116 ns.
+  Electrical failed on data slews (17 pins at ss, worst ``rebuffer1387/A`` 2.039 ns against 0.75 ns): the
+  scan net ``net1370`` was routed 2,386 µm, 924 µm of it on met1, at this denser placement. The release
+  layout (0.55) has no such net; the denser placement was run for the clock tree alone.
+
+Whole sign-off of r31
+---------------------
+
+``make signoff BUILD=build/r31 SIGNOFF_ARGS=--record`` at ca2fe3b (the layout was not rebuilt; 8 threads):
+``SIGNOFF PASS lumbini_sync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, with drc
+3 of 3 (1,101 s), lvs 11 of 11 (SRAMs black boxes), ir (0.38% VDD, 6.85 mV; 0.35% VSS), slack 42 of 42 and
+electrical 19 of 19 (the SRAM address pins held to 0.04 ns). Figures: setup +0.602 ns, hold +0.117 ns, cell
+area 630,200 µm², power 150.76 mW, wire 2,593 mm (``runs/signoff.csv``). Own checks, all passing: VIEWS PASS,
+floorplan and scan (16 chains of 632 or 633 flip-flops and one of 115), placed design, SRAM pins
+(0.0378 ns), clock tree at every corner and mode, clock trunks (162 nets, none off the rule or off met3 and
+met4), scan shift through all 16 chains, four-state start-up. ``make signoff`` exited 0. Final DEF SHA-256
+20bada7d….

@@ -10,42 +10,42 @@ trunks on met3 and met4 at twice the minimum width).
 
 ![routed layout](doc/images/routed.png)
 
-The routed layout of run r25: ring banks in the outer places of a three-by-three grid, the reference table in
+The routed layout of run r31: ring banks in the outer places of a three-by-three grid, the reference table in
 the centre, and the logic and its routes in the channels. The routed clock nets alone are in
 `doc/images/clock.png`.
 
-The sign-off command passes on r25 (`SIGNOFF PASS lumbini_sync: 29 passed`), and every project check passes
-on the same layout but one: the placed-design check found the 176 new SRAM address pre-driver cells with their
-supply pins not joined to VDD and VSS in the placed database. Commit b201f21 joins them; the verdict of
-`make signoff` from a clean checkout of the release commit is in the runs table (r27) and the release notes.
+The sign-off command passes on r31 (`SIGNOFF PASS lumbini_sync: 29 passed`), and `make signoff` passes:
+the hand-off views and every project check pass on the same layout, so the block is signed off. The verdict
+of `make signoff` from a clean checkout of the release commit is in the runs table (r33) and the release
+notes.
 
 ## Targets and results
 
-Layout and sign-off figures are from run r25, made by the flow of commit ede009a and signed off at commit
-ede009a (runs record "r18 to r26: SRAM address pre-drivers, light clock gates, fitted wire parasitics and
-a second placement", figures in `runs/signoff.csv`), with the project's own checks on the same layout. The
+Layout and sign-off figures are from run r31, made by the flow of commit ca2fe3b and signed off at the same
+commit (runs record "r18 to r32: SRAM address pre-drivers, light clock gates, fitted wire parasitics and a
+second placement", figures in `runs/signoff.csv`), with the project's own checks on the same layout. The
 function figures are from the same run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cells (estimate) | about 37,000 | 40,264 synthesized at N = 32 (the netlist of 1.0) | r25, ede009a |
-| throughput | 2.0 cycles a sample | 2 (`bench_cycles_per_sample`) | r25, ede009a |
-| input stalls | 0 | 0 (`bench_input_stalls`) | r25, ede009a |
-| latency, last preamble sample to `est_valid` | 520 cycles | 125 (`bench_latency_cycles`), 133 derived with the largest carrier shift | r25, ede009a |
-| setup at ss_100C_1v60 with the grade, extracted | slack ≥ 0 | +0.413 ns | r25, ede009a |
-| hold at ss and ff_n40C_1v95 | slack ≥ 0 | +0.102 ns (worst corner) | r25, ede009a |
-| clk insertion delay at ss | mean 3.0 ± 0.25 ns, at most 3.5 ns | mean 2.952 ns, 2.626 to 3.431 ns, macro clock pins 3.259 ns | r25, ede009a |
-| clock slew at every tree pin | 0.5 ns | 0.384 ns ss | r25, ede009a |
-| clock trunks on met3 and met4 at double width | every net above the leaf level | 143 of 143 | r25, ede009a |
-| SRAM address pin transition at ss | 0.04 ns | 0.0388 ns worst, none over (sign-off holds it) | r25, ede009a |
-| static IR drop (estimate) | 2% per rail | 0.38% (6.8 mV) | r25, ede009a |
-| power (estimate) | - | 150.2 mW | r25, ede009a |
-| DRC, LVS, antennas | clean | clean | r25, ede009a |
-| cell area | - | 626,590 µm² | r25, ede009a |
-| utilization after the scan swap | 45% | 45.3% | r25, ede009a |
-| outline | 1.5:1, at most 3,745,800 µm² | 2,370.38 × 1,580.25 µm (3,745,793 µm²) | r25, ede009a |
-| sign-off command | SIGNOFF PASS | SIGNOFF PASS | r25, ede009a |
-| project's own checks | all pass | all but the placed-design check (supply pins of the pre-drivers, fixed in b201f21) | r25, ede009a |
+| cells (estimate) | about 37,000 | 40,264 synthesized at N = 32 (the netlist of 1.0) | r31, ca2fe3b |
+| throughput | 2.0 cycles a sample | 2 (`bench_cycles_per_sample`) | r31, ca2fe3b |
+| input stalls | 0 | 0 (`bench_input_stalls`) | r31, ca2fe3b |
+| latency, last preamble sample to `est_valid` | 520 cycles | 125 (`bench_latency_cycles`), 133 derived with the largest carrier shift | r31, ca2fe3b |
+| setup at ss_100C_1v60 with the grade, extracted | slack ≥ 0 | +0.602 ns | r31, ca2fe3b |
+| hold at ss and ff_n40C_1v95 | slack ≥ 0 | +0.117 ns (worst corner) | r31, ca2fe3b |
+| clk insertion delay at ss | mean 3.0 ± 0.25 ns, at most 3.5 ns | mean 3.001 ns, 2.616 to 3.335 ns, macro clock pins 3.343 ns | r31, ca2fe3b |
+| clock slew at every tree pin | 0.5 ns | 0.313 ns ss | r31, ca2fe3b |
+| clock trunks on met3 and met4 at double width | every net above the leaf level | 162 of 162 | r31, ca2fe3b |
+| SRAM address pin transition at ss | 0.04 ns | 0.0378 ns worst, none over (sign-off holds it) | r31, ca2fe3b |
+| static IR drop (estimate) | 2% per rail | 0.38% (6.9 mV) | r31, ca2fe3b |
+| power (estimate) | - | 150.8 mW | r31, ca2fe3b |
+| DRC, LVS, antennas | clean | clean | r31, ca2fe3b |
+| cell area | - | 630,200 µm² | r31, ca2fe3b |
+| utilization after the scan swap | 45% | 45.3% | r31, ca2fe3b |
+| outline | 1.5:1, at most 3,745,800 µm² | 2,370.38 × 1,580.25 µm (3,745,793 µm²) | r31, ca2fe3b |
+| sign-off command | SIGNOFF PASS | SIGNOFF PASS | r31, ca2fe3b |
+| project's own checks | all pass | all pass | r31, ca2fe3b |
 
 Power and IR figures rest on the typical-only SRAM model and are estimates.
 
@@ -61,9 +61,8 @@ checks pass for the SRAM address pins, the clock tree (insertion delay and slew 
 the clock trunk layers, the scan shift through all 16 chains, the four-state start-up, the floorplan and scan
 targets, the grade script and the hand-off views.
 
-Open in `signoff/pending`: the latest `clk` register at 3.431 ns, under the 3.5 ns cap but short of the
-release's aim of 3.35 ns. Metal density fill is not done at the block level and is left to the chip
-(integration notes).
+Nothing is open in `signoff/pending`. Metal density fill is not done at the block level and is left to the
+chip (integration notes).
 
 ## Layout of the repository
 
@@ -76,7 +75,7 @@ release's aim of 3.35 ns. Metal density fill is not done at the block level and 
 | `tb/` | top-level testbench, the FFT unit bench, and the scan shift and four-state benches |
 | `constraints/` | functional and shift constraints, long-life grade script |
 | `flow/` | floorplan, macro, pin, power grid, scan, clock tree, routing, hand-off and check scripts for OpenROAD-flow-scripts |
-| `scripts/` | floorplan and scan check of the placed design, check of the hand-off views |
+| `scripts/` | floorplan and scan check of the placed design, check of the hand-off views, pin table, fit of the flow's wire parasitics to the sign-off extraction |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | the tools that run each step and their commands |
@@ -89,11 +88,13 @@ through placement with its checks, the equivalence of the placed netlist with th
 on the placed DEF. `make signoff` rebuilds the block to GDS, runs the sign-off command whole, then builds the
 hand-off views and runs the project's own checks (scan shift, four-state start-up, clock tree, clock trunks,
 SRAM pins, floorplan), and fails if any of them failed. `make check-grade` (in CI) shows the grade script
-stopping without the SRAM views and on a bad `APPLY_CLOCK_TRUNK_RULE`. Single steps are `make synth`, `make place`,
+stopping without the SRAM views and on a bad `APPLY_CLOCK_TRUNK_RULE`. The flow's wire parasitics, `flow/set_rc.tcl`, are generated
+by `scripts/correlate_rc.py` from a routed DEF and the sign-off extraction of the same layout, once for the
+slow corner and once with `--append` for the fast (the file's header names the run). Single steps are `make synth`, `make place`,
 `make final`, `make equiv`, `make early`, `make check-*`, `make scan-shift`, `make four-state`,
 `make handoff`, `make pin-table` and `make picture`. `FFT_LEN=64 make synth` synthesizes another length into
 a folder of its own. `BUILD=build/NAME` keeps a run in a folder of its own, and the layout flow redoes a stage
-only when the content of its inputs has changed. Runs of the flow repeat exactly at a fixed `NUM_CORES`; r25
+only when the content of its inputs has changed. Runs of the flow repeat exactly at a fixed `NUM_CORES`; r31
 was made at 8.
 
 `make handoff` writes the hand-off views of the routed block to `build/handoff/`: the GDS with the SRAMs
