@@ -172,12 +172,12 @@ The block has full scan in 16 chains of multiplexed scan flip-flops. Chains neve
 to 14 hold the ``clk`` registers and chain 15 the ``axil_clk`` registers. The ``clk`` registers are cut into 15
 vertical strips of equal count from west to east, and each chain runs down the west half of its strip and back
 up the east half, so that it starts and ends near the north edge. No chain ends on the first stage of a
-synchronizer, and a falling-edge register, if any, leads its chain (r14 has none). The chains have no lock-up
-latches. The project's scan shift check on the layout of run r14 traced these lengths in the final netlist and
+synchronizer, and a falling-edge register, if any, leads its chain (r31 has none). The chains have no lock-up
+latches. The project's scan shift check on the layout of run r31 traced these lengths in the final netlist and
 shifted a pattern through all 16 chains:
 
 ============================= =============== ================================
-chains                        clock           flip-flops each (r14)
+chains                        clock           flip-flops each (r31)
 ============================= =============== ================================
 0 and 7                       ``clk``         632
 1 to 6, 8 to 14               ``clk``         633
@@ -251,7 +251,7 @@ Left to the chip
 ----------------
 
 - Metal density fill is not done at the block level. The layout has filler cells but no metal fill, and the
-  sign-off DRC of run r14 did not check density. The chip must fill the block's area and check density over
+  sign-off DRC of run r31 did not check density. The chip must fill the block's area and check density over
   it.
 - The ``axil_clk`` divider, with the phase given under Clocks, and both resets with their minimum lengths.
 - ``scan_en`` and ``scan_mode`` held at 0 in functional operation, the test clock on both clock pins in shift,
