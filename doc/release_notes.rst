@@ -33,9 +33,9 @@ What changed:
 Status
 ~~~~~~
 
-The sign-off command passes on r31 (``SIGNOFF PASS lumbini_sync: 29 passed``), with the hand-off views
-(VIEWS PASS) and every project check passing, so ``make signoff`` passes and the block is signed off. The
-verdict of ``make signoff`` from a clean checkout of the release commit is run r33 in the runs table.
+``make signoff`` from a clean checkout of the release commit 04e49d3 (run r33) rebuilds r31's layout exactly
+(the same DEF) and gives ``SIGNOFF PASS lumbini_sync: 30 passed``, with the hand-off views (VIEWS PASS) and
+every project check passing, so ``make signoff`` exits 0 and the block is signed off.
 
 Still listed: metal density fill is not done at the block level, and density was not checked. The denser
 placement run for the clock tree alone (r32) failed the data slew limit on one scan net routed 2,386 µm; the

@@ -358,3 +358,14 @@ says otherwise. Records of the runs that decided something are beside this table
      - not recorded
      - the same tree on another placement: 3.009 ns mean, 3.247 most, macro 3.340; electrical fails on one
        scan net routed 2,386 µm
+   * - r33
+     - 04e49d3, clean checkout (release 1.1)
+     - make signoff from synthesis: GDS, whole sign-off, hand-off views, own checks
+     - +0.602 (ss, extracted)
+     - 0
+     - +0.117 (ff)
+     - as r31
+     - 0
+     - as r31 (the same final DEF, SHA-256 20bada7d…)
+     - SIGNOFF PASS, 30 checks with record; views and every own check pass; make signoff exits 0;
+       21 minutes at 8 threads

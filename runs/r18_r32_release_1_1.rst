@@ -180,3 +180,12 @@ floorplan and scan (16 chains of 632 or 633 flip-flops and one of 115), placed d
 (0.0378 ns), clock tree at every corner and mode, clock trunks (162 nets, none off the rule or off met3 and
 met4), scan shift through all 16 chains, four-state start-up. ``make signoff`` exited 0. Final DEF SHA-256
 20bada7d….
+
+Release 1.1 from a clean checkout: r33
+--------------------------------------
+
+``make signoff`` in a clean clone of 04e49d3 (the release commit), 8 threads, 21 minutes: synthesis and the
+layout flow rebuilt r31's final DEF byte for byte (SHA-256 20bada7d…), and the run ended with
+``SIGNOFF PASS lumbini_sync: 30 passed; not applicable: frozen, rebuilt, levels, faults`` (the record check
+among them, against ``runs/signoff.csv``), VIEWS PASS and every project check passing; ``make signoff``
+exited 0. ``.ci/run`` on another clean clone of 04e49d3 with an empty HOME passed.

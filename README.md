@@ -15,9 +15,9 @@ the centre, and the logic and its routes in the channels. The routed clock nets 
 `doc/images/clock.png`.
 
 The sign-off command passes on r31 (`SIGNOFF PASS lumbini_sync: 29 passed`), and `make signoff` passes:
-the hand-off views and every project check pass on the same layout, so the block is signed off. The verdict
-of `make signoff` from a clean checkout of the release commit is in the runs table (r33) and the release
-notes.
+the hand-off views and every project check pass on the same layout, so the block is signed off. From a clean
+checkout of the release commit 04e49d3, `make signoff` rebuilt the same layout and passed again (run r33,
+`SIGNOFF PASS lumbini_sync: 30 passed` with the record check).
 
 ## Targets and results
 
