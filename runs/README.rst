@@ -327,7 +327,7 @@ says otherwise. Records of the runs that decided something are beside this table
      - -
      - not measured once r28 was read
    * - r30
-     - 8c9c0b4 (ede009a's flow with b201f21)
+     - b8e6d65 (ede009a's flow with b201f21)
      - GDS
      - as r25
      - 0
