@@ -130,9 +130,11 @@ check-clock-tree:
 	  [ $$status -eq 0 ] || failed=1; done; done; [ -z "$$failed" ]
 
 # The long-life grade script in sessions that lack the SRAM Liberty, or set APPLY_CLOCK_TRUNK_RULE to 0, 1
-# or another value, on the placed layout: the first and the last must stop with the script's error, 0 must
-# leave the trunk rule out and 1 must apply it.
-GRADE_DB ?= $(BUILD)/place/placed.odb
+# or another value, on the final layout with its built tree: the first and the last must stop with the
+# script's error, 0 must leave the trunk rule out, and 1 must put it on as many nets as the trunk check
+# finds above the leaves of the routed trees, and on more than none.
+GRADE_DB ?= $(BUILD)/final/lumbini_sync.odb
+GRADE_DEF ?= $(BUILD)/final/lumbini_sync.def
 GRADE_RUN = env DB=$(GRADE_DB) VIEWS_DIR=$(VIEWS) $(1) $(PNR_RUN) flow/check_grade.tcl > $(BUILD)/checks/grade_$(2).log 2>&1
 check-grade: $(SRAM_VIEWS)
 	@mkdir -p $(BUILD)/checks
@@ -143,10 +145,14 @@ check-grade: $(SRAM_VIEWS)
 	! grep -q "clock trunk rule on" $(BUILD)/checks/grade_rule_0.log
 	$(call GRADE_RUN,SRAM_VIEWS=1 APPLY_CLOCK_TRUNK_RULE=1,rule_1)
 	grep -q "^constraints read" $(BUILD)/checks/grade_rule_1.log
-	grep -q "clock trunk rule on [0-9][0-9]* nets" $(BUILD)/checks/grade_rule_1.log
+	python3 flow/report_clock_trunk.py $(GRADE_DEF) clock_trunk 5 clk axil_clk > $(BUILD)/checks/grade_trunk.log
+	ruled=$$(sed -n 's/^clock trunk rule on \([0-9][0-9]*\) nets$$/\1/p' $(BUILD)/checks/grade_rule_1.log); \
+	trunks=$$(sed -n 's/^clock trunk nets: \([0-9][0-9]*\) .*/\1/p' $(BUILD)/checks/grade_trunk.log); \
+	echo "grade script: trunk rule on $${ruled:-no} nets, trunk check $${trunks:-no} nets"; \
+	[ -n "$$ruled" ] && [ -n "$$trunks" ] && [ "$$ruled" -gt 0 ] && [ "$$ruled" -eq "$$trunks" ]
 	$(call GRADE_RUN,SRAM_VIEWS=1 APPLY_CLOCK_TRUNK_RULE=yes,rule_yes)
 	grep -q "constraints stopped: .*long-life grade: APPLY_CLOCK_TRUNK_RULE is 'yes', it takes 0 or 1" $(BUILD)/checks/grade_rule_yes.log
-	@echo "grade script: stops without the SRAM views and on a bad rule value, rule off at 0 and on at 1"
+	@echo "grade script: stops without the SRAM views and on a bad rule value, rule off at 0 and on every trunk net at 1"
 
 # transition at every SRAM address and mask pin at the slow corner, held to the views' 0.04 ns, on the
 # sign-off command's extraction of the final layout
@@ -164,7 +170,7 @@ SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
 	signoff run signoff/lumbini_sync.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	for check in handoff check-floorplan check-placed check-sram-pins check-clock-tree check-clock-trunk scan-shift four-state; do \
+	for check in handoff check-floorplan check-placed check-sram-pins check-clock-tree check-clock-trunk check-grade scan-shift four-state; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final/lumbini_sync.odb || status=1; \
 	done; exit $$status
 
@@ -312,7 +318,7 @@ four-state: $(FOUR_STATE_FILES)
 	done
 
 # continuous integration: model, benches, the flow through placement with its checks, equivalence, early sign-off
-ci: model fft-bench function synth place check-placed check-floorplan check-grade equiv early
+ci: model fft-bench function synth place check-placed check-floorplan equiv early
 
 # pin order table of the routed layout, for the integration notes; RUN names the run that made the DEF
 .PHONY: pin-table

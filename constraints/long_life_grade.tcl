@@ -69,6 +69,8 @@ if {$apply_trunk_rule && [info exists ::clock_tree_built] && $::clock_tree_built
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
+      # an antenna diode on a trunk net takes no clock on and makes no leaf
+      if {[regexp {__diode_[0-9]+$} [[$inst getMaster] getName]]} continue
       if {![regexp $passing [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ni {A CLK}} {
         set leaf 1
         continue
