@@ -170,7 +170,7 @@ SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
 	signoff run signoff/lumbini_sync.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	for check in handoff check-floorplan check-placed check-sram-pins check-clock-tree check-clock-trunk check-grade scan-shift four-state; do \
+	for check in handoff check-floorplan check-placed check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final/lumbini_sync.odb || status=1; \
 	done; exit $$status
 
@@ -209,6 +209,17 @@ handoff: $(SRAM_VIEWS)
 	  $(foreach corner,$(HANDOFF_CORNERS),--spef $(HANDOFF)/spef/lumbini_sync_$(corner).spef) \
 	  --def $(BUILD)/final/lumbini_sync.def --signoff-report $(SIGNOFF_OUT)/report.json
 
+# spare clusters of the final layout: the mix, ties and open outputs, and a cluster within 200 um of every
+# logic cell; the share is taken of the 39,970 logic cells of synthesis (Specification, Spare cells)
+SPARE_LEFS = --lef $(PLATFORM_LEF) $(foreach sram,$(SRAMS),--lef $(VIEWS)/$(sram).lef)
+SPARE_DEF ?= $(BUILD)/final/lumbini_sync.def
+check-spares: $(SRAM_VIEWS)
+	python3 scripts/spare_cells.py check --def $(SPARE_DEF) $(SPARE_LEFS) --logic-cells 39970
+
+# table of the spares for the integration notes; RUN names the run that made the DEF
+spare-table: $(SRAM_VIEWS)
+	python3 scripts/spare_cells.py table --def $(SPARE_DEF) $(SPARE_LEFS) --run "$(RUN)" --out doc/spare_cells.rst
+
 # clock nets above the leaf level on the trunk rule, and on met3 and met4 apart from the jogs into pins
 check-clock-trunk:
 	python3 flow/report_clock_trunk.py $(BUILD)/final/lumbini_sync.def clock_trunk 5 clk axil_clk
@@ -233,9 +244,9 @@ equiv: $(EQUIV_NETLIST) $(SRAM_VIEWS)
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/synth_fft* $(BUILD)/views $(BUILD)/flow $(BUILD)/floorplan $(BUILD)/place
 
-# pictures of the routed layout and of its clock nets, for the README
+# pictures of the routed layout, of its clock nets and of its spare clusters, for the documents
 picture: $(SRAM_VIEWS)
-	for picture in routed clock; do \
+	for picture in routed clock spares; do \
 	  QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow VIEWS_DIR=$(VIEWS) DEF=$(BUILD)/final/lumbini_sync.def \
 	    PICTURE=$$picture IMAGE=$(CURDIR)/doc/images/$$picture.png openroad -exit flow/picture.tcl \
 	    > $(BUILD)/picture_$$picture.log 2>&1 || { tail -5 $(BUILD)/picture_$$picture.log; exit 1; }; \
@@ -321,7 +332,7 @@ four-state: $(FOUR_STATE_FILES)
 ci: model fft-bench function synth place check-placed check-floorplan equiv early
 
 # pin order table of the routed layout, for the integration notes; RUN names the run that made the DEF
-.PHONY: pin-table
+.PHONY: pin-table check-spares spare-table
 PIN_DEF ?= $(BUILD)/final/lumbini_sync.def
 pin-table:
 	python3 scripts/pin_table.py --def $(PIN_DEF) --run "$(RUN)" --out doc/pins.rst

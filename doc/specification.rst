@@ -556,6 +556,59 @@ channel mouths, never behind a macro: the sample input on the west edge, the rep
 the east edge, AXI4-Lite, ``axil_clk``, ``axil_rst_n`` and ``irq`` on the south edge, and ``clk``, ``rst_n``
 and the scan ports on the north edge.
 
+Spare cells
+-----------
+
+The base layout carries clusters of spare cells, so that a late functional fix can be made by changing only
+metal and via layers. Every cluster holds the same mix:
+
+============ ============================= ===== =====================================================
+spare        cell                          count use
+============ ============================= ===== =====================================================
+``inv2``     ``sky130_fd_sc_hd__inv_2``    1     inversion of a control bit
+``inv4``     ``sky130_fd_sc_hd__inv_4``    1     inversion that drives a long net or many loads
+``buf2``     ``sky130_fd_sc_hd__buf_2``    1     repeater, or a delay for a hold fix
+``buf4``     ``sky130_fd_sc_hd__buf_4``    1     repeater of a net that a fix extends
+``nand2``    ``sky130_fd_sc_hd__nand2_2``  1     two-input gate, and any function with the others
+``nor2``     ``sky130_fd_sc_hd__nor2_2``   1     two-input gate
+``and2``     ``sky130_fd_sc_hd__and2_2``   1     a qualifying enable in one cell
+``or2``      ``sky130_fd_sc_hd__or2_2``    1     a second set or clear condition in one cell
+``xor2``     ``sky130_fd_sc_hd__xor2_2``   1     polarity, parity and count bits
+``mux2``     ``sky130_fd_sc_hd__mux2_2``   1     a select, or a register's hold path
+``aoi21``    ``sky130_fd_sc_hd__a21oi_2``  1     and-or of three inputs, as synthesis writes them
+``oai21``    ``sky130_fd_sc_hd__o21ai_2``  1     or-and of three inputs
+``dff0``,    ``sky130_fd_sc_hd__sdfrtp_1`` 2     a state bit, the scan flip-flop with asynchronous
+``dff1``                                         reset of the design's resettable registers
+``tie``      ``sky130_fd_sc_hd__conb_1``   1     holds every input of the cluster low
+============ ============================= ===== =====================================================
+
+The gates are the two-input and three-input functions from which most control fixes are made, and a fix
+that needs another function combines them within the cluster. They are of drive strength 2, because a fix
+can run a net up to 200 µm to the cluster and back. The flip-flops take the block's reset like the
+registers they join, and a metal change can also put one on a scan chain.
+
+The clusters are planned on the free core, outside the macros and their halos, sampled on a 10 µm grid.
+They are chosen one at a time where they cover the most samples not yet within 170 µm (Manhattan) of a
+cluster, until every sample is covered (``flow/spare_plan.py``). This gives 72 clusters, 42 in the channels
+and 30 in the rows between the outer banks and the core edge, where the port buffers and hold cells of
+nearby pins can stand. A cell's centre lies within 10 µm of a sample, and a cluster's spares spread up to
+13 µm from its centre, so every cell has a cluster with every spare type within 193 µm, under the 200 µm
+that this layout must meet. The cells of each cluster are fixed at the free sites nearest its centre before
+the first global placement, and the placer works round them.
+
+In all there are 1,008 spares (144 flip-flops) and 72 ties, 2.5% of the 39,970 logic cells of synthesis,
+with 11,531 µm² of cell area. Every input of a cluster is on its tie cell's ``LO`` output and every output
+is open. The flip-flops are held in reset with their clock low, so they hold 0 and are no clock sinks. The
+tie cell stands one site apart from the ``inv2`` and ``buf2`` that flank it, because its poly contact
+breaks the implant spacing (npc.2) next to some cells. The gates, the tie and the tie net are kept from
+every later change of the flow. The flip-flops are not, because the clock tree builder stops on a flip-flop
+that it may not change, and no later step removes or resizes a cell whose output is open. No spare is on a
+scan chain.
+
+Each spare is named ``spare_NN_TYPE``, with NN the cluster's number (from 00, row by row from the
+south-west) and TYPE from the table above, and the tie net is ``spare_NN_low``. The integration notes list
+every spare with its place, and say how a fix uses them.
+
 Power grid
 ----------
 

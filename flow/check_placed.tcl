@@ -15,9 +15,9 @@ proc fail {message} {
 }
 
 # unconstrained endpoints and unclocked registers
-# Two kinds of line are expected and checked here in place of check_setup: the clock pins of the ring
-# banks' disabled second ports, which are tied to a constant, and the first stages of the reset
-# synchronizers, which the constraints bound with a maximum delay from the reset pins.
+# Three kinds of line are expected and checked here in place of check_setup: the clock pins of the ring
+# banks' disabled second ports and of the spare flip-flops, which are tied to a constant, and the first
+# stages of the reset synchronizers, which the constraints bound with a maximum delay from the reset pins.
 set report $::env(REPORT_DIR)/check_setup.txt
 sta::redirect_file_begin $report
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
@@ -45,6 +45,7 @@ foreach line $lines {
     }
   }
   if {$tied && [[[$iterm getInst] getMaster] isBlock]} continue
+  if {$tied && [string match spare_*_dff* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "CLK"} continue
   if {[llength [find_timing_paths -to $pin -path_delay max]] > 0 &&
       [llength [find_timing_paths -from [get_ports {rst_n axil_rst_n}] -to $pin -path_delay max]] > 0} continue
   fail "check_setup: $name"

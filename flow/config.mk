@@ -56,7 +56,12 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export SCAN_CHAINS = 16
 export SCAN_NO_TAIL_PATTERN = sync
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/address_inverters_place.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/fixed_cells.tcl
+# spare clusters: every free point of the core lies within this distance (um, Manhattan) of a cluster's
+# centre, which leaves 30 um of the specification's 200 um for the cluster's own spread
+export SPARE_PLAN_RADIUS = 170
+export SPARE_PLAN_STEP = 10
+export SPARE_MACRO_HALO = $(MACRO_PLACE_HALO)
 # the address inverters stand just outside the macros' halo
 export ADDRESS_INVERTER_HALO = $(MACRO_PLACE_HALO)
 

@@ -8,6 +8,10 @@ if {$::env(PICTURE) eq "clock"} {
   }
   gui::set_display_controls "Instances/StdCells/*" visible false
   gui::set_display_controls "Nets/Clock" visible true
+} elseif {$::env(PICTURE) eq "spares"} {
+  # spare clusters over the placed cells, without wires
+  select -type Inst -name spare_* -highlight 0
+  gui::clear_selections
 } else {
   # routed signal and clock nets
   foreach layer {met1 met2 met3 met4} {

@@ -32,6 +32,8 @@ set core_flops {}
 set host_flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
+  # spare flip-flops stay out of the chains, tied low
+  if {[string match spare_* [$inst getName]]} continue
   set clock_pin [$inst findITerm CLK]
   set falling 0
   if {$clock_pin eq "NULL"} {

@@ -1,0 +1,274 @@
+#!/usr/bin/env python3
+"""Spare clusters of a placed or routed layout: the check of the specification's rules, and the ECO table.
+
+check: every cluster holds the specification's mix, fixed, with every input on the cluster's tie net and no
+output connected, and every logic cell (any cell but spares, taps, fill, decap, ties and macros) has a
+cluster whose spares all lie within the distance (Manhattan, centre to centre).
+table: every spare with its cell, cluster, place and tie net, as a reStructuredText document.
+"""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+# the specification's mix (Spare cells), by name suffix
+MIX = {
+    "dff0": "sky130_fd_sc_hd__sdfrtp_1",
+    "dff1": "sky130_fd_sc_hd__sdfrtp_1",
+    "xor2": "sky130_fd_sc_hd__xor2_2",
+    "mux2": "sky130_fd_sc_hd__mux2_2",
+    "aoi21": "sky130_fd_sc_hd__a21oi_2",
+    "oai21": "sky130_fd_sc_hd__o21ai_2",
+    "and2": "sky130_fd_sc_hd__and2_2",
+    "or2": "sky130_fd_sc_hd__or2_2",
+    "nand2": "sky130_fd_sc_hd__nand2_2",
+    "nor2": "sky130_fd_sc_hd__nor2_2",
+    "buf4": "sky130_fd_sc_hd__buf_4",
+    "buf2": "sky130_fd_sc_hd__buf_2",
+    "inv4": "sky130_fd_sc_hd__inv_4",
+    "inv2": "sky130_fd_sc_hd__inv_2",
+}
+TIE = ("tie", "sky130_fd_sc_hd__conb_1")
+SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z0-9]+)$")
+NOT_LOGIC = re.compile(r"__(fill|decap|tapvpwrvgnd|conb)_")
+OUTPUTS = {"X", "Y", "Q", "Q_N", "HI", "LO"}
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_lef(paths):
+    sizes, blocks, inputs = {}, set(), defaultdict(list)
+    for path in paths:
+        master = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    master = words[1]
+                elif master and words[0] == "SIZE":
+                    sizes[master] = (float(words[1]), float(words[3]))
+                elif master and words[0] == "CLASS" and words[1] == "BLOCK":
+                    blocks.add(master)
+                elif master and words[0] == "PIN":
+                    pin = words[1]
+                elif master and pin and words[0] == "DIRECTION" and words[1] == "INPUT":
+                    inputs[master].append(pin)
+                elif master and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif master and words[0] == "END" and len(words) > 1 and words[1] == master:
+                    master = None
+    if not sizes:
+        raise Unreadable("no MACRO in the LEF files")
+    return sizes, blocks, inputs
+
+
+def statements(text, section):
+    match = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, flags=re.S | re.M)
+    if not match:
+        raise Unreadable(f"no {section} section")
+    for statement in match.group(1).split(";"):
+        statement = statement.strip()
+        if statement:
+            yield statement
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path, sizes):
+    text = open(path).read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, flags=re.M)
+    if not units:
+        raise Unreadable(f"{path}: no UNITS line")
+    scale = float(units.group(1))
+    cells = {}
+    for statement in statements(text, "COMPONENTS"):
+        match = re.match(r"^- (\S+) (\S+)\s*(.*)$", statement, flags=re.S)
+        if not match:
+            raise Unreadable(f"{path}: unparsed component: {statement[:80]}")
+        name, master, rest = unescape(match.group(1)), match.group(2), match.group(3)
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        if not place:
+            raise Unreadable(f"{path}: {name} is not placed")
+        if master not in sizes:
+            raise Unreadable(f"{path}: no LEF size of {master}")
+        width, height = sizes[master]
+        if place.group(4) in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x = int(place.group(2)) / scale
+        y = int(place.group(3)) / scale
+        cells[name] = (master, place.group(1), x, y, x + width / 2, y + height / 2, place.group(4))
+    nets = {}
+    pins_of = defaultdict(dict)
+    for statement in statements(text, "NETS"):
+        head = statement.split(" + ", 1)[0].split("\n+", 1)[0]
+        match = re.match(r"^- (\S+)(.*)$", head, flags=re.S)
+        if not match:
+            raise Unreadable(f"{path}: unparsed net: {statement[:80]}")
+        net = unescape(match.group(1))
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
+        nets[net] = [(unescape(inst), pin) for inst, pin in connections]
+        for inst, pin in nets[net]:
+            pins_of[inst][pin] = net
+    return cells, nets, pins_of
+
+
+def clusters_of(cells):
+    clusters = defaultdict(dict)
+    for name, cell in cells.items():
+        match = SPARE_NAME.match(name)
+        if match:
+            clusters[int(match.group(1))][match.group(2)] = (name,) + cell
+    return clusters
+
+
+def check(args):
+    sizes, blocks, inputs = read_lef(args.lef)
+    cells, nets, pins_of = read_def(args.def_file, sizes)
+    clusters = clusters_of(cells)
+    failures = []
+    if not clusters:
+        failures.append("no spare cluster in the layout")
+
+    # content, placement status and connections
+    spares = flops = 0
+    for index, members in sorted(clusters.items()):
+        expected = dict(MIX)
+        expected[TIE[0]] = TIE[1]
+        for suffix, master in expected.items():
+            if suffix not in members:
+                failures.append(f"cluster {index}: no {suffix} ({master})")
+            elif members[suffix][1] != master:
+                failures.append(f"cluster {index}: {members[suffix][0]} is {members[suffix][1]}, not {master}")
+        for suffix in members:
+            if suffix not in expected:
+                failures.append(f"cluster {index}: unexpected spare {members[suffix][0]}")
+        tie_net = pins_of.get(f"spare_{index:02d}_tie", {}).get("LO")
+        if tie_net is None:
+            failures.append(f"cluster {index}: the tie cell's LO drives no net")
+        for suffix, (name, master, status, *_rest) in members.items():
+            if status != "FIXED":
+                failures.append(f"{name} is {status}, not FIXED")
+            pins = pins_of.get(name, {})
+            for pin in inputs[master]:
+                if pins.get(pin) != tie_net or tie_net is None:
+                    failures.append(f"{name}/{pin} is on {pins.get(pin, 'no net')}, not the cluster's tie net")
+            for pin in pins:
+                if pin in OUTPUTS and not (suffix == TIE[0] and pin == "LO"):
+                    failures.append(f"{name}/{pin} drives {pins[pin]}")
+            if suffix != TIE[0]:
+                spares += 1
+            if master.startswith("sky130_fd_sc_hd__sdf"):
+                flops += 1
+        if tie_net is not None:
+            members_names = {member[0] for member in members.values()}
+            strangers = [f"{inst}/{pin}" for inst, pin in nets[tie_net] if inst not in members_names]
+            if strangers:
+                failures.append(f"tie net {tie_net} reaches {', '.join(strangers[:3])}")
+
+    # distance from every logic cell to the farthest spare of its best cluster
+    bounds = []
+    for index, members in clusters.items():
+        spare_points = [(cell[5], cell[6]) for suffix, cell in members.items() if suffix != TIE[0]]
+        if not spare_points:
+            continue
+        u = [x + y for x, y in spare_points]
+        v = [x - y for x, y in spare_points]
+        bounds.append((index, min(u), max(u), min(v), max(v)))
+    logic = 0
+    worst = (0.0, None, None)
+    beyond = 0
+    for name, (master, _status, _x, _y, cx, cy, _orient) in cells.items():
+        if SPARE_NAME.match(name) or NOT_LOGIC.search(master) or master in blocks:
+            continue
+        logic += 1
+        if not bounds:
+            continue
+        u, v = cx + cy, cx - cy
+        distance, index = min((max(u - a, b - u, v - c, d - v), index) for index, a, b, c, d in bounds)
+        if distance > worst[0]:
+            worst = (distance, name, index)
+        if distance > args.distance:
+            beyond += 1
+    if bounds and beyond:
+        failures.append(f"{beyond} logic cells have no cluster within {args.distance:g} um, the farthest "
+                        f"{worst[1]} at {worst[0]:.1f} um")
+    if flops < args.min_flops:
+        failures.append(f"{flops} spare flip-flops, fewer than {args.min_flops}")
+
+    share = 100.0 * spares / args.logic_cells if args.logic_cells else 0.0
+    print(f"spare cells: {len(clusters)} clusters, {spares} spares ({flops} flip-flops) and {len(clusters)} ties; "
+          f"{share:.2f}% of {args.logic_cells} logic cells of synthesis")
+    if worst[1] is not None:
+        print(f"spare distance: {logic} logic cells, farthest {worst[1]} at {worst[0]:.1f} um from all of "
+              f"cluster {worst[2]}'s spares, limit {args.distance:g} um")
+    for failure in failures[:20]:
+        print(f"FAIL {failure}")
+    if len(failures) > 20:
+        print(f"FAIL ... {len(failures) - 20} more")
+    return 1 if failures else 0
+
+
+def table(args):
+    sizes, _blocks, _inputs = read_lef(args.lef)
+    cells, _nets, pins_of = read_def(args.def_file, sizes)
+    clusters = clusters_of(cells)
+    if not clusters:
+        raise Unreadable(f"{args.def_file}: no spare cluster")
+    lines = [
+        "Spare cells",
+        "===========",
+        "",
+        f"Generated by ``scripts/spare_cells.py table`` from the final layout of run {args.run}. Places are the",
+        "lower-left corners of the cells in micrometres, and every input of a cluster is on its tie net.",
+        "",
+        ".. csv-table::",
+        "   :header: instance, cell, cluster, x, y, orientation, tie net",
+        "   :widths: 22, 28, 8, 10, 10, 10, 16",
+        "",
+    ]
+    for index, members in sorted(clusters.items()):
+        tie_net = pins_of.get(f"spare_{index:02d}_tie", {}).get("LO", "")
+        for suffix in list(MIX) + [TIE[0]]:
+            if suffix not in members:
+                raise Unreadable(f"cluster {index} has no {suffix}")
+            name, master, _status, x, y, _cx, _cy, orient = members[suffix]
+            lines.append(f"   {name}, {master}, {index}, {x:.2f}, {y:.2f}, {orient}, {tie_net}")
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"spare table: {sum(len(members) for members in clusters.values())} cells of {len(clusters)} "
+          f"clusters written to {args.out}")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    for name in ("check", "table"):
+        command = commands.add_parser(name)
+        command.add_argument("--def", dest="def_file", required=True)
+        command.add_argument("--lef", action="append", required=True)
+        if name == "check":
+            command.add_argument("--distance", type=float, default=200.0)
+            command.add_argument("--min-flops", type=int, default=64)
+            command.add_argument("--logic-cells", type=int, required=True)
+        else:
+            command.add_argument("--run", required=True)
+            command.add_argument("--out", required=True)
+    args = parser.parse_args()
+    try:
+        return check(args) if args.command == "check" else table(args)
+    except (OSError, Unreadable) as error:
+        print(f"FAIL spare cells: {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
