@@ -171,9 +171,15 @@ signoff: final
 # hand-off views of the routed block, and their check
 # The SPEF and the parasitics under the Liberty models are the sign-off command's extraction of the final
 # layout, which the whole run of make signoff writes to $(SIGNOFF_OUT)/parasitics (a run with --only slack
-# writes the same files).
+# writes the same files). Each mode and corner is modelled in a session of its own. The check then runs once
+# more with one shift model left out and must fail.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func shift
+VIEWS_CHECK = python3 scripts/check_views.py --top lumbini_sync --netlist $(HANDOFF)/lumbini_sync.v \
+  --netlist-pg $(HANDOFF)/lumbini_sync.pg.v --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --shift-mode shift \
+  --clocks clk axil_clk $(foreach corner,$(HANDOFF_CORNERS),--spef $(HANDOFF)/spef/lumbini_sync_$(corner).spef) \
+  --def $(BUILD)/final/lumbini_sync.def --signoff-report $(SIGNOFF_OUT)/report.json
 handoff: $(SRAM_VIEWS)
 	rm -rf $(HANDOFF)
 	@for corner in $(HANDOFF_CORNERS); do [ -s $(SIGNOFF_OUT)/parasitics/$$corner.spef ] || \
@@ -187,21 +193,29 @@ handoff: $(SRAM_VIEWS)
 	  LEF=$(HANDOFF)/lumbini_sync.lef $(PNR_RUN) flow/handoff_layout.tcl > $(HANDOFF)/work/layout.log 2>&1 || \
 	  { tail -20 $(HANDOFF)/work/layout.log; exit 1; }
 	cp constraints/lumbini_sync_func.sdc constraints/lumbini_sync_shift.sdc $(HANDOFF)/sdc/
-	sed '/^[[:space:]]*set_driving_cell /d' constraints/lumbini_sync_func.sdc > $(HANDOFF)/work/lumbini_sync_func_model.sdc
-	! grep -n set_driving_cell $(HANDOFF)/work/lumbini_sync_func_model.sdc
+	for mode in $(HANDOFF_MODES); do \
+	  sdc=$(HANDOFF)/work/lumbini_sync_$${mode}_model.sdc; \
+	  sed '/^[[:space:]]*set_driving_cell /d' constraints/lumbini_sync_$$mode.sdc > $$sdc && \
+	    ! grep -n set_driving_cell $$sdc || exit 1; \
+	done
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/spef/lumbini_sync_$$corner.spef || exit 1; \
-	  env CORNER=$$corner DB=$(BUILD)/final/lumbini_sync.odb LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__$$corner.lib \
-	    VIEWS_DIR=$(VIEWS) SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef SDC=$(HANDOFF)/work/lumbini_sync_func_model.sdc \
-	    MODEL=$(HANDOFF)/lib/lumbini_sync_$$corner.lib $(PNR_RUN) flow/handoff_timing.tcl \
-	    > $(HANDOFF)/work/timing_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/work/timing_$$corner.log; exit 1; }; \
-	  grep "worst slack" $(HANDOFF)/work/timing_$$corner.log | sed "s/^/$$corner /"; \
+	  for mode in $(HANDOFF_MODES); do \
+	    log=$(HANDOFF)/work/timing_$${mode}_$$corner.log; \
+	    env DB=$(BUILD)/final/lumbini_sync.odb LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__$$corner.lib VIEWS_DIR=$(VIEWS) \
+	      SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef SDC=$(HANDOFF)/work/lumbini_sync_$${mode}_model.sdc \
+	      MODEL=$(HANDOFF)/lib/lumbini_sync_$${mode}_$$corner.lib $(PNR_RUN) flow/handoff_timing.tcl > $$log 2>&1 || \
+	      { tail -20 $$log; exit 1; }; \
+	    grep -e "^worst slack" -e "^clock split" $$log | sed "s/^/$$mode $$corner /"; \
+	  done; \
 	done
-	python3 scripts/check_views.py --top lumbini_sync --netlist $(HANDOFF)/lumbini_sync.v \
-	  --netlist-pg $(HANDOFF)/lumbini_sync.pg.v --lef $(HANDOFF)/lumbini_sync.lef \
-	  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF)/lib/lumbini_sync_$(corner).lib) \
-	  $(foreach corner,$(HANDOFF_CORNERS),--spef $(HANDOFF)/spef/lumbini_sync_$(corner).spef) \
-	  --def $(BUILD)/final/lumbini_sync.def --signoff-report $(SIGNOFF_OUT)/report.json
+	$(VIEWS_CHECK) --lef $(HANDOFF)/lumbini_sync.lef --liberty-dir $(HANDOFF)/lib
+	mkdir -p $(HANDOFF)/work/bad/lib
+	cp $(HANDOFF)/lib/*.lib $(HANDOFF)/work/bad/lib/ && rm $(HANDOFF)/work/bad/lib/lumbini_sync_shift_tt_025C_1v80.lib
+	$(VIEWS_CHECK) --lef $(HANDOFF)/lumbini_sync.lef --liberty-dir $(HANDOFF)/work/bad/lib \
+	  > $(HANDOFF)/work/bad/check.log; [ $$? -eq 1 ]
+	grep "^Liberty: no shift model at tt_025C_1v80 " $(HANDOFF)/work/bad/check.log
+	tail -1 $(HANDOFF)/work/bad/check.log
 
 # clock nets above the leaf level on the trunk rule, and on met3 and met4 apart from the jogs into pins
 check-clock-trunk:

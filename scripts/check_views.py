@@ -2,8 +2,10 @@
 """Holds the hand-off views of a block to the ports of its netlist."""
 
 import argparse
+import glob
 import hashlib
 import json
+import os
 import re
 import sys
 from collections import Counter
@@ -272,6 +274,7 @@ def parse_liberty(path):
 
 
 def read_liberty(path, cell_name):
+    """Pins, supplies, timing arcs {pin: {(related pin, timing type)}}, name and corner of a one-cell library."""
     library = parse_liberty(path)
     cells = library.each("cell")
     if [cell.names for cell in cells] != [[cell_name]]:
@@ -283,7 +286,7 @@ def read_liberty(path, cell_name):
             types[bus_type.names[0]] = (int(bus_type.attributes["bit_from"]), int(bus_type.attributes["bit_to"]))
         except (KeyError, ValueError):
             raise Unreadable(f"{path}: type {bus_type.names} has no bit range")
-    pins, supplies = {}, {}
+    pins, supplies, arcs = {}, {}, {}
 
     def add(name, direction):
         if direction not in DIRECTIONS:
@@ -292,10 +295,17 @@ def read_liberty(path, cell_name):
             raise Unreadable(f"{path}: pin {name} twice")
         pins[name] = DIRECTIONS[direction]
 
+    def timing(name, *groups):
+        for group in groups:
+            for arc in group.each("timing"):
+                for related in arc.attributes.get("related_pin", "").split():
+                    arcs.setdefault(name, set()).add((related, arc.attributes.get("timing_type", "combinational")))
+
     for group in cell.groups:
         if group.kind == "pin":
             for name in group.names:
                 add(name, group.attributes.get("direction"))
+                timing(name, group)
         elif group.kind == "bus":
             name = group.names[0]
             bus_type = group.attributes.get("bus_type")
@@ -308,11 +318,59 @@ def read_liberty(path, cell_name):
                 raise Unreadable(f"{path}: pins of bus {name} are not bits {expected[0]} to {expected[-1]}")
             for member, direction in members:
                 add(member, direction)
+            for pin in group.each("pin"):
+                for member in pin.names:
+                    timing(member, group, pin)
         elif group.kind == "pg_pin":
             supplies[group.names[0]] = group.attributes.get("pg_type")
         elif group.kind in ("bundle", "pin_group"):
             raise Unreadable(f"{path}: {group.kind} {group.names} is not read")
-    return pins, supplies
+    try:
+        corner = (float(library.attributes["nom_temperature"]), float(library.attributes["nom_voltage"]))
+    except (KeyError, ValueError):
+        raise Unreadable(f"{path}: no nominal temperature or voltage")
+    return {"pins": pins, "supplies": supplies, "arcs": arcs, "name": library.names[0], "corner": corner}
+
+
+def corner_conditions(corner):
+    """Temperature and voltage of a corner named like ss_100C_1v60 or ff_n40C_1v95."""
+    found = re.fullmatch(r"[a-z]+_(n?)(\d+)C_(\d+)v(\d+)", corner)
+    if not found:
+        raise Unreadable(f"corner {corner} is not named as process_temperatureC_voltage")
+    sign, degrees, volts, hundredths = found.groups()
+    return (-1 if sign else 1) * float(degrees), float(f"{volts}.{hundredths}")
+
+
+def scan_arcs(label, model, ports, scan_in, scan_out, clocks):
+    """Setup and hold at every scan input and clock to output at every scan output, from one clock port."""
+    lines, counts = [], {}
+    for bus, kinds in ((scan_in, {"setup": "setup", "hold": "hold"}), (scan_out, {"clock-to-output": "edge"})):
+        members = [name for name in ports if re.fullmatch(rf"{re.escape(bus)}\[\d+\]", name)]
+        if not members:
+            lines.append(f"{label}: the netlist has no port {bus}")
+        shown_kinds = " and ".join(kinds)
+        for name in members:
+            arcs = model["arcs"].get(name, set())
+            found = [clock for clock in clocks
+                     if all(any(pin == clock and kind in timing_type for pin, timing_type in arcs)
+                            for kind in kinds.values())]
+            if not found:
+                lines.append(f"{label}: {name} has no {shown_kinds} arcs from {' or '.join(clocks)}")
+            for clock in found:
+                counts.setdefault(f"{bus} {shown_kinds}", Counter())[clock] += 1
+    return lines, counts
+
+
+def same_clock_pins(label, model, reference, reference_label):
+    """Pins that relate to other clock pins than in the reference model."""
+    lines = []
+    for name in sorted(set(model["arcs"]) & set(reference["arcs"])):
+        related = sorted({pin for pin, _ in model["arcs"][name]})
+        expected = sorted({pin for pin, _ in reference["arcs"][name]})
+        if related != expected:
+            lines.append(f"{label}: {name} relates to {', '.join(related)}, the {reference_label} to "
+                         f"{', '.join(expected)}")
+    return lines
 
 
 # SPEF
@@ -381,13 +439,20 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist without supplies")
     parser.add_argument("--netlist-pg", required=True, help="netlist with supply ports")
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--liberty", action="append", default=[])
+    parser.add_argument("--liberty-dir", required=True, help="folder of the models TOP_MODE_CORNER.lib")
+    parser.add_argument("--modes", nargs="+", required=True, help="modes, the first being the functional one")
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--shift-mode", help="the mode whose models must time the scan ports")
+    parser.add_argument("--scan-in", default="scan_in")
+    parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--clocks", nargs="+", default=["clk"], help="clock ports")
     parser.add_argument("--spef", action="append", default=[])
     parser.add_argument("--obstructed", default="met1,met2,met3,met4", help="layers the LEF must obstruct")
     parser.add_argument("--supply-layer", default="met5", help="the one layer of the supply pins")
     parser.add_argument("--def", dest="def_file", help="the layout that the SPEF must be extracted from")
     parser.add_argument("--signoff-report", help="report.json of the sign-off run that wrote the SPEF")
     options = parser.parse_args()
+    modes, corners, clocks = options.modes, options.corners, options.clocks
 
     errors = []
     try:
@@ -419,16 +484,57 @@ def main():
         errors += compare("netlist with supplies", expected, with_supplies)
         print(f"netlist   {options.netlist_pg}: {len(with_supplies)} ports ({counted(with_supplies)})")
 
-        if not options.liberty:
-            errors.append("no Liberty model given")
-        for path in options.liberty:
-            liberty_pins, liberty_supplies = read_liberty(path, options.top)
-            errors += compare(f"Liberty {path}", ports, liberty_pins)
-            kinds = {name: {"POWER": "primary_power", "GROUND": "primary_ground"}[pin["use"]]
-                     for name, pin in supplies.items()}
-            if liberty_supplies != kinds:
-                errors.append(f"Liberty {path}: supplies {liberty_supplies}, the LEF has {kinds}")
-            print(f"Liberty   {path}: {len(liberty_pins)} pins, supplies {', '.join(sorted(liberty_supplies))}")
+        expected_models = {os.path.join(options.liberty_dir, f"{options.top}_{mode}_{corner}.lib"): (mode, corner)
+                           for mode in modes for corner in corners}
+        kinds = {name: {"POWER": "primary_power", "GROUND": "primary_ground"}[pin["use"]]
+                 for name, pin in supplies.items()}
+        models = {}
+        for path, (mode, corner) in expected_models.items():
+            if not os.path.isfile(path):
+                errors.append(f"Liberty: no {mode} model at {corner} ({os.path.basename(path)})")
+                continue
+            model = read_liberty(path, options.top)
+            errors += compare(f"Liberty {path}", ports, model["pins"])
+            if model["supplies"] != kinds:
+                errors.append(f"Liberty {path}: supplies {model['supplies']}, the LEF has {kinds}")
+            name = os.path.splitext(os.path.basename(path))[0]
+            if model["name"] != name:
+                errors.append(f"Liberty {path}: library {model['name']}, not {name}")
+            conditions = corner_conditions(corner)
+            if any(abs(found - wanted) > 1e-6 for found, wanted in zip(model["corner"], conditions)):
+                errors.append(f"Liberty {path}: nominal {model['corner'][0]:g} C and {model['corner'][1]:g} V, "
+                              f"not {conditions[0]:g} C and {conditions[1]:g} V")
+            print(f"Liberty   {path}: {len(model['pins'])} pins, supplies {', '.join(sorted(model['supplies']))}, "
+                  f"library {model['name']} at {model['corner'][0]:g} C and {model['corner'][1]:g} V")
+            models[mode, corner] = model
+        for path in sorted(set(glob.glob(os.path.join(options.liberty_dir, "*.lib"))) - set(expected_models)):
+            errors.append(f"Liberty: {path} is no model of the modes {', '.join(modes)} and corners checked")
+
+        if options.shift_mode:
+            if options.shift_mode not in modes:
+                raise Unreadable(f"shift mode {options.shift_mode} is not among the modes {', '.join(modes)}")
+            for corner in corners:
+                if (options.shift_mode, corner) not in models:
+                    continue
+                label = f"Liberty {options.shift_mode} at {corner}"
+                lines, counts = scan_arcs(label, models[options.shift_mode, corner], ports, options.scan_in,
+                                          options.scan_out, clocks)
+                errors += lines
+                print(f"          {options.shift_mode} at {corner}: "
+                      + "; ".join(f"{arcs} from "
+                                  + ", ".join(f"{clock} {found[clock]}" for clock in clocks if clock in found)
+                                  for arcs, found in counts.items()))
+        for corner in corners:
+            if (modes[0], corner) not in models:
+                continue
+            for mode in modes[1:]:
+                if (mode, corner) in models:
+                    lines = same_clock_pins(f"Liberty {mode} at {corner}", models[mode, corner],
+                                            models[modes[0], corner], f"{modes[0]} model")
+                    errors += lines[:5]
+                    if len(lines) > 5:
+                        errors.append(f"Liberty {mode} at {corner}: {len(lines) - 5} more pins relate to other clock "
+                                      f"pins than in the {modes[0]} model")
 
         if not options.spef:
             errors.append("no SPEF given")
