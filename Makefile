@@ -172,14 +172,16 @@ signoff: final
 # The SPEF and the parasitics under the Liberty models are the sign-off command's extraction of the final
 # layout, which the whole run of make signoff writes to $(SIGNOFF_OUT)/parasitics (a run with --only slack
 # writes the same files). Each mode and corner is modelled in a session of its own. The check then runs once
-# more with one shift model left out and must fail.
+# more on bad copies (one pin a met2 track off in the LEF, one shift model left out) and must fail on both.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
-VIEWS_CHECK = python3 scripts/check_views.py --top lumbini_sync --netlist $(HANDOFF)/lumbini_sync.v \
-  --netlist-pg $(HANDOFF)/lumbini_sync.pg.v --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --shift-mode shift \
+HANDOFF_LAYER_MAP := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+VIEWS_CHECK = $(PYTHON_EXE) scripts/check_views.py --top lumbini_sync --netlist $(HANDOFF)/lumbini_sync.v \
+  --netlist-pg $(HANDOFF)/lumbini_sync.pg.v --def $(BUILD)/final/lumbini_sync.def --gds $(HANDOFF)/lumbini_sync.gds \
+  --layer-map $(HANDOFF_LAYER_MAP) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --shift-mode shift \
   --clocks clk axil_clk $(foreach corner,$(HANDOFF_CORNERS),--spef $(HANDOFF)/spef/lumbini_sync_$(corner).spef) \
-  --def $(BUILD)/final/lumbini_sync.def --signoff-report $(SIGNOFF_OUT)/report.json
+  --signoff-report $(SIGNOFF_OUT)/report.json
 handoff: $(SRAM_VIEWS)
 	rm -rf $(HANDOFF)
 	@for corner in $(HANDOFF_CORNERS); do [ -s $(SIGNOFF_OUT)/parasitics/$$corner.spef ] || \
@@ -211,9 +213,13 @@ handoff: $(SRAM_VIEWS)
 	done
 	$(VIEWS_CHECK) --lef $(HANDOFF)/lumbini_sync.lef --liberty-dir $(HANDOFF)/lib
 	mkdir -p $(HANDOFF)/work/bad/lib
+	awk -v CONVFMT=%.4f -v OFMT=%.4f '/^  PIN scan_in\[0\]$$/ {pin = 1} \
+	  pin && $$1 == "RECT" {$$2 += 0.46; $$4 += 0.46; pin = 0} {print}' \
+	  $(HANDOFF)/lumbini_sync.lef > $(HANDOFF)/work/bad/lumbini_sync.lef
 	cp $(HANDOFF)/lib/*.lib $(HANDOFF)/work/bad/lib/ && rm $(HANDOFF)/work/bad/lib/lumbini_sync_shift_tt_025C_1v80.lib
-	$(VIEWS_CHECK) --lef $(HANDOFF)/lumbini_sync.lef --liberty-dir $(HANDOFF)/work/bad/lib \
+	$(VIEWS_CHECK) --lef $(HANDOFF)/work/bad/lumbini_sync.lef --liberty-dir $(HANDOFF)/work/bad/lib \
 	  > $(HANDOFF)/work/bad/check.log; [ $$? -eq 1 ]
+	grep "^pin scan_in\[0\]: LEF shape met2 .* is not in the DEF$$" $(HANDOFF)/work/bad/check.log
 	grep "^Liberty: no shift model at tt_025C_1v80 " $(HANDOFF)/work/bad/check.log
 	tail -1 $(HANDOFF)/work/bad/check.log
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the hand-off views of a block to the ports of its netlist."""
+"""Holds the hand-off views of a block to the ports of its netlist, and the pins of its LEF to the layout."""
 
 import argparse
 import glob
@@ -9,6 +9,7 @@ import os
 import re
 import sys
 from collections import Counter
+from decimal import Decimal, InvalidOperation
 
 DIRECTIONS = {
     "input": "input",
@@ -92,8 +93,7 @@ def read_netlist(path, module):
 LEF_TOKEN = re.compile(r'"[^"]*"|;|[^\s;]+')
 LEF_SKIPPED = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE", "MANUFACTURINGGRID",
                "USEMINSPACING", "CLEARANCEMEASURE"}
-MACRO_SKIPPED = {"CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE", "SOURCE", "EEQ", "PROPERTY",
-                 "FIXEDMASK"}
+MACRO_SKIPPED = {"CLASS", "SYMMETRY", "SITE", "SOURCE", "EEQ", "PROPERTY", "FIXEDMASK"}
 PIN_SKIPPED = {"SHAPE", "TAPERRULE", "MUSTJOIN", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY",
                "PROPERTY"}
 SHAPES = {"RECT", "POLYGON", "PATH"}
@@ -124,13 +124,21 @@ class Tokens:
                 raise Unreadable(f"{self.path}: '{found}' where '{word}' was expected")
 
 
+def number(word, where):
+    try:
+        return Decimal(word)
+    except InvalidOperation:
+        raise Unreadable(f"{where}: '{word}' is no number")
+
+
 def read_geometry(tokens, where):
-    """Layers that carry shapes, up to the END of a PORT or OBS."""
-    layers, layer = Counter(), None
+    """Layers that carry shapes, the rectangles, and the kinds of any other shape, up to the END of a PORT or
+    OBS."""
+    layers, rects, others, layer = Counter(), [], [], None
     while True:
         word = tokens.next()
         if word == "END":
-            return layers
+            return layers, rects, others
         words = tokens.statement()
         if word == "LAYER":
             layer = words[0]
@@ -138,21 +146,33 @@ def read_geometry(tokens, where):
             if layer is None:
                 raise Unreadable(f"{tokens.path}: {where} has a shape before its first LAYER")
             layers[layer] += 1
+            if word != "RECT":
+                others.append(word)
+                continue
+            if words[:1] == ["MASK"]:
+                words = words[2:]
+            if len(words) != 4:
+                raise Unreadable(f"{tokens.path}: {where} has RECT {' '.join(words)}")
+            rects.append((layer, tuple(number(word, f"{tokens.path}: {where}") for word in words)))
         elif word == "VIA":
             layers[f"via {words[-1]}"] += 1
+            others.append(word)
         elif word not in ("WIDTH", "CLASS"):
             raise Unreadable(f"{tokens.path}: {where} holds '{word}', which is not read")
 
 
 def read_pin(tokens, name):
-    pin = {"direction": None, "use": "SIGNAL", "layers": Counter()}
+    pin = {"direction": None, "use": "SIGNAL", "layers": Counter(), "rects": [], "others": []}
     while True:
         word = tokens.next()
         if word == "END":
             tokens.expect(name)
             return pin
         if word == "PORT":
-            pin["layers"] += read_geometry(tokens, f"pin {name}")
+            layers, rects, others = read_geometry(tokens, f"pin {name}")
+            pin["layers"] += layers
+            pin["rects"] += rects
+            pin["others"] += others
             continue
         words = tokens.statement()
         if word == "DIRECTION":
@@ -166,8 +186,10 @@ def read_pin(tokens, name):
 
 
 def read_lef(path, macro):
+    """Pins, obstructed layers, and the origin, size and foreign point of the macro."""
     tokens = Tokens(path, LEF_TOKEN.findall(re.sub(r"#[^\n]*", " ", read_text(path))))
     pins, obstructions, found = {}, Counter(), False
+    frame = {"origin": (Decimal(0), Decimal(0)), "size": None, "foreign": (Decimal(0), Decimal(0), "N")}
     while tokens.at < len(tokens.words):
         word = tokens.next()
         if word in LEF_SKIPPED:
@@ -194,7 +216,24 @@ def read_lef(path, macro):
                         raise Unreadable(f"{path}: pin {pin} twice")
                     pins[pin] = read_pin(tokens, pin)
                 elif word == "OBS":
-                    obstructions += read_geometry(tokens, "OBS")
+                    obstructions += read_geometry(tokens, "OBS")[0]
+                elif word == "ORIGIN":
+                    words = tokens.statement()
+                    if len(words) != 2:
+                        raise Unreadable(f"{path}: ORIGIN {' '.join(words)}")
+                    frame["origin"] = tuple(number(word, path) for word in words)
+                elif word == "SIZE":
+                    words = tokens.statement()
+                    if len(words) != 3 or words[1] != "BY":
+                        raise Unreadable(f"{path}: SIZE {' '.join(words)}")
+                    frame["size"] = (number(words[0], path), number(words[2], path))
+                elif word == "FOREIGN":
+                    words = tokens.statement()
+                    if len(words) not in (1, 3, 4) or (len(words) == 4 and words[3] not in ORIENTATIONS):
+                        raise Unreadable(f"{path}: FOREIGN {' '.join(words)}")
+                    if len(words) > 1:
+                        frame["foreign"] = (number(words[1], path), number(words[2], path),
+                                            words[3] if len(words) == 4 else "N")
                 elif word in MACRO_SKIPPED:
                     tokens.statement()
                 else:
@@ -203,7 +242,9 @@ def read_lef(path, macro):
             raise Unreadable(f"{path}: '{word}' is not read")
     if not found:
         raise Unreadable(f"{path}: no macro {macro}")
-    return pins, obstructions
+    if frame["size"] is None:
+        raise Unreadable(f"{path}: macro {macro} has no SIZE")
+    return pins, obstructions, frame
 
 
 # Liberty
@@ -412,6 +453,275 @@ def read_spef_ports(path):
     return design, ports
 
 
+# pin places
+
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y),
+    "S": lambda x, y: (-x, -y),
+    "W": lambda x, y: (-y, x),
+    "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (y, x),
+    "FE": lambda x, y: (-y, -x),
+}
+
+
+def placed(rect, orientation, dx, dy):
+    x1, y1 = ORIENTATIONS[orientation](rect[0], rect[1])
+    x2, y2 = ORIENTATIONS[orientation](rect[2], rect[3])
+    return (min(x1, x2) + dx, min(y1, y2) + dy, max(x1, x2) + dx, max(y1, y2) + dy)
+
+
+def shown(layer, rect):
+    return f"{layer} ({' '.join(str(value) for value in rect)})"
+
+
+class Frame:
+    """Takes the LEF's microns to the DEF's units and die coordinates."""
+
+    def __init__(self, lef_path, lef_frame, units, die):
+        self.path, self.units, self.die = lef_path, units, die
+        self.origin, self.foreign = lef_frame["origin"], lef_frame["foreign"]
+        self.size = lef_frame["size"]
+
+    def unit(self, value, where):
+        scaled = value * self.units
+        if scaled != scaled.to_integral_value():
+            raise Unreadable(f"{self.path}: {where} at {value} um lies off the DEF's grid of 1/{self.units} um")
+        return int(scaled)
+
+    def rect(self, rect, where):
+        x1, y1, x2, y2 = rect
+        origin_x, origin_y = self.origin
+        return (self.unit(x1 + origin_x, where) + self.die[0], self.unit(y1 + origin_y, where) + self.die[1],
+                self.unit(x2 + origin_x, where) + self.die[0], self.unit(y2 + origin_y, where) + self.die[1])
+
+    def from_foreign(self, rect):
+        """A rectangle of the foreign cell, in microns, where the LEF would have it."""
+        foreign_x, foreign_y, orientation = self.foreign
+        return placed(rect, orientation, foreign_x, foreign_y)
+
+
+def lef_places(path, pins, frame):
+    """{pin: sorted [(layer, rect)]} in the DEF's units and die coordinates."""
+    places = {}
+    for name, pin in pins.items():
+        if pin["others"]:
+            raise Unreadable(f"{path}: pin {name} has {', '.join(sorted(set(pin['others'])))} shapes, whose place is "
+                             "not read")
+        places[name] = sorted((layer, frame.rect(rect, f"pin {name}")) for layer, rect in pin["rects"])
+    return places
+
+
+DEF_TOKEN = re.compile(r'"[^"]*"|[();]|[^\s();]+')
+DEF_PIN_WORDS = {"NET": 1, "SPECIAL": 0, "DIRECTION": 1, "USE": 1, "NETEXPR": 1, "SUPPLYSENSITIVITY": 1,
+                 "GROUNDSENSITIVITY": 1}
+
+
+def read_def_pins(path):
+    """Units, die corners and {pin: sorted [(layer, rect)]} of a DEF's PINS section."""
+    units, die, section, count = None, None, None, None
+    try:
+        with open(path) as file:
+            for line in file:
+                words = line.split()
+                if not words:
+                    continue
+                if section is not None:
+                    if words[:2] == ["END", "PINS"]:
+                        break
+                    section.append(line)
+                elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    units = int(words[3])
+                elif words[0] == "DIEAREA":
+                    points = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                    if len(points) < 2:
+                        raise Unreadable(f"{path}: DIEAREA line '{line.strip()}' is not read")
+                    xs, ys = [int(x) for x, _ in points], [int(y) for _, y in points]
+                    die = (min(xs), min(ys), max(xs), max(ys))
+                elif words[0] == "PINS":
+                    count, section = int(words[1]), []
+            else:
+                raise Unreadable(f"{path}: no END PINS")
+    except (OSError, UnicodeDecodeError, ValueError, IndexError) as error:
+        raise Unreadable(f"{path}: {error}")
+    if units is None or die is None:
+        raise Unreadable(f"{path}: no UNITS or no DIEAREA ahead of the PINS")
+
+    words = DEF_TOKEN.findall("".join(section))
+    pins, at = {}, 0
+
+    def point():
+        nonlocal at
+        if words[at:at + 4][0::3] != ["(", ")"]:
+            raise Unreadable(f"{path}: point expected at '{' '.join(words[at:at + 4])}'")
+        x, y = int(words[at + 1]), int(words[at + 2])
+        at += 4
+        return x, y
+
+    try:
+        while at < len(words):
+            if words[at] != "-":
+                raise Unreadable(f"{path}: PINS has '{words[at]}' where a pin was expected")
+            name, at = words[at + 1], at + 2
+            if name in pins:
+                raise Unreadable(f"{path}: pin {name} twice in PINS")
+            shapes, port, places = [], [], []
+            while words[at] != ";":
+                if words[at] != "+":
+                    raise Unreadable(f"{path}: pin {name} has '{words[at]}' where '+' was expected")
+                key, at = words[at + 1], at + 2
+                if key in DEF_PIN_WORDS:
+                    at += DEF_PIN_WORDS[key]
+                elif key.startswith("ANTENNA"):
+                    while words[at] not in ("+", ";"):
+                        at += 1
+                elif key == "PORT":
+                    if port:
+                        places.append(port)
+                    port = []
+                elif key == "LAYER":
+                    layer, at = words[at], at + 1
+                    while words[at] in ("MASK", "SPACING", "DESIGNRULEWIDTH"):
+                        at += 2
+                    first = point()
+                    second = point()
+                    port.append(("shape", layer, first + second))
+                elif key in ("PLACED", "FIXED", "COVER"):
+                    x, y = point()
+                    if words[at] not in ORIENTATIONS:
+                        raise Unreadable(f"{path}: pin {name} has orientation '{words[at]}'")
+                    port.append(("place", (x, y, words[at])))
+                    at += 1
+                else:
+                    raise Unreadable(f"{path}: pin {name} holds '+ {key}', which is not read")
+            at += 1
+            places.append(port)
+            for port in places:
+                where = [item[1] for item in port if item[0] == "place"]
+                if len(where) != 1:
+                    raise Unreadable(f"{path}: a port of pin {name} has {len(where)} placements")
+                x, y, orientation = where[0]
+                shapes += [(item[1], placed(item[2], orientation, x, y)) for item in port if item[0] == "shape"]
+            pins[name] = sorted(shapes)
+    except (IndexError, ValueError):
+        raise Unreadable(f"{path}: the PINS section ends early or holds a number that is not read")
+    if len(pins) != count:
+        raise Unreadable(f"{path}: PINS {count} lists {len(pins)} pins")
+    return units, die, pins
+
+
+def read_layer_map(path):
+    """{'met2.pin': (69, 16), ...} from the LEF/DEF layer map of a KLayout technology file."""
+    text = read_text(path)
+    found = re.search(r"<lefdef>.*?<layer-map>(.*?)</layer-map>", text, flags=re.S)
+    if not found:
+        raise Unreadable(f"{path}: no LEF/DEF layer map")
+    entries = re.findall(r"'\s*([\w.]+)\s*:\s*(\d+)/(\d+)\s*'", found.group(1))
+    if not entries:
+        raise Unreadable(f"{path}: the LEF/DEF layer map is empty")
+    return {name: (int(layer), int(datatype)) for name, layer, datatype in entries}
+
+
+def read_gds_pins(path, top, layer_map, layers, frame):
+    """Pin shapes, labels and drawn rectangles of the top cell on the given layers, in the DEF's frame."""
+    try:
+        import klayout.db as db
+    except ImportError:
+        raise Unreadable("the GDS is read with the klayout module, which this Python lacks (use $PYTHON_EXE)")
+    layout = db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        raise Unreadable(f"{path}: {error}")
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [top]:
+        raise Unreadable(f"{path}: top cells {tops}, not {top} alone")
+    cell = layout.top_cell()
+    scale = Decimal(repr(layout.dbu))
+
+    def to_def(box):
+        rect = tuple(Decimal(value) * scale for value in (box.left, box.bottom, box.right, box.top))
+        return frame.rect(frame.from_foreign(rect), "a GDS shape")
+
+    found = {"pins": {}, "labels": [], "drawn": {}, "odd": []}
+    for layer in layers:
+        for purpose in ("pin", "label", "drawing"):
+            if f"{layer}.{purpose}" not in layer_map:
+                raise Unreadable(f"the layer map has no {layer}.{purpose}")
+        pin_layer, label_layer, drawn_layer = (layout.find_layer(*layer_map[f"{layer}.{purpose}"])
+                                               for purpose in ("pin", "label", "drawing"))
+        pins, drawn = [], set()
+        if pin_layer is not None:
+            for shape in cell.shapes(pin_layer).each():
+                if shape.is_text():
+                    continue
+                polygon = shape.polygon
+                if polygon is None or not polygon.is_box():
+                    found["odd"].append(f"GDS {layer}.pin: a shape that is no rectangle, around {polygon.bbox()}")
+                    continue
+                pins.append(to_def(polygon.bbox()))
+        if label_layer is not None:
+            for shape in cell.shapes(label_layer).each(db.Shapes.STexts):
+                text = shape.text
+                x, y, _, _ = to_def(db.Box(text.x, text.y, text.x, text.y))
+                found["labels"].append((text.string, layer, x, y))
+        if drawn_layer is not None:
+            for shape in cell.shapes(drawn_layer).each(db.Shapes.SBoxes | db.Shapes.SPolygons):
+                if shape.polygon.is_box():
+                    drawn.add(to_def(shape.polygon.bbox()))
+        found["pins"][layer], found["drawn"][layer] = pins, drawn
+    for name, (number, datatype) in sorted(layer_map.items()):
+        layer, purpose = name.rsplit(".", 1)
+        index = layout.find_layer(number, datatype)
+        if purpose in ("pin", "label") and layer not in layers and index is not None and \
+                not cell.shapes(index).is_empty():
+            found["odd"].append(f"GDS {name}: {cell.shapes(index).size()} shapes on a layer without LEF pins")
+    return found
+
+
+def compare_places(lef, def_pins, gds):
+    """Differences between the LEF's pin shapes and those of the DEF and the GDS, as lines."""
+    lines = []
+    for name in sorted(set(lef) | set(def_pins)):
+        if name not in def_pins:
+            lines.append(f"pin {name}: in the LEF, not in the DEF's PINS")
+        elif name not in lef:
+            lines.append(f"pin {name}: in the DEF's PINS, not in the LEF")
+        else:
+            have, other = Counter(lef[name]), Counter(def_pins[name])
+            lines += [f"pin {name}: LEF shape {shown(*shape)} is not in the DEF" for shape in sorted(have - other)]
+            lines += [f"pin {name}: DEF shape {shown(*shape)} is not in the LEF" for shape in sorted(other - have)]
+
+    owners = {}
+    for name, shapes in lef.items():
+        for layer, rect in shapes:
+            owners.setdefault((layer, rect), set()).add(name)
+    have = Counter(shape for shapes in lef.values() for shape in shapes)
+    other = Counter((layer, rect) for layer, rects in gds["pins"].items() for rect in rects)
+    for shape in sorted(have - other):
+        lines.append(f"pin {', '.join(sorted(owners[shape]))}: LEF shape {shown(*shape)} is not a pin shape in the GDS")
+    for shape in sorted(other - have):
+        lines.append(f"GDS {shape[0]}.pin: shape {shown(*shape)} is no LEF pin shape")
+    for layer, rects in sorted(gds["pins"].items()):
+        for rect in sorted(set(rects) - gds["drawn"][layer]):
+            lines.append(f"GDS {layer}.pin: shape {shown(layer, rect)} has no equal rectangle on {layer}.drawing")
+    lines += gds["odd"]
+
+    labelled = set()
+    for text, layer, x, y in sorted(gds["labels"]):
+        if text not in lef:
+            lines.append(f"GDS {layer}.label: '{text}' at ({x} {y}) names no LEF pin")
+        elif not any(shape_layer == layer and rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3]
+                     for shape_layer, rect in lef[text]):
+            lines.append(f"GDS {layer}.label: '{text}' at ({x} {y}) lies on no {layer} shape of that pin in the LEF")
+        else:
+            labelled.add(text)
+    lines += [f"pin {name}: no label on its shapes in the GDS" for name in sorted(set(lef) - labelled)]
+    return lines
+
+
 # comparison
 
 def compare(label, expected, found):
@@ -439,6 +749,10 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist without supplies")
     parser.add_argument("--netlist-pg", required=True, help="netlist with supply ports")
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--def", dest="def_file", required=True,
+                        help="the final layout, whose PINS the LEF must match and from which the SPEF must come")
+    parser.add_argument("--gds", required=True, help="the GDS, whose top pins and labels the LEF must match")
+    parser.add_argument("--layer-map", required=True, help="KLayout technology file with the LEF/DEF layer map")
     parser.add_argument("--liberty-dir", required=True, help="folder of the models TOP_MODE_CORNER.lib")
     parser.add_argument("--modes", nargs="+", required=True, help="modes, the first being the functional one")
     parser.add_argument("--corners", nargs="+", required=True)
@@ -449,7 +763,6 @@ def main():
     parser.add_argument("--spef", action="append", default=[])
     parser.add_argument("--obstructed", default="met1,met2,met3,met4", help="layers the LEF must obstruct")
     parser.add_argument("--supply-layer", default="met5", help="the one layer of the supply pins")
-    parser.add_argument("--def", dest="def_file", help="the layout that the SPEF must be extracted from")
     parser.add_argument("--signoff-report", help="report.json of the sign-off run that wrote the SPEF")
     options = parser.parse_args()
     modes, corners, clocks = options.modes, options.corners, options.clocks
@@ -459,7 +772,7 @@ def main():
         ports = read_netlist(options.netlist, options.top)
         print(f"netlist   {options.netlist}: {len(ports)} ports ({counted(ports)})")
 
-        pins, obstructions = read_lef(options.lef, options.top)
+        pins, obstructions, lef_frame = read_lef(options.lef, options.top)
         supplies = {name: pin for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND")}
         signals = {name: pin["direction"] for name, pin in pins.items() if name not in supplies}
         errors += compare("LEF", ports, signals)
@@ -484,6 +797,24 @@ def main():
         errors += compare("netlist with supplies", expected, with_supplies)
         print(f"netlist   {options.netlist_pg}: {len(with_supplies)} ports ({counted(with_supplies)})")
 
+        # pin places
+        units, die, def_pins = read_def_pins(options.def_file)
+        frame = Frame(options.lef, lef_frame, units, die)
+        size = (frame.unit(lef_frame["size"][0], "SIZE"), frame.unit(lef_frame["size"][1], "SIZE"))
+        if size != (die[2] - die[0], die[3] - die[1]):
+            errors.append(f"LEF: size {size[0]} by {size[1]}, the DEF's die {die[2] - die[0]} by {die[3] - die[1]}")
+        places = lef_places(options.lef, pins, frame)
+        layers = sorted({layer for shapes in places.values() for layer, _ in shapes})
+        gds = read_gds_pins(options.gds, options.top, read_layer_map(options.layer_map), layers, frame)
+        place_errors = compare_places(places, def_pins, gds)
+        errors += place_errors
+        shapes = Counter(layer for shapes in places.values() for layer, _ in shapes)
+        print(f"places    {len(places)} pins, {sum(shapes.values())} shapes ("
+              + ", ".join(f"{layer} {shapes[layer]}" for layer in layers)
+              + f") in the LEF, the DEF's PINS and the GDS ({len(gds['labels'])} labels): "
+              + ("the same" if not place_errors else f"{len(place_errors)} differences"))
+
+        # timing models
         expected_models = {os.path.join(options.liberty_dir, f"{options.top}_{mode}_{corner}.lib"): (mode, corner)
                            for mode in modes for corner in corners}
         kinds = {name: {"POWER": "primary_power", "GROUND": "primary_ground"}[pin["use"]]
@@ -545,9 +876,7 @@ def main():
             errors += compare(f"SPEF {path}", ports, spef_ports)
             print(f"SPEF      {path}: {len(spef_ports)} ports")
 
-        if options.signoff_report or options.def_file:
-            if not (options.signoff_report and options.def_file):
-                raise Unreadable("--def and --signoff-report go together")
+        if options.signoff_report:
             try:
                 with open(options.signoff_report) as file:
                     inputs = json.load(file)["inputs"]
