@@ -247,6 +247,106 @@ net the layer range met3 to met4 by name before global routing, because the rout
 range only for nets that reach no register or clock gate. In run r31 none of the 162 trunk nets is off the
 rule or off met3 and met4.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed block to ``build/handoff``. The SPEF files and the parasitics
+under the timing models are the sign-off extraction of the final layout.
+
+=========================================== ===========================================================================
+view                                        content
+=========================================== ===========================================================================
+``lumbini_sync.gds``                        layout with the SRAMs merged; the top pins on datatype 16 (pin), their
+                                            names on datatype 5 (label) and a copy of each pin on datatype 20
+``lumbini_sync.lef``                        abstract with the signal pins on met2 and met3, VDD and VSS on the met5
+                                            straps, and met1 to met4 obstructed
+``lumbini_sync.v``, ``lumbini_sync.pg.v``   routed netlist without and with the supply ports
+``lib/lumbini_sync_func_CORNER.lib``        timing model of functional operation
+``lib/lumbini_sync_shift_CORNER.lib``       timing model of scan shift
+``spef/lumbini_sync_CORNER.spef``           parasitics
+``sdc/``                                    the constraints of both modes
+=========================================== ===========================================================================
+
+CORNER is ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95, and every library is named as its file, without the
+extension (``lumbini_sync_shift_ss_100C_1v60``).
+
+Timing models
+~~~~~~~~~~~~~
+
+The functional models time normal operation, with ``scan_en`` and ``scan_mode`` at 0, ``clk`` at 75 MHz and
+``axil_clk`` at 37.5 MHz. The shift models time scan shift at 25 MHz, with ``scan_en``, ``scan_mode``, ``rst_n``
+and ``axil_rst_n`` at 1 and the test clock on both clock pins (Scan). The chip times each mode with the models
+and constraints of that mode.
+
+Each model is written in a session of its own, with one corner loaded, because with several corners loaded the
+fast model takes the slow delays. The session reads the constraints of its mode without their
+``set_driving_cell`` lines, so that no arc includes a driver at the clock pin. The port budgets do not enter the
+arcs.
+
+The shift constraints take the test clock as one clock on both clock pins, and the model generator relates every
+arc of a clock to the first of its pins. Before the shift model is written, each clock pin is therefore given a
+clock of its own with the test clock's waveform. Chain 15 and the AXI4-Lite ports then relate to ``axil_clk`` as
+in the functional model, and every other port to ``clk``. Without this step every arc of the shift model related
+to ``clk``. The chip's shift constraints must bring the test clock to both pins.
+
+In the models written from run r31, the shift model at each corner has the same arcs as the functional model
+at 273 of the 275 ports. The two resets, which shift holds at 1, have no arcs in the shift model. Both modes
+carry setup and hold arcs at every ``scan_in`` bit and clock-to-output arcs at every ``scan_out`` bit, and both
+carry the arcs of the data ports, because the model keeps the arcs of both inputs of a scan flip-flop whatever
+``scan_en`` selects. An arc that a mode does not use, such as ``scan_in`` in functional operation or a data
+input in shift, is timed at the chip only where the chip's constraints of that mode give the port a budget. The
+layout tool's timer read these worst slacks in the model sessions, on r31's extraction and with the constraints
+that the models are written from:
+
+============== ================== ==================
+corner         functional         shift
+               setup / hold (ns)  setup / hold (ns)
+============== ================== ==================
+ss_100C_1v60   +0.470 / +0.428    +16.523 / +0.422
+tt_025C_1v80   +1.600 / +0.200    +17.759 / +0.197
+ff_n40C_1v95   +2.056 / +0.098    +18.285 / +0.098
+============== ================== ==================
+
+View check
+~~~~~~~~~~
+
+``make handoff`` ends with a check of the views, which fails the target on any difference:
+
+- Every view has the ports of the netlist, with their directions.
+- Every pin of the LEF has exactly the layers and rectangles of the same pin in the PINS of the final DEF,
+  counted in the DEF's units with the LEF's origin and the DEF's pin orientations applied. The pin shapes in the
+  GDS top cell are exactly those of the LEF, each has an equal rectangle on the drawing datatype, and every pin
+  has a label that lies on one of its own shapes.
+- Each of the six models is present, is named for its mode and corner, and gives that corner's temperature and
+  voltage.
+- The shift models have setup and hold arcs at every ``scan_in`` bit and a clock-to-output arc at every
+  ``scan_out`` bit, from ``clk`` or ``axil_clk``, and every port of a shift model relates to the same clock pins
+  as in the functional model of its corner.
+
+``make handoff`` at commit d8fb926, on the layout and sign-off extraction of run r31, printed these lines of the
+check among the port counts of each view:
+
+.. code-block:: text
+
+   places    277 pins, 395 shapes (met2 145, met3 130, met5 120) in the LEF, the DEF's PINS and the GDS (277 labels): the same
+             shift at ss_100C_1v60: scan_in setup and hold from clk 15, axil_clk 1; scan_out clock-to-output from clk 15, axil_clk 1
+   VIEWS PASS
+
+The target then runs the check on bad copies, and fails unless the check exits with 1 and prints the first two
+of these lines. The copy of the LEF has the rectangle of ``scan_in[0]`` moved by one met2 track (0.46 µm), and
+the copy of the model folder lacks the shift model at tt_025C_1v80. On r31 it printed:
+
+.. code-block:: text
+
+   pin scan_in[0]: LEF shape met2 (726960 1579760 727100 1580250) is not in the DEF
+   Liberty: no shift model at tt_025C_1v80 (lumbini_sync_shift_tt_025C_1v80.lib)
+   VIEWS FAIL: 7 mismatches
+
+The check does not compare the values of the arcs with sign-off's timing. Paths through the SRAMs use their
+typical view at every corner. The GDS names VDD and VSS with one label each, so it shows which met5 pin shape
+belongs to which supply only through the DEF, which the LEF matches. Capture (``scan_en`` at 0 with
+``scan_mode`` at 1) has no model.
+
 Left to the chip
 ----------------
 
