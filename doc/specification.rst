@@ -470,11 +470,16 @@ and is built to the insertion delay of ``clk`` so that paths between the two nee
 Clock tree
 ~~~~~~~~~~
 
-Every register, clock gate and SRAM clock pin is the same number of cells from its clock pin, and the tree
-is built from the sinks up. A leaf driver takes at most 24 sinks and 0.10 pF, a driver above it at most 12
+Every register and clock gate is the same number of cells from its clock pin, and the tree is built from the
+sinks up. A leaf driver takes at most 24 sinks and 0.10 pF, a driver above it at most 12
 loads and the lightest load from 0.14 to 0.18 pF that keeps the tree at its fewest levels (0.16 pF in run
-r31), and a clock gate at most 0.04 pF. Each SRAM clock pin has a leaf driver of its own, and a
-gate counts as a level of the tree and stands beside what it drives. From the second level on, every driver,
+r31), and a clock gate at most 0.04 pF. A gate counts as a level of the tree and stands beside what it
+drives. Each SRAM clock pin hangs beside the leaf drivers from a driver of the second level, one cell nearer
+the clock pin than the registers. An SRAM pin is read at its late arrival, which the aging derate puts about
+0.4 ns after the midway at which the registers are read, and a leaf driver of its own added a 0.28 ns stage
+for one pin (run r34: latest SRAM pin 3.398 ns late; run r35 without the stage: 3.108 ns). The SRAM paths
+have the room: in run r34 every path into an SRAM kept 5.78 ns of setup and 0.39 ns of hold slack at ss, and
+every path out of one 1.54 ns of setup slack. From the second level on, every driver,
 under a gate or above the gates, moves toward the tree's centre as far as its load allows, and the load
 counts a route round a macro that lies across the way. Where the centre of the sinks lies on a macro (the
 reference table), the tree converges on the macro's side that leaves the shortest way on to the clock pin.

@@ -4,8 +4,11 @@
 Every sink reaches its clock pin through the same number of cells. Sinks are grouped by halving along the
 longer side of their box until each group fits a driver's fanout and load, a buffer goes to the middle of
 each group, and the buffers are grouped in turn. From the second level on, each buffer moves from the
-middle of its group toward the clock pin as far as its load allows, so that the tree ends at the pin. A clock gate counts as a node of the level that its own
-subtree gives it, and each SRAM clock pin gets a leaf buffer of its own.
+middle of its group toward the clock pin as far as its load allows, so that the tree ends at the pin. A clock
+gate counts as a node of the level that its own subtree gives it. An SRAM clock pin counts as a node of the
+first level and joins the leaf buffers under a driver of the second, because the sign-off reads it at its
+late arrival, about 0.4 ns after the midway at which the registers are read, and a leaf buffer of its own
+would add a 0.3 ns stage for one pin.
 """
 
 import argparse
@@ -31,8 +34,8 @@ def parse(path):
                 elif kind in ("sink", "gate", "macro"):
                     clock, group, pin, x, y, cap = fields[1:7]
                     tree = clocks.setdefault(clock, {"root": [], "gates": {}})
-                    node = {"pin": pin, "x": float(x), "y": float(y), "cap": float(cap), "depth": 0,
-                            "macro": kind == "macro"}
+                    node = {"pin": pin, "x": float(x), "y": float(y), "cap": float(cap),
+                            "depth": 1 if kind == "macro" else 0, "macro": kind == "macro"}
                     if kind == "gate":
                         node["gate"] = fields[7]
                         node["drive"] = float(fields[8])
@@ -215,9 +218,7 @@ class Planner:
                     return top, depth
             here = [node for node in nodes if node["depth"] == depth]
             later = [node for node in nodes if node["depth"] > depth]
-            groups = [[node] for node in here if node["macro"]]
-            groups += self.split([node for node in here if not node["macro"]], fanout, cap) if any(
-                not node["macro"] for node in here) else []
+            groups = self.split(here, fanout, cap) if here else []
             nodes = later + [self.buffer(clock, depth + 1, group, target, cap) for group in groups]
             depth += 1
 
