@@ -129,6 +129,34 @@ check-clock-tree:
 	  status=$$?; grep -E "clock slew|insertion|macro clock|clock tree:" $(BUILD)/checks/clock_tree_$${corner}_$$mode.log; \
 	  [ $$status -eq 0 ] || failed=1; done; done; [ -z "$$failed" ]
 
+# Wire parasitics of a routed layout against the flow's RC file, beside the spread of its fit on the layout it
+# was fitted to (RC_REFERENCE), at both corners; and the flow's estimate of clk at ss, on the final database
+# by placement and on the global-routed one by its routes, against the sign-off extraction. READ_RC_DIR must
+# name a folder of its own, since the layout's build folder may be another run's.
+.PHONY: read-rc
+READ_RC_DIR ?= $(BUILD)/rc
+RC_FILE ?= flow/set_rc.tcl
+RC_REFERENCE ?= r14
+RC_REFERENCE_DEF ?= build/$(RC_REFERENCE)/final/lumbini_sync.def
+RC_REFERENCE_SPEF ?= build/$(RC_REFERENCE)/handoff/spef/lumbini_sync_CORNER.spef
+CLOCK_ESTIMATE = env DB=$(1) SDC=constraints/lumbini_sync_func.sdc VIEWS_DIR=$(VIEWS) RC_FILE=$(RC_FILE) \
+  SLOW_LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib FAST_LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+  PARASITICS=$(2) OUT=$(READ_RC_DIR)/clock_$(3).txt $(PNR_RUN) flow/report_clock_estimate.tcl \
+  > $(READ_RC_DIR)/clock_$(3).log 2>&1 || { tail -20 $(READ_RC_DIR)/clock_$(3).log; exit 1; }
+read-rc:
+	@mkdir -p $(READ_RC_DIR)
+	$(call CLOCK_ESTIMATE,$(BUILD)/final/lumbini_sync.odb,placement,placement)
+	$(call CLOCK_ESTIMATE,$(BUILD)/route/global.odb,global_routing,global_routing)
+	$(call CLOCK_ESTIMATE,$(BUILD)/final/lumbini_sync.odb,$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef,extracted)
+	for pair in slow:ss_100C_1v60 fast:ff_n40C_1v95; do corner=$${pair%%:*}; extraction=$${pair#*:}; \
+	  clock=; if [ $$corner = slow ]; then for estimate in placement global_routing; do \
+	    clock="$$clock --clock $(READ_RC_DIR)/clock_$$estimate.txt $(READ_RC_DIR)/clock_extracted.txt"; done; fi; \
+	  python3 scripts/correlate_rc.py $(BUILD)/final/lumbini_sync.def $(SIGNOFF_OUT)/parasitics/$$extraction.spef \
+	    --rc $(RC_FILE) --corner $$corner --label $(notdir $(BUILD)) --reference $(RC_REFERENCE_DEF) \
+	    $(subst CORNER,$$extraction,$(RC_REFERENCE_SPEF)) --reference-label $(RC_REFERENCE) $$clock \
+	    --rst $(READ_RC_DIR)/layers_$$corner.rst > $(READ_RC_DIR)/read_rc_$$corner.txt || exit 1; \
+	  cat $(READ_RC_DIR)/read_rc_$$corner.txt; done
+
 # The long-life grade script in sessions that lack the SRAM Liberty, or set APPLY_CLOCK_TRUNK_RULE to 0, 1
 # or another value, on the placed layout: the first and the last must stop with the script's error, 0 must
 # leave the trunk rule out and 1 must apply it.

@@ -90,7 +90,9 @@ hand-off views and runs the project's own checks (scan shift, four-state start-u
 SRAM pins, floorplan), and fails if any of them failed. `make check-grade` (in CI) shows the grade script
 stopping without the SRAM views and on a bad `APPLY_CLOCK_TRUNK_RULE`. The flow's wire parasitics, `flow/set_rc.tcl`, are generated
 by `scripts/correlate_rc.py` from a routed DEF and the sign-off extraction of the same layout, once for the
-slow corner and once with `--append` for the fast (the file's header names the run). Single steps are `make synth`, `make place`,
+slow corner and once with `--append` for the fast (the file's header names the run). `make read-rc BUILD=build/NAME
+READ_RC_DIR=DIR` reads another routed layout against that file at both corners, beside the spread of the fit on
+the layout it came from (`RC_REFERENCE`, r14), with the flow's estimate of `clk` against the sign-off extraction. Single steps are `make synth`, `make place`,
 `make final`, `make equiv`, `make early`, `make check-*`, `make scan-shift`, `make four-state`,
 `make handoff`, `make pin-table` and `make picture`. `FFT_LEN=64 make synth` synthesizes another length into
 a folder of its own. `BUILD=build/NAME` keeps a run in a folder of its own, and the layout flow redoes a stage
