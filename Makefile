@@ -139,6 +139,7 @@ RC_FILE ?= flow/set_rc.tcl
 RC_REFERENCE ?= r14
 RC_REFERENCE_DEF ?= build/$(RC_REFERENCE)/final/lumbini_sync.def
 RC_REFERENCE_SPEF ?= build/$(RC_REFERENCE)/handoff/spef/lumbini_sync_CORNER.spef
+RC_EXTRACTION ?= $(SIGNOFF_OUT)/parasitics/CORNER.spef
 CLOCK_ESTIMATE = env DB=$(1) SDC=constraints/lumbini_sync_func.sdc VIEWS_DIR=$(VIEWS) RC_FILE=$(RC_FILE) \
   SLOW_LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib FAST_LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
   PARASITICS=$(2) OUT=$(READ_RC_DIR)/clock_$(3).txt $(PNR_RUN) flow/report_clock_estimate.tcl \
@@ -147,11 +148,11 @@ read-rc:
 	@mkdir -p $(READ_RC_DIR)
 	$(call CLOCK_ESTIMATE,$(BUILD)/final/lumbini_sync.odb,placement,placement)
 	$(call CLOCK_ESTIMATE,$(BUILD)/route/global.odb,global_routing,global_routing)
-	$(call CLOCK_ESTIMATE,$(BUILD)/final/lumbini_sync.odb,$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef,extracted)
+	$(call CLOCK_ESTIMATE,$(BUILD)/final/lumbini_sync.odb,$(subst CORNER,ss_100C_1v60,$(RC_EXTRACTION)),extracted)
 	for pair in slow:ss_100C_1v60 fast:ff_n40C_1v95; do corner=$${pair%%:*}; extraction=$${pair#*:}; \
 	  clock=; if [ $$corner = slow ]; then for estimate in placement global_routing; do \
 	    clock="$$clock --clock $(READ_RC_DIR)/clock_$$estimate.txt $(READ_RC_DIR)/clock_extracted.txt"; done; fi; \
-	  python3 scripts/correlate_rc.py $(BUILD)/final/lumbini_sync.def $(SIGNOFF_OUT)/parasitics/$$extraction.spef \
+	  python3 scripts/correlate_rc.py $(BUILD)/final/lumbini_sync.def $(subst CORNER,$$extraction,$(RC_EXTRACTION)) \
 	    --rc $(RC_FILE) --corner $$corner --label $(notdir $(BUILD)) --reference $(RC_REFERENCE_DEF) \
 	    $(subst CORNER,$$extraction,$(RC_REFERENCE_SPEF)) --reference-label $(RC_REFERENCE) $$clock \
 	    --rst $(READ_RC_DIR)/layers_$$corner.rst > $(READ_RC_DIR)/read_rc_$$corner.txt || exit 1; \
