@@ -43,5 +43,9 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(SLEW_MARGIN)
 detailed_placement
-global_route -end_incremental
+
+# No repair follows this route, so its new nets get one pass against congestion. The full set of passes
+# reroutes nets that were repaired already: in r32 it sent five nets of about 440 um the long way round the
+# reference table, and net1370 went from 0.15 pF to 0.47 pF, 2.04 ns at sign-off.
+global_route -end_incremental -congestion_iterations 1
 check_antennas
