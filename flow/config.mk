@@ -91,10 +91,11 @@ export CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clk
 export HOLD_SLACK_MARGIN = 0.15
 # Setup and slew keep a margin for what the sign-off extraction adds to the router's estimates: r14 met setup
 # in the flow and missed it by 0.27 ns at sign-off, and three data pins reached 0.83 ns against 0.75 ns.
-# In r31 the extracted slew reached 1.31 times the global route's estimate on pins above 0.5 ns, so 30% keeps
-# a pin that repair leaves at 0.525 ns near 0.69 ns at sign-off.
 export SETUP_SLACK_MARGIN = 0.1
-export SLEW_MARGIN = 30
+export SLEW_MARGIN = 20
+# The last slew repair, on the global routes, keeps 30%: in r31 the extracted slew reached 1.31 times their
+# estimate on pins above 0.5 ns, so a pin left at 0.525 ns ends near 0.69 ns at sign-off.
+export ROUTE_SLEW_MARGIN = 30
 export MAX_WIRE_LENGTH = 500
 
 # global and detailed routing

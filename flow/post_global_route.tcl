@@ -41,7 +41,7 @@ repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 # slew is repaired once more on the routes that it leaves.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
 detailed_placement
 
 # No repair follows this route, so its new nets get one pass against congestion. The full set of passes
