@@ -48,4 +48,8 @@ detailed_placement
 # reroutes nets that were repaired already: in r32 it sent five nets of about 440 um the long way round the
 # reference table, and net1370 went from 0.15 pF to 0.47 pF, 2.04 ns at sign-off.
 global_route -end_incremental -congestion_iterations 1
+
+# slew on the routes that the detailed router follows, for the log; sign-off judges it on the extraction
+estimate_parasitics -global_routing
+report_check_types -max_slew -violators -digits 3
 check_antennas
