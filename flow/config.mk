@@ -114,6 +114,11 @@ export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export PORT_HOLD_CELL = sky130_fd_sc_hd__dlygate4sd3_1
 export OR_SEED = 7
+# slew repair on the extraction of the detailed routes, whose estimate read 0.90 ns where sign-off read
+# 0.85 ns in r36, and 1.78 ns against 2.04 ns in r32
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
+export ROUTED_SLEW_MARGIN = 15
+export ROUTED_RCX_RULES = $(RCX_RULES)
 
 # fill cells go in after detailed routing; metal density fill is left out
 export USE_FILL = 0

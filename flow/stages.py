@@ -34,7 +34,7 @@ STAGES = [
      ["flow/clock_tree.tcl", "flow/clock_tree_plan.py", "flow/post_cts.tcl"]),
     ("global_route", ["5_1_grt.odb", "5_1_grt.sdc", "route.guide"],
      ["flow/global_route.tcl", "flow/post_global_route.tcl", "tools/clock_trunk_layers.tcl"]),
-    ("route", ["5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"], []),
+    ("route", ["5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"], ["flow/post_detail_route.tcl"]),
     ("finish", ["6_1_fill.odb", "6_1_fill.sdc", "6_1_merged.gds", "6_final.odb", "6_final.sdc", "6_final.gds",
                 "6_final.def", "6_final.v", "6_final.spef"], []),
 ]
