@@ -309,7 +309,10 @@ def check_scan(report, design, directions):
             net = pin_net.get((inst, "CLK")) or pin_net.get((inst, "A"))
         return None
 
-    scan_flops = {name for name, item in components.items() if "SCD" in directions.get(item[0], {})}
+    # spare flip-flops stay off the chains, tied low (specification, Spare cells)
+    scan_cells = {name for name, item in components.items() if "SCD" in directions.get(item[0], {})}
+    spare_flops = {name for name in scan_cells if re.fullmatch(r"spare_\d+_dff\d", name)}
+    scan_flops = scan_cells - spare_flops
 
     def single_input(component):
         pins = directions.get(components[component][0], {})
@@ -354,6 +357,14 @@ def check_scan(report, design, directions):
                  f"lengths {[len(members) for members, ended in chains]}")
     report.check("scan coverage", chained == scan_flops,
                  f"{len(scan_flops - chained)} of {len(scan_flops)} scan flip-flops on no chain")
+    linked = []
+    for spare in sorted(spare_flops):
+        shift_in = nets.get(pin_net.get((spare, "SCD")), [])
+        if pin_net.get((spare, "Q")) is not None or any(
+                member == "PIN" or (member in scan_cells and pin == "Q") for member, pin in shift_in):
+            linked.append(spare)
+    report.check("spare flip-flops off the chains", spare_flops and not linked,
+                 f"{len(spare_flops)} spare flip-flops, {len(linked)} linked to a chain {linked[:3]}")
 
     mixed, domains = [], []
     for index, (members, ended) in enumerate(chains):
