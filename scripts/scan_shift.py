@@ -99,7 +99,13 @@ def trace(ports, instances, directions, report):
             elif way == "OUTPUT":
                 driven_by[net] = (name, pin)
     pins_of = {name: pins for master, name, pins in instances}
-    scan_flops = {name for master, name, pins in instances if "SCD" in directions.get(master, {})}
+    scan_cells = {name for master, name, pins in instances if "SCD" in directions.get(master, {})}
+    # spare flip-flops stay off the chains, tied low (specification, Spare cells)
+    spares = {name for name in scan_cells if re.fullmatch(r"spare_\d+_dff\d", name)}
+    scan_flops = scan_cells - spares
+    report.check("spare flip-flops out of the chains", all(pins_of[name].get("Q") is None for name in spares),
+                 f"{len(spares)} spare flip-flops, {sum(pins_of[name].get('Q') is not None for name in spares)} "
+                 f"with a Q net")
     falling = sorted(name for name in scan_flops if "CLK_N" in directions[masters[name]])
     report.check("rising-edge scan flip-flops", not falling,
                  f"{len(falling)} falling-edge scan flip-flops, which this bench does not time {falling[:3]}")
