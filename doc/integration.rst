@@ -8,9 +8,9 @@ core clock, core reset and scan ports from the north. Its supplies are met5 stra
 These notes give what the chip must provide and what it can rely on. The behaviour at the ports is specified in the interface document
 (lumbini_sync interface), and the design in the specification (lumbini_sync specification).
 
-Figures are from run r31, whose layout the flow of commit ca2fe3b makes and whose whole sign-off ran at the
-same commit (runs record "r18 to r32: SRAM address pre-drivers, light clock gates, fitted wire parasitics and
-a second placement"), and from the project's checks on the same layout.
+Figures are from run r38, whose layout the flow of commit dc9abd8 makes and whose whole sign-off ran on the
+same flow (runs record "r34 to r39: spare-cell fabric, SRAM clock pins, routed slew repair and release 1.2"),
+and from the project's checks on the same layout.
 
 Clocks
 ------
@@ -35,20 +35,21 @@ of ``clk``.
 The ``clk`` tree is built to a mean insertion delay of 3.0 ns at ss_100C_1v60 within ±0.25 ns, and to at most
 3.5 ns at any register or macro clock pin (specification, Clock and power). The neighbours on the stream ports
 must be built to the same mean within the same tolerance at each corner, because the port budgets below
-assume that the clocks of two neighbours differ by at most 0.5 ns. Run r31 gives, midway between early and
-late delay on the sign-off extraction:
+assume that the clocks of two neighbours differ by at most 0.5 ns. Run r38 gives, on the sign-off extraction,
+the registers' arrivals midway between early and late delay and the SRAM clock pins' late arrival:
 
 ============== =========== ======================== ==================== ===================== ============
 corner         ``clk``     spread at the registers  latest macro clock   ``axil_clk`` mean     clock slew
                mean                                 pin (late)                                 (worst pin)
 ============== =========== ======================== ==================== ===================== ============
-ss_100C_1v60   3.001 ns    2.616 to 3.335 ns        3.343 ns             2.949 ns              0.313 ns
-tt_025C_1v80   1.683 ns    1.483 to 1.851 ns        1.881 ns             1.767 ns              0.196 ns
-ff_n40C_1v95   1.132 ns    1.004 to 1.234 ns        1.261 ns             1.280 ns              0.143 ns
+ss_100C_1v60   3.014 ns    2.634 to 3.319 ns        3.089 ns             2.929 ns              0.341 ns
+tt_025C_1v80   1.685 ns    1.460 to 1.871 ns        1.746 ns             1.756 ns              0.214 ns
+ff_n40C_1v95   1.130 ns    0.977 to 1.254 ns        1.172 ns             1.274 ns              0.151 ns
 ============== =========== ======================== ==================== ===================== ============
 
-Registers behind a clock gate arrive as early as the others on average (2.989 ns against 2.997 ns at ss),
-since a gate drives no more than 0.04 pF. In shift mode the test clock reaches the same pins through the same trees.
+The SRAM clock pins hang one level nearer the clock pin than the registers, so their late arrival lies near
+the registers' midway figures. Registers behind a clock gate arrive as early as the others on average (run
+r31: 2.989 ns against 2.997 ns at ss), since a gate drives no more than 0.04 pF. In shift mode the test clock reaches the same pins through the same trees.
 
 Resets
 ------
@@ -108,7 +109,7 @@ Pins
 
 The pin order document (lumbini_sync pin order) lists every pin with its edge, its order along the edge, its
 offset from the die's lower-left corner, its layer and its size, and the runs of each bus. It is generated
-from the routed layout of run r31. Pins on the west and east edges are met3 shapes of 0.80 × 0.30 µm, and those
+from the routed layout of run r38. Pins on the west and east edges are met3 shapes of 0.80 × 0.30 µm, and those
 on the north and south edges are met2 shapes of 0.14 × 0.49 µm. Pins lie only at the mouths of the channels
 between the macros, never behind a macro.
 
@@ -160,9 +161,9 @@ reaches those ends. The lowest VDD strap (y 11.90 µm) ends at x 2,350.02 µm in
 strap (y 1,552.10 µm) begins at x 27.95 µm in the west. Both are cut at the mouths of the two vertical channels,
 so their middle pieces are fed only through the met4 straps.
 
-The static IR drop in run r31 is 0.38% (6.9 mV) per rail against the specification's 2%, with ideal supplies
+The static IR drop in run r38 is 0.39% (7.0 mV) per rail against the specification's 2%, with ideal supplies
 at one strap width inside each end of every strap. It is an estimate: every SRAM is taken as active with 8 mW
-added to its Liberty power, and the SRAM model is typical only. The power in the same run is 150.8 mW, an
+added to its Liberty power, and the SRAM model is typical only. The power in the same run is 151.7 mW, an
 estimate on the same grounds. The drop of the chip's grid up to the strap ends adds to the block's own.
 
 Scan
@@ -172,12 +173,12 @@ The block has full scan in 16 chains of multiplexed scan flip-flops. Chains neve
 to 14 hold the ``clk`` registers and chain 15 the ``axil_clk`` registers. The ``clk`` registers are cut into 15
 vertical strips of equal count from west to east, and each chain runs down the west half of its strip and back
 up the east half, so that it starts and ends near the north edge. No chain ends on the first stage of a
-synchronizer, and a falling-edge register, if any, leads its chain (r31 has none). The chains have no lock-up
-latches. The project's scan shift check on the layout of run r31 traced these lengths in the final netlist and
-shifted a pattern through all 16 chains:
+synchronizer, and a falling-edge register, if any, leads its chain (r38 has none). The chains have no lock-up
+latches, and the spare flip-flops are on none. The project's scan shift check on the layout of run r38 traced
+these lengths in the final netlist and shifted a pattern through all 16 chains:
 
 ============================= =============== ================================
-chains                        clock           flip-flops each (r31)
+chains                        clock           flip-flops each (r38)
 ============================= =============== ================================
 0 and 7                       ``clk``         632
 1 to 6, 8 to 14               ``clk``         633
@@ -208,9 +209,37 @@ SRAM address pins
 The SRAM views allow 0.04 ns of transition at the address and mask pins, and sign-off holds the block to it.
 Each of the 88 driven address pins has its own clkinv_16 at the free site nearest the pin, with two inverters
 ahead of it (clkinv_8, then clkinv_16) and the address register beside them; all are fixed and kept from
-resizing. The mask pins and the unused port 1 address pins of the ring banks are tied. In run r31 the worst
-pin reads 0.0378 ns at ss on the sign-off extraction. A chip flow that re-times the block flat keeps these
+resizing. The mask pins and the unused port 1 address pins of the ring banks are tied. In run r38 the worst
+pin reads 0.0373 ns at ss on the sign-off extraction. A chip flow that re-times the block flat keeps these
 cells as they are.
+
+Spare cells
+-----------
+
+The layout carries 72 clusters of spare cells for a functional fix in metal and vias only, so that the base
+layers of this release can be kept (specification, Spare cells). Each cluster holds an inv_2, inv_4, buf_2,
+buf_4, nand2_2, nor2_2, and2_2, or2_2, xor2_2, mux2_2, a21oi_2, o21ai_2 and two sdfrtp_1, with one conb_1
+whose ``LO`` holds every spare input low. Every logic cell has a cluster within 200 µm (Manhattan, centre to
+centre) that holds every spare type. ``doc/spare_cells.rst`` lists every spare with its cell, cluster, place and
+tie net, generated from the final layout by ``make spare-table``.
+
+A fix starts from this release's routed database and keeps every cell where it is, fill cells included:
+
+#. Choose the spares from the table, in the cluster nearest the logic that changes.
+#. Disconnect each used input from the cluster's tie net ``spare_NN_low`` and connect it and the output to the
+   logic. Inputs that the fix does not use stay on the tie net.
+#. A spare flip-flop takes ``CLK`` from the leaf clock net of a nearby register of its domain, ``RESET_B`` from
+   the same reset as that register, and ``D`` and ``Q`` from the logic. ``SCE`` and ``SCD`` stay low, so the
+   flip-flop stays out of the chains, unless the fix also rewires a chain and the chain lengths in the Scan
+   section change with it.
+#. Reroute only the nets whose pins changed, from the existing routes, and check the other wires are kept.
+#. Sign off with the sign-off command's check of frozen layers against this release's final database
+   (``base_layers``, ``pins`` and ``outline``), and with the functional checks against the fixed RTL.
+
+The spares are of drive strength 2, enough for a net of 200 µm to the cluster and back at 75 MHz. The spare
+gates and ties are marked so that no step of the layout flow changes them. The flip-flops are not marked,
+because the clock tree builder stops on a flip-flop that it may not change, but no step of the flow resizes or
+removes them, and ``make check-spares`` shows every one in place on the final layout.
 
 Long-life grade script
 ----------------------
@@ -244,8 +273,9 @@ every clock net above the leaf level. It finds those nets from each clock's sour
 inverters, delay cells and clock gates, entered at their clock input. A net with any other load is a leaf and
 keeps the default rule. It reports the number of nets that it ruled. The layout flow also gives every ruled
 net the layer range met3 to met4 by name before global routing, because the router keeps the clock layer
-range only for nets that reach no register or clock gate. In run r31 none of the 162 trunk nets is off the
-rule or off met3 and met4.
+range only for nets that reach no register or clock gate. In run r38 none of the 183 trunk nets is off the
+rule or off met3 and met4, and the script rules the same 183 nets on the final database (``make check-grade``).
+Antenna diodes on a trunk net count as no load.
 
 Hand-off views
 --------------
@@ -295,16 +325,17 @@ carry setup and hold arcs at every ``scan_in`` bit and clock-to-output arcs at e
 carry the arcs of the data ports, because the model keeps the arcs of both inputs of a scan flip-flop whatever
 ``scan_en`` selects. An arc that a mode does not use, such as ``scan_in`` in functional operation or a data
 input in shift, is timed at the chip only where the chip's constraints of that mode give the port a budget. The
-layout tool's timer read these worst slacks in the model sessions, on r31's extraction and with the constraints
-that the models are written from:
+layout tool's timer read these worst slacks in the model sessions, on r38's extraction and with the constraints
+that the models are written from, which leave out the driving cells at the inputs. They are not sign-off
+figures: sign-off reads the functional setup slack at ss on the same extraction as +0.419 ns.
 
 ============== ================== ==================
 corner         functional         shift
                setup / hold (ns)  setup / hold (ns)
 ============== ================== ==================
-ss_100C_1v60   +0.470 / +0.428    +16.523 / +0.422
-tt_025C_1v80   +1.600 / +0.200    +17.759 / +0.197
-ff_n40C_1v95   +2.056 / +0.098    +18.285 / +0.098
+ss_100C_1v60   +0.181 / +0.496    +15.667 / +0.510
+tt_025C_1v80   +1.463 / +0.195    +17.302 / +0.195
+ff_n40C_1v95   +2.030 / +0.086    +17.993 / +0.094
 ============== ================== ==================
 
 View check
@@ -323,7 +354,7 @@ View check
   ``scan_out`` bit, from ``clk`` or ``axil_clk``, and every port of a shift model relates to the same clock pins
   as in the functional model of its corner.
 
-``make handoff`` at commit d8fb926, on the layout and sign-off extraction of run r31, printed these lines of the
+``make handoff`` in the ``make signoff`` of run r38, on its layout and sign-off extraction, printed these lines of the
 check among the port counts of each view:
 
 .. code-block:: text
@@ -334,7 +365,7 @@ check among the port counts of each view:
 
 The target then runs the check on bad copies, and fails unless the check exits with 1 and prints the first two
 of these lines. The copy of the LEF has the rectangle of ``scan_in[0]`` moved by one met2 track (0.46 µm), and
-the copy of the model folder lacks the shift model at tt_025C_1v80. On r31 it printed:
+the copy of the model folder lacks the shift model at tt_025C_1v80. On r38 it printed:
 
 .. code-block:: text
 
@@ -351,7 +382,7 @@ Left to the chip
 ----------------
 
 - Metal density fill is not done at the block level. The layout has filler cells but no metal fill, and the
-  sign-off DRC of run r31 did not check density. The chip must fill the block's area and check density over
+  sign-off DRC of run r38 did not check density. The chip must fill the block's area and check density over
   it.
 - The ``axil_clk`` divider, with the phase given under Clocks, and both resets with their minimum lengths.
 - ``scan_en`` and ``scan_mode`` held at 0 in functional operation, the test clock on both clock pins in shift,

@@ -1,6 +1,38 @@
 lumbini_sync release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 puts a spare-cell fabric into the base layout for later fixes in metal only, adds timing models
+of scan shift to the hand-off, checks the places of the hand-off pins, and closes the weaknesses that release
+1.1 listed. The RTL is unchanged (frozen at commit 7464120), as are the synthesized netlist and the outline.
+Its figures come from run r38, whose layout the flow of commit dc9abd8 makes (runs record "r34 to r39:
+spare-cell fabric, SRAM clock pins, routed slew repair and release 1.2").
+
+What changed:
+
+- 72 spare clusters, each with an inv_2, inv_4, buf_2, buf_4, nand2_2, nor2_2, and2_2, or2_2, xor2_2, mux2_2,
+  a21oi_2, o21ai_2 and two sdfrtp_1 on one tie cell: 1,008 spares (144 flip-flops), 2.5% of the logic cells
+  of synthesis, fixed before the first global placement. Every logic cell has a cluster with every spare type
+  within 200 µm (190.9 µm farthest in r38), which ``make check-spares`` measures. ``doc/spare_cells.rst`` lists
+  every spare, and the integration notes say how a fix uses them.
+- SRAM clock pins hang from the second level of the ``clk`` tree, beside the leaf drivers, because sign-off
+  reads them at late arrival. The latest SRAM clock pin is 3.089 ns at ss (3.343 ns in 1.1, and 3.398 ns on
+  the first layout with the spares).
+- The last global route makes one pass against congestion and the last repair on it keeps 30% of slew margin,
+  and after detailed routing the flow repairs slew on its own extraction and routes only the changed nets
+  again. The denser placement that failed in 1.1 (2.04 ns on a rerouted repair net, r32) passes with the
+  fabric (r39), and so does the release layout, which without the routed repair had five pins over the limit
+  (r36).
+- The hand-off has shift-mode timing models at ss, tt and ff beside the functional ones, named by mode and
+  corner, and the view check compares every LEF pin's layers and rectangles with the DEF and the GDS.
+- ``make check-grade`` runs on the final database and requires the grade script to rule as many nets as the
+  trunk check finds, and more than none; the script passes over antenna diodes, which had made the port net
+  of ``axil_clk`` a leaf.
+- ``make read-rc`` reads the flow's wire values on any routed layout. On r31 and r38, which they were not
+  fitted to, they stay within the fit's spread but for met2 resistance on r38 (+0.17%), and were not refitted.
+
 Release 1.1
 -----------
 

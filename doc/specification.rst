@@ -355,6 +355,10 @@ running-maximum update loops on itself          metric and threshold product reg
                                                 loop is one 18-bit compare and select
 twiddle and spectral multipliers                each complex multiply split over two pipeline stages
 estimates leave from the east edge              the estimator's output registers placed near the east edge
+nets detoured round the channel crossings       the last global route makes one pass against congestion, the
+after the last repair                           last repair on it keeps 30% of slew margin, and after
+                                                detailed routing the flow repairs slew on its own extraction
+                                                with 15% of margin and routes only the changed nets again
 =============================================== =============================================================
 
 Constraints
@@ -472,8 +476,8 @@ Clock tree
 
 Every register and clock gate is the same number of cells from its clock pin, and the tree is built from the
 sinks up. A leaf driver takes at most 24 sinks and 0.10 pF, a driver above it at most 12
-loads and the lightest load from 0.14 to 0.18 pF that keeps the tree at its fewest levels (0.16 pF in run
-r31), and a clock gate at most 0.04 pF. A gate counts as a level of the tree and stands beside what it
+loads and the lightest load from 0.14 to 0.18 pF that keeps the tree at its fewest levels (0.15 pF in run
+r38), and a clock gate at most 0.04 pF. A gate counts as a level of the tree and stands beside what it
 drives. Each SRAM clock pin hangs beside the leaf drivers from a driver of the second level, one cell nearer
 the clock pin than the registers. An SRAM pin is read at its late arrival, which the aging derate puts about
 0.4 ns after the midway at which the registers are read, and a leaf driver of its own added a 0.28 ns stage
@@ -492,21 +496,25 @@ does. At 0.08 pF a gate took 0.62
 ns and its 0.39 ns edge slowed the next buffer by up to 0.15 ns, so registers behind a gate came 0.2 ns later
 on average. The clock port adds about 0.08 ns.
 
-================================ ============ ===================================================
-level                            count        reason
-================================ ============ ===================================================
-leaf                             about 500    9,513 ``clk`` sinks, at most 24 and 0.10 pF each
-two cluster levels               about 90, 21 12 loads and 0.16 pF each, 26 gates among them
-three trunk levels               10, 4, 1     toward the centre, as far as 0.16 pF reaches
-root                             1            from the pin to the trunk, about 900 µm
-================================ ============ ===================================================
+================================ ============== ===================================================
+level                            count          reason
+================================ ============== ===================================================
+leaf                             about 500      9,513 ``clk`` sinks, at most 24 and 0.10 pF each
+two cluster levels               about 110, 31  12 loads and 0.15 pF each, 26 gates and 10 SRAM clock
+                                                pins among them
+three trunk levels               11, 5, 1       toward the centre, as far as 0.15 pF reaches
+root                             1              from the pin to the trunk, about 900 µm
+================================ ============== ===================================================
 
-Seven levels at about 0.41 ns give the 3.0 ns mean (run r31: 508, 92, 21, 10, 4 and 1 buffers, and the root).
+Seven levels at about 0.41 ns give the 3.0 ns mean (run r38: 505, 110, 31, 11, 5 and 1 buffers, and the
+root).
 A clkbuf_16 from a 0.26 ns edge takes 0.489 ns into 0.18 pF and 0.467 ns into 0.16 pF, with edges of 0.29 and
 0.25 ns, so the lightest load that keeps seven levels also makes the latest registers earliest. The layout flow estimates wires with resistance and
 capacitance per layer fitted to the sign-off extraction of a routed layout, one set for the slow corner and
 one for the fast; on run r14's placement its estimate of the tree read 0.055 ns below the sign-off extraction
-on average, and 0.15 ns below at the latest registers. The flow pads ``clk`` with delay stages toward 3.0 ns,
+on average, and 0.15 ns below at the latest registers. On the later layouts r31 and r38, which the values were
+not fitted to, it read 0.085 and 0.082 ns below on average, and the per-layer values of those layouts stay
+within the spread of the fit but for met2 resistance on r38 (+0.17%). The flow pads ``clk`` with delay stages toward 3.0 ns,
 never past it.
 
 The insertion delay of ``clk`` at every register and macro clock pin is at most 3.5 ns at ss, with clock

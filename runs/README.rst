@@ -369,3 +369,103 @@ says otherwise. Records of the runs that decided something are beside this table
      - as r31 (the same final DEF, SHA-256 20bada7d…)
      - SIGNOFF PASS, 30 checks with record; views and every own check pass; make signoff exits 0;
        21 minutes at 8 threads
+   * - r34
+     - dd90adf's spare fabric with the grade script of 7958a82 (no commit held exactly these inputs)
+     - GDS; slack, electrical
+     - +0.452 (ss, extracted)
+     - 0
+     - +0.100 (ff)
+     - see the record
+     - 0
+     - see the record
+     - 72 spare clusters, 1,008 spares, farthest cell 190.9 µm; SRAM clock pin 3.398 ns late, over the 3.35 ns aim (``r34_r39_release_1_2.rst``)
+   * - r35
+     - 8c7db5d
+     - GDS; slack, electrical
+     - +0.404 (ss, extracted)
+     - 0
+     - +0.112 (ff)
+     - see the record
+     - 0
+     - see the record
+     - SRAM clock pins from the second level: 3.108 ns; clk 3.029 ns mean, most 3.303; electrical fails: 5 pins, 0.767 ns on a net routed 746 µm
+   * - sn1
+     - c59599a, PLACE_DENSITY 0.60, no spares, 4 threads
+     - GDS; slack, electrical
+     - +0.476 (ss, extracted)
+     - 0
+     - +0.100 (ff)
+     - -
+     - 0
+     - -
+     - one congestion pass on the last route: r32's placement passes electrical (0.692 ns worst)
+   * - sn2
+     - c59599a, no spares, 4 threads
+     - GDS; slack, electrical
+     - +0.611 (ss, extracted)
+     - 0
+     - +0.106 (ff)
+     - -
+     - 0
+     - -
+     - electrical fails: 4 pins, 0.759 ns (detailed route 33 µm longer than r31)
+   * - sn5
+     - 68f0ec9, no spares, 4 threads
+     - GDS; slack, electrical
+     - +0.362 (ss, extracted)
+     - 0
+     - +0.090 (ff)
+     - -
+     - 0
+     - -
+     - 30% slew margin on the last repair: passes, 0.644 ns worst
+   * - sn6
+     - 68f0ec9, PLACE_DENSITY 0.60, no spares, 4 threads
+     - GDS; slack, electrical
+     - +0.503 (ss, extracted)
+     - 0
+     - +0.107 (ff)
+     - -
+     - 0
+     - -
+     - passes, 0.613 ns worst; net1370 routed 706 µm, 0.503 ns
+   * - r36
+     - a0612bb
+     - GDS; slack, electrical
+     - +0.421 (ss, extracted)
+     - 0
+     - +0.091 (ff)
+     - see the record
+     - 0
+     - see the record
+     - with the spares still 5 pins over, 0.852 ns: detours by the detailed router after the last repair
+   * - r37
+     - a0612bb, PLACE_DENSITY 0.60, 4 threads
+     - GDS; slack, electrical; whole sign-off
+     - +0.437 (ss, extracted)
+     - 0
+     - +0.061 (ff)
+     - see the record
+     - 0
+     - 637,780 µm²
+     - passes electrical; whole sign-off 29 passed, record of figures failed (wire length)
+   * - r38
+     - dc9abd8
+     - GDS, whole sign-off with --record, make signoff
+     - +0.419 (ss, extracted)
+     - 0
+     - +0.094 (ff)
+     - see the record
+     - 0
+     - 650,747 µm²
+     - release 1.2 layout: routed slew repair (9 pins found, 11 buffers); SIGNOFF PASS 29 passed; clk 3.014 ns mean, registers to 3.319, SRAM clock pins 3.089; farthest cell 190.9 µm
+   * - r39
+     - dc9abd8, PLACE_DENSITY 0.60, 4 threads
+     - GDS; slack, electrical
+     - +0.437 (ss, extracted)
+     - 0
+     - +0.061 (ff)
+     - see the record
+     - 0
+     - see the record
+     - another placement with the fabric passes electrical; clk 2.994 ns mean, most 3.202, SRAM pins 3.007
