@@ -33,6 +33,23 @@ What changed:
 - ``make read-rc`` reads the flow's wire values on any routed layout. On r31 and r38, which they were not
   fitted to, they stay within the fit's spread but for met2 resistance on r38 (+0.17%), and were not refitted.
 
+The spares and the routed repair add 20,550 µm² of cell area (650,747 µm² against 630,197 µm² in 1.1), of
+which the spares and their ties take 11,531 µm². Power at tt is 151.7 mW (150.8 mW in 1.1), and leakage
+0.1516 mW in both, since the spares leak 5.3 nW at tt (7.2 µW at ss_100C_1v60). The cells take 55.1% of the
+core less the macros (53.4% in 1.1), and the utilization after the scan swap is 45.3%, as before.
+
+Status
+~~~~~~
+
+``make signoff`` from a clean checkout of the release commit fe2fbb8 (run r40) rebuilds r38's layout exactly
+(the same DEF) and gives ``SIGNOFF PASS lumbini_sync: 29 passed``, with the record of figures passing, the
+hand-off views (VIEWS PASS) and every project check, so ``make signoff`` exits 0 and the block is signed off.
+
+Still listed: the latest ``clk`` register is 31 ps under the release's 3.35 ns aim; the routed slew repair
+trusts the flow's own extraction within a 15% margin; the wire values were read on r38 and not refitted; the
+shift models carry the data ports' arcs too, and capture mode has no model; metal density fill is not done at
+the block level. The fabric has not yet served a fix.
+
 Release 1.1
 -----------
 

@@ -725,4 +725,7 @@ run                          cases and purpose
 
 A unit bench holds each form of ``ls_fft`` to the model at N = 32, 64 and 128. The project's own checks
 shift a pattern through every scan chain of the placed netlist, run a four-state start-up of the RTL, and
-hold the placed design to the floorplan and scan targets and to its constraints.
+hold the placed design to the floorplan and scan targets and to its constraints. On the routed layout they
+measure the clock tree, the clock trunks, the SRAM address pins, the grade script's trunk nets and the spare
+clusters (every logic cell within 200 µm of a full cluster), and check the hand-off views against the
+layout.

@@ -469,3 +469,13 @@ says otherwise. Records of the runs that decided something are beside this table
      - 0
      - see the record
      - another placement with the fabric passes electrical; clk 2.994 ns mean, most 3.202, SRAM pins 3.007
+   * - r40
+     - fe2fbb8, clean checkout (release 1.2)
+     - make signoff from synthesis: GDS, whole sign-off, hand-off views, own checks
+     - +0.419 (ss, extracted)
+     - 0
+     - +0.094 (ff)
+     - as r38
+     - 0
+     - as r38 (the same final DEF, SHA-256 6858797f…)
+     - SIGNOFF PASS, 29 checks with record (lock not applicable outside the project's place); views and every own check pass; make signoff exits 0; 28 minutes at 8 threads

@@ -235,6 +235,14 @@ early, 3.561 ns late). Its late stages from the layout tool's timer on the sign-
 The level-3 driver takes the most (0.547 ns late), behind a level-4 driver that carries one load over 0.178 pF
 of wire. The latest SRAM clock pin is ``u_ring.u_bank[4].u_sram.u_macro/clk0`` at 3.089 ns late.
 
+Clean checkout of the release (r40)
+-----------------------------------
+
+``make signoff`` in a clean clone of fe2fbb8, with its own empty build folder, from synthesis at 8 threads:
+the final DEF equals r38's (SHA-256 6858797f...), ``SIGNOFF PASS lumbini_sync: 29 passed; not applicable:
+lock, frozen, rebuilt, levels, faults`` with the record of figures passing 18 of 18 (the lock check compares
+only in the project's own place), VIEWS PASS, every own check passing, exit 0, in 28 minutes.
+
 Still open
 ----------
 

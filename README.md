@@ -15,7 +15,8 @@ the centre, and the logic and its routes in the channels. The routed clock nets 
 `doc/images/clock.png`, and the 72 spare-cell clusters in `doc/images/spares.png`.
 
 The sign-off command passes on r38 (`SIGNOFF PASS lumbini_sync: 29 passed`), and `make signoff` passes:
-the hand-off views and every project check pass on the same layout, so the block is signed off.
+the hand-off views and every project check pass on the same layout, so the block is signed off. From a clean
+checkout of the release commit fe2fbb8, `make signoff` rebuilt the same layout and passed again (run r40).
 
 ## Targets and results
 
