@@ -301,14 +301,19 @@ two clocks.
 
 Each domain has its own active-low reset, whose assertion and release both pass through a two-stage
 ``ls_reset_sync`` on the domain's own clock, so that every register that feeds the other domain or a port
-changes at a timed instant. The chip must keep both clocks running while either reset is asserted.
+changes at a timed instant. The core's ``ls_reset_sync`` adds three more ``clk`` stages after its synchronizer.
+The synchronizer's output is the core reset warning (``core_warning_n``), and the third stage's output is the
+core reset, so the warning leads the core reset by three ``clk`` cycles at assertion and at release. A low
+level on ``rst_n`` reaches the core logic at the fifth ``clk`` edge after it is first sampled. The chip must
+keep both clocks running while either reset is asserted.
 
 Core reset alone (``rst_n``)
   Clears the control logic, the sample count, the ring and replay pointers, the frame queue, the energy sum,
   the peak searches, the estimator and the register file (registers to their reset values). It deasserts
   ``s_axis_tready``, ``m_axis_tvalid`` and ``est_valid`` and drops ``core_ready``. Datapath registers of the
-  FFTs and multipliers are not reset. The reference table keeps its contents. The front end withdraws a
-  request at once and answers an accepted request with SLVERR. It accepts again once ``core_ready`` is high.
+  FFTs and multipliers are not reset. The reference table keeps its contents. The front end lowers its
+  readies on the warning, withdraws a request at once when ``core_ready`` falls, and answers an accepted
+  request with SLVERR. It accepts again once ``core_ready`` is high.
   The register file takes a request only after it has seen the request low since its reset.
 
 AXI4-Lite reset alone (``axil_rst_n``)
@@ -317,24 +322,67 @@ AXI4-Lite reset alone (``axil_rst_n``)
   the register file has dropped its acknowledge.
 
 No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` is low during a core
-reset, and ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low during an AXI4-Lite reset.
-During a core reset alone the readies fall only at an ``axil_clk`` edge at which ``core_ready`` is already
-low, so a ready can still be high at the first ``axil_clk`` edge after the core reset has taken effect. A
-transfer taken at that edge is answered SLVERR, which falls short of the rule. Clearing the readies directly
-from the core reset does not cure it, because they would then fall in mid-cycle, after a master may already
-have sampled them within its 13.3 ns output budget, and the master and the front end would disagree on whether
-the transfer was taken. A cure needs a warning that the front end samples two ``clk`` cycles before the core
-reset takes effect, that is two more stages between the core's reset synchronizer and the core logic, which
-changes the base layers. It is left for a release with new base layers.
+reset, and ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low during an AXI4-Lite reset and
+at every ``axil_clk`` edge from the one at which the core reset takes effect until ``core_ready`` is high
+again. The readies are registered on ``axil_clk``, so they can only fall at an ``axil_clk`` edge, and a
+master may sample them anywhere in its 13.3 ns budget before that edge. They therefore fall on the warning
+rather than on the core reset. Let the warning fall at ``clk`` edge k, so that the core reset takes effect
+at edge k + 3 (its registers clear just after that edge). The ready registers sample the warning at the
+first ``axil_clk`` edge after k:
+
+=============================== ============================ =============================== ===============
+phase of ``axil_clk``           readies registered low at    last edge that takes a transfer core reset
+=============================== ============================ =============================== ===============
+edge k is an ``axil_clk`` edge  k + 2                        k + 2                           k + 3
+edge k + 1 is one               k + 1                        k + 1                           k + 3
+=============================== ============================ =============================== ===============
+
+At edge k the ready registers still take the warning's old value, because the path between the clocks is
+timed as synchronous and repaired for hold. In the first phase a ready registered at k is high at k + 2,
+so the core reset must come after k + 2. With two stages it would take effect at k + 2 itself, in the same
+edge as a transfer, so three is the fewest that serve both phases. A transfer taken at k + 1 or k + 2 is
+answered SLVERR, since the register file is in reset before the front end can start it.
+
+At release the warning rises at edge m and the core reset ends at m + 3. The register file raises
+``core_ready`` at m + 4, and the ready registers take it at the next ``axil_clk`` edge:
+
+=============================== ============================ ================================
+phase of ``axil_clk``           readies registered high at   first edge that takes a transfer
+=============================== ============================ ================================
+edge m + 5 is an ``axil_clk``   m + 5                        m + 7
+edge m + 4 is one               m + 6                        m + 8
+=============================== ============================ ================================
+
+The warning rises three cycles before the core reset ends, so only ``core_ready`` holds the readies low
+at release. The front end's start of a request and its withdrawal follow ``core_ready`` alone.
+
+The three stages sit inside ``ls_reset_sync``, ahead of its scan bypass (``reset_n = scan_mode ? raw_reset_n
+: delayed``). They are ordinary scan flops, and a value shifted through them reaches only the multiplexer's
+unselected input and the ready terms of the front end, which shift ignores. Stages after the bypass would
+reset the core in mid-shift whenever a 0 passed through them.
 
 Minimum reset lengths
-  ``rst_n`` must be held low for at least 10 ``clk`` cycles and ``axil_rst_n`` for at least 6 ``axil_clk``
-  cycles. The core figure is the two synchronizer stages, one cycle for the synchronized reset to reach every
+  ``rst_n`` must be held low for at least 10 ``clk`` cycles and ``axil_rst_n`` for at least 7 ``axil_clk``
+  cycles. The core figure is the two synchronizer stages, one cycle for the core reset to reach every
   register, and six ``clk`` cycles (three ``axil_clk`` cycles) in which the front end sees ``core_ready`` low
-  and withdraws its request, plus one cycle of margin. The AXI4-Lite figure is its two synchronizer stages,
-  one cycle to reach every register, two cycles (four ``clk`` cycles) in which the register file sees the
-  request low and drops its acknowledge, and one of margin. ``scan_mode`` bypasses both synchronizers, so
-  that a reset cannot disturb shift.
+  and withdraws its request, plus one cycle of margin. The six cycles also keep the readies low from the
+  warning into the core reset, which needs the warning low for at least three cycles. The warning stages
+  delay assertion and release alike, so they add to the latency of a reset but not to its length. The
+  AXI4-Lite figure is its two synchronizer stages, one cycle to reach every register, three cycles (six
+  ``clk`` cycles) in which the register file finishes an access and drops its acknowledge, and one of
+  margin. The longest access is a table access taken at the ``clk`` edge at which the request falls: its
+  acknowledge rises at the fifth ``clk`` edge counted from that one and falls at the sixth. The front end
+  must find it low, and the register file waiting, at its first edge out of reset, or it would take that
+  acknowledge as the answer to a new request.
+
+Scan mode entry and exit
+  ``scan_mode`` may change only while both resets are held low. To enter test, both resets are held low for
+  their minimum lengths, ``scan_mode`` rises, and the resets are released for shift. To leave test,
+  ``scan_en`` falls and both resets are asserted with ``scan_mode`` still high. ``scan_mode`` stays high for at
+  least five ``clk`` edges and two ``axil_clk`` edges, so that the synchronizers and the warning stages fill
+  with the low reset, then falls. The resets are then held low for their minimum lengths and released. The
+  bypass switches from a low pin to a low stage at each change, so no register leaves reset on the way, and
+  shift leaves arbitrary values in the stages that must not reach the core.
 
 ========= ======================== ============================================== =============================
 mode      constraints              clocks                                         held
