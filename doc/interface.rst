@@ -15,8 +15,8 @@ port                 dir   width  clock      meaning
 ``clk``              in    1      (north)    core clock, 75 MHz
 ``rst_n``            in    1      (north)    core reset, active low, asynchronous at the pin
 ``scan_en``          in    1      (north)    scan shift enable; 0 in functional mode
-``scan_mode``        in    1      (north)    test mode: bypasses the reset synchronizers, blocks the SRAM selects;
-                                                changes only while both resets are low
+``scan_mode``        in    1      (north)    test mode: bypasses the reset synchronizers (not the core reset warning),
+                                                blocks the SRAM selects; changes only while both resets are low
 ``scan_in``          in    16     (north)    scan chain inputs
 ``scan_out``         out   16     (north)    scan chain outputs (0 until the chains are stitched)
 ``s_axis_tdata``     in    24     ``clk``    sample {Q[11:0], I[11:0]}, two's complement (west)
@@ -80,13 +80,14 @@ AXI4-Lite
   Reads and writes are single 32-bit transfers on word addresses (address bits [1:0] are ignored). One
   request is handled at a time. A write needs both its address and its data, which may come in either order
   or together. When a write and a read are both waiting, the read is taken first. ``bvalid`` and ``rvalid``
-  stay high until taken. ``awready``, ``wready`` and ``arready`` are low during an AXI4-Lite reset. On a core
-  reset they are registered low at the first ``axil_clk`` edge after the core reset warning, which comes three
-  ``clk`` cycles before the core reset takes effect, so no transfer is taken at any ``axil_clk`` edge from the
-  ``clk`` edge at which the core reset takes effect. A transfer taken at one of the one or two ``axil_clk``
-  edges before it, or taken earlier and answered during the reset, gets SLVERR. After the core reset ends,
-  the readies are registered high at the first ``axil_clk`` edge after ``core_ready`` rises, the second or third
-  ``clk`` edge after the core reset ends (specification, Clocks, resets and modes, gives every edge).
+  stay high until taken. ``awready``, ``wready`` and ``arready`` are low during an AXI4-Lite reset, and are
+  first registered high at the third ``axil_clk`` edge after it ends. On a core reset they are registered low
+  at the first ``axil_clk`` edge after the core reset warning (edge w), which comes one or two ``clk`` cycles
+  before the core reset takes effect, so no transfer is taken at any ``axil_clk`` edge from the ``clk`` edge
+  at which the core reset takes effect. Every transfer answered from the second ``axil_clk`` edge after w
+  until the core is ready again gets SLVERR, with read data 0; a table write answered so may or may not have
+  reached the table. After the core reset ends, the readies are registered high at the second or third
+  ``clk`` edge (specification, Clocks, resets and modes, gives every edge and outcome).
 
 Register map
 ------------

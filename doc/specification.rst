@@ -303,47 +303,67 @@ Each domain has its own active-low reset, whose assertion and release both pass 
 ``ls_reset_sync`` on the domain's own clock, so that every register that feeds the other domain or a port
 changes at a timed instant. The core's ``ls_reset_sync`` adds three more ``clk`` stages after its synchronizer.
 The synchronizer's output is the core reset warning (``core_warning_n``), and the third stage's output is the
-core reset, so the warning leads the core reset by three ``clk`` cycles at assertion and at release. A low
-level on ``rst_n`` reaches the core logic at the fifth ``clk`` edge after it is first sampled. The chip must
-keep both clocks running while either reset is asserted.
+core reset. If the first stage takes a low ``rst_n`` at edge s, the warning falls just after edge s + 1 and the
+core registers clear just after edge s + 4, and the same counts hold at release. The chip must keep both
+clocks running while either reset is asserted.
 
 Core reset alone (``rst_n``)
   Clears the control logic, the sample count, the ring and replay pointers, the frame queue, the energy sum,
   the peak searches, the estimator and the register file (registers to their reset values). It deasserts
   ``s_axis_tready``, ``m_axis_tvalid`` and ``est_valid`` and drops ``core_ready``. Datapath registers of the
   FFTs and multipliers are not reset. The reference table keeps its contents. The front end lowers its
-  readies on the warning, withdraws a request at once when ``core_ready`` falls, and answers an accepted
-  request with SLVERR. It accepts again once ``core_ready`` is high.
-  The register file takes a request only after it has seen the request low since its reset.
+  readies on the warning and answers SLVERR to every transfer that it has not answered by then (below).
+  It accepts again once ``core_ready`` is high. The register file takes a request only after it has seen the
+  request low since its reset.
 
 AXI4-Lite reset alone (``axil_rst_n``)
   Clears the front end and ``irq``. The core keeps its configuration and keeps running. An access in progress
-  in the core completes, and its response is dropped. The front end accepts again after its reset ends and
-  the register file has dropped its acknowledge.
+  in the core completes, and its response is dropped. The front end notes the warning at the first
+  ``axil_clk`` edge after its reset ends, takes the register file as settled at the next edge if the
+  acknowledge is low, and registers its readies high at the edge after that, so the first transfer is taken
+  at the fourth ``axil_clk`` edge after the reset ends.
 
 No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` is low during a core
 reset, and ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low during an AXI4-Lite reset and
 at every ``axil_clk`` edge from the one at which the core reset takes effect until ``core_ready`` is high
-again. The readies are registered on ``axil_clk``, so they can only fall at an ``axil_clk`` edge, and a
-master may sample them anywhere in its 13.3 ns budget before that edge. They therefore fall on the warning
-rather than on the core reset. Let the warning fall at ``clk`` edge k, so that the core reset takes effect
-at edge k + 3 (its registers clear just after that edge). The ready registers sample the warning at the
-first ``axil_clk`` edge after k:
+again. Here the core reset takes effect at the ``clk`` edge after which its registers are clear, and a
+transfer at that edge counts as taken in reset. The readies are registered on ``axil_clk``, so they can only
+fall at an ``axil_clk`` edge, and a master may sample them anywhere in its 13.3 ns budget before that edge.
+They therefore fall on the warning. Let the warning fall just after ``clk`` edge k, so that the core reset
+takes effect at edge k + 3. The ready registers sample the warning at the first ``axil_clk`` edge after k,
+called w below:
 
-=============================== ============================ =============================== ===============
-phase of ``axil_clk``           readies registered low at    last edge that takes a transfer core reset
-=============================== ============================ =============================== ===============
-edge k is an ``axil_clk`` edge  k + 2                        k + 2                           k + 3
-edge k + 1 is one               k + 1                        k + 1                           k + 3
-=============================== ============================ =============================== ===============
+=============================== ======= =============================== ===============
+phase of ``axil_clk``           edge w  last edge that takes a transfer core reset
+=============================== ======= =============================== ===============
+edge k is an ``axil_clk`` edge  k + 2   k + 2                           k + 3
+edge k + 1 is one               k + 1   k + 1                           k + 3
+=============================== ======= =============================== ===============
 
 At edge k the ready registers still take the warning's old value, because the path between the clocks is
-timed as synchronous and repaired for hold. In the first phase a ready registered at k is high at k + 2,
-so the core reset must come after k + 2. With two stages it would take effect at k + 2 itself, in the same
-edge as a transfer, so three is the fewest that serve both phases. A transfer taken at k + 1 or k + 2 is
-answered SLVERR, since the register file is in reset before the front end can start it.
+timed as synchronous and repaired for hold, so in the first phase a ready registered at k is high at k + 2.
 
-At release the warning rises at edge m and the core reset ends at m + 3. The register file raises
+The core reset clears ``core_ready``, the register file's acknowledge, its response and the interrupt level
+through the registers' asynchronous resets, and that instant is not timed against ``axil_clk``. The front end
+therefore registers the warning at every ``axil_clk`` edge and reads the four only while the warning it last
+registered is high. At every edge from w + 2 on it treats the core as not ready, until the warning it
+registered is high again and ``core_ready`` has risen. The core reset must take effect after the last edge
+at which the front end still reads them, which is w in both phases, and k + 2 in the first. Two stages would
+clear them at k + 2, at an edge at which the front end reads them and a ready registered at k takes a
+transfer, so three is the fewest that serve both phases.
+
+Responses around a core reset are as follows:
+
+- a response registered at edge w or earlier is given as usual;
+- every transfer answered from edge w + 2 until ``core_ready`` is high again gets SLVERR (read data 0), and
+  a request waiting in the front end is answered at once;
+- a register write answered SLVERR in this way may have reached the register file, which the core reset
+  then clears. A table write answered so may or may not have reached the table, which keeps its contents;
+- a write of which only the address or only the data was taken before the reset is held, and is carried out
+  as usual once its other half is taken after the reset;
+- ``irq`` is registered low from edge w + 2.
+
+At release the warning rises just after edge m and the core reset ends at m + 3. The register file raises
 ``core_ready`` at m + 4, and the ready registers take it at the next ``axil_clk`` edge:
 
 =============================== ============================ ================================
@@ -353,36 +373,44 @@ edge m + 5 is an ``axil_clk``   m + 5                        m + 7
 edge m + 4 is one               m + 6                        m + 8
 =============================== ============================ ================================
 
-The warning rises three cycles before the core reset ends, so only ``core_ready`` holds the readies low
-at release. The front end's start of a request and its withdrawal follow ``core_ready`` alone.
+``core_ready`` rises at a clock edge, through a timed path. The warning rises three cycles before the core
+reset ends, so only ``core_ready`` holds the readies low at release.
+
+The AXI4-Lite reset clears the front end's request through the registers' asynchronous resets too. That
+clear starts at an ``axil_clk`` edge, which never comes before the ``clk`` edge that it is aligned with, so
+the register file sees the old request at that edge and the cleared request at the next.
 
 The three stages sit inside ``ls_reset_sync``, ahead of its scan bypass (``reset_n = scan_mode ? raw_reset_n
 : delayed``). They are ordinary scan flops, and a value shifted through them reaches only the multiplexer's
-unselected input and the ready terms of the front end, which shift ignores. Stages after the bypass would
-reset the core in mid-shift whenever a 0 passed through them.
+unselected input, while the warning reaches only data inputs of the front end. Stages after the bypass
+would reset the core in mid-shift whenever a 0 passed through them. The warning itself is not bypassed.
 
 Minimum reset lengths
   ``rst_n`` must be held low for at least 10 ``clk`` cycles and ``axil_rst_n`` for at least 7 ``axil_clk``
-  cycles. The core figure is the two synchronizer stages, one cycle for the core reset to reach every
-  register, and six ``clk`` cycles (three ``axil_clk`` cycles) in which the front end sees ``core_ready`` low
-  and withdraws its request, plus one cycle of margin. The six cycles also keep the readies low from the
-  warning into the core reset, which needs the warning low for at least three cycles. The warning stages
-  delay assertion and release alike, so they add to the latency of a reset but not to its length. The
-  AXI4-Lite figure is its two synchronizer stages, one cycle to reach every register, three cycles (six
-  ``clk`` cycles) in which the register file finishes an access and drops its acknowledge, and one of
-  margin. The longest access is a table access taken at the ``clk`` edge at which the request falls: its
-  acknowledge rises at the fifth ``clk`` edge counted from that one and falls at the sixth. The front end
-  must find it low, and the register file waiting, at its first edge out of reset, or it would take that
-  acknowledge as the answer to a new request.
+  cycles, and each may be asserted again at any time after its release. A pin held low for L cycles is
+  taken low by the first stage on L or L - 1 edges, because metastability can lose an edge, so the reset
+  and, for the core, the warning stay low for at least L - 1 cycles. The core needs the warning low for
+  three cycles, so that the front end has registered it low before the core reset takes effect and the
+  readies stay low from the warning into the reset, so 4 cycles are the fewest. The AXI4-Lite reset needs
+  three ``axil_clk`` cycles. The longest access is a table access that the register file takes at the
+  ``clk`` edge at which the request falls. Counting that edge as the first, its acknowledge rises at the
+  fifth ``clk`` edge and, since the request is low, falls at the sixth. The front end's first edge out of
+  reset must come after the sixth, so that it finds the register file waiting and never takes that
+  acknowledge as the answer to a new request, so 4 cycles are the fewest. The rest of each figure is margin.
+  The warning stages delay assertion and release alike, so they add to the latency of a reset but not to
+  its length. Below the fewest the outcome is not specified.
 
 Scan mode entry and exit
-  ``scan_mode`` may change only while both resets are held low. To enter test, both resets are held low for
-  their minimum lengths, ``scan_mode`` rises, and the resets are released for shift. To leave test,
-  ``scan_en`` falls and both resets are asserted with ``scan_mode`` still high. ``scan_mode`` stays high for at
-  least five ``clk`` edges and two ``axil_clk`` edges, so that the synchronizers and the warning stages fill
-  with the low reset, then falls. The resets are then held low for their minimum lengths and released. The
-  bypass switches from a low pin to a low stage at each change, so no register leaves reset on the way, and
-  shift leaves arbitrary values in the stages that must not reach the core.
+  ``scan_mode`` changes only while both resets are held low, with the clocks stopped at least one period on
+  either side of the change. To enter test, both resets are held low for their minimum lengths with the
+  functional clocks running, the clocks stop, ``scan_mode`` rises, the resets are released, and ``scan_en``
+  rises before the first shift clock. The bypass then switches from a low stage to the low pin, and the
+  release through the bypass is at no clock edge. To leave test, shifting stops, ``scan_en`` falls, both
+  resets are asserted, and the functional clocks run for the minimum lengths with ``scan_mode`` still high,
+  so that the synchronizers and the warning stages fill with the low reset. The clocks stop, ``scan_mode``
+  falls, the clocks start again, and the resets are held low for their minimum lengths counted from then
+  and released. The bypass switches from the low pin to a low stage, so no register leaves reset on the
+  way, and the values that shift left in the stages never reach the core.
 
 ========= ======================== ============================================== =============================
 mode      constraints              clocks                                         held
