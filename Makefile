@@ -193,18 +193,15 @@ check-sram-pins: $(SRAM_VIEWS)
 	grep "SRAM address and mask pins" $(BUILD)/checks/sram_pins.log
 	grep -q "over 0.04 ns: 0$$" $(BUILD)/checks/sram_pins.log
 
-# the level rebuilt to GDS, the sign-off command on it, and the project's own checks, then the same for the
-# ECO of release 1.3 on that layout; every step runs, and the target fails if any did (SIGNOFF_ARGS=--record
-# renews runs/signoff.csv)
+# the level rebuilt to GDS, the sign-off command on it, and the project's own checks; every step runs, and the
+# target fails if any did (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
 	signoff run signoff/lumbini_sync.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	for check in handoff check-floorplan check-placed check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state; do \
+	for check in handoff check-floorplan check-placed check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final/lumbini_sync.odb || status=1; \
 	done; \
-	echo "== eco"; $(MAKE) --no-print-directory eco || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # hand-off views of the routed block, and their check
@@ -381,19 +378,19 @@ four-state: $(FOUR_STATE_FILES)
 	    { echo "control outputs after reset depend on the start state ($$start)"; exit 1; }; \
 	done
 
-# Metal-only ECO on a routed layout: the nets whose pins differ between START_DEF and EDITED_DEF are routed
-# again, and every other net keeps the start layout's wiring (flow/eco.mk). Results go to ECO_DIR/final; by
-# default the ECO of release 1.3 on this build's layout.
+# Metal-only ECO on a routed layout: the nets whose pins differ between START_DEF (this build's final layout) and
+# EDITED_DEF, the patched copy that an ECO script writes, are routed again, and every other net keeps the start
+# layout's wiring (flow/eco.mk). Results go to ECO_DIR/final.
 .PHONY: eco-route
-EDITED_DEF ?= $(CURDIR)/$(BUILD)/eco1/edit/edited.def
-ECO_DIR ?= $(CURDIR)/$(BUILD)/eco1
+ECO_DIR ?= $(CURDIR)/$(BUILD)/eco
 eco-route: $(SRAM_VIEWS) $(CELL_LEF)
+	@test -n "$(EDITED_DEF)" || { echo "EDITED_DEF names the ECO script's edited DEF"; exit 1; }
 	$(MAKE) --no-print-directory -f flow/eco.mk BUILD_DIR=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES) \
 	  EDITED_DEF=$(EDITED_DEF) ECO_DIR=$(ECO_DIR) eco
 
-# continuous integration: model, benches (1.2's and the ECO's), the flow through placement with its checks,
-# equivalence, early sign-off
-ci: model fft-bench function eco-function synth place check-placed check-floorplan equiv early
+# continuous integration: model, benches, the flow through placement with its checks, equivalence, early
+# sign-off
+ci: model fft-bench function synth place check-placed check-floorplan equiv early
 
 # pin order table of the routed layout, for the integration notes; RUN names the run that made the DEF
 .PHONY: pin-table check-spares spare-table
@@ -401,74 +398,19 @@ PIN_DEF ?= $(BUILD)/final/lumbini_sync.def
 pin-table:
 	python3 scripts/pin_table.py --def $(PIN_DEF) --run "$(RUN)" --out doc/pins.rst
 
-# Release 1.3: a metal-only functional ECO on release 1.2's routed layout. The patched RTL and testbench are a
-# copy of the frozen files with eco/release_1_3.patch applied; the layout is 1.2's final database with the
-# patch in spare cells, and only the nets whose pins changed routed again.
-.PHONY: eco-source eco-synth eco-patch eco-route eco eco-signoff eco-function eco-picture
-ECO_SOURCE := build/eco1_source
-ECO_PATCH := eco/release_1_3.patch
-ECO := $(BUILD)/eco1
-ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
-
-eco-source:
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
-	patch --quiet --no-backup-if-mismatch -d $(ECO_SOURCE) -p1 < $(ECO_PATCH)
-
-eco-synth: eco-source $(SRAM_VIEWS)
-	@mkdir -p $(ECO)/synth
-	SRAM_VIEWS=$(VIEWS) $(SYNTH_RUN) $(ECO)/synth $(FFT_LEN) $(ECO_RTL) > $(ECO)/synth/synth.log 2>&1 || \
-	  (tail -20 $(ECO)/synth/synth.log; exit 1)
-
-# the patch on 1.2's final database, with the list of spares that it takes
-eco-patch: $(SRAM_VIEWS)
-	@mkdir -p $(ECO)/edit
-	START_DB=$(BUILD)/final/lumbini_sync.odb EDITED_DEF=$(ECO)/edit/edited.def EDITED_DB=$(ECO)/edit/edited.odb \
-	  SPARES_USED=$(ECO)/edit/spares_used.txt $(PNR_RUN) flow/eco1_patch.tcl > $(ECO)/edit/patch.log 2>&1 || \
-	  { tail -20 $(ECO)/edit/patch.log; exit 1; }
-	grep "^eco" $(ECO)/edit/patch.log
-
-# the ECO's build folder reads like a level's own, so that the project's checks run on it unchanged
-eco: eco-synth eco-patch eco-route
-	ln -sfn ../views $(ECO)/views
-	ln -sfn ../floorplan $(ECO)/floorplan
-	ln -sfn ../place $(ECO)/place
-
-ECO_CHECK = $(MAKE) --no-print-directory $(1) BUILD=$(ECO) SIGNOFF_OUT=$(ECO)/signoff SCAN_DB=$(ECO)/final/lumbini_sync.odb \
-  FOUR_STATE_SOURCE=$(ECO_SOURCE) SPARES_USED=$(ECO)/edit/spares_used.txt
-
-# picture of the ECO's layout with the rerouted nets and the spares used marked, for the documents
-eco-picture: $(SRAM_VIEWS)
-	awk '/^net met1/ {table = 1; next} table && NF == 7 && $$1 != "all" {print $$1}' $(ECO)/eco_nets.txt \
-	  | sed 's/\\//g' > $(ECO)/rerouted_nets.txt
-	test -s $(ECO)/rerouted_nets.txt
-	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow VIEWS_DIR=$(VIEWS) DEF=$(ECO)/final/lumbini_sync.def PICTURE=eco \
-	  ECO_NETS=$(ECO)/rerouted_nets.txt SPARES_USED=$(ECO)/edit/spares_used.txt IMAGE=$(CURDIR)/doc/images/eco.png \
-	  openroad -exit flow/picture.tcl > $(ECO)/picture.log 2>&1 || { tail -5 $(ECO)/picture.log; exit 1; }
-
-# the sign-off command on the ECO, and the project's checks on its layout (the placed design is 1.2's)
-eco-signoff:
-	status=0; \
-	signoff run signoff/lumbini_sync_eco1.toml -D build=$(BUILD) --out $(ECO)/signoff -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	for check in handoff check-floorplan check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state; do \
-	  echo "== eco $$check"; $(call ECO_CHECK,$$check) || status=1; \
-	done; exit $$status
-
-# the sign-off command's function checks on the ECO's patched RTL and testbench
-ECO_FUNCTION_CHECKS ?= lock,design,bench
-eco-function: eco-source
-	signoff run signoff/lumbini_sync_eco1.toml -D build=$(BUILD) --only $(ECO_FUNCTION_CHECKS) \
-	  --out $(BUILD)/signoff/eco1_function -j $(NUM_CORES)
-
-# AXI4-Lite readies during a core reset, the run of the testbench that releases 1.2 and 1.3 both fail
-# (specification, Clocks, resets and modes); it stays out of the sign-off bench and is listed in signoff/pending
+# AXI4-Lite readies during a core reset, in the simulator in four states: the testbench's ready_reset run on the
+# RTL and on the routed netlist (zero delay)
 .PHONY: ready-reset
 READY_RESET_WORK := $(BUILD)/ready_reset
-ready-reset: $(FOUR_STATE_WORK)/sky130_sram_2kbyte_1rw1r_32x512_8.v $(FOUR_STATE_WORK)/sky130_sram_1kbyte_1rw1r_32x256_8.v
+READY_RESET_NETLIST ?= $(BUILD)/final/lumbini_sync.v
+READY_RESET_MODELS := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+  $(foreach sram,$(SRAMS),$(FOUR_STATE_WORK)/$(sram).v)
+ready-reset: $(READY_RESET_MODELS) $(READY_RESET_NETLIST)
 	@mkdir -p $(READY_RESET_WORK)
-	printf "%s\n" $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(foreach sram,$(SRAMS),$(FOUR_STATE_WORK)/$(sram).v) \
-	  $(addprefix $(FOUR_STATE_SOURCE)/,$(RTL)) $(FOUR_STATE_SOURCE)/tb/lumbini_sync_tb.sv > $(READY_RESET_WORK)/files.f
-	$(call SIM_RUN,$(READY_RESET_WORK)/files.f,lumbini_sync_tb,$(READY_RESET_WORK)/run.log,+test=ready_reset +period_ns=13.333)
-	grep -E "^(ERROR|ready reset)" $(READY_RESET_WORK)/run.log | tail -4
-	tail -n 1 $(READY_RESET_WORK)/run.log | grep -qx "BENCH PASS"
+	printf "%s\n" $(READY_RESET_MODELS) $(addprefix $(FOUR_STATE_SOURCE)/,$(RTL)) tb/lumbini_sync_tb.sv > $(READY_RESET_WORK)/rtl.f
+	printf "%s\n" $(READY_RESET_MODELS) $(READY_RESET_NETLIST) tb/lumbini_sync_tb.sv > $(READY_RESET_WORK)/netlist.f
+	for view in rtl netlist; do \
+	  $(call SIM_RUN,$(READY_RESET_WORK)/$$view.f,lumbini_sync_tb,$(READY_RESET_WORK)/$$view.log,+test=ready_reset +period_ns=13.333) || exit 1; \
+	  echo "ready reset, $$view: $$(grep -E '^(ERROR|ready reset)' $(READY_RESET_WORK)/$$view.log | tail -1)"; \
+	  tail -n 1 $(READY_RESET_WORK)/$$view.log | grep -qx "BENCH PASS" || exit 1; \
+	done
