@@ -67,7 +67,9 @@
       "+test=detect +case=noise_cross +case2=echo +case3=long_window",
       "+test=detect +case=wrap +case2=pairing_edges +case3=strong_echo",
       "+test=latency +case=block_positions",
-      "+test=close +case=close_estimates"
+      "+test=close +case=close_estimates",
+      "+test=held +case=held_two +case2=held_four",
+      "+test=ready_reset"
     ]
   },
   "spec": "doc/specification.rst",
