@@ -180,7 +180,7 @@ simulation of ``ls_ring`` and ``ls_replay``, reported the cases below. The sever
        beats of samples 65,736 to 65,741, with no cut flag and no STATUS.CUT. The 16-bit distance had passed
        32,767 and read the start as not yet written. A frame in the queue's second entry failed the same way.
      - Release 1.3 marks a waiting frame once its start is overwritten, for both entries, and the mark goes
-       with the frame to the head (Ring and replay). A metal-only ECO on 1.2's layout, 22 spares.
+       with the frame to the head (Ring and replay). A metal-only ECO on 1.2's layout, 24 spares.
      - bench run ``held`` (two and four frames held for 40,000 samples and for a full turn of the count,
        released at w - F = 4,096 and 4,097), in the ECO's bench
    * - R2 (moderate)
