@@ -382,6 +382,11 @@ def command_check(options):
     rerouted_set = set(rerouted)
     faults = []
 
+    # the list must be exactly the nets whose pins changed, or a held net could escape the wiring comparison
+    changed = set().union(*changed_nets(start, edited))
+    if rerouted_set != changed:
+        faults.append(f"ECO list differs from the nets whose pins changed: {sorted(rerouted_set ^ changed)[:10]}")
+
     faults += compare_components(options.start, start_lines, start_sections, options.final, final_lines,
                                  final_sections)
     start_rest = rest_of_def(start_lines, start_sections)

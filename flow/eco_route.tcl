@@ -116,9 +116,7 @@ foreach net $routed_nets {
   }
 }
 set wiring_faults 0
-if {[info exists ::env(ECO_WIRING_CHECK_TCL)]} {
-  source $::env(ECO_WIRING_CHECK_TCL)
-}
+source $::env(ECO_WIRING_CHECK_TCL)
 puts "ECO route: [llength $routed_nets] nets, $unrouted without wire, $wiring_faults wiring faults"
 # The held wires are left out of the scratch DEF, which serves only for the wiring of the changed nets. Some of
 # their patches can't be written as special wires, because they are odd in both directions.

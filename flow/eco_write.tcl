@@ -22,6 +22,16 @@ while {[gets $marks line] >= 0} {
 }
 close $marks
 puts "dont_touch marks: $marked of $lines"
+if {$marked != $lines} {
+  error "[expr {$lines - $marked}] dont_touch marks name no object of the final layout"
+}
+
+# wiring of the spliced layout, every net
+set wiring_faults 0
+source $::env(ECO_WIRING_CHECK_TCL)
+if {$wiring_faults > 0} {
+  error "final layout: $wiring_faults wiring faults"
+}
 write_db $::env(FINAL_ODB)
 
 # the netlist leaves out the physical-only cells, as the flow's final netlist does
