@@ -59,19 +59,34 @@ Resets
 ``rst_n`` and ``axil_rst_n`` are active low and asynchronous at the pins. Each passes through a two-stage
 synchronizer on its own clock for both assertion and release, so the chip need not time either edge against
 a clock. In functional mode each pin reaches only the first stage of its synchronizer inside the block, within
-5.0 ns.
+5.0 ns. The core reset passes through three more ``clk`` stages after its synchronizer, and the AXI4-Lite front
+end lowers its readies on the synchronizer's output, the core reset warning, so that no transfer is taken once
+the core logic is in reset. A low ``rst_n`` therefore reaches the core logic at the fourth ``clk`` edge after
+the first stage takes it, and the core leaves reset as many edges after the pin rises. Transfers that the
+front end has not answered by the first ``axil_clk`` edge after the warning are answered SLVERR
+(specification, Clocks, resets and modes, gives every edge).
 
 =============== ============ ================================= ================================================
 reset           pin          minimum low time                  clears
 =============== ============ ================================= ================================================
 ``rst_n``       north, met2  10 ``clk`` cycles                 the core's control logic and the register file
-``axil_rst_n``  south, met2  6 ``axil_clk`` cycles             the AXI4-Lite front end and ``irq``
+``axil_rst_n``  south, met2  7 ``axil_clk`` cycles             the AXI4-Lite front end and ``irq``
 =============== ============ ================================= ================================================
 
 Both clocks must keep running while either reset is low, because the minimum lengths include the cycles in
-which the other domain sees the reset (specification, Clocks, resets and modes). The reference table keeps its
-contents through both resets. In functional operation ``scan_mode`` and ``scan_en`` must be held at 0. With
-``scan_mode`` at 1 both resets bypass their synchronizers and act at once.
+which the other domain sees the reset. Either reset may be asserted again at any time after its release. The
+reference table keeps its contents through both resets. In functional operation ``scan_mode`` and ``scan_en``
+must be held at 0. With ``scan_mode`` at 1 both resets bypass their synchronizers and the warning stages and
+act at once.
+
+``scan_mode`` may change only while both resets are low and the clocks are stopped, so that no register
+leaves reset through the bypass and no value that shift left in the reset stages reaches the core:
+
+#. To enter test, hold both resets low for their minimum lengths with the functional clocks running, stop
+   the clocks, raise ``scan_mode``, release both resets, and raise ``scan_en`` before the first shift clock.
+#. To leave test, stop shifting, lower ``scan_en``, assert both resets, and run the functional clocks for the
+   minimum lengths with ``scan_mode`` still high. Stop the clocks, lower ``scan_mode``, start the clocks, and
+   hold both resets low for their minimum lengths from then before releasing them.
 
 Port budgets
 ------------
@@ -225,7 +240,8 @@ whose ``LO`` holds every spare input low. Every logic cell has a cluster within 
 centre) that holds every spare type. ``doc/spare_cells.rst`` lists every spare with its cell, cluster, place and
 tie net, generated from the final layout by ``make spare-table``.
 
-A fix starts from this release's routed database and keeps every cell where it is, fill cells included:
+A fix starts from release 1.4's routed database, ``build/final/lumbini_sync.odb`` and its DEF as ``make
+signoff`` builds them at the release commit, and keeps every cell where it is, fill cells included:
 
 #. Choose the spares from the table, in the cluster nearest the logic that changes.
 #. Disconnect each used input from the cluster's tie net ``spare_NN_low`` and connect it and the output to the
@@ -235,8 +251,9 @@ A fix starts from this release's routed database and keeps every cell where it i
    flip-flop stays out of the chains, unless the fix also rewires a chain and the chain lengths in the Scan
    section change with it.
 #. Reroute only the nets whose pins changed with ``make eco-route`` (Metal-only ECO routing).
-#. Sign off with the sign-off command's check of frozen layers against this release's final database
-   (``base_layers``, ``pins`` and ``outline``), and with the functional checks against the fixed RTL.
+#. Sign off with a configuration of its own that has the check of frozen layers against release 1.4's final
+   database (``base_layers``, ``pins`` and ``outline``), and the functional checks against the fixed RTL, as
+   release 1.3 did on release 1.2 (``signoff/lumbini_sync_eco1.toml`` at its release commit).
 
 The spares are of drive strength 2, enough for a net of 200 µm to the cluster and back at 75 MHz. The spare
 gates and ties are marked so that no step of the layout flow changes them. The flip-flops are not marked,
@@ -288,30 +305,29 @@ routing session, and ``eco_nets.txt`` lists every rerouted net that comes closer
 lengths of the wire segments, without vias. The stage runs no timing analysis, so the sign-off command's slack
 and electrical checks judge the fix.
 
-Before release 1.3 the stage was tried on two made-up fixes on r38's layout in cluster 40 (four and five
-nets rerouted, no cell changed), whose routing, antenna and DRC checks passed. Its check of the held wiring
-failed on a copy of the first result with one met4 segment of a trunk net deleted, one wire end of another
-net moved by 10 nm and one li1 track line moved by 1 nm, and named all three; and the stage stopped on an
-edited DEF with one spare moved by a site and another resized.
+The stage routed release 1.3's fix on release 1.2's layout (44 nets). Each of its own checks was then seen
+to fail once on a bad input made from that fix's data (runs record of release 1.4): a held net's wire end
+moved by 10 nm, a cell moved by a site in the edited DEF and one resized in the final DEF, the wiring of a
+rerouted net removed whole and one 35 µm segment of another removed, a met1 blockage over the pin that a
+rerouted net must reach (a short from the router), an antenna rule made a thousand times stricter in a copy
+of the technology LEF, a top-level pin moved, an edited DEF equal to the start, the list of rerouted nets
+with a held net added, a dont_touch mark that names no object, and a blockage, via or net added to the final
+DEF. Three of them passed before the checks were mended for release 1.4: the removed segment, the held net
+on the list and the mark that names nothing.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is release 1.2's layout with the ECO of the specification (ECO of release 1.3) in metal and vias.
-For the chip it changes nothing but the wiring of the block's own nets:
+Release 1.4 is a new base layout, on the outline, floorplan, pins and power grid of releases 1.1 to 1.3, with
+the fix of release 1.3 in the RTL and the core reset warning above. For the chip:
 
-- The cells, their places, fill included, the pins, their order and shapes, the outline and the power grid
-  are release 1.2's, and so is the wiring of every net but the 44 whose pins the ECO changes. The sign-off
-  command's frozen check compares the final layout with 1.2's on these terms (base layers, pins, outline, and
-  the wiring of every net on li1 to met5 but those 44).
-- The LEF, the pin table and the port budgets are unchanged. The GDS, the netlists, the SPEF and the timing
-  models are made again from the ECO's layout by ``make signoff`` (or ``make handoff`` with the ECO's build
-  folder), with the same names and view check.
-- Behaviour at the ports changes only for frames held in the queue through a replay stall long enough to
-  overwrite their start (interface, Replay stream).
-- 24 spares are used, and 984 remain for a later fix (specification, Spare cells). ``doc/spare_cells.rst`` is
-  the fabric of release 1.2; the specification (ECO of release 1.3) and the runs record name the spares that
-  1.3 uses.
+- The pins, their order and shapes, the outline and the supply straps are unchanged, and the view check
+  shows it. The GDS, the netlists, the SPEF, the timing models and the LEF are made again from the new layout.
+- The core reset reaches the core logic three ``clk`` cycles later than in 1.3, the AXI4-Lite minimum reset
+  length is 7 ``axil_clk`` cycles instead of 6, and ``scan_mode`` follows the sequence above.
+- The spare fabric is fresh: every spare is free (``doc/spare_cells.rst``).
+
+Release 1.3 was release 1.2's layout with a metal-only ECO; ``make signoff`` at its release commit rebuilds it.
 
 Long-life grade script
 ----------------------

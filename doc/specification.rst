@@ -723,7 +723,7 @@ nearby pins can stand. A cell's centre lies within 10 µm of a sample, and a clu
 that this layout must meet. The cells of each cluster are fixed at the free sites nearest its centre before
 the first global placement, and the placer works round them.
 
-In all there are 1,008 spares (144 flip-flops) and 72 ties, 2.5% of the 39,970 logic cells of synthesis,
+In all there are 1,008 spares (144 flip-flops) and 72 ties, 2.5% of the 39,970 logic cells of release 1.2's synthesis,
 with 11,531 µm² of cell area. Every input of a cluster is on its tie cell's ``LO`` output and every output
 is open. The flip-flops are held in reset with their clock low, so they hold 0 and are no clock sinks. The
 tie cell stands one site apart from the ``inv2`` and ``buf2`` that flank it, because its poly contact
@@ -736,51 +736,9 @@ Each spare is named ``spare_NN_TYPE``, with NN the cluster's number (from 00, ro
 south-west) and TYPE from the table above, and the tie net is ``spare_NN_low``. The integration notes list
 every spare with its place, and say how a fix uses them.
 
-Release 1.3 takes 24 spares of three clusters for its ECO (ECO of release 1.3, below), and leaves 984 spares
-(142 flip-flops) in 72 clusters for a second fix. Cluster 38 gave all but its ``dff0`` and its ``oai21``,
-cluster 33 all but its ``aoi21``, ``buf4``, ``or2`` and ``dff0``, and cluster 18 its ``xor2`` and ``buf4``. Every
-logic cell still has a cluster within 200 µm, but the ECO's surroundings now reach a full cluster only at
-cluster 40 (222 µm from the replay's distance logic), so a second fix there needs longer nets or repeaters.
-``make check-spares`` prints, for each spare type, the logic cell farthest from a free spare of that type.
-
-ECO of release 1.3
-------------------
-
-Release 1.3 is release 1.2's routed layout with a functional fix in metal and vias only: the overwritten
-marks of Ring and replay. The frozen RTL stays in ``rtl/``, and ``eco/release_1_3.patch`` holds the change
-to ``ls_replay`` that ``make eco-source`` applies to a copy. ``flow/eco1_patch.tcl`` makes the change on 1.2's
-final database in spares, and the ECO's routing stage routes only the nets whose pins changed, holding every
-other wire. The patch is a gate-level rewrite of the RTL change, proved equal to the patched RTL's synthesis
-by the sign-off's equivalence check.
-
-=================================== ======================================================================
-part                                spares
-=================================== ======================================================================
-second entry mark (cluster 33)      a copy of ``next_start[14]``, the test of bits 15 to 13 of the count
-                                    against ``next_start`` (``mux2`` and ``inv4`` as an XOR of bit 14,
-                                    ``xor2``, ``nand2``, ``nor2``), the next state (``oai21``, ``inv2``),
-                                    the register (``dff1``), and the mark passed to the head (``and2``)
-carry of ``next_start[15:14]``      ``xor2`` and ``buf4`` of cluster 18
-(cluster 18)
-count copies and head mark          buffered copies of ``written_count[15:14]`` for cluster 33; the forced
-(cluster 38)                        inputs of the head's distance (``aoi21`` on the borrow into bit 15,
-                                    ``or2`` on the XOR of bits 15, ``mux2`` on bit 14 from the tie's ``HI``),
-                                    the test of distance bits 15 and 14 (``inv2``, ``nand2``, ``xor2``,
-                                    ``and2``), the mark held or set (``nor2``, ``inv4``) and the register
-                                    (``dff1``), whose scan multiplexer takes the second entry's mark while
-                                    the head is free
-=================================== ======================================================================
-
-The head's distance is formed by 1.2's gates. While the head is marked, its inputs for bit 15 both read 1
-and bit 14 reads 1, so the distance reads between 16,384 and 32,767 and the existing test cuts the frame when
-it has credit. The gates of the distance are too weak for the 70 µm to the nearest cluster, so the forced
-values come from the cluster in place of the original inputs, and the test of the mark recomputes bit 15 from
-the top bits' XOR and the borrow where bit 14 is set.
-
-The two mark registers are spare flip-flops on leaf nets of the ``clk`` tree, with the core reset of the
-nearest replay register. They stay off the scan chains, so the two registers and the 22 gates behind them are
-not tested by scan. Their faults show only in a stall long enough to overwrite a queued frame's start, which a
-scan test of the replay does not set up, and chaining them would mean rerouting a chain through the cluster.
+Release 1.4 is a new base layout, so every spare is free. Release 1.3's fix, which took 24 spares on
+release 1.2's layout, is in the RTL (Ring and replay) and needs no spare. ``make check-spares`` prints, for
+each spare type, the logic cell farthest from a free spare of that type.
 
 Power grid
 ----------
