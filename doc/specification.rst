@@ -864,17 +864,19 @@ Verification
 The reference model (``model/lumbini_model.py``) implements this specification's arithmetic and rules on a
 sample stream and writes the expected estimates of each case in ``tests/cases``. The top-level testbench
 checks every ``est_`` output against the model, every replayed beat against the samples it sent, and the
-rules of the interface document. Release 1.2's configuration runs ten runs, and the ECO's configuration of
-release 1.3 runs the same ten and ``held``, which release 1.2 fails by design:
+rules of the interface document. The sign-off's bench runs the twelve runs below. Release 1.2 fails ``held``
+by design, and releases 1.2 and 1.3 fail ``ready_reset`` (Clocks, resets and modes):
 
 ============================ =====================================================================
 run                          cases and purpose
 ============================ =====================================================================
 ``workload``                 several frames with different delays and carrier offsets at one sample
                              every two cycles; throughput, input stalls and latency figures
-``resets``                   each reset alone in mid-traffic, the first cycle after each reset, both
-                             at their minimum lengths alone and together, a reset in each cycle of
-                             a transfer between the clocks, resets in scan mode
+``resets``                   each reset alone in mid-traffic, an access in the first cycle after each
+                             reset taken at its exact edge, both at their minimum lengths alone and
+                             together in several phases, each asserted again one cycle after its
+                             release, a write's halves on either side of a core reset, a reset in
+                             each cycle of a register and a table transfer, scan-mode entry and exit
 ``detect`` (three runs)      a preamble followed by silence and by strong data, peaks half a sample
                              between outputs, lone crossings in each branch, echoes, a window of 15
                              outputs, echoes above the peak in the half block that the search
@@ -886,13 +888,14 @@ run                          cases and purpose
 ``latency``                  a preamble ending at every block position
 ``close``                    estimates 20 to 40 samples apart, some while the head frame's last beats
                              are still on their way (when a frame leaves the queue)
-``held`` (ECO only)          frames held behind a replay stall of 40,000 samples and of a full turn
+``held``                     frames held behind a replay stall of 40,000 samples and of a full turn
                              of the count, and released at w - F = 4,096 and 4,097
+``ready_reset``              core resets in each phase of ``axil_clk`` with AR, AW and W taken before
+                             the reset, waiting through it, or held in the front end or the register
+                             file, each take, response and ``irq`` edge against this specification
 ============================ =====================================================================
 
-``make ready-reset`` runs the testbench's ``ready_reset`` run, a core reset in each phase of ``axil_clk``
-with AW, W and AR presented. Releases 1.2 and 1.3 both fail it (Clocks, resets and modes), so it stands
-outside the sign-off's bench and is listed as open.
+``make ready-reset`` also runs ``ready_reset`` in the simulator on the RTL and on a routed netlist.
 
 A unit bench holds each form of ``ls_fft`` to the model at N = 32, 64 and 128. The project's own checks
 shift a pattern through every scan chain of the placed netlist, run a four-state start-up of the RTL, and
