@@ -399,7 +399,8 @@ pin-table:
 	python3 scripts/pin_table.py --def $(PIN_DEF) --run "$(RUN)" --out doc/pins.rst
 
 # AXI4-Lite readies during a core reset, in the simulator in four states: the testbench's ready_reset run on the
-# RTL and on the routed netlist (zero delay)
+# RTL and on the routed netlist (zero delay). The simulator may print its own lines after the bench's verdict,
+# so the verdict is the last BENCH line.
 .PHONY: ready-reset
 READY_RESET_WORK := $(BUILD)/ready_reset
 READY_RESET_NETLIST ?= $(BUILD)/final/lumbini_sync.v
@@ -412,5 +413,5 @@ ready-reset: $(READY_RESET_MODELS) $(READY_RESET_NETLIST)
 	for view in rtl netlist; do \
 	  $(call SIM_RUN,$(READY_RESET_WORK)/$$view.f,lumbini_sync_tb,$(READY_RESET_WORK)/$$view.log,+test=ready_reset +period_ns=13.333) || exit 1; \
 	  echo "ready reset, $$view: $$(grep -E '^(ERROR|ready reset)' $(READY_RESET_WORK)/$$view.log | tail -1)"; \
-	  tail -n 1 $(READY_RESET_WORK)/$$view.log | grep -qx "BENCH PASS" || exit 1; \
+	  grep -x -e "BENCH PASS" -e "BENCH FAIL" $(READY_RESET_WORK)/$$view.log | tail -n 1 | grep -qx "BENCH PASS" || exit 1; \
 	done
