@@ -318,16 +318,18 @@ Core reset alone (``rst_n``)
 
 AXI4-Lite reset alone (``axil_rst_n``)
   Clears the front end and ``irq``. The core keeps its configuration and keeps running. An access in progress
-  in the core completes, and its response is dropped. The front end notes the warning at the first
-  ``axil_clk`` edge after its reset ends, takes the register file as settled at the next edge if the
+  in the core completes, and its response is dropped. The reset ends at the second ``axil_clk`` edge that
+  takes ``axil_rst_n`` high. The front end notes the warning at the first ``axil_clk`` edge after that, takes the register file as settled at the next edge if the
   acknowledge is low, and registers its readies high at the edge after that, so the first transfer is taken
   at the fourth ``axil_clk`` edge after the reset ends.
 
-No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` is low during a core
-reset, and ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low during an AXI4-Lite reset and
-at every ``axil_clk`` edge from the one at which the core reset takes effect until ``core_ready`` is high
-again. Here the core reset takes effect at the ``clk`` edge after which its registers are clear, and a
-transfer at that edge counts as taken in reset. The readies are registered on ``axil_clk``, so they can only
+No port accepts a transfer while the logic behind it is in reset. The core reset takes effect at the
+``clk`` edge after which its registers are clear. ``s_axis_tready`` is a register of the core, so it is low
+at every ``clk`` edge after that one, and a sample accepted at that edge is lost with the reset like any
+sample in flight. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low during an AXI4-Lite
+reset, and at every ``axil_clk`` edge from the one at which the core reset takes effect until ``core_ready``
+is high again. They are held one edge stricter than the stream, because the front end must not read the
+register file at the edge at which the reset clears it (below). The readies are registered on ``axil_clk``, so they can only
 fall at an ``axil_clk`` edge, and a master may sample them anywhere in its 13.3 ns budget before that edge.
 They therefore fall on the warning. Let the warning fall just after ``clk`` edge k, so that the core reset
 takes effect at edge k + 3. The ready registers sample the warning at the first ``axil_clk`` edge after k,
@@ -387,18 +389,22 @@ would reset the core in mid-shift whenever a 0 passed through them. The warning 
 
 Minimum reset lengths
   ``rst_n`` must be held low for at least 10 ``clk`` cycles and ``axil_rst_n`` for at least 7 ``axil_clk``
-  cycles, and each may be asserted again at any time after its release. A pin held low for L cycles is
-  taken low by the first stage on L or L - 1 edges, because metastability can lose an edge, so the reset
-  and, for the core, the warning stay low for at least L - 1 cycles. The core needs the warning low for
-  three cycles, so that the front end has registered it low before the core reset takes effect and the
-  readies stay low from the warning into the reset, so 4 cycles are the fewest. The AXI4-Lite reset needs
-  three ``axil_clk`` cycles. The longest access is a table access that the register file takes at the
-  ``clk`` edge at which the request falls. Counting that edge as the first, its acknowledge rises at the
-  fifth ``clk`` edge and, since the request is low, falls at the sixth. The front end's first edge out of
-  reset must come after the sixth, so that it finds the register file waiting and never takes that
-  acknowledge as the answer to a new request, so 4 cycles are the fewest. The rest of each figure is margin.
-  The warning stages delay assertion and release alike, so they add to the latency of a reset but not to
-  its length. Below the fewest the outcome is not specified.
+  cycles, and each may be asserted again at any time after its release. A pin held low for L cycles is taken
+  low by the first stage on L or L - 1 edges, because metastability can lose an edge, so the reset and, for
+  the core, the warning stay low for at least L - 1 cycles. The design counts on the warning staying low until
+  the core reset has taken effect (three cycles), so that the front end has registered it low by then and the
+  readies stay low from the warning into the reset, so 4 cycles are the fewest. The AXI4-Lite reset must stay
+  low for two ``axil_clk`` cycles once synchronized. The longest access is a table access that the register
+  file takes at the ``clk`` edge at which the request falls. Counting that edge as the first, its acknowledge
+  rises at the fifth ``clk`` edge and, since the request is low, falls at the sixth. The front end's first
+  edge out of reset must come after the sixth, so that it finds the register file waiting and never takes that
+  acknowledge as the answer to a new request. Released two ``axil_clk`` cycles after it took effect, that is
+  after the fifth ``clk`` edge, the front end's first edge is the seventh, so 3 cycles are the fewest. The
+  rest of each figure is margin. The warning stages delay assertion and release alike, so they add to the
+  latency of a reset but not to its length. Below the fewest the outcome is not specified. A core reset
+  asserted again within a cycle of its release can let ``s_axis_tready`` and ``core_ready`` rise for part of
+  one ``clk`` cycle, between two edges and never at one, so no sample is taken and the front end, which reads
+  ``core_ready`` only while its registered warning is high, never sees it.
 
 Scan mode entry and exit
   ``scan_mode`` changes only while both resets are held low, with the clocks stopped at least one period on
