@@ -211,3 +211,108 @@ simulation of ``ls_ring`` and ``ls_replay``, reported the cases below. The sever
      - Cases ``long_window`` (WINDOW 15) and ``strong_echo`` catch the first and the last. The other two
        change no output (Testbenches, Limits).
      - bench runs ``detect`` with ``long_window`` and with ``strong_echo``
+
+Release 1.4
+-----------
+
+A review of release 1.3's reset and clock-domain design (reading, with unit simulations of ``ls_axil``,
+``ls_regs``, ``ls_reset_sync`` and ``ls_sync``) found no fault in the handshake at the specified reset
+lengths, but found F1 to F3 and (g) to (l) in the cure and the testbench. The changed reset design was then
+reviewed again, from the requirements and the changed specification before the RTL, hunting failures of
+mode changes and limits (V1 to V4, and the unclear statements S1 to S8). Runs r44 and r45 are release 1.4's
+layout and its sign-off (runs record "r43 to r46: release 1.4").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 28 26
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - F1 (serious)
+     - The cure listed for 1.3, two stages between the core's reset synchronizer and the core logic, is one
+       ``clk`` cycle short. With the warning at edge k on an ``axil_clk`` edge, a ready registered at k is
+       still high at k + 2, where the core reset would take effect, and a transfer taken there is answered
+       SLVERR (2 of 4 resets fail in the unit simulation).
+     - Three stages inside ``ls_reset_sync``; only the readies fall on the warning (Clocks, resets and
+       modes). Derived in both phases of ``axil_clk`` in the specification.
+     - bench run ``ready_reset`` (80 core resets) and ``make ready-reset`` on the RTL and the routed netlist;
+       both fail on 1.3's RTL and on a two-stage copy (runs record)
+   * - F2 (serious)
+     - The testbench toggled ``axil_clk`` 0.3 ns after ``clk`` with zero-delay RTL, so at a shared edge an
+       ``axil_clk`` register took the new value of a ``clk`` register, the opposite of the timed circuit. On
+       1.3's RTL it showed 8 ready-high edges in the core resets where the corrected clocks show 12.
+     - Both clocks rise in one time step of one process. Every run was run again on 1.3's RTL; none changed
+       its verdict, and the changes in timing and counts are in the runs record.
+     - every bench run
+   * - F3 (serious)
+     - Stages placed after the scan multiplexer in ``ls_reset_sync`` are ordinary scan flops, and a 0 shifted
+       through them resets the core in mid-shift.
+     - The stages sit ahead of the bypass, and the warning is a separate output.
+     - ``make scan-shift`` on the release layout (16 of 16 chains); a scratch layout with the stages after
+       the bypass fails it (13 of 16 chains lose their pattern)
+   * - (g) (minor)
+     - The scan-mode entry and exit sequence was stated nowhere.
+     - Stated in the specification and the integration notes (resets low, clocks stopped around the change
+       of ``scan_mode``, the minimum lengths with ``scan_mode`` high before exit).
+     - bench run ``resets`` (entry and exit, every control output watched on the way)
+   * - (h) (minor)
+     - A table access taken at an AXI4-Lite reset's edge holds the register file's acknowledge to the fifth
+       ``clk`` edge, where the minimum-length derivation counted four.
+     - The derivation counts it (acknowledge up at the fifth edge and down at the sixth); the minimum is 7
+       ``axil_clk`` cycles.
+     - bench run ``resets`` (transfer sweep over a table write and read at the minimum lengths)
+   * - (i) (minor)
+     - The interface's "from the second ``axil_clk`` edge after a core reset" held only with a strict
+       "after".
+     - The specification gives every edge at assertion and release in each phase; the interface names them.
+     - bench run ``ready_reset`` (each take edge checked exactly)
+   * - (j) (minor)
+     - ``next_passed`` sets the second entry's mark from a stale start while the entry is empty (harmless).
+     - Gated by ``next_valid`` in the RTL.
+     - bench run ``held``
+   * - (k) (minor)
+     - This table said 22 spares for release 1.3, where 24 were used.
+     - Corrected in row R1.
+     - not a test
+   * - (l) (minor)
+     - The ECO routing stage's own checks were never seen to fail on a bad input.
+     - Each was run on a bad input made from release 1.3's fix; three passed a bad input (a segment of a
+       rerouted net removed, a held net added to the list, a dont_touch mark that names nothing) and were
+       mended.
+     - runs record of release 1.4 (bad inputs and failing lines)
+   * - V1 (serious)
+     - The core reset clears ``core_ready``, the acknowledge and the response through asynchronous resets,
+       an instant not timed against ``axil_clk``. With the reset taking effect at an ``axil_clk`` edge, the
+       front end can sample them while they change, and a reset asserted again right after its release
+       gives a short pulse of ``core_ready``.
+     - The front end registers the warning and reads the four (with the interrupt level) only while its
+       registered warning is high; three stages also keep the edge of effect away from the last edge that
+       reads them.
+     - bench runs ``ready_reset`` and ``resets`` (responses SLVERR from w + 2, irq low from w + 2, reset
+       again one cycle after release); the timing of the clear itself is not simulated
+   * - V2 (serious)
+     - The draft said that a transfer taken one or two edges before the core reset is answered SLVERR because
+       the register file is in reset first, which its own rules did not bear out.
+     - The specification gives the responses around a core reset: SLVERR for every transfer answered from
+       w + 2, and a table write answered so may or may not have reached the table.
+     - bench run ``ready_reset`` (register and table reads in the core at the warning)
+   * - V3 (serious)
+     - A write whose address is taken at the last edge before a core reset and whose data comes after it had
+       no specified outcome.
+     - Held and carried out as usual once its other half is taken.
+     - bench runs ``ready_reset`` and ``resets`` (either half first)
+   * - V4 (minor)
+     - The draft's exit sequence counted five ``clk`` edges with ``scan_mode`` high, which a reset taken one
+       edge late does not fill.
+     - The exit runs the minimum lengths with ``scan_mode`` high, with the clocks stopped around the change.
+     - bench run ``resets`` (the watch fails when the exit runs no clocks with ``scan_mode`` high)
+   * - S1 to S8 (minor)
+     - Unclear statements: the reset latency off by one edge, the edge of effect not defined, the responses
+       at each edge, the derivation of the minimum lengths, the edges after an AXI4-Lite reset, the entry
+       sequence, the ports table on the warning, and the evidence rows of the constraints predating the
+       change.
+     - Each is restated in the specification and the interface; the crossings and transfer-sweep rows name
+       release 1.4's runs.
+     - bench runs ``resets`` and ``ready_reset``; sign-off's crossings check on r45

@@ -522,8 +522,8 @@ one clock. The only false path is the hold check from the two reset pins, which 
      - functional constraints
      - the second synchronizer stage resolves either outcome of the first
      - not inside one clock, as above. The testbench task ``transfer_sweep`` in ``tb/lumbini_sync_tb.sv``
-       asserts each reset 0.4 ns before each of 28 ``clk`` edges of a register write and of a register read,
-       without cell delays.
+       asserts each reset at its minimum length 0.4 ns before each of 28 ``clk`` edges of a register write,
+       a register read, a table write and a table read (224 resets), without cell delays.
    * - ``set_case_analysis 1`` on ``scan_en``
      - scan shift constraints
      - shift mode, in which ``scan_en`` selects the chains
@@ -568,7 +568,7 @@ one clock. The only false path is the hold check from the two reset pins, which 
    * - ``[[crossing]]``, scheme reset, ``rst_n`` and ``axil_rst_n``, functional mode
      - sign-off configuration
      - each reset is asserted and released through its own two-stage synchronizer
-     - the sign-off crossings check (passed in run r11)
+     - the sign-off crossings check (passed in run r45, with the warning stages)
    * - ``[[inserted]]``, ``scan_in*`` and ``scan_out*``, held with ``scan_en`` and ``scan_mode`` at 0
      - sign-off configuration
      - scan flops are swapped in after the floorplan and stitched after global placement
