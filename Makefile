@@ -260,7 +260,7 @@ handoff: $(SRAM_VIEWS)
 	tail -1 $(HANDOFF)/work/bad/check.log
 
 # spare clusters of the final layout: the mix, ties and open outputs, and a cluster within 200 um of every
-# logic cell; the share is taken of the 39,970 logic cells of synthesis (Specification, Spare cells)
+# logic cell; the share is taken of the 39,970 logic cells of release 1.2's synthesis (Specification, Spare cells)
 SPARE_LEFS = --lef $(PLATFORM_LEF) $(foreach sram,$(SRAMS),--lef $(VIEWS)/$(sram).lef)
 SPARE_DEF ?= $(BUILD)/final/lumbini_sync.def
 check-spares: $(SRAM_VIEWS)

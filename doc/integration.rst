@@ -8,11 +8,9 @@ core clock, core reset and scan ports from the north. Its supplies are met5 stra
 These notes give what the chip must provide and what it can rely on. The behaviour at the ports is specified in the interface document
 (lumbini_sync interface), and the design in the specification (lumbini_sync specification).
 
-Figures are from run r41, release 1.3: the ECO of the specification (ECO of release 1.3) on the layout of run
-r38, which the flow of commit dc9abd8 makes, signed off whole (runs records "r34 to r39: spare-cell fabric,
-SRAM clock pins, routed slew repair and release 1.2" and "r41: ECO of release 1.3 on release 1.2's layout"),
-and from the project's checks on the same layout. Figures named r38 are release 1.2's; r41 differs from them by at
-most 3 ps in the clock tree and 1 ps in slack (runs record r41, Before and after).
+Figures are from release 1.4: run r44, the layout that the RTL of commit f0924f6 and the flow give, and run
+r46, its whole sign-off with the project's checks (runs record "r43 to r47: release 1.4"). Release 1.2's and
+1.3's figures are compared there.
 
 Clocks
 ------
@@ -37,16 +35,16 @@ of ``clk``.
 The ``clk`` tree is built to a mean insertion delay of 3.0 ns at ss_100C_1v60 within ±0.25 ns, and to at most
 3.5 ns at any register or macro clock pin (specification, Clock and power). The neighbours on the stream ports
 must be built to the same mean within the same tolerance at each corner, because the port budgets below
-assume that the clocks of two neighbours differ by at most 0.5 ns. Run r38 gives, on the sign-off extraction,
-the registers' arrivals midway between early and late delay and the SRAM clock pins' late arrival:
+assume that the clocks of two neighbours differ by at most 0.5 ns. Run r46 gives, on the sign-off extraction,
+the registers' arrivals and the SRAM clock pins' late arrival as the project's clock tree check reads them:
 
 ============== =========== ======================== ==================== ===================== ============
 corner         ``clk``     spread at the registers  latest macro clock   ``axil_clk`` mean     clock slew
                mean                                 pin (late)                                 (worst pin)
 ============== =========== ======================== ==================== ===================== ============
-ss_100C_1v60   3.014 ns    2.634 to 3.319 ns        3.089 ns             2.929 ns              0.341 ns
-tt_025C_1v80   1.685 ns    1.460 to 1.871 ns        1.746 ns             1.756 ns              0.214 ns
-ff_n40C_1v95   1.130 ns    0.977 to 1.254 ns        1.172 ns             1.274 ns              0.151 ns
+ss_100C_1v60   3.008 ns    2.522 to 3.220 ns        2.942 ns             2.947 ns              0.321 ns
+tt_025C_1v80   1.679 ns    1.429 to 1.790 ns        1.661 ns             1.766 ns              0.196 ns
+ff_n40C_1v95   1.125 ns    0.967 to 1.202 ns        1.116 ns             1.278 ns              0.141 ns
 ============== =========== ======================== ==================== ===================== ============
 
 The SRAM clock pins hang one level nearer the clock pin than the registers, so their late arrival lies near
@@ -126,7 +124,7 @@ Pins
 
 The pin order document (lumbini_sync pin order) lists every pin with its edge, its order along the edge, its
 offset from the die's lower-left corner, its layer and its size, and the runs of each bus. It is generated
-from the routed layout of run r38. Pins on the west and east edges are met3 shapes of 0.80 × 0.30 µm, and those
+from the routed layout of run r44, and is unchanged from release 1.2. Pins on the west and east edges are met3 shapes of 0.80 × 0.30 µm, and those
 on the north and south edges are met2 shapes of 0.14 × 0.49 µm. Pins lie only at the mouths of the channels
 between the macros, never behind a macro.
 
@@ -178,9 +176,9 @@ reaches those ends. The lowest VDD strap (y 11.90 µm) ends at x 2,350.02 µm in
 strap (y 1,552.10 µm) begins at x 27.95 µm in the west. Both are cut at the mouths of the two vertical channels,
 so their middle pieces are fed only through the met4 straps.
 
-The static IR drop in run r38 is 0.39% (7.0 mV) per rail against the specification's 2%, with ideal supplies
+The static IR drop in run r46 is 0.38% (6.85 mV) on VDD and 0.35% on VSS against the specification's 2%, with ideal supplies
 at one strap width inside each end of every strap. It is an estimate: every SRAM is taken as active with 8 mW
-added to its Liberty power, and the SRAM model is typical only. The power in the same run is 151.7 mW, an
+added to its Liberty power, and the SRAM model is typical only. The power in the same run is 150.8 mW, an
 estimate on the same grounds. The drop of the chip's grid up to the strap ends adds to the block's own.
 
 Scan
@@ -190,19 +188,19 @@ The block has full scan in 16 chains of multiplexed scan flip-flops. Chains neve
 to 14 hold the ``clk`` registers and chain 15 the ``axil_clk`` registers. The ``clk`` registers are cut into 15
 vertical strips of equal count from west to east, and each chain runs down the west half of its strip and back
 up the east half, so that it starts and ends near the north edge. No chain ends on the first stage of a
-synchronizer, and a falling-edge register, if any, leads its chain (r38 has none). The chains have no lock-up
-latches, and the spare flip-flops are on none. The project's scan shift check on the layout of run r38 traced
+synchronizer, and a falling-edge register, if any, leads its chain (r44 has none). The chains have no lock-up
+latches, and the spare flip-flops are on none. The project's scan shift check on the layout of run r44 traced
 these lengths in the final netlist and shifted a pattern through all 16 chains:
 
 ============================= =============== ================================
-chains                        clock           flip-flops each (r38)
+chains                        clock           flip-flops each (r44)
 ============================= =============== ================================
-0 and 7                       ``clk``         632
-1 to 6, 8 to 14               ``clk``         633
-15                            ``axil_clk``    115
+4, 9 and 14                   ``clk``         634
+0 to 3, 5 to 8, 10 to 13      ``clk``         633
+15                            ``axil_clk``    116
 ============================= =============== ================================
 
-That is 9,608 scan flip-flops in all. Every clock gate is ``ls_clock_gate`` around sky130_fd_sc_hd__sdlclkp,
+That is 9,614 scan flip-flops in all, the reset warning stages among them. Every clock gate is ``ls_clock_gate`` around sky130_fd_sc_hd__sdlclkp,
 with its test enable on ``scan_en``, so every gated branch clocks during shift.
 
 ================================= =============== ====================================================
@@ -226,8 +224,8 @@ SRAM address pins
 The SRAM views allow 0.04 ns of transition at the address and mask pins, and sign-off holds the block to it.
 Each of the 88 driven address pins has its own clkinv_16 at the free site nearest the pin, with two inverters
 ahead of it (clkinv_8, then clkinv_16) and the address register beside them; all are fixed and kept from
-resizing. The mask pins and the unused port 1 address pins of the ring banks are tied. In run r38 the worst
-pin reads 0.0373 ns at ss on the sign-off extraction. A chip flow that re-times the block flat keeps these
+resizing. The mask pins and the unused port 1 address pins of the ring banks are tied. In run r46 the worst
+pin reads 0.0380 ns at ss on the sign-off extraction. A chip flow that re-times the block flat keeps these
 cells as they are.
 
 Spare cells
@@ -361,8 +359,8 @@ every clock net above the leaf level. It finds those nets from each clock's sour
 inverters, delay cells and clock gates, entered at their clock input. A net with any other load is a leaf and
 keeps the default rule. It reports the number of nets that it ruled. The layout flow also gives every ruled
 net the layer range met3 to met4 by name before global routing, because the router keeps the clock layer
-range only for nets that reach no register or clock gate. In run r38 none of the 183 trunk nets is off the
-rule or off met3 and met4, and the script rules the same 183 nets on the final database (``make check-grade``).
+range only for nets that reach no register or clock gate. In run r46 none of the 177 trunk nets is off the
+rule or off met3 and met4, and the script rules the same 177 nets on the final database (``make check-grade``).
 Antenna diodes on a trunk net count as no load.
 
 Hand-off views
@@ -413,17 +411,17 @@ carry setup and hold arcs at every ``scan_in`` bit and clock-to-output arcs at e
 carry the arcs of the data ports, because the model keeps the arcs of both inputs of a scan flip-flop whatever
 ``scan_en`` selects. An arc that a mode does not use, such as ``scan_in`` in functional operation or a data
 input in shift, is timed at the chip only where the chip's constraints of that mode give the port a budget. The
-layout tool's timer read these worst slacks in the model sessions, on r38's extraction and with the constraints
+layout tool's timer read these worst slacks in the model sessions, on r46's extraction and with the constraints
 that the models are written from, which leave out the driving cells at the inputs. They are not sign-off
-figures: sign-off reads the functional setup slack at ss on the same extraction as +0.419 ns.
+figures, though sign-off reads the functional setup slack at ss on the same extraction as +0.214 ns too.
 
 ============== ================== ==================
 corner         functional         shift
                setup / hold (ns)  setup / hold (ns)
 ============== ================== ==================
-ss_100C_1v60   +0.181 / +0.496    +15.667 / +0.510
-tt_025C_1v80   +1.463 / +0.195    +17.302 / +0.195
-ff_n40C_1v95   +2.030 / +0.086    +17.993 / +0.094
+ss_100C_1v60   +0.214 / +0.469    +15.592 / +0.463
+tt_025C_1v80   +1.533 / +0.210    +17.326 / +0.206
+ff_n40C_1v95   +2.022 / +0.112    +18.030 / +0.110
 ============== ================== ==================
 
 View check
@@ -442,7 +440,7 @@ View check
   ``scan_out`` bit, from ``clk`` or ``axil_clk``, and every port of a shift model relates to the same clock pins
   as in the functional model of its corner.
 
-``make handoff`` in the ``make signoff`` of run r38, on its layout and sign-off extraction, printed these lines of the
+``make handoff`` in the ``make signoff`` of run r46, on r44's layout and sign-off extraction, printed these lines of the
 check among the port counts of each view:
 
 .. code-block:: text
@@ -453,7 +451,7 @@ check among the port counts of each view:
 
 The target then runs the check on bad copies, and fails unless the check exits with 1 and prints the first two
 of these lines. The copy of the LEF has the rectangle of ``scan_in[0]`` moved by one met2 track (0.46 µm), and
-the copy of the model folder lacks the shift model at tt_025C_1v80. On r38 it printed:
+the copy of the model folder lacks the shift model at tt_025C_1v80. In r46 it printed:
 
 .. code-block:: text
 
@@ -470,7 +468,7 @@ Left to the chip
 ----------------
 
 - Metal density fill is not done at the block level. The layout has filler cells but no metal fill, and the
-  sign-off DRC of run r38 did not check density. The chip must fill the block's area and check density over
+  sign-off DRC of run r46 did not check density. The chip must fill the block's area and check density over
   it.
 - The ``axil_clk`` divider, with the phase given under Clocks, and both resets with their minimum lengths.
 - ``scan_en`` and ``scan_mode`` held at 0 in functional operation, the test clock on both clock pins in shift,

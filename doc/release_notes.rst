@@ -1,6 +1,50 @@
 lumbini_sync release notes
 ==========================
 
+Release 1.4
+-----------
+
+Release 1.4 is a new base layout, made from synthesis on the outline, floorplan, pins, power grid, clock
+structure and spare plan of release 1.2, for two RTL changes. Its figures come from runs r44 (layout) and r46
+(sign-off) (runs record "r43 to r47: release 1.4").
+
+What changed, and why:
+
+- ``ls_replay`` holds release 1.3's overwritten marks, which 1.3 made as a metal-only ECO, with the rule of
+  the specification (Ring and replay) unchanged. The second entry's mark is now set only while the entry holds
+  a frame, where 1.3 also set it from a stale start in an empty entry, which did no harm.
+- ``ls_reset_sync`` of the core has three ``clk`` stages after its synchronizer, ahead of the scan bypass, and
+  gives the synchronizer's output as the core reset warning. ``ls_axil`` registers its readies low on the
+  warning and reads ``core_ready``, the acknowledge, the response and the interrupt level only while the
+  warning it last registered is high. In 1.2 and 1.3 a ready could be high at an ``axil_clk`` edge inside a
+  core reset (``make ready-reset`` failed). The cure listed in 1.3, two stages, was one cycle short, and
+  stages after the bypass would reset the core in mid-shift. A core reset now reaches the core logic three
+  ``clk`` cycles later than before, transfers not answered by the first ``axil_clk`` edge after the warning
+  are answered SLVERR, and the readies rise again at a given edge after the reset (specification, Clocks,
+  resets and modes).
+- The AXI4-Lite minimum reset length is 7 ``axil_clk`` cycles (6 before), because a table access taken at the
+  reset's edge holds the acknowledge to the sixth ``clk`` edge. ``scan_mode`` changes only while both resets
+  are low and the clocks are stopped (the entry and exit sequence of the specification).
+- The testbench's two clocks rise in one time step, as the timed circuit samples them, where ``axil_clk``
+  trailed by 0.3 ns and every path from ``clk`` to ``axil_clk`` was one cycle optimistic at shared edges. The
+  bench follows the new reset rules in every run, ``held`` and ``ready_reset`` join the sign-off's bench, and
+  the bench fails on any unknown input it drives.
+- Release 1.3's ECO configuration, patch and patch script leave the build and CI. The ECO routing stage stays
+  for a later fix on release 1.4's spares, and three of its checks were mended after they passed bad inputs.
+
+Setup (+0.214 ns at ss), hold (+0.115 ns at ff), the clock tree (``clk`` mean 3.008 ns, latest clock pin
+3.220 ns, SRAM clock pins 2.942 ns), clock slew (0.321 ns), the SRAM address pins (0.0380 ns), IR drop (0.38%)
+and utilization (45.4%) meet every target; power is 150.8 mW and cell area 645,863 µm². All 1,008 spares
+(144 flip-flops) are free, the farthest logic cell 191.3 µm from a full cluster. The pins, their order and
+shapes are those of 1.2.
+
+Status
+~~~~~~
+
+Run r46, the whole sign-off of r44's layout with the record of figures, gives ``SIGNOFF PASS lumbini_sync: 29
+passed``, and the hand-off views and every project check pass, ``make ready-reset`` on the RTL and the routed
+netlist included, so ``make signoff`` exits 0. Nothing is open in ``signoff/pending``.
+
 Release 1.3
 -----------
 

@@ -1,8 +1,8 @@
 Runs
 ====
 
-The RTL is frozen at commit 7464120; every run from r06 on uses it, and r41 on adds the ECO of release 1.3
-(``eco/release_1_3.patch``) on r38's layout. Each row is one run of the flow or of a
+Runs r06 to r42 use the RTL frozen at commit 7464120, and r41 and r42 add the ECO of release 1.3 on r38's
+layout. Runs from r43 on use release 1.4's RTL (commit f0924f6), whose layout is made anew. Each row is one run of the flow or of a
 trial. A run whose inputs were not yet committed names the commit
 that first held the same RTL and constraints, or says that none did. Slack is at ss_100C_1v60 with the
 long-life grade in force, from the placed database with estimated wires and ideal clocks, unless the stage
@@ -500,3 +500,43 @@ says otherwise. Records of the runs that decided something are beside this table
      - 0
      - as r38 (the same final DEF, SHA-256 6858797f…); the ECO's DEF as r41's (80ac0f55…)
      - SIGNOFF PASS for lumbini_sync (29) and lumbini_sync_eco1 (30, with record); views and every own check pass on both; make signoff exits 0; 41 minutes at 8 threads
+   * - r43
+     - none (a draft of release 1.4's RTL)
+     - GDS
+     - +0.40 (the flow's own report)
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+     - the flow closes the changed netlist at the first try; the draft lacked the front end's registered warning
+   * - r44
+     - f0924f6
+     - GDS; slack, clocks, electrical and the layout checks of the sign-off; own checks
+     - +0.214 (ss, extracted)
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 645,860 µm²
+     - release 1.4 layout: clk 3.008 ns mean, registers to 3.220, SRAM clock pins 2.942, slew 0.321; SRAM pins 0.0380; utilization 45.4%; 177 trunks; farthest cell 191.3 µm (``r43_r47_release_1_4.rst``)
+   * - r45
+     - 2b99800 on r44's layout
+     - whole sign-off with --record, own checks
+     - +0.214 (ss, extracted)
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 645,860 µm²
+     - gate-level check fails the resets run from every start: the bench judged outputs while the chains shifted; every layout check passes
+   * - r46
+     - 062178f on r44's layout
+     - whole sign-off with --record, hand-off views, own checks
+     - +0.214 (ss, extracted)
+     - 0
+     - +0.115 (ff)
+     - 0
+     - 0
+     - 645,863 µm²
+     - release 1.4: SIGNOFF PASS 29 passed; gate-level check 24 of 24 with the bench judging nothing in shift; views and every own check pass, make ready-reset on the RTL and the routed netlist; make signoff exits 0
