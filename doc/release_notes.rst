@@ -43,7 +43,10 @@ Status
 
 Run r46, the whole sign-off of r44's layout with the record of figures, gives ``SIGNOFF PASS lumbini_sync: 29
 passed``, and the hand-off views and every project check pass, ``make ready-reset`` on the RTL and the routed
-netlist included, so ``make signoff`` exits 0. Nothing is open in ``signoff/pending``.
+netlist included, so ``make signoff`` exits 0. From a clean checkout of the release commit 644d539, ``make
+signoff`` (run r47) rebuilt the same layout (the same final DEF as r44) and gave ``SIGNOFF PASS lumbini_sync:
+29 passed`` with the record check, the views and every project check, and exited 0. Nothing is open in
+``signoff/pending``.
 
 Release 1.3
 -----------

@@ -540,3 +540,13 @@ says otherwise. Records of the runs that decided something are beside this table
      - 0
      - 645,863 µm²
      - release 1.4: SIGNOFF PASS 29 passed; gate-level check 24 of 24 with the bench judging nothing in shift; views and every own check pass, make ready-reset on the RTL and the routed netlist; make signoff exits 0
+   * - r47
+     - 644d539, clean checkout (release 1.4)
+     - make signoff from synthesis: GDS, whole sign-off, hand-off views, own checks
+     - +0.214 (ss, extracted)
+     - 0
+     - +0.115 (ff)
+     - 0
+     - 0
+     - as r44 (the same final DEF, SHA-256 e5c2c581…)
+     - SIGNOFF PASS, 29 checks with record (lock not applicable outside the project's place); views and every own check pass; make signoff exits 0; 25 minutes at 8 threads

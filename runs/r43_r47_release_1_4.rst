@@ -152,6 +152,14 @@ faults, record``, gate-level check 24 of 24, the hand-off views (``VIEWS PASS``)
 ``make ready-reset`` among them, pass, and ``make signoff`` exits 0 (20 minutes, the layout not rebuilt).
 Its figures are in ``runs/signoff.csv``.
 
+r47 is ``make signoff`` from a clean checkout of the release commit 644d539, in a folder of its own with an
+empty build folder, from synthesis at 8 threads (25 minutes). It rebuilt r44's layout exactly (final DEF
+SHA-256 e5c2c581..., the same as r44's, and the same synthesized netlist) and gave ``SIGNOFF PASS lumbini_sync:
+29 passed; not applicable: lock, frozen, rebuilt, levels, faults``, with the record check against
+``runs/signoff.csv`` among the 29 and lock not applicable only because the checkout lies outside the project's
+place. ``GDS PASS``, ``VIEWS PASS``, every project check and ``make ready-reset`` on the RTL and the routed
+netlist passed, and ``make signoff`` exited 0.
+
 Before and after
 ----------------
 

@@ -25,7 +25,8 @@ circuit samples them, and the AXI4-Lite minimum reset length is 7 `axil_clk` cyc
 pins, power grid, clock structure and spare plan are release 1.2's, and the spares are all free.
 
 The sign-off command passes on it: `SIGNOFF PASS lumbini_sync: 29 passed` in run r46, and every project check
-passes, `make ready-reset` on the RTL and on the routed netlist included.
+passes, `make ready-reset` on the RTL and on the routed netlist included. From a clean checkout of the release
+commit 644d539, `make signoff` rebuilt the same layout and passed the same way (run r47, 25 minutes).
 
 ## Targets and results
 
