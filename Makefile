@@ -199,7 +199,7 @@ SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
 	signoff run signoff/lumbini_sync.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	for check in handoff check-floorplan check-placed check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset; do \
+	for check in handoff check-floorplan check-placed check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset netlist-bench; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final/lumbini_sync.odb || status=1; \
 	done; \
 	exit $$status
@@ -397,6 +397,24 @@ ci: model fft-bench function synth place check-placed check-floorplan equiv earl
 PIN_DEF ?= $(BUILD)/final/lumbini_sync.def
 pin-table:
 	python3 scripts/pin_table.py --def $(PIN_DEF) --run "$(RUN)" --out doc/pins.rst
+
+# every run of the testbench in the simulator in four states on the routed netlist (zero delay), where the
+# bench's check of unknown inputs and its outputs' unknown values count, which the sign-off's two-state runs
+# cannot show
+.PHONY: netlist-bench
+NETLIST_BENCH_WORK := $(BUILD)/netlist_bench
+netlist-bench: $(READY_RESET_MODELS) $(READY_RESET_NETLIST)
+	@mkdir -p $(NETLIST_BENCH_WORK)
+	printf "%s\n" $(READY_RESET_MODELS) $(READY_RESET_NETLIST) tb/lumbini_sync_tb.sv > $(NETLIST_BENCH_WORK)/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(NETLIST_BENCH_WORK)/runs.txt
+	test -s $(NETLIST_BENCH_WORK)/runs.txt
+	run=0; failed=0; while read -r plusargs; do run=$$((run + 1)); log=$(NETLIST_BENCH_WORK)/run_$$run.log; \
+	  $(call SIM_RUN,$(NETLIST_BENCH_WORK)/files.f,lumbini_sync_tb,$$log,$$plusargs +period_ns=13.333) || failed=1; \
+	  verdict=$$(grep -x -e "BENCH PASS" -e "BENCH FAIL" $$log | tail -n 1); \
+	  echo "netlist bench, $$plusargs: $${verdict:-no verdict}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || { grep "^ERROR" $$log | head -3; failed=1; }; \
+	done < $(NETLIST_BENCH_WORK)/runs.txt; \
+	echo "netlist bench: $$run runs"; exit $$failed
 
 # AXI4-Lite readies during a core reset, in the simulator in four states: the testbench's ready_reset run on the
 # RTL and on the routed netlist (zero delay). The simulator may print its own lines after the bench's verdict,

@@ -28,7 +28,8 @@ What changed, and why:
 - The testbench's two clocks rise in one time step, as the timed circuit samples them, where ``axil_clk``
   trailed by 0.3 ns and every path from ``clk`` to ``axil_clk`` was one cycle optimistic at shared edges. The
   bench follows the new reset rules in every run, ``held`` and ``ready_reset`` join the sign-off's bench, and
-  the bench fails on any unknown input it drives.
+  the bench fails on any unknown input it drives. ``make netlist-bench`` runs every run in four states on the
+  routed netlist, as one of ``make signoff``'s own checks.
 - Release 1.3's ECO configuration, patch and patch script leave the build and CI. The ECO routing stage stays
   for a later fix on release 1.4's spares, and three of its checks were mended after they passed bad inputs.
 

@@ -859,7 +859,8 @@ run                          cases and purpose
                              file, each take, response and ``irq`` edge against this specification
 ============================ =====================================================================
 
-``make ready-reset`` also runs ``ready_reset`` in the simulator on the RTL and on a routed netlist.
+``make ready-reset`` also runs ``ready_reset`` in the simulator on the RTL and on a routed netlist, and ``make
+netlist-bench`` runs every run in four states on the routed netlist, where unknown values count.
 
 A unit bench holds each form of ``ls_fft`` to the model at N = 32, 64 and 128. The project's own checks
 shift a pattern through every scan chain of the placed netlist, run a four-state start-up of the RTL, and

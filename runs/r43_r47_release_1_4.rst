@@ -72,7 +72,11 @@ without est_valid: timing xxxxxx``, on r44 and on r38 alike). The RTL hid it, be
 unknown condition takes its else branch. The bench now zeroes such a slot and fails on any unknown input it
 drives (``s_axis_tdata xxxxxx unknown with s_axis_tvalid high, sample 3600 of the stream`` on a copy without
 the zeroing). And the ``resets`` run judged the outputs while ``scan_en`` shifted the netlist's chains, which
-failed the sign-off's gate-level check in r45 (below).
+failed the sign-off's gate-level check in r45 (below). Since the sign-off's gate-level runs are two-state,
+``make netlist-bench`` now runs all twelve runs in four states on the routed netlist as one of ``make
+signoff``'s own checks: all twelve pass on r44's netlist (90 s), and on release 1.2's netlist of r38, as a bad
+input, every run fails (``netlist bench, +test=workload +case=workload: BENCH FAIL``, ``ERROR at 173.3 ns,
+cycle 13: s_axis_tready high during the core reset (rst_n taken low at edge 1, high at edge 11, now 13)``).
 
 Scan bypass
 -----------

@@ -70,13 +70,14 @@ crossings, timing in both modes at three corners, slew (the SRAM address pins to
 capacitance and fanout, placement, routing, antennas, power grid and IR drop, DRC and LVS. The project's own
 checks pass for the SRAM address pins, the clock tree (insertion delay and slew at every corner and mode),
 the clock trunk layers, the scan shift through all 16 chains, the four-state start-up, the AXI4-Lite readies
-in a core reset on the RTL and the routed netlist (`make ready-reset`), the floorplan and scan targets, the
+in a core reset on the RTL and the routed netlist (`make ready-reset`), every testbench run in four states on
+the routed netlist (`make netlist-bench`), the floorplan and scan targets, the
 grade script on the built tree, the spare cells and the hand-off views with their pin places.
 
 Nothing is open in `signoff/pending`. Still listed as weaknesses: the asynchronous clear of `core_ready` and
 the acknowledge is not timed against `axil_clk` (the front end never reads them at that instant, by design
-and by the bench's edge checks); the testbench's check of unknown inputs acts only in four-state runs, and no
-make target runs the whole bench in four states on a netlist; metal density fill is left to the chip
+and by the bench's edge checks); the testbench's check of unknown inputs acts only in four-state runs, which
+`make netlist-bench` gives on the routed netlist but CI does not; metal density fill is left to the chip
 (integration notes); the flow's routed slew repair trusts its own extraction within a 15% margin.
 
 ## Layout of the repository
@@ -102,8 +103,8 @@ bench, the sign-off command's function checks (bench, mutants, coverage), synthe
 through placement with its checks, the equivalence of the placed netlist with the RTL, and the early sign-off
 on the placed DEF. `make signoff` rebuilds the block to GDS, runs the sign-off command whole, then builds the
 hand-off views and runs the project's own checks (scan shift, four-state start-up, AXI4-Lite readies in a
-core reset on the RTL and the routed netlist, clock tree, clock trunks, SRAM pins, floorplan, grade script,
-spare cells), and fails if any of them failed. `make check-grade` runs there on the final database, not in CI, which builds no clock tree: it shows the grade script stopping
+core reset on the RTL and the routed netlist, every testbench run in four states on the routed netlist, clock
+tree, clock trunks, SRAM pins, floorplan, grade script, spare cells), and fails if any of them failed. `make check-grade` runs there on the final database, not in CI, which builds no clock tree: it shows the grade script stopping
 without the SRAM views and on a bad `APPLY_CLOCK_TRUNK_RULE`, and ruling exactly the trunk nets that
 `make check-clock-trunk` finds. `make check-spares` measures the spare clusters on the final DEF, and
 `make spare-table RUN=NAME` writes `doc/spare_cells.rst` from it. `make eco-route EDITED_DEF=FILE ECO_DIR=DIR`
