@@ -219,8 +219,8 @@ A review of release 1.3's reset and clock-domain design (reading, with unit simu
 ``ls_regs``, ``ls_reset_sync`` and ``ls_sync``) found no fault in the handshake at the specified reset
 lengths, but found F1 to F3 and (g) to (l) in the cure and the testbench. The changed reset design was then
 reviewed again, from the requirements and the changed specification before the RTL, hunting failures of
-mode changes and limits (V1 to V4, and the unclear statements S1 to S8). Runs r44 and r45 are release 1.4's
-layout and its sign-off (runs record "r43 to r46: release 1.4").
+mode changes and limits (V1 to V4, and the unclear statements S1 to S8). Runs r44 and r46 are release 1.4's
+layout and its sign-off (runs record "r43 to r48: release 1.4").
 
 .. list-table::
    :header-rows: 1
@@ -315,4 +315,4 @@ layout and its sign-off (runs record "r43 to r46: release 1.4").
        change.
      - Each is restated in the specification and the interface; the crossings and transfer-sweep rows name
        release 1.4's runs.
-     - bench runs ``resets`` and ``ready_reset``; sign-off's crossings check on r45
+     - bench runs ``resets`` and ``ready_reset``; sign-off's crossings check on r46

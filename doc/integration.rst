@@ -9,7 +9,7 @@ These notes give what the chip must provide and what it can rely on. The behavio
 (lumbini_sync interface), and the design in the specification (lumbini_sync specification).
 
 Figures are from release 1.4: run r44, the layout that the RTL of commit f0924f6 and the flow give, and run
-r46, its whole sign-off with the project's checks (runs record "r43 to r47: release 1.4"). Release 1.2's and
+r46, its whole sign-off with the project's checks (runs record "r43 to r48: release 1.4"). Release 1.2's and
 1.3's figures are compared there.
 
 Clocks

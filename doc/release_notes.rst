@@ -6,7 +6,7 @@ Release 1.4
 
 Release 1.4 is a new base layout, made from synthesis on the outline, floorplan, pins, power grid, clock
 structure and spare plan of release 1.2, for two RTL changes. Its figures come from runs r44 (layout) and r46
-(sign-off) (runs record "r43 to r47: release 1.4").
+(sign-off) (runs record "r43 to r48: release 1.4").
 
 What changed, and why:
 
@@ -44,9 +44,10 @@ Status
 
 Run r46, the whole sign-off of r44's layout with the record of figures, gives ``SIGNOFF PASS lumbini_sync: 29
 passed``, and the hand-off views and every project check pass, ``make ready-reset`` on the RTL and the routed
-netlist included, so ``make signoff`` exits 0. From a clean checkout of the release commit 644d539, ``make
-signoff`` (run r47) rebuilt the same layout (the same final DEF as r44) and gave ``SIGNOFF PASS lumbini_sync:
-29 passed`` with the record check, the views and every project check, and exited 0. Nothing is open in
+netlist included, so ``make signoff`` exits 0. From a clean checkout of the release commit a414939, ``make
+signoff`` (run r48) rebuilt the same layout (the same final DEF as r44) and gave ``SIGNOFF PASS lumbini_sync:
+29 passed`` with the record check, the views and every project check, ``make netlist-bench`` among them, and
+exited 0. Nothing is open in
 ``signoff/pending``.
 
 Release 1.3

@@ -312,16 +312,16 @@ Core reset alone (``rst_n``)
   the peak searches, the estimator and the register file (registers to their reset values). It deasserts
   ``s_axis_tready``, ``m_axis_tvalid`` and ``est_valid`` and drops ``core_ready``. Datapath registers of the
   FFTs and multipliers are not reset. The reference table keeps its contents. The front end lowers its
-  readies on the warning and answers SLVERR to every transfer that it has not answered by then (below).
-  It accepts again once ``core_ready`` is high. The register file takes a request only after it has seen the
+  readies on the warning and answers SLVERR to every transfer that it has not answered by the first
+  ``axil_clk`` edge after the warning (below). It accepts again once ``core_ready`` is high. The register file takes a request only after it has seen the
   request low since its reset.
 
 AXI4-Lite reset alone (``axil_rst_n``)
   Clears the front end and ``irq``. The core keeps its configuration and keeps running. An access in progress
   in the core completes, and its response is dropped. The reset ends at the second ``axil_clk`` edge that
-  takes ``axil_rst_n`` high. The front end notes the warning at the first ``axil_clk`` edge after that, takes the register file as settled at the next edge if the
-  acknowledge is low, and registers its readies high at the edge after that, so the first transfer is taken
-  at the fourth ``axil_clk`` edge after the reset ends.
+  takes ``axil_rst_n`` high. The front end notes the warning at the first ``axil_clk`` edge after that, takes
+  the register file as settled at the next edge if the acknowledge is low, and registers its readies high at
+  the edge after that, so the first transfer is taken at the fourth ``axil_clk`` edge after the reset ends.
 
 No port accepts a transfer while the logic behind it is in reset. The core reset takes effect at the
 ``clk`` edge after which its registers are clear. ``s_axis_tready`` is a register of the core, so it is low
@@ -329,9 +329,9 @@ at every ``clk`` edge after that one, and a sample accepted at that edge is lost
 sample in flight. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low during an AXI4-Lite
 reset, and at every ``axil_clk`` edge from the one at which the core reset takes effect until ``core_ready``
 is high again. They are held one edge stricter than the stream, because the front end must not read the
-register file at the edge at which the reset clears it (below). The readies are registered on ``axil_clk``, so they can only
-fall at an ``axil_clk`` edge, and a master may sample them anywhere in its 13.3 ns budget before that edge.
-They therefore fall on the warning. Let the warning fall just after ``clk`` edge k, so that the core reset
+register file at the edge at which the reset clears it (below). The readies are registered on ``axil_clk``,
+so they can only fall at an ``axil_clk`` edge, and a master may sample them anywhere in its 13.3 ns budget
+before that edge. They therefore fall on the warning. Let the warning fall just after ``clk`` edge k, so that the core reset
 takes effect at edge k + 3. The ready registers sample the warning at the first ``axil_clk`` edge after k,
 called w below:
 
@@ -349,9 +349,9 @@ The core reset clears ``core_ready``, the register file's acknowledge, its respo
 through the registers' asynchronous resets, and that instant is not timed against ``axil_clk``. The front end
 therefore registers the warning at every ``axil_clk`` edge and reads the four only while the warning it last
 registered is high. At every edge from w + 2 on it treats the core as not ready, until the warning it
-registered is high again and ``core_ready`` has risen. The core reset must take effect after the last edge
-at which the front end still reads them, which is w in both phases, and k + 2 in the first. Two stages would
-clear them at k + 2, at an edge at which the front end reads them and a ready registered at k takes a
+registered is high again and ``core_ready`` has risen. The core reset must take effect after the last edge at
+which the front end still reads them, which is w (k + 2 in the first phase, k + 1 in the second). Two stages
+would clear them at k + 2, at an edge at which the front end reads them and a ready registered at k takes a
 transfer, so three is the fewest that serve both phases.
 
 Responses around a core reset are as follows:
@@ -568,7 +568,7 @@ one clock. The only false path is the hold check from the two reset pins, which 
    * - ``[[crossing]]``, scheme reset, ``rst_n`` and ``axil_rst_n``, functional mode
      - sign-off configuration
      - each reset is asserted and released through its own two-stage synchronizer
-     - the sign-off crossings check (passed in run r45, with the warning stages)
+     - the sign-off crossings check (passed in run r46, with the warning stages)
    * - ``[[inserted]]``, ``scan_in*`` and ``scan_out*``, held with ``scan_en`` and ``scan_mode`` at 0
      - sign-off configuration
      - scan flops are swapped in after the floorplan and stitched after global placement

@@ -519,7 +519,7 @@ says otherwise. Records of the runs that decided something are beside this table
      - 0
      - 0
      - 645,860 µm²
-     - release 1.4 layout: clk 3.008 ns mean, registers to 3.220, SRAM clock pins 2.942, slew 0.321; SRAM pins 0.0380; utilization 45.4%; 177 trunks; farthest cell 191.3 µm (``r43_r47_release_1_4.rst``)
+     - release 1.4 layout: clk 3.008 ns mean, registers to 3.220, SRAM clock pins 2.942, slew 0.321; SRAM pins 0.0380; utilization 45.4%; 177 trunks; farthest cell 191.3 µm (``r43_r48_release_1_4.rst``)
    * - r45
      - 2b99800 on r44's layout
      - whole sign-off with --record, own checks
@@ -550,3 +550,13 @@ says otherwise. Records of the runs that decided something are beside this table
      - 0
      - as r44 (the same final DEF, SHA-256 e5c2c581…)
      - SIGNOFF PASS, 29 checks with record (lock not applicable outside the project's place); views and every own check pass; make signoff exits 0; 25 minutes at 8 threads
+   * - r48
+     - a414939, clean checkout (release 1.4)
+     - make signoff from synthesis, with make netlist-bench among the own checks
+     - +0.214 (ss, extracted)
+     - 0
+     - +0.115 (ff)
+     - 0
+     - 0
+     - as r44 (the same final DEF, SHA-256 e5c2c581…)
+     - SIGNOFF PASS, 29 checks with record; views, every own check and all twelve bench runs in four states on the routed netlist pass; make signoff exits 0; 27 minutes at 8 threads

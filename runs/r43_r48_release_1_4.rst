@@ -1,4 +1,4 @@
-r43 to r47: release 1.4
+r43 to r48: release 1.4
 =======================
 
 Release 1.4 is a new base layout on the outline, floorplan, pins, power grid, clock structure and spare plan
@@ -163,6 +163,12 @@ SHA-256 e5c2c581..., the same as r44's, and the same synthesized netlist) and ga
 ``runs/signoff.csv`` among the 29 and lock not applicable only because the checkout lies outside the project's
 place. ``GDS PASS``, ``VIEWS PASS``, every project check and ``make ready-reset`` on the RTL and the routed
 netlist passed, and ``make signoff`` exited 0.
+
+r48 repeated it from a clean checkout of a414939, which adds ``make netlist-bench`` to ``make signoff``'s
+own checks and changes no input of the layout (27 minutes): the same final DEF (e5c2c581...), ``SIGNOFF PASS
+lumbini_sync: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults``, ``GDS PASS``, ``VIEWS
+PASS``, every project check, ``make ready-reset`` on the RTL and the routed netlist, and ``netlist bench: 12
+runs``, each ``BENCH PASS``; ``make signoff`` exited 0. a414939 is the release commit.
 
 Before and after
 ----------------

@@ -26,12 +26,13 @@ pins, power grid, clock structure and spare plan are release 1.2's, and the spar
 
 The sign-off command passes on it: `SIGNOFF PASS lumbini_sync: 29 passed` in run r46, and every project check
 passes, `make ready-reset` on the RTL and on the routed netlist included. From a clean checkout of the release
-commit 644d539, `make signoff` rebuilt the same layout and passed the same way (run r47, 25 minutes).
+commit a414939, `make signoff` rebuilt the same layout and passed the same way, with every testbench run in
+four states on the routed netlist among its checks (run r48, 27 minutes).
 
 ## Targets and results
 
 Figures are from run r46, the whole sign-off of release 1.4's layout (r44) with the record of figures in
-`runs/signoff.csv`, and from the project's own checks on the same layout (runs record "r43 to r47: release
+`runs/signoff.csv`, and from the project's own checks on the same layout (runs record "r43 to r48: release
 1.4"). Releases 1.2 and 1.3 are compared there.
 
 | target | limit | measured | run, commit |
