@@ -264,7 +264,7 @@ handoff: $(SRAM_VIEWS)
 SPARE_LEFS = --lef $(PLATFORM_LEF) $(foreach sram,$(SRAMS),--lef $(VIEWS)/$(sram).lef)
 SPARE_DEF ?= $(BUILD)/final/lumbini_sync.def
 check-spares: $(SRAM_VIEWS)
-	python3 scripts/spare_cells.py check --def $(SPARE_DEF) $(SPARE_LEFS) --logic-cells 39970 $(if $(SPARES_USED),--used $(SPARES_USED))
+	python3 scripts/spare_cells.py check --def $(SPARE_DEF) $(SPARE_LEFS) $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # table of the spares for the integration notes; RUN names the run that made the DEF
 spare-table: $(SRAM_VIEWS)

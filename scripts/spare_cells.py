@@ -223,9 +223,11 @@ def check(args):
     if flops < args.min_flops:
         failures.append(f"{flops} spare flip-flops, fewer than {args.min_flops}")
 
-    share = 100.0 * spares / args.logic_cells if args.logic_cells else 0.0
+    if not logic:
+        failures.append("no logic cell in the layout")
+    share = 100.0 * spares / logic if logic else 0.0
     print(f"spare cells: {len(clusters)} clusters, {spares} spares ({flops} flip-flops) and {len(clusters)} ties; "
-          f"{share:.2f}% of {args.logic_cells} logic cells of synthesis")
+          f"{share:.2f}% of the layout's {logic} logic cells")
     if worst[1] is not None:
         print(f"spare distance: {logic} logic cells, farthest {worst[1]} at {worst[0]:.1f} um from all of "
               f"cluster {worst[2]}'s spares, limit {args.distance:g} um")
@@ -306,7 +308,6 @@ def main():
         if name == "check":
             command.add_argument("--distance", type=float, default=200.0)
             command.add_argument("--min-flops", type=int, default=64)
-            command.add_argument("--logic-cells", type=int, required=True)
             command.add_argument("--used")
         else:
             command.add_argument("--run", required=True)
