@@ -392,6 +392,16 @@ eco-route: $(SRAM_VIEWS) $(CELL_LEF)
 # sign-off
 ci: model fft-bench function synth place check-placed check-floorplan equiv early
 
+# power by part and by each clock gate's branch, from the sign-off's per-instance power of the final layout,
+# beside that of the layout in POWER_BEFORE (release 1.4's by default)
+.PHONY: power-parts
+POWER_BEFORE ?= build/r44
+power-parts:
+	python3 scripts/power_parts.py $(SIGNOFF_OUT)/power/instances.tsv $(BUILD)/final/lumbini_sync.v \
+	  --limits signoff/lumbini_sync.limits.toml --label $(notdir $(BUILD)) --gates \
+	  --before $(POWER_BEFORE)/signoff/lumbini_sync/power/instances.tsv $(POWER_BEFORE)/final/lumbini_sync.v \
+	  --before-label $(notdir $(POWER_BEFORE))
+
 # pin order table of the routed layout, for the integration notes; RUN names the run that made the DEF
 .PHONY: pin-table check-spares spare-table
 PIN_DEF ?= $(BUILD)/final/lumbini_sync.def
