@@ -465,8 +465,8 @@ only tightens.
 known risk                                      design
 =============================================== =============================================================
 SRAM read data after the falling edge           a capture register at each read port, placed at the pins,
-                                                with about 5.5 ns of the half cycle left after the derated
-                                                access
+                                                with 2.28 ns of the half cycle left at ss after the derated
+                                                access (run r46)
 SRAM address pins limited to 0.04 ns            a dedicated clkinv_16 at every address pin, kept from
                                                 resizing, with two inverters ahead of it; sign-off holds
                                                 the pins to the views' limit
@@ -599,7 +599,15 @@ sinks up. A leaf driver takes at most 24 sinks and 0.10 pF, a driver above it at
 loads and the lightest load from 0.14 to 0.18 pF that keeps the tree at its fewest levels (0.15 pF in run
 r38), and a clock gate at most 0.04 pF. A gate counts as a level of the tree and stands beside what it
 drives. Each SRAM clock pin hangs beside the leaf drivers from a driver of the second level, one cell nearer
-the clock pin than the registers. An SRAM pin is read at its late arrival, which the aging derate puts about
+the clock pin than the registers. The ring banks' clock pins stand behind clock gates (Clock gating), and each
+such gate takes the place of that second-level driver: the planner counts a macro pin behind a gate as a
+macro pin, a node of the first level, and the gate as a node of the second, so the gate drives the pin alone
+and the pin stays one cell nearer the clock pin than the registers. An sdlclkp_4 into the pin's 6.9 fF and a
+short wire takes about 0.38 ns, where the clkbuf_16 that it replaces took 0.41 to 0.45 ns. Counted as a plain
+sink, the pin would fit under its gate at the first level, the gate would hang among the leaf drivers, and
+the pin would come one cell later: about 3.32 to 3.35 ns at ss against 2.942 ns in run r46, with about
+0.4 ns less of the half-cycle read slack (2.28 ns at ss in r46) and of hold at the bank's inputs (0.31 ns at
+ff into bank 7 in r46). An SRAM pin is read at its late arrival, which the aging derate puts about
 0.4 ns after the midway at which the registers are read, and a leaf driver of its own added a 0.28 ns stage
 for one pin (run r34: latest SRAM pin 3.398 ns late; run r35 without the stage: 3.108 ns). The SRAM paths
 have the room: in run r34 every path into an SRAM kept 5.78 ns of setup and 0.39 ns of hold slack at ss, and
@@ -628,6 +636,14 @@ root                             1              from the pin to the trunk, about
 
 Seven levels at about 0.41 ns give the 3.0 ns mean (run r38: 505, 110, 31, 11, 5 and 1 buffers, and the
 root).
+
+Every driver of the tree is a clkbuf_16. The smallest drivers that hold the 0.5 ns clock transition at ss,
+clkbuf_8 and clkbuf_4, would draw less power, but on the path to the latest register of run r46 they add
+1.20 ns of cell delay at ss (0.41 ns at ff). The mean would come near 4.2 ns against 3.0 ± 0.25 ns and the
+3.5 ns cap, and the block's clock would lag that of the front end and the demodulator, which are built to the
+same mean, by 1.2 ns, which the sign-off cannot see because it measures the port budgets from the block's
+own mean. Leaf drivers alone at clkbuf_4 (0.624 ns into 0.10 pF, against 0.397 ns) put a full leaf near
+3.45 ns. A leaf driver may be a clkbuf_8 only where the clock tree check still passes.
 A clkbuf_16 from a 0.26 ns edge takes 0.489 ns into 0.18 pF and 0.467 ns into 0.16 pF, with edges of 0.29 and
 0.25 ns, so the lightest load that keeps seven levels also makes the latest registers earliest. The layout flow estimates wires with resistance and
 capacitance per layer fitted to the sign-off extraction of a routed layout, one set for the slow corner and
@@ -641,6 +657,141 @@ The insertion delay of ``clk`` at every register and macro clock pin is at most 
 transitions of at most 0.5 ns. Its mean is built to a target of 3.0 ns at ss_100C_1v60 within ±0.25 ns, and
 the same tree's mean at ff_n40C_1v95 is stated with the result, so that the neighbours can be held to the
 same figures. The tolerance is part of the port budgets above.
+
+Clock gating
+~~~~~~~~~~~~
+
+A group of registers, or an SRAM clock pin, that loads in few of the workload's cycles is clocked through a
+clock gate, so that neither it nor the leaf drivers behind the gate toggle in the other cycles. Every gate is
+``ls_clock_gate``, an sdlclkp_4 whose latch takes the enable while the clock is low, so an enable that is high
+before a rising edge passes that edge alone. Its test enable is ``scan_en``. Release 1.4 gated the transforms
+and the input stage (26 gates). Release 1.5 adds the gates below, because most of release 1.4's power went to
+clock pins that toggle in every cycle without loading anything (Power).
+
+The duty is the share of the workload run's edges at which the enable is high (12,611 ``clk`` edges and
+6,306 ``axil_clk`` edges, counted in the simulator on release 1.4's RTL). "Exact" means the enable is high
+whenever a register of the group changes, and the registers load without a condition of their own; otherwise
+the enable covers every condition under which one of them changes, and each keeps its own condition beside it.
+
+============================== ========================================= ====== ============================================ ========
+gate                           registers                                 flops  enable                                       duty
+============================== ========================================= ====== ============================================ ========
+``u_ring.u_bank[i]``, bank     the bank's ``clk0``                       macro  the bank's registered select (exact)         6.7%
+``u_ring.u_bank[i]``, capture  the bank's 32 read capture registers      32     registered "selected and not written"        3.05%
+                                                                                (exact)
+``u_peak_*``, search           position, last metric, window count,      109    restart or the metric's valid bit            27.8%
+                               centre and neighbour metrics, centre
+                               position
+``u_peak_*``, divider          remainder, quotient, divisor, held peak   83     divider load or a divider step (exact)       0.43%
+``u_peak_*``, report           peak position, metric and integer         58     last divider step (exact)                    0.05%
+                               position
+``u_estimate``, store          stored up-chirp peak and its expiry       74     up-chirp peak valid                          0.05%
+``u_estimate``, estimate       ``est_`` outputs and frame start          78     pair formed (exact)                          0.05%
+``u_replay``, entry k (x5)     beat k of the output buffer, data and     39     a beat arrives and the write pointer is k    4.9%
+                               flags
+``u_replay``, stream           ``m_axis_tdata``, ``tuser``, ``tlast``    39     the output buffer is not empty               28.4%
+``u_replay``, next frame       the queue's second entry                  32     frame pushed by the estimator                0.05%
+``u_regs``, take               the request's copy: write bit, address,   67     request taken (exact)                        2.4%
+                               data and mask
+``u_regs``, registers          configuration registers and the four      168    register write or a counted event            0.15%
+                               event counters
+``u_regs``, response           read response data                        32     the file executes a request or waits for     8.9%
+                                                                                the table
+``u_axil``, request            write data, strobes, write and read       55     an address or data transfer is taken         8.0% of
+                               addresses (``axil_clk``)                         (exact)                                      ``axil_clk``
+``u_ring``, write              write data register, waiting write's      44     a write is due or waiting                    30.2%
+                               address
+``u_input``, restart           restart position                          16     restart taken (exact)                        0.008%
+``u_input``, energy            energy popped to the peak searches        21     energy from the queue or direct (exact)      27.8%
+``u_input``, sum               window energy sum                         21     energy step (exact)                          29.3%
+============================== ========================================= ====== ============================================ ========
+
+In all, release 1.5 has 16 gates at the ring banks and 23 at register groups, with 1,706 registers behind the
+latter and the capture gates. The FFTs and multipliers are not gated further, since their pipelines load in
+every cycle, and registers that load in every cycle are not made into enable registers.
+
+Each ring bank's ``clk0`` is enabled by the bank's registered select, the register that also drives its chip
+select. Set at edge k - 1, it opens the gate for edge k, at which the macro samples its chip select low, so a
+bank is clocked in exactly the cycles in which it is written or read. Its clock falls at the next falling
+edge, after which read data appear as before. The chip select keeps its own logic and is held inactive while
+``scan_mode`` is 1.
+
+A replay read of bank i issued in cycle c sets the bank's select at edge c + 1, the macro reads at edge
+c + 2, its data appear after that cycle's falling edge, and the capture registers take them at edge c + 3.
+The capture enable is a register that takes "selected and not written" at edge c + 2, so the capture gate
+passes edge c + 3 alone. Each bank's capture registers then hold the word last read from that bank. The ring's
+read data select the bank read three cycles before, as in release 1.4, so the replay takes the same words in
+the cycles in which it uses them.
+
+The enable of a register group is formed from registers by at most four levels of logic, because a gate stands
+one level of the tree above its registers and takes its clock about 0.4 ns earlier. A group is gated where its
+registers and the leaf drivers that stop with them save more than the gate (about 8 µW at tt) costs: a
+register clocked in every cycle draws 2.5 to 3.5 µW at tt and a leaf driver about 20 µW. Groups of fewer than
+about a dozen registers are not gated.
+
+The gates in each mode:
+
+================== =====================================================================================
+mode               gates
+================== =====================================================================================
+core reset         the bank selects and the capture enables are cleared with the core reset, so the banks
+                   and their capture registers are not clocked; gated registers with an asynchronous reset
+                   clear without a clock
+restart            the restart's clear of the peak searches' position and last metric is part of the
+                   search gate's enable; the divider, report and estimator groups are not cleared by a
+                   restart (their valid bits, outside the gates, are)
+table load         the reference table is not gated; a table access is a request, so the take gate opens for it, and the
+                   response gate opens while the file waits for the table
+scan shift         ``scan_en`` at 1 opens every gate, so every register shifts and every macro is clocked;
+                   the chip selects are held inactive by ``scan_mode``, so no macro is written or read
+scan capture       ``scan_en`` at 0 with ``scan_mode`` at 1: each gate follows its enable as shifted in, and
+                   the chip selects stay inactive
+================== =====================================================================================
+
+Power
+~~~~~
+
+The power is computed by the sign-off at the workload run's activity on the final netlist, at
+tt_025C_1v80 with the extracted parasitics. Every SRAM is taken as active, so the sign-off adds 8 mW to each of
+the nine on top of its Liberty power. That 72.0 mW cannot move. Resting on the typical-only SRAM model, every
+power figure is an estimate. ``make power-parts`` splits the figure by part, as below, and sums each clock
+gate's branch (the gate, the tree cells under it and what they clock).
+
+=============================== ======== =========================================================================
+part                            run r46  what drives it
+=============================== ======== =========================================================================
+ring SRAMs                      16.7 mW  13.8 pJ a clock edge, rise and fall, on every bank's ``clk0`` in every
+                                         cycle, selected or not
+reference table                 2.9 mW   9.6 pJ an edge on both ports, read in nearly every cycle
+clock tree                      15.2 mW  662 tree cells, all clkbuf_16 but the delay stages, each leaf driver
+                                         with up to 24 sinks and 0.10 pF
+clock gates                     0.2 mW   26 gates
+flip-flops                      26.4 mW  9,758 registers, 1,056 of them enable flip-flops (sedfxtp, 4.0 mW)
+                                         clocked in every cycle
+other logic                     17.4 mW  datapath, repair and hold buffers, address inverters
+fixed SRAM power                72.0 mW  8 mW on each of the nine SRAMs
+total                           150.8 mW
+=============================== ======== =========================================================================
+
+Release 1.5's items against this, as estimated from r46's per-instance power and the duties above:
+
+====================================== =============== ==========================================================
+item                                   estimate        basis
+====================================== =============== ==========================================================
+ring bank gates                        15.4 mW saved   each bank's select is high in 6.8% of the workload's cycles
+                                                       (3,694 writes and 3,072 replay reads over the sign-off's
+                                                       12,483 cycles; 6.7% of the simulator's 12,611 edges),
+                                                       so the ring's 16.6 mW of clock energy falls to about
+                                                       1.1 mW, and the gates add about 0.05 mW
+read capture gates                     0.7 to 0.9 mW   256 registers (0.79 mW in r46) clocked in 3.05% of cycles
+register groups                        about 5 mW      1,450 registers and their leaf drivers, by the duties above
+                                                       (the plan's first figure was 2 to 3 mW, for the 1,056
+                                                       enable flip-flops alone)
+release 1.5                            about 129 mW    against the goal of at most 135 mW
+====================================== =============== ==========================================================
+
+The clock tree keeps its drivers (Clock tree), so its power falls only where leaf drivers stand behind a
+closed gate.
 
 Signals route on met1 to met4, and met5 carries power only. The grid has met1 rails, met4 vertical straps in
 the channels and met5 horizontal straps over the whole die, including over the macros, which join their met4
