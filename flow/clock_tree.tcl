@@ -56,9 +56,15 @@ foreach clock [all_clocks] {
     set master [$inst getMaster]
     if {[regexp $gate_pattern [$master getName]]} {
       puts $handle "[pin_line gate $clock_name root $iterm] [$inst getName] $gate_drive"
+      # a macro clock pin behind a gate is listed as a macro, so that the gate stands a level above it
       set output [$inst findITerm GCLK]
       foreach sink [[$output getNet] getITerms] {
-        if {[$sink isInputSignal]} { puts $handle [pin_line sink $clock_name [$inst getName] $sink] }
+        if {![$sink isInputSignal]} continue
+        if {[[[$sink getInst] getMaster] isBlock]} {
+          puts $handle [pin_line macro $clock_name [$inst getName] $sink]
+        } else {
+          puts $handle [pin_line sink $clock_name [$inst getName] $sink]
+        }
       }
     } elseif {[$master isBlock]} {
       puts $handle [pin_line macro $clock_name root $iterm]

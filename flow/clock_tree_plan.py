@@ -8,7 +8,8 @@ middle of its group toward the clock pin as far as its load allows, so that the 
 gate counts as a node of the level that its own subtree gives it. An SRAM clock pin counts as a node of the
 first level and joins the leaf buffers under a driver of the second, because the sign-off reads it at its
 late arrival, about 0.4 ns after the midway at which the registers are read, and a leaf buffer of its own
-would add a 0.3 ns stage for one pin.
+would add a 0.3 ns stage for one pin. Behind a clock gate it counts the same, and the gate then takes the
+place of that driver at the second level.
 """
 
 import argparse
@@ -172,19 +173,24 @@ class Planner:
     def subtree(self, clock, gate, sinks, target):
         """buffers under one clock gate, until the gate can drive what is left; returns the gate's depth
 
-        Above the leaves the buffers move toward the tree's centre as far as their load allows, as in the tree
-        above the gates. The gate moves to the middle of what it drives, and from there toward the tree's
-        centre as far as its own load allows.
+        As in the tree above the gates, the nodes of the lowest depth are buffered until every node under the
+        gate has one depth and the gate can drive them all, so a gate that drives one macro pin stands at the
+        second level. Above the leaves the buffers move toward the tree's centre as far as their load allows.
+        A gate that drives its sinks directly stands in their middle; one that drives buffers moves to the
+        middle of what it drives, and from there toward the tree's centre as far as its own load allows.
         """
         nodes = sinks
-        depth = 0
-        while not self.fits(nodes, self.args.leaf_fanout if depth == 0 else self.args.fanout, gate["drive"]):
+        depth = min(node["depth"] for node in nodes)
+        while any(node["depth"] != depth for node in nodes) or \
+                not self.fits(nodes, self.args.leaf_fanout if depth == 0 else self.args.fanout, gate["drive"]):
             fanout, cap = self.level_limits(depth)
+            here = [node for node in nodes if node["depth"] == depth]
+            later = [node for node in nodes if node["depth"] > depth]
             depth += 1
             # above the leaves, each buffer moves toward the tree's centre as in the tree above the gates, so
             # that a gate that drives a light load still stands where the tree above it reaches
-            nodes = [self.buffer(clock, depth, group, target, cap) for group in self.split(nodes, fanout, cap)]
-        if depth == 0:
+            nodes = later + [self.buffer(clock, depth, group, target, cap) for group in self.split(here, fanout, cap)]
+        if not any(node["pin"].startswith("@") for node in nodes):
             gate["x"], gate["y"] = self.centre(nodes)
         else:
             gate["x"], gate["y"] = self.toward(nodes, target, gate["drive"])
