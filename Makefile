@@ -123,8 +123,10 @@ check-clock-tree:
 	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do for mode in func shift; do \
 	  echo "clock tree, $$corner, $$mode"; \
 	  target=; [ $$corner = ss_100C_1v60 ] && [ $$mode = func ] && target=INSERTION_TARGET=3.0; \
+	  mkdir -p $(BUILD)/checks/clock_tree_$${corner}_$$mode; \
 	  env $$target DB=$(BUILD)/final/lumbini_sync.odb LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__$$corner.lib VIEWS_DIR=$(VIEWS) \
-	    SDC=constraints/lumbini_sync_$$mode.sdc SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef REPORT_DIR=$(BUILD)/checks \
+	    SDC=constraints/lumbini_sync_$$mode.sdc SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    REPORT_DIR=$(BUILD)/checks/clock_tree_$${corner}_$$mode \
 	    $(PNR_RUN) flow/report_clock_tree.tcl > $(BUILD)/checks/clock_tree_$${corner}_$$mode.log 2>&1; \
 	  status=$$?; grep -E "clock slew|insertion|macro clock|clock tree:" $(BUILD)/checks/clock_tree_$${corner}_$$mode.log; \
 	  [ $$status -eq 0 ] || failed=1; done; done; [ -z "$$failed" ]
