@@ -605,9 +605,10 @@ macro pin, a node of the first level, and the gate as a node of the second, so t
 and the pin stays one cell nearer the clock pin than the registers. An sdlclkp_4 into the pin's 6.9 fF and a
 short wire takes about 0.38 ns, where the clkbuf_16 that it replaces took 0.41 to 0.45 ns. Counted as a plain
 sink, the pin would fit under its gate at the first level, the gate would hang among the leaf drivers, and
-the pin would come one cell later: about 3.32 to 3.35 ns at ss against 2.942 ns in run r46, with about
-0.4 ns less of the half-cycle read slack (2.28 ns at ss in r46) and of hold at the bank's inputs (0.31 ns at
-ff into bank 7 in r46). An SRAM pin is read at its late arrival, which the aging derate puts about
+the pin would come one cell later. The review of the plan estimated 3.32 to 3.35 ns at ss against 2.942 ns in
+run r46, about 0.4 ns less of the half-cycle read slack (2.28 ns at ss in r46) and about 0.15 ns less of hold
+at the bank's inputs at ff (0.31 ns into bank 7 in r46). A test layout with the ring gates and the old rule
+read 3.471 ns (runs record of release 1.5). An SRAM pin is read at its late arrival, which the aging derate puts about
 0.4 ns after the midway at which the registers are read, and a leaf driver of its own added a 0.28 ns stage
 for one pin (run r34: latest SRAM pin 3.398 ns late; run r35 without the stage: 3.108 ns). The SRAM paths
 have the room: in run r34 every path into an SRAM kept 5.78 ns of setup and 0.39 ns of hold slack at ss, and
@@ -628,8 +629,9 @@ on average. The clock port adds about 0.08 ns.
 level                            count          reason
 ================================ ============== ===================================================
 leaf                             about 500      9,513 ``clk`` sinks, at most 24 and 0.10 pF each
-two cluster levels               about 110, 31  12 loads and 0.15 pF each, 26 gates and 10 SRAM clock
-                                                pins among them
+two cluster levels               about 100, 31  12 loads and 0.15 pF each, 65 gates among them (the 8
+                                                ring gates at the second level) and the reference
+                                                table's two clock pins
 three trunk levels               11, 5, 1       toward the centre, as far as 0.15 pF reaches
 root                             1              from the pin to the trunk, about 900 µm
 ================================ ============== ===================================================
@@ -669,14 +671,19 @@ and the input stage (26 gates). Release 1.5 adds the gates below, because most o
 clock pins that toggle in every cycle without loading anything (Power).
 
 The duty is the share of the workload run's edges at which the enable is high (12,611 ``clk`` edges and
-6,306 ``axil_clk`` edges, counted in the simulator on release 1.4's RTL). "Exact" means the enable is high
-whenever a register of the group changes, and the registers load without a condition of their own; otherwise
-the enable covers every condition under which one of them changes, and each keeps its own condition beside it.
+6,306 ``axil_clk`` edges, counted in the simulator on release 1.4's RTL). Every enable is high in each cycle in
+which a register of its group changes. "Exact" means the enable is the OR of the group's load conditions and
+is high in no other cycle. Where the enable is wider (every other row), it is formed from fewer and earlier
+signals than the exact one, and a register of the group still loads only under its own condition. Under an
+exact enable too, each register keeps its own condition where the group's registers load at different
+times: the divider's quotient loads only on a step and its held peak only on the load, and each of the front
+end's request registers only on the transfer of its own channel.
 
 ============================== ========================================= ====== ============================================ ========
 gate                           registers                                 flops  enable                                       duty
 ============================== ========================================= ====== ============================================ ========
-``u_ring.u_bank[i]``, bank     the bank's ``clk0``                       macro  the bank's registered select (exact)         6.7%
+``u_ring.u_bank[i]``, bank     the bank's ``clk0``                       macro  the bank's registered select, or that         13.4%
+                                                                                select one cycle earlier
 ``u_ring.u_bank[i]``, capture  the bank's 32 read capture registers      32     registered "selected and not written"        3.05%
                                                                                 (exact)
 ``u_peak_*``, search           position, last metric, window count,      109    restart or the metric's valid bit            27.8%
@@ -706,14 +713,20 @@ gate                           registers                                 flops  
 ``u_input``, sum               window energy sum                         21     energy step (exact)                          29.3%
 ============================== ========================================= ====== ============================================ ========
 
-In all, release 1.5 has 16 gates at the ring banks and 23 at register groups, with 1,706 registers behind the
-latter and the capture gates. The FFTs and multipliers are not gated further, since their pipelines load in
+In all, release 1.5 has 16 gates at the ring banks and 23 at register groups, with 1,342 registers behind the
+group gates and 256 behind the capture gates. The FFTs and multipliers are not gated further, since their pipelines load in
 every cycle, and registers that load in every cycle are not made into enable registers.
 
 Each ring bank's ``clk0`` is enabled by the bank's registered select, the register that also drives its chip
-select. Set at edge k - 1, it opens the gate for edge k, at which the macro samples its chip select low, so a
-bank is clocked in exactly the cycles in which it is written or read. Its clock falls at the next falling
-edge, after which read data appear as before. The chip select keeps its own logic and is held inactive while
+select. Set at edge k - 1, it opens the gate for edge k, at which the macro samples its chip select low. Its
+clock falls at the next falling edge, after which read data appear as before. The macro ends an access only
+at its next rising clock edge: its word line and its sense or write enables stay on while the clock is low
+after an access. So the gate also passes the edge after each access (edge k + 1), enabled by a register that
+takes the select one cycle later, and the macro takes its chip select high there and closes the access as it
+did in release 1.4, where every edge reached it. A bank is therefore clocked at the edge of each write or
+read and at the edge after it, 13.4% of the workload's edges, and is otherwise left with its clock low and
+the access closed. That register has no reset, so that an access at the edge at which the core reset takes
+effect is closed by the next edge too. The chip select keeps its own logic and is held inactive while
 ``scan_mode`` is 1.
 
 A replay read of bank i issued in cycle c sets the bank's select at edge c + 1, the macro reads at edge
@@ -723,8 +736,13 @@ passes edge c + 3 alone. Each bank's capture registers then hold the word last r
 read data select the bank read three cycles before, as in release 1.4, so the replay takes the same words in
 the cycles in which it uses them.
 
-The enable of a register group is formed from registers by at most four levels of logic, because a gate stands
-one level of the tree above its registers and takes its clock about 0.4 ns earlier. A group is gated where its
+A gate stands one to three cells of the tree above its registers (one for a group that one leaf driver can
+take, two or three for larger groups, and the ring gates at the second level), so it takes its clock about
+0.4 ns earlier for each cell. Its enable must arrive before the gate's own clock edge, less the latch's setup
+(about 0.5 ns at ss) and the 0.4 ns of uncertainty. The enables are formed from registers by up to six
+levels of logic, and the front end's request enable from the ``s_axil_`` valid inputs, which arrive 13.3 ns
+into the 26.667 ns ``axil_clk`` period, by three. On the placed design the least setup slack at a gate's
+enable is 5.8 ns at ss (the input stage's restart gate), with ideal clocks. A group is gated where its
 registers and the leaf drivers that stop with them save more than the gate (about 8 µW at tt) costs: a
 register clocked in every cycle draws 2.5 to 3.5 µW at tt and a leaf driver about 20 µW. Groups of fewer than
 about a dozen registers are not gated.
@@ -735,8 +753,9 @@ The gates in each mode:
 mode               gates
 ================== =====================================================================================
 core reset         the bank selects and the capture enables are cleared with the core reset, so the banks
-                   and their capture registers are not clocked; gated registers with an asynchronous reset
-                   clear without a clock
+                   and their capture registers are not clocked, but for one closing edge after an access
+                   taken at the edge at which the reset takes effect; gated registers with an asynchronous
+                   reset clear without a clock
 restart            the restart's clear of the peak searches' position and last metric is part of the
                    search gate's enable; the divider, report and estimator groups are not cleared by a
                    restart (their valid bits, outside the gates, are)
@@ -778,16 +797,18 @@ Release 1.5's items against this, as estimated from r46's per-instance power and
 ====================================== =============== ==========================================================
 item                                   estimate        basis
 ====================================== =============== ==========================================================
-ring bank gates                        15.4 mW saved   each bank's select is high in 6.8% of the workload's cycles
+ring bank gates                        14.3 mW saved   each bank's select is high in 6.8% of the workload's cycles
                                                        (3,694 writes and 3,072 replay reads over the sign-off's
                                                        12,483 cycles; 6.7% of the simulator's 12,611 edges),
+                                                       and its clock runs at twice that with the closing edge,
                                                        so the ring's 16.6 mW of clock energy falls to about
-                                                       1.1 mW, and the gates add about 0.05 mW
+                                                       2.2 mW; the gates and closing registers add about
+                                                       0.1 mW (the plan's 15.4 mW had no closing edge)
 read capture gates                     0.7 to 0.9 mW   256 registers (0.79 mW in r46) clocked in 3.05% of cycles
-register groups                        about 5 mW      1,450 registers and their leaf drivers, by the duties above
+register groups                        about 5.3 mW    1,342 registers and their leaf drivers, by the duties above
                                                        (the plan's first figure was 2 to 3 mW, for the 1,056
                                                        enable flip-flops alone)
-release 1.5                            about 129 mW    against the goal of at most 135 mW
+release 1.5                            about 130 mW    against the goal of at most 135 mW
 ====================================== =============== ==========================================================
 
 The clock tree keeps its drivers (Clock tree), so its power falls only where leaf drivers stand behind a
