@@ -123,8 +123,10 @@ check-clock-tree:
 	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do for mode in func shift; do \
 	  echo "clock tree, $$corner, $$mode"; \
 	  target=; [ $$corner = ss_100C_1v60 ] && [ $$mode = func ] && target=INSERTION_TARGET=3.0; \
+	  mkdir -p $(BUILD)/checks/clock_tree_$${corner}_$$mode; \
 	  env $$target DB=$(BUILD)/final/lumbini_sync.odb LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__$$corner.lib VIEWS_DIR=$(VIEWS) \
-	    SDC=constraints/lumbini_sync_$$mode.sdc SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef REPORT_DIR=$(BUILD)/checks \
+	    SDC=constraints/lumbini_sync_$$mode.sdc SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    REPORT_DIR=$(BUILD)/checks/clock_tree_$${corner}_$$mode \
 	    $(PNR_RUN) flow/report_clock_tree.tcl > $(BUILD)/checks/clock_tree_$${corner}_$$mode.log 2>&1; \
 	  status=$$?; grep -E "clock slew|insertion|macro clock|clock tree:" $(BUILD)/checks/clock_tree_$${corner}_$$mode.log; \
 	  [ $$status -eq 0 ] || failed=1; done; done; [ -z "$$failed" ]
@@ -264,7 +266,7 @@ handoff: $(SRAM_VIEWS)
 SPARE_LEFS = --lef $(PLATFORM_LEF) $(foreach sram,$(SRAMS),--lef $(VIEWS)/$(sram).lef)
 SPARE_DEF ?= $(BUILD)/final/lumbini_sync.def
 check-spares: $(SRAM_VIEWS)
-	python3 scripts/spare_cells.py check --def $(SPARE_DEF) $(SPARE_LEFS) --logic-cells 39970 $(if $(SPARES_USED),--used $(SPARES_USED))
+	python3 scripts/spare_cells.py check --def $(SPARE_DEF) $(SPARE_LEFS) $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # table of the spares for the integration notes; RUN names the run that made the DEF
 spare-table: $(SRAM_VIEWS)
@@ -391,6 +393,16 @@ eco-route: $(SRAM_VIEWS) $(CELL_LEF)
 # continuous integration: model, benches, the flow through placement with its checks, equivalence, early
 # sign-off
 ci: model fft-bench function synth place check-placed check-floorplan equiv early
+
+# power by part and by each clock gate's branch, from the sign-off's per-instance power of the final layout,
+# beside that of the layout in POWER_BEFORE (release 1.4's by default)
+.PHONY: power-parts
+POWER_BEFORE ?= build/r44
+power-parts:
+	python3 scripts/power_parts.py $(SIGNOFF_OUT)/power/instances.tsv $(BUILD)/final/lumbini_sync.v \
+	  --limits signoff/lumbini_sync.limits.toml --label $(notdir $(BUILD)) --gates \
+	  --before $(POWER_BEFORE)/signoff/lumbini_sync/power/instances.tsv $(POWER_BEFORE)/final/lumbini_sync.v \
+	  --before-label $(notdir $(POWER_BEFORE))
 
 # pin order table of the routed layout, for the integration notes; RUN names the run that made the DEF
 .PHONY: pin-table check-spares spare-table
