@@ -328,6 +328,23 @@ fft-bench:
 	grep -E "^(fft|ERROR|BENCH)" $(BUILD)/fft_bench/run.log
 	tail -n 20 $(BUILD)/fft_bench/run.log | grep -qx "BENCH PASS"
 
+# ring clock gating unit bench: bank clocks with their closing edge, read capture, core reset and scan, in four
+# states; RING_GATING_SOURCE may name another copy of the RTL. The simulator may exit 0 on a failing bench, so
+# the verdict is the last BENCH line.
+.PHONY: ring-gating
+RING_GATING_SOURCE ?= .
+RING_GATING_WORK ?= $(BUILD)/ring_gating
+RING_GATING_SRAM = $(FOUR_STATE_WORK)/sky130_sram_2kbyte_1rw1r_32x512_8.v
+ring-gating:
+	@mkdir -p $(RING_GATING_WORK)
+	$(MAKE) --no-print-directory $(RING_GATING_SRAM)
+	printf "%s\n" $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(RING_GATING_SRAM) \
+	  $(addprefix $(RING_GATING_SOURCE)/rtl/,ls_clock_gate.sv ls_sram_512x32.sv ls_ring.sv) tb/ring_gating_tb.sv \
+	  > $(RING_GATING_WORK)/files.f
+	$(call SIM_RUN,$(RING_GATING_WORK)/files.f,ring_gating_tb,$(RING_GATING_WORK)/run.log,+period_ns=13.333)
+	grep -E "^(ring gating|ERROR|BENCH)" $(RING_GATING_WORK)/run.log | tail -n 30
+	grep "^BENCH" $(RING_GATING_WORK)/run.log | tail -n 1 | grep -qx "BENCH PASS"
+
 # the sign-off command's function checks on the RTL and the testbench
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 function:
