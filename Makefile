@@ -201,7 +201,7 @@ SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
 	signoff run signoff/lumbini_sync.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	for check in handoff check-floorplan check-placed check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset netlist-bench; do \
+	for check in handoff check-floorplan check-placed check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset netlist-bench ring-gating; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final/lumbini_sync.odb || status=1; \
 	done; \
 	exit $$status
@@ -409,7 +409,7 @@ eco-route: $(SRAM_VIEWS) $(CELL_LEF)
 
 # continuous integration: model, benches, the flow through placement with its checks, equivalence, early
 # sign-off
-ci: model fft-bench function synth place check-placed check-floorplan equiv early
+ci: model fft-bench ring-gating function synth place check-placed check-floorplan equiv early
 
 # power by part and by each clock gate's branch, from the sign-off's per-instance power of the final layout,
 # beside that of the layout in POWER_BEFORE (release 1.4's by default)

@@ -752,10 +752,11 @@ The gates in each mode:
 ================== =====================================================================================
 mode               gates
 ================== =====================================================================================
-core reset         the bank selects and the capture enables are cleared with the core reset, so the banks
-                   and their capture registers are not clocked, but for one closing edge after an access
-                   taken at the edge at which the reset takes effect; gated registers with an asynchronous
-                   reset clear without a clock
+core reset         the bank selects are cleared with the core reset, so the banks and their capture
+                   registers are not clocked while it is held, but for the edge after the one at which the
+                   reset takes effect: a bank accessed at that edge is closed there, and a read taken there
+                   is captured there, since the closing and capture enable registers have no reset; gated
+                   registers with an asynchronous reset clear without a clock
 restart            the restart's clear of the peak searches' position and last metric is part of the
                    search gate's enable; the divider, report and estimator groups are not cleared by a
                    restart (their valid bits, outside the gates, are)
