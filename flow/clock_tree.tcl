@@ -81,7 +81,7 @@ set cell_cap [get_property [lindex [get_lib_pins */$tree_cell/A] 0] capacitance]
 puts [exec python3 $::env(FLOW_DIR)/clock_tree_plan.py $sinks_file $plan_file --cell $tree_cell \
   --cell-cap $cell_cap --leaf-fanout $::env(CLOCK_LEAF_FANOUT) --leaf-cap $::env(CLOCK_LEAF_LOAD) \
   --fanout $::env(CLOCK_FANOUT) --cap $::env(CLOCK_LOAD) --min-cap $::env(CLOCK_LOAD_MIN) \
-  --gate-levels $::env(CLOCK_GATE_LEVELS)]
+  --gate-levels $::env(CLOCK_GATE_LEVELS) --root-cap $::env(CLOCK_ROOT_LOAD)]
 
 set made [dict create]
 set handle [open $plan_file]

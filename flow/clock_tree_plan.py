@@ -86,6 +86,32 @@ class Planner:
                 break
         return x, y
 
+    def convergence(self, sinks, pin):
+        """the point where the tree converges: the centre of its sinks, or where that lies on a macro, the
+        point round the macro that makes the longest route, from the clock pin to it and on to a sink, the
+        shortest"""
+        weight = sum(node["cap"] for node in sinks)
+        x = sum(node["x"] * node["cap"] for node in sinks) / weight
+        y = sum(node["y"] * node["cap"] for node in sinks) / weight
+        inside = [box for box in self.blockages if box[0] < x < box[2] and box[1] < y < box[3]]
+        if not inside:
+            return self.outside(x, y)
+        margin = self.args.margin
+        bx0, by0, bx1, by1 = inside[0]
+        bx0, by0, bx1, by1 = bx0 - margin, by0 - margin, bx1 + margin, by1 + margin
+        step = 10.0
+        points = []
+        for index in range(int((bx1 - bx0) / step) + 1):
+            points += [(bx0 + index * step, by0), (bx0 + index * step, by1)]
+        for index in range(int((by1 - by0) / step) + 1):
+            points += [(bx0, by0 + index * step), (bx1, by0 + index * step)]
+        points = [self.outside(px, py) for px, py in points]
+
+        def longest(point):
+            far = max(self.distance(point[0], point[1], node["x"], node["y"]) for node in sinks)
+            return self.distance(pin[0], pin[1], *point) + far, point
+        return min(longest(point) for point in points)[1]
+
     def distance(self, px, py, qx, qy):
         """route length between two points: Manhattan, and around a macro that lies across every L-shaped
         path between them, by its nearer side"""
@@ -197,14 +223,8 @@ class Planner:
         self.ops.append((f"{gate['gate']}", "gate", gate["x"], gate["y"], [node["pin"] for node in nodes]))
         return depth + 1
 
-    def tree(self, clock, tree):
+    def tree(self, clock, tree, target):
         sinks = tree["root"] + [sink for group in tree["gates"].values() for sink in group]
-        # The tree converges on the centre of its sinks; where that lies on a macro, on the macro's side that
-        # faces the clock pin, so that the root's route does not go round it.
-        if self.args.toward == "centre":
-            target = self.centre(sinks, toward=tree["pin"])
-        else:
-            target = self.outside(*tree["pin"])
         nodes = []
         for node in tree["root"]:
             if "gate" in node:
@@ -214,14 +234,19 @@ class Planner:
                 node["depth"] = self.subtree(clock, node, sinks, target) + self.args.gate_levels
             nodes.append(node)
         depth = 0
+        pin_x, pin_y = self.outside(*tree["pin"])
         while True:
             deepest = max(node["depth"] for node in nodes)
             fanout, cap = self.level_limits(depth)
             if deepest == depth and len(nodes) == 1 and not nodes[0]["macro"] and depth > 0:
                 top = nodes[0]
-                pin_x, pin_y = self.outside(*tree["pin"])
                 if self.args.toward == "centre" or abs(top["x"] - pin_x) + abs(top["y"] - pin_y) <= self.args.reach:
-                    return top, depth
+                    return nodes, depth
+            # The root drives the top level itself where its load stays within the root's: a driver of its
+            # own there would add a stage for no shorter route.
+            if deepest == depth and depth > 0 and self.args.root_cap and len(nodes) <= fanout and \
+                    not any(node["macro"] for node in nodes) and self.load(nodes, pin_x, pin_y) <= self.args.root_cap:
+                return nodes, depth
             here = [node for node in nodes if node["depth"] == depth]
             later = [node for node in nodes if node["depth"] > depth]
             groups = self.split(here, fanout, cap) if here else []
@@ -247,6 +272,7 @@ def main():
                         help="buffer levels that a clock gate stands for, beyond its own")
     parser.add_argument("--reach", type=float, default=60.0, help="um from the clock pin to the first cell")
     parser.add_argument("--toward", choices=("centre", "pin"), default="centre")
+    parser.add_argument("--root-cap", type=float, help="pF, the most that the root may drive at the top level")
     args = parser.parse_args()
 
     # Each clock's tree takes the lightest load above the leaves, from --min-cap up to --cap in steps of
@@ -260,18 +286,28 @@ def main():
     for clock in sorted(clocks):
         if "pin" not in clocks[clock] or not clocks[clock]["root"]:
             sys.exit(f"clock {clock}: no pin or no sinks listed")
+        # The tree converges on the centre of its sinks; where that lies on a macro, on the point round the
+        # macro that makes the longest route from the pin to a sink the shortest, so that the latest sinks
+        # are as early as the macro allows.
+        sample = Planner(core, blockages, args)
+        tree = parse(args.sinks)[2][clock]
+        sinks = tree["root"] + [sink for group in tree["gates"].values() for sink in group]
+        if args.toward == "centre":
+            target = sample.convergence(sinks, sample.outside(*tree["pin"]))
+        else:
+            target = sample.outside(*tree["pin"])
         best = None
         for cap in caps:
             trial = argparse.Namespace(**dict(vars(args), cap=cap))
             tree = parse(args.sinks)[2][clock]
             planner = Planner(core, blockages, trial)
             try:
-                top, depth = planner.tree(clock, tree)
+                tops, depth = planner.tree(clock, tree, target)
             except SystemExit:
                 continue
             pin_x, pin_y = planner.outside(*tree["pin"])
-            if abs(top["x"] - pin_x) + abs(top["y"] - pin_y) > args.reach:
-                planner.ops.append((f"{clock}_root", args.cell, pin_x, pin_y, [top["pin"]]))
+            if len(tops) > 1 or abs(tops[0]["x"] - pin_x) + abs(tops[0]["y"] - pin_y) > args.reach:
+                planner.ops.append((f"{clock}_root", args.cell, pin_x, pin_y, [top["pin"] for top in tops]))
                 depth += 1
             if best is None or depth < best[0]:
                 best = (depth, cap, planner.ops)
@@ -279,7 +315,7 @@ def main():
             sys.exit(f"clock {clock}: more than {args.max_levels} levels at every load from {caps[0]} to {caps[-1]} pF")
         depth, cap, clock_ops = best
         ops += clock_ops
-        summary.append(f"{clock}: {depth} levels at {cap:.2f} pF")
+        summary.append(f"{clock}: {depth} levels at {cap:.2f} pF, converging at ({target[0]:.1f}, {target[1]:.1f})")
     with open(args.plan, "w") as handle:
         for name, cell, x, y, loads in ops:
             handle.write(f"{name} {cell} {x:.3f} {y:.3f} {' '.join(loads)}\n")

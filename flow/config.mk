@@ -83,14 +83,22 @@ export CLOCK_LOAD = 0.18
 # the lightest load above the leaves that the planner tries: it takes the lightest that keeps the fewest levels
 export CLOCK_LOAD_MIN = 0.14
 export CLOCK_GATE_LOAD = 0.04
+# The root at the pin drives the top level of the tree itself, up to this load, in place of one more level of
+# drivers. With release 1.5's gates the tree needs one more level than release 1.4's at the same loads; a
+# root driving six top drivers (0.30 pF) takes about 0.1 ns more than one driving a single one, and saves a
+# 0.45 ns level (runs r53 and r55).
+export CLOCK_ROOT_LOAD = 0.30
 export CLOCK_GATE_LEVELS = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export LAYOUT_SDC = $(SDC_FILE)
 # Mean insertion delay of clk at the slow corner, and the least shortfall that a delay stage is added for.
-# With the fitted wire values the flow's estimate reads r14's tree 0.055 ns short of the sign-off extraction
-# on average (the platform's values read it 0.254 ns short), so the flow aims at the specification's 3.0 ns.
-export CLOCK_LATENCY_TARGET = 3.0
+# The flow's estimate reads release 1.5's tree 0.11 ns short of the sign-off extraction on average (r14's
+# 0.055 ns), and the ring clock pins, behind their gates, come 0.14 ns after the registers' mean at their late
+# arrival. Holding those pins within 0.1 ns of release 1.4's 2.942 ns keeps the mean below about 2.9 ns at
+# sign-off, so the flow aims at 2.75 ns and pads only a tree that falls short of it (r55: no stage, 2.78 ns
+# at sign-off, within the specification's 3.0 ns ± 0.25 ns).
+export CLOCK_LATENCY_TARGET = 2.75
 export CLOCK_LATENCY_STEP = 0.1
 export CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2
 export HOLD_SLACK_MARGIN = 0.15
