@@ -465,8 +465,8 @@ only tightens.
 known risk                                      design
 =============================================== =============================================================
 SRAM read data after the falling edge           a capture register at each read port, placed at the pins,
-                                                with 2.28 ns of the half cycle left at ss after the derated
-                                                access (run r46)
+                                                with 3.22 ns of the half cycle left at ss after the derated
+                                                access (run r57; 2.28 ns in release 1.4's r46)
 SRAM address pins limited to 0.04 ns            a dedicated clkinv_16 at every address pin, kept from
                                                 resizing, with two inverters ahead of it; sign-off holds
                                                 the pins to the views' limit
@@ -568,7 +568,7 @@ one clock. The only false path is the hold check from the two reset pins, which 
    * - ``[[crossing]]``, scheme reset, ``rst_n`` and ``axil_rst_n``, functional mode
      - sign-off configuration
      - each reset is asserted and released through its own two-stage synchronizer
-     - the sign-off crossings check (passed in run r46, with the warning stages)
+     - the sign-off crossings check (passed in runs r46 and r57, with the warning stages)
    * - ``[[inserted]]``, ``scan_in*`` and ``scan_out*``, held with ``scan_en`` and ``scan_mode`` at 0
      - sign-off configuration
      - scan flops are swapped in after the floorplan and stitched after global placement
@@ -597,7 +597,7 @@ Clock tree
 Every register and clock gate is the same number of cells from its clock pin, and the tree is built from the
 sinks up. A leaf driver takes at most 24 sinks and 0.10 pF, a driver above it at most 12
 loads and the lightest load from 0.14 to 0.18 pF that keeps the tree at its fewest levels (0.15 pF in run
-r38), and a clock gate at most 0.04 pF. A gate counts as a level of the tree and stands beside what it
+r38, 0.18 pF in run r57), and a clock gate at most 0.04 pF. A gate counts as a level of the tree and stands beside what it
 drives. Each SRAM clock pin hangs beside the leaf drivers from a driver of the second level, one cell nearer
 the clock pin than the registers. The ring banks' clock pins stand behind clock gates (Clock gating), and each
 such gate takes the place of that second-level driver: the planner counts a macro pin behind a gate as a
@@ -615,7 +615,9 @@ have the room: in run r34 every path into an SRAM kept 5.78 ns of setup and 0.39
 every path out of one 1.54 ns of setup slack. From the second level on, every driver,
 under a gate or above the gates, moves toward the tree's centre as far as its load allows, and the load
 counts a route round a macro that lies across the way. Where the centre of the sinks lies on a macro (the
-reference table), the tree converges on the macro's side that leaves the shortest way on to the clock pin.
+reference table), the tree converges on the point round the macro that makes the longest route, from the
+clock pin to that point and on to a sink, the shortest. The root at the clock pin drives the top level of
+drivers itself, up to 0.30 pF, rather than through one more driver.
 
 The level budget follows from the cells at ss_100C_1v60 with the aging derate, midway between early and
 late delay. A clkbuf_16 takes 0.33 to 0.45 ns into 0.05 to 0.18 pF. A clock gate (sdlclkp_4) into 0.04 pF
@@ -628,16 +630,21 @@ on average. The clock port adds about 0.08 ns.
 ================================ ============== ===================================================
 level                            count          reason
 ================================ ============== ===================================================
-leaf                             about 500      9,513 ``clk`` sinks, at most 24 and 0.10 pF each
-two cluster levels               about 100, 31  12 loads and 0.15 pF each, 65 gates among them (the 8
+leaf                             558            9,534 ``clk`` sinks, at most 24 and 0.10 pF each
+two cluster levels               107, 32        12 loads and 0.18 pF each, 64 gates among them (the 8
                                                 ring gates at the second level) and the reference
                                                 table's two clock pins
-three trunk levels               11, 5, 1       toward the centre, as far as 0.15 pF reaches
-root                             1              from the pin to the trunk, about 900 µm
+two trunk levels                 10, 5          toward the centre, as far as 0.18 pF reaches
+root                             1              from the pin along the trunk to the five top drivers
+                                                and one gate, 0.30 pF
 ================================ ============== ===================================================
 
-Seven levels at about 0.41 ns give the 3.0 ns mean (run r38: 505, 110, 31, 11, 5 and 1 buffers, and the
-root).
+Release 1.4's tree had seven levels at about 0.41 ns (run r38: 505, 110, 31, 11, 5 and 1 buffers, and the
+root, at 0.15 pF). Release 1.5's gates give the upper levels more nodes: at 0.14 to 0.18 pF the tree then
+needed one more level, or the heavier 0.16 pF on every level, and its east half, where most of the new gates
+stand, came 0.15 to 0.3 ns later than in release 1.4 (runs r51 and r52: latest register 3.397 and 3.522 ns).
+The root now drives the top level itself, so six levels at 0.18 pF reach the sinks (run r57: mean 2.780 ns at
+ss, registers 2.089 to 3.151 ns, ring clock pins 2.917 ns at their late arrival, clock slew 0.401 ns).
 
 Every driver of the tree is a clkbuf_16. The smallest drivers that hold the 0.5 ns clock transition at ss,
 clkbuf_8 and clkbuf_4, would draw less power, but on the path to the latest register of run r46 they add
@@ -652,8 +659,11 @@ capacitance per layer fitted to the sign-off extraction of a routed layout, one 
 one for the fast; on run r14's placement its estimate of the tree read 0.055 ns below the sign-off extraction
 on average, and 0.15 ns below at the latest registers. On the later layouts r31 and r38, which the values were
 not fitted to, it read 0.085 and 0.082 ns below on average, and the per-layer values of those layouts stay
-within the spread of the fit but for met2 resistance on r38 (+0.17%). The flow pads ``clk`` with delay stages toward 3.0 ns,
-never past it.
+within the spread of the fit but for met2 resistance on r38 (+0.17%). On release 1.5's tree it reads 0.11 ns below on
+average (run r55). The ring clock pins behind their gates come about 0.14 ns after the registers' mean at
+their late arrival, so holding them within 0.1 ns of release 1.4's 2.942 ns keeps the mean below about
+2.9 ns at the sign-off. The flow pads ``clk`` with delay stages toward 2.75 ns by its estimate, never past
+it, and release 1.5's tree needs none.
 
 The insertion delay of ``clk`` at every register and macro clock pin is at most 3.5 ns at ss, with clock
 transitions of at most 0.5 ns. Its mean is built to a target of 3.0 ns at ss_100C_1v60 within ±0.25 ns, and
@@ -706,15 +716,16 @@ gate                           registers                                 flops  
                                                                                 the table
 ``u_axil``, request            write data, strobes, write and read       55     an address or data transfer is taken         8.0% of
                                addresses (``axil_clk``)                         (exact)                                      ``axil_clk``
-``u_ring``, write              write data register, waiting write's      44     a write is due or waiting                    30.2%
-                               address
 ``u_input``, restart           restart position                          16     restart taken (exact)                        0.008%
 ``u_input``, energy            energy popped to the peak searches        21     energy from the queue or direct (exact)      27.8%
 ``u_input``, sum               window energy sum                         21     energy step (exact)                          29.3%
 ============================== ========================================= ====== ============================================ ========
 
-In all, release 1.5 has 16 gates at the ring banks and 23 at register groups, with 1,342 registers behind the
-group gates and 256 behind the capture gates. The FFTs and multipliers are not gated further, since their pipelines load in
+In all, release 1.5 has 16 gates at the ring banks and 22 at register groups, with 1,298 registers behind the
+group gates and 256 behind the capture gates. The ring's write data register and the waiting write's address
+(44 registers, 30% duty) stay on the free clock: they stand at the eight banks' data pins, up to 1,100 µm
+apart, so their gate needed a subtree of its own across the die and an enable that crossed it, which missed
+the data slew limit in run r52, for about 0.15 mW. The FFTs and multipliers are not gated further, since their pipelines load in
 every cycle, and registers that load in every cycle are not made into enable registers.
 
 Each ring bank's ``clk0`` is enabled by the bank's registered select, the register that also drives its chip
@@ -806,14 +817,42 @@ ring bank gates                        14.3 mW saved   each bank's select is hig
                                                        2.2 mW; the gates and closing registers add about
                                                        0.1 mW (the plan's 15.4 mW had no closing edge)
 read capture gates                     0.7 to 0.9 mW   256 registers (0.79 mW in r46) clocked in 3.05% of cycles
-register groups                        about 5.3 mW    1,342 registers and their leaf drivers, by the duties above
+register groups                        about 5.2 mW    1,298 registers and their leaf drivers, by the duties above
                                                        (the plan's first figure was 2 to 3 mW, for the 1,056
                                                        enable flip-flops alone)
 release 1.5                            about 130 mW    against the goal of at most 135 mW
 ====================================== =============== ==========================================================
 
 The clock tree keeps its drivers (Clock tree), so its power falls only where leaf drivers stand behind a
-closed gate.
+closed gate. Run r57 measures 128.7 mW against r46's 150.8 mW (``make power-parts``):
+
+=============================== ======== ======== =========================================================
+part                            run r46  run r57  change
+=============================== ======== ======== =========================================================
+ring SRAMs                      16.7 mW  2.1 mW   bank gates and closing edges
+reference table                 2.9 mW   2.9 mW
+clock tree                      15.2 mW  12.7 mW  leaf drivers behind closed gates, and the tree of six
+                                                  levels (724 cells, 662 in r46)
+clock gates                     0.2 mW   0.3 mW   64 gates
+flip-flops                      26.4 mW  21.5 mW  capture and group registers behind gates
+other logic                     17.4 mW  17.2 mW
+fixed SRAM power                72.0 mW  72.0 mW
+total                           150.8 mW 128.7 mW
+=============================== ======== ======== =========================================================
+
+====================================== =============== ==========================================================
+item                                   estimate        run r57 against r46
+====================================== =============== ==========================================================
+ring bank gates                        14.3 mW         14.6 mW: the ring SRAMs with their gates and closing
+                                                       registers, 16.72 to 2.16 mW
+read capture gates                     0.7 to 0.9 mW   0.66 mW: the 256 capture registers with their gates,
+                                                       enable registers and drivers, 0.79 to 0.13 mW
+register groups                        5.2 mW          3.89 mW on the groups' own branches (1,298 registers,
+                                                       4.76 mW in r46, with their gates and drivers 0.88 mW in
+                                                       r57); the tree outside every gate fell from 9.43 to
+                                                       6.70 mW, for these groups, the capture registers and
+                                                       the new tree together
+====================================== =============== ==========================================================
 
 Signals route on met1 to met4, and met5 carries power only. The grid has met1 rails, met4 vertical straps in
 the channels and met5 horizontal straps over the whole die, including over the macros, which join their met4
@@ -902,7 +941,7 @@ nearby pins can stand. A cell's centre lies within 10 µm of a sample, and a clu
 that this layout must meet. The cells of each cluster are fixed at the free sites nearest its centre before
 the first global placement, and the placer works round them.
 
-In all there are 1,008 spares (144 flip-flops) and 72 ties, 2.5% of the 39,970 logic cells of release 1.2's synthesis,
+In all there are 1,008 spares (144 flip-flops) and 72 ties, 1.84% of the 54,756 logic cells of run r57's layout,
 with 11,531 µm² of cell area. Every input of a cluster is on its tie cell's ``LO`` output and every output
 is open. The flip-flops are held in reset with their clock low, so they hold 0 and are no clock sinks. The
 tie cell stands one site apart from the ``inv2`` and ``buf2`` that flank it, because its poly contact
@@ -915,7 +954,7 @@ Each spare is named ``spare_NN_TYPE``, with NN the cluster's number (from 00, ro
 south-west) and TYPE from the table above, and the tie net is ``spare_NN_low``. The integration notes list
 every spare with its place, and say how a fix uses them.
 
-Release 1.4 is a new base layout, so every spare is free. Release 1.3's fix, which took 24 spares on
+Releases 1.4 and 1.5 are new base layouts, so every spare is free. Release 1.3's fix, which took 24 spares on
 release 1.2's layout, is in the RTL (Ring and replay) and needs no spare. ``make check-spares`` prints, for
 each spare type, the logic cell farthest from a free spare of that type.
 
