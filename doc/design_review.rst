@@ -212,6 +212,107 @@ simulation of ``ls_ring`` and ``ls_replay``, reported the cases below. The sever
        change no output (Testbenches, Limits).
      - bench runs ``detect`` with ``long_window`` and with ``strong_echo``
 
+Release 1.5
+-----------
+
+Release 1.5 recovers power with clock gates on release 1.4's layout plan. The plan's power recovery was first
+reviewed from the requirements, release 1.4's specification, RTL and sign-off reports, with Liberty lookups
+(P1, P2 and the corrected estimates). The changed clock and gating design was then reviewed by one reviewer
+with no part in it, from the requirements, the plan, the changed specification and the proposed enable of
+every group against release 1.4's RTL, with static timing on r44's layout, Liberty lookups and the changed
+tree planner on a test sink list, before the RTL was merged. The reviewer went through all 19 kinds of gated
+group at reset, restart, table load, register writes, start-up and scan, found no fault in them, and found
+five wrong or unclear statements (U1 to U5), which were corrected in the specification before the RTL was
+merged. Rows R1 and R2 come from the review of release 1.4. Run r57 is release 1.5's layout and its whole sign-off, and r58 the same from a clean checkout of the release
+commit (runs record "r49 to r58: release 1.5").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 28 26
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - P1 (serious)
+     - Resizing the clock drivers to the smallest that hold 0.5 ns at ss (clkbuf_8 and clkbuf_4 for
+       clkbuf_16) adds 1.20 ns of cell delay at ss (0.41 ns at ff) on r46's worst setup path: a mean near
+       4.2 ns against 3.0 ± 0.25 ns and the 3.5 ns cap, and 1.2 ns of skew against the front end and the
+       demodulator, which the sign-off cannot see because it measures port budgets from the block's own mean.
+       Leaf drivers alone at clkbuf_4 put a full leaf near 3.45 ns.
+     - Every driver stays a clkbuf_16 (specification, Clock tree); a leaf driver may become a clkbuf_8 only
+       where the clock tree check still passes, and release 1.5 makes none.
+     - every driver in r57 is a clkbuf_16 (724 tree cells); the clock tree check on r57: mean 2.780 ns,
+       latest register 3.151 ns, slew 0.401 ns at ss
+   * - P2 (serious)
+     - The tree planner listed every load of a gate's output as a plain sink, found that one SRAM pin fits
+       under a gate at depth 1, and hung the ring gate among the leaf drivers, so the SRAM pin lost its
+       one-stage lead over its capture registers (review estimate: latest ring pin 3.32 to 3.35 ns at ss,
+       read slack about 1.9 ns, hold at bank 7 about 0.18 ns at ff).
+     - A macro pin behind a gate is a macro to the planner, and the gate a level above it, in the SRAM
+       driver's place at the second level (c4e5e15); release 1.4's plan comes out byte for byte the same.
+     - test layouts with the ring gates: old rule 3.471 ns at the latest ring pin, setup +0.159 ns, hold
+       +0.018 ns and two slew misses; new rule 2.930 ns, +0.228 ns and +0.111 ns (runs record of release
+       1.5); r57: ring clock pins 2.917 ns at ss (r46 2.942 ns), half-cycle read slack 3.215 ns at ss,
+       hold at the ring SRAM inputs 0.327 ns at ff
+   * - E (minor)
+     - The plan's estimates: each bank's select is high in 6.8% of the workload's cycles (3,694 writes and
+       3,072 reads over 12,483 cycles), so the ring's clock energy falls to about 1.1 mW (15.4 mW saved, not
+       14.6); the gated read registers save about 0.7 mW; the timing plan's 5.5 ns of half-cycle read slack
+       was 2.28 ns at ss in r46.
+     - Corrected in the specification (Timing plan, Power), with the closing edge of U5 (14.3 mW for the
+       ring) and item 3 counted group by group (5.3 mW).
+     - make power-parts on r57 against r46: ring SRAMs with their gates 16.72 to 2.16 mW (14.6 mW saved),
+       capture registers 0.79 to 0.13 mW, the register groups' branches 4.76 to 0.88 mW; 128.7 mW in all
+   * - R1 (minor)
+     - The spare check's share divided by release 1.2's 39,970 logic cells of synthesis.
+     - The share counts the layout's own logic cells (r44: 1,008 spares, 1.78% of 56,500); a layout with no
+       logic cell fails the check.
+     - make check-spares on r57: 1,008 spares, 1.84% of the layout's 54,756 logic cells
+   * - R2 (minor)
+     - The worst setup path of release 1.4 (+0.214 ns at ss) is a ripple of nine fa_1 carries in
+       ``u_fft_forward`` stage 1's second butterfly, which a power release must not make worse.
+     - No FFT or multiplier register is gated or changed; the transforms keep their 26 gates.
+     - sign-off slack on r57: +0.485 ns at ss, worst at the ``scan_out[0]`` port; r46's path in
+       ``u_fft_forward`` stage 1 is no longer the worst
+   * - U1 (serious)
+     - The draft defined an exact enable as one under which the group's registers load without a condition
+       of their own, which the divider and the front end's request registers, labelled exact, do not allow:
+       built so, the divider would reload its held peak on every step and report a position 8 to 15 samples
+       late, and a second write address would overwrite a held read's address.
+     - An exact enable is the OR of the group's load conditions, and registers that load at different times
+       keep their own conditions (specification, Clock gating). The RTL keeps them.
+     - every bench run (the divider's report and the front end's held read), on the RTL and the routed
+       netlist
+   * - U2 (minor)
+     - The draft said enables come from registers by at most four levels, one tree level below the gate;
+       gates stand one to three cells above their registers, the request enable comes from input ports, and
+       the deepest enables have six levels.
+     - The specification gives the enable budget and the least slack at a gate's enable (5.8 ns at ss on the
+       placed design).
+     - sign-off gating checks (slack, gating) on the release layout
+   * - U3 (minor)
+     - The draft counted 1,450 registers under the group gates and 1,706 with the capture registers; the
+       RTL's widths give 1,342 and 1,598.
+     - Corrected.
+     - make power-parts on the release layout (registers under each gate)
+   * - U4 (minor)
+     - The clock tree text was still release 1.4's (26 gates, 10 SRAM pins on drivers), the old rule's
+       estimate lay below its test layout's 3.471 ns, and an ss figure was applied to hold at ff.
+     - The level table and the estimates restated (specification, Clock tree).
+     - clock tree check on r57 (level table of the specification, Clock tree)
+   * - U5 (serious)
+     - The macro ends an access only at its next rising clock edge (its control logic holds the word line,
+       sense and write enables with the clock low), so a bank whose gate closes after an access keeps the
+       access on until its next one, on average 15 cycles in the workload and through a core reset, where
+       release 1.4 ended every access at the next edge. The kit's characterisation does not cover it.
+     - The bank's gate also passes the edge after each access, from a register of the select without reset,
+       so every access is closed by the next edge as in release 1.4 (about 1.1 mW).
+     - ``make ring-gating`` (every bank clocked at each access and the edge after it, at every edge of random
+       traffic and resets); it fails on a gate without the closing edge (``edge 11: bank 0 access at edge 10 not
+       closed: clk0 stopped low at edge 11``). The macro's word line itself is not simulated: the kit's model
+       does not show it
+
 Release 1.4
 -----------
 
