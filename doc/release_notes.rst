@@ -1,6 +1,55 @@
 lumbini_sync release notes
 ==========================
 
+Release 1.5
+-----------
+
+Release 1.5 is a new base layout for power, made from synthesis on the outline, floorplan, pins, power grid,
+trunk rule and spare plan of release 1.4, with no change of function: the testbench and test cases are release
+1.4's, unchanged, and pass. Its figures come from run r57, the layout and its whole sign-off (runs record "r49
+to r58: release 1.5").
+
+What changed, and why:
+
+- Each ring bank's ``clk0`` passes a clock gate enabled by the bank's registered select, so a bank is clocked
+  only at the edge of a write or read and at the edge after it. The plan's power table (release 1.4, r46)
+  gave 16.7 mW of the ring SRAMs' Liberty clock energy in every cycle, for banks selected in 6.8% of the
+  workload's cycles. The edge after each access closes it: the macro ends an access only at its next rising
+  clock edge, and a clock stopped low would hold its word line on (design review U5).
+- Each bank's 32 read capture registers load only in the cycle after the bank is read, under a gate of their
+  own (0.79 mW in r46).
+- 22 groups of registers that share an enable and are idle in most cycles, in the peak searches, the
+  estimator, the replay, the register file, the AXI4-Lite front end and the input stage, stand behind gates
+  (1,298 registers; 1,056 enable flip-flops drew 4.0 mW in r46). The ring's write data register was gated in
+  the first layouts and is not: its registers stand at all eight banks, and its gate's enable missed the slew
+  limit in run r52.
+- The clock tree planner treats a macro pin behind a gate as a macro, with the gate in the SRAM driver's place
+  at the second level (design review P2). The root at the pin drives the top level of the tree itself, and the
+  tree converges where the longest route from the pin to a sink is shortest; with the new gates the tree had
+  become one level deeper or heavier, and its east half 0.15 to 0.3 ns later (runs r51 to r56). The flow aims
+  the mean at 2.75 ns by its estimate, so that the ring clock pins stay within 0.1 ns of release 1.4's. The
+  tree's drivers stay clkbuf_16 (design review P1).
+- The sign-off configuration holds power to at most 135 mW as a goal, ``make power-parts`` splits the power by
+  part and by clock gate, ``make ring-gating`` tests the ring's gating at every edge, and the spare check
+  counts its share over the layout's own logic cells.
+
+Power is 128.7 mW (an estimate, on the grounds of release 1.4's figure), against 150.8 mW in r46 and the
+goal of at most 135 mW. Setup (+0.485 ns at ss), hold (+0.062 ns at ff, +0.444 ns at ss), the clock tree
+(``clk`` mean 2.780 ns, within 3.0 ± 0.25 ns, latest register 3.151 ns, ring SRAM clock pins 2.917 ns with
+3.215 ns of half-cycle read slack), clock slew (0.401 ns), the trunks (216 of 216 on the rule), the SRAM
+address pins (0.0371 ns), IR drop (0.35%) and utilization after the scan swap (45.1%) meet every target; cell
+area is 642,262 µm². All 1,008 spares (144 flip-flops) are free, the farthest logic cell 191.5 µm from a full
+cluster. The pins, their order and shapes are those of 1.2. The ``clk`` mean lies 0.03 ns above the lower
+end of its tolerance, which the ring clock pins' aim leaves, and the registers spread from 2.089 to 3.151 ns.
+
+Status
+~~~~~~
+
+Run r57, the layout and its whole sign-off with the record of figures, gives ``SIGNOFF PASS lumbini_sync: 29
+passed`` with the power goal, and the hand-off views and every project check pass, ``make ready-reset``,
+``make netlist-bench`` and ``make ring-gating`` included, so ``make signoff`` exits 0. ``make signoff`` from a clean checkout of the release commit is run as r58 after the commit, and its verdict is added to the runs record in a commit of documents only. Nothing is
+open in ``tb/pending``.
+
 Release 1.4
 -----------
 

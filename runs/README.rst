@@ -2,7 +2,8 @@ Runs
 ====
 
 Runs r06 to r42 use the RTL frozen at commit 7464120, and r41 and r42 add the ECO of release 1.3 on r38's
-layout. Runs from r43 on use release 1.4's RTL (commit f0924f6), whose layout is made anew. Each row is one run of the flow or of a
+layout. Runs r43 to r48 use release 1.4's RTL (commit f0924f6), whose layout is made anew, and runs from r49 on
+release 1.5's (runs record "r49 to r58: release 1.5"). Each row is one run of the flow or of a
 trial. A run whose inputs were not yet committed names the commit
 that first held the same RTL and constraints, or says that none did. Slack is at ss_100C_1v60 with the
 long-life grade in force, from the placed database with estimated wires and ideal clocks, unless the stage
@@ -560,3 +561,93 @@ says otherwise. Records of the runs that decided something are beside this table
      - 0
      - as r44 (the same final DEF, SHA-256 e5c2c581…)
      - SIGNOFF PASS, 29 checks with record; views, every own check and all twelve bench runs in four states on the routed netlist pass; make signoff exits 0; 27 minutes at 8 threads
+   * - r49
+     - none (release 1.4 with a local ring gate change, old planner)
+     - final and sign-off slack, clocks, electrical
+     - +0.159 (ss, extracted)
+     - 0
+     - +0.018 (ff)
+     - 0
+     - -
+     - -
+     - ring gates at depth 1: ring clock pins 3.471 ns, read slack 2.187, two data pins at 0.872 ns (design review P2 confirmed)
+   * - r50
+     - none (as r49, planner of c4e5e15)
+     - final and sign-off slack, clocks, electrical
+     - +0.228 (ss, extracted)
+     - 0
+     - +0.111 (ff)
+     - 0
+     - -
+     - -
+     - ring gates at depth 2: ring clock pins 2.930 ns, read slack 2.384, hold 0.406 at the ring inputs; rule kept
+   * - r51
+     - none (RTL of a1f5c4b with the flow of c39e64a)
+     - make signoff, whole
+     - +0.487 (ss, extracted)
+     - 0
+     - +0.039 (ff)
+     - 0
+     - 0
+     - 651,542 µm²
+     - SIGNOFF FAIL on record only (figures of a new release); 128.9 mW; latest register 3.397 ns, ring pins 3.004 (over the release aims)
+   * - r52
+     - e832675
+     - make signoff, whole, with record
+     - +0.428 (ss, extracted)
+     - 0
+     - +0.039 (ff)
+     - 0
+     - 0
+     - 645,044 µm²
+     - electrical fails (1.055 ns on the ring write gate's enable net); latest register 3.522 ns over the 3.5 ns cap; 129.8 mW with the closing edge; write gate dropped
+   * - r53
+     - none (6657033 with root load 0.22 pF and the new convergence point, 6 threads)
+     - final and sign-off slack, clocks, electrical
+     - +0.394 (ss, extracted)
+     - 0
+     - +0.038 (ff)
+     - 0
+     - -
+     - -
+     - 7 levels at 0.14 pF: mean 3.123 ns, latest 3.382, ring pins 3.055 (over the aims by 0.03 and 0.013)
+   * - r54
+     - none (as r53, release 1.4's convergence side)
+     - final and sign-off slack, clocks, electrical
+     - +0.433 (ss, extracted)
+     - 0
+     - +0.104 (ff)
+     - 0
+     - -
+     - -
+     - electrical fails (0.919 ns); latest 3.481 ns
+   * - r55
+     - none (as r53, root load 0.30 pF, flow aim 2.9 ns; 007331f aims at 2.75 ns and gave the same layout at 8 threads)
+     - final and sign-off slack, clocks, electrical
+     - +0.485 (ss, extracted)
+     - 0
+     - +0.062 (ff)
+     - 0
+     - -
+     - -
+     - 6 levels at 0.18 pF: mean 2.780 ns, latest 3.151, ring pins 2.917, slew 0.401; kept
+   * - r56
+     - none (as r55, root load 0.35 pF)
+     - final and sign-off slack, clocks, electrical
+     - +0.544 (ss, extracted)
+     - 0
+     - -0.098 (ff)
+     - 0
+     - -
+     - -
+     - hold fails at s_axis_tdata[10], clock slew 0.507 ns over 0.5
+   * - r57
+     - 007331f (release 1.5 flow and RTL)
+     - make signoff from synthesis, whole, with record
+     - +0.485 (ss, extracted)
+     - 0
+     - +0.062 (ff)
+     - 0
+     - 0
+     - 642,262 µm²
+     - SIGNOFF PASS, 29 checks (record renewed); 128.7 mW; every own check passes; make signoff exits 0; 30 minutes at 8 threads

@@ -2,16 +2,16 @@ name,figure,value
 lumbini_sync,bench_cycles_per_sample,2
 lumbini_sync,bench_input_stalls,0
 lumbini_sync,bench_latency_cycles,125
-lumbini_sync,cell_area_um2,645863
+lumbini_sync,cell_area_um2,642262
 lumbini_sync,core_area_um2,3.64706e+06
 lumbini_sync,die_area_um2,3.74579e+06
 lumbini_sync,excepted_endpoints,8
 lumbini_sync,exceptions,7
-lumbini_sync,hold_slack_ns,0.11483
+lumbini_sync,hold_slack_ns,0.062466
 lumbini_sync,max_delays_ns,5
 lumbini_sync,period_ns,13.333
-lumbini_sync,power_mw,150.847
-lumbini_sync,setup_slack_ns,0.214385
-lumbini_sync,synth_cells,40506
-lumbini_sync,timed_endpoints,42301
-lumbini_sync,wire_length_um,2.57917e+06
+lumbini_sync,power_mw,128.699
+lumbini_sync,setup_slack_ns,0.484548
+lumbini_sync,synth_cells,40537
+lumbini_sync,timed_endpoints,41713
+lumbini_sync,wire_length_um,2.6414e+06

@@ -10,76 +10,84 @@ trunks on met3 and met4 at twice the minimum width).
 
 ![routed layout](doc/images/routed.png)
 
-The routed layout of release 1.4 (run r44): ring banks in the outer places of a three-by-three grid, the
+The routed layout of release 1.5 (run r57): ring banks in the outer places of a three-by-three grid, the
 reference table in the centre, and the logic and its routes in the channels. The routed clock nets alone are
 in `doc/images/clock.png`, and the 72 spare-cell clusters in `doc/images/spares.png`.
 
-Release 1.4 is a new base layout with two RTL changes. Release 1.3's fix of frames queued through a long
-output stall, which 1.3 made as a metal-only ECO on 1.2's layout, is now in the RTL. And the AXI4-Lite
-readies can no longer be high at an `axil_clk` edge inside a core reset: the core reset passes three more
-`clk` stages after its synchronizer, and the front end lowers its readies on the synchronizer's output, the
-core reset warning, and reads the register file only while the warning it last registered is high. Two stages
-would have been one cycle short, and stages after the scan bypass would reset the core in mid-shift
-(specification, Clocks, resets and modes). The testbench's two clocks now rise in one time step, as the timed
-circuit samples them, and the AXI4-Lite minimum reset length is 7 `axil_clk` cycles. The outline, floorplan,
-pins, power grid, clock structure and spare plan are release 1.2's, and the spares are all free.
+Release 1.5 recovers power, with no change of function, as a new base layout on release 1.4's outline,
+floorplan, pins, power grid, trunk rule and spare plan. Release 1.4 spent 16.7 mW of its 150.8 mW on ring
+SRAM clock edges in every cycle, for banks selected in 6.8% of the workload's cycles, and clocked its read
+capture registers and about 1,300 enable registers in every cycle. Each ring bank's clock now passes a gate
+on its registered select, with a closing edge after each access because the macro ends an access only at
+its next rising edge; the capture registers and 22 register groups stand behind gates of their own. The
+clock tree planner puts a gate that drives an SRAM pin in the SRAM driver's place, so the ring pins keep
+their lead over the registers, and lets the root drive the top level of the tree, whose gated east half had
+come 0.15 to 0.3 ns later than in release 1.4. The tree's drivers keep their size, because smaller ones would move the mean by
+about 1.2 ns. Reasons and runs are in the release notes and the runs record "r49 to r58: release 1.5".
 
-The sign-off command passes on it: `SIGNOFF PASS lumbini_sync: 29 passed` in run r46, and every project check
-passes, `make ready-reset` on the RTL and on the routed netlist included. From a clean checkout of the release
-commit a414939, `make signoff` rebuilt the same layout and passed the same way, with every testbench run in
-four states on the routed netlist among its checks (run r48, 27 minutes).
+The sign-off command passes on it with the power goal: `SIGNOFF PASS lumbini_sync: 29 passed` in run r57,
+128.7 mW against the goal of at most 135 mW, and every project check passes. The testbench and test cases
+are release 1.4's, unchanged.
 
 ## Targets and results
 
-Figures are from run r46, the whole sign-off of release 1.4's layout (r44) with the record of figures in
-`runs/signoff.csv`, and from the project's own checks on the same layout (runs record "r43 to r48: release
-1.4"). Releases 1.2 and 1.3 are compared there.
+Figures are from run r57, the layout of release 1.5 and its whole sign-off with the record of figures in
+`runs/signoff.csv`, and from the project's own checks on the same layout. Release 1.4's run r46 is compared in
+the runs record.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cells (estimate) | about 37,000 | 40,506 synthesized at N = 32 | r46, 062178f |
-| throughput | 2.0 cycles a sample | 2 (`bench_cycles_per_sample`) | r46, 062178f |
-| input stalls | 0 | 0 (`bench_input_stalls`) | r46, 062178f |
-| latency, last preamble sample to `est_valid` | 520 cycles | 125 (`bench_latency_cycles`), 133 derived with the largest carrier shift | r46, 062178f |
-| setup at ss_100C_1v60 with the grade, extracted | slack ≥ 0 | +0.214 ns | r46, 062178f |
-| hold at ss and ff_n40C_1v95 | slack ≥ 0 | +0.115 ns (ff_n40C_1v95; +0.469 ns at ss) | r46, 062178f |
-| clk insertion delay at ss | mean 3.0 ± 0.25 ns, at most 3.5 ns (release aim 3.35 ns) | mean 3.008 ns, clock pins 2.522 to 3.220 ns as the clock tree check reads them, SRAM clock pins 2.942 ns (late) | r46, 062178f |
-| clock slew at every tree pin | 0.5 ns | 0.321 ns ss | r46, 062178f |
-| clock trunks on met3 and met4 at double width | every net above the leaf level | 177 of 177 | r46, 062178f |
-| SRAM address pin transition at ss | 0.04 ns | 0.0380 ns worst, none over (sign-off holds it) | r46, 062178f |
-| data transition at ss | 0.75 ns | none over (sign-off's electrical check, 19 of 19) | r46, 062178f |
-| spare cells | every logic cell within 200 µm of a full cluster, at least 64 flip-flops | 72 clusters, 1,008 spares (144 flip-flops), all free, farthest cell 191.3 µm | r46, 062178f |
-| static IR drop (estimate) | 2% per rail | 0.38% (6.85 mV) | r46, 062178f |
-| power (estimate) | - | 150.8 mW | r46, 062178f |
-| DRC, LVS, antennas | clean | clean | r46, 062178f |
-| cell area | - | 645,863 µm² | r46, 062178f |
-| utilization after the scan swap | 45% | 45.4% | r44, f0924f6 |
-| outline | 1.5:1, at most 3,745,800 µm² | 2,370.38 × 1,580.25 µm (3,745,793 µm²) | r46, 062178f |
-| pins | as `doc/pins.rst` of 1.2 | unchanged (pin table regenerated, view check) | r46, 062178f |
-| sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 passed) | r46, 062178f |
-| project's own checks | all pass | all pass | r46, 062178f |
+| cells (estimate) | about 37,000 | 40,537 synthesized at N = 32 | r57, 007331f |
+| throughput | 2.0 cycles a sample | 2 (`bench_cycles_per_sample`) | r57, 007331f |
+| input stalls | 0 | 0 (`bench_input_stalls`) | r57, 007331f |
+| latency, last preamble sample to `est_valid` | 520 cycles | 125 (`bench_latency_cycles`), 133 derived with the largest carrier shift | r57, 007331f |
+| power (estimate) | at most 135 mW (release goal) | 128.7 mW (r46: 150.8 mW) | r57, 007331f |
+| setup at ss_100C_1v60 with the grade, extracted | slack ≥ 0 (not below r46's +0.214 ns) | +0.485 ns | r57, 007331f |
+| hold at ss and ff_n40C_1v95 | slack ≥ 0 | +0.062 ns (ff_n40C_1v95; +0.444 ns at ss) | r57, 007331f |
+| clk insertion delay at ss | mean 3.0 ± 0.25 ns, at most 3.5 ns (release aim 3.35 ns) | mean 2.780 ns, clock pins 2.089 to 3.151 ns as the clock tree check reads them | r57, 007331f |
+| ring SRAM clock pins at ss, late | within 0.1 ns of r46's 2.942 ns | 2.917 ns, half-cycle read slack 3.215 ns | r57, 007331f |
+| clock slew at every tree pin | 0.5 ns | 0.401 ns ss | r57, 007331f |
+| clock trunks on met3 and met4 at double width | every net above the leaf level | 216 of 216 | r57, 007331f |
+| SRAM address pin transition at ss | 0.04 ns | 0.0371 ns worst, none over (sign-off holds it) | r57, 007331f |
+| data transition at ss | 0.75 ns | none over (sign-off's electrical check, 19 of 19) | r57, 007331f |
+| spare cells | every logic cell within 200 µm of a full cluster, at least 64 flip-flops | 72 clusters, 1,008 spares (144 flip-flops), all free, farthest cell 191.5 µm | r57, 007331f |
+| static IR drop (estimate) | 2% per rail | 0.35% (6.27 mV) | r57, 007331f |
+| DRC, LVS, antennas | clean | clean | r57, 007331f |
+| cell area | - | 642,262 µm² | r57, 007331f |
+| utilization after the scan swap | 45% | 45.1% | r57, 007331f |
+| outline | 1.5:1, at most 3,745,800 µm² | 2,370.38 × 1,580.25 µm (3,745,793 µm²) | r57, 007331f |
+| pins | as `doc/pins.rst` of 1.2 | unchanged (pin table regenerated, view check) | r57, 007331f |
+| sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 passed) | r57, 007331f |
+| project's own checks | all pass | all pass | r57, 007331f |
 
 Power and IR figures rest on the typical-only SRAM model and are estimates.
 
 ## Status
 
-The RTL is release 1.4's, and the outline is frozen. Release 1.3 (release 1.2's layout with a metal-only ECO)
-and release 1.2 are rebuilt by `make signoff` at their release commits, 32c31ec and fe2fbb8.
+The RTL is release 1.5's, and the outline is frozen. Release 1.4 is rebuilt by `make signoff` at its release
+commit a414939, release 1.3 (release 1.2's layout with a metal-only ECO) at 32c31ec, and release 1.2 at
+fe2fbb8.
 
 Signed off by the sign-off command: function (bench, coverage, mutants, gate-level simulation), equivalence,
 crossings, timing in both modes at three corners, slew (the SRAM address pins to their views' 0.04 ns),
-capacitance and fanout, placement, routing, antennas, power grid and IR drop, DRC and LVS. The project's own
-checks pass for the SRAM address pins, the clock tree (insertion delay and slew at every corner and mode),
-the clock trunk layers, the scan shift through all 16 chains, the four-state start-up, the AXI4-Lite readies
-in a core reset on the RTL and the routed netlist (`make ready-reset`), every testbench run in four states on
-the routed netlist (`make netlist-bench`), the floorplan and scan targets, the
-grade script on the built tree, the spare cells and the hand-off views with their pin places.
+capacitance and fanout, placement, routing, antennas, power grid and IR drop, power against its goal, DRC
+and LVS. The project's own checks pass for the SRAM address pins, the clock tree (insertion delay and slew at
+every corner and mode), the clock trunk layers, the scan shift through all 16 chains, the four-state start-up,
+the AXI4-Lite readies in a core reset on the RTL and the routed netlist (`make ready-reset`), every testbench
+run in four states on the routed netlist (`make netlist-bench`), the ring's clock gating at every edge (`make
+ring-gating`), the floorplan and scan targets, the grade script on the built tree, the spare cells and the
+hand-off views with their pin places.
 
-Nothing is open in `signoff/pending`. Still listed as weaknesses: the asynchronous clear of `core_ready` and
-the acknowledge is not timed against `axil_clk` (the front end never reads them at that instant, by design
-and by the bench's edge checks); the testbench's check of unknown inputs acts only in four-state runs, which
-`make netlist-bench` gives on the routed netlist but CI does not; metal density fill is left to the chip
-(integration notes); the flow's routed slew repair trusts its own extraction within a 15% margin.
+Nothing is open in `tb/pending`, the project's list of open items. Still listed as weaknesses: the `clk`
+mean of 2.780 ns lies 0.03 ns above the lower end of its tolerance, which the ring clock pins' aim leaves,
+and the registers spread 0.36 ns wider than in release 1.4; the flow's estimate of the tree reads 0.11 ns
+below the sign-off extraction, where its wire values were fitted at 0.055 ns; the macro's word line after an
+access is not simulated (the kit's model does not show it), so the closing edge rests on the macro's control
+logic as its netlist shows it; the asynchronous clear of `core_ready` and the acknowledge is not timed
+against `axil_clk` (the front end never reads them at that instant, by design and by the bench's edge
+checks); the testbench's check of unknown inputs acts only in four-state runs, which `make netlist-bench`
+gives on the routed netlist but CI does not; metal density fill is left to the chip (integration notes); the
+flow's routed slew repair trusts its own extraction within a 15% margin.
 
 ## Layout of the repository
 
@@ -100,12 +108,15 @@ and by the bench's edge checks); the testbench's check of unknown inputs acts on
 ## Use
 
 The test command is `bash .ci/run`, which runs `make ci`: the model's self-checks and its cases, the FFT unit
-bench, the sign-off command's function checks (bench, mutants, coverage), synthesis and the layout flow
+bench, the ring clock gating unit bench, the sign-off command's function checks (bench, mutants, coverage), synthesis and the layout flow
 through placement with its checks, the equivalence of the placed netlist with the RTL, and the early sign-off
 on the placed DEF. `make signoff` rebuilds the block to GDS, runs the sign-off command whole, then builds the
 hand-off views and runs the project's own checks (scan shift, four-state start-up, AXI4-Lite readies in a
-core reset on the RTL and the routed netlist, every testbench run in four states on the routed netlist, clock
-tree, clock trunks, SRAM pins, floorplan, grade script, spare cells), and fails if any of them failed. `make check-grade` runs there on the final database, not in CI, which builds no clock tree: it shows the grade script stopping
+core reset on the RTL and the routed netlist, every testbench run in four states on the routed netlist, the
+ring's clock gating, clock tree, clock trunks, SRAM pins, floorplan, grade script, spare cells), and fails if
+any of them failed. `make power-parts` splits the final layout's power by part and by each clock gate's branch,
+beside that of release 1.4's layout (`POWER_BEFORE`, by default `build/r44`, which `make signoff` builds at
+release 1.4's commit). `make check-grade` runs there on the final database, not in CI, which builds no clock tree: it shows the grade script stopping
 without the SRAM views and on a bad `APPLY_CLOCK_TRUNK_RULE`, and ruling exactly the trunk nets that
 `make check-clock-trunk` finds. `make check-spares` measures the spare clusters on the final DEF, and
 `make spare-table RUN=NAME` writes `doc/spare_cells.rst` from it. `make eco-route EDITED_DEF=FILE ECO_DIR=DIR`
