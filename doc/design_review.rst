@@ -253,7 +253,7 @@ commit (runs record "r49 to r58: release 1.5").
        driver's place at the second level (c4e5e15); release 1.4's plan comes out byte for byte the same.
      - test layouts with the ring gates: old rule 3.471 ns at the latest ring pin, setup +0.159 ns, hold
        +0.018 ns and two slew misses; new rule 2.930 ns, +0.228 ns and +0.111 ns (runs record of release
-       1.5); r57: ring clock pins 2.917 ns at ss (r46 2.942 ns), half-cycle read slack 3.215 ns at ss,
+       1.5); r57: ring clock pins up to 2.757 ns at ss (r46 2.919 ns), half-cycle read slack 3.215 ns at ss,
        hold at the ring SRAM inputs 0.327 ns at ff
    * - E (minor)
      - The plan's estimates: each bank's select is high in 6.8% of the workload's cycles (3,694 writes and

@@ -8,9 +8,9 @@ core clock, core reset and scan ports from the north. Its supplies are met5 stra
 These notes give what the chip must provide and what it can rely on. The behaviour at the ports is specified in the interface document
 (lumbini_sync interface), and the design in the specification (lumbini_sync specification).
 
-Figures are from release 1.4: run r44, the layout that the RTL of commit f0924f6 and the flow give, and run
-r46, its whole sign-off with the project's checks (runs record "r43 to r48: release 1.4"). Release 1.2's and
-1.3's figures are compared there.
+Figures are from release 1.5: run r57, the layout that the RTL and flow of commit 007331f give, with its whole
+sign-off and the project's checks (runs record "r49 to r58: release 1.5"). Release 1.4's figures are compared
+there.
 
 Clocks
 ------
@@ -35,21 +35,34 @@ of ``clk``.
 The ``clk`` tree is built to a mean insertion delay of 3.0 ns at ss_100C_1v60 within ±0.25 ns, and to at most
 3.5 ns at any register or macro clock pin (specification, Clock and power). The neighbours on the stream ports
 must be built to the same mean within the same tolerance at each corner, because the port budgets below
-assume that the clocks of two neighbours differ by at most 0.5 ns. Run r46 gives, on the sign-off extraction,
-the registers' arrivals and the SRAM clock pins' late arrival as the project's clock tree check reads them:
+assume that the clocks of two neighbours differ by at most 0.5 ns. Release 1.5 aims the mean below 3.0 ns,
+so that the SRAM clock pins come no more than 0.1 ns later than release 1.4's latest (2.942 ns at ss), and its
+mean of 2.780 ns at ss lies 0.03 ns above the lower end of the tolerance (specification, Clock tree). Run r57
+gives, on the sign-off extraction, the registers' arrivals and the SRAM clock pins' late arrival as the
+project's clock tree check reads them:
 
 ============== =========== ======================== ==================== ===================== ============
 corner         ``clk``     spread at the registers  latest macro clock   ``axil_clk`` mean     clock slew
                mean                                 pin (late)                                 (worst pin)
 ============== =========== ======================== ==================== ===================== ============
-ss_100C_1v60   3.008 ns    2.522 to 3.220 ns        2.942 ns             2.947 ns              0.321 ns
-tt_025C_1v80   1.679 ns    1.429 to 1.790 ns        1.661 ns             1.766 ns              0.196 ns
-ff_n40C_1v95   1.125 ns    0.967 to 1.202 ns        1.116 ns             1.278 ns              0.141 ns
+ss_100C_1v60   2.780 ns    2.089 to 3.151 ns        2.917 ns             2.791 ns              0.401 ns
+tt_025C_1v80   1.550 ns    1.158 to 1.789 ns        1.659 ns             1.666 ns              0.255 ns
+ff_n40C_1v95   1.031 ns    0.768 to 1.188 ns        1.102 ns             1.208 ns              0.186 ns
 ============== =========== ======================== ==================== ===================== ============
 
 The SRAM clock pins hang one level nearer the clock pin than the registers, so their late arrival lies near
 the registers' midway figures. Registers behind a clock gate arrive as early as the others on average (run
 r31: 2.989 ns against 2.997 ns at ss), since a gate drives no more than 0.04 pF. In shift mode the test clock reaches the same pins through the same trees.
+
+Each ring bank's ``clk0`` passes a clock gate enabled by the bank's registered select, so the macro is clocked
+only at the edge of a write or read and at the edge after it, at which it closes the access (specification,
+Clock gating). The gate stands where the pin's driver stood in release 1.4, so the pin still hangs one cell
+nearer the clock pin than the registers. In run r57 the ring banks' clock pins have late arrivals of 2.240 to
+2.757 ns at ss, and the latest macro clock pin in the table is the reference table's ``clk1``, which has no
+gate. The ring's half-cycle reads keep 3.216 ns of setup slack at ss and the ring SRAM inputs 0.327 ns of hold
+slack at ff (r46: 2.284 and 0.312 ns). A chip flow that re-times the block flat must keep these gates and must
+not move or resize them, because both margins rest on the pin's lead of one cell. They are ordinary
+sky130_fd_sc_hd__sdlclkp_4 cells with their test enable on ``scan_en``, so in shift mode every gate is open.
 
 Resets
 ------
@@ -124,7 +137,7 @@ Pins
 
 The pin order document (lumbini_sync pin order) lists every pin with its edge, its order along the edge, its
 offset from the die's lower-left corner, its layer and its size, and the runs of each bus. It is generated
-from the routed layout of run r44, and is unchanged from release 1.2. Pins on the west and east edges are met3 shapes of 0.80 × 0.30 µm, and those
+from the routed layout of run r57, and is unchanged from release 1.2. Pins on the west and east edges are met3 shapes of 0.80 × 0.30 µm, and those
 on the north and south edges are met2 shapes of 0.14 × 0.49 µm. Pins lie only at the mouths of the channels
 between the macros, never behind a macro.
 
@@ -176,10 +189,30 @@ reaches those ends. The lowest VDD strap (y 11.90 µm) ends at x 2,350.02 µm in
 strap (y 1,552.10 µm) begins at x 27.95 µm in the west. Both are cut at the mouths of the two vertical channels,
 so their middle pieces are fed only through the met4 straps.
 
-The static IR drop in run r46 is 0.38% (6.85 mV) on VDD and 0.35% on VSS against the specification's 2%, with ideal supplies
-at one strap width inside each end of every strap. It is an estimate: every SRAM is taken as active with 8 mW
-added to its Liberty power, and the SRAM model is typical only. The power in the same run is 150.8 mW, an
-estimate on the same grounds. The drop of the chip's grid up to the strap ends adds to the block's own.
+The power in run r57 is 128.7 mW at the workload run's activity at tt_025C_1v80, against 150.8 mW in r46. It is
+an estimate, because every SRAM is taken as active with 8 mW added to its Liberty power and the SRAM model is
+typical only. The activity comes from the workload run without cell delays, so glitch power is left out. The
+sign-off configuration holds the power to at most 135 mW as a goal. ``make power-parts`` splits it by part:
+
+=============================== ======== ========
+part                            run r46  run r57
+=============================== ======== ========
+ring SRAMs                      16.7 mW  2.1 mW
+reference table                 2.9 mW   2.9 mW
+clock tree                      15.2 mW  12.7 mW
+clock gates                     0.2 mW   0.3 mW
+flip-flops                      26.4 mW  21.5 mW
+other logic                     17.4 mW  17.2 mW
+fixed SRAM power                72.0 mW  72.0 mW
+total                           150.8 mW 128.7 mW
+=============================== ======== ========
+
+The ring banks' supply current is now concentrated in the cycles of their accesses, where in release 1.4
+every bank drew it at every clock edge.
+
+The static IR drop in run r57 is 0.35% (6.27 mV) on VDD and 0.32% on VSS against the specification's 2%, with
+ideal supplies at one strap width inside each end of every strap. It rests on the same SRAM power as the
+figure above and is an estimate too. The drop of the chip's grid up to the strap ends adds to the block's own.
 
 Scan
 ----
@@ -188,20 +221,21 @@ The block has full scan in 16 chains of multiplexed scan flip-flops. Chains neve
 to 14 hold the ``clk`` registers and chain 15 the ``axil_clk`` registers. The ``clk`` registers are cut into 15
 vertical strips of equal count from west to east, and each chain runs down the west half of its strip and back
 up the east half, so that it starts and ends near the north edge. No chain ends on the first stage of a
-synchronizer, and a falling-edge register, if any, leads its chain (r44 has none). The chains have no lock-up
-latches, and the spare flip-flops are on none. The project's scan shift check on the layout of run r44 traced
+synchronizer, and a falling-edge register, if any, leads its chain (r57 has none). The chains have no lock-up
+latches, and the spare flip-flops are on none. The project's scan shift check on the layout of run r57 traced
 these lengths in the final netlist and shifted a pattern through all 16 chains:
 
-============================= =============== ================================
-chains                        clock           flip-flops each (r44)
-============================= =============== ================================
-4, 9 and 14                   ``clk``         634
-0 to 3, 5 to 8, 10 to 13      ``clk``         633
-15                            ``axil_clk``    116
-============================= =============== ================================
+==================================== =============== ================================
+chains                               clock           flip-flops each (r57)
+==================================== =============== ================================
+3, 7, 11 and 14                      ``clk``         635
+0 to 2, 4 to 6, 8 to 10, 12 and 13   ``clk``         634
+15                                   ``axil_clk``    116
+==================================== =============== ================================
 
-That is 9,614 scan flip-flops in all, the reset warning stages among them. Every clock gate is ``ls_clock_gate`` around sky130_fd_sc_hd__sdlclkp,
-with its test enable on ``scan_en``, so every gated branch clocks during shift.
+That is 9,630 scan flip-flops in all, the reset warning stages among them. Every clock gate is ``ls_clock_gate``
+around sky130_fd_sc_hd__sdlclkp_4, 64 in all, with its test enable on ``scan_en``, so every gate is transparent
+in shift and every gated branch and ring bank clocks.
 
 ================================= =============== ====================================================
 signal                            shift           functional operation
@@ -224,9 +258,9 @@ SRAM address pins
 The SRAM views allow 0.04 ns of transition at the address and mask pins, and sign-off holds the block to it.
 Each of the 88 driven address pins has its own clkinv_16 at the free site nearest the pin, with two inverters
 ahead of it (clkinv_8, then clkinv_16) and the address register beside them; all are fixed and kept from
-resizing. The mask pins and the unused port 1 address pins of the ring banks are tied. In run r46 the worst
-pin reads 0.0380 ns at ss on the sign-off extraction. A chip flow that re-times the block flat keeps these
-cells as they are.
+resizing. The mask pins and the unused port 1 address pins of the ring banks are tied. In run r57 the sign-off
+reads 0.0393 ns at ss at the worst pin, the reference table's ``addr1[7]``. A chip flow that re-times the block
+flat keeps these cells as they are.
 
 Spare cells
 -----------
@@ -235,10 +269,10 @@ The layout carries 72 clusters of spare cells for a functional fix in metal and 
 layers of this release can be kept (specification, Spare cells). Each cluster holds an inv_2, inv_4, buf_2,
 buf_4, nand2_2, nor2_2, and2_2, or2_2, xor2_2, mux2_2, a21oi_2, o21ai_2 and two sdfrtp_1, with one conb_1
 whose ``LO`` holds every spare input low. Every logic cell has a cluster within 200 µm (Manhattan, centre to
-centre) that holds every spare type. ``doc/spare_cells.rst`` lists every spare with its cell, cluster, place and
-tie net, generated from the final layout by ``make spare-table``.
+centre) that holds every spare type. The spare cell document (Spare cells) lists every spare with its cell,
+cluster, place and tie net, generated from the final layout by ``make spare-table``.
 
-A fix starts from release 1.4's routed database, ``build/final/lumbini_sync.odb`` and its DEF as ``make
+A fix starts from release 1.5's routed database, ``build/final/lumbini_sync.odb`` and its DEF as ``make
 signoff`` builds them at the release commit, and keeps every cell where it is, fill cells included:
 
 #. Choose the spares from the table, in the cluster nearest the logic that changes.
@@ -249,7 +283,7 @@ signoff`` builds them at the release commit, and keeps every cell where it is, f
    flip-flop stays out of the chains, unless the fix also rewires a chain and the chain lengths in the Scan
    section change with it.
 #. Reroute only the nets whose pins changed with ``make eco-route`` (Metal-only ECO routing).
-#. Sign off with a configuration of its own that has the check of frozen layers against release 1.4's final
+#. Sign off with a configuration of its own that has the check of frozen layers against release 1.5's final
    database (``base_layers``, ``pins`` and ``outline``), and the functional checks against the fixed RTL, as
    release 1.3 did on release 1.2 (``signoff/lumbini_sync_eco1.toml`` at its release commit).
 
@@ -313,6 +347,22 @@ with a held net added, a dont_touch mark that names no object, and a blockage, v
 DEF. Three of them passed before the checks were mended for release 1.4: the removed segment, the held net
 on the list and the mark that names nothing.
 
+Release 1.5
+-----------
+
+Release 1.5 is a new base layout that recovers power with clock gates, on the outline, floorplan, pins, power
+grid and spare plan of release 1.4. Each ring bank's ``clk0``, the ring's read capture registers and 22 groups
+of registers with a shared enable now stand behind clock gates (64 in the block, against 26 in release 1.4),
+and the clock tree is built again around them. For the chip:
+
+- The pins, their order and shapes, the outline and the supply straps are unchanged, and the view check
+  shows it. The GDS, the netlists, the SPEF, the timing models and the LEF are made again from the new layout.
+- The function, the resets and their minimum lengths, and the ``scan_mode`` and shift sequences are
+  unchanged.
+- The ``clk`` mean at ss is 2.780 ns against 3.008 ns in release 1.4, and the ring banks' clocks are gated
+  (Clocks).
+- The spare fabric is fresh: every spare is free (spare cell document).
+
 Release 1.4
 -----------
 
@@ -323,7 +373,7 @@ the fix of release 1.3 in the RTL and the core reset warning above. For the chip
   shows it. The GDS, the netlists, the SPEF, the timing models and the LEF are made again from the new layout.
 - The core reset reaches the core logic three ``clk`` cycles later than in 1.3, the AXI4-Lite minimum reset
   length is 7 ``axil_clk`` cycles instead of 6, and ``scan_mode`` follows the sequence above.
-- The spare fabric is fresh: every spare is free (``doc/spare_cells.rst``).
+- The spare fabric is fresh: every spare is free (spare cell document).
 
 Release 1.3 was release 1.2's layout with a metal-only ECO; ``make signoff`` at its release commit rebuilds it.
 
@@ -359,8 +409,8 @@ every clock net above the leaf level. It finds those nets from each clock's sour
 inverters, delay cells and clock gates, entered at their clock input. A net with any other load is a leaf and
 keeps the default rule. It reports the number of nets that it ruled. The layout flow also gives every ruled
 net the layer range met3 to met4 by name before global routing, because the router keeps the clock layer
-range only for nets that reach no register or clock gate. In run r46 none of the 177 trunk nets is off the
-rule or off met3 and met4, and the script rules the same 177 nets on the final database (``make check-grade``).
+range only for nets that reach no register or clock gate. In run r57 none of the 216 trunk nets is off the
+rule or off met3 and met4, and the script rules the same 216 nets on the final database (``make check-grade``).
 Antenna diodes on a trunk net count as no load.
 
 Hand-off views
@@ -405,23 +455,24 @@ clock of its own with the test clock's waveform. Chain 15 and the AXI4-Lite port
 in the functional model, and every other port to ``clk``. Without this step every arc of the shift model related
 to ``clk``. The chip's shift constraints must bring the test clock to both pins.
 
-In the models written from run r31, the shift model at each corner has the same arcs as the functional model
-at 273 of the 275 ports. The two resets, which shift holds at 1, have no arcs in the shift model. Both modes
-carry setup and hold arcs at every ``scan_in`` bit and clock-to-output arcs at every ``scan_out`` bit, and both
-carry the arcs of the data ports, because the model keeps the arcs of both inputs of a scan flip-flop whatever
-``scan_en`` selects. An arc that a mode does not use, such as ``scan_in`` in functional operation or a data
-input in shift, is timed at the chip only where the chip's constraints of that mode give the port a budget. The
-layout tool's timer read these worst slacks in the model sessions, on r46's extraction and with the constraints
-that the models are written from, which leave out the driving cells at the inputs. They are not sign-off
-figures, though sign-off reads the functional setup slack at ss on the same extraction as +0.214 ns too.
+In the models written from run r31, and again in those of run r57, the shift model at each corner has the same
+arcs as the functional model at 273 of the 275 ports. The two resets, which shift holds at 1, have no arcs in
+the shift model. Both modes carry setup and hold arcs at every ``scan_in`` bit and clock-to-output arcs at every
+``scan_out`` bit, and both carry the arcs of the data ports, because the model keeps the arcs of both inputs of
+a scan flip-flop whatever ``scan_en`` selects. An arc that a mode does not use, such as ``scan_in`` in
+functional operation or a data input in shift, is timed at the chip only where the chip's constraints of that
+mode give the port a budget. The layout tool's timer read these worst slacks in the model sessions, on r57's
+extraction and with the constraints that the models are written from, which leave out the driving cells at the
+inputs. They are not sign-off figures. On the same extraction the sign-off reads +0.485 ns of functional setup
+slack at ss and +0.062 ns of hold slack at ff.
 
 ============== ================== ==================
 corner         functional         shift
                setup / hold (ns)  setup / hold (ns)
 ============== ================== ==================
-ss_100C_1v60   +0.214 / +0.469    +15.592 / +0.463
-tt_025C_1v80   +1.533 / +0.210    +17.326 / +0.206
-ff_n40C_1v95   +2.022 / +0.112    +18.030 / +0.110
+ss_100C_1v60   +0.226 / +0.349    +16.523 / +0.345
+tt_025C_1v80   +1.433 / +0.120    +17.788 / +0.117
+ff_n40C_1v95   +1.981 / +0.032    +18.310 / +0.038
 ============== ================== ==================
 
 View check
@@ -440,8 +491,8 @@ View check
   ``scan_out`` bit, from ``clk`` or ``axil_clk``, and every port of a shift model relates to the same clock pins
   as in the functional model of its corner.
 
-``make handoff`` in the ``make signoff`` of run r46, on r44's layout and sign-off extraction, printed these lines of the
-check among the port counts of each view:
+``make handoff`` in the ``make signoff`` of run r57, on its own layout and sign-off extraction, printed these lines
+of the check among the port counts of each view:
 
 .. code-block:: text
 
@@ -451,7 +502,7 @@ check among the port counts of each view:
 
 The target then runs the check on bad copies, and fails unless the check exits with 1 and prints the first two
 of these lines. The copy of the LEF has the rectangle of ``scan_in[0]`` moved by one met2 track (0.46 µm), and
-the copy of the model folder lacks the shift model at tt_025C_1v80. In r46 it printed:
+the copy of the model folder lacks the shift model at tt_025C_1v80. In r57 it printed:
 
 .. code-block:: text
 
@@ -468,7 +519,7 @@ Left to the chip
 ----------------
 
 - Metal density fill is not done at the block level. The layout has filler cells but no metal fill, and the
-  sign-off DRC of run r46 did not check density. The chip must fill the block's area and check density over
+  sign-off DRC of run r57 did not check density. The chip must fill the block's area and check density over
   it.
 - The ``axil_clk`` divider, with the phase given under Clocks, and both resets with their minimum lengths.
 - ``scan_en`` and ``scan_mode`` held at 0 in functional operation, the test clock on both clock pins in shift,

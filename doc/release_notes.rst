@@ -27,7 +27,7 @@ What changed, and why:
   at the second level (design review P2). The root at the pin drives the top level of the tree itself, and the
   tree converges where the longest route from the pin to a sink is shortest; with the new gates the tree had
   become one level deeper or heavier, and its east half 0.15 to 0.3 ns later (runs r51 to r56). The flow aims
-  the mean at 2.75 ns by its estimate, so that the ring clock pins stay within 0.1 ns of release 1.4's. The
+  the mean at 2.75 ns by its estimate, so that the SRAM clock pins stay within 0.1 ns of release 1.4's. The
   tree's drivers stay clkbuf_16 (design review P1).
 - The sign-off configuration holds power to at most 135 mW as a goal, ``make power-parts`` splits the power by
   part and by clock gate, ``make ring-gating`` tests the ring's gating at every edge, and the spare check
@@ -35,12 +35,12 @@ What changed, and why:
 
 Power is 128.7 mW (an estimate, on the grounds of release 1.4's figure), against 150.8 mW in r46 and the
 goal of at most 135 mW. Setup (+0.485 ns at ss), hold (+0.062 ns at ff, +0.444 ns at ss), the clock tree
-(``clk`` mean 2.780 ns, within 3.0 ± 0.25 ns, latest register 3.151 ns, ring SRAM clock pins 2.917 ns with
-3.215 ns of half-cycle read slack), clock slew (0.401 ns), the trunks (216 of 216 on the rule), the SRAM
-address pins (0.0371 ns), IR drop (0.35%) and utilization after the scan swap (45.1%) meet every target; cell
+(``clk`` mean 2.780 ns, within 3.0 ± 0.25 ns, latest register 3.151 ns, ring SRAM clock pins up to 2.757 ns
+with 3.215 ns of half-cycle read slack, the reference table's 2.917 ns), clock slew (0.401 ns), the trunks
+(216 of 216 on the rule), the SRAM address pins (0.0393 ns by the sign-off), IR drop (0.35%) and utilization after the scan swap (45.1%) meet every target; cell
 area is 642,262 µm². All 1,008 spares (144 flip-flops) are free, the farthest logic cell 191.5 µm from a full
 cluster. The pins, their order and shapes are those of 1.2. The ``clk`` mean lies 0.03 ns above the lower
-end of its tolerance, which the ring clock pins' aim leaves, and the registers spread from 2.089 to 3.151 ns.
+end of its tolerance, which the SRAM clock pins' aim leaves, and the registers spread from 2.089 to 3.151 ns.
 
 Status
 ~~~~~~

@@ -644,7 +644,8 @@ root, at 0.15 pF). Release 1.5's gates give the upper levels more nodes: at 0.14
 needed one more level, or the heavier 0.16 pF on every level, and its east half, where most of the new gates
 stand, came 0.15 to 0.3 ns later than in release 1.4 (runs r51 and r52: latest register 3.397 and 3.522 ns).
 The root now drives the top level itself, so six levels at 0.18 pF reach the sinks (run r57: mean 2.780 ns at
-ss, registers 2.089 to 3.151 ns, ring clock pins 2.917 ns at their late arrival, clock slew 0.401 ns).
+ss, registers 2.089 to 3.151 ns, ring clock pins up to 2.757 ns and the reference table's 2.917 ns at their
+late arrival, clock slew 0.401 ns).
 
 Every driver of the tree is a clkbuf_16. The smallest drivers that hold the 0.5 ns clock transition at ss,
 clkbuf_8 and clkbuf_4, would draw less power, but on the path to the latest register of run r46 they add
@@ -660,9 +661,10 @@ one for the fast; on run r14's placement its estimate of the tree read 0.055 ns 
 on average, and 0.15 ns below at the latest registers. On the later layouts r31 and r38, which the values were
 not fitted to, it read 0.085 and 0.082 ns below on average, and the per-layer values of those layouts stay
 within the spread of the fit but for met2 resistance on r38 (+0.17%). On release 1.5's tree it reads 0.11 ns below on
-average (run r55). The ring clock pins behind their gates come about 0.14 ns after the registers' mean at
-their late arrival, so holding them within 0.1 ns of release 1.4's 2.942 ns keeps the mean below about
-2.9 ns at the sign-off. The flow pads ``clk`` with delay stages toward 2.75 ns by its estimate, never past
+average (run r55). In this tree the latest SRAM clock pin, the reference table's, comes about 0.14 ns
+after the registers' mean at its late arrival, and the latest register about 0.37 ns after it, so holding the
+SRAM pins within 0.1 ns of release 1.4's 2.942 ns and the registers below the release's 3.35 ns keeps the
+mean below about 2.9 ns at the sign-off. The flow pads ``clk`` with delay stages toward 2.75 ns by its estimate, never past
 it, and release 1.5's tree needs none.
 
 The insertion delay of ``clk`` at every register and macro clock pin is at most 3.5 ns at ss, with clock

@@ -94,9 +94,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export LAYOUT_SDC = $(SDC_FILE)
 # Mean insertion delay of clk at the slow corner, and the least shortfall that a delay stage is added for.
 # The flow's estimate reads release 1.5's tree 0.11 ns short of the sign-off extraction on average (r14's
-# 0.055 ns), and the ring clock pins, behind their gates, come 0.14 ns after the registers' mean at their late
-# arrival. Holding those pins within 0.1 ns of release 1.4's 2.942 ns keeps the mean below about 2.9 ns at
-# sign-off, so the flow aims at 2.75 ns and pads only a tree that falls short of it (r55: no stage, 2.78 ns
+# 0.055 ns), and the latest SRAM clock pin (the reference table's) comes 0.14 ns after the registers' mean at
+# its late arrival. Holding the SRAM pins within 0.1 ns of release 1.4's 2.942 ns keeps the mean below about
+# 2.9 ns at sign-off, so the flow aims at 2.75 ns and pads only a tree that falls short of it (r55: no stage, 2.78 ns
 # at sign-off, within the specification's 3.0 ns ± 0.25 ns).
 export CLOCK_LATENCY_TARGET = 2.75
 export CLOCK_LATENCY_STEP = 0.1

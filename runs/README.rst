@@ -610,7 +610,7 @@ says otherwise. Records of the runs that decided something are beside this table
      - 0
      - -
      - -
-     - 7 levels at 0.14 pF: mean 3.123 ns, latest 3.382, ring pins 3.055 (over the aims by 0.03 and 0.013)
+     - 7 levels at 0.14 pF: mean 3.123 ns, latest 3.382, SRAM pins 3.055 (over the aims by 0.03 and 0.013)
    * - r54
      - none (as r53, release 1.4's convergence side)
      - final and sign-off slack, clocks, electrical
@@ -630,7 +630,7 @@ says otherwise. Records of the runs that decided something are beside this table
      - 0
      - -
      - -
-     - 6 levels at 0.18 pF: mean 2.780 ns, latest 3.151, ring pins 2.917, slew 0.401; kept
+     - 6 levels at 0.18 pF: mean 2.780 ns, latest 3.151, ring pins 2.757, reference table 2.917, slew 0.401; kept
    * - r56
      - none (as r55, root load 0.35 pF)
      - final and sign-off slack, clocks, electrical

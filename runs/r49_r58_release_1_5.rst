@@ -53,7 +53,8 @@ off whole; r51 in a worktree of its own, r52 as ``make signoff BUILD=build/r52 S
 r51's record check failed as expected, its figures being release 1.5's and the record release 1.4's. Power fell
 to 128.9 mW (r51) and 129.8 mW (r52, with the closing edge), every other sign-off check passed, and so did
 every own check but the clock tree's aims: the latest register came at 3.397 ns (r51) and 3.522 ns (r52), over
-the release's 3.35 ns and in r52 over the 3.5 ns cap, and the ring pins at 3.004 and 3.087 ns.
+the release's 3.35 ns and in r52 over the 3.5 ns cap, and the ring clock pins at 3.004 and 3.087 ns (release
+1.4: 2.919 ns).
 
 The slew misses of r52 lie on the enable net of the ring's write data gate. That group's 44 registers stand
 at the eight banks' data pins, 1,100 µm apart, so the planner gave its gate a subtree of its own four levels
@@ -81,7 +82,7 @@ side (the reference table's side nearest the pin) with the same root rule; r55 a
 Figures from ``signoff run --only parasitics,slack,clocks,electrical`` and ``make check-clock-tree``, at ss.
 
 ===================== ============ ============ ============ ============ ==========================
-run                   levels, load mean, most   ring pins    clock slew   sign-off
+run                   levels, load mean, most   SRAM pins    clock slew   sign-off
 ===================== ============ ============ ============ ============ ==========================
 r52 (release 1.4's    7 at 0.16 pF 3.119,       3.087 ns     0.351 ns     electrical fails
 rules)                             3.522 ns
@@ -95,12 +96,13 @@ r56 (root 0.35 pF)    6 at 0.17 pF 2.907,       2.807 ns     0.507 ns     hold f
                                    3.299 ns                               at ``s_axis_tdata[10]``)
 ===================== ============ ============ ============ ============ ==========================
 
-r53 cut the latest register by 0.14 ns but left it and the ring pins 0.03 and 0.013 ns over the release's
-aims. r55 removes a level: the root drives the five top drivers and one capture gate (0.30 pF, 0.401 ns of
+r53 cut the latest register by 0.14 ns but left it 0.03 ns over the release's aim, and the latest SRAM clock
+pin 0.013 ns past 0.1 ns after release 1.4's. The SRAM pins column gives the latest of the ring and the
+reference table at its late arrival. r55 removes a level: the root drives the five top drivers and one capture gate (0.30 pF, 0.401 ns of
 slew at its loads), and the tree is 0.34 ns faster than r53's. Its mean of 2.780 ns lies within the
-specification's 3.0 ± 0.25 ns, 0.03 ns above the lower bound, and the ring pins, which in this tree come
-0.14 ns after the mean at their late arrival, 0.125 ns inside theirs. A mean nearer 3.0 ns would put the ring
-pins past 3.042 ns, so the flow aims at 2.75 ns by its estimate (0.11 ns below the extraction in r55) and adds
+specification's 3.0 ± 0.25 ns, 0.03 ns above the lower bound. The latest SRAM clock pin, the reference
+table's, comes 0.14 ns after the mean at its late arrival (2.917 ns), and the ring pins come at 2.757 ns at
+the latest. A mean nearer 3.0 ns would put the reference table's pin past 3.042 ns, so the flow aims at 2.75 ns by its estimate (0.11 ns below the extraction in r55) and adds
 no stage. The spread at the registers grew to 2.089 to 3.151 ns (r46: 2.522 to 3.220 ns); hold and the
 registers at ports stay within the sign-off's bounds. r56 broke the clock slew limit at the root's loads.
 
@@ -183,14 +185,14 @@ setup (grade in force)                          +0.214 ns                +0.485 
 hold at ss, at ff                               +0.519, +0.115 ns        +0.444, +0.062 ns
 ``clk`` mean at ss, tt, ff                      3.008, 1.679, 1.125 ns   2.780, 1.550, 1.031 ns
 registers at ss (clock tree check)              2.522 to 3.220 ns        2.089 to 3.151 ns
-SRAM clock pins at ss, late                     2.942 ns                 2.917 ns
+SRAM clock pins at ss, late: ring, table       2.919, 2.942 ns          2.757, 2.917 ns
 half-cycle read slack of the ring, ss           2.284 ns                 3.215 ns
 hold at the ring SRAM inputs, ff                0.312 ns                 0.327 ns
 clock slew worst, ss / tt / ff                  0.321 / 0.196 / 0.141 ns 0.401 / 0.255 / 0.186 ns
 clock trunk nets on the rule                    177 of 177               216 of 216
 clock tree cells (all clkbuf_16 but delays)     662                      724
 clock gates                                     26                       64
-SRAM address and mask pins, worst               0.0380 ns                0.0371 ns
+SRAM address and mask pins, worst (sign-off)    0.0380 ns                0.0393 ns
 IR drop (estimate)                              0.38%                    0.35% (6.27 mV)
 cell area                                       645,863 µm²              642,262 µm²
 cells of synthesis                              40,506                   40,537
@@ -205,14 +207,18 @@ Not checked, or still open
 
 - The ``clk`` mean of 2.780 ns lies 0.03 ns above the lower end of the specification's 3.0 ± 0.25 ns,
   against which the neighbours' budgets hold, and the spread at the registers (2.089 to 3.151 ns) is 0.36 ns
-  wider than release 1.4's. A mean nearer 3.0 ns would put the ring clock pins more than 0.1 ns past release
-  1.4's. The flow's pads are too coarse to set the mean finer than about 0.25 ns.
+  wider than release 1.4's. A mean nearer 3.0 ns would put the reference table's clock pin more than 0.1 ns
+  past release 1.4's SRAM pins. The flow's pads are too coarse to set the mean finer than about 0.25 ns.
 - The flow's estimate of the tree reads 0.11 ns below the sign-off extraction on average (r55), against the
   0.055 ns to which its wire values were fitted (r14); the values were not fitted again.
 - The macro's word line and enables after an access are not simulated: the kit's SRAM model does not show
   them. The closing edge follows from the macro's control logic as its netlist shows it.
 - The ring bank gates leave each bank's supply current in the cycles of its accesses; the static IR drop
   (0.35%) takes every SRAM as active with 8 mW, as before, and no dynamic drop is computed.
+- The project's SRAM pin check (``make check-sram-pins``) reads the reference table's ``addr1[7]`` at 0.0010 ns,
+  in r44 and in r57 alike, where the sign-off's electrical check reads 0.0393 ns on it in r57 (0.00074 ns
+  inside the limit), so the check's worst figure (0.0371 ns) is not the pin's. The sign-off holds every SRAM
+  pin to 0.04 ns; the cause in the check was not found.
 - The planner is sensitive to the point where the tree converges and to the load limits: r53 to r56 show
   single changes that moved the latest register by up to 0.3 ns. Its levels are balanced by count, not by
   delay.

@@ -45,10 +45,10 @@ the runs record.
 | setup at ss_100C_1v60 with the grade, extracted | slack ≥ 0 (not below r46's +0.214 ns) | +0.485 ns | r57, 007331f |
 | hold at ss and ff_n40C_1v95 | slack ≥ 0 | +0.062 ns (ff_n40C_1v95; +0.444 ns at ss) | r57, 007331f |
 | clk insertion delay at ss | mean 3.0 ± 0.25 ns, at most 3.5 ns (release aim 3.35 ns) | mean 2.780 ns, clock pins 2.089 to 3.151 ns as the clock tree check reads them | r57, 007331f |
-| ring SRAM clock pins at ss, late | within 0.1 ns of r46's 2.942 ns | 2.917 ns, half-cycle read slack 3.215 ns | r57, 007331f |
+| SRAM clock pins at ss, late | ring pins within 0.1 ns of r46's SRAM pins (2.942 ns) | ring pins 2.757 ns (r46 2.919 ns), reference table 2.917 ns; half-cycle read slack of the ring 3.215 ns | r57, 007331f |
 | clock slew at every tree pin | 0.5 ns | 0.401 ns ss | r57, 007331f |
 | clock trunks on met3 and met4 at double width | every net above the leaf level | 216 of 216 | r57, 007331f |
-| SRAM address pin transition at ss | 0.04 ns | 0.0371 ns worst, none over (sign-off holds it) | r57, 007331f |
+| SRAM address pin transition at ss | 0.04 ns | 0.0393 ns worst (the sign-off's reading, at the reference table's `addr1[7]`), none over | r57, 007331f |
 | data transition at ss | 0.75 ns | none over (sign-off's electrical check, 19 of 19) | r57, 007331f |
 | spare cells | every logic cell within 200 µm of a full cluster, at least 64 flip-flops | 72 clusters, 1,008 spares (144 flip-flops), all free, farthest cell 191.5 µm | r57, 007331f |
 | static IR drop (estimate) | 2% per rail | 0.35% (6.27 mV) | r57, 007331f |
@@ -79,7 +79,7 @@ ring-gating`), the floorplan and scan targets, the grade script on the built tre
 hand-off views with their pin places.
 
 Nothing is open in `tb/pending`, the project's list of open items. Still listed as weaknesses: the `clk`
-mean of 2.780 ns lies 0.03 ns above the lower end of its tolerance, which the ring clock pins' aim leaves,
+mean of 2.780 ns lies 0.03 ns above the lower end of its tolerance, which the SRAM clock pins' aim leaves,
 and the registers spread 0.36 ns wider than in release 1.4; the flow's estimate of the tree reads 0.11 ns
 below the sign-off extraction, where its wire values were fitted at 0.055 ns; the macro's word line after an
 access is not simulated (the kit's model does not show it), so the closing edge rests on the macro's control
@@ -87,7 +87,9 @@ logic as its netlist shows it; the asynchronous clear of `core_ready` and the ac
 against `axil_clk` (the front end never reads them at that instant, by design and by the bench's edge
 checks); the testbench's check of unknown inputs acts only in four-state runs, which `make netlist-bench`
 gives on the routed netlist but CI does not; metal density fill is left to the chip (integration notes); the
-flow's routed slew repair trusts its own extraction within a 15% margin.
+flow's routed slew repair trusts its own extraction within a 15% margin; the project's SRAM pin check misreads
+one pin (the reference table's `addr1[7]`, 0.0010 ns against the sign-off's 0.0393 ns), so the sign-off's
+reading stands for it.
 
 ## Layout of the repository
 
