@@ -47,7 +47,7 @@ Status
 
 Run r57, the layout and its whole sign-off with the record of figures, gives ``SIGNOFF PASS lumbini_sync: 29
 passed`` with the power goal, and the hand-off views and every project check pass, ``make ready-reset``,
-``make netlist-bench`` and ``make ring-gating`` included, so ``make signoff`` exits 0. ``make signoff`` from a clean checkout of the release commit is run as r58 after the commit, and its verdict is added to the runs record in a commit of documents only. Nothing is
+``make netlist-bench`` and ``make ring-gating`` included, so ``make signoff`` exits 0. From a clean checkout of the release commit a3398a4, ``make signoff`` (run r58) rebuilt the same layout (the same final DEF as r57) and gave ``SIGNOFF PASS lumbini_sync: 29 passed`` with the record check, the views and every project check, and exited 0. Nothing is
 open in ``tb/pending``.
 
 Release 1.4

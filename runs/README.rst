@@ -651,3 +651,13 @@ says otherwise. Records of the runs that decided something are beside this table
      - 0
      - 642,262 µm²
      - SIGNOFF PASS, 29 checks (record renewed); 128.7 mW; every own check passes; make signoff exits 0; 30 minutes at 8 threads
+   * - r58
+     - a3398a4, clean checkout (release 1.5)
+     - make signoff from synthesis, with the record check
+     - +0.485 (ss, extracted)
+     - 0
+     - +0.062 (ff)
+     - 0
+     - 0
+     - as r57 (the same final DEF, SHA-256 69f39478…)
+     - SIGNOFF PASS, 29 checks with record (lock not applicable outside the project's place); views and every own check pass; make signoff exits 0; 29 minutes at 8 threads

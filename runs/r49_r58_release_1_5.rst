@@ -167,7 +167,20 @@ Release 1.4's r44 is the same layout as r46's sign-off (r46 signed off r44).
 Clean checkout (r58)
 --------------------
 
-Not run at the release commit. ``make signoff`` from a clean checkout of the release commit follows it, and its verdict is added here in a commit of documents only.
+``make signoff NUM_CORES=8`` in a clone of the release commit a3398a4 with an empty build folder rebuilt the
+block from synthesis, ran the sign-off whole with the record check against r57's figures, the hand-off
+views and every project check, and exited 0 in 29 minutes 25 seconds. Its final DEF is r57's (SHA-256
+69f39478...). The lock check is not applicable outside the project's own place; in the project it gives LOCK
+PASS.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS lumbini_sync: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   insertion delay clk: 9534 pins, mean 2.780 ns, least 2.089 ns, most 3.151 ns
+   VIEWS PASS
+   netlist bench: 12 runs
+   BENCH PASS
 
 Before and after
 ----------------
@@ -219,6 +232,13 @@ Not checked, or still open
   in r44 and in r57 alike, where the sign-off's electrical check reads 0.0393 ns on it in r57 (0.00074 ns
   inside the limit), so the check's worst figure (0.0371 ns) is not the pin's. The sign-off holds every SRAM
   pin to 0.04 ns; the cause in the check was not found.
+- The sign-off's mutants check (r57, r58) leaves one survivor, ``ls_input.sv`` bit 2 of ``drain - 3'd1``,
+  which the testbench notes show can change no output (release 1.4's survivor 19), and sets aside three by its
+  rule: a gate's test enable stuck at 0, ``used[5]`` stuck at 1 inside the gated search block of
+  ``u_peak_up`` (not proved; the block is clocked only when ``used[5]`` or a restart is high, so the mutant
+  can differ only in a restart cycle), and a ring bank's closing register stuck at 1. The last is caught by
+  ``make ring-gating`` on a copy of the RTL with that change (``ERROR: edge 5: bank 4 clk0 rose with no access
+  at edge 4 or 5``).
 - The planner is sensitive to the point where the tree converges and to the load limits: r53 to r56 show
   single changes that moved the latest register by up to 0.3 ns. Its levels are balanced by count, not by
   delay.

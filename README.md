@@ -26,7 +26,9 @@ come 0.15 to 0.3 ns later than in release 1.4. The tree's drivers keep their siz
 about 1.2 ns. Reasons and runs are in the release notes and the runs record "r49 to r58: release 1.5".
 
 The sign-off command passes on it with the power goal: `SIGNOFF PASS lumbini_sync: 29 passed` in run r57,
-128.7 mW against the goal of at most 135 mW, and every project check passes. The testbench and test cases
+128.7 mW against the goal of at most 135 mW, and every project check passes. From a clean checkout of the
+release commit a3398a4, `make signoff` rebuilt the same layout and passed the same way, with the record check
+(run r58, 29 minutes). The testbench and test cases
 are release 1.4's, unchanged.
 
 ## Targets and results
