@@ -198,7 +198,7 @@ setup (grade in force)                          +0.214 ns                +0.485 
 hold at ss, at ff                               +0.519, +0.115 ns        +0.444, +0.062 ns
 ``clk`` mean at ss, tt, ff                      3.008, 1.679, 1.125 ns   2.780, 1.550, 1.031 ns
 registers at ss (clock tree check)              2.522 to 3.220 ns        2.089 to 3.151 ns
-SRAM clock pins at ss, late: ring, table       2.919, 2.942 ns          2.757, 2.917 ns
+SRAM clock pins at ss, late: ring, table        2.919, 2.942 ns          2.757, 2.917 ns
 half-cycle read slack of the ring, ss           2.284 ns                 3.215 ns
 hold at the ring SRAM inputs, ff                0.312 ns                 0.327 ns
 clock slew worst, ss / tt / ff                  0.321 / 0.196 / 0.141 ns 0.401 / 0.255 / 0.186 ns
