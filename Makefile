@@ -210,14 +210,17 @@ signoff: final
 # The SPEF and the parasitics under the Liberty models are the sign-off command's extraction of the final
 # layout, which the whole run of make signoff writes to $(SIGNOFF_OUT)/parasitics (a run with --only slack
 # writes the same files). Each mode and corner is modelled in a session of its own. The check then runs once
-# more on bad copies (one pin a met2 track off in the LEF, one shift model left out) and must fail on both.
+# more on bad copies (one pin a met2 track off in the LEF, one shift model left out, and a fast functional model
+# that carries the slow corner's delays, as one written with several corners loaded would) and must fail on each.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_CORNER_SPEED := ff_n40C_1v95 tt_025C_1v80 ss_100C_1v60
 HANDOFF_MODES := func shift
 HANDOFF_LAYER_MAP := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 VIEWS_CHECK = $(PYTHON_EXE) scripts/check_views.py --top lumbini_sync --netlist $(HANDOFF)/lumbini_sync.v \
   --netlist-pg $(HANDOFF)/lumbini_sync.pg.v --def $(BUILD)/final/lumbini_sync.def --gds $(HANDOFF)/lumbini_sync.gds \
-  --layer-map $(HANDOFF_LAYER_MAP) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --shift-mode shift \
+  --layer-map $(HANDOFF_LAYER_MAP) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
+  --corner-speed $(HANDOFF_CORNER_SPEED) --shift-mode shift \
   --clocks clk axil_clk $(foreach corner,$(HANDOFF_CORNERS),--spef $(HANDOFF)/spef/lumbini_sync_$(corner).spef) \
   --signoff-report $(SIGNOFF_OUT)/report.json
 handoff: $(SRAM_VIEWS)
@@ -255,14 +258,18 @@ handoff: $(SRAM_VIEWS)
 	  pin && $$1 == "RECT" {$$2 += 0.46; $$4 += 0.46; pin = 0} {print}' \
 	  $(HANDOFF)/lumbini_sync.lef > $(HANDOFF)/work/bad/lumbini_sync.lef
 	cp $(HANDOFF)/lib/*.lib $(HANDOFF)/work/bad/lib/ && rm $(HANDOFF)/work/bad/lib/lumbini_sync_shift_tt_025C_1v80.lib
+	sed -e 's/^library (lumbini_sync_func_ss_100C_1v60) {$$/library (lumbini_sync_func_ff_n40C_1v95) {/' \
+	  -e 's/^  nom_temperature : 100.0;$$/  nom_temperature : -40.0;/' -e 's/^  nom_voltage : 1.60;$$/  nom_voltage : 1.95;/' \
+	  $(HANDOFF)/lib/lumbini_sync_func_ss_100C_1v60.lib > $(HANDOFF)/work/bad/lib/lumbini_sync_func_ff_n40C_1v95.lib
 	$(VIEWS_CHECK) --lef $(HANDOFF)/work/bad/lumbini_sync.lef --liberty-dir $(HANDOFF)/work/bad/lib \
 	  > $(HANDOFF)/work/bad/check.log; [ $$? -eq 1 ]
 	grep "^pin scan_in\[0\]: LEF shape met2 .* is not in the DEF$$" $(HANDOFF)/work/bad/check.log
 	grep "^Liberty: no shift model at tt_025C_1v80 " $(HANDOFF)/work/bad/check.log
+	grep "^Liberty func: .* takes .* ns at ff_n40C_1v95, not less than .* ns at tt_025C_1v80$$" $(HANDOFF)/work/bad/check.log
 	tail -1 $(HANDOFF)/work/bad/check.log
 
 # spare clusters of the final layout: the mix, ties and open outputs, and a cluster within 200 um of every
-# logic cell; the share is taken of the 39,970 logic cells of release 1.2's synthesis (Specification, Spare cells)
+# logic cell; the share is taken of the layout's own logic cells (Specification, Spare cells)
 SPARE_LEFS = --lef $(PLATFORM_LEF) $(foreach sram,$(SRAMS),--lef $(VIEWS)/$(sram).lef)
 SPARE_DEF ?= $(BUILD)/final/lumbini_sync.def
 check-spares: $(SRAM_VIEWS)

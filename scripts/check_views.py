@@ -254,7 +254,7 @@ LIBERTY_TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+')
 
 class Group:
     def __init__(self, kind, names):
-        self.kind, self.names, self.groups, self.attributes = kind, names, [], {}
+        self.kind, self.names, self.groups, self.attributes, self.complex = kind, names, [], {}, {}
 
     def each(self, kind):
         return [group for group in self.groups if group.kind == kind]
@@ -300,7 +300,9 @@ def parse_liberty(path):
                 after = tokens.next()
                 if after == "{":
                     group.groups.append(body(Group(word, values)))
-                elif after != ";":
+                elif after == ";":
+                    group.complex[word] = values
+                else:
                     raise Unreadable(f"{path}: '{after}' after {word}(...)")
             else:
                 raise Unreadable(f"{path}: '{mark}' after {word}")
@@ -314,8 +316,22 @@ def parse_liberty(path):
     return library
 
 
+def table_least(path, table, where):
+    """The smallest entry of a delay table's values."""
+    try:
+        entries = [float(entry) for row in table.complex["values"] for entry in row.split(",") if entry.strip()]
+    except KeyError:
+        raise Unreadable(f"{path}: {table.kind} of {where} has no values")
+    except ValueError:
+        raise Unreadable(f"{path}: {table.kind} of {where} has a value that is no number")
+    if not entries:
+        raise Unreadable(f"{path}: {table.kind} of {where} has no values")
+    return min(entries)
+
+
 def read_liberty(path, cell_name):
-    """Pins, supplies, timing arcs {pin: {(related pin, timing type)}}, name and corner of a one-cell library."""
+    """Pins, supplies, timing arcs {pin: {(related pin, timing type)}}, the least clock-to-output delay
+    {(pin, related pin, timing type, table): ns}, name and corner of a one-cell library."""
     library = parse_liberty(path)
     cells = library.each("cell")
     if [cell.names for cell in cells] != [[cell_name]]:
@@ -327,7 +343,7 @@ def read_liberty(path, cell_name):
             types[bus_type.names[0]] = (int(bus_type.attributes["bit_from"]), int(bus_type.attributes["bit_to"]))
         except (KeyError, ValueError):
             raise Unreadable(f"{path}: type {bus_type.names} has no bit range")
-    pins, supplies, arcs = {}, {}, {}
+    pins, supplies, arcs, outputs = {}, {}, {}, {}
 
     def add(name, direction):
         if direction not in DIRECTIONS:
@@ -339,8 +355,16 @@ def read_liberty(path, cell_name):
     def timing(name, *groups):
         for group in groups:
             for arc in group.each("timing"):
+                timing_type = arc.attributes.get("timing_type", "combinational")
                 for related in arc.attributes.get("related_pin", "").split():
-                    arcs.setdefault(name, set()).add((related, arc.attributes.get("timing_type", "combinational")))
+                    arcs.setdefault(name, set()).add((related, timing_type))
+                    if timing_type not in ("rising_edge", "falling_edge"):
+                        continue
+                    for table in arc.groups:
+                        if table.kind in ("cell_rise", "cell_fall"):
+                            key = (name, related, timing_type, table.kind)
+                            least = table_least(path, table, f"{name} from {related}")
+                            outputs[key] = min(least, outputs.get(key, least))
 
     for group in cell.groups:
         if group.kind == "pin":
@@ -370,7 +394,8 @@ def read_liberty(path, cell_name):
         corner = (float(library.attributes["nom_temperature"]), float(library.attributes["nom_voltage"]))
     except (KeyError, ValueError):
         raise Unreadable(f"{path}: no nominal temperature or voltage")
-    return {"pins": pins, "supplies": supplies, "arcs": arcs, "name": library.names[0], "corner": corner}
+    return {"pins": pins, "supplies": supplies, "arcs": arcs, "outputs": outputs, "name": library.names[0],
+            "corner": corner}
 
 
 def corner_conditions(corner):
@@ -400,6 +425,22 @@ def scan_arcs(label, model, ports, scan_in, scan_out, clocks):
             for clock in found:
                 counts.setdefault(f"{bus} {shown_kinds}", Counter())[clock] += 1
     return lines, counts
+
+
+def corner_order(label, faster, slower, faster_corner, slower_corner):
+    """Clock-to-output arcs that are missing at one of two corners, or not faster at the faster one. A model
+    written with several corners loaded carries the slow corner's delays at the fast one."""
+    lines = []
+    for key in sorted(set(faster["outputs"]) | set(slower["outputs"])):
+        name, related, timing_type, table = key
+        arc = f"{name} from {related} ({timing_type}, {table})"
+        if key not in faster["outputs"] or key not in slower["outputs"]:
+            missing = faster_corner if key not in faster["outputs"] else slower_corner
+            lines.append(f"{label}: {arc} has no model at {missing}")
+        elif faster["outputs"][key] >= slower["outputs"][key]:
+            lines.append(f"{label}: {arc} takes {faster['outputs'][key]:.4f} ns at {faster_corner}, not less than "
+                         f"{slower['outputs'][key]:.4f} ns at {slower_corner}")
+    return lines
 
 
 def same_clock_pins(label, model, reference, reference_label):
@@ -756,6 +797,9 @@ def main():
     parser.add_argument("--liberty-dir", required=True, help="folder of the models TOP_MODE_CORNER.lib")
     parser.add_argument("--modes", nargs="+", required=True, help="modes, the first being the functional one")
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--corner-speed", nargs="+", required=True,
+                        help="the corners from the fastest to the slowest, by which every clock-to-output arc "
+                             "must be ordered")
     parser.add_argument("--shift-mode", help="the mode whose models must time the scan ports")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
@@ -766,6 +810,9 @@ def main():
     parser.add_argument("--signoff-report", help="report.json of the sign-off run that wrote the SPEF")
     options = parser.parse_args()
     modes, corners, clocks = options.modes, options.corners, options.clocks
+    if sorted(options.corner_speed) != sorted(corners):
+        parser.error(f"--corner-speed {' '.join(options.corner_speed)} is not an order of the corners "
+                     f"{' '.join(corners)}")
 
     errors = []
     try:
@@ -866,6 +913,24 @@ def main():
                     if len(lines) > 5:
                         errors.append(f"Liberty {mode} at {corner}: {len(lines) - 5} more pins relate to other clock "
                                       f"pins than in the {modes[0]} model")
+
+        for mode in modes:
+            speed = [corner for corner in options.corner_speed if (mode, corner) in models]
+            for faster_corner, slower_corner in zip(speed, speed[1:]):
+                lines = corner_order(f"Liberty {mode}", models[mode, faster_corner], models[mode, slower_corner],
+                                     faster_corner, slower_corner)
+                errors += lines[:5]
+                if len(lines) > 5:
+                    errors.append(f"Liberty {mode}: {len(lines) - 5} more clock-to-output arcs out of order "
+                                  f"between {faster_corner} and {slower_corner}")
+                arcs = models[mode, faster_corner]["outputs"]
+                if not arcs:
+                    errors.append(f"Liberty {mode} at {faster_corner}: no clock-to-output arc")
+                elif not lines:
+                    ratio = max(arcs[key] / models[mode, slower_corner]["outputs"][key] for key in arcs
+                                if models[mode, slower_corner]["outputs"][key] > 0)
+                    print(f"          {mode}: {len(arcs)} clock-to-output tables faster at {faster_corner} than at "
+                          f"{slower_corner} (at most {ratio:.2f} of it)")
 
         if not options.spef:
             errors.append("no SPEF given")
