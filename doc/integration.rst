@@ -490,6 +490,10 @@ View check
 - The shift models have setup and hold arcs at every ``scan_in`` bit and a clock-to-output arc at every
   ``scan_out`` bit, from ``clk`` or ``axil_clk``, and every port of a shift model relates to the same clock pins
   as in the functional model of its corner.
+- In each mode, every clock-to-output arc (the least entry of each rise and fall table) is shorter at
+  ff_n40C_1v95 than at tt_025C_1v80, and at tt_025C_1v80 than at ss_100C_1v60, and no corner lacks an arc that
+  another has. A fast model written with several corners loaded would carry the slow corner's delays and hide
+  hold misses at the chip; this part of the check would fail on it.
 
 ``make handoff`` in the ``make signoff`` of run r57, on its own layout and sign-off extraction, printed these lines
 of the check among the port counts of each view:
@@ -500,17 +504,33 @@ of the check among the port counts of each view:
              shift at ss_100C_1v60: scan_in setup and hold from clk 15, axil_clk 1; scan_out clock-to-output from clk 15, axil_clk 1
    VIEWS PASS
 
-The target then runs the check on bad copies, and fails unless the check exits with 1 and prints the first two
-of these lines. The copy of the LEF has the rectangle of ``scan_in[0]`` moved by one met2 track (0.46 µm), and
-the copy of the model folder lacks the shift model at tt_025C_1v80. In r57 it printed:
+Run r59 (``make handoff BUILD=build/r57`` on r57's layout and sign-off extraction, with the corner order
+added to the check) wrote the same six models, LEF and netlist byte for byte as the ``make signoff`` of run
+r58, and the check printed, for each mode:
+
+.. code-block:: text
+
+   func: 324 clock-to-output tables faster at ff_n40C_1v95 than at tt_025C_1v80 (at most 0.67 of it)
+   func: 324 clock-to-output tables faster at tt_025C_1v80 than at ss_100C_1v60 (at most 0.56 of it)
+
+The target then runs the check on bad copies, and fails unless the check exits with 1 and prints the first
+three of these lines. The copy of the LEF has the rectangle of ``scan_in[0]`` moved by one met2 track
+(0.46 µm); the copy of the model folder lacks the shift model at tt_025C_1v80, and its functional model at
+ff_n40C_1v95 is the one of ss_100C_1v60 with only the library name and the nominal temperature and voltage
+changed. In r59 it printed, among other lines:
 
 .. code-block:: text
 
    pin scan_in[0]: LEF shape met2 (726960 1579760 727100 1580250) is not in the DEF
    Liberty: no shift model at tt_025C_1v80 (lumbini_sync_shift_tt_025C_1v80.lib)
-   VIEWS FAIL: 7 mismatches
+   Liberty func: est_cfo[0] from clk (rising_edge, cell_fall) takes 6.0701 ns at ff_n40C_1v95, not less than 3.1827 ns at tt_025C_1v80
+   Liberty func: 319 more clock-to-output arcs out of order between ff_n40C_1v95 and tt_025C_1v80
+   VIEWS FAIL: 13 mismatches
 
-The check does not compare the values of the arcs with sign-off's timing. Paths through the SRAMs use their
+In r57, before the corner order was checked, the bad copies gave the first two lines and "VIEWS FAIL: 7
+mismatches".
+
+The check does not compare the values of the arcs with sign-off's timing; it only orders them by corner. Paths through the SRAMs use their
 typical view at every corner. The GDS names VDD and VSS with one label each, so it shows which met5 pin shape
 belongs to which supply only through the DEF, which the LEF matches. Capture (``scan_en`` at 0 with
 ``scan_mode`` at 1) has no model.

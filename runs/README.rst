@@ -661,3 +661,13 @@ says otherwise. Records of the runs that decided something are beside this table
      - 0
      - as r57 (the same final DEF, SHA-256 69f39478…)
      - SIGNOFF PASS, 29 checks with record (lock not applicable outside the project's place); views and every own check pass; make signoff exits 0; 29 minutes at 8 threads
+   * - r59
+     - 6dd7ddc
+     - make handoff on r57's layout and sign-off extraction
+     - -
+     - -
+     - -
+     - -
+     - -
+     - as r57 (views byte for byte as r58's)
+     - VIEWS PASS with the clock-to-output arcs ordered ff, tt, ss in both modes; the bad copy with the ss model as ff fails (``handoff_views.rst``)

@@ -97,3 +97,28 @@ Not checked
 - The SDC copies source ``constraints/long_life_grade.tcl`` by its path in the repository and the sign-off
   command's helper for the port budgets, so they are read from the repository's root and are not complete
   alone.
+
+Corner order of the models (run r59)
+------------------------------------
+
+Run r59 is ``make handoff BUILD=build/r57`` at commit 6dd7ddc, on the final layout of r57 and the extraction
+of its whole sign-off run, after the view check learned to order the clock-to-output arcs by corner. A model
+written with several corners loaded carries the slow corner's delays at the fast one, which would hide hold
+misses at the chip. The flow writes each mode and corner in a session of its own, so the models of r57 were
+expected to be in order; the check now shows it. The target took 72 s. It wrote the six models, the LEF and the
+netlist byte for byte as the ``make signoff`` of run r58 had, and the check printed:
+
+.. code-block:: text
+
+   func: 324 clock-to-output tables faster at ff_n40C_1v95 than at tt_025C_1v80 (at most 0.67 of it)
+   func: 324 clock-to-output tables faster at tt_025C_1v80 than at ss_100C_1v60 (at most 0.56 of it)
+   shift: 324 clock-to-output tables faster at ff_n40C_1v95 than at tt_025C_1v80 (at most 0.67 of it)
+   shift: 324 clock-to-output tables faster at tt_025C_1v80 than at ss_100C_1v60 (at most 0.56 of it)
+   VIEWS PASS
+
+Each of the 162 outputs has a rise and a fall table from its clock; the check compares the least entry of
+each table. On the bad copy, whose functional model at ff_n40C_1v95 is the one of ss_100C_1v60 with only its
+library name and nominal temperature and voltage changed, the check printed 324 arcs out of order between
+ff_n40C_1v95 and tt_025C_1v80 (the first five by name, then "319 more"), with the LEF and missing-model
+faults of the same copy, "VIEWS FAIL: 13 mismatches", and exited 1, as the target requires. The arcs' values
+are still not compared with sign-off's timing.

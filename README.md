@@ -141,9 +141,11 @@ was made at 8.
 merged, the netlist with and without supply ports, a LEF abstract with the met5 straps as VDD and VSS pins,
 Liberty models of functional operation and of scan shift and SPEF at ss_100C_1v60, tt_025C_1v80 and
 ff_n40C_1v95, and the SDC of each mode. The SPEF is the sign-off command's own extraction, so the target needs
-a sign-off run of the same layout first. It ends with a check that every view has the netlist's ports and
-that every LEF pin has the layers and shapes of the DEF and the GDS, and it fails unless the check also fails
-on a copy with one pin moved and one model missing (integration notes, Hand-off views).
+a sign-off run of the same layout first. Each mode and corner is modelled in a session of its own. It ends
+with a check that every view has the netlist's ports, that every LEF pin has the layers and shapes of the DEF
+and the GDS, and that every clock-to-output arc is shorter at ff than at tt and at tt than at ss, and it fails
+unless the check also fails on a copy with one pin moved, one model missing and the ss model given as the ff
+one (integration notes, Hand-off views; run r59).
 
 The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-scripts with the sky130hd
 platform, the sky130A kit with its SRAM macros, Verilator and Python 3 with NumPy. The tools that run
