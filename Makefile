@@ -187,13 +187,21 @@ check-grade: $(SRAM_VIEWS)
 
 # transition at every SRAM address and mask pin at the slow corner, held to the views' 0.04 ns, on the
 # sign-off command's extraction of the final layout
+# It runs once more with the reference table's last port-1 address inverter, which a tie drives, made a
+# clkinv_1, and must then fail at that pin.
+SRAM_PINS_RUN = DB=$(BUILD)/final/lumbini_sync.odb VIEWS_DIR=$(VIEWS) SDC=constraints/lumbini_sync_func.sdc \
+  SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef $(PNR_RUN) flow/report_sram_pins.tcl
 check-sram-pins: $(SRAM_VIEWS)
 	@mkdir -p $(BUILD)/checks
-	DB=$(BUILD)/final/lumbini_sync.odb VIEWS_DIR=$(VIEWS) SDC=constraints/lumbini_sync_func.sdc \
-	  SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
-	  REPORT=$(BUILD)/checks/sram_pins.txt $(PNR_RUN) flow/report_sram_pins.tcl > $(BUILD)/checks/sram_pins.log 2>&1
+	env REPORT=$(BUILD)/checks/sram_pins.txt $(SRAM_PINS_RUN) > $(BUILD)/checks/sram_pins.log 2>&1 || \
+	  { tail -5 $(BUILD)/checks/sram_pins.log; exit 1; }
 	grep "SRAM address and mask pins" $(BUILD)/checks/sram_pins.log
 	grep -q "over 0.04 ns: 0$$" $(BUILD)/checks/sram_pins.log
+	env REPORT=$(BUILD)/checks/sram_pins_weak.txt WEAKEN_CELL='u_reftable.u_ram.u_port1_address_inverter[7].u_cell' \
+	  WEAKEN_MASTER=sky130_fd_sc_hd__clkinv_1 $(SRAM_PINS_RUN) > $(BUILD)/checks/sram_pins_weak.log 2>&1 || \
+	  { tail -5 $(BUILD)/checks/sram_pins_weak.log; exit 1; }
+	grep "SRAM address and mask pins: .* at u_reftable.u_ram.u_macro/addr1\[7\], over 0.04 ns: [1-9][0-9]*$$" \
+	  $(BUILD)/checks/sram_pins_weak.log
 
 # the level rebuilt to GDS, the sign-off command on it, and the project's own checks; every step runs, and the
 # target fails if any did (SIGNOFF_ARGS=--record renews runs/signoff.csv)
