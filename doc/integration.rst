@@ -258,9 +258,12 @@ SRAM address pins
 The SRAM views allow 0.04 ns of transition at the address and mask pins, and sign-off holds the block to it.
 Each of the 88 driven address pins has its own clkinv_16 at the free site nearest the pin, with two inverters
 ahead of it (clkinv_8, then clkinv_16) and the address register beside them; all are fixed and kept from
-resizing. The mask pins and the unused port 1 address pins of the ring banks are tied. In run r57 the sign-off
-reads 0.0393 ns at ss at the worst pin, the reference table's ``addr1[7]``. A chip flow that re-times the block
-flat keeps these cells as they are.
+resizing. The mask pins and the unused port 1 address pins of the ring banks are tied. The reference table's
+``addr1[7]`` is constant too, since port 1 reads only the up-chirp half, but keeps its inverters, whose first
+stage a tie cell drives. In run r57 the sign-off reads 0.0393 ns at ss at the worst pin, that same
+``addr1[7]``. A timer that holds a tie's cone at its constant gives this pin no transition: the project's own
+check read 0.0010 ns on it until it opened the tie outputs in its session, and from run r61 it reads the
+sign-off's 0.0393 ns. A chip flow that re-times the block flat keeps these cells as they are.
 
 Spare cells
 -----------

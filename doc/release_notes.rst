@@ -50,6 +50,14 @@ passed`` with the power goal, and the hand-off views and every project check pas
 ``make netlist-bench`` and ``make ring-gating`` included, so ``make signoff`` exits 0. From a clean checkout of the release commit a3398a4, ``make signoff`` (run r58) rebuilt the same layout (the same final DEF as r57) and gave ``SIGNOFF PASS lumbini_sync: 29 passed`` with the record check, the views and every project check, and exited 0. Nothing is
 open in ``tb/pending``.
 
+After the release commit, two of the project's own checks became stricter, with no change of RTL,
+constraints, flow or layout (runs record "r59 to r62: checks after release 1.5"). The view check requires every
+clock-to-output arc of each timing model to be shorter at ff than at tt and at tt than at ss, as models written
+one corner a session are, and fails on a fast model that carries the slow corner's delays. The SRAM pin check
+opens the tie outputs in its session, so that it times the reference table's ``addr1[7]``, whose inverters
+start at a tie, as the sign-off does (0.0393 ns, where it had read 0.0010 ns). ``make signoff`` from a clean
+checkout of f27432e (run r62) rebuilt the same layout and passed with both.
+
 Release 1.4
 -----------
 

@@ -3,9 +3,9 @@ Runs
 
 Runs r06 to r42 use the RTL frozen at commit 7464120, and r41 and r42 add the ECO of release 1.3 on r38's
 layout. Runs r43 to r48 use release 1.4's RTL (commit f0924f6), whose layout is made anew, and runs from r49 on
-release 1.5's (runs record "r49 to r58: release 1.5"). Each row is one run of the flow or of a
-trial. A run whose inputs were not yet committed names the commit
-that first held the same RTL and constraints, or says that none did. Slack is at ss_100C_1v60 with the
+release 1.5's (runs records "r49 to r58: release 1.5" and "r59 to r62: checks after release 1.5"). Each row
+is one run of the flow or of a trial. A run whose inputs were not yet committed names the commit that first
+held the same RTL and constraints, or says that none did. Slack is at ss_100C_1v60 with the
 long-life grade in force, from the placed database with estimated wires and ideal clocks, unless the stage
 says otherwise. Records of the runs that decided something are beside this table.
 
@@ -671,3 +671,33 @@ says otherwise. Records of the runs that decided something are beside this table
      - -
      - as r57 (views byte for byte as r58's)
      - VIEWS PASS with the clock-to-output arcs ordered ff, tt, ss in both modes; the bad copy with the ss model as ff fails (``handoff_views.rst``)
+   * - r60
+     - fb3ee46, clean checkout
+     - make signoff from synthesis, with the record check
+     - +0.485 (ss, extracted)
+     - 0
+     - +0.062 (ff)
+     - 0
+     - 0
+     - as r57 (the same final DEF)
+     - SIGNOFF PASS, 29 checks with record; views with the corner order and every own check pass; make signoff exits 0; 31 minutes at 8 threads
+   * - r61
+     - f27432e
+     - make check-sram-pins on r57's layout and sign-off extraction
+     - -
+     - -
+     - -
+     - -
+     - -
+     - as r57
+     - the project's SRAM pin check reads the sign-off's 0.0393 ns at the reference table's ``addr1[7]`` (was 0.0010 ns, a tie's cone held constant); 108 pins tied; fails on a weakened driver (0.2408 ns)
+   * - r62
+     - f27432e, clean checkout
+     - make signoff from synthesis, with the record check
+     - +0.485 (ss, extracted)
+     - 0
+     - +0.062 (ff)
+     - 0
+     - 0
+     - as r57 (the same final DEF)
+     - SIGNOFF PASS, 29 checks with record; views with the corner order, the SRAM pin check with tie outputs opened (0.0393 ns) and every own check pass; make signoff exits 0; 25 minutes at 8 threads

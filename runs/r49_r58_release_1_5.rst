@@ -231,7 +231,9 @@ Not checked, or still open
 - The project's SRAM pin check (``make check-sram-pins``) reads the reference table's ``addr1[7]`` at 0.0010 ns,
   in r44 and in r57 alike, where the sign-off's electrical check reads 0.0393 ns on it in r57 (0.00074 ns
   inside the limit), so the check's worst figure (0.0371 ns) is not the pin's. The sign-off holds every SRAM
-  pin to 0.04 ns; the cause in the check was not found.
+  pin to 0.04 ns; the cause in the check was not found. (Run r61 found it after the release: the pin's
+  inverters start at a tie cell, whose cone the check's timer held constant; runs record "r59 to r62: checks
+  after release 1.5".)
 - The sign-off's mutants check (r57, r58) leaves one survivor, ``ls_input.sv`` bit 2 of ``drain - 3'd1``,
   which the testbench notes show can change no output (release 1.4's survivor 19), and sets aside three by its
   rule: a gate's test enable stuck at 0, ``used[5]`` stuck at 1 inside the gated search block of

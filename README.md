@@ -28,8 +28,10 @@ about 1.2 ns. Reasons and runs are in the release notes and the runs record "r49
 The sign-off command passes on it with the power goal: `SIGNOFF PASS lumbini_sync: 29 passed` in run r57,
 128.7 mW against the goal of at most 135 mW, and every project check passes. From a clean checkout of the
 release commit a3398a4, `make signoff` rebuilt the same layout and passed the same way, with the record check
-(run r58, 29 minutes). The testbench and test cases
-are release 1.4's, unchanged.
+(run r58, 29 minutes). Two of the project's checks became stricter after the release commit: the view
+check orders each timing model's clock-to-output arcs by corner, and the SRAM pin check times a pin that a tie
+drives through inverters. `make signoff` from a clean checkout of f27432e, which holds both, rebuilt the same
+layout and passed again (run r62, 25 minutes). The testbench and test cases are release 1.4's, unchanged.
 
 ## Targets and results
 
@@ -50,7 +52,7 @@ the runs record.
 | SRAM clock pins at ss, late | ring pins within 0.1 ns of r46's SRAM pins (2.942 ns) | ring pins 2.757 ns (r46 2.919 ns), reference table 2.917 ns; half-cycle read slack of the ring 3.215 ns | r57, 007331f |
 | clock slew at every tree pin | 0.5 ns | 0.401 ns ss | r57, 007331f |
 | clock trunks on met3 and met4 at double width | every net above the leaf level | 216 of 216 | r57, 007331f |
-| SRAM address pin transition at ss | 0.04 ns | 0.0393 ns worst (the sign-off's reading, at the reference table's `addr1[7]`), none over | r57, 007331f |
+| SRAM address pin transition at ss | 0.04 ns | 0.0393 ns worst (the sign-off's reading, at the reference table's `addr1[7]`; the project's check reads the same since r61), none over | r57, 007331f; r61, f27432e |
 | data transition at ss | 0.75 ns | none over (sign-off's electrical check, 19 of 19) | r57, 007331f |
 | spare cells | every logic cell within 200 µm of a full cluster, at least 64 flip-flops | 72 clusters, 1,008 spares (144 flip-flops), all free, farthest cell 191.5 µm | r57, 007331f |
 | static IR drop (estimate) | 2% per rail | 0.35% (6.27 mV) | r57, 007331f |
@@ -89,9 +91,9 @@ logic as its netlist shows it; the asynchronous clear of `core_ready` and the ac
 against `axil_clk` (the front end never reads them at that instant, by design and by the bench's edge
 checks); the testbench's check of unknown inputs acts only in four-state runs, which `make netlist-bench`
 gives on the routed netlist but CI does not; metal density fill is left to the chip (integration notes); the
-flow's routed slew repair trusts its own extraction within a 15% margin; the project's SRAM pin check misreads
-one pin (the reference table's `addr1[7]`, 0.0010 ns against the sign-off's 0.0393 ns), so the sign-off's
-reading stands for it.
+flow's routed slew repair trusts its own extraction within a 15% margin. The project's SRAM pin check, which
+had read the reference table's `addr1[7]` at 0.0010 ns because its timer held the tie-driven pin constant,
+opens the tie outputs and reads the sign-off's 0.0393 ns since run r61.
 
 ## Layout of the repository
 
