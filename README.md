@@ -82,7 +82,7 @@ run in four states on the routed netlist (`make netlist-bench`), the ring's cloc
 ring-gating`), the floorplan and scan targets, the grade script on the built tree, the spare cells and the
 hand-off views with their pin places.
 
-Nothing is open in `tb/pending`, the project's list of open items. Still listed as weaknesses: the `clk`
+Nothing is open in `signoff/pending`, the project's list of open items, which is absent while nothing is listed. Still listed as weaknesses: the `clk`
 mean of 2.780 ns lies 0.03 ns above the lower end of its tolerance, which the SRAM clock pins' aim leaves,
 and the registers spread 0.36 ns wider than in release 1.4; the flow's estimate of the tree reads 0.11 ns
 below the sign-off extraction, where its wire values were fitted at 0.055 ns; the macro's word line after an
