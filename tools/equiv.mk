@@ -1,4 +1,4 @@
-# make -f tools/equiv.mk BUILD=.. VIEWS=.. SRAMS=.. RTL=.. NETLIST=.. check
+# make -f tools/equiv.mk BUILD=.. VIEWS=.. SRAMS=.. RTL=.. TOP=.. PARAMETER=.. NETLIST=.. check
 SYNTH_TOOL ?= gatesyn
 EQUIV_TOOL ?= eqcheck
 THREADS ?= 4
@@ -18,24 +18,24 @@ comma := ,
 .DELETE_ON_ERROR:
 
 # synthesis as in the flow, with the inner stages that guide the search
-$(WORK)/synth/lumbini_sync.v: $(RTL) tools/synth.tcl constraints/lumbini_sync_func.sdc $(SRAM_LIBS)
+$(WORK)/synth/$(TOP).v: $(RTL) tools/synth.tcl constraints/lumbini_sync_func.sdc $(SRAM_LIBS)
 	@mkdir -p $(STAGES)
-	SRAM_VIEWS=$(VIEWS) SYNTH_STAGES=$(STAGES) NUM_CORES=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl $(WORK)/synth 32 \
+	SRAM_VIEWS=$(VIEWS) SYNTH_STAGES=$(STAGES) NUM_CORES=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl $(WORK)/synth $(TOP) $(PARAMETER) \
 	  $(RTL) > $(WORK)/synth/synth.log 2>&1 || (tail -20 $(WORK)/synth/synth.log; exit 1)
 
 # the RTL as reference, without the scan outputs, which it ties low
 $(INPUTS)/ref.v: $(RTL) $(SRAM_LIBS)
-	$(SYNTH_TOOL) ref --top lumbini_sync --lib $(CELL_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
+	$(SYNTH_TOOL) ref --top $(TOP) --lib $(CELL_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
 	  --remove-port scan_out --threads $(THREADS) --findings $(INPUTS)/ref.findings -o $@ $(RTL) \
 	  > $(INPUTS)/ref.log 2>&1 || (cat $(INPUTS)/ref.log; exit 1)
 
 $(WORK)/job.yaml: tools/equiv.yaml
 	sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach lib,$(CELL_LIB) $(SRAM_LIBS),'$(lib)'))|" \
-	  -e 's|@STAGES@|$(STAGES)|' -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(BUDGET_S)|' $< > $@
+	  -e 's|@STAGES@|$(STAGES)|' -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(BUDGET_S)|' $< > $@
 
 # The netlist is copied anew on every call, so that another one can be checked in its place.
-check: $(WORK)/synth/lumbini_sync.v $(INPUTS)/ref.v $(WORK)/job.yaml
-	python3 tools/remove_ports.py $(NETLIST) $(INPUTS)/netlist.v --top lumbini_sync --port scan_out
+check: $(WORK)/synth/$(TOP).v $(INPUTS)/ref.v $(WORK)/job.yaml
+	python3 tools/remove_ports.py $(NETLIST) $(INPUTS)/netlist.v --top $(TOP) --port scan_out
 	rm -f $(WORK)/report.json $(WORK)/equiv.log
 	cd $(WORK) && $(EQUIV_TOOL) --config job.yaml > check.log 2>&1; status=$$?; \
 	  grep -v 'is at work' $(WORK)/check.log | cut -c 1-400; \

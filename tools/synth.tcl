@@ -1,6 +1,6 @@
-# gatesyn tools/synth.tcl OUT_DIR FFT_LEN RTL_FILES...
-lassign $argv out_dir fft_len
-set rtl_files [lrange $argv 2 end]
+# gatesyn tools/synth.tcl OUT_DIR TOP PARAMETER RTL_FILES..., PARAMETER as FFT_LEN=32, or - for none
+lassign $argv out_dir top parameter
+set rtl_files [lrange $argv 3 end]
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set run_views $::env(SRAM_VIEWS)
 
@@ -22,8 +22,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_cells
 
-read_rtl -top lumbini_sync -parameter FFT_LEN=$fft_len {*}$rtl_files
-link_design lumbini_sync
+set parameters {}
+if {$parameter ne "-"} { set parameters [list -parameter $parameter] }
+read_rtl -top $top {*}$parameters {*}$rtl_files
+link_design $top
 
 # clock gates stay, also those that are always enabled
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__sdlclkp_4" *]
@@ -36,4 +38,4 @@ synthesize -effort medium {*}$stages
 report_design_area
 report_cell_usage
 report_checks -path_count 5
-write_verilog -noattr $out_dir/lumbini_sync.v
+write_verilog -noattr $out_dir/$top.v

@@ -14,16 +14,18 @@ CHECK_PLACED_RUN = $(PNR_RUN) flow/check_placed.tcl > $(1) 2>&1 || { tail -20 $(
 # equivalence of a netlist with the RTL, by default the placed one
 EQUIV_NETLIST ?= $(BUILD)/equiv/placed.v
 EQUIV_RUN = $(MAKE) --no-print-directory -f tools/equiv.mk BUILD=$(BUILD) VIEWS=$(VIEWS) SRAMS="$(SRAMS)" \
-  RTL="$(RTL)" NETLIST=$(EQUIV_NETLIST) check
+  RTL="$(RTL)" TOP=$(TOP) PARAMETER=$(SYNTH_PARAMETERS) NETLIST=$(EQUIV_NETLIST) check
 
-# simulation of a file list: the bench's top, the log, and a seed for a random two-state start instead of X
+# simulation of a file list: the bench's top, the log, and a seed for a random two-state start instead of X;
+# the bench's defines select the design
 SIM_TOOL ?= poppy
+SIM_DEFINES = $(addprefix -D,$(BENCH_DEFINES))
 FOUR_STATE_RUN = timeout 900 $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 --threads 1 --build-threads 1 \
-  -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps $(if $(4),+random_start --two-state=random:$(4) \
+  -DFUNCTIONAL -DUNIT_DELAY= $(SIM_DEFINES) --timescale 1ns/1ps $(if $(4),+random_start --two-state=random:$(4) \
   --two-state-module lumbini_sync) > $(3) 2>&1 || { grep -v -e "warning" -e "^control " $(3) | tail -20; exit 1; }
 
 # unit benches and netlist runs: four states from X, zero delay, one thread
-SIM_OPTIONS = --seed 1 --threads 1 --build-threads 1 -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps -nospecify
+SIM_OPTIONS = --seed 1 --threads 1 --build-threads 1 -DFUNCTIONAL -DUNIT_DELAY= $(SIM_DEFINES) --timescale 1ns/1ps -nospecify
 
 # a file list with the bench's top, the log, and the bench's plusargs
 SIM_RUN = timeout 900 $(SIM_TOOL) sim -f $(1) --top $(2) $(SIM_OPTIONS) $(4) > $(3) 2>&1 || \
