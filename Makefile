@@ -1,10 +1,16 @@
-FFT_LEN ?= 32
 NUM_CORES ?= 8
 export NUM_CORES
 
+# One design a call: the base, lumbini_sync (N = 32), or the derivative, lumbini_sync_n64 (N = 64). Its own file
+# gives its transform length, design description, build folder and instance prefix; make signoff and make ci
+# take both.
+DESIGN ?= lumbini_sync
+include designs/$(DESIGN).mk
+TOP := $(DESIGN)
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
 include tools/tools.mk
 
-BUILD := build
 VIEWS := $(BUILD)/views
 KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -13,20 +19,20 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 CELL_LEF := $(VIEWS)/sky130_fd_sc_hd_merged.lef
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 CONSTRAINTS := constraints/lumbini_sync_func.sdc constraints/lumbini_sync_shift.sdc constraints/long_life_grade.tcl
 
-# trial lengths synthesize into a folder of their own
-ifeq ($(FFT_LEN),32)
+# trial lengths of the base synthesize into a folder of their own
+ifeq ($(FFT_LEN),$(DESIGN_FFT_LEN))
 SYNTH_DIR := $(BUILD)/synth
 else
 SYNTH_DIR := $(BUILD)/synth_fft$(FFT_LEN)
 endif
-NETLIST ?= $(BUILD)/synth/lumbini_sync.v
+NETLIST ?= $(BUILD)/synth/$(TOP).v
 
 FLOW_WORK := $(CURDIR)/$(BUILD)/flow
-RESULTS := $(FLOW_WORK)/results/sky130hd/lumbini_sync/base
-FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+RESULTS := $(FLOW_WORK)/results/sky130hd/$(TOP)/base
+FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_NAME=$(TOP) WORK_HOME=$(FLOW_WORK) \
   BUILD_DIR=$(CURDIR)/$(BUILD) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) NUM_CORES=$(NUM_CORES) $(FLOW_TOOLS) \
   SC_LEF=$(CURDIR)/$(CELL_LEF) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
@@ -50,11 +56,11 @@ $(VIEWS)/%.lef: $(KIT)/lef/%.lef
 	@mkdir -p $(VIEWS)
 	awk '/^ *PIN /{pin=1} pin && /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; next} /^ *END /{pin=0} {print}' $< > $@
 
-synth: $(SYNTH_DIR)/lumbini_sync.v
+synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/lumbini_sync.v: $(RTL) $(CONSTRAINTS) tools/synth.tcl $(SRAM_VIEWS)
+$(SYNTH_DIR)/$(TOP).v: $(RTL) $(CONSTRAINTS) tools/synth.tcl $(SRAM_VIEWS)
 	@mkdir -p $(SYNTH_DIR)
-	SRAM_VIEWS=$(VIEWS) $(SYNTH_RUN) $(SYNTH_DIR) $(FFT_LEN) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || \
+	SRAM_VIEWS=$(VIEWS) $(SYNTH_RUN) $(SYNTH_DIR) $(TOP) $(SYNTH_PARAMETERS) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || \
 	  (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 
 # the layout flow starts from this netlist and the functional constraints
@@ -71,17 +77,17 @@ STAGES = python3 flow/stages.py
 FLOW_INPUTS := $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(SRAM_VIEWS) $(CELL_LEF)
 
 floorplan: $(FLOW_INPUTS)
-	$(STAGES) check $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD)
+	$(STAGES) check $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD) $(TOP)
 	$(FLOW) floorplan
-	$(STAGES) record $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD)
+	$(STAGES) record $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD) $(TOP)
 	@mkdir -p $(BUILD)/floorplan
 	cp $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan/floorplan.odb
 	DB=$(RESULTS)/2_floorplan.odb DEF=$(BUILD)/floorplan/floorplan.def $(PNR_RUN) flow/write_def.tcl
 
 place: floorplan
-	$(STAGES) check $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD)
+	$(STAGES) check $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD) $(TOP)
 	$(FLOW) place
-	$(STAGES) record $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD)
+	$(STAGES) record $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD) $(TOP)
 	@mkdir -p $(BUILD)/place
 	cp $(RESULTS)/3_3_place_gp.odb $(BUILD)/place/global.odb
 	cp $(RESULTS)/3_place.odb $(BUILD)/place/placed.odb
@@ -89,34 +95,34 @@ place: floorplan
 	DB=$(RESULTS)/3_place.odb DEF=$(BUILD)/place/placed.def $(PNR_RUN) flow/write_def.tcl
 
 cts: place
-	$(STAGES) check $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD)
+	$(STAGES) check $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD) $(TOP)
 	$(FLOW) cts
-	$(STAGES) record $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD)
+	$(STAGES) record $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD) $(TOP)
 	@mkdir -p $(BUILD)/cts
 	cp $(RESULTS)/4_cts.odb $(BUILD)/cts/cts.odb
 
 route: cts
-	$(STAGES) check $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD)
+	$(STAGES) check $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD) $(TOP)
 	$(FLOW) route
-	$(STAGES) record $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD)
+	$(STAGES) record $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD) $(TOP)
 	@mkdir -p $(BUILD)/route
 	cp $(RESULTS)/5_1_grt.odb $(BUILD)/route/global.odb
 	cp $(RESULTS)/5_route.odb $(BUILD)/route/routed.odb
 
 # routed DEF, netlist and GDS, with the top cell's pin shapes also on the drawing datatype
 final: route
-	$(STAGES) check $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD)
+	$(STAGES) check $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD) $(TOP)
 	$(FLOW) finish
-	$(STAGES) record $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD)
+	$(STAGES) record $(RESULTS) $(CURDIR) $(CURDIR)/$(BUILD) $(TOP)
 	@mkdir -p $(BUILD)/final
-	cp $(RESULTS)/6_final.odb $(BUILD)/final/lumbini_sync.odb
-	cp $(RESULTS)/6_final.def $(BUILD)/final/lumbini_sync.def
-	cp $(RESULTS)/6_final.v $(BUILD)/final/lumbini_sync.v
-	$(PYTHON_EXE) flow/gds_pins.py $(RESULTS)/6_final.gds $(BUILD)/final/lumbini_sync.gds
+	cp $(RESULTS)/6_final.odb $(BUILD)/final/$(TOP).odb
+	cp $(RESULTS)/6_final.def $(BUILD)/final/$(TOP).def
+	cp $(RESULTS)/6_final.v $(BUILD)/final/$(TOP).v
+	$(PYTHON_EXE) flow/gds_pins.py $(RESULTS)/6_final.gds $(BUILD)/final/$(TOP).gds
 
 # clock slew at every clock-tree pin at each corner and mode, and the insertion delay at the slow corner,
 # on the sign-off command's extraction of the final layout
-SIGNOFF_OUT ?= $(BUILD)/signoff/lumbini_sync
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 LIBERTY_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 check-clock-tree:
 	@mkdir -p $(BUILD)/checks
@@ -124,7 +130,7 @@ check-clock-tree:
 	  echo "clock tree, $$corner, $$mode"; \
 	  target=; [ $$corner = ss_100C_1v60 ] && [ $$mode = func ] && target=INSERTION_TARGET=3.0; \
 	  mkdir -p $(BUILD)/checks/clock_tree_$${corner}_$$mode; \
-	  env $$target DB=$(BUILD)/final/lumbini_sync.odb LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__$$corner.lib VIEWS_DIR=$(VIEWS) \
+	  env $$target DB=$(BUILD)/final/$(TOP).odb LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__$$corner.lib VIEWS_DIR=$(VIEWS) \
 	    SDC=constraints/lumbini_sync_$$mode.sdc SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
 	    REPORT_DIR=$(BUILD)/checks/clock_tree_$${corner}_$$mode \
 	    $(PNR_RUN) flow/report_clock_tree.tcl > $(BUILD)/checks/clock_tree_$${corner}_$$mode.log 2>&1; \
@@ -148,13 +154,13 @@ CLOCK_ESTIMATE = env DB=$(1) SDC=constraints/lumbini_sync_func.sdc VIEWS_DIR=$(V
   > $(READ_RC_DIR)/clock_$(3).log 2>&1 || { tail -20 $(READ_RC_DIR)/clock_$(3).log; exit 1; }
 read-rc:
 	@mkdir -p $(READ_RC_DIR)
-	$(call CLOCK_ESTIMATE,$(BUILD)/final/lumbini_sync.odb,placement,placement)
+	$(call CLOCK_ESTIMATE,$(BUILD)/final/$(TOP).odb,placement,placement)
 	$(call CLOCK_ESTIMATE,$(BUILD)/route/global.odb,global_routing,global_routing)
-	$(call CLOCK_ESTIMATE,$(BUILD)/final/lumbini_sync.odb,$(subst CORNER,ss_100C_1v60,$(RC_EXTRACTION)),extracted)
+	$(call CLOCK_ESTIMATE,$(BUILD)/final/$(TOP).odb,$(subst CORNER,ss_100C_1v60,$(RC_EXTRACTION)),extracted)
 	for pair in slow:ss_100C_1v60 fast:ff_n40C_1v95; do corner=$${pair%%:*}; extraction=$${pair#*:}; \
 	  clock=; if [ $$corner = slow ]; then for estimate in placement global_routing; do \
 	    clock="$$clock --clock $(READ_RC_DIR)/clock_$$estimate.txt $(READ_RC_DIR)/clock_extracted.txt"; done; fi; \
-	  python3 scripts/correlate_rc.py $(BUILD)/final/lumbini_sync.def $(subst CORNER,$$extraction,$(RC_EXTRACTION)) \
+	  python3 scripts/correlate_rc.py $(BUILD)/final/$(TOP).def $(subst CORNER,$$extraction,$(RC_EXTRACTION)) \
 	    --rc $(RC_FILE) --corner $$corner --label $(notdir $(BUILD)) --reference $(RC_REFERENCE_DEF) \
 	    $(subst CORNER,$$extraction,$(RC_REFERENCE_SPEF)) --reference-label $(RC_REFERENCE) $$clock \
 	    --rst $(READ_RC_DIR)/layers_$$corner.rst > $(READ_RC_DIR)/read_rc_$$corner.txt || exit 1; \
@@ -164,8 +170,8 @@ read-rc:
 # or another value, on the final layout with its built tree: the first and the last must stop with the
 # script's error, 0 must leave the trunk rule out, and 1 must put it on as many nets as the trunk check
 # finds above the leaves of the routed trees, and on more than none.
-GRADE_DB ?= $(BUILD)/final/lumbini_sync.odb
-GRADE_DEF ?= $(BUILD)/final/lumbini_sync.def
+GRADE_DB ?= $(BUILD)/final/$(TOP).odb
+GRADE_DEF ?= $(BUILD)/final/$(TOP).def
 GRADE_RUN = env DB=$(GRADE_DB) VIEWS_DIR=$(VIEWS) $(1) $(PNR_RUN) flow/check_grade.tcl > $(BUILD)/checks/grade_$(2).log 2>&1
 check-grade: $(SRAM_VIEWS)
 	@mkdir -p $(BUILD)/checks
@@ -189,7 +195,7 @@ check-grade: $(SRAM_VIEWS)
 # sign-off command's extraction of the final layout
 # It runs once more with the reference table's last port-1 address inverter, which a tie drives, made a
 # clkinv_1, and must then fail at that pin.
-SRAM_PINS_RUN = DB=$(BUILD)/final/lumbini_sync.odb VIEWS_DIR=$(VIEWS) SDC=constraints/lumbini_sync_func.sdc \
+SRAM_PINS_RUN = DB=$(BUILD)/final/$(TOP).odb VIEWS_DIR=$(VIEWS) SDC=constraints/lumbini_sync_func.sdc \
   SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef $(PNR_RUN) flow/report_sram_pins.tcl
 check-sram-pins: $(SRAM_VIEWS)
 	@mkdir -p $(BUILD)/checks
@@ -197,20 +203,29 @@ check-sram-pins: $(SRAM_VIEWS)
 	  { tail -5 $(BUILD)/checks/sram_pins.log; exit 1; }
 	grep "SRAM address and mask pins" $(BUILD)/checks/sram_pins.log
 	grep -q "over 0.04 ns: 0$$" $(BUILD)/checks/sram_pins.log
-	env REPORT=$(BUILD)/checks/sram_pins_weak.txt WEAKEN_CELL='u_reftable.u_ram.u_port1_address_inverter[7].u_cell' \
+	env REPORT=$(BUILD)/checks/sram_pins_weak.txt WEAKEN_CELL='$(INSTANCE_PREFIX)u_reftable.u_ram.u_port1_address_inverter[7].u_cell' \
 	  WEAKEN_MASTER=sky130_fd_sc_hd__clkinv_1 $(SRAM_PINS_RUN) > $(BUILD)/checks/sram_pins_weak.log 2>&1 || \
 	  { tail -5 $(BUILD)/checks/sram_pins_weak.log; exit 1; }
-	grep "SRAM address and mask pins: .* at u_reftable.u_ram.u_macro/addr1\[7\], over 0.04 ns: [1-9][0-9]*$$" \
+	grep "SRAM address and mask pins: .* at $(subst .,\.,$(INSTANCE_PREFIX))u_reftable\.u_ram\.u_macro/addr1\[7\], over 0.04 ns: [1-9][0-9]*$$" \
 	  $(BUILD)/checks/sram_pins_weak.log
 
-# the level rebuilt to GDS, the sign-off command on it, and the project's own checks; every step runs, and the
-# target fails if any did (SIGNOFF_ARGS=--record renews runs/signoff.csv)
-SIGNOFF_ARGS ?=
-signoff: final
+# Both designs rebuilt to GDS, each signed off with the project's own checks, the base in BUILD and the derivative
+# in BUILD/n64; the target fails if either fails, after both have run.
+.PHONY: signoff-one ci-one
+signoff:
 	status=0; \
-	signoff run signoff/lumbini_sync.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-one DESIGN=lumbini_sync BUILD=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory signoff-one DESIGN=lumbini_sync_n64 BUILD=$(BUILD)/n64 || status=1; \
+	exit $$status
+
+# one design rebuilt to GDS, the sign-off command on it, and the project's own checks; every step runs, and the
+# target fails if any did (SIGNOFF_ARGS=--record renews its rows of runs/signoff.csv)
+SIGNOFF_ARGS ?=
+signoff-one: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	for check in handoff check-floorplan check-placed check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset netlist-bench ring-gating; do \
-	  echo "== $$check"; $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final/lumbini_sync.odb || status=1; \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final/$(TOP).odb || status=1; \
 	done; \
 	exit $$status
 
@@ -225,11 +240,11 @@ HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_CORNER_SPEED := ff_n40C_1v95 tt_025C_1v80 ss_100C_1v60
 HANDOFF_MODES := func shift
 HANDOFF_LAYER_MAP := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
-VIEWS_CHECK = $(PYTHON_EXE) scripts/check_views.py --top lumbini_sync --netlist $(HANDOFF)/lumbini_sync.v \
-  --netlist-pg $(HANDOFF)/lumbini_sync.pg.v --def $(BUILD)/final/lumbini_sync.def --gds $(HANDOFF)/lumbini_sync.gds \
+VIEWS_CHECK = $(PYTHON_EXE) scripts/check_views.py --top $(TOP) --netlist $(HANDOFF)/$(TOP).v \
+  --netlist-pg $(HANDOFF)/$(TOP).pg.v --def $(BUILD)/final/$(TOP).def --gds $(HANDOFF)/$(TOP).gds \
   --layer-map $(HANDOFF_LAYER_MAP) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
   --corner-speed $(HANDOFF_CORNER_SPEED) --shift-mode shift \
-  --clocks clk axil_clk $(foreach corner,$(HANDOFF_CORNERS),--spef $(HANDOFF)/spef/lumbini_sync_$(corner).spef) \
+  --clocks clk axil_clk $(foreach corner,$(HANDOFF_CORNERS),--spef $(HANDOFF)/spef/$(TOP)_$(corner).spef) \
   --signoff-report $(SIGNOFF_OUT)/report.json
 handoff: $(SRAM_VIEWS)
 	rm -rf $(HANDOFF)
@@ -237,11 +252,11 @@ handoff: $(SRAM_VIEWS)
 	  { echo "no extraction at $$corner: $(SIGNOFF_OUT)/parasitics/$$corner.spef is missing, run make signoff"; \
 	    exit 1; }; done
 	mkdir -p $(HANDOFF)/lib $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/work
-	$(PYTHON_EXE) scripts/check_gds_macros.py $(BUILD)/final/lumbini_sync.gds $(BUILD)/final/lumbini_sync.def \
+	$(PYTHON_EXE) scripts/check_gds_macros.py $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).def \
 	  $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef)
-	cp $(BUILD)/final/lumbini_sync.gds $(HANDOFF)/lumbini_sync.gds
-	DB=$(BUILD)/final/lumbini_sync.odb NETLIST=$(HANDOFF)/lumbini_sync.v NETLIST_PG=$(HANDOFF)/lumbini_sync.pg.v \
-	  LEF=$(HANDOFF)/lumbini_sync.lef $(PNR_RUN) flow/handoff_layout.tcl > $(HANDOFF)/work/layout.log 2>&1 || \
+	cp $(BUILD)/final/$(TOP).gds $(HANDOFF)/$(TOP).gds
+	DB=$(BUILD)/final/$(TOP).odb NETLIST=$(HANDOFF)/$(TOP).v NETLIST_PG=$(HANDOFF)/$(TOP).pg.v \
+	  LEF=$(HANDOFF)/$(TOP).lef $(PNR_RUN) flow/handoff_layout.tcl > $(HANDOFF)/work/layout.log 2>&1 || \
 	  { tail -20 $(HANDOFF)/work/layout.log; exit 1; }
 	cp constraints/lumbini_sync_func.sdc constraints/lumbini_sync_shift.sdc $(HANDOFF)/sdc/
 	for mode in $(HANDOFF_MODES); do \
@@ -250,26 +265,26 @@ handoff: $(SRAM_VIEWS)
 	    ! grep -n set_driving_cell $$sdc || exit 1; \
 	done
 	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/spef/lumbini_sync_$$corner.spef || exit 1; \
+	  cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/spef/$(TOP)_$$corner.spef || exit 1; \
 	  for mode in $(HANDOFF_MODES); do \
 	    log=$(HANDOFF)/work/timing_$${mode}_$$corner.log; \
-	    env DB=$(BUILD)/final/lumbini_sync.odb LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__$$corner.lib VIEWS_DIR=$(VIEWS) \
+	    env DB=$(BUILD)/final/$(TOP).odb LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__$$corner.lib VIEWS_DIR=$(VIEWS) \
 	      SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef SDC=$(HANDOFF)/work/lumbini_sync_$${mode}_model.sdc \
-	      MODEL=$(HANDOFF)/lib/lumbini_sync_$${mode}_$$corner.lib $(PNR_RUN) flow/handoff_timing.tcl > $$log 2>&1 || \
+	      MODEL=$(HANDOFF)/lib/$(TOP)_$${mode}_$$corner.lib $(PNR_RUN) flow/handoff_timing.tcl > $$log 2>&1 || \
 	      { tail -20 $$log; exit 1; }; \
 	    grep -e "^worst slack" -e "^clock split" $$log | sed "s/^/$$mode $$corner /"; \
 	  done; \
 	done
-	$(VIEWS_CHECK) --lef $(HANDOFF)/lumbini_sync.lef --liberty-dir $(HANDOFF)/lib
+	$(VIEWS_CHECK) --lef $(HANDOFF)/$(TOP).lef --liberty-dir $(HANDOFF)/lib
 	mkdir -p $(HANDOFF)/work/bad/lib
 	awk -v CONVFMT=%.4f -v OFMT=%.4f '/^  PIN scan_in\[0\]$$/ {pin = 1} \
 	  pin && $$1 == "RECT" {$$2 += 0.46; $$4 += 0.46; pin = 0} {print}' \
-	  $(HANDOFF)/lumbini_sync.lef > $(HANDOFF)/work/bad/lumbini_sync.lef
-	cp $(HANDOFF)/lib/*.lib $(HANDOFF)/work/bad/lib/ && rm $(HANDOFF)/work/bad/lib/lumbini_sync_shift_tt_025C_1v80.lib
-	sed -e 's/^library (lumbini_sync_func_ss_100C_1v60) {$$/library (lumbini_sync_func_ff_n40C_1v95) {/' \
+	  $(HANDOFF)/$(TOP).lef > $(HANDOFF)/work/bad/$(TOP).lef
+	cp $(HANDOFF)/lib/*.lib $(HANDOFF)/work/bad/lib/ && rm $(HANDOFF)/work/bad/lib/$(TOP)_shift_tt_025C_1v80.lib
+	sed -e 's/^library ($(TOP)_func_ss_100C_1v60) {$$/library ($(TOP)_func_ff_n40C_1v95) {/' \
 	  -e 's/^  nom_temperature : 100.0;$$/  nom_temperature : -40.0;/' -e 's/^  nom_voltage : 1.60;$$/  nom_voltage : 1.95;/' \
-	  $(HANDOFF)/lib/lumbini_sync_func_ss_100C_1v60.lib > $(HANDOFF)/work/bad/lib/lumbini_sync_func_ff_n40C_1v95.lib
-	$(VIEWS_CHECK) --lef $(HANDOFF)/work/bad/lumbini_sync.lef --liberty-dir $(HANDOFF)/work/bad/lib \
+	  $(HANDOFF)/lib/$(TOP)_func_ss_100C_1v60.lib > $(HANDOFF)/work/bad/lib/$(TOP)_func_ff_n40C_1v95.lib
+	$(VIEWS_CHECK) --lef $(HANDOFF)/work/bad/$(TOP).lef --liberty-dir $(HANDOFF)/work/bad/lib \
 	  > $(HANDOFF)/work/bad/check.log; [ $$? -eq 1 ]
 	grep "^pin scan_in\[0\]: LEF shape met2 .* is not in the DEF$$" $(HANDOFF)/work/bad/check.log
 	grep "^Liberty: no shift model at tt_025C_1v80 " $(HANDOFF)/work/bad/check.log
@@ -279,7 +294,7 @@ handoff: $(SRAM_VIEWS)
 # spare clusters of the final layout: the mix, ties and open outputs, and a cluster within 200 um of every
 # logic cell; the share is taken of the layout's own logic cells (Specification, Spare cells)
 SPARE_LEFS = --lef $(PLATFORM_LEF) $(foreach sram,$(SRAMS),--lef $(VIEWS)/$(sram).lef)
-SPARE_DEF ?= $(BUILD)/final/lumbini_sync.def
+SPARE_DEF ?= $(BUILD)/final/$(TOP).def
 check-spares: $(SRAM_VIEWS)
 	python3 scripts/spare_cells.py check --def $(SPARE_DEF) $(SPARE_LEFS) $(if $(SPARES_USED),--used $(SPARES_USED))
 
@@ -289,13 +304,13 @@ spare-table: $(SRAM_VIEWS)
 
 # clock nets above the leaf level on the trunk rule, and on met3 and met4 apart from the jogs into pins
 check-clock-trunk:
-	python3 flow/report_clock_trunk.py $(BUILD)/final/lumbini_sync.def clock_trunk 5 clk axil_clk
+	python3 flow/report_clock_trunk.py $(BUILD)/final/$(TOP).def clock_trunk 5 clk axil_clk
 
 early:
-	signoff run signoff/lumbini_sync.toml -D build=$(BUILD) --early $(BUILD)/place/placed.def --out $(BUILD)/signoff/early -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(BUILD)/place/placed.def --out $(BUILD)/signoff/early -j $(NUM_CORES)
 
 check-floorplan: $(SRAM_VIEWS)
-	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(BUILD)/floorplan/floorplan.def \
+	python3 scripts/check_floorplan.py --config flow/config.mk --config flow/$(TOP).mk --floorplan $(BUILD)/floorplan/floorplan.def \
 	  --placed $(BUILD)/place/placed.def --lef $(PLATFORM_LEF) $(foreach sram,$(SRAMS),--lef $(VIEWS)/$(sram).lef)
 
 # gate netlist of the placed design, with the scan chains stitched
@@ -314,7 +329,7 @@ clean:
 # pictures of the routed layout, of its clock nets and of its spare clusters, for the documents
 picture: $(SRAM_VIEWS)
 	for picture in routed clock spares; do \
-	  QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow VIEWS_DIR=$(VIEWS) DEF=$(BUILD)/final/lumbini_sync.def \
+	  QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow VIEWS_DIR=$(VIEWS) DEF=$(BUILD)/final/$(TOP).def \
 	    PICTURE=$$picture IMAGE=$(CURDIR)/doc/images/$$picture.png openroad -exit flow/picture.tcl \
 	    > $(BUILD)/picture_$$picture.log 2>&1 || { tail -5 $(BUILD)/picture_$$picture.log; exit 1; }; \
 	done
@@ -363,7 +378,7 @@ ring-gating:
 # the sign-off command's function checks on the RTL and the testbench
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 function:
-	signoff run signoff/lumbini_sync.toml -D build=$(BUILD) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function -j $(NUM_CORES)
 
 .PHONY: scan-shift four-state
 
@@ -422,23 +437,30 @@ eco-route: $(SRAM_VIEWS) $(CELL_LEF)
 	$(MAKE) --no-print-directory -f flow/eco.mk BUILD_DIR=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES) \
 	  EDITED_DEF=$(EDITED_DEF) ECO_DIR=$(ECO_DIR) eco
 
-# continuous integration: model, benches, the flow through placement with its checks, equivalence, early
-# sign-off
-ci: model fft-bench ring-gating function synth place check-placed check-floorplan equiv early
+# continuous integration: model and unit benches, then for each design the sign-off's function checks, the flow
+# through placement with its checks, equivalence and the early sign-off
+ci: model fft-bench ring-gating
+	$(MAKE) --no-print-directory ci-one DESIGN=lumbini_sync BUILD=$(BUILD)
+	$(MAKE) --no-print-directory ci-one DESIGN=lumbini_sync_n64 BUILD=$(BUILD)/n64
+
+ci-one: function synth place check-placed check-floorplan equiv early
 
 # power by part and by each clock gate's branch, from the sign-off's per-instance power of the final layout,
 # beside that of the layout in POWER_BEFORE (release 1.4's by default)
 .PHONY: power-parts
 POWER_BEFORE ?= build/r44
+POWER_BEFORE_TOP ?= lumbini_sync
+POWER_BEFORE_PREFIX ?=
 power-parts:
-	python3 scripts/power_parts.py $(SIGNOFF_OUT)/power/instances.tsv $(BUILD)/final/lumbini_sync.v \
-	  --limits signoff/lumbini_sync.limits.toml --label $(notdir $(BUILD)) --gates \
-	  --before $(POWER_BEFORE)/signoff/lumbini_sync/power/instances.tsv $(POWER_BEFORE)/final/lumbini_sync.v \
+	python3 scripts/power_parts.py $(SIGNOFF_OUT)/power/instances.tsv $(BUILD)/final/$(TOP).v \
+	  --limits signoff/$(TOP).limits.toml --label $(notdir $(BUILD)) --gates --prefix "$(INSTANCE_PREFIX)" \
+	  --before $(POWER_BEFORE)/signoff/$(POWER_BEFORE_TOP)/power/instances.tsv \
+	  $(POWER_BEFORE)/final/$(POWER_BEFORE_TOP).v --before-prefix "$(POWER_BEFORE_PREFIX)" \
 	  --before-label $(notdir $(POWER_BEFORE))
 
 # pin order table of the routed layout, for the integration notes; RUN names the run that made the DEF
 .PHONY: pin-table check-spares spare-table
-PIN_DEF ?= $(BUILD)/final/lumbini_sync.def
+PIN_DEF ?= $(BUILD)/final/$(TOP).def
 pin-table:
 	python3 scripts/pin_table.py --def $(PIN_DEF) --run "$(RUN)" --out doc/pins.rst
 
@@ -450,7 +472,7 @@ NETLIST_BENCH_WORK := $(BUILD)/netlist_bench
 netlist-bench: $(READY_RESET_MODELS) $(READY_RESET_NETLIST)
 	@mkdir -p $(NETLIST_BENCH_WORK)
 	printf "%s\n" $(READY_RESET_MODELS) $(READY_RESET_NETLIST) tb/lumbini_sync_tb.sv > $(NETLIST_BENCH_WORK)/files.f
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(NETLIST_BENCH_WORK)/runs.txt
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $(NETLIST_BENCH_WORK)/runs.txt
 	test -s $(NETLIST_BENCH_WORK)/runs.txt
 	run=0; failed=0; while read -r plusargs; do run=$$((run + 1)); log=$(NETLIST_BENCH_WORK)/run_$$run.log; \
 	  $(call SIM_RUN,$(NETLIST_BENCH_WORK)/files.f,lumbini_sync_tb,$$log,$$plusargs +period_ns=13.333) || failed=1; \
@@ -465,7 +487,7 @@ netlist-bench: $(READY_RESET_MODELS) $(READY_RESET_NETLIST)
 # so the verdict is the last BENCH line.
 .PHONY: ready-reset
 READY_RESET_WORK := $(BUILD)/ready_reset
-READY_RESET_NETLIST ?= $(BUILD)/final/lumbini_sync.v
+READY_RESET_NETLIST ?= $(BUILD)/final/$(TOP).v
 READY_RESET_MODELS := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
   $(foreach sram,$(SRAMS),$(FOUR_STATE_WORK)/$(sram).v)
 ready-reset: $(READY_RESET_MODELS) $(READY_RESET_NETLIST)

@@ -3,11 +3,11 @@ export FLOW_DIR = $(PROJECT_DIR)/flow
 export BUILD_DIR ?= $(PROJECT_DIR)/build
 export VIEWS_DIR = $(BUILD_DIR)/views
 
-export DESIGN_NAME = lumbini_sync
+export DESIGN_NAME ?= lumbini_sync
 export PLATFORM = sky130hd
 
 # netlist from synthesis, constraints and SRAM views
-export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/synth/lumbini_sync.v
+export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/synth/$(DESIGN_NAME).v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(PROJECT_DIR)/constraints/lumbini_sync_func.sdc
 export LAYOUT_SCAN_FREE = 1
@@ -31,11 +31,8 @@ export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LI
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
 
 # floorplan
-# The core holds the cells and taps at 45% of the area that the macros leave, measured right after the scan
-# swap (532,304 um2 with the frozen RTL), at 1.5:1 on the site grid. The die adds 15.18 um at the sides,
-# 8.16 um at the bottom and 13.53 um at the top, so that the outline is 1.5:1 as well.
-export DIE_AREA = 0 0 2370.38 1580.25
-export CORE_AREA = 15.18 8.16 2355.20 1566.72
+# outline, channels and clock tree of the design
+include $(FLOW_DIR)/$(DESIGN_NAME).mk
 export MACRO_EDGE_GAP = 20
 export MACRO_ROW_HALO_X = 4.6
 export MACRO_ROW_HALO_Y = 2.72
@@ -54,7 +51,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # scan
 export SCAN_CHAINS = 16
-export SCAN_NO_TAIL_PATTERN = sync
+# A chain never ends on a synchronizer's first stage. The pattern is anchored on the instance u_sync, so that
+# no prefix that a wrapper puts before the names can match it.
+export SCAN_NO_TAIL_PATTERN = (^|[.])u_sync[.]
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/fixed_cells.tcl
 # spare clusters: every free point of the core lies within this distance (um, Manhattan) of a cluster's
@@ -79,26 +78,11 @@ export CLOCK_TREE_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_LEAF_FANOUT = 24
 export CLOCK_LEAF_LOAD = 0.10
 export CLOCK_FANOUT = 12
-export CLOCK_LOAD = 0.18
-# the lightest load above the leaves that the planner tries: it takes the lightest that keeps the fewest levels
-export CLOCK_LOAD_MIN = 0.14
 export CLOCK_GATE_LOAD = 0.04
-# The root at the pin drives the top level of the tree itself, up to this load, in place of one more level of
-# drivers. With release 1.5's gates the tree needs one more level than release 1.4's at the same loads; a
-# root driving six top drivers (0.30 pF) takes about 0.1 ns more than one driving a single one, and saves a
-# 0.45 ns level (runs r53 and r55).
-export CLOCK_ROOT_LOAD = 0.30
 export CLOCK_GATE_LEVELS = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export LAYOUT_SDC = $(SDC_FILE)
-# Mean insertion delay of clk at the slow corner, and the least shortfall that a delay stage is added for.
-# The flow's estimate reads release 1.5's tree 0.11 ns short of the sign-off extraction on average (r14's
-# 0.055 ns), and the latest SRAM clock pin (the reference table's) comes 0.14 ns after the registers' mean at
-# its late arrival. Holding the SRAM pins within 0.1 ns of release 1.4's 2.942 ns keeps the mean below about
-# 2.9 ns at sign-off, so the flow aims at 2.75 ns and pads only a tree that falls short of it (r55: no stage, 2.78 ns
-# at sign-off, within the specification's 3.0 ns ± 0.25 ns).
-export CLOCK_LATENCY_TARGET = 2.75
 export CLOCK_LATENCY_STEP = 0.1
 export CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2
 export HOLD_SLACK_MARGIN = 0.15

@@ -34,6 +34,17 @@ set row_y [list \
 set table_x [{*}$snap_x ::tcl::mathfunc::round [expr {($core_x0 + $core_x1 - $table_width) / 2}]]
 set table_y [{*}$snap_y ::tcl::mathfunc::round [expr {($core_y0 + $core_y1 - $table_height) / 2}]]
 
+# A design that sizes its channels by the units in each gives the width of the west and the south channel;
+# the middle column and row then move, and the table stays in the middle of its place.
+if {[info exists ::env(WEST_CHANNEL)]} {
+  lset column_x 1 [{*}$snap_x ::tcl::mathfunc::round [expr {[lindex $column_x 0] + $bank_width + $::env(WEST_CHANNEL)}]]
+  set table_x [{*}$snap_x ::tcl::mathfunc::round [expr {[lindex $column_x 1] + ($bank_width - $table_width) / 2}]]
+}
+if {[info exists ::env(SOUTH_CHANNEL)]} {
+  lset row_y 1 [{*}$snap_y ::tcl::mathfunc::round [expr {[lindex $row_y 0] + $bank_height + $::env(SOUTH_CHANNEL)}]]
+  set table_y [{*}$snap_y ::tcl::mathfunc::round [expr {[lindex $row_y 1] + ($bank_height - $table_height) / 2}]]
+}
+
 # channels as {low high} in um: vertical ones west and east, horizontal ones south and north
 set vertical_channels [list \
   [list [expr {[lindex $column_x 0] + $bank_width}] [lindex $column_x 1]] \

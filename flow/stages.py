@@ -6,7 +6,7 @@ the first stage whose stamp differs and of every stage after it, and touches the
 order, so that the flow's own date rules keep them. 'record' writes the stamps of the stages that have
 results.
 
-usage: python3 stages.py check|record RESULTS PROJECT BUILD
+usage: python3 stages.py check|record RESULTS PROJECT BUILD DESIGN
 """
 
 import glob
@@ -14,13 +14,14 @@ import hashlib
 import os
 import sys
 
-# stage, its results in the order the flow makes them, and its own inputs ({build}: the build folder)
+# stage, its results in the order the flow makes them, and its own inputs ({build}: the build folder,
+# {design}: the design's name)
 STAGES = [
     ("synth", ["1_2_yosys.v", "1_2_yosys.sdc", "1_synth.odb", "1_synth.sdc"],
      ["{results}/1_2_yosys.v", "{results}/1_2_yosys.sdc", "{build}/views/*.lef", "{build}/views/*.lib",
       "$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef", "tools/tools.mk"]),
     ("floorplan", ["2_1_floorplan.odb", "2_1_floorplan.sdc"],
-     ["flow/config.mk", "flow/set_rc.tcl", "flow/grid.tcl", "flow/pins.tcl", "flow/scan_swap.tcl", "flow/address_inverters.tcl",
+     ["flow/config.mk", "flow/{design}.mk", "flow/set_rc.tcl", "flow/grid.tcl", "flow/pins.tcl", "flow/scan_swap.tcl", "flow/address_inverters.tcl",
       "flow/address_inverters_keep.tcl", "constraints/*.sdc", "constraints/*.tcl"]),
     ("macros", ["2_2_floorplan_macro.odb", "2_2_floorplan_macro.tcl"], ["flow/macros.tcl"]),
     ("taps", ["2_3_floorplan_tapcell.odb"], ["flow/tapcell.tcl"]),
@@ -44,8 +45,8 @@ STAGES = [
 KEPT = {"1_2_yosys.v", "1_2_yosys.sdc"}
 
 
-def expand(pattern, project, build, results):
-    path = pattern.format(build=build, results=results).replace("$FLOW_HOME", os.environ.get("FLOW_HOME", ""))
+def expand(pattern, project, build, results, design):
+    path = pattern.format(build=build, results=results, design=design).replace("$FLOW_HOME", os.environ.get("FLOW_HOME", ""))
     path = path if os.path.isabs(path) else os.path.join(project, path)
     found = sorted(glob.glob(path))
     if not found:
@@ -53,12 +54,12 @@ def expand(pattern, project, build, results):
     return found
 
 
-def stamps(results, project, build):
+def stamps(results, project, build, design):
     previous = ""
     for stage, _, inputs in STAGES:
         digest = hashlib.sha256(previous.encode())
         for pattern in inputs:
-            for path in expand(pattern, project, build, results):
+            for path in expand(pattern, project, build, results, design):
                 digest.update(os.path.relpath(path, project).encode())
                 with open(path, "rb") as handle:
                     digest.update(handle.read())
@@ -67,14 +68,14 @@ def stamps(results, project, build):
 
 
 def main():
-    if len(sys.argv) != 5 or sys.argv[1] not in ("check", "record"):
+    if len(sys.argv) != 6 or sys.argv[1] not in ("check", "record"):
         sys.exit(__doc__)
-    action, results, project, build = sys.argv[1:]
+    action, results, project, build, design = sys.argv[1:]
     folder = os.path.join(results, "stamps")
     os.makedirs(folder, exist_ok=True)
     results_of = {stage: files for stage, files, _ in STAGES}
     stale = False
-    for stage, stamp in stamps(results, project, build):
+    for stage, stamp in stamps(results, project, build, design):
         paths = [os.path.join(results, name) for name in results_of[stage]]
         stamp_file = os.path.join(folder, stage)
         if action == "record":

@@ -26,12 +26,13 @@ PIN_EDGES = [
 ]
 
 
-def read_config(path):
+def read_config(paths):
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -393,7 +394,7 @@ def check_scan(report, design, directions):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", action="append", required=True, help="the flow's settings, then the design's")
     parser.add_argument("--floorplan", required=True, help="DEF right after the scan swap, taps and grid")
     parser.add_argument("--placed", required=True, help="DEF after placement, chains stitched")
     parser.add_argument("--lef", action="append", required=True)

@@ -6,7 +6,11 @@ flip-flops, other logic, and the sign-off's fixed power of each macro. Each cloc
 the tree cells under it and the registers and macros that it clocks) is summed as well, so that a gate's
 saving can be read against its estimate. With --before, a second layout is set beside the first.
 
-usage: power_parts.py INSTANCES.tsv NETLIST.v --limits LIMITS.toml [--before INSTANCES.tsv NETLIST.v] [--gates]
+Instance names are those of the design's top, after the prefix that a wrapper puts before them (--prefix,
+--before-prefix). The eight ring banks and the reference table must be found under it.
+
+usage: power_parts.py INSTANCES.tsv NETLIST.v --limits LIMITS.toml [--prefix P] [--before INSTANCES.tsv NETLIST.v]
+                      [--before-prefix P] [--gates]
 """
 
 import argparse
@@ -24,6 +28,7 @@ TREE_NAME = re.compile(r"^(axil_)?clk_(tree|root|delay)")
 CLOCK_INPUT = {"CLK", "clk0", "clk1"}
 
 PARTS = ["ring SRAMs", "reference table", "clock tree", "clock gates", "flip-flops", "other logic"]
+MACROS = {"ring SRAMs": 8, "reference table": 1}
 
 
 def clean(name):
@@ -78,9 +83,13 @@ def gate_of(name, instances, drivers):
     return None
 
 
-def part_of(name, cell):
+def part_of(name, cell, prefix):
     if cell.startswith("sky130_sram"):
-        return "ring SRAMs" if name.startswith("u_ring.") else "reference table"
+        if name.startswith(prefix + "u_ring."):
+            return "ring SRAMs"
+        if name.startswith(prefix + "u_reftable."):
+            return "reference table"
+        sys.exit(f"{name}: an SRAM under neither {prefix}u_ring nor {prefix}u_reftable")
     if TREE_NAME.match(name):
         return "clock tree"
     if GATE.search(cell):
@@ -90,7 +99,7 @@ def part_of(name, cell):
     return "other logic"
 
 
-def summary(instances_tsv, netlist, macro_mw):
+def summary(instances_tsv, netlist, macro_mw, prefix):
     power = read_power(instances_tsv)
     instances, drivers = read_netlist(netlist)
     parts = defaultdict(lambda: [0, 0.0])
@@ -98,7 +107,7 @@ def summary(instances_tsv, netlist, macro_mw):
     fixed = [0, 0.0]
     missing = 0
     for name, (cell, mw) in power.items():
-        part = part_of(name, cell)
+        part = part_of(name, cell, prefix)
         parts[part][0] += 1
         parts[part][1] += mw
         if cell.startswith("sky130_sram"):
@@ -126,6 +135,9 @@ def summary(instances_tsv, netlist, macro_mw):
             branch["tree"] += 1
     if missing:
         sys.exit(f"{netlist}: {missing} clock, register or macro instances of the power table are not in it")
+    for part, count in MACROS.items():
+        if parts[part][0] != count:
+            sys.exit(f"{instances_tsv}: {parts[part][0]} instances of the {part} under '{prefix}', expected {count}")
     parts["fixed SRAM power"] = fixed
     return parts, gates
 
@@ -136,8 +148,10 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--limits", required=True, help="the specification's limits, for each macro's fixed power")
     parser.add_argument("--label", default="after")
+    parser.add_argument("--prefix", default="", help="the wrapper's instance prefix, such as u_core.")
     parser.add_argument("--before", nargs=2, metavar=("INSTANCES", "NETLIST"))
     parser.add_argument("--before-label", default="before")
+    parser.add_argument("--before-prefix", default="")
     parser.add_argument("--gates", action="store_true", help="also list every clock gate's branch")
     args = parser.parse_args()
 
@@ -145,8 +159,8 @@ def main():
         macro_mw = tomllib.load(handle).get("power", {}).get("macro_mw", {})
     if not macro_mw:
         sys.exit(f"{args.limits}: no [power] macro_mw")
-    parts, gates = summary(args.instances, args.netlist, macro_mw)
-    before = summary(*args.before, macro_mw) if args.before else None
+    parts, gates = summary(args.instances, args.netlist, macro_mw, args.prefix)
+    before = summary(*args.before, macro_mw, args.before_prefix) if args.before else None
     order = PARTS + ["fixed SRAM power"]
     header = f"{'part':22s} {args.label:>18s}"
     if before:

@@ -1,0 +1,8 @@
+# derivative, N = 64: the base's RTL under a wrapper, whose instance u_core prefixes every name
+DESIGN_FFT_LEN := 64
+FFT_LEN := $(DESIGN_FFT_LEN)
+SYNTH_PARAMETERS = -
+DESIGN_JSON := designs/lumbini_sync_n64.json
+BUILD ?= build/n64
+INSTANCE_PREFIX := u_core.
+BENCH_DEFINES := LUMBINI_SYNC_N64

@@ -1,0 +1,26 @@
+# base, N = 32
+
+# floorplan
+# The core holds the cells and taps at 45% of the area that the macros leave, measured right after the scan
+# swap (532,304 um2 with the frozen RTL), at 1.5:1 on the site grid. The die adds 15.18 um at the sides,
+# 8.16 um at the bottom and 13.53 um at the top, so that the outline is 1.5:1 as well.
+export DIE_AREA = 0 0 2370.38 1580.25
+export CORE_AREA = 15.18 8.16 2355.20 1566.72
+
+# clock tree: load (pF) above the leaves and at the root
+export CLOCK_LOAD = 0.18
+# the lightest load above the leaves that the planner tries: it takes the lightest that keeps the fewest levels
+export CLOCK_LOAD_MIN = 0.14
+# The root at the pin drives the top level of the tree itself, up to this load, in place of one more level of
+# drivers. With release 1.5's gates the tree needs one more level than release 1.4's at the same loads; a
+# root driving six top drivers (0.30 pF) takes about 0.1 ns more than one driving a single one, and saves a
+# 0.45 ns level (runs r53 and r55).
+export CLOCK_ROOT_LOAD = 0.30
+
+# Mean insertion delay of clk at the slow corner, and the least shortfall that a delay stage is added for.
+# The flow's estimate reads release 1.5's tree 0.11 ns short of the sign-off extraction on average (r14's
+# 0.055 ns), and the latest SRAM clock pin (the reference table's) comes 0.14 ns after the registers' mean at
+# its late arrival. Holding the SRAM pins within 0.1 ns of release 1.4's 2.942 ns keeps the mean below about
+# 2.9 ns at sign-off, so the flow aims at 2.75 ns and pads only a tree that falls short of it (r55: no stage, 2.78 ns
+# at sign-off, within the specification's 3.0 ns ± 0.25 ns).
+export CLOCK_LATENCY_TARGET = 2.75
