@@ -137,6 +137,26 @@ check-clock-tree:
 	  status=$$?; grep -E "clock slew|insertion|macro clock|clock tree:" $(BUILD)/checks/clock_tree_$${corner}_$$mode.log; \
 	  [ $$status -eq 0 ] || failed=1; done; done; [ -z "$$failed" ]
 
+# The clock tree planner on the sinks that a tree stage listed (SINKS), with the tree settings of the design
+# TREE_SETTINGS (this one's by default), so that plans under either design's settings can be set side by side
+# before a tree is built; the driver's input capacitance is the slow Liberty's, as the tree stage takes it.
+.PHONY: clock-tree-plan
+TREE_SETTINGS ?= $(TOP)
+SINKS ?= $(subst /results/,/objects/,$(RESULTS))/clock_sinks.txt
+PLAN ?= $(BUILD)/checks/clock_tree_plan_$(TREE_SETTINGS).txt
+tree_setting = $(lastword $(shell sed -n 's/^export $(1) = //p' flow/config.mk flow/$(TREE_SETTINGS).mk))
+clock-tree-plan:
+	@mkdir -p $(dir $(PLAN))
+	cell=$(call tree_setting,CLOCK_TREE_CELL); \
+	cap=$$(python3 -c "import re, sys; text = open(sys.argv[1]).read(); cell = text[text.index('cell (\"' + sys.argv[2] + '\")'):]; \
+	  pin = cell[cell.index('pin (\"A\")'):]; print(max(float(value) for value in re.findall(r'(?:rise|fall)_capacitance : ([0-9.]+)', pin[:3000])))" \
+	  $(LIBERTY_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $$cell) && \
+	python3 flow/clock_tree_plan.py $(SINKS) $(PLAN) --cell $$cell --cell-cap $$cap \
+	  --leaf-fanout $(call tree_setting,CLOCK_LEAF_FANOUT) --leaf-cap $(call tree_setting,CLOCK_LEAF_LOAD) \
+	  --fanout $(call tree_setting,CLOCK_FANOUT) --cap $(call tree_setting,CLOCK_LOAD) \
+	  --min-cap $(call tree_setting,CLOCK_LOAD_MIN) --gate-levels $(call tree_setting,CLOCK_GATE_LEVELS) \
+	  --root-cap $(call tree_setting,CLOCK_ROOT_LOAD)
+
 # Wire parasitics of a routed layout against the flow's RC file, beside the spread of its fit on the layout it
 # was fitted to (RC_REFERENCE), at both corners; and the flow's estimate of clk at ss, on the final database
 # by placement and on the global-routed one by its routes, against the sign-off extraction. READ_RC_DIR must

@@ -1,10 +1,12 @@
 # derivative, N = 64
 
 # floorplan
-# First outline, from the plan's estimate of the cells and taps after the scan swap (about 676,000 um2), at
-# 45% and 1.5:1 on the site and row grids; the outline is derived again from the derivative's own netlist.
-export DIE_AREA = 0 0 2470.66 1647.11
-export CORE_AREA = 15.18 8.16 2455.48 1634.72
+# The core holds the cells and taps at 45% of the area that the macros leave, measured right after the scan
+# swap (656,260 um2 of cells in run r63, and taps at 0.0061 of the core), at 1.5:1 on the site and row grids
+# (5,311 sites by 599 rows). The die adds 15.18 um at the sides, 8.16 um at the bottom and 11.51 um at the
+# top, so that the outline is 1.5:1 as well.
+export DIE_AREA = 0 0 2473.42 1648.95
+export CORE_AREA = 15.18 8.16 2458.24 1637.44
 # West and south channel widths (um); the east and north ones take the rest of the core. The west channel
 # holds the input stage and the forward transform, which grow most with N, and the north and south
 # channels the two inverse transforms, which grow alike.
