@@ -244,7 +244,7 @@ SIGNOFF_ARGS ?=
 signoff-one: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	for check in handoff check-floorplan check-placed check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset netlist-bench ring-gating; do \
+	for check in handoff check-floorplan check-placed check-power-sources check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset netlist-bench ring-gating; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final/$(TOP).odb || status=1; \
 	done; \
 	exit $$status
@@ -353,6 +353,20 @@ picture: $(SRAM_VIEWS)
 	    PICTURE=$$picture IMAGE=$(CURDIR)/doc/images/$$picture.png openroad -exit flow/picture.tcl \
 	    > $(BUILD)/picture_$$picture.log 2>&1 || { tail -5 $(BUILD)/picture_$$picture.log; exit 1; }; \
 	done
+
+# IR feed points of the sign-off configuration against those that flow/power_sources.tcl prints from this
+# design's floorplan; the other design's configuration must fail against the same floorplan
+.PHONY: check-power-sources
+OTHER_DESIGN = $(if $(filter lumbini_sync,$(TOP)),lumbini_sync_n64,lumbini_sync)
+check-power-sources:
+	@mkdir -p $(BUILD)/checks
+	DB=$(BUILD)/floorplan/floorplan.odb $(PNR_RUN) flow/power_sources.tcl > $(BUILD)/checks/power_sources.txt 2>&1 || \
+	  { tail -5 $(BUILD)/checks/power_sources.txt; exit 1; }
+	python3 scripts/check_power_sources.py --printed $(BUILD)/checks/power_sources.txt --config $(SIGNOFF_CONFIG)
+	python3 scripts/check_power_sources.py --printed $(BUILD)/checks/power_sources.txt \
+	  --config signoff/$(OTHER_DESIGN).toml > $(BUILD)/checks/power_sources_other.log; [ $$? -eq 1 ]
+	grep -q "^FAIL" $(BUILD)/checks/power_sources_other.log
+	@echo "feed points: signoff/$(OTHER_DESIGN).toml fails against this floorplan, as it must"
 
 # no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies
 check-placed: $(SRAM_VIEWS)
@@ -463,7 +477,7 @@ ci: model fft-bench ring-gating
 	$(MAKE) --no-print-directory ci-one DESIGN=lumbini_sync BUILD=$(BUILD)
 	$(MAKE) --no-print-directory ci-one DESIGN=lumbini_sync_n64 BUILD=$(BUILD)/n64
 
-ci-one: function synth place check-placed check-floorplan equiv early
+ci-one: function synth place check-placed check-floorplan check-power-sources equiv early
 
 # power by part and by each clock gate's branch, from the sign-off's per-instance power of the final layout,
 # beside that of the layout in POWER_BEFORE (release 1.4's by default)
