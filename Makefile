@@ -320,7 +320,8 @@ check-spares: $(SRAM_VIEWS)
 
 # table of the spares for the integration notes; RUN names the run that made the DEF
 spare-table: $(SRAM_VIEWS)
-	python3 scripts/spare_cells.py table --def $(SPARE_DEF) $(SPARE_LEFS) --run "$(RUN)" --out doc/spare_cells.rst
+	python3 scripts/spare_cells.py table --def $(SPARE_DEF) $(SPARE_LEFS) --run "$(RUN)" --out doc/spare_cells$(DOC_SUFFIX).rst \
+	  $(if $(DOC_SUFFIX),--title "$(TOP) spare cells")
 
 # clock nets above the leaf level on the trunk rule, and on met3 and met4 apart from the jogs into pins
 check-clock-trunk:
@@ -350,7 +351,7 @@ clean:
 picture: $(SRAM_VIEWS)
 	for picture in routed clock spares; do \
 	  QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow VIEWS_DIR=$(VIEWS) DEF=$(BUILD)/final/$(TOP).def \
-	    PICTURE=$$picture IMAGE=$(CURDIR)/doc/images/$$picture.png openroad -exit flow/picture.tcl \
+	    PICTURE=$$picture IMAGE=$(CURDIR)/doc/images/$${picture}$(DOC_SUFFIX).png openroad -exit flow/picture.tcl \
 	    > $(BUILD)/picture_$$picture.log 2>&1 || { tail -5 $(BUILD)/picture_$$picture.log; exit 1; }; \
 	done
 
@@ -496,7 +497,7 @@ power-parts:
 .PHONY: pin-table check-spares spare-table
 PIN_DEF ?= $(BUILD)/final/$(TOP).def
 pin-table:
-	python3 scripts/pin_table.py --def $(PIN_DEF) --run "$(RUN)" --out doc/pins.rst
+	python3 scripts/pin_table.py --def $(PIN_DEF) --run "$(RUN)" --out doc/pins$(DOC_SUFFIX).rst
 
 # every run of the testbench in the simulator in four states on the routed netlist (zero delay), where the
 # bench's check of unknown inputs and its outputs' unknown values count, which the sign-off's two-state runs

@@ -6,3 +6,4 @@ DESIGN_JSON := design.json
 BUILD ?= build
 INSTANCE_PREFIX :=
 BENCH_DEFINES :=
+DOC_SUFFIX :=

@@ -6,3 +6,5 @@ DESIGN_JSON := designs/lumbini_sync_n64.json
 BUILD ?= build/n64
 INSTANCE_PREFIX := u_core.
 BENCH_DEFINES := LUMBINI_SYNC_N64
+# its pin and spare tables and pictures stand beside the base's, named with this suffix
+DOC_SUFFIX := _n64
