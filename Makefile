@@ -325,12 +325,15 @@ check-placed: $(SRAM_VIEWS)
 	DB=$(BUILD)/place/placed.odb VIEWS_DIR=$(VIEWS) SDC=constraints/lumbini_sync_func.sdc REPORT_DIR=$(BUILD)/checks \
 	  $(call CHECK_PLACED_RUN,$(BUILD)/checks/check_placed.log)
 
-# reference model self-checks, and the committed cases equal to what the generator writes now
+# reference model self-checks, and the committed cases of both lengths (N = 64 in tests/cases/n64) equal to
+# what the generator writes now into an emptied folder
 model:
 	python3 model/test_model.py
+	@rm -rf $(BUILD)/cases
 	@mkdir -p $(BUILD)/cases
 	python3 model/make_cases.py --out $(BUILD)/cases > $(BUILD)/cases/make_cases.log
 	diff -r -x README.rst -x make_cases.log tests/cases $(BUILD)/cases
+	diff -r -x README.rst tests/cases/n64 $(BUILD)/cases/n64
 
 # transform unit bench (design review O1): both forms at N = 32, 64 and 128 against the model
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog

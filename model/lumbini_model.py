@@ -303,6 +303,15 @@ class Config:
         assert 16 < self.spacing + self.shift_max + 32 < (1 << 16)
 
 
+# register reset values at each length; THRESHOLD resets lower at N = 64, where noise stays further below a
+# preamble half a sample off an output
+RESET_THRESHOLD = {32: 0x0480, 64: 0x0300, 128: 0x0480}
+
+
+def reset_config(length):
+    return Config(threshold=RESET_THRESHOLD[length], spacing=chirp_length(length))
+
+
 @dataclass
 class Peak:
     branch: str

@@ -119,15 +119,17 @@ class Datapath(unittest.TestCase):
     def test_rounding(self):
         self.assertEqual(model.round_input(np.array([2047, -2048, 7, 8, -8, -9])).tolist(), [127, -128, 0, 1, 0, -1])
 
-    def clean_preamble(self, config):
-        size = model.chirp_length(LENGTH)
+    def clean_preamble(self, config, length=LENGTH, delay=0.0):
+        size = model.chirp_length(length)
         start = 301
+        n = np.arange(size) - delay
+        up = np.exp(-1j * np.pi * n * (n + 1) / size)
         signal = np.zeros(900, dtype=complex)
-        signal[start:start + size] = 100 * model.up_chirp(LENGTH)
-        signal[start + size:start + 2 * size] = 100 * np.conj(model.up_chirp(LENGTH))
+        signal[start:start + size] = 100 * up
+        signal[start + size:start + 2 * size] = 100 * np.conj(up)
         i12 = np.rint(16 * signal.real).astype(np.int64)
         q12 = np.rint(16 * signal.imag).astype(np.int64)
-        return start, size, model.run(i12, q12, config, LENGTH)
+        return start, size, model.run(i12, q12, config, length)
 
     def test_clean_preamble(self):
         start, size, result = self.clean_preamble(model.Config())
@@ -137,6 +139,26 @@ class Datapath(unittest.TestCase):
         self.assertEqual(estimate.cfo, 0)
         self.assertEqual((result.unpaired_up, result.unpaired_down), (0, 0))
         self.assertEqual(result.notes, [])
+
+    def test_reset_values(self):
+        self.assertEqual(model.reset_config(32), model.Config())
+        derivative = model.reset_config(64)
+        self.assertEqual((derivative.threshold, derivative.spacing), (0x0300, 33))
+
+    def test_clean_preamble_at_64(self):
+        start, size, result = self.clean_preamble(model.reset_config(64), 64)
+        self.assertEqual(len(result.estimates), 1)
+        estimate = result.estimates[0]
+        self.assertEqual(estimate.timing, (start + size - 1) * 256 + size * 128)
+        self.assertEqual(estimate.cfo, 0)
+        self.assertEqual(result.notes, [])
+
+    # a preamble half a sample off an output is found at the reset THRESHOLD at N = 64 only
+    def test_half_sample_at_reset(self):
+        _, _, base = self.clean_preamble(model.reset_config(32), 32, 0.5)
+        _, _, derivative = self.clean_preamble(model.reset_config(64), 64, 0.5)
+        self.assertEqual(len(base.estimates), 0)
+        self.assertEqual(len(derivative.estimates), 1)
 
     def test_short_window_is_eight(self):
         _, _, eight = self.clean_preamble(model.Config(window=8))
