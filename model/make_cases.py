@@ -332,8 +332,8 @@ def check_half_sample(case, result):
     reset = model.RESET_THRESHOLD[LENGTH]
     i12, q12 = case.stream.samples()
     at_reset = model.run(i12, q12, dataclasses.replace(case.config, threshold=reset), LENGTH, case.enable_count)
-    print(f"  half_sample: peaks at {min(levels)} to {max(levels)} on the THRESHOLD scale, "
-          f"{len(at_reset.estimates)} of {len(case.stream.planted)} preambles found at the reset THRESHOLD {reset:#06x}")
+    print(f"  half_sample: peaks at {min(levels)} to {max(levels)} on the THRESHOLD scale, {len(at_reset.estimates)} "
+          f"of {len(case.stream.planted)} preambles found at the reset THRESHOLD {reset:#06x}")
     if LENGTH == 64 and case.config.threshold != reset:
         problems.append(f"THRESHOLD {case.config.threshold:#06x} is not the reset value {reset:#06x}")
     return problems
