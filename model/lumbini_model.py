@@ -63,9 +63,9 @@ def twiddle_vectors(span, multiple, conjugate):
     return real, imag
 
 
-def rotate(real, imag, w_real, w_imag):
+def rotate(real, imag, w_real, w_imag, imag_bias=0):
     out_real = round_shift(real * w_real - imag * w_imag, 14)
-    out_imag = round_shift(real * w_imag + imag * w_real, 14)
+    out_imag = round_shift(real * w_imag + imag * w_real + imag_bias, 14)
     return out_real, out_imag
 
 
@@ -138,8 +138,11 @@ def fft_forward(in_real, in_imag):
 
 
 # inverse fft, decimation in time, bit-reversed order in, natural order out
+#
+# bias = (span, value) adds value to every imaginary sum of the rotations of that span before rounding. It is
+# not part of the arithmetic: the case generator uses it to check that a case sees a small rounding error.
 
-def fft_inverse(in_real, in_imag):
+def fft_inverse(in_real, in_imag, bias=(0, 0)):
     real = np.array(in_real, dtype=np.int64, ndmin=2).copy()
     imag = np.array(in_imag, dtype=np.int64, ndmin=2).copy()
     blocks, length = real.shape
@@ -167,9 +170,10 @@ def fft_inverse(in_real, in_imag):
 
         y0r = yr[:, :, 0]
         y0i = yi[:, :, 0]
-        y1r, y1i = rotate(yr[:, :, 1], yi[:, :, 1], *twiddle_vectors(span, 2, True))
-        y2r, y2i = rotate(yr[:, :, 2], yi[:, :, 2], *twiddle_vectors(span, 1, True))
-        y3r, y3i = rotate(yr[:, :, 3], yi[:, :, 3], *twiddle_vectors(span, 3, True))
+        extra = bias[1] if span == bias[0] else 0
+        y1r, y1i = rotate(yr[:, :, 1], yi[:, :, 1], *twiddle_vectors(span, 2, True), extra)
+        y2r, y2i = rotate(yr[:, :, 2], yi[:, :, 2], *twiddle_vectors(span, 1, True), extra)
+        y3r, y3i = rotate(yr[:, :, 3], yi[:, :, 3], *twiddle_vectors(span, 3, True), extra)
         for part in (y1r, y1i, y2r, y2i, y3r, y3i):
             assert_width(part, 13 + butterflies, "inverse rotation")
 
@@ -354,7 +358,7 @@ class Result:
 
 # correlator
 
-def correlate_blocks(i8, q8, words, length, first_block, last_block):
+def correlate_blocks(i8, q8, words, length, first_block, last_block, biases=None):
     half = length // 2
     starts = np.arange(first_block, last_block + 1) * half - half
     index = starts[:, None] + np.arange(length)[None, :]
@@ -363,7 +367,7 @@ def correlate_blocks(i8, q8, words, length, first_block, last_block):
     for branch, base in (("up", 0), ("down", 128)):
         r_real, r_imag = table_entries(words, base, length)
         y_real, y_imag = spectral_multiply(x_real, x_imag, r_real[None, :], r_imag[None, :])
-        c_real, c_imag = fft_inverse(y_real, y_imag)
+        c_real, c_imag = fft_inverse(y_real, y_imag, (biases or {}).get(branch, (0, 0)))
         c_real = c_real[:, :half]
         c_imag = c_imag[:, :half]
         metric = (c_real * c_real + c_imag * c_imag) >> 10
@@ -499,7 +503,7 @@ def make_estimate(up, down, count, config):
 
 # whole datapath on a sample stream
 
-def run(i12, q12, config, length=32, enable_count=0, words=None, last_block=None):
+def run(i12, q12, config, length=32, enable_count=0, words=None, last_block=None, biases=None):
     config.check()
     if words is None:
         words = table_words(length)
@@ -513,7 +517,7 @@ def run(i12, q12, config, length=32, enable_count=0, words=None, last_block=None
         last_block = len(i8) // half - 1
     assert last_block >= first_block, "stream too short"
 
-    metrics = correlate_blocks(i8, q8, words, length, first_block, last_block)
+    metrics = correlate_blocks(i8, q8, words, length, first_block, last_block, biases)
     stream_index = np.arange(first_block * half, (last_block + 1) * half)
     positions = stream_index % (1 << 16)
     energies = energies_all[stream_index]

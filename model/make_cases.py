@@ -396,12 +396,27 @@ ECHO_PREAMBLE_AMPLITUDE = 80
 ECHO_STEP = 300
 
 
+# At N = 64 the case also holds two preambles at 45 whose up-chirp or down-chirp has an echo about 1.7 times as
+# strong, half a sample past WINDOW - 1 samples later. The window's last output and the output after the window
+# then lie on either side of the echo's peak, the last candidate's right neighbour is the larger, and the
+# fraction is clamped to 128. Four preambles follow at which an error of 4 in the imaginary sum of the span-16
+# inverse rotations moves the estimate, two for each branch, which is rare (about one preamble in 2,000). Each
+# lies in noise of its own seed, so that its blocks depend on nothing else, and its seed, delay and offset were
+# found by a search with the model.
+LIMIT_AMPLITUDE = 45
+LIMIT_ECHOES = [("up", 7.5, 1.65), ("down", 7.52, 1.7)]
+ROUNDING_BIAS = (16, 4)
+ROUNDING_PREAMBLES = [("up", 1928, -0.12, -1.0), ("up", 3239, 0.03, -0.8), ("down", 7081, 0.03, -0.21),
+                      ("down", 6927, -0.16, 0.03)]
+
+
 def strong_echo():
     preambles = [("up", 9, 0.0, 0.0), ("up", 10, 0.1, -0.1), ("up", 9, 0.15, 0.1), ("up", 11, 0.0, 0.0),
                  ("up", 9, -0.1, 0.1), ("up", 10, 0.15, 0.1), ("up", 12, 0.0, 0.0), ("down", 9, 0.0, 0.0),
                  ("down", 10, 0.1, -0.1), ("down", 11, -0.1, 0.1)]
+    extra = len(LIMIT_ECHOES) + len(ROUNDING_PREAMBLES) if LENGTH == 64 else 0
     lag = DEFAULTS["window"]
-    stream = Stream(200 + ECHO_STEP * len(preambles) + 300, 141)
+    stream = Stream(200 + ECHO_STEP * (len(preambles) + extra) + 300, 141)
     stream.noise(0, stream.length, QUIET_SIGMA[LENGTH])
     for number, (branch, output, delay, offset) in enumerate(preambles):
         start = 200 + ECHO_STEP * number
@@ -415,6 +430,27 @@ def strong_echo():
             carrier = np.exp(2j * np.pi * offset * (n + CHIRP) / CHIRP)
             echo = start + CHIRP + lag
             stream.signal[echo:echo + CHIRP] += ECHO_AMPLITUDE * chirp(n - delay, -1) * carrier
+    if LENGTH == 64:
+        start = 200 + ECHO_STEP * len(preambles)
+        for branch, shift, ratio in LIMIT_ECHOES:
+            stream.preamble(start, 0.0, 0.0, amplitude=LIMIT_AMPLITUDE)
+            k = np.arange(CHIRP + 8)
+            inside = (k >= shift) & (k < CHIRP + shift)
+            sign = 1 if branch == "up" else -1
+            echo = start if branch == "up" else start + CHIRP
+            values = ratio * LIMIT_AMPLITUDE * chirp(k - shift, sign)
+            stream.signal[echo:echo + len(k)] += np.where(inside, values, 0)
+
+            # the echo's peak stands for the chirp's, so the checks expect the peaks shift samples apart from S
+            stream.planted[-1] = dataclasses.replace(stream.planted[-1], delay=shift / 2, offset=sign * shift / 2)
+            start += ECHO_STEP
+        for branch, seed, delay, offset in ROUNDING_PREAMBLES:
+            rng = np.random.default_rng(seed)
+            count = 2 * CHIRP + 128
+            noise = rng.standard_normal(count) + 1j * rng.standard_normal(count)
+            stream.signal[start - 64:start - 64 + count] = QUIET_SIGMA[LENGTH] * noise
+            stream.preamble(start, delay, offset)
+            start += ECHO_STEP
     return Case("strong_echo", stream, config(threshold=0x0280, frame_length=0x7F), unpaired=(0, 0),
                 extra_check=check_strong_echo, quiet_background=True)
 
@@ -463,6 +499,37 @@ def check_strong_echo(case, result):
           f"after a wrap-around output")
     if moved["up"] < 5 or moved["down"] < 2:
         problems.append(f"n0 taken after a wrap-around output moves only {moved['up']} and {moved['down']} estimates")
+    if LENGTH == 64:
+        problems.extend(check_limits(case, result))
+    return problems
+
+
+# estimates that a fraction of 0 in place of the clamped 128, and the rounding error, would move in each branch
+def check_limits(case, result):
+    problems = []
+    clamped = {"up": 0, "down": 0}
+    for estimate in result.estimates:
+        for branch, peak in (("up", estimate.up), ("down", estimate.down)):
+            if abs(peak.fraction) != 128:
+                continue
+            wrong = dataclasses.replace(peak, fixed=(peak.position * 256) % (1 << 24))
+            up, down = (wrong, estimate.down) if branch == "up" else (estimate.up, wrong)
+            changed = model.make_estimate(up, down, estimate.tag, case.config)
+            if (changed.timing, changed.cfo) != (estimate.timing, estimate.cfo):
+                clamped[branch] += 1
+    i12, q12 = case.stream.samples()
+    rounded = {}
+    for branch in ("up", "down"):
+        biased = model.run(i12, q12, case.config, LENGTH, case.enable_count, biases={branch: ROUNDING_BIAS})
+        rounded[branch] = sum(1 for right, wrong in zip(result.estimates, biased.estimates)
+                              if (right.timing, right.cfo, right.metric) != (wrong.timing, wrong.cfo, wrong.metric))
+        rounded[branch] += abs(len(result.estimates) - len(biased.estimates))
+    print(f"  strong_echo: estimates moved by a fraction of 0 for 128, up {clamped['up']}, down {clamped['down']}; "
+          f"by an error of {ROUNDING_BIAS[1]} in the span-{ROUNDING_BIAS[0]} rotations, up {rounded['up']}, "
+          f"down {rounded['down']}")
+    for branch in ("up", "down"):
+        if clamped[branch] < 1 or rounded[branch] < 2:
+            problems.append(f"the {branch}-chirp limits move {clamped[branch]} and {rounded[branch]} estimates")
     return problems
 
 
