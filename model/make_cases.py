@@ -164,13 +164,18 @@ def silence_after():
     return Case("silence_after", stream, config(frame_length=0xFF), unpaired=(0, 0))
 
 
+# at N = 64 the case runs at WINDOW 3, which the searches take as 8
+STRONG_AFTER_WINDOW = {32: 8, 64: 3}
+
+
 def strong_after():
     stream = Stream(2200, 103)
     stream.noise(0, stream.length, 10)
     for start, stop, delay, offset in ((200, 760, 0.6, 1.4), (760, 1300, 0.5, -0.5), (1300, 1800, 0.0, 0.0)):
         stream.preamble(start, delay, offset)
         stream.data(start + 2 * CHIRP, stop, 1.68 * AMPLITUDE)
-    return Case("strong_after", stream, config(frame_length=0xFF), unpaired=(0, 0))
+    return Case("strong_after", stream, config(window=STRONG_AFTER_WINDOW[LENGTH], frame_length=0xFF),
+                unpaired=(0, 0))
 
 
 def noise_cross():
