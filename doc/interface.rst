@@ -2,7 +2,9 @@ lumbini_sync interface
 ======================
 
 This document gives every port and register of lumbini_sync and what is seen at them. The behaviour behind
-them (arithmetic, pairing, frames, resets) is in the specification.
+them (arithmetic, pairing, frames, resets) is in the specification. The derivative at N = 64,
+lumbini_sync_n64, has the same ports, pins, registers and rules, and the few values that follow from N are
+given under Register map.
 
 Ports
 -----
@@ -101,7 +103,7 @@ address name             access reset        fields
 0x000   CTRL             RW     0            [0] ENABLE: run the correlator
 0x004   STATUS           mixed  0x1          [0] IDLE (RO), [1] CUT, [2] DROP, [3] DETECT (write 1 to clear)
 0x008   IRQ_ENABLE       RW     0            [3:1] enables STATUS[3:1] onto ``irq``
-0x00C   THRESHOLD        RW     0x0480       [15:0] threshold, 16 fractional bits
+0x00C   THRESHOLD        RW     see below    [15:0] threshold, 16 fractional bits
 0x010   MIN_ENERGY       RW     0x00400      [20:0] smallest window energy that may cross
 0x014   WINDOW           RW     8            [3:0] W, peak search window in outputs (below 8 behaves as 8)
 0x018   SPACING          RW     N/2 + 1      [15:0] S, nominal distance from up-chirp to down-chirp peak
@@ -129,6 +131,21 @@ Reference table
   Entries 0 to 127 hold the up-chirp spectrum and 128 to 255 the down-chirp spectrum, each at entry i the bin
   bitrev(i) of the N-point spectrum, for i = 0 to N - 1. A table read or write is answered SLVERR, without
   touching the macro, while STATUS.IDLE is 0. A table write writes the whole word whatever ``s_axil_wstrb``.
+
+The two designs differ for the host only in the values that follow from N:
+
+=============================== ============================ ============================
+item                            ``lumbini_sync`` (N = 32)    ``lumbini_sync_n64`` (N = 64)
+=============================== ============================ ============================
+INFO                            32                           64
+THRESHOLD reset                 0x0480                       0x0300
+SPACING reset                   17                           33
+up-chirp entries read           0 to 31                      0 to 63
+down-chirp entries read         128 to 159                   128 to 191
+=============================== ============================ ============================
+
+The entries that the correlator does not read can be written and read back like the others. A host that
+serves both cells loads each with the spectra of its own length and may read INFO to tell them apart.
 
 Where requests meet
 -------------------

@@ -8,7 +8,8 @@ long-life grade. Ports and registers are specified in lumbini_sync interface, an
 review with their tests are in lumbini_sync design review.
 
 The transform length is the parameter ``FFT_LEN`` (N), which is 32, 64 or 128. The first synthesis fixed it
-at 32 (see Size). Figures below are given for N = 32 where a single value is stated.
+at 32 (see Size), and the derivative ``lumbini_sync_n64`` takes 64 (Derivative at N = 64). Figures below are
+given for N = 32 where a single value is stated.
 
 Data flow
 ---------
@@ -1009,9 +1010,12 @@ The latency is therefore
 - 2·DEPTH + 29 + W + N/2 - m, where m + W ≥ N/2 (the window ends in the next block).
 
 The worst case is m = N/2 - W, which gives 2·DEPTH + 29 + 2·W = 125 cycles at N = 32 and W = 8. A carrier
-offset that moves the down-chirp peak k samples after the last preamble sample adds k cycles, at most
-SHIFT_MAX (8 at reset), so the bound is 133 cycles against the limit of 520. Where the first crossing lies
-before the largest metric, the window closes earlier and the latency is shorter.
+offset moves the down-chirp peak k samples after the last preamble sample, at most SHIFT_MAX (8 at reset).
+Its sample arrives 2·k cycles later, and its output can still stand at the worst block position, so the
+bound is 2·DEPTH + 29 + 2·W + 2·SHIFT_MAX = 141 cycles at the reset values, and 393 cycles at the largest
+register values (W = 15, SHIFT_MAX = 127), against the limit of 520. (Releases up to 1.5 gave 133 cycles,
+counting the shift in cycles rather than samples.) Where the first crossing lies before the largest metric,
+the window closes earlier and the latency is shorter.
 
 Size
 ----
@@ -1035,6 +1039,164 @@ between two. Noise alone reaches 1,070 to 1,110 once in 10,000 outputs. At the r
 (1,152), noise crosses about once in 26,000 outputs per branch, and a preamble whose peak lies more than
 about 0.35 sample from an output is not detected. At N = 64 both were met with a clear gap (preambles above
 825, noise below 550 once in 10,000).
+
+Derivative at N = 64
+--------------------
+
+``lumbini_sync_n64`` is the same design at ``FFT_LEN`` = 64, for modems on long or noisy hops that need the
+detection gain of the longer transform. A wrapper instantiates ``lumbini_sync`` with ``FFT_LEN`` = 64 as
+``u_core`` and has the base's ports, so the pin order and sides, register map, clocks, modes, resets, scan
+ports, grade, port budgets and interface rules are the base's, and a chip can take either cell. Every
+section above holds for the derivative with N = 64, except where this section states otherwise. It is one
+flat block with its own outline, signed off on its own (``signoff/lumbini_sync_n64.toml``). RTL that only
+N = 64 needs stands behind the parameter, so the base elaborates to the netlist of release 1.5.
+
+What changes with N
+~~~~~~~~~~~~~~~~~~~
+
+========================================= ============================ ============================
+item                                      ``lumbini_sync`` (N = 32)    ``lumbini_sync_n64`` (N = 64)
+========================================= ============================ ============================
+reference length (N/2 + 1 samples)        17                           33
+reference table entries read              0 to 31, 128 to 159          0 to 63, 128 to 191
+FFT stages                                two radix-2², one radix-2    three radix-2²
+forward FFT, last stage                   radix-2 at 13 bits           radix-2² at 13 and 14 bits
+forward FFT output                        14 bits rounded by 2 to 12   15 bits rounded by 3 to 12
+inverse FFT, last stage's rotator         16 bits                      17 bits
+inverse FFT before saturation to 14 bits  18 bits                      19 bits
+block buffer                              32 samples                   64 samples
+window energy                             17 samples, 21 bits          33 samples, 21 bits
+DEPTH of each FFT                         40 points                    73 points
+THRESHOLD reset value                     0x0480                       0x0300
+SPACING reset value                       17                           33
+INFO                                      32                           64
+========================================= ============================ ============================
+
+The first butterflies of each transform keep their widths, and the running-maximum compare stays 18 bits.
+The forward transform's bins reach at most 1,449 at both lengths. A matched full-scale preamble gives at
+most about 4,300 in a component of the inverse output at N = 64 in the model, inside its 14 bits. Throughput stays one
+sample per two cycles with no stalls. With DEPTH = 73 the latency of the Latency section is 191 cycles at
+W = 8 with no carrier offset, 207 cycles with SHIFT_MAX = 8, and 459 cycles at the largest register values,
+against the limit of 520. The testbench measures 191 cycles at the worst block position.
+
+Detection
+~~~~~~~~~
+
+``model/detection.py`` gives these levels on the THRESHOLD scale (metric·65,536/E) from the model, with
+noise at σ = 12 and preambles at amplitude 100 on the 12-bit scale, as in the workload:
+
+============================================ ======================= =======================
+figure                                       N = 32                  N = 64
+============================================ ======================= =======================
+noise, once in 10,000 outputs                1,073                   541
+noise, largest of 16,000,000 outputs         1,750                   933
+noise crossings a branch at reset THRESHOLD  1 in 24,500 to 27,100   1 in 1.3 to 1.6 million
+preamble on an output, smallest of 1,000     2,282                   2,077
+preamble half a sample off, smallest         902                     815
+preamble half a sample off, median           1,016                   879
+============================================ ======================= =======================
+
+At N = 32 the reset THRESHOLD of 0x0480 (1,152) lies above 999 of 1,000 preambles half a sample off an
+output. At N = 64 the reset THRESHOLD of 0x0300 (768) lies below every such preamble and above the noise of
+all but about one output in a million.
+
+Size
+~~~~
+
+Synthesis of the derivative (run r64) counts 48,316 cells and 14,146 registers, 7,779 cells and 4,516
+registers more than the base (run r57), almost all in the transforms' delay lines, the block buffer and the
+energy alignment buffer. Cells that synthesis names by a register are counted with that register's unit,
+and the other cells with the unit of the registers that they feed:
+
+=================== ============= ============= ============= =============
+unit                cells, N = 32 cells, N = 64 registers, 32 registers, 64
+=================== ============= ============= ============= =============
+``u_fft_up``        8,079         10,199        1,757         3,040
+``u_fft_down``      7,980         10,253        1,757         3,040
+``u_fft_forward``   6,109         7,252         1,261         2,001
+``u_input``         3,284         5,381         1,621         2,829
+``u_peak_up``       2,758         2,778         528           529
+``u_peak_down``     2,611         2,677         501           502
+``u_specmul_up``    2,444         2,442         268           268
+``u_specmul_down``  2,582         2,561         268           268
+``u_replay``        1,148         1,171         350           350
+``u_estimate``      1,158         1,196         425           425
+``u_regs``          1,202         1,208         277           277
+``u_ring``          837           853           430           430
+``u_axil``          225           226           114           114
+other               120           119           73            73
+total               40,537        48,316        9,630         14,146
+=================== ============= ============= ============= =============
+
+Outline
+~~~~~~~
+
+Right after the scan swap the derivative's cells take 656,260 µm² and its taps 0.0061 µm² for each µm² of
+core (run r63, on a first outline from the plan's estimate). At 45% of the core less the macros' 2,467,020
+µm² this needs a core of 3,979,400 µm². At 1.5:1 on the site and row grids that is 5,311 sites by 599 rows,
+and the die adds 15.18 µm at the sides, 8.16 µm at the bottom and 11.51 µm at the top so that it is 1.5:1 as
+well. This outline is frozen:
+
+=============================== ====================================================
+outline                         value
+=============================== ====================================================
+die                             2,473.42 × 1,648.95 µm (4,078,546 µm², 1.5:1)
+core                            (15.18, 8.16) to (2,458.24, 1,637.44) µm
+utilization after the scan swap 45.0% (680,881 µm² with the taps of this core, run r64)
+bank columns (x)                35.42, 978.42, 1,754.90 µm
+bank rows (y)                   29.92, 614.72, 1,199.52 µm
+reference table                 (1,080.08, 625.60) µm
+=============================== ====================================================
+
+The grid of macros, their orientations and edge assignments, the edge strips and the pins' order and sides
+are the base's. Each channel is sized by the units that sit in it. A channel's placeable area is its strip
+between the macros, with half of each crossing that it shares. The units' cells are counted right after the
+scan swap, as for utilization (runs r57 and r64). The ring's read registers, the reference table's registers
+and the taps spread over every channel and are not counted here:
+
+============ ========================================= ========== ========== ========== ==========
+channel      units                                     width,     use,       width,     use,
+                                                       N = 32     N = 32     N = 64     N = 64
+============ ========================================= ========== ========== ========== ==========
+west         input stage, forward FFT                  125.1 µm   73%        259.9 µm   51%
+north        up-chirp multiplier, inverse FFT, search  132.9 µm   53%        168.3 µm   51%
+south        down-chirp multiplier, inverse FFT,       132.9 µm   52%        168.3 µm   51%
+             search
+east         estimator, replay, register file,         125.1 µm   30%        93.4 µm    39%
+             front end
+============ ========================================= ========== ========== ========== ==========
+
+The west channel holds 192,325 µm² of cells at N = 64 (130,691 at N = 32), the north and south ones
+195,483 and 195,277 µm² (155,540 and 154,217), and the east one 53,341 µm² (53,076). The west and south
+widths are set (``WEST_CHANNEL``, ``SOUTH_CHANNEL``), and the east and north ones take the rest of the core.
+Every channel is wider than the 60 µm that the SRAMs need between them. The power grid keeps its pitch. It
+has 62 VDD and 60 VSS straps on met5, and the sign-off configuration of the derivative feeds both ends of
+each, as ``flow/power_sources.tcl`` reads them from its floorplan.
+
+Clock tree
+~~~~~~~~~~
+
+The tree's rules and aims are the base's (Clock tree), with loads of the derivative's own above the leaves
+and at the root. The derivative has 14,050 ``clk`` sinks against the base's 9,534. The base reaches six levels
+only at both of its limits (0.18 pF a driver above the leaves and 0.30 pF at the root), and on the
+derivative's first placed sinks (run r63) its settings give seven levels at 0.14 pF, where the base's
+seven-level trees put the latest register at 3.38 to 3.52 ns. Above the leaves the derivative takes the
+lightest load from 0.18 to 0.22 pF that keeps the fewest levels, and the root drives up to 0.33 pF, which
+keeps six levels at 0.18 pF on the same sinks. The base's settings stay as they were: on run r57's sinks they
+give r57's plan byte for byte (``make clock-tree-plan``). Run r64 builds the tree as follows:
+
+================================ ============== ===================================================
+level                            count          reason
+================================ ============== ===================================================
+leaf                             773            14,050 ``clk`` sinks, at most 24 and 0.10 pF each
+two cluster levels               121, 31        12 loads and 0.18 pF each, 67 gates among them
+two trunk levels                 8, 5           toward the centre, as far as 0.18 pF reaches
+root                             1              from the pin to the five top drivers, up to 0.33 pF
+================================ ============== ===================================================
+
+The flow aims the mean at 2.75 ns by its estimate, as for the base, and pads only a tree that falls short.
+Run r64's tree needs no stage and reads 2.791 ns at the sign-off (registers 2.145 to 3.170 ns, SRAM clock
+pins up to 2.774 ns, clock slew 0.494 ns at ss), within 3.0 ± 0.25 ns, the 3.35 ns aim and the 0.5 ns limit.
 
 Verification
 ------------
@@ -1075,6 +1237,9 @@ run                          cases and purpose
 
 ``make ready-reset`` also runs ``ready_reset`` in the simulator on the RTL and on a routed netlist, and ``make
 netlist-bench`` runs every run in four states on the routed netlist, where unknown values count.
+The derivative runs the same twelve runs on cases of its own, which the model writes at N = 64 into
+``tests/cases/n64``, with the testbench's ``LUMBINI_SYNC_N64`` define. Its ``half_sample`` case is found at
+the reset THRESHOLD, and its ``workload`` case ends a preamble at the worst block position.
 
 A unit bench holds each form of ``ls_fft`` to the model at N = 32, 64 and 128. The project's own checks
 shift a pattern through every scan chain of the placed netlist, run a four-state start-up of the RTL, and
