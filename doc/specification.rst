@@ -1182,21 +1182,24 @@ only at both of its limits (0.18 pF a driver above the leaves and 0.30 pF at the
 derivative's first placed sinks (run r63) its settings give seven levels at 0.14 pF, where the base's
 seven-level trees put the latest register at 3.38 to 3.52 ns. Above the leaves the derivative takes the
 lightest load from 0.18 to 0.22 pF that keeps the fewest levels, and the root drives up to 0.33 pF, which
-keeps six levels at 0.18 pF on the same sinks. The base's settings stay as they were: on run r57's sinks they
+keeps six levels at 0.18 pF on the same sinks and at 0.20 pF on those of run r64. The base's settings stay as they were: on run r57's sinks they
 give r57's plan byte for byte (``make clock-tree-plan``). Run r64 builds the tree as follows:
 
 ================================ ============== ===================================================
 level                            count          reason
 ================================ ============== ===================================================
 leaf                             773            14,050 ``clk`` sinks, at most 24 and 0.10 pF each
-two cluster levels               121, 31        12 loads and 0.18 pF each, 67 gates among them
+two cluster levels               121, 31        12 loads and 0.20 pF each, 67 gates among them
 two trunk levels                 8, 5           toward the centre, as far as 0.18 pF reaches
 root                             1              from the pin to the five top drivers, up to 0.33 pF
 ================================ ============== ===================================================
 
-The flow aims the mean at 2.75 ns by its estimate, as for the base, and pads only a tree that falls short.
-Run r64's tree needs no stage and reads 2.791 ns at the sign-off (registers 2.145 to 3.170 ns, SRAM clock
-pins up to 2.774 ns, clock slew 0.494 ns at ss), within 3.0 ± 0.25 ns, the 3.35 ns aim and the 0.5 ns limit.
+The flow's estimate reads the derivative's tree 0.076 ns below the sign-off extraction (run r64: 2.715 ns
+against 2.791 ns), where it reads the base's 0.112 ns below (run r57). The latest register comes 0.38 ns after
+the mean, so a mean above about 2.97 ns would take it past the 3.35 ns aim. The flow keeps the base's aim of
+2.75 ns by its estimate and pads only a tree that falls short of it by a whole stage. Run r64's tree needs no
+stage and reads 2.791 ns at the sign-off (registers 2.145 to 3.170 ns, SRAM clock pins up to 2.774 ns, clock
+slew 0.494 ns at ss), within 3.0 ± 0.25 ns, the 3.35 ns aim and the 0.5 ns limit.
 
 Verification
 ------------
