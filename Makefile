@@ -186,6 +186,20 @@ read-rc:
 	    --rst $(READ_RC_DIR)/layers_$$corner.rst > $(READ_RC_DIR)/read_rc_$$corner.txt || exit 1; \
 	  cat $(READ_RC_DIR)/read_rc_$$corner.txt; done
 
+# worst setup slack of the SRAM reads (half a cycle after the falling edge) at ss, and worst hold slack into the
+# SRAM inputs at ss and ff, on the sign-off command's extraction of the final layout
+.PHONY: report-sram-paths
+report-sram-paths: $(SRAM_VIEWS)
+	@mkdir -p $(BUILD)/checks
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  env DB=$(BUILD)/final/$(TOP).odb LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__$$corner.lib VIEWS_DIR=$(VIEWS) \
+	    SDC=constraints/lumbini_sync_func.sdc SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    $(PNR_RUN) flow/report_sram_paths.tcl > $(BUILD)/checks/sram_paths_$$corner.log 2>&1 || \
+	    { tail -5 $(BUILD)/checks/sram_paths_$$corner.log; exit 1; }; \
+	  grep "^SRAM" $(BUILD)/checks/sram_paths_$$corner.log | sed "s/^/$$corner: /"; \
+	  [ $$(grep -c "^SRAM" $(BUILD)/checks/sram_paths_$$corner.log) -eq 2 ] || exit 1; \
+	done
+
 # The long-life grade script in sessions that lack the SRAM Liberty, or set APPLY_CLOCK_TRUNK_RULE to 0, 1
 # or another value, on the final layout with its built tree: the first and the last must stop with the
 # script's error, 0 must leave the trunk rule out, and 1 must put it on as many nets as the trunk check
