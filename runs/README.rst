@@ -3,7 +3,9 @@ Runs
 
 Runs r06 to r42 use the RTL frozen at commit 7464120, and r41 and r42 add the ECO of release 1.3 on r38's
 layout. Runs r43 to r48 use release 1.4's RTL (commit f0924f6), whose layout is made anew, and runs from r49 on
-release 1.5's (runs records "r49 to r58: release 1.5" and "r59 to r62: checks after release 1.5"). Each row
+release 1.5's (runs records "r49 to r58: release 1.5" and "r59 to r62: checks after release 1.5"). Runs r63 to
+r68 add the derivative ``lumbini_sync_n64`` at N = 64 (runs record "r63 to r68: release 1.6"), and name the
+design they ran on. Each row
 is one run of the flow or of a trial. A run whose inputs were not yet committed names the commit that first
 held the same RTL and constraints, or says that none did. Slack is at ss_100C_1v60 with the
 long-life grade in force, from the placed database with estimated wires and ideal clocks, unless the stage
@@ -701,3 +703,53 @@ says otherwise. Records of the runs that decided something are beside this table
      - 0
      - as r57 (the same final DEF)
      - SIGNOFF PASS, 29 checks with record; views with the corner order, the SRAM pin check with tie outputs opened (0.0393 ns) and every own check pass; make signoff exits 0; 25 minutes at 8 threads
+   * - r63
+     - b8562ae (derivative, first outline)
+     - synthesis, placement and clock tree of lumbini_sync_n64
+     - +0.40 (placement)
+     - 0
+     - -
+     - -
+     - -
+     - 48,325 cells of synthesis; 680,489 µm² of cells and taps after the scan swap (45.3%)
+     - outline derived and frozen (2b62b29); the tree planner on its sinks: seven levels under the base's settings, six under the derivative's
+   * - r64
+     - 2b62b29 (derivative, frozen outline)
+     - make signoff-one for lumbini_sync_n64 from synthesis, whole, with record
+     - +0.363 (ss, extracted)
+     - 0
+     - +0.048 (ff)
+     - 0
+     - 0
+     - 805,170 µm²
+     - SIGNOFF PASS lumbini_sync_n64, 29 checks (record written); views and every own check pass; 144.6 mW (estimate)
+   * - r65
+     - f7a76bf (base)
+     - make final for lumbini_sync from synthesis
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - as r57 (the same final DEF, SHA-256 69f39478…)
+     - the base's netlist and final DEF are release 1.5's with the flow for two designs; 4 min 48 s at 8 threads
+   * - r66
+     - 7c1b03a, clean clone (base alone)
+     - bash .ci/run, empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - the base's CI time before the derivative: 6 min 24 s; mutants 202 s; twelve bench runs 10.9 s
+   * - r67
+     - 250e9e2, clean clone (both designs)
+     - bash .ci/run, empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - CI of both designs: 1 passed, 12 min 40 s beside r64's sign-off; mutants 176 s and 244 s

@@ -15,3 +15,19 @@ lumbini_sync,setup_slack_ns,0.484548
 lumbini_sync,synth_cells,40537
 lumbini_sync,timed_endpoints,41713
 lumbini_sync,wire_length_um,2.6414e+06
+lumbini_sync_n64,bench_cycles_per_sample,2
+lumbini_sync_n64,bench_input_stalls,0
+lumbini_sync_n64,bench_latency_cycles,191
+lumbini_sync_n64,cell_area_um2,805170
+lumbini_sync_n64,core_area_um2,3.98043e+06
+lumbini_sync_n64,die_area_um2,4.07855e+06
+lumbini_sync_n64,excepted_endpoints,8
+lumbini_sync_n64,exceptions,7
+lumbini_sync_n64,hold_slack_ns,0.048492
+lumbini_sync_n64,max_delays_ns,5
+lumbini_sync_n64,period_ns,13.333
+lumbini_sync_n64,power_mw,144.594
+lumbini_sync_n64,setup_slack_ns,0.363338
+lumbini_sync_n64,synth_cells,48316
+lumbini_sync_n64,timed_endpoints,59864
+lumbini_sync_n64,wire_length_um,3.06461e+06
