@@ -212,6 +212,102 @@ simulation of ``ls_ring`` and ``ls_replay``, reported the cases below. The sever
        change no output (Testbenches, Limits).
      - bench runs ``detect`` with ``long_window`` and with ``strong_echo``
 
+Release 1.6
+-----------
+
+Release 1.6 adds the derivative ``lumbini_sync_n64`` at N = 64 on an outline of its own, and keeps the base
+as released. The plan's derivative section was reviewed by one reviewer with no part in it, from the
+requirements, the plan, the earlier findings and the released project (specification, RTL, flow settings
+and scripts, Makefile, sign-off files, runs r49 to r62), with short calculations and no tool run. Outline,
+channel sizes, latency, datapath widths, the reference table, power and IR were recomputed and held, but for
+the findings below. Run r64 is the derivative's layout and whole sign-off, r63 its first placement, and r65
+the base rebuilt at the new commit (runs record "r63 to r68: release 1.6").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 28 26
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - D1 (serious)
+     - The base reaches six levels of ``clk`` tree only at both of its limits (0.18 pF a driver above the
+       leaves, 0.30 pF at the root; 0.35 pF broke the 0.5 ns slew in r56). Scaled to about 14,100 sinks on the
+       larger core, the planner adds a seventh level, and the base's seven-level trees put the latest
+       register at 3.38 to 3.52 ns.
+     - The derivative takes loads of its own: the lightest from 0.18 to 0.22 pF above the leaves that keeps
+       the fewest levels, and up to 0.33 pF at the root (``flow/lumbini_sync_n64.mk``). The base's settings
+       stay.
+     - ``make clock-tree-plan``: on r57's sinks the base's settings write r57's plan byte for byte; on the
+       derivative's first placed sinks (r63) the base's settings give seven levels at 0.14 pF (1,059 buffers)
+       and the derivative's six at 0.18 pF (997). The clock tree check on r64 at every corner and mode: mean
+       2.791 ns at ss, registers 2.145 to 3.170 ns, clock slew 0.494 ns at ss
+   * - D2 (serious)
+     - The shared sign-off file held the base's met5 feed points (x = 16.78 and 2,353.60 µm, 58 straps a
+       rail). Included by the derivative, its top straps would get no feed and its east feeds would sit about
+       100 µm inside the strap ends, and an included file cannot be overridden.
+     - The points stand in each design's own configuration, written from its own floorplan by
+       ``flow/power_sources.tcl``; the base's keep their values, and the shared file holds nothing that
+       follows an outline.
+     - ``signoff validate`` on both configurations; ``make check-power-sources`` (base: 116 and 116 points as
+       on r57's floorplan; derivative: 124 and 120 points as on r64's, 62 VDD and 60 VSS straps), which fails
+       with the other design's points; the IR item of r64 (0.38% at 124 and 120 points)
+   * - D3 (serious)
+     - Flattened under the wrapper, every name gains its instance's prefix: the SRAM pin check's weakened copy
+       named ``u_reftable.u_ram...`` and would stop with "no cell", the power by part booked ring SRAMs by the
+       prefix ``u_ring.``, and the unanchored scan tail pattern ``sync`` would match every register under an
+       instance whose name holds it.
+     - The instance is ``u_core``; the design's settings give the prefix (``INSTANCE_PREFIX``) to the SRAM pin
+       check and the power by part, which fails unless it finds eight banks and the table under it; the tail
+       pattern is anchored on the synchronizer instance (``(^|[.])u_sync[.]``). Pins, macros and the clock tree
+       find their objects by master and pin, not by name.
+     - r64's placement log gives each chain's tail (chain 15 on ``u_core.u_axil.s_axil_rdata[12]``); the
+       derivative's SRAM pin check passes at 0.0381 ns and fails on its weakened copy (0.2209 ns at
+       ``u_core.u_reftable.u_ram.u_macro/addr1[7]``); its power by part finds eight ring banks and the table;
+       the base's chains and final DEF are unchanged (r65: the final DEF of r57)
+   * - D4 (minor)
+     - The widths that grow with N are the last inverse stage's rotator (17 bits) and the new forward stage
+       (13 and 14 bits), not the first butterflies, as the plan said.
+     - The specification's derivative section gives the widths of both lengths.
+     - the FFT unit bench holds both forms to the model at N = 32, 64 and 128 (``make fft-bench``); the
+       derivative's bench (r64: 16 of 16)
+   * - D5 (minor)
+     - The base's CI and bench times were not recorded, so the 20-minute and 40 s rules could not be checked
+       with both designs.
+     - Measured before the derivative was added, and with both.
+     - r66: the base's CI alone on a clean clone, 6 min 24 s, its twelve runs 10.9 s in the simulator
+       (``rtl_simulation_s``); r67: CI of both designs, 12 min 40 s, the twelve runs 11.4 s for the base and
+       9.6 s for the derivative, against the sign-off's 40 s
+   * - D6 (minor)
+     - The plan's latency at N = 64 left out the carrier term, and its corrected figures (191 cycles at
+       W = 8, 199 with SHIFT_MAX 8, 332 at the register maxima) count a shift of k samples as k cycles. A
+       sample comes every two cycles and the shifted peak can still stand at the worst block position, so the
+       bound is 2·DEPTH + 29 + 2·W + 2·SHIFT_MAX: 207 cycles at the reset values and 459 at the maxima (the
+       base's 141 and 393, where releases up to 1.5 gave 133).
+     - The specification's Latency and derivative sections give the corrected bound. Every figure stays
+       within 520 cycles.
+     - the derivative's bench: 191 cycles at the worst block position (``bench_latency_cycles``, r64)
+   * - D7 (minor)
+     - The reference table's ``addr1[5]`` becomes active at N = 64, and ``addr1[7]`` stays tie-driven
+       through its inverters at 0.0393 ns in the base, 0.7 ps inside the 0.04 ns limit.
+     - The SRAM pins are measured again on the derivative's layout.
+     - ``make check-sram-pins`` on r64: 196 pins (108 tied), worst 0.0381 ns at ``addr1[7]``, ``addr1[5]``
+       0.0363 ns; the sign-off's electrical check
+   * - D8 (minor)
+     - The lock held the derivative's limits before the project had a copy, so the lock check failed until
+       the first commit of the release copied them.
+     - Copied in the release's first commit (7c1b03a).
+     - ``signoff lock``: LOCK PASS
+   * - D9 (minor)
+     - From release 1.5's review: hold at ff was +0.062 ns (r46 +0.115 ns) with the register clock pins over
+       2.089 to 3.151 ns, and the flow's tree estimate read 0.11 ns below the sign-off's extraction where its
+       wire values were fitted at 0.055 ns.
+     - The derivative's offset is measured on its own tree (0.076 ns, r64), and its aim is set from it
+       (specification, Derivative at N = 64).
+     - r64: hold +0.048 ns at ff and +0.427 ns at ss, registers 2.145 to 3.170 ns (base r57: +0.062 ns,
+       2.089 to 3.151 ns)
+
 Release 1.5
 -----------
 

@@ -2,7 +2,8 @@ lumbini_sync integration notes
 ==============================
 
 lumbini_sync, the Zadoff-Chu preamble synchronizer of the modem, is one flat sky130hd block of
-2,370.38 × 1,580.25 µm. It takes samples from the front end on its west edge, hands the replayed frames and
+2,370.38 × 1,580.25 µm. Its derivative at N = 64, lumbini_sync_n64, is a second cell with the same
+interface on an outline of 2,473.42 × 1,648.95 µm (Derivative at N = 64). It takes samples from the front end on its west edge, hands the replayed frames and
 the estimates to the demodulator on its east edge, is configured over AXI4-Lite from the south, and takes its
 core clock, core reset and scan ports from the north. Its supplies are met5 straps across the whole core.
 These notes give what the chip must provide and what it can rely on. The behaviour at the ports is specified in the interface document
@@ -349,6 +350,81 @@ of the technology LEF, a top-level pin moved, an edited DEF equal to the start, 
 with a held net added, a dont_touch mark that names no object, and a blockage, via or net added to the final
 DEF. Three of them passed before the checks were mended for release 1.4: the removed segment, the held net
 on the list and the mark that names nothing.
+
+Derivative at N = 64 (release 1.6)
+-----------------------------------
+
+``lumbini_sync_n64`` is the same block at N = 64, for modems that need its detection gain (specification,
+Derivative at N = 64). Its ports, pin names, pin order and sides, register map, clocks, modes, resets, scan
+ports, grade and port budgets are the base's, and every section above holds for it except where this one
+differs. Its hand-off views are made in its own build folder (``build/n64/handoff`` from ``make signoff``),
+named after the cell. Figures are from run r64, the derivative's layout with its whole sign-off and the
+project's checks (runs record "r63 to r68: release 1.6").
+
+============================ ================================= =================================
+item                         ``lumbini_sync``                  ``lumbini_sync_n64``
+============================ ================================= =================================
+transform length             32                                64
+die                          2,370.38 × 1,580.25 µm            2,473.42 × 1,648.95 µm
+core                         (15.18, 8.16) to                  (15.18, 8.16) to
+                             (2,355.20, 1,566.72) µm           (2,458.24, 1,637.44) µm
+cells of synthesis           40,537                            48,316
+met5 straps, VDD and VSS     58 and 58                         62 and 60
+pin order document           lumbini_sync pin order            lumbini_sync_n64 pin order
+spare cells                  72 clusters, 1,008 spares         79 clusters, 1,106 spares
+                             (144 flip-flops)                  (158 flip-flops)
+scan chains 0 to 14, 15      634 or 635, 116 flip-flops        935 or 936, 116 flip-flops
+power (estimate)             128.7 mW (r57)                    144.6 mW (r64)
+static IR drop (estimate)    0.35%                             0.38% (6.90 mV)
+============================ ================================= =================================
+
+The pins keep their order and sides at the derivative's channel mouths, which lie elsewhere on its larger
+edges: its pin order document gives every offset. A chip that plans for either cell reserves the larger
+outline and joins the pins by name.
+
+The ``clk`` tree has six levels, as the base's, at loads of its own (specification, Derivative at N = 64).
+On run r64's sign-off extraction the project's clock tree check reads:
+
+============== =========== ======================== ==================== ===================== ============
+corner         ``clk``     spread at the registers  latest macro clock   ``axil_clk`` mean     clock slew
+               mean                                 pin (late)                                 (worst pin)
+============== =========== ======================== ==================== ===================== ============
+ss_100C_1v60   2.791 ns    2.145 to 3.170 ns        2.774 ns             2.641 ns              0.494 ns
+tt_025C_1v80   1.556 ns    1.184 to 1.792 ns        1.536 ns             1.604 ns              0.329 ns
+ff_n40C_1v95   1.039 ns    0.789 to 1.196 ns        1.013 ns             1.173 ns              0.238 ns
+============== =========== ======================== ==================== ===================== ============
+
+The neighbours are held to the same mean and tolerance as for the base. The latest macro clock pin is a ring
+bank's ``clk0``, and the ring's half-cycle reads keep 3.704 ns of setup slack at ss, the SRAM inputs 0.344 ns
+of hold slack at ff. The worst clock slew lies at the reference table's ``clk1``, 6 ps inside the 0.5 ns
+limit at ss. The derivative has 67 clock gates, the base 64.
+
+Its met5 straps end at the core edge, x 15.18 and 2,458.24 µm, and the chip's grid feeds both ends of each.
+Near the north edge the VDD straps at y 1,620.10 and 1,633.70 µm are cut at the pin mouths: the first runs
+from the west edge to x 1,997.20 µm in three pieces, the second from x 1,344.24 µm to the east edge in two,
+and their middle pieces are fed only through the met4 straps. The sign-off configuration of the derivative
+holds its own feed points. Its power in run r64 is 144.6 mW at the workload's activity, an estimate on the
+same basis as the base's, and the static IR drop is 0.38% on each rail:
+
+=============================== ======== ========
+part                            run r57  run r64
+=============================== ======== ========
+ring SRAMs                      2.1 mW   2.1 mW
+reference table                 2.9 mW   2.9 mW
+clock tree                      12.7 mW  16.7 mW
+clock gates                     0.3 mW   0.3 mW
+flip-flops                      21.5 mW  31.2 mW
+other logic                     17.2 mW  19.3 mW
+fixed SRAM power                72.0 mW  72.0 mW
+total                           128.7 mW 144.6 mW
+=============================== ======== ========
+
+Every address pin of the derivative's SRAMs has its three inverters as in the base. At N = 64 the reference
+table's port 1 reads entries 0 to 63, so ``addr1[5]`` now changes and ``addr1[6]`` and ``addr1[7]`` stay
+constant through their inverters. The sign-off holds every pin within 0.04 ns, and the project's check reads
+0.0381 ns at the worst, ``addr1[7]``, in run r64. The host loads each cell with the spectra of its own length
+(lumbini_sync interface, Register map). The metal-only ECO routing above is written for the base's layout,
+and a fix on the derivative starts from its own database and spare table (lumbini_sync_n64 spare cells).
 
 Release 1.5
 -----------

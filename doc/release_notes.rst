@@ -1,6 +1,49 @@
 lumbini_sync release notes
 ==========================
 
+Release 1.6
+-----------
+
+Release 1.6 adds the derivative ``lumbini_sync_n64``, the same design at N = 64 on an outline of its own, for
+modems that need the longer transform's detection gain, and keeps the base exactly as released: the base's
+RTL elaborates to release 1.5's netlist, and its layout rebuilds to release 1.5's final DEF byte for byte
+(run r65). Its figures come from run r64, the derivative's layout and its whole sign-off (runs record "r63 to
+r68: release 1.6").
+
+What changed, and why:
+
+- ``rtl/lumbini_sync_n64.sv`` instantiates ``lumbini_sync`` at ``FFT_LEN`` = 64 as ``u_core``, with the base's
+  ports. At N = 64 the register file resets THRESHOLD to 0x0300, which the model puts below every preamble half
+  a sample off an output (815 and up) and above all but about one noise output in a million. Every other
+  length keeps 0x0480.
+- The model writes the derivative's cases into ``tests/cases/n64``, and the testbenches run them on the
+  derivative under the define ``LUMBINI_SYNC_N64``; the base's cases stand as released.
+- The flow takes a design (``DESIGN``): its length, description, build folder and instance prefix stand in
+  ``designs/NAME.mk``, its outline, channel widths and clock tree loads in ``flow/NAME.mk``. The derivative's
+  west channel is about twice the base's, for the input stage and forward transform that grow most, and its
+  tree takes 0.18 to 0.22 pF above the leaves and 0.33 pF at the root to keep six levels (design review D1).
+- The IR feed points stand in each design's own sign-off configuration, from its own floorplan (D2), and
+  ``make check-power-sources`` holds them to it. The scripts that find objects by name take the instance
+  prefix from the design's settings, and the scan tail pattern is anchored (D3).
+- ``make signoff`` and ``make ci`` take both designs. ``make report-sram-paths`` gives the SRAM read slack and
+  the hold into the SRAM inputs, and ``make clock-tree-plan`` sets plans under either design's settings side
+  by side.
+- The specification's latency bound counts a carrier shift of k samples as 2k cycles: 141 cycles for the
+  base at its reset values, 207 for the derivative, where earlier releases gave 133 (D6).
+
+The derivative meets every target of the base: setup +0.363 ns at ss, hold +0.048 ns at ff and +0.427 ns at
+ss, ``clk`` mean 2.791 ns with the registers at 2.145 to 3.170 ns and the SRAM clock pins up to 2.774 ns,
+3.704 ns of half-cycle read slack, clock slew 0.494 ns, 231 of 231 trunk nets on the rule, SRAM address pins
+at 0.0381 ns, IR drop 0.38% with its own feed points, 1,106 spares (158 flip-flops) with the farthest logic
+cell 193.7 µm from a full cluster, 16 chains, 191 cycles of latency, and 144.6 mW of power as an estimate
+(the base 128.7 mW). Its worst clock slew lies 6 ps inside its limit, at the reference table's ``clk1``.
+
+Status
+~~~~~~
+
+Run r64 gives ``SIGNOFF PASS lumbini_sync_n64: 29 passed``, and its hand-off views and every project check
+pass. Nothing is open in ``signoff/pending``.
+
 Release 1.5
 -----------
 
