@@ -221,7 +221,8 @@ requirements, the plan, the earlier findings and the released project (specifica
 and scripts, Makefile, sign-off files, runs r49 to r62), with short calculations and no tool run. Outline,
 channel sizes, latency, datapath widths, the reference table, power and IR were recomputed and held, but for
 the findings below. Run r64 is the derivative's layout and whole sign-off, r63 its first placement, and r65
-the base rebuilt at the new commit (runs record "r63 to r68: release 1.6").
+the base rebuilt at the new commit, and r68 both designs signed off from a clean checkout of the release
+commit (runs record "r63 to r69: release 1.6").
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +279,7 @@ the base rebuilt at the new commit (runs record "r63 to r68: release 1.6").
      - Measured before the derivative was added, and with both.
      - r66: the base's CI alone on a clean clone, 6 min 24 s, its twelve runs 10.9 s in the simulator
        (``rtl_simulation_s``); r67: CI of both designs, 12 min 40 s, the twelve runs 11.4 s for the base and
-       9.6 s for the derivative, against the sign-off's 40 s
+       9.6 s for the derivative, against the sign-off's 40 s; r69 on the release commit, 13 min 31 s
    * - D6 (minor)
      - The plan's latency at N = 64 left out the carrier term, and its corrected figures (191 cycles at
        W = 8, 199 with SHIFT_MAX 8, 332 at the register maxima) count a shift of k samples as k cycles. A

@@ -359,7 +359,7 @@ Derivative at N = 64). Its ports, pin names, pin order and sides, register map, 
 ports, grade and port budgets are the base's, and every section above holds for it except where this one
 differs. Its hand-off views are made in its own build folder (``build/n64/handoff`` from ``make signoff``),
 named after the cell. Figures are from run r64, the derivative's layout with its whole sign-off and the
-project's checks (runs record "r63 to r68: release 1.6").
+project's checks (runs record "r63 to r69: release 1.6").
 
 ============================ ================================= =================================
 item                         ``lumbini_sync``                  ``lumbini_sync_n64``

@@ -8,7 +8,7 @@ Release 1.6 adds the derivative ``lumbini_sync_n64``, the same design at N = 64 
 modems that need the longer transform's detection gain, and keeps the base exactly as released: the base's
 RTL elaborates to release 1.5's netlist, and its layout rebuilds to release 1.5's final DEF byte for byte
 (run r65). Its figures come from run r64, the derivative's layout and its whole sign-off (runs record "r63 to
-r68: release 1.6").
+r69: release 1.6").
 
 What changed, and why:
 
@@ -42,7 +42,11 @@ Status
 ~~~~~~
 
 Run r64 gives ``SIGNOFF PASS lumbini_sync_n64: 29 passed``, and its hand-off views and every project check
-pass. Nothing is open in ``signoff/pending``.
+pass. From a clean checkout of the release commit 0ee6b1b, ``make signoff`` (run r68) rebuilt the base's
+release 1.5 layout and the derivative's r64 layout byte for byte and gave ``SIGNOFF PASS lumbini_sync: 30
+passed`` and ``SIGNOFF PASS lumbini_sync_n64: 30 passed`` with the lock and record checks, the views and every
+project check of both, and exited 0 in 65 minutes. CI of both designs takes 13 min 31 s (run r69). Nothing is
+open in ``signoff/pending``.
 
 Release 1.5
 -----------

@@ -4,7 +4,7 @@ Runs
 Runs r06 to r42 use the RTL frozen at commit 7464120, and r41 and r42 add the ECO of release 1.3 on r38's
 layout. Runs r43 to r48 use release 1.4's RTL (commit f0924f6), whose layout is made anew, and runs from r49 on
 release 1.5's (runs records "r49 to r58: release 1.5" and "r59 to r62: checks after release 1.5"). Runs r63 to
-r68 add the derivative ``lumbini_sync_n64`` at N = 64 (runs record "r63 to r68: release 1.6"), and name the
+r69 add the derivative ``lumbini_sync_n64`` at N = 64 (runs record "r63 to r69: release 1.6"), and name the
 design they ran on. Each row
 is one run of the flow or of a trial. A run whose inputs were not yet committed names the commit that first
 held the same RTL and constraints, or says that none did. Slack is at ss_100C_1v60 with the
@@ -753,3 +753,23 @@ says otherwise. Records of the runs that decided something are beside this table
      - -
      - -
      - CI of both designs: 1 passed, 12 min 40 s beside r64's sign-off; mutants 176 s and 244 s
+   * - r68
+     - 0ee6b1b, clean checkout (release 1.6)
+     - make signoff from synthesis, both designs, with the record check
+     - +0.485 / +0.363 (ss, extracted)
+     - 0
+     - +0.062 / +0.048 (ff)
+     - 0
+     - 0
+     - as r57 and r64 (the same final DEFs)
+     - SIGNOFF PASS lumbini_sync and lumbini_sync_n64, 30 checks each with lock and record; views and every own check pass for both; make signoff exits 0; 65 minutes at 8 threads
+   * - r69
+     - 0ee6b1b, clean clone (release 1.6)
+     - bash .ci/run, empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - CI of both designs: 1 passed, 13 min 31 s beside r68; mutants 170 s and 293 s

@@ -1,4 +1,4 @@
-r63 to r68: release 1.6
+r63 to r69: release 1.6
 =======================
 
 Release 1.6 adds the derivative ``lumbini_sync_n64``, the base's RTL at ``FFT_LEN`` = 64 under a wrapper, on
@@ -117,6 +117,28 @@ CI with both designs (r67)
 designs through placement with their function checks, equivalence and early sign-off, "1 passed, 0 failed" in
 12 min 40 s. The base's mutants took 176 s and the derivative's 244 s. The twelve bench runs took 11.4 s and
 9.6 s in the simulator.
+
+Both designs from a clean checkout of the release commit (r68, r69)
+-------------------------------------------------------------------
+
+r68 ran ``make signoff`` at 8 threads in a fresh clone of 0ee6b1b, the release commit, beside the project
+(so the lock check ran) with an empty build folder: both designs from synthesis to GDS, each signed off
+whole with the record check, with the hand-off views and every project check. It took 65 min 30 s and
+exited 0:
+
+::
+
+   SIGNOFF PASS lumbini_sync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lumbini_sync_n64: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s        (each design, against runs/signoff.csv)
+   VIEWS PASS                                           (each design; its bad copies fail with 13 mismatches)
+   netlist bench: 12 runs                               (each design)
+
+The base's synthesized netlist and final DEF are release 1.5's (SHA-256 714b9ea6... and 69f3947889fa59c5...),
+and the derivative's final DEF is r64's (SHA-256 61678860d4c8e419...). Every figure of the project's checks
+equals r57's for the base and r64's for the derivative. r69 ran ``bash .ci/run`` on a clean clone of the
+same commit with an empty HOME, beside r68: "1 passed, 0 failed" in 13 min 31 s, with the mutants in 170 s
+(base) and 293 s (derivative).
 
 Before and after
 ----------------

@@ -28,10 +28,13 @@ cycles of latency (specification, Derivative at N = 64). Its routed layout (run 
 `doc/images/routed_n64.png`, with `clock_n64.png` and `spares_n64.png` beside it.
 
 Release 1.6 adds the derivative and keeps the base as released: release 1.5's layout of the base rebuilds
-byte for byte from this commit (final DEF SHA-256 69f3947889fa59c5...), and the sign-off command passes on
-both designs (`SIGNOFF PASS lumbini_sync_n64: 29 passed` in run r64). Release 1.5 recovered power with clock
+byte for byte (final DEF SHA-256 69f3947889fa59c5...), and the sign-off command passes on both designs. From
+a clean checkout of the release commit 0ee6b1b, `make signoff` rebuilt both layouts (the base's release 1.5
+DEF, the derivative's r64 DEF) and gave `SIGNOFF PASS lumbini_sync: 30 passed` and `SIGNOFF PASS
+lumbini_sync_n64: 30 passed`, both with the lock and record checks, with every project check on both, and
+exited 0 (run r68, 65 minutes at 8 threads). Release 1.5 recovered power with clock
 gates on release 1.4's outline; its reasons are in the release notes and the runs record "r49 to r58:
-release 1.5", and the derivative's in the runs record "r63 to r68: release 1.6".
+release 1.5", and the derivative's in the runs record "r63 to r69: release 1.6".
 
 ## Targets and results
 
@@ -72,7 +75,8 @@ Power and IR figures rest on the typical-only SRAM model and are estimates.
 ## Status
 
 The base's RTL is release 1.5's, and both outlines are frozen. `make signoff` builds and signs off both
-designs. Release 1.5 is rebuilt by `make signoff` at its release commit a3398a4, release 1.4 at a414939,
+designs, and from a clean checkout of the release commit 0ee6b1b it passes for both (run r68). CI runs both
+designs through placement in about 13 minutes (run r69; the base alone took 6 min 24 s, run r66). Release 1.5 is rebuilt by `make signoff` at its release commit a3398a4, release 1.4 at a414939,
 release 1.3 (release 1.2's layout with a metal-only ECO) at 32c31ec, and release 1.2 at fe2fbb8.
 
 Signed off by the sign-off command, for each design: function (bench, coverage, mutants, gate-level
