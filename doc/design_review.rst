@@ -263,7 +263,7 @@ commit (runs record "r63 to r69: release 1.6").
        check and the power by part, which fails unless it finds eight banks and the table under it; the tail
        pattern is anchored on the synchronizer instance (``(^|[.])u_sync[.]``). Pins, macros and the clock tree
        find their objects by master and pin, not by name.
-     - r64's placement log gives each chain's tail (chain 15 on ``u_core.u_axil.s_axil_rdata[12]``); the
+     - r64's placement log gives each chain's tail (chain 15 on ``u_core.u_axil.s_axil_rdata[9]``); the
        derivative's SRAM pin check passes at 0.0381 ns and fails on its weakened copy (0.2209 ns at
        ``u_core.u_reftable.u_ram.u_macro/addr1[7]``); its power by part finds eight ring banks and the table;
        the base's chains and final DEF are unchanged (r65: the final DEF of r57)

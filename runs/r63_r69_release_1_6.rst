@@ -61,7 +61,7 @@ r64 is the derivative on the frozen outline, from synthesis to GDS in 5 min 17 s
 ``make signoff-one DESIGN=lumbini_sync_n64 BUILD=build/r64 SIGNOFF_ARGS=--record``: the whole sign-off with
 the record, the hand-off views and every project check. The floorplan's scan swap gave 680,881 µm² of cells
 and taps, 45.0% of the core less the macros. The tree planner took 0.20 pF on r64's sinks (955 buffers,
-773, 121, 31, 8 and 5 drivers and the root). The flow's estimate of ``clk`` was 2.715 ns at ss, below the aim
+of which ``clk`` has 773, 121, 31, 8 and 5 drivers and the root). The flow's estimate of ``clk`` was 2.715 ns at ss, below the aim
 of 2.75 ns by less than a stage, so no delay stage was added. The first global route reported 103 edges over
 their capacity, the tightest area at 118% of what detailed routing can fill (r57: 1,068 edges, 130%), and
 detailed routing left no violation.
