@@ -67,7 +67,7 @@ project's own checks on the same layout. The record of figures is `runs/signoff.
 | outline | 1.5:1 at 45% | 3,745,793 µm² (goal at most 3,745,800) | 4,078,546 µm² (goal at most 4,078,600) |
 | scan | 16 chains | 16, 9,630 flip-flops | 16, 14,146 flip-flops |
 | pins | the base's order and sides | `doc/pins.rst` | `doc/pins_n64.rst`, same order and sides |
-| sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) |
+| sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 passed in r57; 30 with lock and record in r68) | SIGNOFF PASS (29 passed in r64; 30 with lock and record in r68) |
 | project's own checks | all pass | all pass | all pass |
 
 Power and IR figures rest on the typical-only SRAM model and are estimates.
