@@ -178,8 +178,11 @@ Not checked, or still open
 --------------------------
 
 - The derivative's worst clock slew, 0.494 ns at the reference table's ``clk1`` at ss, lies 6 ps inside the
-  0.5 ns limit. The flow makes the same layout at 8 threads every time, but a change that moves the table's
-  driver can break it.
+  0.5 ns limit. Its second-level driver stands west of the table, toward the tree's centre, and its net runs
+  757 µm round the table to four leaf drivers in the north channel and the pin (0.15 pF of wire): the leaf
+  drivers' inputs see 0.32 to 0.37 ns, and the pin's own access adds about 0.12 ns more. The base's table pin
+  shows the same step on a 625 µm net (0.31 ns at the leaves, 0.395 ns at the pin, r57). The flow makes the same
+  layout at 8 threads every time, but a change that moves the table's driver can break the limit.
 - Hold at ff is +0.048 ns on the derivative, below the base's +0.062 ns.
 - The ``clk`` mean of 2.791 ns lies 0.04 ns above the lower end of 3.0 ± 0.25 ns, as the base's does.
 - Mutant 103 of the derivative's draw (``u_core.u_specmul_down.out_valid`` never reset) survives and is shown by
