@@ -258,7 +258,7 @@ SIGNOFF_ARGS ?=
 signoff-one: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	for check in handoff check-floorplan check-placed check-power-sources check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset netlist-bench ring-gating; do \
+	for check in handoff check-floorplan check-placed check-power-sources check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset netlist-bench ring-gating output-trace; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final/$(TOP).odb || status=1; \
 	done; \
 	exit $$status
@@ -495,7 +495,7 @@ ci: model fft-bench ring-gating
 	$(MAKE) --no-print-directory ci-one DESIGN=lumbini_sync BUILD=$(BUILD)
 	$(MAKE) --no-print-directory ci-one DESIGN=lumbini_sync_n64 BUILD=$(BUILD)/n64
 
-ci-one: function synth place check-placed check-floorplan check-power-sources equiv early
+ci-one: function output-trace synth place check-placed check-floorplan check-power-sources equiv early
 
 # power by part and by each clock gate's branch, from the sign-off's per-instance power of the final layout,
 # beside that of the layout in POWER_BEFORE (release 1.4's by default)
@@ -551,3 +551,22 @@ ready-reset: $(READY_RESET_MODELS) $(READY_RESET_NETLIST)
 	  echo "ready reset, $$view: $$(grep -E '^(ERROR|ready reset)' $(READY_RESET_WORK)/$$view.log | tail -1)"; \
 	  grep -x -e "BENCH PASS" -e "BENCH FAIL" $(READY_RESET_WORK)/$$view.log | tail -n 1 | grep -qx "BENCH PASS" || exit 1; \
 	done
+
+# differential runs (testbench notes, Limits): every run of the bench on the RTL and on a copy whose down-chirp
+# multiplier's out_valid has no reset, every output of the core traced and compared change for change, with
+# that out_valid seen at 1 under the reset. Then twice on bad inputs, each of which must fail: the second copy
+# unchanged (never reached), and a copy whose down-chirp fraction clamp gives 0 (outputs differ).
+.PHONY: output-trace
+OUTPUT_TRACE_WORK := $(BUILD)/output_trace
+OUTPUT_TRACE = SIMULATOR="$(SIM_COMMAND)" python3 scripts/output_trace.py --design-json $(DESIGN_JSON) \
+  --models $(READY_RESET_MODELS) --rtl $(RTL) --prefix "$(INSTANCE_PREFIX)" --excite u_specmul_down --jobs 4
+output-trace: $(READY_RESET_MODELS)
+	@mkdir -p $(OUTPUT_TRACE_WORK)
+	$(OUTPUT_TRACE) --work $(OUTPUT_TRACE_WORK)/no_reset --patch tb/mutants/specmul_down_out_valid_no_reset.patch \
+	  > $(OUTPUT_TRACE_WORK)/no_reset.log; status=$$?; cat $(OUTPUT_TRACE_WORK)/no_reset.log; exit $$status
+	$(OUTPUT_TRACE) --work $(OUTPUT_TRACE_WORK)/unchanged --patch none > $(OUTPUT_TRACE_WORK)/unchanged.log; [ $$? -eq 1 ]
+	grep -x "FAIL the change was never reached: .*" $(OUTPUT_TRACE_WORK)/unchanged.log
+	$(OUTPUT_TRACE) --work $(OUTPUT_TRACE_WORK)/clamp --patch tb/mutants/peak_fraction_clamp.patch \
+	  > $(OUTPUT_TRACE_WORK)/clamp.log; [ $$? -eq 1 ]
+	grep "^FAIL run [0-9]*: outputs differ at " $(OUTPUT_TRACE_WORK)/clamp.log
+	tail -n 1 $(OUTPUT_TRACE_WORK)/clamp.log

@@ -88,14 +88,16 @@ points against the floorplan, the scan shift through all 16 chains, the four-sta
 readies in a core reset on the RTL and the routed netlist (`make ready-reset`), every testbench run in four
 states on the routed netlist (`make netlist-bench`), the ring's clock gating at every edge (`make
 ring-gating`), the floorplan and scan targets, the grade script on the built tree, the spare cells and the
-hand-off views with their pin places.
+hand-off views with their pin places, and the differential runs of the down-chirp multiplier's `out_valid`
+without its reset (`make output-trace`).
 
 Nothing is open in `signoff/pending`, the project's list of open items, which is absent while nothing is
 listed. Still listed as weaknesses: the derivative's worst clock slew (0.494 ns at the reference table's
 `clk1` at ss) lies 6 ps inside its limit, and its hold at ff (+0.048 ns) is below the base's; both `clk`
 means lie about 0.03 to 0.04 ns above the lower end of their tolerance; the flow's estimate of the tree reads
 0.11 ns (base) and 0.076 ns (derivative) below the sign-off extraction; the derivative's mutant 103 survives
-and is shown by reasoning alone to change no output; the macro's word line after an access is not simulated
+and is shown to change no output by reasoning and by the differential runs of `make output-trace`, which
+reach it at 17 edges in twelve runs, not by a proof; the macro's word line after an access is not simulated
 (the kit's model does not show it), so the closing edge rests on the macro's control logic as its netlist
 shows it; the asynchronous clear of `core_ready` and the acknowledge is not timed against `axil_clk` (the
 front end never reads them at that instant, by design and by the bench's edge checks); the testbench's check
