@@ -101,8 +101,8 @@ reach it at 17 edges in twelve runs, not by a proof; the macro's word line after
 (the kit's model does not show it), so the closing edge rests on the macro's control logic as its netlist
 shows it; the asynchronous clear of `core_ready` and the acknowledge is not timed against `axil_clk` (the
 front end never reads them at that instant, by design and by the bench's edge checks); the testbench's check
-of unknown inputs acts only in four-state runs, which `make netlist-bench` gives on the routed netlist but CI
-does not; metal density fill is left to the chip (integration notes); the flow's routed slew repair trusts its
+of unknown inputs acts only in four-state runs, which `make netlist-bench` gives on the routed netlist and
+`make output-trace` (in CI) on the RTL; metal density fill is left to the chip (integration notes); the flow's routed slew repair trusts its
 own extraction within a 15% margin.
 
 ## Layout of the repository
@@ -126,13 +126,14 @@ own extraction within a 15% margin.
 
 The test command is `bash .ci/run`, which runs `make ci`: the model's self-checks and both sets of cases, the
 FFT unit bench and the ring clock gating unit bench, then for each design the sign-off command's function
-checks (bench, mutants, coverage), synthesis and the layout flow through placement with its checks, the IR
+checks (bench, mutants, coverage), the differential runs of `make output-trace`, synthesis and the layout flow through placement with its checks, the IR
 feed points against the floorplan, the equivalence of the placed netlist with the RTL, and the early sign-off
 on the placed DEF. `make signoff` rebuilds both designs to GDS, the base in `build` and the derivative in
 `build/n64`, and for each runs the sign-off command whole, then builds the hand-off views and runs the
 project's own checks (scan shift, four-state start-up, AXI4-Lite readies in a core reset on the RTL and the
 routed netlist, every testbench run in four states on the routed netlist, the ring's clock gating, clock
-tree, clock trunks, SRAM pins, IR feed points, floorplan, grade script, spare cells). It fails if any of them
+tree, clock trunks, SRAM pins, IR feed points, floorplan, grade script, spare cells, differential runs). It
+fails if any of them
 failed for either design, after both have run. `DESIGN=lumbini_sync_n64` points every single target at the
 derivative (`designs/lumbini_sync_n64.mk`), and `make signoff-one` signs off the one design that `DESIGN` names.
 `make power-parts` splits the final layout's power by part and by each clock gate's branch,
@@ -143,7 +144,9 @@ without the SRAM views and on a bad `APPLY_CLOCK_TRUNK_RULE`, and ruling exactly
 `make spare-table RUN=NAME` writes `doc/spare_cells.rst` from it (`doc/spare_cells_n64.rst` for the derivative). `make eco-route EDITED_DEF=FILE ECO_DIR=DIR`
 routes a metal-only fix on the spares of the build's final layout, only the nets whose pins changed
 (integration notes, Metal-only ECO routing). `make ready-reset` runs the testbench's `ready_reset` run in
-the simulator on the RTL and on the routed netlist. The flow's wire parasitics, `flow/set_rc.tcl`, are generated
+the simulator on the RTL and on the routed netlist. `make output-trace` runs every testbench run in four
+states on the RTL and on a copy with one change from `tb/mutants`, and compares every output of the core
+(testbench notes, Differential runs). The flow's wire parasitics, `flow/set_rc.tcl`, are generated
 by `scripts/correlate_rc.py` from a routed DEF and the sign-off extraction of the same layout, once for the
 slow corner and once with `--append` for the fast (the file's header names the run). `make read-rc BUILD=build/NAME
 READ_RC_DIR=DIR` reads another routed layout against that file at both corners, beside the spread of the fit on
