@@ -5,7 +5,8 @@ Runs r06 to r42 use the RTL frozen at commit 7464120, and r41 and r42 add the EC
 layout. Runs r43 to r48 use release 1.4's RTL (commit f0924f6), whose layout is made anew, and runs from r49 on
 release 1.5's (runs records "r49 to r58: release 1.5" and "r59 to r62: checks after release 1.5"). Runs r63 to
 r69 add the derivative ``lumbini_sync_n64`` at N = 64 (runs record "r63 to r69: release 1.6"), and name the
-design they ran on. Each row
+design they ran on. Runs r70 to r72 change no design input (runs record "r70 to r72: checks after release
+1.6"). Each row
 is one run of the flow or of a trial. A run whose inputs were not yet committed names the commit that first
 held the same RTL and constraints, or says that none did. Slack is at ss_100C_1v60 with the
 long-life grade in force, from the placed database with estimated wires and ideal clocks, unless the stage
@@ -773,3 +774,33 @@ says otherwise. Records of the runs that decided something are beside this table
      - -
      - -
      - CI of both designs: 1 passed, 13 min 31 s beside r68; mutants 170 s and 293 s
+   * - r70
+     - a414939, clean checkout (release 1.4)
+     - make signoff from synthesis, whole sign-off with the record check
+     - +0.214 (ss, extracted)
+     - 0
+     - +0.115 (ff)
+     - 0
+     - 0
+     - as r44 (the same final DEF, SHA-256 e5c2c581…)
+     - SIGNOFF PASS, 29 checks with record (lock not applicable outside the project's place); views, every own check and the twelve netlist bench runs pass; make signoff exits 0; 31 min 42 s at 8 threads
+   * - r71
+     - c2ebefe, clean clone (both designs)
+     - make output-trace
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - OUTPUT TRACE PASS for both designs: mutant 103's change reached at 17 clk edges, every core output the same in all twelve runs; both bad inputs fail; 50 s each
+   * - r72
+     - ac5f5a0, clean clone (both designs)
+     - bash .ci/run, empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - CI of both designs with make output-trace: 1 passed, 15 min 57 s; mutants 196 s and 272 s

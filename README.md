@@ -76,7 +76,9 @@ Power and IR figures rest on the typical-only SRAM model and are estimates.
 
 The base's RTL is release 1.5's, and both outlines are frozen. `make signoff` builds and signs off both
 designs, and from a clean checkout of the release commit 0ee6b1b it passes for both (run r68). CI runs both
-designs through placement in about 13 minutes (run r69; the base alone took 6 min 24 s, run r66). Release 1.5 is rebuilt by `make signoff` at its release commit a3398a4, release 1.4 at a414939,
+designs through placement, with the differential runs, in about 16 minutes (run r72; 13 min 31 s before
+those runs were added, run r69; the base alone took 6 min 24 s, run r66). Release 1.5 is rebuilt by `make
+signoff` at its release commit a3398a4, release 1.4 at a414939 (again in run r70, to the same final DEF),
 release 1.3 (release 1.2's layout with a metal-only ECO) at 32c31ec, and release 1.2 at fe2fbb8.
 
 Signed off by the sign-off command, for each design: function (bench, coverage, mutants, gate-level
