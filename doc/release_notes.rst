@@ -7,8 +7,9 @@ Since release 1.6
 No design input has changed since release 1.6. ``make output-trace`` runs every testbench run on the RTL and
 on a copy whose down-chirp multiplier's ``out_valid`` has no reset, the derivative's surviving mutant 103, and
 compares every output of the core. Both designs give the same outputs in all twelve runs, with the change
-reached at 17 ``clk`` edges (run r71). The check is one of CI's and of ``make signoff``'s. Release 1.4 was
-rebuilt again from its commit a414939 to the same final DEF and passes its sign-off (run r70).
+reached at 17 ``clk`` edges (run r71). The check is one of CI's and of ``make signoff``'s, which passes for both
+designs with it and rebuilds both final DEFs byte for byte (run r73). Release 1.4 was rebuilt again from its
+commit a414939 to the same final DEF and passes its sign-off (run r70).
 
 Release 1.6
 -----------

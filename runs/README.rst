@@ -5,7 +5,7 @@ Runs r06 to r42 use the RTL frozen at commit 7464120, and r41 and r42 add the EC
 layout. Runs r43 to r48 use release 1.4's RTL (commit f0924f6), whose layout is made anew, and runs from r49 on
 release 1.5's (runs records "r49 to r58: release 1.5" and "r59 to r62: checks after release 1.5"). Runs r63 to
 r69 add the derivative ``lumbini_sync_n64`` at N = 64 (runs record "r63 to r69: release 1.6"), and name the
-design they ran on. Runs r70 to r72 change no design input (runs record "r70 to r72: checks after release
+design they ran on. Runs r70 to r73 change no design input (runs record "r70 to r73: checks after release
 1.6"). Each row
 is one run of the flow or of a trial. A run whose inputs were not yet committed names the commit that first
 held the same RTL and constraints, or says that none did. Slack is at ss_100C_1v60 with the
@@ -804,3 +804,13 @@ says otherwise. Records of the runs that decided something are beside this table
      - -
      - -
      - CI of both designs with make output-trace: 1 passed, 15 min 57 s; mutants 196 s and 272 s
+   * - r73
+     - ee78e7a, clean checkout (both designs)
+     - make signoff from synthesis, both designs, with the record check and make output-trace
+     - +0.485 / +0.363 (ss, extracted)
+     - 0
+     - +0.062 / +0.048 (ff)
+     - 0
+     - 0
+     - as r57 and r64 (the same final DEFs)
+     - SIGNOFF PASS lumbini_sync and lumbini_sync_n64, 30 checks each with lock and record; views and every own check pass for both, the differential runs among them; make signoff exits 0; 77 min 20 s at 8 threads

@@ -187,6 +187,6 @@ Not checked, or still open
 - The ``clk`` mean of 2.791 ns lies 0.04 ns above the lower end of 3.0 ± 0.25 ns, as the base's does.
 - Mutant 103 of the derivative's draw (``u_core.u_specmul_down.out_valid`` never reset) survives and is shown by
   reasoning alone to change no output (testbench notes); the sign-off's bars pass with it (19 of 20). The
-  differential runs of r71 were added after the release (runs record "r70 to r72: checks after release 1.6").
+  differential runs of r71 were added after the release (runs record "r70 to r73: checks after release 1.6").
 - The derivative's ``strong_echo`` case carries preambles that a search with the model found, so that a rounding
   error of one rotator shows; the model keeps a bias argument that only the generator uses for that search.

@@ -1,9 +1,10 @@
-r70 to r72: checks after release 1.6
+r70 to r73: checks after release 1.6
 ====================================
 
 Release 1.6 is commit 0ee6b1b, with the base's layout r57 and the derivative's r64 (runs record "r63 to r69:
-release 1.6"). Runs r70 to r72 change no RTL, constraint or flow script. r70 rebuilds release 1.4 at its
-own commit, r71 runs the new differential check on both designs, and r72 is CI with that check added.
+release 1.6"). Runs r70 to r73 change no RTL, constraint or flow script. r70 rebuilds release 1.4 at its
+own commit, r71 runs the new differential check on both designs, r72 is CI with that check added, and r73 is
+``make signoff`` of both designs with it.
 
 Release 1.4 from its commit (r70)
 ---------------------------------
@@ -51,6 +52,23 @@ CI with the differential runs (r72)
 ``bash .ci/run`` on a clean clone of ac5f5a0 with an empty HOME, nothing else running: "1 passed, 0 failed" in
 15 min 57 s, against 13 min 31 s in r69. The differential runs add about 50 s a design, and the mutants took
 196 s (base) and 272 s (derivative).
+
+Both designs with the differential runs (r73)
+---------------------------------------------
+
+r73 ran ``make signoff`` at 8 threads in a fresh clone of ee78e7a beside the project (so the lock check ran),
+with an empty build folder. Both designs were built from synthesis to GDS and signed off whole with the
+record check, and every project check passed, ``make output-trace`` among them. It took 77 min 20 s and
+exited 0:
+
+::
+
+   SIGNOFF PASS lumbini_sync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lumbini_sync_n64: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   OUTPUT TRACE PASS: 12 runs, the change reached at 17 clk edges, every output the same   (each design)
+
+The final DEFs are r57's (SHA-256 69f3947889fa59c5...) and r64's (SHA-256 61678860d4c8e419...) byte for
+byte, so every figure of release 1.6 stands.
 
 Not checked, or still open
 --------------------------

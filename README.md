@@ -75,7 +75,8 @@ Power and IR figures rest on the typical-only SRAM model and are estimates.
 ## Status
 
 The base's RTL is release 1.5's, and both outlines are frozen. `make signoff` builds and signs off both
-designs, and from a clean checkout of the release commit 0ee6b1b it passes for both (run r68). CI runs both
+designs, and from a clean checkout of the release commit 0ee6b1b it passes for both (run r68), as it does
+with the differential runs added (run r73, commit ee78e7a, the same final DEFs). CI runs both
 designs through placement, with the differential runs, in about 16 minutes (run r72; 13 min 31 s before
 those runs were added, run r69; the base alone took 6 min 24 s, run r66). Release 1.5 is rebuilt by `make
 signoff` at its release commit a3398a4, release 1.4 at a414939 (again in run r70, to the same final DEF),
