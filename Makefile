@@ -258,7 +258,7 @@ SIGNOFF_ARGS ?=
 signoff-one: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	for check in handoff check-floorplan check-placed check-power-sources check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset netlist-bench ring-gating output-trace; do \
+	for check in handoff check-floorplan check-placed check-power-sources check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset reset-clear check-clear-paths netlist-bench ring-gating output-trace; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final/$(TOP).odb || status=1; \
 	done; \
 	exit $$status
@@ -495,7 +495,7 @@ ci: model fft-bench ring-gating
 	$(MAKE) --no-print-directory ci-one DESIGN=lumbini_sync BUILD=$(BUILD)
 	$(MAKE) --no-print-directory ci-one DESIGN=lumbini_sync_n64 BUILD=$(BUILD)/n64
 
-ci-one: function output-trace synth place check-placed check-floorplan check-power-sources equiv early
+ci-one: function output-trace reset-clear synth place check-placed check-floorplan check-power-sources equiv early
 
 # power by part and by each clock gate's branch, from the sign-off's per-instance power of the final layout,
 # beside that of the layout in POWER_BEFORE (release 1.4's by default)
@@ -551,6 +551,51 @@ ready-reset: $(READY_RESET_MODELS) $(READY_RESET_NETLIST)
 	  echo "ready reset, $$view: $$(grep -E '^(ERROR|ready reset)' $(READY_RESET_WORK)/$$view.log | tail -1)"; \
 	  grep -x -e "BENCH PASS" -e "BENCH FAIL" $(READY_RESET_WORK)/$$view.log | tail -n 1 | grep -qx "BENCH PASS" || exit 1; \
 	done
+
+# The core reset's clears into axil_clk (flow/report_clear_paths.tcl holds the front end's core_running at 0 while
+# it times them): the ready_reset run on the RTL with tb/reset_clear_check.sv bound into the front end, which
+# checks at every fall of core_ready that core_running fell at an earlier step; then on a copy whose core reset
+# has two warning stages, where it must stop.
+.PHONY: reset-clear check-clear-paths
+RESET_CLEAR_WORK := $(BUILD)/reset_clear
+reset-clear: $(READY_RESET_MODELS)
+	@mkdir -p $(RESET_CLEAR_WORK)
+	printf "%s\n" $(READY_RESET_MODELS) $(RTL) tb/lumbini_sync_tb.sv tb/reset_clear_check.sv > $(RESET_CLEAR_WORK)/rtl.f
+	$(call SIM_RUN,$(RESET_CLEAR_WORK)/rtl.f,lumbini_sync_tb,$(RESET_CLEAR_WORK)/rtl.log,+test=ready_reset +period_ns=13.333)
+	grep -x -e "BENCH PASS" -e "BENCH FAIL" $(RESET_CLEAR_WORK)/rtl.log | tail -n 1 | grep -qx "BENCH PASS"
+	grep "^reset clear: " $(RESET_CLEAR_WORK)/rtl.log
+	grep -q "^reset clear: .*: [1-9][0-9]* falls of core_ready, core_running low from an earlier step at each$$" \
+	  $(RESET_CLEAR_WORK)/rtl.log
+	rm -rf $(RESET_CLEAR_WORK)/two_stages && mkdir -p $(RESET_CLEAR_WORK)/two_stages/rtl
+	cp $(RTL) $(RESET_CLEAR_WORK)/two_stages/rtl/
+	patch -p1 -s --no-backup-if-mismatch -d $(RESET_CLEAR_WORK)/two_stages -i $(CURDIR)/tb/mutants/core_reset_two_warning_stages.patch
+	printf "%s\n" $(READY_RESET_MODELS) $(addprefix $(RESET_CLEAR_WORK)/two_stages/,$(RTL)) tb/lumbini_sync_tb.sv \
+	  tb/reset_clear_check.sv > $(RESET_CLEAR_WORK)/two_stages.f
+	timeout 900 $(SIM_TOOL) sim -f $(RESET_CLEAR_WORK)/two_stages.f --top lumbini_sync_tb $(SIM_OPTIONS) \
+	  +test=ready_reset +period_ns=13.333 > $(RESET_CLEAR_WORK)/two_stages.log 2>&1; [ $$? -ne 0 ]
+	grep -m 1 "reset clear: .*: core_ready fell at " $(RESET_CLEAR_WORK)/two_stages.log
+	@echo "reset clear: core_running low before every clear of core_ready; the copy with two warning stages stops"
+
+# paths through the registers' clear and preset arcs at every corner, on the sign-off command's extraction of the
+# final layout, the core reset's clears into axil_clk with core_running at 0 (make reset-clear); then once with
+# the arcs off and once with a 10 ns setup margin, which must fail
+CLEAR_PATHS_RUN = env DB=$(BUILD)/final/$(TOP).odb LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__$(1).lib VIEWS_DIR=$(VIEWS) \
+  SDC=constraints/lumbini_sync_func.sdc SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef \
+  RUNNING_CELL='$(INSTANCE_PREFIX)u_axil.core_running' $(2) $(PNR_RUN) flow/report_clear_paths.tcl
+check-clear-paths: $(SRAM_VIEWS)
+	@mkdir -p $(BUILD)/checks
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  $(call CLEAR_PATHS_RUN,$$corner,) > $(BUILD)/checks/clear_paths_$$corner.log 2>&1; status=$$?; \
+	  grep "^clear paths: " $(BUILD)/checks/clear_paths_$$corner.log | sed "s/^/$$corner: /"; \
+	  [ $$status -eq 0 ] && grep -qx "clear paths: every slack met" $(BUILD)/checks/clear_paths_$$corner.log || \
+	    { tail -3 $(BUILD)/checks/clear_paths_$$corner.log; failed=1; }; \
+	done; [ -z "$$failed" ]
+	! $(call CLEAR_PATHS_RUN,ss_100C_1v60,CLEAR_ARCS=0) > $(BUILD)/checks/clear_paths_arcs_off.log 2>&1
+	grep -q "clear paths: no path runs through a cleared register to the other clock" $(BUILD)/checks/clear_paths_arcs_off.log
+	! $(call CLEAR_PATHS_RUN,ss_100C_1v60,SETUP_MARGIN=10) > $(BUILD)/checks/clear_paths_margin.log 2>&1
+	grep -q "NEGATIVE" $(BUILD)/checks/clear_paths_margin.log
+	grep -q "clear paths: negative slack" $(BUILD)/checks/clear_paths_margin.log
+	@echo "clear paths: fail with the arcs off and with a 10 ns setup margin"
 
 # differential runs (testbench notes, Limits): every run of the bench on the RTL and on a copy whose down-chirp
 # multiplier's out_valid has no reset, every output of the core traced and compared change for change, with
