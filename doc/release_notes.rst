@@ -11,6 +11,14 @@ reached at 17 ``clk`` edges (run r71). The check is one of CI's and of ``make si
 designs with it and rebuilds both final DEFs byte for byte (run r73). Release 1.4 was rebuilt again from its
 commit a414939 to the same final DEF and passes its sign-off (run r70).
 
+The resets' clears are now timed and checked (runs record "r74 and r75"). ``make check-clear-paths`` times
+every path from a reset through a register's clear or preset arc on the final layout at three corners, and
+``make reset-clear`` checks on the RTL that the front end's registered warning is low from an earlier step at
+every clear of ``core_ready``. The core reset's clears reach ``axil_clk`` only through gates that this
+registered warning holds shut: timed as if they did not, the derivative's worst would miss one cycle by
+0.677 ns at ss (the base's meets it by 0.442 ns). Both checks are among ``make signoff``'s, which passes for
+both designs with them and rebuilds both final DEFs byte for byte (run r74); ``make reset-clear`` is also in CI.
+
 Release 1.6
 -----------
 

@@ -347,9 +347,11 @@ At edge k the ready registers still take the warning's old value, because the pa
 timed as synchronous and repaired for hold, so in the first phase a ready registered at k is high at k + 2.
 
 The core reset clears ``core_ready``, the register file's acknowledge, its response and the interrupt level
-through the registers' asynchronous resets, and that instant is not timed against ``axil_clk``. The front end
-therefore registers the warning at every ``axil_clk`` edge and reads the four only while the warning it last
-registered is high. At every edge from w + 2 on it treats the core as not ready, until the warning it
+through the registers' asynchronous resets, at a ``clk`` edge that the timer by default follows only to the
+clear pins, not on through the cleared outputs. The front end therefore registers the warning at every
+``axil_clk`` edge and reads the four only while the warning it last registered is high, through gates that
+this registered warning (``core_running``) holds shut: with it at 0 no path from the core reset through a
+cleared register reaches an ``axil_clk`` register, so the clear needs no timing into ``axil_clk``. At every edge from w + 2 on it treats the core as not ready, until the warning it
 registered is high again and ``core_ready`` has risen. The core reset must take effect after the last edge at
 which the front end still reads them, which is w (k + 2 in the first phase, k + 1 in the second). Two stages
 would clear them at k + 2, at an edge at which the front end reads them and a ready registered at k takes a
@@ -1250,3 +1252,14 @@ hold the placed design to the floorplan and scan targets and to its constraints.
 measure the clock tree, the clock trunks, the SRAM address pins, the grade script's trunk nets and the spare
 clusters (every logic cell within 200 µm of a full cluster), and check the hand-off views against the
 layout.
+
+The resets' clears are timed on the routed layout at every corner with the timer's clear and preset arcs on
+(``make check-clear-paths``): a path from a reset through a cleared register into the other clock's
+registers meets one cycle; a path within the reset's own clock meets the reset's minimum length once
+synchronized (9 ``clk`` or 6 ``axil_clk`` cycles, Minimum reset lengths), the first edge at which a cleared
+register takes its input again, and is also reported at one cycle; and the core reset's paths into
+``axil_clk`` are judged with ``core_running`` at 0, where none is left. ``make reset-clear`` checks on the RTL
+what that rests on: in the ``ready_reset`` run, at every fall of ``core_ready`` from 1, ``core_running`` is 0
+and fell at an earlier time step. Both fail on bad inputs: the first with the arcs off and with a 10 ns setup
+margin, the second on a copy with two warning stages, which clears ``core_ready`` at the edge at which
+``core_running`` falls.

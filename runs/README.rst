@@ -6,7 +6,8 @@ layout. Runs r43 to r48 use release 1.4's RTL (commit f0924f6), whose layout is 
 release 1.5's (runs records "r49 to r58: release 1.5" and "r59 to r62: checks after release 1.5"). Runs r63 to
 r69 add the derivative ``lumbini_sync_n64`` at N = 64 (runs record "r63 to r69: release 1.6"), and name the
 design they ran on. Runs r70 to r73 change no design input (runs record "r70 to r73: checks after release
-1.6"). Each row
+1.6"), nor do r74 and r75, which add the checks of the resets' clears (runs record "r74 and r75: timing of the
+resets' clears"). Each row
 is one run of the flow or of a trial. A run whose inputs were not yet committed names the commit that first
 held the same RTL and constraints, or says that none did. Slack is at ss_100C_1v60 with the
 long-life grade in force, from the placed database with estimated wires and ideal clocks, unless the stage
@@ -814,3 +815,13 @@ says otherwise. Records of the runs that decided something are beside this table
      - 0
      - as r57 and r64 (the same final DEFs)
      - SIGNOFF PASS lumbini_sync and lumbini_sync_n64, 30 checks each with lock and record; views and every own check pass for both, the differential runs among them; make signoff exits 0; 77 min 20 s at 8 threads
+   * - r74
+     - 391d59f, clean checkout (both designs)
+     - make signoff from synthesis, both designs, with make reset-clear and make check-clear-paths among the own checks
+     - +0.485 / +0.363 (ss, extracted)
+     - 0
+     - +0.062 / +0.048 (ff)
+     - 0
+     - 0
+     - as r57 and r64 (the same final DEFs)
+     - SIGNOFF PASS lumbini_sync and lumbini_sync_n64, 30 checks each with lock and record; every own check passes for both; resets' clears: into the other clock worst +5.327 ns (n64 axil_rst_n into clk, ss), within clk -3.603 / -4.839 ns at one cycle and +103.061 / +101.825 ns over 9 cycles, rst_n into axil_clk none with core_running at 0 (+0.442 / -0.677 ns without); 81 clears checked a design; make signoff exits 0; 83 min 11 s at 8 threads

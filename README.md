@@ -68,6 +68,7 @@ project's own checks on the same layout. The record of figures is `runs/signoff.
 | scan | 16 chains | 16, 9,630 flip-flops | 16, 14,146 flip-flops |
 | pins | the base's order and sides | `doc/pins.rst` | `doc/pins_n64.rst`, same order and sides |
 | sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 passed in r57; 30 with lock and record in r68) | SIGNOFF PASS (29 passed in r64; 30 with lock and record in r68) |
+| resets' clears, timed through the clear arcs at every corner (own check, run r74) | into the other clock: one cycle; within the clock: the reset's minimum length | axil_rst_n into clk +7.577 ns ss; rst_n within clk +103.061 ns over 9 cycles (−3.603 ns at one cycle); rst_n into axil_clk none with `core_running` at 0 (+0.442 ns ss without it) | +5.327 ns ss; +101.825 ns over 9 cycles (−4.839 ns at one cycle); none with `core_running` at 0 (−0.677 ns ss without it) |
 | project's own checks | all pass | all pass | all pass |
 
 Power and IR figures rest on the typical-only SRAM model and are estimates.
@@ -76,7 +77,8 @@ Power and IR figures rest on the typical-only SRAM model and are estimates.
 
 The base's RTL is release 1.5's, and both outlines are frozen. `make signoff` builds and signs off both
 designs, and from a clean checkout of the release commit 0ee6b1b it passes for both (run r68), as it does
-with the differential runs added (run r73, commit ee78e7a, the same final DEFs). CI runs both
+with the differential runs added (run r73, commit ee78e7a) and with the checks of the resets' clears (run
+r74, commit 391d59f, 83 minutes), each time to the same final DEFs. CI runs both
 designs through placement, with the differential runs, in about 16 minutes (run r72; 13 min 31 s before
 those runs were added, run r69; the base alone took 6 min 24 s, run r66). Release 1.5 is rebuilt by `make
 signoff` at its release commit a3398a4, release 1.4 at a414939 (again in run r70, to the same final DEF),
@@ -91,8 +93,10 @@ points against the floorplan, the scan shift through all 16 chains, the four-sta
 readies in a core reset on the RTL and the routed netlist (`make ready-reset`), every testbench run in four
 states on the routed netlist (`make netlist-bench`), the ring's clock gating at every edge (`make
 ring-gating`), the floorplan and scan targets, the grade script on the built tree, the spare cells and the
-hand-off views with their pin places, and the differential runs of the down-chirp multiplier's `out_valid`
-without its reset (`make output-trace`).
+hand-off views with their pin places, the differential runs of the down-chirp multiplier's `out_valid`
+without its reset (`make output-trace`), and the resets' clears: every path through a register's clear or
+preset arc timed on the final layout at three corners (`make check-clear-paths`), and the front end's
+registered warning low before every clear of `core_ready` in the simulator (`make reset-clear`).
 
 Nothing is open in `signoff/pending`, the project's list of open items, which is absent while nothing is
 listed. Still listed as weaknesses: the derivative's worst clock slew (0.494 ns at the reference table's
@@ -102,8 +106,12 @@ means lie about 0.03 to 0.04 ns above the lower end of their tolerance; the flow
 and is shown to change no output by reasoning and by the differential runs of `make output-trace`, which
 reach it at 17 edges in twelve runs, not by a proof; the macro's word line after an access is not simulated
 (the kit's model does not show it), so the closing edge rests on the macro's control logic as its netlist
-shows it; the asynchronous clear of `core_ready` and the acknowledge is not timed against `axil_clk` (the
-front end never reads them at that instant, by design and by the bench's edge checks); the testbench's check
+shows it; the core reset's clears into `axil_clk` meet one cycle only through the front end's gating: timed
+as if `core_running` could be 1, the derivative's worst is −0.677 ns at ss (the base's +0.442 ns), and with it
+at 0 no path is left, which rests on `make reset-clear`'s check in the RTL's `ready_reset` run, not on the
+routed netlist or a proof; within `clk` a core reset's clears take up to 3.6 ns (base) and 4.8 ns
+(derivative) more than one cycle at ss to settle, well inside the 9 cycles that the minimum reset length
+gives; the testbench's check
 of unknown inputs acts only in four-state runs, which `make netlist-bench` gives on the routed netlist and
 `make output-trace` (in CI) on the RTL; metal density fill is left to the chip (integration notes); the flow's routed slew repair trusts its
 own extraction within a 15% margin.
@@ -129,13 +137,15 @@ own extraction within a 15% margin.
 
 The test command is `bash .ci/run`, which runs `make ci`: the model's self-checks and both sets of cases, the
 FFT unit bench and the ring clock gating unit bench, then for each design the sign-off command's function
-checks (bench, mutants, coverage), the differential runs of `make output-trace`, synthesis and the layout flow through placement with its checks, the IR
+checks (bench, mutants, coverage), the differential runs of `make output-trace`, the check of the core
+reset's clears in the simulator (`make reset-clear`), synthesis and the layout flow through placement with its checks, the IR
 feed points against the floorplan, the equivalence of the placed netlist with the RTL, and the early sign-off
 on the placed DEF. `make signoff` rebuilds both designs to GDS, the base in `build` and the derivative in
 `build/n64`, and for each runs the sign-off command whole, then builds the hand-off views and runs the
 project's own checks (scan shift, four-state start-up, AXI4-Lite readies in a core reset on the RTL and the
 routed netlist, every testbench run in four states on the routed netlist, the ring's clock gating, clock
-tree, clock trunks, SRAM pins, IR feed points, floorplan, grade script, spare cells, differential runs). It
+tree, clock trunks, SRAM pins, IR feed points, floorplan, grade script, spare cells, differential runs, the
+resets' clears in the simulator and in timing). It
 fails if any of them
 failed for either design, after both have run. `DESIGN=lumbini_sync_n64` points every single target at the
 derivative (`designs/lumbini_sync_n64.mk`), and `make signoff-one` signs off the one design that `DESIGN` names.
@@ -149,7 +159,11 @@ routes a metal-only fix on the spares of the build's final layout, only the nets
 (integration notes, Metal-only ECO routing). `make ready-reset` runs the testbench's `ready_reset` run in
 the simulator on the RTL and on the routed netlist. `make output-trace` runs every testbench run in four
 states on the RTL and on a copy with one change from `tb/mutants`, and compares every output of the core
-(testbench notes, Differential runs). The flow's wire parasitics, `flow/set_rc.tcl`, are generated
+(testbench notes, Differential runs). `make check-clear-paths` times every path from a reset through a
+register's clear or preset arc on the final layout with the sign-off extraction, at ss, tt and ff, and fails
+unless it also fails with the arcs off and with a 10 ns setup margin; `make reset-clear` runs `ready_reset` on
+the RTL with a check bound into the front end, and on a copy with two warning stages, where it must stop
+(specification, Verification; testbench notes, Clears of the core reset). The flow's wire parasitics, `flow/set_rc.tcl`, are generated
 by `scripts/correlate_rc.py` from a routed DEF and the sign-off extraction of the same layout, once for the
 slow corner and once with `--append` for the fast (the file's header names the run). `make read-rc BUILD=build/NAME
 READ_RC_DIR=DIR` reads another routed layout against that file at both corners, beside the spread of the fit on
