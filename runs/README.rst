@@ -825,3 +825,13 @@ says otherwise. Records of the runs that decided something are beside this table
      - 0
      - as r57 and r64 (the same final DEFs)
      - SIGNOFF PASS lumbini_sync and lumbini_sync_n64, 30 checks each with lock and record; every own check passes for both; resets' clears: into the other clock worst +5.327 ns (n64 axil_rst_n into clk, ss), within clk -3.603 / -4.839 ns at one cycle and +103.061 / +101.825 ns over 9 cycles, rst_n into axil_clk none with core_running at 0 (+0.442 / -0.677 ns without); 81 clears checked a design; make signoff exits 0; 83 min 11 s at 8 threads
+   * - r75
+     - 8edf65a, clean clone (both designs)
+     - bash .ci/run, empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - CI of both designs with make reset-clear: 1 passed, 18 min 29 s; 81 clears checked a design, the copies with two warning stages stop

@@ -150,3 +150,11 @@ pin leaves them 9 cycles.
 
 The ``/SCD`` endpoints in the hold rows are scan inputs of the next register in a chain: the functional
 constraints hold ``scan_en`` at 0, and the timer still checks hold at those pins.
+
+CI (r75)
+--------
+
+``bash .ci/run`` on a clean clone of 8edf65a with an empty HOME, nothing else running: "1 passed, 0 failed" in
+18 min 29 s, against 15 min 57 s in r72. ``make reset-clear`` gave the same lines as in r74 for both designs
+in about 2 s each. The sign-off's mutants check took 237 s (base) and 324 s (derivative), against 196 s and
+272 s in r72; the rest of the difference was not traced to a step.

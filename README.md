@@ -79,8 +79,9 @@ The base's RTL is release 1.5's, and both outlines are frozen. `make signoff` bu
 designs, and from a clean checkout of the release commit 0ee6b1b it passes for both (run r68), as it does
 with the differential runs added (run r73, commit ee78e7a) and with the checks of the resets' clears (run
 r74, commit 391d59f, 83 minutes), each time to the same final DEFs. CI runs both
-designs through placement, with the differential runs, in about 16 minutes (run r72; 13 min 31 s before
-those runs were added, run r69; the base alone took 6 min 24 s, run r66). Release 1.5 is rebuilt by `make
+designs through placement, with the differential runs, in 16 to 19 minutes (run r72, 15 min 57 s; run r75,
+18 min 29 s, with `make reset-clear`, which takes about 2 s a design; 13 min 31 s before the differential
+runs were added, run r69; the base alone took 6 min 24 s, run r66). Release 1.5 is rebuilt by `make
 signoff` at its release commit a3398a4, release 1.4 at a414939 (again in run r70, to the same final DEF),
 release 1.3 (release 1.2's layout with a metal-only ECO) at 32c31ec, and release 1.2 at fe2fbb8.
 
