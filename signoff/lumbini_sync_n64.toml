@@ -9,11 +9,6 @@ synth = "$build/synth/lumbini_sync_n64.v"
 def = "$build/final/lumbini_sync_n64.def"
 gds = "$build/final/lumbini_sync_n64.gds"
 
-# outline at its freezing: 2,473.42 x 1,648.95 um, 1.5:1 at 45% starting utilization
-[[goal]]
-figure = "die_area_um2"
-max = 4078600
-
 # The chip's grid feeds both ends of every met5 strap of the derivative's own grid. The points are those that
 # flow/power_sources.tcl prints from the floorplan database of the frozen outline (run r64).
 [power]
