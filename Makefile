@@ -7,7 +7,15 @@ export NUM_CORES
 DESIGN ?= lumbini_sync
 include designs/$(DESIGN).mk
 TOP := $(DESIGN)
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(firstword $(GRADES)).toml
+
+# The clock period that the layout closes at, from the design's flow settings, for every tool that reads the
+# functional constraints; each sign-off mode sets its own grade's.
+CORE_CLOCK_PERIOD := $(shell sed -n 's/^export CORE_CLOCK_PERIOD = //p' flow/$(TOP).mk)
+ifeq ($(CORE_CLOCK_PERIOD),)
+$(error flow/$(TOP).mk sets no CORE_CLOCK_PERIOD)
+endif
+export CORE_CLOCK_PERIOD
 
 include tools/tools.mk
 
@@ -58,7 +66,7 @@ $(VIEWS)/%.lef: $(KIT)/lef/%.lef
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/$(TOP).v: $(RTL) $(CONSTRAINTS) tools/synth.tcl $(SRAM_VIEWS)
+$(SYNTH_DIR)/$(TOP).v: $(RTL) $(CONSTRAINTS) flow/$(TOP).mk tools/synth.tcl $(SRAM_VIEWS)
 	@mkdir -p $(SYNTH_DIR)
 	SRAM_VIEWS=$(VIEWS) $(SYNTH_RUN) $(SYNTH_DIR) $(TOP) $(SYNTH_PARAMETERS) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || \
 	  (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
@@ -122,7 +130,7 @@ final: route
 
 # clock slew at every clock-tree pin at each corner and mode, and the insertion delay at the slow corner,
 # on the sign-off command's extraction of the final layout
-SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(firstword $(GRADES))
 LIBERTY_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 check-clock-tree:
 	@mkdir -p $(BUILD)/checks
@@ -252,12 +260,14 @@ signoff:
 	$(MAKE) --no-print-directory signoff-one DESIGN=lumbini_sync_n64 BUILD=$(BUILD)/n64 || status=1; \
 	exit $$status
 
-# one design rebuilt to GDS, the sign-off command on it, and the project's own checks; every step runs, and the
-# target fails if any did (SIGNOFF_ARGS=--record renews its rows of runs/signoff.csv)
+# one design rebuilt to GDS, the sign-off command on it at each of its grades, and the project's own checks;
+# every step runs, and the target fails if any did (SIGNOFF_ARGS=--record renews its rows of runs/signoff.csv)
 SIGNOFF_ARGS ?=
 signoff-one: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	for grade in $(GRADES); do \
+	  signoff run signoff/$$grade.toml -D build=$(BUILD) --out $(BUILD)/signoff/$$grade -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	done; \
 	for check in handoff check-floorplan check-placed check-power-sources check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset reset-clear check-clear-paths netlist-bench ring-gating output-trace; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final/$(TOP).odb || status=1; \
 	done; \
@@ -266,7 +276,9 @@ signoff-one: final
 # hand-off views of the routed block, and their check
 # The SPEF and the parasitics under the Liberty models are the sign-off command's extraction of the final
 # layout, which the whole run of make signoff writes to $(SIGNOFF_OUT)/parasitics (a run with --only slack
-# writes the same files). Each mode and corner is modelled in a session of its own. The check then runs once
+# writes the same files). Each grade gets its functional SDC, with its period set ahead of the constraints, and
+# its own models; each mode, corner and grade is modelled in a session of its own, and the shift models, whose
+# constraints are the same in every grade, are written once. The check then runs on each grade's models, and once
 # more on bad copies (one pin a met2 track off in the LEF, one shift model left out, and a fast functional model
 # that carries the slow corner's delays, as one written with several corners loaded would) and must fail on each.
 HANDOFF := $(BUILD)/handoff
@@ -279,7 +291,8 @@ VIEWS_CHECK = $(PYTHON_EXE) scripts/check_views.py --top $(TOP) --netlist $(HAND
   --layer-map $(HANDOFF_LAYER_MAP) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
   --corner-speed $(HANDOFF_CORNER_SPEED) --shift-mode shift \
   --clocks clk axil_clk $(foreach corner,$(HANDOFF_CORNERS),--spef $(HANDOFF)/spef/$(TOP)_$(corner).spef) \
-  --signoff-report $(SIGNOFF_OUT)/report.json
+  --signoff-report $(BUILD)/signoff/$(1)/report.json
+grade_period = $(shell sed -n 's/^vars = { CORE_CLOCK_PERIOD = "\([0-9.]*\)" }$$/\1/p' signoff/$(1).toml)
 handoff: $(SRAM_VIEWS)
 	rm -rf $(HANDOFF)
 	@for corner in $(HANDOFF_CORNERS); do [ -s $(SIGNOFF_OUT)/parasitics/$$corner.spef ] || \
@@ -292,7 +305,12 @@ handoff: $(SRAM_VIEWS)
 	DB=$(BUILD)/final/$(TOP).odb NETLIST=$(HANDOFF)/$(TOP).v NETLIST_PG=$(HANDOFF)/$(TOP).pg.v \
 	  LEF=$(HANDOFF)/$(TOP).lef $(PNR_RUN) flow/handoff_layout.tcl > $(HANDOFF)/work/layout.log 2>&1 || \
 	  { tail -20 $(HANDOFF)/work/layout.log; exit 1; }
-	cp constraints/lumbini_sync_func.sdc constraints/lumbini_sync_shift.sdc $(HANDOFF)/sdc/
+	cp constraints/lumbini_sync_shift.sdc $(HANDOFF)/sdc/
+	$(foreach grade,$(GRADES),test -n "$(call grade_period,$(grade))" && \
+	  { echo "# $(grade): the core clock period of this speed grade"; \
+	    echo "set ::env(CORE_CLOCK_PERIOD) $(call grade_period,$(grade))"; echo; \
+	    cat constraints/lumbini_sync_func.sdc; } > $(HANDOFF)/sdc/$(grade)_func.sdc && \
+	  mkdir -p $(HANDOFF)/lib/$(grade) &&) true
 	for mode in $(HANDOFF_MODES); do \
 	  sdc=$(HANDOFF)/work/lumbini_sync_$${mode}_model.sdc; \
 	  sed '/^[[:space:]]*set_driving_cell /d' constraints/lumbini_sync_$$mode.sdc > $$sdc && \
@@ -300,25 +318,27 @@ handoff: $(SRAM_VIEWS)
 	done
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/spef/$(TOP)_$$corner.spef || exit 1; \
-	  for mode in $(HANDOFF_MODES); do \
-	    log=$(HANDOFF)/work/timing_$${mode}_$$corner.log; \
-	    env DB=$(BUILD)/final/$(TOP).odb LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__$$corner.lib VIEWS_DIR=$(VIEWS) \
-	      SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef SDC=$(HANDOFF)/work/lumbini_sync_$${mode}_model.sdc \
-	      MODEL=$(HANDOFF)/lib/$(TOP)_$${mode}_$$corner.lib $(PNR_RUN) flow/handoff_timing.tcl > $$log 2>&1 || \
+	  for run in $(foreach grade,$(GRADES),func:$(grade):$(call grade_period,$(grade))) shift:$(firstword $(GRADES)):; do \
+	    mode=$${run%%:*}; grade=$${run#*:}; period=$${grade#*:}; grade=$${grade%%:*}; \
+	    log=$(HANDOFF)/work/timing_$${grade}_$${mode}_$$corner.log; \
+	    env CORE_CLOCK_PERIOD=$$period DB=$(BUILD)/final/$(TOP).odb LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__$$corner.lib \
+	      VIEWS_DIR=$(VIEWS) SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef SDC=$(HANDOFF)/work/lumbini_sync_$${mode}_model.sdc \
+	      MODEL=$(HANDOFF)/lib/$$grade/$(TOP)_$${mode}_$$corner.lib $(PNR_RUN) flow/handoff_timing.tcl > $$log 2>&1 || \
 	      { tail -20 $$log; exit 1; }; \
-	    grep -e "^worst slack" -e "^clock split" $$log | sed "s/^/$$mode $$corner /"; \
+	    grep -e "^worst slack" -e "^clock split" $$log | sed "s/^/$$grade $$mode $$corner /"; \
 	  done; \
+	  $(foreach grade,$(wordlist 2,9,$(GRADES)),cp $(HANDOFF)/lib/$(firstword $(GRADES))/$(TOP)_shift_$$corner.lib $(HANDOFF)/lib/$(grade)/ &&) true; \
 	done
-	$(VIEWS_CHECK) --lef $(HANDOFF)/$(TOP).lef --liberty-dir $(HANDOFF)/lib
+	$(foreach grade,$(GRADES),$(call VIEWS_CHECK,$(grade)) --lef $(HANDOFF)/$(TOP).lef --liberty-dir $(HANDOFF)/lib/$(grade) &&) true
 	mkdir -p $(HANDOFF)/work/bad/lib
 	awk -v CONVFMT=%.4f -v OFMT=%.4f '/^  PIN scan_in\[0\]$$/ {pin = 1} \
 	  pin && $$1 == "RECT" {$$2 += 0.46; $$4 += 0.46; pin = 0} {print}' \
 	  $(HANDOFF)/$(TOP).lef > $(HANDOFF)/work/bad/$(TOP).lef
-	cp $(HANDOFF)/lib/*.lib $(HANDOFF)/work/bad/lib/ && rm $(HANDOFF)/work/bad/lib/$(TOP)_shift_tt_025C_1v80.lib
+	cp $(HANDOFF)/lib/$(firstword $(GRADES))/*.lib $(HANDOFF)/work/bad/lib/ && rm $(HANDOFF)/work/bad/lib/$(TOP)_shift_tt_025C_1v80.lib
 	sed -e 's/^library ($(TOP)_func_ss_100C_1v60) {$$/library ($(TOP)_func_ff_n40C_1v95) {/' \
 	  -e 's/^  nom_temperature : 100.0;$$/  nom_temperature : -40.0;/' -e 's/^  nom_voltage : 1.60;$$/  nom_voltage : 1.95;/' \
-	  $(HANDOFF)/lib/$(TOP)_func_ss_100C_1v60.lib > $(HANDOFF)/work/bad/lib/$(TOP)_func_ff_n40C_1v95.lib
-	$(VIEWS_CHECK) --lef $(HANDOFF)/work/bad/$(TOP).lef --liberty-dir $(HANDOFF)/work/bad/lib \
+	  $(HANDOFF)/lib/$(firstword $(GRADES))/$(TOP)_func_ss_100C_1v60.lib > $(HANDOFF)/work/bad/lib/$(TOP)_func_ff_n40C_1v95.lib
+	$(call VIEWS_CHECK,$(firstword $(GRADES))) --lef $(HANDOFF)/work/bad/$(TOP).lef --liberty-dir $(HANDOFF)/work/bad/lib \
 	  > $(HANDOFF)/work/bad/check.log; [ $$? -eq 1 ]
 	grep "^pin scan_in\[0\]: LEF shape met2 .* is not in the DEF$$" $(HANDOFF)/work/bad/check.log
 	grep "^Liberty: no shift model at tt_025C_1v80 " $(HANDOFF)/work/bad/check.log
@@ -342,7 +362,12 @@ check-clock-trunk:
 	python3 flow/report_clock_trunk.py $(BUILD)/final/$(TOP).def clock_trunk 5 clk axil_clk
 
 early:
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(BUILD)/place/placed.def --out $(BUILD)/signoff/early -j $(NUM_CORES)
+	status=0; \
+	for grade in $(GRADES); do \
+	  signoff run signoff/$$grade.toml -D build=$(BUILD) --early $(BUILD)/place/placed.def --out $(BUILD)/signoff/early/$$grade \
+	    -j $(NUM_CORES) || status=1; \
+	done; \
+	exit $$status
 
 check-floorplan: $(SRAM_VIEWS)
 	python3 scripts/check_floorplan.py --config flow/config.mk --config flow/$(TOP).mk --floorplan $(BUILD)/floorplan/floorplan.def \
@@ -369,15 +394,17 @@ picture: $(SRAM_VIEWS)
 	    > $(BUILD)/picture_$$picture.log 2>&1 || { tail -5 $(BUILD)/picture_$$picture.log; exit 1; }; \
 	done
 
-# IR feed points of the sign-off configuration against those that flow/power_sources.tcl prints from this
-# design's floorplan; the other design's configuration must fail against the same floorplan
+# IR feed points of each sign-off configuration of the design against those that flow/power_sources.tcl prints
+# from its floorplan; the other design's configuration must fail against the same floorplan
 .PHONY: check-power-sources
 OTHER_DESIGN = $(if $(filter lumbini_sync,$(TOP)),lumbini_sync_n64,lumbini_sync)
 check-power-sources:
 	@mkdir -p $(BUILD)/checks
 	DB=$(BUILD)/floorplan/floorplan.odb $(PNR_RUN) flow/power_sources.tcl > $(BUILD)/checks/power_sources.txt 2>&1 || \
 	  { tail -5 $(BUILD)/checks/power_sources.txt; exit 1; }
-	python3 scripts/check_power_sources.py --printed $(BUILD)/checks/power_sources.txt --config $(SIGNOFF_CONFIG)
+	for grade in $(GRADES); do \
+	  python3 scripts/check_power_sources.py --printed $(BUILD)/checks/power_sources.txt --config signoff/$$grade.toml || exit 1; \
+	done
 	python3 scripts/check_power_sources.py --printed $(BUILD)/checks/power_sources.txt \
 	  --config signoff/$(OTHER_DESIGN).toml > $(BUILD)/checks/power_sources_other.log; [ $$? -eq 1 ]
 	grep -q "^FAIL" $(BUILD)/checks/power_sources_other.log
@@ -406,7 +433,7 @@ fft-bench:
 	printf "%s\n" $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v rtl/ls_fft_pkg.sv rtl/ls_twiddle_pkg.sv \
 	  rtl/ls_clock_gate.sv rtl/ls_fft_rotator.sv rtl/ls_fft_butterfly.sv rtl/ls_fft.sv tb/ls_fft_tb.sv \
 	  > $(BUILD)/fft_bench/files.f
-	$(call SIM_RUN,$(BUILD)/fft_bench/files.f,ls_fft_tb,$(BUILD)/fft_bench/run.log,+period_ns=13.333)
+	$(call SIM_RUN,$(BUILD)/fft_bench/files.f,ls_fft_tb,$(BUILD)/fft_bench/run.log,+period_ns=$(CORE_CLOCK_PERIOD))
 	grep -E "^(fft|ERROR|BENCH)" $(BUILD)/fft_bench/run.log
 	tail -n 20 $(BUILD)/fft_bench/run.log | grep -qx "BENCH PASS"
 
@@ -423,11 +450,12 @@ ring-gating:
 	printf "%s\n" $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(RING_GATING_SRAM) \
 	  $(addprefix $(RING_GATING_SOURCE)/rtl/,ls_clock_gate.sv ls_sram_512x32.sv ls_ring.sv) tb/ring_gating_tb.sv \
 	  > $(RING_GATING_WORK)/files.f
-	$(call SIM_RUN,$(RING_GATING_WORK)/files.f,ring_gating_tb,$(RING_GATING_WORK)/run.log,+period_ns=13.333)
+	$(call SIM_RUN,$(RING_GATING_WORK)/files.f,ring_gating_tb,$(RING_GATING_WORK)/run.log,+period_ns=$(CORE_CLOCK_PERIOD))
 	grep -E "^(ring gating|ERROR|BENCH)" $(RING_GATING_WORK)/run.log | tail -n 30
 	grep "^BENCH" $(RING_GATING_WORK)/run.log | tail -n 1 | grep -qx "BENCH PASS"
 
-# the sign-off command's function checks on the RTL and the testbench
+# the sign-off command's function checks on the RTL and the testbench, under the configuration of the grade
+# that the layout closes at
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 function:
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function -j $(NUM_CORES)
@@ -527,7 +555,7 @@ netlist-bench: $(READY_RESET_MODELS) $(READY_RESET_NETLIST)
 	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $(NETLIST_BENCH_WORK)/runs.txt
 	test -s $(NETLIST_BENCH_WORK)/runs.txt
 	run=0; failed=0; while read -r plusargs; do run=$$((run + 1)); log=$(NETLIST_BENCH_WORK)/run_$$run.log; \
-	  $(call SIM_RUN,$(NETLIST_BENCH_WORK)/files.f,lumbini_sync_tb,$$log,$$plusargs +period_ns=13.333) || failed=1; \
+	  $(call SIM_RUN,$(NETLIST_BENCH_WORK)/files.f,lumbini_sync_tb,$$log,$$plusargs +period_ns=$(CORE_CLOCK_PERIOD)) || failed=1; \
 	  verdict=$$(grep -x -e "BENCH PASS" -e "BENCH FAIL" $$log | tail -n 1); \
 	  echo "netlist bench, $$plusargs: $${verdict:-no verdict}"; \
 	  [ "$$verdict" = "BENCH PASS" ] || { grep "^ERROR" $$log | head -3; failed=1; }; \
@@ -547,7 +575,7 @@ ready-reset: $(READY_RESET_MODELS) $(READY_RESET_NETLIST)
 	printf "%s\n" $(READY_RESET_MODELS) $(addprefix $(FOUR_STATE_SOURCE)/,$(RTL)) tb/lumbini_sync_tb.sv > $(READY_RESET_WORK)/rtl.f
 	printf "%s\n" $(READY_RESET_MODELS) $(READY_RESET_NETLIST) tb/lumbini_sync_tb.sv > $(READY_RESET_WORK)/netlist.f
 	for view in rtl netlist; do \
-	  $(call SIM_RUN,$(READY_RESET_WORK)/$$view.f,lumbini_sync_tb,$(READY_RESET_WORK)/$$view.log,+test=ready_reset +period_ns=13.333) || exit 1; \
+	  $(call SIM_RUN,$(READY_RESET_WORK)/$$view.f,lumbini_sync_tb,$(READY_RESET_WORK)/$$view.log,+test=ready_reset +period_ns=$(CORE_CLOCK_PERIOD)) || exit 1; \
 	  echo "ready reset, $$view: $$(grep -E '^(ERROR|ready reset)' $(READY_RESET_WORK)/$$view.log | tail -1)"; \
 	  grep -x -e "BENCH PASS" -e "BENCH FAIL" $(READY_RESET_WORK)/$$view.log | tail -n 1 | grep -qx "BENCH PASS" || exit 1; \
 	done
@@ -561,7 +589,7 @@ RESET_CLEAR_WORK := $(BUILD)/reset_clear
 reset-clear: $(READY_RESET_MODELS)
 	@mkdir -p $(RESET_CLEAR_WORK)
 	printf "%s\n" $(READY_RESET_MODELS) $(RTL) tb/lumbini_sync_tb.sv tb/reset_clear_check.sv > $(RESET_CLEAR_WORK)/rtl.f
-	$(call SIM_RUN,$(RESET_CLEAR_WORK)/rtl.f,lumbini_sync_tb,$(RESET_CLEAR_WORK)/rtl.log,+test=ready_reset +period_ns=13.333)
+	$(call SIM_RUN,$(RESET_CLEAR_WORK)/rtl.f,lumbini_sync_tb,$(RESET_CLEAR_WORK)/rtl.log,+test=ready_reset +period_ns=$(CORE_CLOCK_PERIOD))
 	grep -x -e "BENCH PASS" -e "BENCH FAIL" $(RESET_CLEAR_WORK)/rtl.log | tail -n 1 | grep -qx "BENCH PASS"
 	grep "^reset clear: " $(RESET_CLEAR_WORK)/rtl.log
 	grep -q "^reset clear: .*: [1-9][0-9]* falls of core_ready, core_running low from an earlier step at each$$" \
@@ -572,13 +600,22 @@ reset-clear: $(READY_RESET_MODELS)
 	printf "%s\n" $(READY_RESET_MODELS) $(addprefix $(RESET_CLEAR_WORK)/two_stages/,$(RTL)) tb/lumbini_sync_tb.sv \
 	  tb/reset_clear_check.sv > $(RESET_CLEAR_WORK)/two_stages.f
 	timeout 900 $(SIM_TOOL) sim -f $(RESET_CLEAR_WORK)/two_stages.f --top lumbini_sync_tb $(SIM_OPTIONS) \
-	  +test=ready_reset +period_ns=13.333 > $(RESET_CLEAR_WORK)/two_stages.log 2>&1; [ $$? -ne 0 ]
+	  +test=ready_reset +period_ns=$(CORE_CLOCK_PERIOD) > $(RESET_CLEAR_WORK)/two_stages.log 2>&1; [ $$? -ne 0 ]
 	grep -m 1 "reset clear: .*: core_ready fell at " $(RESET_CLEAR_WORK)/two_stages.log
 	@echo "reset clear: core_running low before every clear of core_ready; the copy with two warning stages stops"
 
-# paths through the registers' clear and preset arcs at every corner, on the sign-off command's extraction of the
-# final layout, the core reset's clears into axil_clk with core_running at 0 (make reset-clear); then once with
-# the arcs off and once with a 10 ns setup margin, which must fail
+# Paths through the registers' clear and preset arcs at every corner, on the sign-off command's extraction of the
+# final layout (flow/report_clear_paths.tcl). Each reset synchronizer's last register clears its domain at one of
+# its clock edges: the core reset clears core_ready, the acknowledge and the response that the AXI4-Lite front
+# end reads in axil_clk, and the AXI4-Lite reset clears the request that the register file reads in clk. For
+# each register that drives a clear or preset pin and each capture clock, the session reports the worst setup
+# and hold slack of the paths that run from it through a cleared register's output, every line starting with
+# "clear paths", and writes no database. Into the other clock a path is judged at one cycle, within a clock over
+# the reset's minimum length, and the core reset's clears into axil_clk with core_running held at 0 (make
+# reset-clear). The session fails on a negative slack, when no register drives a clear or preset pin, and when no
+# such path reaches a register of the other clock. It then runs once with CLEAR_ARCS=0, which leaves the arcs
+# off so that no path runs through a cleared output, and once with SETUP_MARGIN=10, a margin in ns taken off
+# every setup slack before it is judged; both must fail.
 CLEAR_PATHS_RUN = env DB=$(BUILD)/final/$(TOP).odb LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__$(1).lib VIEWS_DIR=$(VIEWS) \
   SDC=constraints/lumbini_sync_func.sdc SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef \
   RUNNING_CELL='$(INSTANCE_PREFIX)u_axil.core_running' $(2) $(PNR_RUN) flow/report_clear_paths.tcl

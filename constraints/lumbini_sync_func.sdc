@@ -1,5 +1,11 @@
 # core clock
-create_clock -name clk -period 13.333 [get_ports clk]
+# The speed grade sets the period (13.333 ns at 75 MHz, 11.111 ns at 90 MHz) in CORE_CLOCK_PERIOD, which the
+# flow and each sign-off mode give, so that both grades read this one file.
+if {![info exists ::env(CORE_CLOCK_PERIOD)]} {
+  error "CORE_CLOCK_PERIOD is not set: 13.333 for the 75 MHz grade, 11.111 for the 90 MHz grade"
+}
+set core_period $::env(CORE_CLOCK_PERIOD)
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.4 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -7,7 +13,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 # axil_clk is divided from clk outside the block and reaches its port up to 0.6 ns after clk, so the two are
 # timed as related clocks with that source latency range. Its period is exactly twice that of clk, so that
 # the timer finds their common period and times each crossing from the nearest edge.
-create_clock -name axil_clk -period 26.666 [get_ports axil_clk]
+create_clock -name axil_clk -period [expr {2 * $core_period}] [get_ports axil_clk]
 set_clock_latency -source -early 0.0 [get_clocks axil_clk]
 set_clock_latency -source -late 0.6 [get_clocks axil_clk]
 set_clock_uncertainty -setup 0.4 [get_clocks axil_clk]
@@ -67,19 +73,24 @@ set_output_delay {*}$host -max 13.3 $host_outputs
 set_output_delay {*}$host -min 0.0 $host_outputs
 
 # scan ports (north)
-# Chain 15 holds the axil_clk registers and the other chains the clk registers.
+# In functional mode the chip holds every scan_in steady from a register of its test controller and takes
+# scan_out into none of its registers (integration notes, Test), so no transfer crosses these ports. They keep
+# a budget of 2.0 ns outside, which covers such a holding register at the north edge and its wire, and the
+# hold check at 0 ns; the 10 ns of the tester's shift budget would leave a chain's last register 0.7 ns at
+# 90 MHz. Chain 15 holds the axil_clk registers and the other chains the clk registers. Shift is timed in its
+# own mode, at 40 ns with 10 ns outside.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 lappend core_scan_in {*}[get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 lappend core_scan_out {*}[get_ports {scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]}]
 lappend core_scan_out {*}[get_ports {scan_out[13] scan_out[14]}]
-set_input_delay {*}$core -max 10.0 $core_scan_in
+set_input_delay {*}$core -max 2.0 $core_scan_in
 set_input_delay {*}$core -min 0.0 $core_scan_in
-set_output_delay {*}$core -max 10.0 $core_scan_out
+set_output_delay {*}$core -max 2.0 $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out
-set_input_delay {*}$host -max 10.0 [get_ports {scan_in[15]}]
+set_input_delay {*}$host -max 2.0 [get_ports {scan_in[15]}]
 set_input_delay {*}$host -min 0.0 [get_ports {scan_in[15]}]
-set_output_delay {*}$host -max 10.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$host -max 2.0 [get_ports {scan_out[15]}]
 set_output_delay {*}$host -min 0.0 [get_ports {scan_out[15]}]
 
 # resets

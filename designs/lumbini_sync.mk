@@ -7,3 +7,5 @@ BUILD ?= build
 INSTANCE_PREFIX :=
 BENCH_DEFINES :=
 DOC_SUFFIX :=
+# sign-off configurations of its layout, the grade that the layout closes at first: 90 MHz, then 75 MHz
+GRADES := lumbini_sync_90mhz lumbini_sync

@@ -8,3 +8,5 @@ INSTANCE_PREFIX := u_core.
 BENCH_DEFINES := LUMBINI_SYNC_N64
 # its pin and spare tables and pictures stand beside the base's, named with this suffix
 DOC_SUFFIX := _n64
+# its only sign-off configuration, at 75 MHz
+GRADES := lumbini_sync_n64

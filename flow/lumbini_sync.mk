@@ -1,5 +1,8 @@
 # base, N = 32
 
+# The layout closes at the 90 MHz grade and is signed off at both grades (specification, Speed grades).
+export CORE_CLOCK_PERIOD = 11.111
+
 # floorplan
 # The core holds the cells and taps at 45% of the area that the macros leave, measured right after the scan
 # swap (532,304 um2 with the frozen RTL), at 1.5:1 on the site grid. The die adds 15.18 um at the sides,

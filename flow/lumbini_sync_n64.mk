@@ -1,5 +1,8 @@
 # derivative, N = 64
 
+# closed and signed off at 75 MHz only
+export CORE_CLOCK_PERIOD = 13.333
+
 # floorplan
 # The core holds the cells and taps at 45% of the area that the macros leave, measured right after the scan
 # swap (656,260 um2 of cells in run r63, and taps at 0.0061 of the core), at 1.5:1 on the site and row grids

@@ -1,20 +1,6 @@
-# Paths that run through the asynchronous clear or preset of a register, at the corner of LIBERTY, on the
-# final layout with the sign-off extraction and the functional constraints
-#
-# Each reset synchronizer's last register clears its domain's registers at one of its clock edges. The timer
-# times that edge to the clear and preset pins (recovery and removal), but by default it does not follow the
-# clear-to-output arc of a cleared register, so what the clear changes downstream is left untimed. This is
-# where the core reset clears core_ready, the acknowledge and the response that the AXI4-Lite front end reads
-# in axil_clk, and where the AXI4-Lite reset clears the request that the register file reads in clk. The
-# session turns those arcs on and reports, for each register that drives a clear or preset pin and each
-# capture clock, the worst setup and hold slack of the paths that run from it through the output of a
-# cleared register. The database is not written.
-#
-# Every line it prints starts with "clear paths". It fails when a slack as judged below is negative, when no
-# register drives a clear or preset pin, and when no such path reaches a register of the other clock.
-# CLEAR_ARCS=0 leaves the arcs off, so that no path runs through a cleared register's output and the run must
-# fail; SETUP_MARGIN (ns, 0 by default) is taken off every setup slack before it is judged, so that a margin
-# above the worst slack must fail.
+# The timer times a reset's edge to the clear and preset pins, but by default it does not follow a cleared
+# register's clear-to-output arc, so what a clear changes downstream is left untimed. This session turns those
+# arcs on and times the paths through them.
 read_db $::env(DB)
 read_liberty $::env(LIBERTY)
 foreach lib [glob $::env(VIEWS_DIR)/*.lib] {

@@ -25,7 +25,15 @@ def printed(path):
 
 def configured(path):
     with open(path, "rb") as handle:
-        sources = tomllib.load(handle).get("power", {}).get("sources", {})
+        config = tomllib.load(handle)
+    sources = dict(config.get("power", {}).get("sources", {}))
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        with open(name, "rb") as handle:
+            for supply, points in tomllib.load(handle).get("power", {}).get("sources", {}).items():
+                if supply in sources:
+                    sys.exit(f"{path}: sources.{supply} given twice, in {name} too")
+                sources[supply] = points
     if not sources:
         sys.exit(f"{path}: no [power] sources")
     return {name: [(layer, float(x), float(y)) for layer, x, y in sources.get(name, [])] for name in ("VDD", "VSS")}

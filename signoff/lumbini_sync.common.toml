@@ -5,14 +5,6 @@
 # timed as synchronous paths
 related_clocks = [["clk", "axil_clk"]]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/lumbini_sync_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lumbini_sync_shift.sdc"]
-
 # The layout is made with run-time copies of the SRAM LEFs that give every input a gate area, so that
 # antenna repair protects the macros' pins.
 [[macro]]
@@ -46,12 +38,13 @@ name = "*rst_n"
 modes = ["func"]
 driver = "sky130_fd_sc_hd__buf_2"
 
-# scan ports in functional mode: the shift budgets of the test clock's chains
+# scan ports in functional mode: the chip holds scan_in and leaves scan_out unread, and its side takes at most
+# 2.0 ns (integration notes, Test)
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 

@@ -9,6 +9,15 @@ synth = "$build/synth/lumbini_sync_n64.v"
 def = "$build/final/lumbini_sync_n64.def"
 gds = "$build/final/lumbini_sync_n64.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/lumbini_sync_func.sdc"]
+vars = { CORE_CLOCK_PERIOD = "13.333" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lumbini_sync_shift.sdc"]
+
 # The chip's grid feeds both ends of every met5 strap of the derivative's own grid. The points are those that
 # flow/power_sources.tcl prints from the floorplan database of the frozen outline (run r64).
 [power]
