@@ -74,23 +74,29 @@ set_output_delay {*}$host -min 0.0 $host_outputs
 
 # scan ports (north)
 # In functional mode the chip holds every scan_in steady from a register of its test controller and takes
-# scan_out into none of its registers (integration notes, Test), so no transfer crosses these ports. They keep
+# scan_out into none of its registers (integration notes, Scan), so no transfer crosses these ports. They keep
 # a budget of 2.0 ns outside, which covers such a holding register at the north edge and its wire, and the
 # hold check at 0 ns; the 10 ns of the tester's shift budget would leave a chain's last register 0.7 ns at
 # 90 MHz. Chain 15 holds the axil_clk registers and the other chains the clk registers. Shift is timed in its
 # own mode, at 40 ns with 10 ns outside.
+# The derivative's layout is rebuilt as released, under release 1.6's 10 ns budget, which is the stricter at
+# 75 MHz; LAYOUT_SCAN_PORT_DELAY gives that budget to its flow alone.
+set scan_delay 2.0
+if {[info exists ::env(LAYOUT_SCAN_PORT_DELAY)]} {
+  set scan_delay $::env(LAYOUT_SCAN_PORT_DELAY)
+}
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 lappend core_scan_in {*}[get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 lappend core_scan_out {*}[get_ports {scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]}]
 lappend core_scan_out {*}[get_ports {scan_out[13] scan_out[14]}]
-set_input_delay {*}$core -max 2.0 $core_scan_in
+set_input_delay {*}$core -max $scan_delay $core_scan_in
 set_input_delay {*}$core -min 0.0 $core_scan_in
-set_output_delay {*}$core -max 2.0 $core_scan_out
+set_output_delay {*}$core -max $scan_delay $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out
-set_input_delay {*}$host -max 2.0 [get_ports {scan_in[15]}]
+set_input_delay {*}$host -max $scan_delay [get_ports {scan_in[15]}]
 set_input_delay {*}$host -min 0.0 [get_ports {scan_in[15]}]
-set_output_delay {*}$host -max 2.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$host -max $scan_delay [get_ports {scan_out[15]}]
 set_output_delay {*}$host -min 0.0 [get_ports {scan_out[15]}]
 
 # resets

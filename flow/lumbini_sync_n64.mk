@@ -1,7 +1,8 @@
 # derivative, N = 64
 
-# closed and signed off at 75 MHz only
+# closed and signed off at 75 MHz only, and laid out with release 1.6's functional budget on the scan ports
 export CORE_CLOCK_PERIOD = 13.333
+export LAYOUT_SCAN_PORT_DELAY = 10.0
 
 # floorplan
 # The core holds the cells and taps at 45% of the area that the macros leave, measured right after the scan

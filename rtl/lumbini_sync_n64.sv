@@ -45,7 +45,8 @@ module lumbini_sync_n64 (
 );
 
   lumbini_sync #(
-    .FFT_LEN (64)
+    .FFT_LEN     (64),
+    .GRADE_90MHZ (1'b0)
   ) u_core (
     .clk            (clk),
     .rst_n          (rst_n),

@@ -39,7 +39,7 @@ modes = ["func"]
 driver = "sky130_fd_sc_hd__buf_2"
 
 # scan ports in functional mode: the chip holds scan_in and leaves scan_out unread, and its side takes at most
-# 2.0 ns (integration notes, Test)
+# 2.0 ns (integration notes, Scan)
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
