@@ -268,10 +268,26 @@ signoff-one: final
 	for grade in $(GRADES); do \
 	  signoff run signoff/$$grade.toml -D build=$(BUILD) --out $(BUILD)/signoff/$$grade -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	for check in handoff check-floorplan check-placed check-power-sources check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset reset-clear check-clear-paths netlist-bench ring-gating output-trace; do \
+	for check in check-released handoff check-floorplan check-placed check-power-sources check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset reset-clear check-clear-paths netlist-bench ring-gating output-trace; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final/$(TOP).odb || status=1; \
 	done; \
 	exit $$status
+
+# The synthesized netlist and final DEF against the released ones that the design's settings name, if any; then
+# once on a copy of the DEF with one line added, which must fail.
+.PHONY: check-released
+SAME_HASH = test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$(2)"
+check-released:
+ifeq ($(RELEASED_DEF_SHA256),)
+	@echo "released views: none named for $(TOP)"
+else
+	$(call SAME_HASH,$(BUILD)/synth/$(TOP).v,$(RELEASED_SYNTH_SHA256))
+	$(call SAME_HASH,$(BUILD)/final/$(TOP).def,$(RELEASED_DEF_SHA256))
+	@mkdir -p $(BUILD)/checks
+	{ cat $(BUILD)/final/$(TOP).def; echo "# changed"; } > $(BUILD)/checks/released_changed.def
+	! $(call SAME_HASH,$(BUILD)/checks/released_changed.def,$(RELEASED_DEF_SHA256))
+	@echo "released views: synthesized netlist $(RELEASED_SYNTH_SHA256) and final DEF $(RELEASED_DEF_SHA256) as released; a changed copy fails"
+endif
 
 # hand-off views of the routed block, and their check
 # The SPEF and the parasitics under the Liberty models are the sign-off command's extraction of the final

@@ -11,16 +11,19 @@ export DIE_AREA = 0 0 2370.38 1580.25
 export CORE_AREA = 15.18 8.16 2355.20 1566.72
 
 # clock tree: load (pF) above the leaves and at the root
-export CLOCK_LOAD = 0.18
+# The 90 MHz placements spread the sinks a little further than r57's. At release 1.5's 0.18 pF the planner gave
+# seven levels on run r78's sinks, whose latest register came at 3.397 ns. A root of 0.33 pF kept six, but it
+# then drove six top drivers, one of them 1,300 um down the trunk, whose input reached 0.528 ns of slew (r79).
+# Up to 0.20 pF above the leaves keeps six levels on the sinks of r76 to r79 with the root driving two top
+# drivers, and on r57's sinks the lightest that keeps six is still 0.18 pF.
+export CLOCK_LOAD = 0.20
 # the lightest load above the leaves that the planner tries: it takes the lightest that keeps the fewest levels
 export CLOCK_LOAD_MIN = 0.14
 # The root at the pin drives the top level of the tree itself, up to this load, in place of one more level of
 # drivers. With release 1.5's gates the tree needs one more level than release 1.4's at the same loads; a
 # root driving six top drivers (0.30 pF) takes about 0.1 ns more than one driving a single one, and saves a
-# 0.45 ns level (runs r53 and r55). The 90 MHz placements spread the sinks a little further, and at 0.30 pF
-# the planner gave seven levels on run r78's sinks, whose latest register came at 3.397 ns; at 0.33 pF it gives
-# six on the sinks of r76 to r78 and of r57.
-export CLOCK_ROOT_LOAD = 0.33
+# 0.45 ns level (runs r53 and r55).
+export CLOCK_ROOT_LOAD = 0.30
 
 # Mean insertion delay of clk at the slow corner, and the least shortfall that a delay stage is added for.
 # The flow's estimate reads release 1.5's tree 0.11 ns short of the sign-off extraction on average (r14's
