@@ -212,6 +212,77 @@ simulation of ``ls_ring`` and ``ls_replay``, reported the cases below. The sever
        change no output (Testbenches, Limits).
      - bench runs ``detect`` with ``long_window`` and with ``strong_echo``
 
+Release 1.7
+-----------
+
+Release 1.7 adds the 90 MHz grade of ``lumbini_sync`` on release 1.5's outline and signs the one layout off at
+90 MHz and at 75 MHz, with the interface and the derivative unchanged. The plan's speed grade section was
+reviewed by one reviewer with no part in it, from the requirements, the whole plan, the earlier findings, the
+locked 75 MHz limits and the sign-off command's help on timing, limits and the lock, with short calculations
+and no tool run. The crossings and port budgets at 90 MHz, the half-cycle SRAM reads, the macros' minimum
+period, the latency, the reset lengths in cycles, shift at 40 ns and two configurations on one layout were found
+to hold. Run r77 is the present RTL at 90 MHz, r78 the first with the cut, r79 and r81 the layouts of the two tree
+settings that followed, r80 the derivative rebuilt, and r83 the layout of the release commit with its three
+whole sign-offs from a clean checkout (runs record "r76 to r84: release 1.7").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 28 26
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - G1 (serious)
+     - Release 1.5's goal of 135 mW is judged at 75 MHz on the new layout, 6.3 mW above r57's 128.7 mW. A
+       register clocked every cycle costs about 4.4 µW at 75 MHz with its share of the tree, and the
+       datapath that needs the cuts runs in nearly every cycle, so gates help little there.
+     - Cuts budgeted in power as in area (about 1,000 always-clocked registers before upsizing), existing
+       stages moved before new ones are added, and power by part at 75 MHz on the first 90 MHz layout. The
+       one cut adds no register; the rest is upsizing by the flow.
+     - power at 75 MHz on r77, the first 90 MHz layout (129.7 mW), and by part on r83 (130.9 mW); the
+       power goal in r83's 75 MHz sign-off
+   * - G2 (serious)
+     - r57 reaches six ``clk`` levels only at both of its settings. About 5% more sinks, or sinks spread
+       further, put about 0.33 pF on the root and a seventh level, 0.2 to 0.4 ns more insertion delay.
+     - The planner is run on the 90 MHz placed sinks with the base's settings. It gives six levels on r77's
+       sinks and seven on r78's, whose tree put the latest register at 3.397 ns. A root of 0.33 pF kept six
+       levels in r79 but drove a top driver 1,300 µm down the trunk, at 0.528 ns of clock slew. The grade takes
+       up to 0.20 pF above the leaves with the root at 0.30 pF, which gives six levels on every 90 MHz
+       placement with the root driving two to four top drivers, and 0.18 pF on r57's sinks. No register was added.
+     - ``make clock-tree-plan`` on the sinks of r76 to r79 and r57 (runs record); the clock tree check of r83
+       at every corner and mode (2.864 ns mean, registers up to 3.317 ns, slew 0.440 ns at ss)
+   * - G3 (serious)
+     - Cuts in shared units change the derivative's elaboration, cost about 1.2 times as many registers at
+       N = 64 and land on a tree already at 0.494 ns of clock slew, for no gain at 75 MHz.
+     - The cut stands behind ``GRADE_90MHZ`` of ``lumbini_sync`` (default 1, the 90 MHz structure); the
+       derivative's wrapper sets 0. Its flow keeps release 1.6's scan budget, so its layout is r64's.
+     - r80: the derivative's synthesized netlist (aca1c02e...) and final DEF (61678860d4c8e419...) equal r64's;
+       make signoff checks both hashes (r83)
+   * - G4 (lesser)
+     - The project's 10 ns functional budget on the scan ports leaves 0.711 ns at 90 MHz, where a chain's last
+       register needs about 1.06 ns at ss (r57's worst path, at ``scan_out[0]``, would be at -1.737 ns).
+     - The chip holds ``scan_in`` steady and leaves ``scan_out`` unread in functional mode, so the ports get
+       2.0 ns outside the block in both grades, with the hold check at 0 ns kept; the reason stands in the
+       constraints and the requirement in the integration notes (Scan).
+     - the early sign-off of both grades and the derivative (sdc, constrained), and the slack items of r83's
+       sign-offs
+   * - lesser
+     - The derivative's clock slew (0.494 ns) and hold at ff (+0.048 ns) may not get thinner, since its layout
+       must stay r64's.
+     - Its layout is r64's byte for byte; its sign-off runs on it at 75 MHz.
+     - r80 and r83: the same DEF; slew and hold as in r64
+   * - lesser
+     - The README had grown to 192 lines, with walls of text in Status and Use.
+     - A short README with the design, one picture and the targets of each grade and of the derivative; the
+       make targets and the listed weaknesses go to the documents (tb/README.rst, the release notes).
+     - the README
+   * - lesser
+     - ``flow/report_clear_paths.tcl`` opened with sixteen lines on its steps and options.
+     - It keeps the hazard (the timer does not follow a cleared register's output by default); the steps and
+       options stand where the target is described (Makefile).
+     - ``make check-clear-paths`` in r83, with its bad inputs failing
+
 Release 1.6
 -----------
 

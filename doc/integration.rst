@@ -2,27 +2,31 @@ lumbini_sync integration notes
 ==============================
 
 lumbini_sync, the Zadoff-Chu preamble synchronizer of the modem, is one flat sky130hd block of
-2,370.38 × 1,580.25 µm. Its derivative at N = 64, lumbini_sync_n64, is a second cell with the same
-interface on an outline of 2,473.42 × 1,648.95 µm (Derivative at N = 64). It takes samples from the front end on its west edge, hands the replayed frames and
-the estimates to the demodulator on its east edge, is configured over AXI4-Lite from the south, and takes its
-core clock, core reset and scan ports from the north. Its supplies are met5 straps across the whole core.
-These notes give what the chip must provide and what it can rely on. The behaviour at the ports is specified in the interface document
-(lumbini_sync interface), and the design in the specification (lumbini_sync specification).
+2,370.38 × 1,580.25 µm, laid out once and signed off at 90 MHz and at 75 MHz (Speed grades). Its derivative at
+N = 64, lumbini_sync_n64, is a second cell with the same interface on an outline of 2,473.42 × 1,648.95 µm
+(Derivative at N = 64). It takes samples from the front end on its west edge, hands the replayed frames and the
+estimates to the demodulator on its east edge, is configured over AXI4-Lite from the south, and takes its core
+clock, core reset and scan ports from the north. Its supplies are met5 straps across the whole core. These notes
+give what the chip must provide and what it can rely on. The behaviour at the ports is specified in the
+interface document (lumbini_sync interface), and the design in the specification (lumbini_sync specification).
 
-Figures are from release 1.5: run r57, the layout that the RTL and flow of commit 007331f give, with its whole
-sign-off and the project's checks (runs record "r49 to r58: release 1.5"). Release 1.4's figures are compared
-there.
+Figures are from release 1.7: run r83, ``make signoff`` from a clean checkout of commit fcb66d3, with its whole
+sign-off at both grades and the project's checks on the base, all of which pass. Its base layout is byte for
+byte that of run r81 (runs record "r76 to r84: release 1.7"). Release 1.5's run r57, on the same outline, pins and
+floorplan, is given beside them where the comparison helps (runs record "r49 to r58: release 1.5"). A figure of
+another run names it.
 
 Clocks
 ------
 
-============ ============ ========== =============================================================================
-clock        pin          period     source
-============ ============ ========== =============================================================================
-``clk``      north, met2  13.333 ns  the chip's 75 MHz core clock
-``axil_clk`` south, met2  26.666 ns  ``clk`` divided by two in the chip's clock unit, each rising edge aligned with
-                                     every second rising edge of ``clk``
-============ ============ ========== =============================================================================
+============ ============ ============ ============ ================================================================
+clock        pin          period at    period at    source
+                          90 MHz       75 MHz
+============ ============ ============ ============ ================================================================
+``clk``      north, met2  11.111 ns    13.333 ns    the chip's core clock
+``axil_clk`` south, met2  22.222 ns    26.666 ns    ``clk`` divided by two in the chip's clock unit, each rising edge
+                                                    aligned with every second rising edge of ``clk``
+============ ============ ============ ============ ================================================================
 
 The two clocks are related, and every path between them is timed as an ordinary synchronous path, with no
 synchronizer. The constraints give ``axil_clk`` a source latency of 0 ns early and 0.6 ns late against ``clk``,
@@ -36,34 +40,114 @@ of ``clk``.
 The ``clk`` tree is built to a mean insertion delay of 3.0 ns at ss_100C_1v60 within ±0.25 ns, and to at most
 3.5 ns at any register or macro clock pin (specification, Clock and power). The neighbours on the stream ports
 must be built to the same mean within the same tolerance at each corner, because the port budgets below
-assume that the clocks of two neighbours differ by at most 0.5 ns. Release 1.5 aims the mean below 3.0 ns,
-so that the SRAM clock pins come no more than 0.1 ns later than release 1.4's latest (2.942 ns at ss), and its
-mean of 2.780 ns at ss lies 0.03 ns above the lower end of the tolerance (specification, Clock tree). Run r57
-gives, on the sign-off extraction, the registers' arrivals and the SRAM clock pins' late arrival as the
-project's clock tree check reads them:
+assume that the clocks of two neighbours differ by at most 0.5 ns. Release 1.5 aimed the mean below 3.0 ns,
+so that the SRAM clock pins come no more than 0.1 ns later than release 1.4's latest (2.942 ns at ss), and
+reached 2.780 ns at ss in run r57 (specification, Clock tree).
+
+The tree of run r83 has six ``clk`` levels. Each driver above the leaves takes up to 0.20 pF (0.14 pF at the
+lightest), and the root at the pin drives up to 0.30 pF, here two top drivers (release 1.5: 0.18 pF above the
+leaves, root 0.30 pF). A root of 0.33 pF, tried in run r79, drove a top driver 1,300 µm down the trunk at
+0.528 ns of clock slew, over the 0.5 ns limit, so the root stays at 0.30 pF. The mean at ss is 2.864 ns, and
+the latest SRAM clock pin comes at 2.750 ns, 0.192 ns before release 1.4's latest. Run r83 gives, on the
+sign-off extraction, the registers' arrivals and the SRAM clock pins' late arrival as the project's clock tree
+check reads them:
 
 ============== =========== ======================== ==================== ===================== ============
 corner         ``clk``     spread at the registers  latest macro clock   ``axil_clk`` mean     clock slew
                mean                                 pin (late)                                 (worst pin)
 ============== =========== ======================== ==================== ===================== ============
-ss_100C_1v60   2.780 ns    2.089 to 3.151 ns        2.917 ns             2.791 ns              0.401 ns
-tt_025C_1v80   1.550 ns    1.158 to 1.789 ns        1.659 ns             1.666 ns              0.255 ns
-ff_n40C_1v95   1.031 ns    0.768 to 1.188 ns        1.102 ns             1.208 ns              0.186 ns
+ss_100C_1v60   2.864 ns    2.350 to 3.317 ns        2.750 ns             2.781 ns              0.440 ns
+tt_025C_1v80   1.601 ns    1.306 to 1.845 ns        1.566 ns             1.662 ns              0.283 ns
+ff_n40C_1v95   1.070 ns    0.872 to 1.218 ns        1.060 ns             1.204 ns              0.207 ns
 ============== =========== ======================== ==================== ===================== ============
 
-The SRAM clock pins hang one level nearer the clock pin than the registers, so their late arrival lies near
-the registers' midway figures. Registers behind a clock gate arrive as early as the others on average (run
-r31: 2.989 ns against 2.997 ns at ss), since a gate drives no more than 0.04 pF. In shift mode the test clock reaches the same pins through the same trees.
+Run r57 had means of 2.780, 1.550 and 1.031 ns and worst clock slews of 0.401, 0.255 and 0.186 ns at ss, tt
+and ff. The worst clock slew of run r83 lies at ``u_estimate.u_store_gate.u_gate/CLK`` at every corner and in
+both modes, 0.060 ns inside the long-life grade's limit of 0.5 ns on clock nets at ss, so the project's clock
+tree check passes at every corner and mode. The sign-off command judges slew against the data nets' 0.75 ns,
+and the 0.5 ns limit on clock nets rests on this check. At ss the mean lies within its tolerance and every pin
+under the 3.5 ns cap.
 
-Each ring bank's ``clk0`` passes a clock gate enabled by the bank's registered select, so the macro is clocked
-only at the edge of a write or read and at the edge after it, at which it closes the access (specification,
-Clock gating). The gate stands where the pin's driver stood in release 1.4, so the pin still hangs one cell
-nearer the clock pin than the registers. In run r57 the ring banks' clock pins have late arrivals of 2.240 to
-2.757 ns at ss, and the latest macro clock pin in the table is the reference table's ``clk1``, which has no
-gate. The ring's half-cycle reads keep 3.216 ns of setup slack at ss and the ring SRAM inputs 0.327 ns of hold
-slack at ff (r46: 2.284 and 0.312 ns). A chip flow that re-times the block flat must keep these gates and must
-not move or resize them, because both margins rest on the pin's lead of one cell. They are ordinary
-sky130_fd_sc_hd__sdlclkp_4 cells with their test enable on ``scan_en``, so in shift mode every gate is open.
+The SRAM clock pins hang one level nearer the clock pin than the registers, so their late arrival lies near the
+registers' midway figures. Registers behind a clock gate arrive as early as the others on average (run r31:
+2.989 ns against 2.997 ns at ss), since a gate drives no more than 0.04 pF. In shift mode the test clock reaches
+the same pins through the same trees.
+
+Each ring bank's ``clk0`` passes a clock gate enabled by the bank's registered select, so the macro is clocked only
+at the edge of a write or read and at the edge after it, at which it closes the access (specification, Clock
+gating). The gate stands where the pin's driver stood in release 1.4, so the pin still hangs one cell nearer the
+clock pin than the registers. In run r83 the ring banks' clock pins have late arrivals of 2.522 to 2.750 ns at ss,
+and the latest macro clock pin in the table is ring bank 4's ``clk0``. The reference table's ``clk1``, which has no
+gate, comes at 2.737 ns (r57: ring banks 2.240 to 2.757 ns, reference table 2.917 ns). The project's report of the
+SRAM read and input paths (``make report-sram-paths``) on r83 gives the half-cycle reads +1.692 ns of setup slack
+at ss at 90 MHz and +2.803 ns at 75 MHz, and the SRAM inputs +0.328 ns of hold slack at ff and +0.934 ns at ss.
+In run r57, at 75 MHz, the ring's half-cycle reads kept 3.216 ns of setup slack at ss and the ring SRAM inputs
+0.327 ns of hold slack at ff. A chip flow that re-times the block flat must keep these gates and must not move or
+resize them, because both margins rest on the pin's lead of one cell. They are ordinary sky130_fd_sc_hd__sdlclkp_4
+cells with their test enable on ``scan_en``, so in shift mode every gate is open.
+
+Speed grades (release 1.7)
+--------------------------
+
+Release 1.7 lays out the base cell once, closes it at 90 MHz and signs off the one layout at 90 MHz and at
+75 MHz. The derivative keeps release 1.6's layout (run r64) and is signed off at 75 MHz only (Derivative at
+N = 64).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 28 22
+
+   * - cell and grade
+     - ``clk``
+     - ``axil_clk``
+     - functional constraints in ``sdc/``
+     - timing models
+   * - ``lumbini_sync``, 90 MHz
+     - 11.111 ns
+     - 22.222 ns
+     - ``lumbini_sync_90mhz_func.sdc``
+     - ``lib/lumbini_sync_90mhz/``
+   * - ``lumbini_sync``, 75 MHz
+     - 13.333 ns
+     - 26.666 ns
+     - ``lumbini_sync_func.sdc``
+     - ``lib/lumbini_sync/``
+   * - ``lumbini_sync_n64``, 75 MHz
+     - 13.333 ns
+     - 26.666 ns
+     - ``lumbini_sync_n64_func.sdc``
+     - ``lib/lumbini_sync_n64/`` in ``build/n64/handoff``
+
+Only the period differs between the grades. Each functional SDC of the hand-off sets ``CORE_CLOCK_PERIOD`` to
+its grade's period and then holds the constraints that every grade shares, so ``axil_clk`` is still ``clk``
+divided by two, with the same source latency range of 0 to 0.6 ns, and every port budget stays the same in
+nanoseconds (Port budgets). The scan shift constraints and the shift models do not depend on the grade.
+
+A chip takes either grade of the base from the same GDS, LEF, netlists and SPEF, since both grades come from
+one layout and one extraction. It reads the functional SDC and the models of its grade, and the shift SDC and
+shift models, which are the same file in both model folders. In run r83 five of the six files of the two
+model folders are equal byte for byte (``cmp``). The functional model at ff_n40C_1v95 differs in one value in
+the last digit, the minimum period of ``clk`` (4.06780 ns in ``lib/lumbini_sync/`` against 4.06781 ns in
+``lib/lumbini_sync_90mhz/``, rise and fall, ``diff`` of the two folders).
+
+The one change to the RTL is the parameter ``GRADE_90MHZ`` of ``lumbini_sync`` (1 by default). With it at 1 the
+replay unit takes ``m_axis_tready`` only as the last select between values worked out for both of its levels
+(``LATE_READY`` of ``ls_replay``), so that the path from the port stays short. Both grades of the base are the
+one netlist with the parameter at 1, and the derivative sets it to 0. The behaviour, the latency and the ports
+do not change, and the host sees no difference between the grades (lumbini_sync interface).
+
+Against release 1.5, for the chip:
+
+- The outline, the pins with their order and shapes, the macro places, the supply straps and the spare plan
+  are release 1.5's. The PINS of run r83's final DEF are those of run r57, text for text. The GDS, the
+  netlists, the SPEF, the timing models and the LEF are made again from the new layout.
+- The cells take 663,416 µm² in run r83 against 642,262 µm² in r57, with the upsizing for 90 MHz, and the
+  utilization after the scan swap is 45.8%.
+- The function, the resets and their minimum lengths, and the ``scan_mode`` and shift sequences are
+  unchanged.
+- The scan ports have a functional budget of 2.0 ns instead of 10 ns, and the chip must hold them as given
+  under Scan.
+- The spare fabric is fresh: every spare is free (spare cell document).
 
 Resets
 ------
@@ -103,8 +187,9 @@ leaves reset through the bypass and no value that shift left in the reset stages
 Port budgets
 ------------
 
-Budgets count from the mean clock arrival at the block's registers. The stream ports carry 0.5 ns more than the
-specification's budget, which is the insertion delay tolerance of the two neighbours.
+Budgets count from the mean clock arrival at the block's registers, and they are the same in nanoseconds in
+both grades. The stream ports carry 0.5 ns more than the specification's budget, which is the insertion delay
+tolerance of the two neighbours.
 
 .. list-table::
    :header-rows: 1
@@ -124,8 +209,9 @@ specification's budget, which is the insertion delay tolerance of the two neighb
      - inputs valid within 13.3 ns of its clock and held for 0 ns after it, outputs captured within a
        13.3 ns budget
    * - ``scan_in``, ``scan_out`` in functional mode
-     - 10 ns max and 0 ns min, on ``clk`` (chain 15 on ``axil_clk``)
-     - none in functional operation, where ``scan_en`` is 0
+     - 2.0 ns max and 0 ns min each way, on ``clk`` (chain 15 on ``axil_clk``)
+     - every ``scan_in`` held steady from a register of the test controller or a tie, no ``scan_out`` taken
+       into a register, and at most 2.0 ns on the chip's side of any path to or from them (Scan)
    * - every timed port in shift mode
      - 10 ns max and 0 ns min, on the test clock
      - the tester's own budget
@@ -136,11 +222,11 @@ every port has a buffer at its pin.
 Pins
 ----
 
-The pin order document (lumbini_sync pin order) lists every pin with its edge, its order along the edge, its
-offset from the die's lower-left corner, its layer and its size, and the runs of each bus. It is generated
-from the routed layout of run r57, and is unchanged from release 1.2. Pins on the west and east edges are met3 shapes of 0.80 × 0.30 µm, and those
-on the north and south edges are met2 shapes of 0.14 × 0.49 µm. Pins lie only at the mouths of the channels
-between the macros, never behind a macro.
+The pin order document (lumbini_sync pin order) lists every pin with its edge, its order along the edge, its offset
+from the die's lower-left corner, its layer and its size, and the runs of each bus. It is generated from the routed
+layout of run r83, and is unchanged from release 1.2. Pins on the west and east edges are met3 shapes of
+0.80 × 0.30 µm, and those on the north and south edges are met2 shapes of 0.14 × 0.49 µm. Pins lie only at the
+mouths of the channels between the macros, never behind a macro.
 
 Every bus runs from bit 0 upwards in the direction in which its edge is counted: from the bottom on the west
 and east edges, from the left on the north and south edges. A neighbour across an edge counts its own facing
@@ -190,30 +276,35 @@ reaches those ends. The lowest VDD strap (y 11.90 µm) ends at x 2,350.02 µm in
 strap (y 1,552.10 µm) begins at x 27.95 µm in the west. Both are cut at the mouths of the two vertical channels,
 so their middle pieces are fed only through the met4 straps.
 
-The power in run r57 is 128.7 mW at the workload run's activity at tt_025C_1v80, against 150.8 mW in r46. It is
-an estimate, because every SRAM is taken as active with 8 mW added to its Liberty power and the SRAM model is
-typical only. The activity comes from the workload run without cell delays, so glitch power is left out. The
-sign-off configuration holds the power to at most 135 mW as a goal. ``make power-parts`` splits it by part:
+The power of run r83 at the workload run's activity at tt_025C_1v80 is 130.9 mW at 75 MHz and 157.0 mW at
+90 MHz, against 128.7 mW in r57 at 75 MHz. All of them are estimates, because every SRAM is taken as active with
+8 mW at 75 MHz, or 9.6 mW at 90 MHz, added to its Liberty power, and the SRAM model is typical only. The activity
+comes from the workload run without cell delays, so glitch power is left out. The 75 MHz sign-off configuration
+holds the power to at most 135 mW as a goal, which r83 meets, and the 90 MHz one sets no power goal. ``make
+power-parts`` splits the sign-off's power by part:
 
-=============================== ======== ========
-part                            run r46  run r57
-=============================== ======== ========
-ring SRAMs                      16.7 mW  2.1 mW
-reference table                 2.9 mW   2.9 mW
-clock tree                      15.2 mW  12.7 mW
-clock gates                     0.2 mW   0.3 mW
-flip-flops                      26.4 mW  21.5 mW
-other logic                     17.4 mW  17.2 mW
-fixed SRAM power                72.0 mW  72.0 mW
-total                           150.8 mW 128.7 mW
-=============================== ======== ========
+=============================== =========== =========== ===========
+part                            r57, 75 MHz r83, 75 MHz r83, 90 MHz
+=============================== =========== =========== ===========
+ring SRAMs                      2.1 mW      2.1 mW      2.5 mW
+reference table                 2.9 mW      2.9 mW      3.5 mW
+clock tree                      12.7 mW     12.9 mW     15.4 mW
+clock gates                     0.3 mW      0.3 mW      0.4 mW
+flip-flops                      21.5 mW     21.3 mW     25.6 mW
+other logic                     17.2 mW     19.3 mW     23.2 mW
+fixed SRAM power                72.0 mW     72.0 mW     86.4 mW
+total                           128.7 mW    130.9 mW    157.0 mW
+=============================== =========== =========== ===========
 
-The ring banks' supply current is now concentrated in the cycles of their accesses, where in release 1.4
-every bank drew it at every clock edge.
+The clock tree of r83 has 691 cells against 724 in r57. The other logic takes 2.2 mW more at 75 MHz, for the
+upsizing for 90 MHz and the hold delay at the stream ports. The ring banks' supply current is concentrated in
+the cycles of their accesses, where in release 1.4 every bank drew it at every clock edge.
 
-The static IR drop in run r57 is 0.35% (6.27 mV) on VDD and 0.32% on VSS against the specification's 2%, with
-ideal supplies at one strap width inside each end of every strap. It rests on the same SRAM power as the
-figure above and is an estimate too. The drop of the chip's grid up to the strap ends adds to the block's own.
+The static IR drop in run r83 is 0.35% (6.34 mV) on VDD and 0.33% (5.90 mV) on VSS at 75 MHz, and 0.42% (7.60 mV)
+on VDD and 0.39% (7.07 mV) on VSS at 90 MHz, against the specification's 2%, with ideal supplies at one strap width
+inside each end of every strap. Run r57 gave 0.35% (6.27 mV) on VDD and 0.32% on VSS. The drop rests on the same
+SRAM power as the figures above and is an estimate too. The drop of the chip's grid up to the strap ends adds to
+the block's own.
 
 Scan
 ----
@@ -222,12 +313,12 @@ The block has full scan in 16 chains of multiplexed scan flip-flops. Chains neve
 to 14 hold the ``clk`` registers and chain 15 the ``axil_clk`` registers. The ``clk`` registers are cut into 15
 vertical strips of equal count from west to east, and each chain runs down the west half of its strip and back
 up the east half, so that it starts and ends near the north edge. No chain ends on the first stage of a
-synchronizer, and a falling-edge register, if any, leads its chain (r57 has none). The chains have no lock-up
-latches, and the spare flip-flops are on none. The project's scan shift check on the layout of run r57 traced
-these lengths in the final netlist and shifted a pattern through all 16 chains:
+synchronizer, and a falling-edge register, if any, leads its chain (r83 has none). The chains have no lock-up
+latches, and the spare flip-flops are on none. The project's scan shift check on the layout of run r83 traced
+these lengths in the final netlist and shifted a pattern through all 16 chains. They are the lengths of r57.
 
 ==================================== =============== ================================
-chains                               clock           flip-flops each (r57)
+chains                               clock           flip-flops each (r83)
 ==================================== =============== ================================
 3, 7, 11 and 14                      ``clk``         635
 0 to 2, 4 to 6, 8 to 10, 12 and 13   ``clk``         634
@@ -244,9 +335,16 @@ signal                            shift           functional operation
 ``scan_en``                       1               0
 ``scan_mode``                     1               0
 ``rst_n``, ``axil_rst_n``         1 (released)    as described under Resets
-``clk``, ``axil_clk``             25 MHz test     75 MHz and 37.5 MHz
-                                  clock on both
+``clk``, ``axil_clk``             25 MHz test     90 MHz and 45 MHz, or 75 MHz and
+                                  clock on both   37.5 MHz, by grade
 ================================= =============== ====================================================
+
+In functional mode (``scan_en`` and ``scan_mode`` at 0) the chip must hold every ``scan_in`` steady, from a
+register of its test controller or a tie, and must take ``scan_out`` into none of its registers. Its side of any
+path to or from these ports must take at most 2.0 ns. The functional constraints of both grades give the scan ports
+2.0 ns outside the block (0 ns min, so hold is still checked), on ``clk`` and, for chain 15, on ``axil_clk``. Up to
+release 1.6 they took the tester's shift budget of 10 ns, which at 90 MHz would leave a chain's last register
+0.711 ns to reach its ``scan_out`` pin, where it needs about 1.06 ns at ss.
 
 The shift constraints take the test clock as one clock at both clock pins, with 10 ns of budget at every port.
 ``scan_mode`` at 1 takes both resets straight from their pins and holds every SRAM select inactive, so shift
@@ -256,15 +354,15 @@ own, and the block provides no test patterns. The SRAMs are not covered by scan.
 SRAM address pins
 -----------------
 
-The SRAM views allow 0.04 ns of transition at the address and mask pins, and sign-off holds the block to it.
-Each of the 88 driven address pins has its own clkinv_16 at the free site nearest the pin, with two inverters
-ahead of it (clkinv_8, then clkinv_16) and the address register beside them; all are fixed and kept from
-resizing. The mask pins and the unused port 1 address pins of the ring banks are tied. The reference table's
-``addr1[7]`` is constant too, since port 1 reads only the up-chirp half, but keeps its inverters, whose first
-stage a tie cell drives. In run r57 the sign-off reads 0.0393 ns at ss at the worst pin, that same
-``addr1[7]``. A timer that holds a tie's cone at its constant gives this pin no transition: the project's own
-check read 0.0010 ns on it until it opened the tie outputs in its session, and from run r61 it reads the
-sign-off's 0.0393 ns. A chip flow that re-times the block flat keeps these cells as they are.
+The SRAM views allow 0.04 ns of transition at the address and mask pins, and sign-off holds the block to it. Each
+of the 88 driven address pins has its own clkinv_16 at the free site nearest the pin, with two inverters ahead of
+it (clkinv_8, then clkinv_16) and the address register beside them; all are fixed and kept from resizing. The mask
+pins and the unused port 1 address pins of the ring banks are tied. The reference table's ``addr1[7]`` is constant
+too, since port 1 reads only the up-chirp half, but keeps its inverters, whose first stage a tie cell drives. In
+run r83 the sign-off reads 0.0386 ns at ss at the worst pin, that same ``addr1[7]``, at both grades (r57:
+0.0393 ns). A timer that holds a tie's cone at its constant gives this pin no transition: the project's own check
+read 0.0010 ns on it until it opened the tie outputs in its session, and from run r61 it reads the sign-off's
+figure, 0.0386 ns in r83. A chip flow that re-times the block flat keeps these cells as they are.
 
 Spare cells
 -----------
@@ -274,9 +372,11 @@ layers of this release can be kept (specification, Spare cells). Each cluster ho
 buf_4, nand2_2, nor2_2, and2_2, or2_2, xor2_2, mux2_2, a21oi_2, o21ai_2 and two sdfrtp_1, with one conb_1
 whose ``LO`` holds every spare input low. Every logic cell has a cluster within 200 µm (Manhattan, centre to
 centre) that holds every spare type. The spare cell document (Spare cells) lists every spare with its cell,
-cluster, place and tie net, generated from the final layout by ``make spare-table``.
+cluster, place and tie net, generated from the final layout by ``make spare-table``. On the layout of run r83
+the project's spare check finds 72 clusters of 1,008 spares (144 flip-flops) with 72 ties, and the farthest
+logic cell 193.0 µm from a cluster that holds every type (r57: 191.5 µm).
 
-A fix starts from release 1.5's routed database, ``build/final/lumbini_sync.odb`` and its DEF as ``make
+A fix starts from release 1.7's routed database, ``build/final/lumbini_sync.odb`` and its DEF as ``make
 signoff`` builds them at the release commit, and keeps every cell where it is, fill cells included:
 
 #. Choose the spares from the table, in the cluster nearest the logic that changes.
@@ -287,9 +387,10 @@ signoff`` builds them at the release commit, and keeps every cell where it is, f
    flip-flop stays out of the chains, unless the fix also rewires a chain and the chain lengths in the Scan
    section change with it.
 #. Reroute only the nets whose pins changed with ``make eco-route`` (Metal-only ECO routing).
-#. Sign off with a configuration of its own that has the check of frozen layers against release 1.5's final
-   database (``base_layers``, ``pins`` and ``outline``), and the functional checks against the fixed RTL, as
-   release 1.3 did on release 1.2 (``signoff/lumbini_sync_eco1.toml`` at its release commit).
+#. Sign off at each grade with a configuration of its own that has the check of frozen layers against
+   release 1.7's final database (``base_layers``, ``pins`` and ``outline``), and the functional checks against
+   the fixed RTL, as release 1.3 did on release 1.2 (``signoff/lumbini_sync_eco1.toml`` at its release
+   commit).
 
 The spares are of drive strength 2, enough for a net of 200 µm to the cluster and back at 75 MHz. The spare
 gates and ties are marked so that no step of the layout flow changes them. The flip-flops are not marked,
@@ -357,25 +458,29 @@ Derivative at N = 64 (release 1.6)
 ``lumbini_sync_n64`` is the same block at N = 64, for modems that need its detection gain (specification,
 Derivative at N = 64). Its ports, pin names, pin order and sides, register map, clocks, modes, resets, scan
 ports, grade and port budgets are the base's, and every section above holds for it except where this one
-differs. Its hand-off views are made in its own build folder (``build/n64/handoff`` from ``make signoff``),
-named after the cell. Figures are from run r64, the derivative's layout with its whole sign-off and the
-project's checks (runs record "r63 to r69: release 1.6").
+differs. It has one speed grade, 75 MHz (Speed grades). Its hand-off views are made in its own build folder
+(``build/n64/handoff`` from ``make signoff``), named after the cell, with its functional constraints in
+``sdc/lumbini_sync_n64_func.sdc`` and its models in ``lib/lumbini_sync_n64/``. Its layout was made under
+release 1.6's scan port budget of 10 ns, which is the stricter at 75 MHz, and it is signed off with the same
+2.0 ns as the base (Scan), under which its setup slack is +0.735 ns at ss (run r80). Figures are from run r64,
+the derivative's layout with its whole sign-off and the project's checks (runs record "r63 to r69: release
+1.6").
 
 ============================ ================================= =================================
-item                         ``lumbini_sync``                  ``lumbini_sync_n64``
+item                         ``lumbini_sync`` (r83)            ``lumbini_sync_n64`` (r64)
 ============================ ================================= =================================
 transform length             32                                64
 die                          2,370.38 × 1,580.25 µm            2,473.42 × 1,648.95 µm
 core                         (15.18, 8.16) to                  (15.18, 8.16) to
                              (2,355.20, 1,566.72) µm           (2,458.24, 1,637.44) µm
-cells of synthesis           40,537                            48,316
+cells of synthesis           43,293                            48,316
 met5 straps, VDD and VSS     58 and 58                         62 and 60
 pin order document           lumbini_sync pin order            lumbini_sync_n64 pin order
 spare cells                  72 clusters, 1,008 spares         79 clusters, 1,106 spares
                              (144 flip-flops)                  (158 flip-flops)
 scan chains 0 to 14, 15      634 or 635, 116 flip-flops        935 or 936, 116 flip-flops
-power (estimate)             128.7 mW (r57)                    144.6 mW (r64)
-static IR drop (estimate)    0.35%                             0.38% (6.90 mV)
+power, 75 MHz (estimate)     130.9 mW                          144.6 mW
+IR drop, 75 MHz (estimate)   0.35% (6.34 mV)                   0.38% (6.90 mV)
 ============================ ================================= =================================
 
 The pins keep their order and sides at the derivative's channel mouths, which lie elsewhere on its larger
@@ -488,40 +593,45 @@ every clock net above the leaf level. It finds those nets from each clock's sour
 inverters, delay cells and clock gates, entered at their clock input. A net with any other load is a leaf and
 keeps the default rule. It reports the number of nets that it ruled. The layout flow also gives every ruled
 net the layer range met3 to met4 by name before global routing, because the router keeps the clock layer
-range only for nets that reach no register or clock gate. In run r57 none of the 216 trunk nets is off the
-rule or off met3 and met4, and the script rules the same 216 nets on the final database (``make check-grade``).
+range only for nets that reach no register or clock gate. In run r83 none of the 198 trunk nets is off the
+rule or off met3 and met4, and the script rules the same 198 nets on the final database (``make check-grade``).
+Run r57 had 216.
 Antenna diodes on a trunk net count as no load.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the routed block to ``build/handoff``. The SPEF files and the parasitics
-under the timing models are the sign-off extraction of the final layout.
+under the timing models are the sign-off extraction of the final layout, which is the same for both grades.
 
-=========================================== ===========================================================================
-view                                        content
-=========================================== ===========================================================================
-``lumbini_sync.gds``                        layout with the SRAMs merged; the top pins on datatype 16 (pin), their
-                                            names on datatype 5 (label) and a copy of each pin on datatype 20
-``lumbini_sync.lef``                        abstract with the signal pins on met2 and met3, VDD and VSS on the met5
-                                            straps, and met1 to met4 obstructed
-``lumbini_sync.v``, ``lumbini_sync.pg.v``   routed netlist without and with the supply ports
-``lib/lumbini_sync_func_CORNER.lib``        timing model of functional operation
-``lib/lumbini_sync_shift_CORNER.lib``       timing model of scan shift
-``spef/lumbini_sync_CORNER.spef``           parasitics
-``sdc/``                                    the constraints of both modes
-=========================================== ===========================================================================
+================================================ ======================================================================
+view                                             content
+================================================ ======================================================================
+``lumbini_sync.gds``                             layout with the SRAMs merged; the top pins on datatype 16 (pin), their
+                                                 names on datatype 5 (label) and a copy of each pin on datatype 20
+``lumbini_sync.lef``                             abstract with the signal pins on met2 and met3, VDD and VSS on the
+                                                 met5 straps, and met1 to met4 obstructed
+``lumbini_sync.v``, ``lumbini_sync.pg.v``        routed netlist without and with the supply ports
+``lib/GRADE/lumbini_sync_func_CORNER.lib``       timing model of functional operation at the grade's period
+``lib/GRADE/lumbini_sync_shift_CORNER.lib``      timing model of scan shift, the same file in both folders
+``spef/lumbini_sync_CORNER.spef``                parasitics
+``sdc/lumbini_sync_90mhz_func.sdc``              functional constraints at 90 MHz
+``sdc/lumbini_sync_func.sdc``                    functional constraints at 75 MHz
+``sdc/lumbini_sync_shift.sdc``                   scan shift constraints
+================================================ ======================================================================
 
-CORNER is ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95, and every library is named as its file, without the
-extension (``lumbini_sync_shift_ss_100C_1v60``).
+GRADE is ``lumbini_sync_90mhz`` (90 MHz) or ``lumbini_sync`` (75 MHz). CORNER is ss_100C_1v60, tt_025C_1v80 or
+ff_n40C_1v95, and every library is named as its file, without the extension
+(``lumbini_sync_shift_ss_100C_1v60``), so the two grades' models carry the same names and a chip loads the
+folder of one grade only.
 
 Timing models
 ~~~~~~~~~~~~~
 
-The functional models time normal operation, with ``scan_en`` and ``scan_mode`` at 0, ``clk`` at 75 MHz and
-``axil_clk`` at 37.5 MHz. The shift models time scan shift at 25 MHz, with ``scan_en``, ``scan_mode``, ``rst_n``
-and ``axil_rst_n`` at 1 and the test clock on both clock pins (Scan). The chip times each mode with the models
-and constraints of that mode.
+The functional models time normal operation, with ``scan_en`` and ``scan_mode`` at 0, ``clk`` at 90 MHz or 75 MHz
+by grade and ``axil_clk`` at half of it. The shift models time scan shift at 25 MHz, with ``scan_en``,
+``scan_mode``, ``rst_n`` and ``axil_rst_n`` at 1 and the test clock on both clock pins (Scan). The chip times each
+mode with the models and constraints of that mode.
 
 Each model is written in a session of its own, with one corner loaded, because with several corners loaded the
 fast model takes the slow delays. The session reads the constraints of its mode without their
@@ -540,32 +650,40 @@ the shift model. Both modes carry setup and hold arcs at every ``scan_in`` bit a
 ``scan_out`` bit, and both carry the arcs of the data ports, because the model keeps the arcs of both inputs of
 a scan flip-flop whatever ``scan_en`` selects. An arc that a mode does not use, such as ``scan_in`` in
 functional operation or a data input in shift, is timed at the chip only where the chip's constraints of that
-mode give the port a budget. The layout tool's timer read these worst slacks in the model sessions, on r57's
+mode give the port a budget. The layout tool's timer read these worst slacks in the model sessions, on r83's
 extraction and with the constraints that the models are written from, which leave out the driving cells at the
-inputs. They are not sign-off figures. On the same extraction the sign-off reads +0.485 ns of functional setup
-slack at ss and +0.062 ns of hold slack at ff.
+inputs. They are not sign-off figures. On the same extraction the sign-off reads +0.430 ns of functional setup
+slack at ss at 90 MHz and +2.652 ns at 75 MHz, and +0.045 ns of hold slack at ff in both grades, on
+``s_axis_tvalid`` into the input stage (r57, at 75 MHz: +0.485 and +0.062 ns).
 
-============== ================== ==================
-corner         functional         shift
-               setup / hold (ns)  setup / hold (ns)
-============== ================== ==================
-ss_100C_1v60   +0.226 / +0.349    +16.523 / +0.345
-tt_025C_1v80   +1.433 / +0.120    +17.788 / +0.117
-ff_n40C_1v95   +1.981 / +0.032    +18.310 / +0.038
-============== ================== ==================
+============== ================== ================== ==================
+corner         functional 90 MHz  functional 75 MHz  shift
+               setup / hold (ns)  setup / hold (ns)  setup / hold (ns)
+============== ================== ================== ==================
+ss_100C_1v60   +0.163 / +0.397    +2.385 / +0.397    +16.112 / +0.392
+tt_025C_1v80   +2.045 / +0.136    +3.895 / +0.136    +17.573 / +0.133
+ff_n40C_1v95   +2.818 / -0.013    +4.267 / -0.013    +18.165 / +0.049
+============== ================== ================== ==================
+
+In the model sessions the functional hold at ff_n40C_1v95 reads -0.013 ns in both grades, on ``s_axis_tvalid``
+into ``u_input.ring_write``, where the sign-off reads +0.053 ns on that path and +0.045 ns at worst. The session
+has no driving cell at the inputs, and its budgets count from the one register whose arrival lies nearest the
+mean (``u_input.store[1][8]``, 0.95 ns at ff), where the sign-off counts from the mean itself. Neither enters the
+model's arcs, but the figure shows how little hold the stream inputs keep at ff at 90 MHz.
 
 View check
 ~~~~~~~~~~
 
-``make handoff`` ends with a check of the views, which fails the target on any difference:
+``make handoff`` ends with a check of the views, run once with each grade's model folder, which fails the
+target on any difference:
 
 - Every view has the ports of the netlist, with their directions.
 - Every pin of the LEF has exactly the layers and rectangles of the same pin in the PINS of the final DEF,
   counted in the DEF's units with the LEF's origin and the DEF's pin orientations applied. The pin shapes in the
   GDS top cell are exactly those of the LEF, each has an equal rectangle on the drawing datatype, and every pin
   has a label that lies on one of its own shapes.
-- Each of the six models is present, is named for its mode and corner, and gives that corner's temperature and
-  voltage.
+- Each of the six models of the folder is present, is named for its mode and corner, and gives that corner's
+  temperature and voltage.
 - The shift models have setup and hold arcs at every ``scan_in`` bit and a clock-to-output arc at every
   ``scan_out`` bit, from ``clk`` or ``axil_clk``, and every port of a shift model relates to the same clock pins
   as in the functional model of its corner.
@@ -574,40 +692,33 @@ View check
   another has. A fast model written with several corners loaded would carry the slow corner's delays and hide
   hold misses at the chip; this part of the check would fail on it.
 
-``make handoff`` in the ``make signoff`` of run r57, on its own layout and sign-off extraction, printed these lines
-of the check among the port counts of each view:
+``make handoff`` in the ``make signoff`` of run r83, on its own layout and sign-off extraction, printed these lines
+of the check among the port counts of each view, the same for each grade's model folder:
 
 .. code-block:: text
 
    places    277 pins, 395 shapes (met2 145, met3 130, met5 120) in the LEF, the DEF's PINS and the GDS (277 labels): the same
              shift at ss_100C_1v60: scan_in setup and hold from clk 15, axil_clk 1; scan_out clock-to-output from clk 15, axil_clk 1
+             func: 324 clock-to-output tables faster at ff_n40C_1v95 than at tt_025C_1v80 (at most 0.67 of it)
+             func: 324 clock-to-output tables faster at tt_025C_1v80 than at ss_100C_1v60 (at most 0.56 of it)
    VIEWS PASS
-
-Run r59 (``make handoff BUILD=build/r57`` on r57's layout and sign-off extraction, with the corner order
-added to the check) wrote the same six models, LEF and netlist byte for byte as the ``make signoff`` of run
-r58, and the check printed, for each mode:
-
-.. code-block:: text
-
-   func: 324 clock-to-output tables faster at ff_n40C_1v95 than at tt_025C_1v80 (at most 0.67 of it)
-   func: 324 clock-to-output tables faster at tt_025C_1v80 than at ss_100C_1v60 (at most 0.56 of it)
 
 The target then runs the check on bad copies, and fails unless the check exits with 1 and prints the first
 three of these lines. The copy of the LEF has the rectangle of ``scan_in[0]`` moved by one met2 track
-(0.46 µm); the copy of the model folder lacks the shift model at tt_025C_1v80, and its functional model at
-ff_n40C_1v95 is the one of ss_100C_1v60 with only the library name and the nominal temperature and voltage
-changed. In r59 it printed, among other lines:
+(0.46 µm); the copy of the 90 MHz model folder lacks the shift model at tt_025C_1v80, and its functional model
+at ff_n40C_1v95 is the one of ss_100C_1v60 with only the library name and the nominal temperature and voltage
+changed. In r83 it printed, among other lines:
 
 .. code-block:: text
 
    pin scan_in[0]: LEF shape met2 (726960 1579760 727100 1580250) is not in the DEF
    Liberty: no shift model at tt_025C_1v80 (lumbini_sync_shift_tt_025C_1v80.lib)
-   Liberty func: est_cfo[0] from clk (rising_edge, cell_fall) takes 6.0701 ns at ff_n40C_1v95, not less than 3.1827 ns at tt_025C_1v80
+   Liberty func: est_cfo[0] from clk (rising_edge, cell_fall) takes 5.8330 ns at ff_n40C_1v95, not less than 3.0491 ns at tt_025C_1v80
    Liberty func: 319 more clock-to-output arcs out of order between ff_n40C_1v95 and tt_025C_1v80
    VIEWS FAIL: 13 mismatches
 
-In r57, before the corner order was checked, the bad copies gave the first two lines and "VIEWS FAIL: 7
-mismatches".
+The corner order was added to the check in run r59, on r57's layout. In r57, before it, the bad copies gave
+the first two lines and "VIEWS FAIL: 7 mismatches".
 
 The check does not compare the values of the arcs with sign-off's timing; it only orders them by corner. Paths through the SRAMs use their
 typical view at every corner. The GDS names VDD and VSS with one label each, so it shows which met5 pin shape
@@ -618,11 +729,13 @@ Left to the chip
 ----------------
 
 - Metal density fill is not done at the block level. The layout has filler cells but no metal fill, and the
-  sign-off DRC of run r57 did not check density. The chip must fill the block's area and check density over
-  it.
+  sign-off DRC of run r83 did not check density at either grade. The chip must fill the block's area and check
+  density over it.
 - The ``axil_clk`` divider, with the phase given under Clocks, and both resets with their minimum lengths.
-- ``scan_en`` and ``scan_mode`` held at 0 in functional operation, the test clock on both clock pins in shift,
-  the capture constraints and the test patterns, and the test of the SRAMs.
+- ``scan_en`` and ``scan_mode`` held at 0 in functional operation, every ``scan_in`` held steady and no
+  ``scan_out`` taken into a register there (Scan), the test clock on both clock pins in shift, the capture
+  constraints and the test patterns, and the test of the SRAMs.
+- The functional constraints and timing models of the chip's grade (Speed grades).
 - The chip's grid up to both ends of every met5 strap, and its own drop.
 - The neighbours' clock trees built to the block's mean insertion delay within 0.25 ns, and their port timing
   to the budgets above.

@@ -6,6 +6,11 @@ them (arithmetic, pairing, frames, resets) is in the specification. The derivati
 lumbini_sync_n64, has the same ports, pins, registers and rules, and the few values that follow from N are
 given under Register map.
 
+lumbini_sync is signed off at 75 MHz and at 90 MHz (specification, Speed grades). The host sees the same
+block in both grades: every port, register, reset value and rule here holds in ``clk`` and ``axil_clk``
+cycles, and the estimates come the same number of cycles after the last preamble sample, which at 90 MHz is
+five sixths of the time.
+
 Ports
 -----
 

@@ -1,8 +1,84 @@
 lumbini_sync release notes
 ==========================
 
-Since release 1.6
------------------
+Release 1.7
+-----------
+
+Release 1.7 adds a 90 MHz grade of ``lumbini_sync`` for modems with a 45 MS/s front end. The base cell is laid
+out once on release 1.5's outline, pins, macro places, grid, tree structure and spare plan, closed at 90 MHz,
+and signed off at 90 MHz and at 75 MHz on the same files, so a chip takes one GDS, LEF and netlist for either
+grade with the SDC of its grade. The interface is unchanged, and the derivative ``lumbini_sync_n64`` keeps
+release 1.6's layout byte for byte. Figures come from run r83, ``make signoff`` from a clean checkout of the release
+commit (runs record "r76 to r84: release 1.7").
+
+What changed, and why:
+
+- One set of functional constraints serves both grades: it takes the ``clk`` period from
+  ``CORE_CLOCK_PERIOD``, which each sign-off configuration's functional mode and each design's flow settings
+  give, with ``axil_clk`` at twice it. ``signoff/lumbini_sync_90mhz.toml`` signs off the base's build at
+  90 MHz beside ``signoff/lumbini_sync.toml`` at 75 MHz, on the same feed points.
+- Synthesis at 11.111 ns and the flow's repair close the datapath without a pipeline cut: release 1.5's
+  layout timed at 90 MHz had 994 endpoints below zero (worst -1.460 ns), mostly ripple-carry adders that
+  synthesis at 13.333 ns had left, and the present RTL at 90 MHz met setup at +0.478 ns (run r77). No register
+  was added, so the latency and STATUS.IDLE are as before, and the power at 75 MHz rises by the upsizing alone.
+- The replay takes ``m_axis_tready`` only as the last select between values worked out for both of its
+  levels (``GRADE_90MHZ``, default 1). At 90 MHz the ready's paths into the replay's counters left no room for
+  hold delay, and r77 missed hold at ff by 0.226 ns (design review G3 keeps the derivative's structure).
+- The scan ports get a functional budget of 2.0 ns, derived from the chip's use of them (held and unread in
+  functional mode), in place of the tester's 10 ns, which left 0.7 ns at 90 MHz (G4). The integration notes
+  state the requirement on the chip. The derivative's flow keeps release 1.6's 10 ns, under which its layout
+  was made, so that it rebuilds byte for byte.
+- The tree takes up to 0.20 pF above the leaves (0.18 pF), which keeps six ``clk`` levels on every 90 MHz
+  placement, where the base's settings gave seven on one of them and put its latest register at 3.397 ns
+  (G2). A root of 0.33 pF, tried first, kept six levels but drove a top driver 1,300 µm down the trunk at
+  0.528 ns of clock slew (run r79).
+- ``make signoff`` signs off the base at both grades and the derivative, and checks the derivative's
+  synthesized netlist and final DEF against release 1.6's (``make check-released``). CI runs the early
+  sign-off of both grades on the base's 90 MHz placement.
+- The README is short, and the make targets and checks are described in ``doc/building.rst``.
+
+The base at 90 MHz: setup +0.430 ns at ss, hold +0.045 ns at ff and +0.458 ns at ss, ``clk`` mean
+2.864 ns with the registers at 2.350 to 3.317 ns and the SRAM clock pins up to 2.750 ns, 1.692 ns of
+half-cycle read slack, clock slew 0.440 ns, 198 of 198 trunk nets on the rule, SRAM address pins at
+0.0386 ns, IR drop 0.42% at 9.6 mW a macro, 1,008 spares (144 flip-flops) with the farthest logic cell
+193.0 µm from a full cluster, 16 chains, 45.8% utilization after the scan swap (45.1% in release 1.5),
+125 cycles of latency, and 157.0 mW. At 75 MHz the same layout gives setup +2.652 ns and 130.9 mW
+(release 1.5: 128.7 mW; the goal is at most 135 mW) with 0.35% of IR drop. Power and IR are estimates.
+
+Status
+~~~~~~
+
+From a clean checkout of the release commit fcb66d3, ``make signoff`` (run r83) rebuilt the base's layout at
+90 MHz and the derivative's r64 layout byte for byte, gave ``SIGNOFF PASS lumbini_sync_90mhz``, ``SIGNOFF PASS
+lumbini_sync`` and ``SIGNOFF PASS lumbini_sync_n64``, each from its whole sign-off with the record, passed
+every project check of both designs and exited 0 in 1 h 46 min 27 s. CI of both designs takes 19 min 9 s (run
+r84). Nothing is open in ``signoff/pending``, and no bench run misses, so the project holds no ``tb/pending``. Release 1.6 stays at its
+release commit 0ee6b1b, which this release did not change and did not build again.
+
+Listed weaknesses:
+
+- The base's hold at ff is +0.045 ns, on ``s_axis_tvalid`` into the input stage, below release 1.5's
+  +0.062 ns: the stream inputs' window at 90 MHz (5.8 ns late, 0.5 ns early) is the tightest margin of the
+  layout. The derivative's hold at ff stays +0.048 ns and its clock slew 0.494 ns, 6 ps inside the limit.
+- The flow's estimate reads the base's tree 0.149 ns below the sign-off extraction (2.715 ns against
+  2.864 ns at ss; 0.112 ns in release 1.5), and the derivative's 0.076 ns below.
+- The SRAM half-cycle reads keep 1.692 ns at 90 MHz (2.803 ns at 75 MHz), less than the plan's 2.1 ns.
+- The core reset's clears into ``axil_clk`` meet one cycle only through the front end's gating: timed as if
+  ``core_running`` could be 1, the base's worst is -0.867 ns at ss at 90 MHz and the derivative's -0.677 ns.
+  With it at 0 no path is left, which rests on ``make reset-clear``'s check of the RTL's ``ready_reset`` run,
+  not on the routed netlist or a proof. Within ``clk`` a core reset's clears settle up to 6.4 ns beyond one
+  cycle at 90 MHz, well inside the 9 cycles of the minimum reset length.
+- The scan ports' functional budget of 2.0 ns is a requirement on the chip (integration notes, Scan), which
+  the block cannot check. The derivative's layout is made under release 1.6's 10 ns scan budget and signed off
+  under 2.0 ns.
+- Mutants that survive the draw (the base's 19, a ``drain`` bit of the input stage, and the derivative's 103) are
+  shown to change no output by reasoning, and 103 also by the differential runs, not by a proof.
+- The macro's word line after an access is not simulated; the testbench's check of unknown inputs acts only
+  in four-state runs; metal density fill is left to the chip; IR drop is static only; the flow's routed slew
+  repair trusts its own extraction within 15%.
+
+Between releases 1.6 and 1.7
+----------------------------
 
 No design input has changed since release 1.6. ``make output-trace`` runs every testbench run on the RTL and
 on a copy whose down-chirp multiplier's ``out_valid`` has no reset, the derivative's surviving mutant 103, and

@@ -4,7 +4,7 @@ lumbini_sync specification
 lumbini_sync finds the Zadoff-Chu preamble of a microwave backhaul frame, estimates the frame's timing and
 carrier offset, and replays the frame from its first sample to the demodulator. It is one flat block on
 sky130hd with a 75 MHz core clock, about 37,000 standard cells and nine SRAM macros, built to the 15-year
-long-life grade. Ports and registers are specified in lumbini_sync interface, and the findings of the design
+long-life grade. The same layout is also signed off at 90 MHz (Speed grades). Ports and registers are specified in lumbini_sync interface, and the findings of the design
 review with their tests are in lumbini_sync design review.
 
 The transform length is the parameter ``FFT_LEN`` (N), which is 32, 64 or 128. The first synthesis fixed it
@@ -285,7 +285,7 @@ Clocks, resets and modes
 ============ ============ ========== ===========================================================================
 clock        port         period     clocks
 ============ ============ ========== ===========================================================================
-``clk``      ``clk``      13.333 ns  everything except the AXI4-Lite front end
+``clk``      ``clk``      13.333 ns  everything except the AXI4-Lite front end (11.111 ns at 90 MHz)
 ``axil_clk`` ``axil_clk`` 26.667 ns  ``ls_axil`` only; divided from the core clock outside the block, each
                                      rising edge aligned with every second ``clk`` edge
 ============ ============ ========== ===========================================================================
@@ -297,8 +297,8 @@ register file exchange requests by a four-phase level handshake: the request is 
 rises, and the acknowledge is held until the request falls. The register file copies address and data when
 it takes a request. A ``core_ready`` level from the core domain tells the front end whether the register file
 is out of reset. Every ``s_axil_`` output and ``irq`` comes from an ``axil_clk`` register. The constraints write the
-``axil_clk`` period as 26.666 ns, exactly twice 13.333 ns, so that the timer finds the common period of the
-two clocks.
+``axil_clk`` period as exactly twice the ``clk`` period (26.666 ns), so that the timer finds the common period of
+the two clocks.
 
 Each domain has its own active-low reset, whose assertion and release both pass through a two-stage
 ``ls_reset_sync`` on the domain's own clock, so that every register that feeds the other domain or a port
@@ -425,6 +425,7 @@ Scan mode entry and exit
 mode      constraints              clocks                                         held
 ========= ======================== ============================================== =============================
 ``func``  functional constraints   ``clk`` 13.333 ns, ``axil_clk`` 26.667 ns      ``scan_en`` 0, ``scan_mode`` 0
+                                   (11.111 and 22.222 ns at 90 MHz)
 ``shift`` scan shift constraints   the 25 MHz test clock (40 ns) on both ports    ``scan_en`` 1, ``scan_mode`` 1
 ========= ======================== ============================================== =============================
 
@@ -444,6 +445,8 @@ ports                                       budget                              
 ``m_axis_tready``                           delay tolerance (below)
 ``m_axis_*``, ``est_*``, ``s_axis_tready``  output delay 6.0 ns, plus the tolerance  ``clk``
 ``s_axil_*``, ``irq``                       input and output delay 13.3 ns           ``axil_clk``
+``scan_in``, ``scan_out`` in functional     input and output delay 2.0 ns (Speed     ``clk``, chain 15
+mode                                        grades)                                  ``axil_clk``
 every timed port in shift mode              10 ns                                    test clock
 =========================================== ======================================== ==========================
 
@@ -488,7 +491,8 @@ Constraints
 -----------
 
 The constraints are written by mode (Clocks, resets and modes), and both modes read the long-life grade
-script on top of the installed kit. The sign-off configuration adds the entries that the sign-off command
+script on top of the installed kit. The functional constraints take the ``clk`` period from
+``CORE_CLOCK_PERIOD``, so that both speed grades read one file (Speed grades). The sign-off configuration adds the entries that the sign-off command
 accepts only with a written reason. Every exception carries its reason where it stands, and the table below
 gives all of them once more. The constraints hold no multicycle path and no false path between registers of
 one clock. The only false path is the hold check from the two reset pins, which carry no clock.
@@ -1202,6 +1206,142 @@ the mean, so a mean above about 2.97 ns would take it past the 3.35 ns aim. The 
 2.75 ns by its estimate and pads only a tree that falls short of it by a whole stage. Run r64's tree needs no
 stage and reads 2.791 ns at the sign-off (registers 2.145 to 3.170 ns, SRAM clock pins up to 2.774 ns, clock
 slew 0.494 ns at ss), within 3.0 ± 0.25 ns, the 3.35 ns aim and the 0.5 ns limit.
+
+Speed grades
+------------
+
+Modems with a 45 MS/s front end take the synchronizer at 90 MHz, at one sample every two cycles as before.
+The base cell ``lumbini_sync`` is laid out once, closed at 90 MHz on release 1.5's outline, pins, macro
+places, power grid, tree structure and spare plan, and signed off at both clocks, so a chip takes one GDS, LEF
+and netlist for either grade. Every section above holds at 90 MHz except where this section states
+otherwise. The derivative keeps release 1.6's structure and layout and has no 90 MHz grade.
+
+=================== ============== ============== ========================================= =====================
+grade               ``clk``        ``axil_clk``   sign-off configuration                    layout
+=================== ============== ============== ========================================= =====================
+75 MHz              13.333 ns      26.666 ns      ``signoff/lumbini_sync.toml``             the base's build
+90 MHz              11.111 ns      22.222 ns      ``signoff/lumbini_sync_90mhz.toml``       the same files
+derivative, 75 MHz  13.333 ns      26.666 ns      ``signoff/lumbini_sync_n64.toml``         its own build
+=================== ============== ============== ========================================= =====================
+
+Only the period differs. The functional constraints take it from ``CORE_CLOCK_PERIOD``, which each
+configuration's functional mode sets and the flow takes from the design's settings (11.111 ns for the base,
+13.333 ns for the derivative), and ``axil_clk`` is twice it with the same 0.6 ns source latency range. Scan
+shift stays at 40 ns. The uncertainties, the grade, the insertion delay cap and its 3.0 ± 0.25 ns aim, the
+clock slew and trunk rules and the SRAM pin limits are the same in both grades. So are the port budgets
+(Port budgets): they come from the neighbours' clock-to-output delays and the wire across the die, which do not
+shrink with the clock. Throughput, the latency and its bound of 520 cycles, which the demodulator counts in core
+cycles, and STATUS.IDLE's 32 cycles are the same in cycles. Each SRAM is taken at 9.6 mW at 90 MHz, the 8 mW of
+75 MHz scaled with the clock. The flow closes the layout at 90 MHz, and the 75 MHz configuration signs off the
+same files, so power and the release 1.5 power goal of at most 135 mW are judged at 75 MHz.
+
+The scan ports had a functional budget of 10 ns, the tester's shift budget, which leaves a chain's last
+register 0.7 ns at 90 MHz where it needs about 1.06 ns at ss. In functional mode the chip holds every
+``scan_in`` steady and takes ``scan_out`` into none of its registers (integration notes, Scan), so no transfer
+crosses them. Both grades therefore give them 2.0 ns outside the block, enough for a holding register of the
+chip's test controller at the north edge and its wire, and keep the hold check at 0 ns. The derivative's layout
+is rebuilt as released, with release 1.6's 10 ns in its flow alone (``LAYOUT_SCAN_PORT_DELAY``), which is the
+stricter budget at 75 MHz. Its sign-off takes the 2.0 ns of the base.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's layout (run r57), timed at 11.111 ns with its own sign-off extraction, has 994 setup endpoints
+below zero at ss, the worst at -1.460 ns. The adders in them are ripple chains of full adders at about 0.8 ns a
+bit, which synthesis at 13.333 ns had no reason to shorten:
+
+=================================== ========== ============ ==============================================
+unit                                endpoints  worst (ns)   paths
+=================================== ========== ============ ==============================================
+inverse FFTs (``u_fft_up``,         363        -1.460       rotator outputs into the butterflies, rotator
+``u_fft_down``)                                             partial products and sums
+forward FFT                         141        -1.412       butterfly outputs behind the position muxes
+estimator                           102        -1.340       expiry and offset arithmetic
+spectral multipliers                144        -1.417       products from the table's read registers
+peak searches                       143        -1.416       threshold products from THRESHOLD
+replay                              50         -1.414       ``m_axis_tready`` into the buffer counters
+input stage                         19         -1.217       window energy sum
+ring                                4          -0.223       bank selects
+stream outputs                      28         -0.581       ``m_axis_tdata``, ``est_*``
+=================================== ========== ============ ==============================================
+
+Synthesis at 11.111 ns builds faster adders, and placement leaves 21 endpoints below zero with ideal clocks
+(worst -0.75 ns, seven of them in the input stage's energy sum), 9 after the placement repair (run r77, the
+present RTL at 90 MHz). The flow's repair closes the rest: r77's layout meets setup at +0.478 ns at ss. What
+repair could not close is the port window of ``m_axis_tready``. The demodulator gives its ready 5.8 ns into the
+cycle (5.3 ns and the neighbours' 0.5 ns of insertion delay tolerance) and may change it 0.5 ns before this
+block's mean clock arrival. Its paths into the replay's 3-bit counters ran through two full adders, so they
+needed 4.4 ns at ss and left 0.48 ns of setup, while the shortest, into ``m_axis_tvalid``, missed hold at ff by
+0.226 ns. Delay for hold on the shared input would have cost the counters their setup, and r77 missed hold at
+five registers (-0.226 ns at ff, -0.045 ns at tt).
+
+RTL cut
+~~~~~~~
+
+One cut closes the grade. With ``GRADE_90MHZ`` at 1 (the default of ``lumbini_sync``), the replay takes the
+ready only as the last select: the pop and the buffer, reservation and head counts are worked out for both of
+its levels, and the ready picks one (``LATE_READY`` of ``ls_replay``). The function is the same in every cycle,
+so the latency, the estimates, the stream and STATUS.IDLE are unchanged, and no register is added. The flow's
+hold repair then closes the window: in run r81 the ready's paths keep +0.764 ns of setup at ss with their hold
+delay, and +0.047 ns of hold at ff. No stage went ahead of the multipliers' table reads, the running-maximum loop is one cycle, and the
+SRAM reads keep their half cycle. ``lumbini_sync_n64`` sets ``GRADE_90MHZ`` to 0, which elaborates release
+1.6's replay, and its synthesized netlist and final DEF are those of run r64 (run r80).
+
+Budgets
+~~~~~~~
+
+The plan allowed three budgets for the cuts, and moving a stage was preferred to adding one. The grade spent
+the following of each, on run r83 against release 1.5's r57:
+
+=============================================== ================================= ===============================
+budget                                          room                              spent
+=============================================== ================================= ===============================
+power at 75 MHz, at most 135 mW                 6.3 mW above r57's 128.7 mW       2.2 mW (130.9 mW);
+                                                                                  no register added
+clock tree levels                               r57 reaches six only at both of   six levels, with up to 0.20 pF
+                                                its limits                        above the leaves (Clock tree,
+                                                                                  below)
+utilization on the frozen outline               about 2% (25,000 µm² of cells)    21,154 µm² of cells
+                                                                                  (45.8% after the scan swap)
+=============================================== ================================= ===============================
+
+Clock tree
+~~~~~~~~~~
+
+The 90 MHz placements spread the sinks a little further than r57's. At the base's settings the planner gives
+six ``clk`` levels on some (run r77, 0.17 pF) and seven on others (run r78, 0.14 pF), and r78's seven-level
+tree put its latest register at 3.397 ns, past the 3.35 ns aim. A root of 0.33 pF kept six levels (run r79),
+but the root then drove six top drivers, one of them about 1,300 µm down the trunk, whose input reached
+0.528 ns of clock slew at ss. The grade therefore takes up to 0.20 pF above the leaves (0.14 pF at the
+lightest, the lightest that keeps the fewest levels) with the root at 0.30 pF as before. On the sinks of r76
+to r79 the planner then gives six levels at 0.17 to 0.19 pF with the root driving two to four top drivers, and
+on r57's sinks it still takes 0.18 pF (``make clock-tree-plan``). Run r83 builds six levels at 0.19 pF and reads, on
+the sign-off extraction at ss, a ``clk`` mean of 2.864 ns with the registers at 2.350 to 3.317 ns,
+SRAM clock pins up to 2.750 ns, and a worst clock slew of 0.440 ns.
+
+Power
+~~~~~
+
+At the workload's activity on run r83, with every SRAM taken as active, the sign-off gives 130.9 mW at
+75 MHz (8 mW a macro) and 157.0 mW at 90 MHz (9.6 mW a macro), both estimates. IR drop is 0.35% at
+75 MHz and 0.42% at 90 MHz.
+
+``make power-parts`` splits the power by part (at 75 MHz against release 1.5's r57, and at 90 MHz):
+
+=============================== ======== ========= ========= ===============================================
+part                            r57      r83,      r83,      change at 75 MHz
+                                75 MHz   75 MHz    90 MHz
+=============================== ======== ========= ========= ===============================================
+ring SRAMs                      2.1 mW   2.1 mW    2.5 mW
+reference table                 2.9 mW   2.9 mW    3.5 mW
+clock tree                      12.7 mW  12.9 mW   15.4 mW   691 tree cells against 724
+clock gates                     0.3 mW   0.3 mW    0.4 mW
+flip-flops                      21.5 mW  21.3 mW   25.6 mW   the same 9,774 flip-flops
+other logic                     17.2 mW  19.3 mW   23.2 mW   upsizing for 90 MHz and the hold delay at the
+                                                             stream ports
+fixed SRAM power                72.0 mW  72.0 mW   86.4 mW   8 mW a macro at 75 MHz, 9.6 mW at 90 MHz
+total                           128.7 mW 130.9 mW  157.0 mW
+=============================== ======== ========= ========= ===============================================
 
 Verification
 ------------

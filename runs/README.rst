@@ -7,7 +7,8 @@ release 1.5's (runs records "r49 to r58: release 1.5" and "r59 to r62: checks af
 r69 add the derivative ``lumbini_sync_n64`` at N = 64 (runs record "r63 to r69: release 1.6"), and name the
 design they ran on. Runs r70 to r73 change no design input (runs record "r70 to r73: checks after release
 1.6"), nor do r74 and r75, which add the checks of the resets' clears (runs record "r74 and r75: timing of the
-resets' clears"). Each row
+resets' clears"). Runs r76 to r84 make release 1.7, the base at 90 MHz and at 75 MHz on one layout (runs record
+"r76 to r84: release 1.7"). Each row
 is one run of the flow or of a trial. A run whose inputs were not yet committed names the commit that first
 held the same RTL and constraints, or says that none did. Slack is at ss_100C_1v60 with the
 long-life grade in force, from the placed database with estimated wires and ideal clocks, unless the stage
@@ -835,3 +836,93 @@ says otherwise. Records of the runs that decided something are beside this table
      - -
      - -
      - CI of both designs with make reset-clear: 1 passed, 18 min 29 s; 81 clears checked a design, the copies with two warning stages stop
+   * - r76
+     - none (release 1.6's RTL; a first scan port bound, not committed)
+     - lumbini_sync at 90 MHz: synthesis to final layout, flow only
+     - +0.39 (flow, final)
+     - 0
+     - -0.214 (flow, after CTS, with its margin)
+     - 0
+     - 0
+     - -
+     - the 5 ns scan port bound pulled chain ends and an axil_clk register to the north pins; the planner gave seven clk and seven axil_clk levels; the bound was replaced by a 2.0 ns budget
+   * - r77
+     - 8e3a5ec (release 1.6's RTL)
+     - lumbini_sync at 90 MHz: final layout, sign-off slack, clocks and electrical at 90 MHz, power at 75 MHz
+     - +0.478 (ss, extracted)
+     - 0
+     - -0.226 (ff), -0.045 (tt)
+     - 0
+     - 0
+     - 43,295 cells of synthesis
+     - present RTL at 90 MHz: setup met by synthesis at 11.111 ns and repair, 9 endpoints below zero after placement (ideal clocks); five replay registers miss hold from m_axis_tready, whose counters left setup no room for the delay; planner six levels at 0.17 pF; 129.7 mW at 75 MHz; the cut followed
+   * - r78
+     - none (5af20bd's RTL, the base's tree settings, 7 threads)
+     - lumbini_sync at 90 MHz: final layout, sign-off slack, clocks and electrical at 90 MHz, hand-off views of both grades
+     - +0.499 (ss, extracted)
+     - 0
+     - +0.084 (ff)
+     - 0
+     - 0
+     - 43,302 cells of synthesis
+     - the late-ready replay closes every slack item; planner seven levels at 0.14 pF, latest register 3.397 ns; the two grades' functional models differ in one digit; root load taken to 0.33 pF
+   * - r79
+     - 5af20bd
+     - lumbini_sync: final layout, whole sign-off at 90 and 75 MHz with record, own checks
+     - +0.501 (ss, 90 MHz), +2.004 (75 MHz)
+     - 0
+     - +0.087 (ff)
+     - 0
+     - 0
+     - 671,454 µm² of cells
+     - SIGNOFF PASS lumbini_sync_90mhz and lumbini_sync, 29 checks each; 131.6 mW at 75 MHz, 157.9 mW at 90 MHz; the own clock tree check fails: 0.528 ns of clock slew at ss on the root's net, where the root drove a top driver 1,300 µm down the trunk
+   * - r80
+     - 5af20bd (derivative)
+     - lumbini_sync_n64: synthesis to final layout; sign-off slack with record
+     - +0.735 (ss, extracted)
+     - 0
+     - +0.048 (ff)
+     - 0
+     - 0
+     - as r64 (the same final DEF)
+     - the derivative's synthesized netlist and final DEF are r64's byte for byte with GRADE_90MHZ at 0 and its flow's 10 ns scan budget; under the 2.0 ns scan budget its worst setup moves from scan_in[7] (+0.363 ns) to s_axis_tvalid (+0.735 ns)
+   * - r81
+     - fcb66d3 (the same flow settings, one comment apart)
+     - lumbini_sync at 90 MHz: final layout, sign-off slack and clocks at 90 MHz, own layout checks
+     - +0.430 (ss, extracted)
+     - 0
+     - +0.045 (ff)
+     - 0
+     - 0
+     - -
+     - up to 0.20 pF above the leaves, root 0.30 pF: six levels at 0.19 pF, worst clock slew 0.440 ns at ss, latest register 3.317 ns; SRAM pins 0.0386 ns, 198 trunk nets on the rule, spares within 193.0 µm, clears met; taken
+   * - r82
+     - none (root 0.31 pF, 6 threads)
+     - lumbini_sync at 90 MHz: final layout, sign-off slack and clocks at 90 MHz, clock tree check
+     - +0.080 (ss, extracted)
+     - 0
+     - +0.031 (ff)
+     - 0
+     - 0
+     - -
+     - root 0.31 pF with 0.18 pF above the leaves: six levels at 0.17 pF, clock slew 0.467 ns on the root's net; setup and slew margins below r81's, not taken
+   * - r83
+     - fcb66d3, clean checkout (both designs)
+     - make signoff with the record, from synthesis: the base at 90 and 75 MHz, the derivative at 75 MHz
+     - +0.430 (ss, 90 MHz), +2.652 (75 MHz), +0.735 (n64)
+     - 0
+     - +0.045 / +0.048 (ff)
+     - 0
+     - 0
+     - base 663,416 µm² of cells, 45.8% after the scan swap; derivative as r64 (the same final DEF)
+     - SIGNOFF PASS lumbini_sync_90mhz, lumbini_sync and lumbini_sync_n64, 29 checks each with the record renewed; base DEF as r81's; derivative's netlist and DEF as r64's; 130.9 mW at 75 MHz, 157.0 mW at 90 MHz; every own check passes for both; make signoff exits 0; 1 h 46 min 27 s at 8 threads
+   * - r84
+     - fcb66d3, clean clone (both designs)
+     - bash .ci/run, empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - CI of both designs, the base at 90 MHz with the early sign-off of both grades: 1 passed, 19 min 9 s

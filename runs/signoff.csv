@@ -2,35 +2,35 @@ name,figure,value
 lumbini_sync,bench_cycles_per_sample,2
 lumbini_sync,bench_input_stalls,0
 lumbini_sync,bench_latency_cycles,125
-lumbini_sync,cell_area_um2,671454
+lumbini_sync,cell_area_um2,663416
 lumbini_sync,core_area_um2,3.64706e+06
 lumbini_sync,die_area_um2,3.74579e+06
 lumbini_sync,excepted_endpoints,8
 lumbini_sync,exceptions,7
-lumbini_sync,hold_slack_ns,0.086644
+lumbini_sync,hold_slack_ns,0.044974
 lumbini_sync,max_delays_ns,5
 lumbini_sync,period_ns,13.333
-lumbini_sync,power_mw,131.581
-lumbini_sync,setup_slack_ns,2.00378
+lumbini_sync,power_mw,130.878
+lumbini_sync,setup_slack_ns,2.65202
 lumbini_sync,synth_cells,43293
 lumbini_sync,timed_endpoints,41713
-lumbini_sync,wire_length_um,2.7718e+06
+lumbini_sync,wire_length_um,2.79513e+06
 lumbini_sync_90mhz,bench_cycles_per_sample,2
 lumbini_sync_90mhz,bench_input_stalls,0
 lumbini_sync_90mhz,bench_latency_cycles,125
-lumbini_sync_90mhz,cell_area_um2,671454
+lumbini_sync_90mhz,cell_area_um2,663416
 lumbini_sync_90mhz,core_area_um2,3.64706e+06
 lumbini_sync_90mhz,die_area_um2,3.74579e+06
 lumbini_sync_90mhz,excepted_endpoints,8
 lumbini_sync_90mhz,exceptions,7
-lumbini_sync_90mhz,hold_slack_ns,0.086644
+lumbini_sync_90mhz,hold_slack_ns,0.044974
 lumbini_sync_90mhz,max_delays_ns,5
 lumbini_sync_90mhz,period_ns,11.111
-lumbini_sync_90mhz,power_mw,157.865
-lumbini_sync_90mhz,setup_slack_ns,0.501154
+lumbini_sync_90mhz,power_mw,157.021
+lumbini_sync_90mhz,setup_slack_ns,0.430022
 lumbini_sync_90mhz,synth_cells,43293
 lumbini_sync_90mhz,timed_endpoints,41713
-lumbini_sync_90mhz,wire_length_um,2.7718e+06
+lumbini_sync_90mhz,wire_length_um,2.79513e+06
 lumbini_sync_n64,bench_cycles_per_sample,2
 lumbini_sync_n64,bench_input_stalls,0
 lumbini_sync_n64,bench_latency_cycles,191
