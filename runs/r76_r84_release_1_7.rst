@@ -173,7 +173,9 @@ Power by part at 75 MHz against r57 (``make power-parts``), and at 90 MHz:
    fixed SRAM power                   72.000        72.000         0.000       86.400
    total                             128.699       130.878        +2.178      157.021
 
-The first 90 MHz layout, r77, gave 129.667 mW at 75 MHz (other logic +0.915 mW, clock tree +0.105 mW). r83
+The first 90 MHz layout, r77, gave 129.667 mW at 75 MHz (other logic +0.915 mW, clock tree +0.105 mW), on its routed
+layout: the sign-off's power check stops on r77's clock tree database ("extraction found no routed net"), so the
+first placement's power by part was taken on that placement routed. r83
 spends 2.2 mW of the 6.3 mW that release 1.5's goal leaves, in the upsizing and the hold delay of the stream
 ports, with no register added. Its hold at ff, +0.045 ns on ``s_axis_tvalid``, is below r57's +0.062 ns: the
 stream inputs keep the least margin of the layout, and the model sessions of the hand-off, which have no
