@@ -221,7 +221,7 @@ reviewed by one reviewer with no part in it, from the requirements, the whole pl
 locked 75 MHz limits and the sign-off command's help on timing, limits and the lock, with short calculations
 and no tool run. The crossings and port budgets at 90 MHz, the half-cycle SRAM reads, the macros' minimum
 period, the latency, the reset lengths in cycles, shift at 40 ns and two configurations on one layout were found
-to hold. Run r77 is the present RTL at 90 MHz, r78 the first with the cut, r79 and r81 the layouts of the two tree
+to hold. Run r77 is release 1.6's RTL at 90 MHz, r78 the first with the cut, r79 and r81 the layouts of the two tree
 settings that followed, r80 the derivative rebuilt, and r83 the layout of the release commit with its three
 whole sign-offs from a clean checkout (runs record "r76 to r84: release 1.7").
 

@@ -19,7 +19,7 @@ Every port is on the edge given here, is timed to the clock given, and has a buf
 ==================== ===== ====== ========== ==========================================================================
 port                 dir   width  clock      meaning
 ==================== ===== ====== ========== ==========================================================================
-``clk``              in    1      (north)    core clock, 75 MHz
+``clk``              in    1      (north)    core clock, 75 MHz or 90 MHz by speed grade
 ``rst_n``            in    1      (north)    core reset, active low, asynchronous at the pin
 ``scan_en``          in    1      (north)    scan shift enable; 0 in functional mode
 ``scan_mode``        in    1      (north)    test mode: bypasses the reset synchronizers (not the core reset warning),
@@ -39,7 +39,7 @@ port                 dir   width  clock      meaning
 ``est_cfo``          out   16     ``clk``    carrier estimate C, signed, 1/256 sample of peak shift (east)
 ``est_metric``       out   18     ``clk``    smaller of the two peak metrics (east)
 ``est_tag``          out   4      ``clk``    tag of the estimate, equal to ``m_axis_tuser[5:2]`` of its frame (east)
-``axil_clk``         in    1      (south)    AXI4-Lite clock, 37.5 MHz, divided from ``clk``
+``axil_clk``         in    1      (south)    AXI4-Lite clock, 37.5 MHz or 45 MHz, divided from ``clk``
 ``axil_rst_n``       in    1      (south)    AXI4-Lite reset, active low, asynchronous at the pin
 ``s_axil_awaddr``    in    12     axil_clk   write address (south)
 ``s_axil_awvalid``   in    1      axil_clk

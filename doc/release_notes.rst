@@ -19,7 +19,7 @@ What changed, and why:
   90 MHz beside ``signoff/lumbini_sync.toml`` at 75 MHz, on the same feed points.
 - Synthesis at 11.111 ns and the flow's repair close the datapath without a pipeline cut: release 1.5's
   layout timed at 90 MHz had 994 endpoints below zero (worst -1.460 ns), mostly ripple-carry adders that
-  synthesis at 13.333 ns had left, and the present RTL at 90 MHz met setup at +0.478 ns (run r77). No register
+  synthesis at 13.333 ns had left, and release 1.6's RTL at 90 MHz met setup at +0.478 ns (run r77). No register
   was added, so the latency and STATUS.IDLE are as before, and the power at 75 MHz rises by the upsizing alone.
 - The replay takes ``m_axis_tready`` only as the last select between values worked out for both of its
   levels (``GRADE_90MHZ``, default 1). At 90 MHz the ready's paths into the replay's counters left no room for

@@ -287,7 +287,7 @@ clock        port         period     clocks
 ============ ============ ========== ===========================================================================
 ``clk``      ``clk``      13.333 ns  everything except the AXI4-Lite front end (11.111 ns at 90 MHz)
 ``axil_clk`` ``axil_clk`` 26.667 ns  ``ls_axil`` only; divided from the core clock outside the block, each
-                                     rising edge aligned with every second ``clk`` edge
+                                     rising edge aligned with every second ``clk`` edge (22.222 ns at 90 MHz)
 ============ ============ ========== ===========================================================================
 
 The two clocks are related, so paths between them are timed as ordinary synchronous paths, with no
@@ -1266,8 +1266,8 @@ stream outputs                      28         -0.581       ``m_axis_tdata``, ``
 =================================== ========== ============ ==============================================
 
 Synthesis at 11.111 ns builds faster adders, and placement leaves 21 endpoints below zero with ideal clocks
-(worst -0.75 ns, seven of them in the input stage's energy sum), 9 after the placement repair (run r77, the
-present RTL at 90 MHz). The flow's repair closes the rest: r77's layout meets setup at +0.478 ns at ss. What
+(worst -0.75 ns, seven of them in the input stage's energy sum), 9 after the placement repair (run r77,
+release 1.6's RTL at 90 MHz, before the replay's late ready). The flow's repair closes the rest: r77's layout meets setup at +0.478 ns at ss. What
 repair could not close is the port window of ``m_axis_tready``. The demodulator gives its ready 5.8 ns into the
 cycle (5.3 ns and the neighbours' 0.5 ns of insertion delay tolerance) and may change it 0.5 ns before this
 block's mean clock arrival. Its paths into the replay's 3-bit counters ran through two full adders, so they

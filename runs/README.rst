@@ -8,7 +8,8 @@ r69 add the derivative ``lumbini_sync_n64`` at N = 64 (runs record "r63 to r69: 
 design they ran on. Runs r70 to r73 change no design input (runs record "r70 to r73: checks after release
 1.6"), nor do r74 and r75, which add the checks of the resets' clears (runs record "r74 and r75: timing of the
 resets' clears"). Runs r76 to r84 make release 1.7, the base at 90 MHz and at 75 MHz on one layout (runs record
-"r76 to r84: release 1.7"). Each row
+"r76 to r84: release 1.7"). Cell counts of synthesis in rows r63 on are standard cells without the nine SRAMs,
+which the synthesis log counts as cells too (r77's log gives 43,295). Each row
 is one run of the flow or of a trial. A run whose inputs were not yet committed names the commit that first
 held the same RTL and constraints, or says that none did. Slack is at ss_100C_1v60 with the
 long-life grade in force, from the placed database with estimated wires and ideal clocks, unless the stage
@@ -714,7 +715,7 @@ says otherwise. Records of the runs that decided something are beside this table
      - -
      - -
      - -
-     - 48,325 cells of synthesis; 680,489 µm² of cells and taps after the scan swap (45.3%)
+     - 48,316 cells of synthesis; 680,489 µm² of cells and taps after the scan swap (45.3%)
      - outline derived and frozen (2b62b29); the tree planner on its sinks: seven levels under the base's settings, six under the derivative's
    * - r64
      - 2b62b29 (derivative, frozen outline)
@@ -854,8 +855,8 @@ says otherwise. Records of the runs that decided something are beside this table
      - -0.226 (ff), -0.045 (tt)
      - 0
      - 0
-     - 43,295 cells of synthesis
-     - present RTL at 90 MHz: setup met by synthesis at 11.111 ns and repair, 9 endpoints below zero after placement (ideal clocks); five replay registers miss hold from m_axis_tready, whose counters left setup no room for the delay; planner six levels at 0.17 pF; 129.7 mW at 75 MHz; the cut followed
+     - 43,286 cells of synthesis
+     - release 1.6's RTL at 90 MHz: setup met by synthesis at 11.111 ns and repair, 9 endpoints below zero after placement (ideal clocks); five replay registers miss hold from m_axis_tready, whose counters left setup no room for the delay; planner six levels at 0.17 pF; 129.7 mW at 75 MHz; the cut followed
    * - r78
      - none (5af20bd's RTL, the base's tree settings, 7 threads)
      - lumbini_sync at 90 MHz: final layout, sign-off slack, clocks and electrical at 90 MHz, hand-off views of both grades
@@ -864,7 +865,7 @@ says otherwise. Records of the runs that decided something are beside this table
      - +0.084 (ff)
      - 0
      - 0
-     - 43,302 cells of synthesis
+     - 43,293 cells of synthesis
      - the late-ready replay closes every slack item; planner seven levels at 0.14 pF, latest register 3.397 ns; the two grades' functional models differ in one digit; root load taken to 0.33 pF
    * - r79
      - 5af20bd

@@ -25,8 +25,8 @@ behind it. That path runs through eight ripple-carry full adders at about 0.8 ns
 
 The specification (Speed grades, Where the time goes) gives the endpoints by unit.
 
-The present RTL at 90 MHz (r76, r77)
-------------------------------------
+Release 1.6's RTL at 90 MHz (r76, r77)
+--------------------------------------
 
 r76 took release 1.6's RTL through the flow at 90 MHz with a first form of the scan ports' functional
 constraint: a 5 ns bound from and to the pins with clock latency left out. Placement pulled the chains' end
@@ -35,8 +35,8 @@ of ``clk`` and seven of ``axil_clk`` (three in r57). The bound was dropped for a
 block with the hold check kept (commit 8e3a5ec), since the sign-off's constraint check wants a budget above
 zero on a port with a delay.
 
-r77 is the present RTL at 90 MHz with the final constraints. Synthesis at 11.111 ns builds faster adders
-(43,295 cells against r57's 40,546, the same 9,630 registers), placement with ideal clocks leaves 21 endpoints
+r77 is release 1.6's RTL at 90 MHz with the final constraints. Synthesis at 11.111 ns builds faster adders
+(43,286 standard cells against r57's 40,537, the same 9,630 registers), placement with ideal clocks leaves 21 endpoints
 below zero (worst -0.75 ns), 9 after its repair, and the flow's repair closes setup. The sign-off's timing at
 90 MHz on r77's layout:
 
