@@ -650,6 +650,38 @@ check-clear-paths: $(SRAM_VIEWS)
 	grep -q "clear paths: negative slack" $(BUILD)/checks/clear_paths_margin.log
 	@echo "clear paths: fail with the arcs off and with a 10 ns setup margin"
 
+# Delay of the reset trees in test (flow/report_reset_trees.tcl): from each reset port to every clear and preset
+# pin that it reaches with scan_mode at 1, the longest and shortest at each edge, on the sign-off command's
+# extraction of the final layout at the slow corner. The integration notes derive the reset pattern's dead time
+# from it. The session fails where a reset reaches no such pin.
+.PHONY: report-reset-trees
+RESET_TREES_OUT ?= $(BUILD)/checks
+report-reset-trees: $(SRAM_VIEWS)
+	@mkdir -p $(RESET_TREES_OUT)
+	env DB=$(BUILD)/final/$(TOP).odb LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib VIEWS_DIR=$(VIEWS) \
+	  SDC=constraints/lumbini_sync_capture.sdc SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+	  $(PNR_RUN) flow/report_reset_trees.tcl > $(RESET_TREES_OUT)/reset_trees_$(TOP).log 2>&1 || \
+	  { tail -5 $(RESET_TREES_OUT)/reset_trees_$(TOP).log; exit 1; }
+	grep "^reset trees: " $(RESET_TREES_OUT)/reset_trees_$(TOP).log
+
+# Test mode figures for the documents (flow/report_test_timing.tcl), from a sign-off run's extraction and its
+# constraints as read (timing/MODE/CORNER/effective.sdc): scan_en at the scan flops' and the clock gates' test
+# enables at each edge, the paths between the two trees, the inputs and the whole block, in shift and capture at
+# every corner. TEST_TIMING_SIGNOFF names the run's folder, a grade's whole run by default. The session fails
+# where scan_en is free but misses a test enable that is not tied.
+.PHONY: report-test-timing
+TEST_TIMING_SIGNOFF ?= $(SIGNOFF_OUT)
+TEST_TIMING_OUT ?= $(BUILD)/checks
+report-test-timing: $(SRAM_VIEWS)
+	@mkdir -p $(TEST_TIMING_OUT)
+	for mode in shift capture; do for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  log=$(TEST_TIMING_OUT)/test_timing_$(TOP)_$${mode}_$$corner.log; \
+	  env DB=$(BUILD)/final/$(TOP).odb LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__$$corner.lib VIEWS_DIR=$(VIEWS) \
+	    SPEF=$(TEST_TIMING_SIGNOFF)/parasitics/$$corner.spef SDC=$(TEST_TIMING_SIGNOFF)/timing/$$mode/$$corner/effective.sdc \
+	    $(PNR_RUN) flow/report_test_timing.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	  grep "^test timing: " $$log | sed "s/^test timing: /$$mode $$corner: /"; \
+	done; done
+
 # differential runs (testbench notes, Limits): every run of the bench on the RTL and on a copy whose down-chirp
 # multiplier's out_valid has no reset, every output of the core traced and compared change for change, with
 # that out_valid seen at 1 under the reset. Then twice on bad inputs, each of which must fail: the second copy
