@@ -15,6 +15,8 @@ lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "$build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
+# Shift and capture hold both resets released, and a reset pattern pulses them with the clocks stopped, so the
+# test modes have no reset crossing and need no entry of their own.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
