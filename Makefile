@@ -308,6 +308,10 @@ VIEWS_CHECK = $(PYTHON_EXE) scripts/check_views.py --top $(TOP) --netlist $(HAND
   --corner-speed $(HANDOFF_CORNER_SPEED) --shift-mode shift \
   --clocks clk axil_clk $(foreach corner,$(HANDOFF_CORNERS),--spef $(HANDOFF)/spef/$(TOP)_$(corner).spef) \
   --signoff-report $(BUILD)/signoff/$(1)/report.json
+# The hand-off SDCs are written from the repository's constraints so that they load from the hand-off folder
+# alone: the grade script beside them, and each port budget counted from the reference pin that the sign-off
+# chose at each corner (scripts/handoff_sdc.py). The functional SDC is written for each grade, with its period.
+HANDOFF_GRADED_MODES := func
 grade_period = $(shell sed -n 's/^vars = { CORE_CLOCK_PERIOD = "\([0-9.]*\)" }$$/\1/p' signoff/$(1).toml)
 handoff: $(SRAM_VIEWS)
 	rm -rf $(HANDOFF)
@@ -321,12 +325,9 @@ handoff: $(SRAM_VIEWS)
 	DB=$(BUILD)/final/$(TOP).odb NETLIST=$(HANDOFF)/$(TOP).v NETLIST_PG=$(HANDOFF)/$(TOP).pg.v \
 	  LEF=$(HANDOFF)/$(TOP).lef $(PNR_RUN) flow/handoff_layout.tcl > $(HANDOFF)/work/layout.log 2>&1 || \
 	  { tail -20 $(HANDOFF)/work/layout.log; exit 1; }
-	cp constraints/lumbini_sync_shift.sdc $(HANDOFF)/sdc/
-	$(foreach grade,$(GRADES),test -n "$(call grade_period,$(grade))" && \
-	  { echo "# $(grade): the core clock period of this speed grade"; \
-	    echo "set ::env(CORE_CLOCK_PERIOD) $(call grade_period,$(grade))"; echo; \
-	    cat constraints/lumbini_sync_func.sdc; } > $(HANDOFF)/sdc/$(grade)_func.sdc && \
-	  mkdir -p $(HANDOFF)/lib/$(grade) &&) true
+	$(foreach grade,$(GRADES),test -n "$(call grade_period,$(grade))" && mkdir -p $(HANDOFF)/lib/$(grade) &&) true
+	$(PYTHON_EXE) scripts/handoff_sdc.py --out $(HANDOFF)/sdc --modes $(HANDOFF_MODES) --graded-modes $(HANDOFF_GRADED_MODES) \
+	  $(foreach grade,$(GRADES),--grade $(grade) $(call grade_period,$(grade)) $(BUILD)/signoff/$(grade))
 	for mode in $(HANDOFF_MODES); do \
 	  sdc=$(HANDOFF)/work/lumbini_sync_$${mode}_model.sdc; \
 	  sed '/^[[:space:]]*set_driving_cell /d' constraints/lumbini_sync_$$mode.sdc > $$sdc && \
