@@ -311,7 +311,18 @@ VIEWS_CHECK = $(PYTHON_EXE) scripts/check_views.py --top $(TOP) --netlist $(HAND
 # The hand-off SDCs are written from the repository's constraints so that they load from the hand-off folder
 # alone: the grade script beside them, and each port budget counted from the reference pin that the sign-off
 # chose at each corner (scripts/handoff_sdc.py). The functional SDC is written for each grade, with its period.
+# Their check copies the hand-off folder alone to a temporary
+# folder and times it there at each grade, mode and corner, against the sign-off's figures; it runs once more on
+# a copy of the SDCs that sources the grade script from the repository and on one that lost the output delay of
+# est_valid, and must fail on each.
 HANDOFF_GRADED_MODES := func
+SDC_CHECK = $(PYTHON_EXE) scripts/check_handoff_sdc.py --handoff $(HANDOFF) --top $(TOP) \
+  $(foreach grade,$(GRADES),--grade $(grade) $(BUILD)/signoff/$(grade)) --modes $(HANDOFF_MODES) \
+  --graded-modes $(HANDOFF_GRADED_MODES) --corners $(HANDOFF_CORNERS) \
+  --cell-liberty $(LIBERTY_DIR)/sky130_fd_sc_hd__CORNER.lib --macro-liberty $(foreach sram,$(SRAMS),$(KIT)/lib/$(sram)_TT_1p8V_25C.lib) \
+  --jobs $(NUM_CORES)
+BAD_SDC_GRADE = $(firstword $(GRADES))
+BAD_SDC_RUN = $(BAD_SDC_GRADE):func:ss_100C_1v60
 grade_period = $(shell sed -n 's/^vars = { CORE_CLOCK_PERIOD = "\([0-9.]*\)" }$$/\1/p' signoff/$(1).toml)
 handoff: $(SRAM_VIEWS)
 	rm -rf $(HANDOFF)
@@ -361,6 +372,33 @@ handoff: $(SRAM_VIEWS)
 	grep "^Liberty: no shift model at tt_025C_1v80 " $(HANDOFF)/work/bad/check.log
 	grep "^Liberty func: .* takes .* ns at ff_n40C_1v95, not less than .* ns at tt_025C_1v80$$" $(HANDOFF)/work/bad/check.log
 	tail -1 $(HANDOFF)/work/bad/check.log
+	$(SDC_CHECK) --work $(HANDOFF)/work/sdc_check > $(HANDOFF)/work/sdc_check.log || { cat $(HANDOFF)/work/sdc_check.log; exit 1; }
+	cat $(HANDOFF)/work/sdc_check.log
+	mkdir -p $(HANDOFF)/work/bad/sdc_source $(HANDOFF)/work/bad/sdc_output_delay
+	for sdc in $(HANDOFF)/sdc/*.sdc; do \
+	  sed 's/^source \[file join \[file dirname \[info script\]\] long_life_grade.tcl\]$$/source constraints\/long_life_grade.tcl/' \
+	    $$sdc > $(HANDOFF)/work/bad/sdc_source/$$(basename $$sdc) && \
+	  grep -q "^source constraints/long_life_grade.tcl$$" $(HANDOFF)/work/bad/sdc_source/$$(basename $$sdc) || exit 1; \
+	done
+	cp $(HANDOFF)/sdc/long_life_grade.tcl $(HANDOFF)/work/bad/sdc_source/
+	cp $(HANDOFF)/sdc/* $(HANDOFF)/work/bad/sdc_output_delay/
+	sed -i 's/^set estimates \[get_ports {est_valid /set estimates [get_ports {/' \
+	  $(HANDOFF)/work/bad/sdc_output_delay/$(BAD_SDC_GRADE)_func.sdc
+	! grep -q "est_valid" $(HANDOFF)/work/bad/sdc_output_delay/$(BAD_SDC_GRADE)_func.sdc
+	$(SDC_CHECK) --work $(HANDOFF)/work/bad/sdc_check_source --sdc-dir $(HANDOFF)/work/bad/sdc_source \
+	  --only $(BAD_SDC_RUN) > $(HANDOFF)/work/bad/sdc_source.log; [ $$? -eq 1 ]
+	grep "^sdc/$(BAD_SDC_GRADE)_func.sdc:[0-9]*: reads a file outside the hand-off folder: source constraints/long_life_grade.tcl$$" \
+	  $(HANDOFF)/work/bad/sdc_source.log
+	grep "^$(subst :, ,$(BAD_SDC_RUN)): session failed: .*couldn't read file \"constraints/long_life_grade.tcl\"" \
+	  $(HANDOFF)/work/bad/sdc_source.log
+	tail -1 $(HANDOFF)/work/bad/sdc_source.log
+	$(SDC_CHECK) --work $(HANDOFF)/work/bad/sdc_check_output_delay --sdc-dir $(HANDOFF)/work/bad/sdc_output_delay \
+	  --only $(BAD_SDC_RUN) > $(HANDOFF)/work/bad/sdc_output_delay.log; [ $$? -eq 1 ]
+	grep "^$(subst :, ,$(BAD_SDC_RUN)): port est_valid setup: hand-off none, sign-off [0-9.]* ns$$" \
+	  $(HANDOFF)/work/bad/sdc_output_delay.log
+	grep "^$(subst :, ,$(BAD_SDC_RUN)): check_setup: There is 1 output port missing set_output_delay\. est_valid$$" \
+	  $(HANDOFF)/work/bad/sdc_output_delay.log
+	tail -1 $(HANDOFF)/work/bad/sdc_output_delay.log
 
 # spare clusters of the final layout: the mix, ties and open outputs, and a cluster within 200 um of every
 # logic cell; the share is taken of the layout's own logic cells (Specification, Spare cells)
