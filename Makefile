@@ -28,7 +28,7 @@ CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 CELL_LEF := $(VIEWS)/sky130_fd_sc_hd_merged.lef
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-CONSTRAINTS := constraints/lumbini_sync_func.sdc constraints/lumbini_sync_shift.sdc constraints/long_life_grade.tcl
+CONSTRAINTS := constraints/lumbini_sync_func.sdc constraints/lumbini_sync_shift.sdc constraints/lumbini_sync_capture.sdc constraints/long_life_grade.tcl
 
 # trial lengths of the base synthesize into a folder of their own
 ifeq ($(FFT_LEN),$(DESIGN_FFT_LEN))
@@ -134,7 +134,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/$(firstword $(GRADES))
 LIBERTY_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 check-clock-tree:
 	@mkdir -p $(BUILD)/checks
-	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do for mode in func shift; do \
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do for mode in func shift capture; do \
 	  echo "clock tree, $$corner, $$mode"; \
 	  target=; [ $$corner = ss_100C_1v60 ] && [ $$mode = func ] && target=INSERTION_TARGET=3.0; \
 	  mkdir -p $(BUILD)/checks/clock_tree_$${corner}_$$mode; \
