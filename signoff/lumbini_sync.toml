@@ -24,3 +24,7 @@ vars = { CORE_CLOCK_PERIOD = "13.333" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/lumbini_sync_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/lumbini_sync_capture.sdc"]

@@ -18,3 +18,7 @@ vars = { CORE_CLOCK_PERIOD = "11.111" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/lumbini_sync_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/lumbini_sync_capture.sdc"]

@@ -18,6 +18,10 @@ vars = { CORE_CLOCK_PERIOD = "13.333" }
 name = "shift"
 sdc = ["constraints/lumbini_sync_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/lumbini_sync_capture.sdc"]
+
 # The chip's grid feeds both ends of every met5 strap of the derivative's own grid. The points are those that
 # flow/power_sources.tcl prints from the floorplan database of the frozen outline (run r64).
 [power]
