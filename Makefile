@@ -292,15 +292,15 @@ endif
 # hand-off views of the routed block, and their check
 # The SPEF and the parasitics under the Liberty models are the sign-off command's extraction of the final
 # layout, which the whole run of make signoff writes to $(SIGNOFF_OUT)/parasitics (a run with --only slack
-# writes the same files). Each grade gets its functional SDC, with its period set ahead of the constraints, and
-# its own models; each mode, corner and grade is modelled in a session of its own, and the shift models, whose
-# constraints are the same in every grade, are written once. The check then runs on each grade's models, and once
+# writes the same files). Each grade gets its functional SDC, with its period, and its own models; each mode,
+# corner and grade is modelled in a session of its own, and the shift and capture models, whose constraints are
+# the same in every grade, are written once. The check then runs on each grade's models, and once
 # more on bad copies (one pin a met2 track off in the LEF, one shift model left out, and a fast functional model
 # that carries the slow corner's delays, as one written with several corners loaded would) and must fail on each.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_CORNER_SPEED := ff_n40C_1v95 tt_025C_1v80 ss_100C_1v60
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift capture
 HANDOFF_LAYER_MAP := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 VIEWS_CHECK = $(PYTHON_EXE) scripts/check_views.py --top $(TOP) --netlist $(HANDOFF)/$(TOP).v \
   --netlist-pg $(HANDOFF)/$(TOP).pg.v --def $(BUILD)/final/$(TOP).def --gds $(HANDOFF)/$(TOP).gds \
@@ -323,6 +323,7 @@ SDC_CHECK = $(PYTHON_EXE) scripts/check_handoff_sdc.py --handoff $(HANDOFF) --to
   --jobs $(NUM_CORES)
 BAD_SDC_GRADE = $(firstword $(GRADES))
 BAD_SDC_RUN = $(BAD_SDC_GRADE):func:ss_100C_1v60
+HANDOFF_SHARED_MODES := $(filter-out $(HANDOFF_GRADED_MODES),$(HANDOFF_MODES))
 grade_period = $(shell sed -n 's/^vars = { CORE_CLOCK_PERIOD = "\([0-9.]*\)" }$$/\1/p' signoff/$(1).toml)
 handoff: $(SRAM_VIEWS)
 	rm -rf $(HANDOFF)
@@ -346,17 +347,11 @@ handoff: $(SRAM_VIEWS)
 	done
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/spef/$(TOP)_$$corner.spef || exit 1; \
-	  for run in $(foreach grade,$(GRADES),func:$(grade):$(call grade_period,$(grade))) shift:$(firstword $(GRADES)):; do \
-	    mode=$${run%%:*}; grade=$${run#*:}; period=$${grade#*:}; grade=$${grade%%:*}; \
-	    log=$(HANDOFF)/work/timing_$${grade}_$${mode}_$$corner.log; \
-	    env CORE_CLOCK_PERIOD=$$period DB=$(BUILD)/final/$(TOP).odb LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__$$corner.lib \
-	      VIEWS_DIR=$(VIEWS) SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef SDC=$(HANDOFF)/work/lumbini_sync_$${mode}_model.sdc \
-	      MODEL=$(HANDOFF)/lib/$$grade/$(TOP)_$${mode}_$$corner.lib $(PNR_RUN) flow/handoff_timing.tcl > $$log 2>&1 || \
-	      { tail -20 $$log; exit 1; }; \
-	    grep -e "^worst slack" -e "^clock split" $$log | sed "s/^/$$grade $$mode $$corner /"; \
-	  done; \
-	  $(foreach grade,$(wordlist 2,9,$(GRADES)),cp $(HANDOFF)/lib/$(firstword $(GRADES))/$(TOP)_shift_$$corner.lib $(HANDOFF)/lib/$(grade)/ &&) true; \
 	done
+	$(MAKE) --no-print-directory -j $(NUM_CORES) handoff-models
+	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_SHARED_MODES); do \
+	  $(foreach grade,$(wordlist 2,9,$(GRADES)),cp $(HANDOFF)/lib/$(firstword $(GRADES))/$(TOP)_$${mode}_$$corner.lib $(HANDOFF)/lib/$(grade)/ &&) true; \
+	done; done
 	$(foreach grade,$(GRADES),$(call VIEWS_CHECK,$(grade)) --lef $(HANDOFF)/$(TOP).lef --liberty-dir $(HANDOFF)/lib/$(grade) &&) true
 	mkdir -p $(HANDOFF)/work/bad/lib
 	awk -v CONVFMT=%.4f -v OFMT=%.4f '/^  PIN scan_in\[0\]$$/ {pin = 1} \
@@ -399,6 +394,24 @@ handoff: $(SRAM_VIEWS)
 	grep "^$(subst :, ,$(BAD_SDC_RUN)): check_setup: There is 1 output port missing set_output_delay\. est_valid$$" \
 	  $(HANDOFF)/work/bad/sdc_output_delay.log
 	tail -1 $(HANDOFF)/work/bad/sdc_output_delay.log
+
+# Timing models, one session for each mode, grade and corner, run side by side; a mode whose constraints do not
+# depend on the grade is modelled with the first grade only, and make handoff copies it to the others.
+HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),\
+  $(foreach mode,$(HANDOFF_GRADED_MODES),$(foreach grade,$(GRADES),$(HANDOFF)/lib/$(grade)/$(TOP)_$(mode)_$(corner).lib)) \
+  $(foreach mode,$(HANDOFF_SHARED_MODES),$(HANDOFF)/lib/$(firstword $(GRADES))/$(TOP)_$(mode)_$(corner).lib))
+model_grade = $(patsubst %/,%,$(dir $*))
+model_corner = $(strip $(foreach corner,$(HANDOFF_CORNERS),$(if $(filter %_$(corner),$*),$(corner))))
+model_mode = $(patsubst $(TOP)_%_$(model_corner),%,$(notdir $*))
+model_period = $(if $(filter $(model_mode),$(HANDOFF_GRADED_MODES)),$(call grade_period,$(model_grade)))
+model_log = $(HANDOFF)/work/timing_$(model_grade)_$(model_mode)_$(model_corner).log
+.PHONY: handoff-models
+handoff-models: $(HANDOFF_MODELS)
+$(HANDOFF)/lib/%.lib:
+	env CORE_CLOCK_PERIOD=$(model_period) DB=$(BUILD)/final/$(TOP).odb LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__$(model_corner).lib \
+	  VIEWS_DIR=$(VIEWS) SPEF=$(SIGNOFF_OUT)/parasitics/$(model_corner).spef SDC=$(HANDOFF)/work/lumbini_sync_$(model_mode)_model.sdc \
+	  MODEL=$@ $(PNR_RUN) flow/handoff_timing.tcl > $(model_log) 2>&1 || { tail -20 $(model_log); exit 1; }
+	grep -e "^worst slack" -e "^clock split" $(model_log) | sed "s/^/$(model_grade) $(model_mode) $(model_corner) /"
 
 # spare clusters of the final layout: the mix, ties and open outputs, and a cluster within 200 um of every
 # logic cell; the share is taken of the layout's own logic cells (Specification, Spare cells)
