@@ -56,14 +56,22 @@ was made at 8.
 ``make handoff`` writes the hand-off views of the routed block to ``build/handoff/`` (the derivative's to
 ``build/n64/handoff/``, named after its cell): the GDS with the SRAMs
 merged, the netlist with and without supply ports, a LEF abstract with the met5 straps as VDD and VSS pins,
-SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the shift SDC, and for each grade of the design its
-functional SDC (``sdc/GRADE_func.sdc``, which sets the grade's period ahead of the shared constraints) and its
-Liberty models of functional operation and of scan shift (``lib/GRADE/``). The SPEF is the sign-off command's own extraction, so the target needs
-a sign-off run of the same layout first. Each mode and corner is modelled in a session of its own. It ends
-with a check that every view has the netlist's ports, that every LEF pin has the layers and shapes of the DEF
-and the GDS, and that every clock-to-output arc is shorter at ff than at tt and at tt than at ss, and it fails
-unless the check also fails on a copy with one pin moved, one model missing and the ss model given as the ff
-one (integration notes, Hand-off views; run r59).
+SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the shift and capture SDCs, and for each grade of the
+design its functional SDC (``sdc/GRADE_func.sdc``, with the grade's period) and its Liberty models of functional
+operation, scan shift and scan capture (``lib/GRADE/``). Every SDC is written by ``scripts/handoff_sdc.py`` so
+that it loads from the hand-off folder alone, with the grade script beside it and the reference pins of the port
+budgets that the sign-off chose at each corner. The SPEF is the sign-off command's own extraction, and the
+reference pins come from its constraints as read, so the target needs a sign-off run of the same layout first,
+in ``BUILD/signoff/GRADE`` for each grade. Each mode, grade and corner is modelled in a session of its own, up to
+``NUM_CORES`` side by side. A check follows that every view has the netlist's ports, that every LEF pin has the
+layers and shapes of the DEF and the GDS, and that every clock-to-output arc is shorter at ff than at tt and at tt
+than at ss, and it fails unless the check also fails on a copy with one pin moved, one model missing and the ss
+model given as the ff one (integration notes, Hand-off views; run r59). The target ends with the check of the
+hand-off SDCs (``scripts/check_handoff_sdc.py``), which times a copy of the hand-off folder alone in a
+temporary folder at each grade, mode and corner, and fails unless every port's worst setup and hold and the
+internal worst equal the sign-off's within 1 ps, and unless it also fails on a copy of the SDCs that sources the
+grade script from the repository and on one without the output delay of ``est_valid`` (integration notes,
+Hand-off constraints).
 
 The project needs the installed ``signoff`` command (its sign-off), OpenROAD-flow-scripts with the sky130hd
 platform, the sky130A kit with its SRAM macros, Verilator and Python 3 with NumPy. The tools that run

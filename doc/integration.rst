@@ -118,10 +118,10 @@ N = 64).
      - ``lumbini_sync_n64_func.sdc``
      - ``lib/lumbini_sync_n64/`` in ``build/n64/handoff``
 
-Only the period differs between the grades. Each functional SDC of the hand-off sets ``CORE_CLOCK_PERIOD`` to
-its grade's period and then holds the constraints that every grade shares, so ``axil_clk`` is still ``clk``
-divided by two, with the same source latency range of 0 to 0.6 ns, and every port budget stays the same in
-nanoseconds (Port budgets). The scan shift constraints and the shift models do not depend on the grade.
+Only the period differs between the grades. Each functional SDC of the hand-off holds the constraints that
+every grade shares with its grade's period written in, so ``axil_clk`` is still ``clk`` divided by two, with the
+same source latency range of 0 to 0.6 ns, and every port budget stays the same in nanoseconds (Port budgets).
+The scan shift and capture constraints and their models do not depend on the grade.
 
 A chip takes either grade of the base from the same GDS, LEF, netlists and SPEF, since both grades come from
 one layout and one extraction. It reads the functional SDC and the models of its grade, and the shift SDC and
@@ -614,10 +614,13 @@ view                                             content
 ``lumbini_sync.v``, ``lumbini_sync.pg.v``        routed netlist without and with the supply ports
 ``lib/GRADE/lumbini_sync_func_CORNER.lib``       timing model of functional operation at the grade's period
 ``lib/GRADE/lumbini_sync_shift_CORNER.lib``      timing model of scan shift, the same file in both folders
+``lib/GRADE/lumbini_sync_capture_CORNER.lib``    timing model of scan capture, the same file in both folders
 ``spef/lumbini_sync_CORNER.spef``                parasitics
 ``sdc/lumbini_sync_90mhz_func.sdc``              functional constraints at 90 MHz
 ``sdc/lumbini_sync_func.sdc``                    functional constraints at 75 MHz
 ``sdc/lumbini_sync_shift.sdc``                   scan shift constraints
+``sdc/lumbini_sync_capture.sdc``                 scan capture constraints
+``sdc/long_life_grade.tcl``                      the long-life grade script, which every SDC of the folder reads
 ================================================ ======================================================================
 
 GRADE is ``lumbini_sync_90mhz`` (90 MHz) or ``lumbini_sync`` (75 MHz). CORNER is ss_100C_1v60, tt_025C_1v80 or
@@ -630,19 +633,22 @@ Timing models
 
 The functional models time normal operation, with ``scan_en`` and ``scan_mode`` at 0, ``clk`` at 90 MHz or 75 MHz
 by grade and ``axil_clk`` at half of it. The shift models time scan shift at 25 MHz, with ``scan_en``,
-``scan_mode``, ``rst_n`` and ``axil_rst_n`` at 1 and the test clock on both clock pins (Scan). The chip times each
-mode with the models and constraints of that mode.
+``scan_mode``, ``rst_n`` and ``axil_rst_n`` at 1 and the test clock on both clock pins (Scan). The capture models
+time the capture cycle at the same 25 MHz, with ``scan_mode``, ``rst_n`` and ``axil_rst_n`` at 1 and ``scan_en``
+free under the tester's 10 ns budget. The chip times each mode with the models and constraints of that mode.
 
 Each model is written in a session of its own, with one corner loaded, because with several corners loaded the
 fast model takes the slow delays. The session reads the constraints of its mode without their
 ``set_driving_cell`` lines, so that no arc includes a driver at the clock pin. The port budgets do not enter the
 arcs.
 
-The shift constraints take the test clock as one clock on both clock pins, and the model generator relates every
-arc of a clock to the first of its pins. Before the shift model is written, each clock pin is therefore given a
-clock of its own with the test clock's waveform. Chain 15 and the AXI4-Lite ports then relate to ``axil_clk`` as
-in the functional model, and every other port to ``clk``. Without this step every arc of the shift model related
-to ``clk``. The chip's shift constraints must bring the test clock to both pins.
+The model generator relates every arc of a clock to the first of its pins. Before release 1.8 the shift
+constraints took the test clock as one clock on both clock pins, so the model session gives each pin of such a
+clock a clock of its own with the same waveform before the model is written. Without this step every arc of
+the shift model related to ``clk``. Since release 1.8 the shift and capture constraints give each clock pin its
+own clock of the test period, so the step finds nothing to split, and chain 15 and the AXI4-Lite ports relate to
+``axil_clk`` as in the functional model, and every other port to ``clk``. The chip's test constraints must bring
+the test clock to both pins.
 
 In the models written from run r31, and again in those of run r57, the shift model at each corner has the same
 arcs as the functional model at 273 of the 275 ports. The two resets, which shift holds at 1, have no arcs in
@@ -722,8 +728,89 @@ the first two lines and "VIEWS FAIL: 7 mismatches".
 
 The check does not compare the values of the arcs with sign-off's timing; it only orders them by corner. Paths through the SRAMs use their
 typical view at every corner. The GDS names VDD and VSS with one label each, so it shows which met5 pin shape
-belongs to which supply only through the DEF, which the LEF matches. Capture (``scan_en`` at 0 with
-``scan_mode`` at 1) has no model.
+belongs to which supply only through the DEF, which the LEF matches. The capture models carry setup and hold
+arcs at ``scan_en``, which the functional and shift models hold constant.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+Every SDC of the hand-off loads in a timing session that has the hand-off folder and nothing else.
+``make handoff`` writes them with ``scripts/handoff_sdc.py`` from the project's constraints, which stay as they
+are, and each says so in its first lines. A hand-off SDC differs from the project's file in three ways:
+
+- It reads the grade script from its own folder (``sdc/long_life_grade.tcl``), by a path relative to the SDC's
+  own (``[file dirname [info script]]``), so the working folder of the session does not matter.
+- The functional SDC of each grade has the grade's period written in, where the project's file takes it from
+  ``CORE_CLOCK_PERIOD``.
+- The project's constraints count every port budget from the mean clock arrival through a procedure of the
+  sign-off installation, which names the register clock pin nearest the mean arrival at each corner as the
+  budgets' reference pin (Port budgets). The hand-off SDC names the pins that the sign-off chose for this
+  layout, as its constraints read in each mode at each corner record them. It also sets every clock propagated
+  and the analysis to on-chip variation, as the sign-off does.
+
+The sign-off chooses the pin in a session of one corner, and for ``clk`` it chooses another pin at each corner.
+Each SDC therefore holds the pins of the three corners and selects them by the corner of the session: that of
+the one sky130_fd_sc_hd library that the session has loaded, or the one that the environment variable
+``LUMBINI_SYNC_CORNER`` names, which a session with more than one corner loaded must set. Any other value stops
+the SDC with an error that lists the three corners. A session with several corners loaded counts every budget
+from the pins of the named corner, which at the other corners lie off that corner's mean by a few picoseconds.
+The session must load the cell Liberty and both SRAM Liberty files before the SDC, because the grade script
+stops without the SRAM views (Long-life grade script). The pins of run r83's layout are the same in every mode
+and in both grades:
+
+============ ======================================================================== ===========================================
+corner       ``clk``                                                                  ``axil_clk``
+============ ======================================================================== ===========================================
+ss_100C_1v60 ``u_fft_down.inverse.stage[1].twiddle.u_rotator.high_ri[19]$_DFF_P_``    ``u_axil_reset.u_sync.first_stage$_DFF_P_``
+tt_025C_1v80 ``u_fft_down.inverse.stage[1].twiddle.u_rotator.twiddle_re[10]$_DFF_P_`` ``u_axil_reset.u_sync.first_stage$_DFF_P_``
+ff_n40C_1v95 ``u_specmul_down.table_address[2]$_DFF_P_``                              ``u_axil_reset.u_sync.first_stage$_DFF_P_``
+============ ======================================================================== ===========================================
+
+Each pin is the ``CLK`` pin of the register named. The derivative's SDCs carry the pins of its own layout
+(run r64), which differ at every corner for both clocks, and are again the same in every mode.
+
+SDC check
+~~~~~~~~~
+
+``make handoff`` ends with ``scripts/check_handoff_sdc.py``, which tries the SDCs as a new user would. It copies the
+hand-off folder alone to a new temporary folder and, from there, runs OpenSTA at each grade, mode and corner,
+with the kit's cell Liberty of the corner and the two SRAM Liberty files as the only other inputs, in an
+environment that holds only the search path and the home folder. Each session reads the hand-off netlist, the
+SPEF of its corner and the SDC. The check fails the target on any of these:
+
+- a session that stops, prints a warning or an error, or writes a report that the check cannot read;
+- a ``check_setup`` finding other than those that the sign-off accepts (register clock pins held constant,
+  which are the spare flip-flops' and the ring SRAMs' second ports; the two reset inputs, which have no input
+  delay but a ``set_max_delay`` bound, and the first stages of their synchronizers), or a finding that the
+  sign-off's constraints as read do not give;
+- a port whose worst setup or worst hold slack differs from the sign-off's by more than 1 ps, or which has a path
+  in one and none in the other, each port taken alone, inputs and outputs;
+- a worst internal setup or hold slack (from no input to no output, setup and hold checks only) that differs from
+  the sign-off's by more than 1 ps.
+
+The sign-off's figures come from its own lists where they hold them: each output's worst slacks, and the worst
+internal slack wherever no endpoint whose worst path starts at an input is worse than it. The sign-off lists
+only each endpoint's worst path, so an input's worst slack, and the internal worst elsewhere, come from a session
+on the same netlist and SPEF with the sign-off's constraints as read, run with the sign-off's settings. That
+session must itself match every figure of the sign-off's lists within 1 ps, or the check fails.
+
+The target then runs the check once on a copy of the SDCs in which every SDC sources
+``constraints/long_life_grade.tcl`` as the project's files do, and once on a copy whose functional SDC of the
+first grade has lost the output delay of ``est_valid``. Each run takes the first grade's functional mode at
+ss_100C_1v60 only, and the target fails unless the check fails with these lines (the base, on run r83's layout):
+
+.. code-block:: text
+
+   sdc/lumbini_sync_90mhz_func.sdc:44: reads a file outside the hand-off folder: source constraints/long_life_grade.tcl
+   lumbini_sync_90mhz func ss_100C_1v60: session failed: Error: lumbini_sync_90mhz_func.sdc, 44 couldn't read file "constraints/long_life_grade.tcl": no such file or directory
+
+   lumbini_sync_90mhz func ss_100C_1v60: check_setup: There is 1 output port missing set_output_delay. est_valid
+   lumbini_sync_90mhz func ss_100C_1v60: port est_valid setup: hand-off none, sign-off 0.933143 ns
+
+On run r83's layouts, with the sign-off's slack check of release 1.8's three modes on the same extraction, every
+session of the base (both grades, 18 sessions) and of the derivative (9 sessions) matched the sign-off at every
+port and internally within 0.002 ps, the rounding of the reports. ``make handoff`` with ``NUM_CORES`` at 8 took
+4 min 24 s for the base and 3 min 20 s for the derivative.
 
 Left to the chip
 ----------------
