@@ -736,12 +736,15 @@ Hand-off constraints
 
 Every SDC of the hand-off loads in a timing session that has the hand-off folder and nothing else.
 ``make handoff`` writes them with ``scripts/handoff_sdc.py`` from the project's constraints, which stay as they
-are, and each says so in its first lines. A hand-off SDC differs from the project's file in three ways:
+are, and each says so in its first lines. A hand-off SDC differs from the project's file in these ways:
 
 - It reads the grade script from its own folder (``sdc/long_life_grade.tcl``), by a path relative to the SDC's
   own (``[file dirname [info script]]``), so the working folder of the session does not matter.
 - The functional SDC of each grade has the grade's period written in, where the project's file takes it from
-  ``CORE_CLOCK_PERIOD``.
+  ``CORE_CLOCK_PERIOD``. The settings that only the layout flow gives (``LAYOUT_SCAN_FREE``, which leaves
+  ``scan_en`` free for repair, and ``LAYOUT_SCAN_PORT_DELAY``, the derivative's layout budget on the scan ports)
+  are left out, as the sign-off reads the constraints without them, so no hand-off SDC reads the environment
+  but for the corner below.
 - The project's constraints count every port budget from the mean clock arrival through a procedure of the
   sign-off installation, which names the register clock pin nearest the mean arrival at each corner as the
   budgets' reference pin (Port budgets). The hand-off SDC names the pins that the sign-off chose for this
