@@ -813,7 +813,8 @@ ss_100C_1v60 only, and the target fails unless the check fails with these lines 
 On run r83's layouts, with the sign-off's slack check of release 1.8's three modes on the same extraction, every
 session of the base (both grades, 18 sessions) and of the derivative (9 sessions) matched the sign-off at every
 port and internally within 0.002 ps, the rounding of the reports. ``make handoff`` with ``NUM_CORES`` at 8 took
-4 min 24 s for the base and 3 min 20 s for the derivative.
+4 min 23 s for the base and 3 min 33 s for the derivative. In the base's run the views and models took under a
+minute, the SDC check 2 min 30 s (36 sessions, 8 side by side) and its two bad copies 1 min.
 
 Left to the chip
 ----------------
