@@ -8,7 +8,7 @@ import sys
 
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 GRADE_SCRIPT = "constraints/long_life_grade.tcl"
-HELPER = "/opt/signoff/sdc.tcl"
+SIGNOFF_PROCEDURES = "/opt/signoff/sdc.tcl"
 CORNER_VARIABLE = "LUMBINI_SYNC_CORNER"
 CELL_LIBRARY = "sky130_fd_sc_hd__"
 
@@ -179,8 +179,8 @@ def stand_alone(source, mode, signoffs, grade=None, period=None):
         "",
         "",
     ]
-    text = substitute(text, re.compile(rf"^source {re.escape(HELPER)}\n", re.M), "\n".join(lines).replace("\\", "\\\\"),
-                      f"source {HELPER}", source)
+    text = substitute(text, re.compile(rf"^source {re.escape(SIGNOFF_PROCEDURES)}\n", re.M), "\n".join(lines).replace("\\", "\\\\"),
+                      f"source {SIGNOFF_PROCEDURES}", source)
 
     for variable, clock in arrivals:
         reference = f"{variable}_reference"
@@ -194,7 +194,7 @@ def stand_alone(source, mode, signoffs, grade=None, period=None):
         if count == 0:
             raise Failure(f"{source}: no port budget counts from {variable}")
 
-    for left in ["at_mean_arrival", "mean_clock_arrival", HELPER, "/opt/", GRADE_SCRIPT, "constraints/"]:
+    for left in ["at_mean_arrival", "mean_clock_arrival", SIGNOFF_PROCEDURES, "/opt/", GRADE_SCRIPT, "constraints/"]:
         if left in text:
             raise Failure(f"{source}: the hand-off copy still holds '{left}'")
     variables = set(re.findall(r"::env\((\w+)\)", text)) - {CORNER_VARIABLE}
