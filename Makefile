@@ -292,15 +292,15 @@ endif
 # hand-off views of the routed block, and their check
 # The SPEF and the parasitics under the Liberty models are the sign-off command's extraction of the final
 # layout, which the whole run of make signoff writes to $(SIGNOFF_OUT)/parasitics (a run with --only slack
-# writes the same files). Each grade gets its functional SDC, with its period set ahead of the constraints, and
-# its own models; each mode, corner and grade is modelled in a session of its own, and the shift models, whose
-# constraints are the same in every grade, are written once. The check then runs on each grade's models, and once
+# writes the same files). Each grade gets its functional SDC, with its period, and its own models; each mode,
+# corner and grade is modelled in a session of its own, and the shift and capture models, whose constraints are
+# the same in every grade, are written once. The check then runs on each grade's models, and once
 # more on bad copies (one pin a met2 track off in the LEF, one shift model left out, and a fast functional model
 # that carries the slow corner's delays, as one written with several corners loaded would) and must fail on each.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_CORNER_SPEED := ff_n40C_1v95 tt_025C_1v80 ss_100C_1v60
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift capture
 HANDOFF_LAYER_MAP := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 VIEWS_CHECK = $(PYTHON_EXE) scripts/check_views.py --top $(TOP) --netlist $(HANDOFF)/$(TOP).v \
   --netlist-pg $(HANDOFF)/$(TOP).pg.v --def $(BUILD)/final/$(TOP).def --gds $(HANDOFF)/$(TOP).gds \
@@ -308,6 +308,22 @@ VIEWS_CHECK = $(PYTHON_EXE) scripts/check_views.py --top $(TOP) --netlist $(HAND
   --corner-speed $(HANDOFF_CORNER_SPEED) --shift-mode shift \
   --clocks clk axil_clk $(foreach corner,$(HANDOFF_CORNERS),--spef $(HANDOFF)/spef/$(TOP)_$(corner).spef) \
   --signoff-report $(BUILD)/signoff/$(1)/report.json
+# The hand-off SDCs are written from the repository's constraints so that they load from the hand-off folder
+# alone: the grade script beside them, and each port budget counted from the reference pin that the sign-off
+# chose at each corner (scripts/handoff_sdc.py). The functional SDC is written for each grade, with its period.
+# Their check copies the hand-off folder alone to a temporary
+# folder and times it there at each grade, mode and corner, against the sign-off's figures; it runs once more on
+# a copy of the SDCs that sources the grade script from the repository and on one that lost the output delay of
+# est_valid, and must fail on each.
+HANDOFF_GRADED_MODES := func
+SDC_CHECK = $(PYTHON_EXE) scripts/check_handoff_sdc.py --handoff $(HANDOFF) --top $(TOP) \
+  $(foreach grade,$(GRADES),--grade $(grade) $(BUILD)/signoff/$(grade)) --modes $(HANDOFF_MODES) \
+  --graded-modes $(HANDOFF_GRADED_MODES) --corners $(HANDOFF_CORNERS) \
+  --cell-liberty $(LIBERTY_DIR)/sky130_fd_sc_hd__CORNER.lib --macro-liberty $(foreach sram,$(SRAMS),$(KIT)/lib/$(sram)_TT_1p8V_25C.lib) \
+  --jobs $(NUM_CORES)
+BAD_SDC_GRADE = $(firstword $(GRADES))
+BAD_SDC_RUN = $(BAD_SDC_GRADE):func:ss_100C_1v60
+HANDOFF_SHARED_MODES := $(filter-out $(HANDOFF_GRADED_MODES),$(HANDOFF_MODES))
 grade_period = $(shell sed -n 's/^vars = { CORE_CLOCK_PERIOD = "\([0-9.]*\)" }$$/\1/p' signoff/$(1).toml)
 handoff: $(SRAM_VIEWS)
 	rm -rf $(HANDOFF)
@@ -321,12 +337,9 @@ handoff: $(SRAM_VIEWS)
 	DB=$(BUILD)/final/$(TOP).odb NETLIST=$(HANDOFF)/$(TOP).v NETLIST_PG=$(HANDOFF)/$(TOP).pg.v \
 	  LEF=$(HANDOFF)/$(TOP).lef $(PNR_RUN) flow/handoff_layout.tcl > $(HANDOFF)/work/layout.log 2>&1 || \
 	  { tail -20 $(HANDOFF)/work/layout.log; exit 1; }
-	cp constraints/lumbini_sync_shift.sdc $(HANDOFF)/sdc/
-	$(foreach grade,$(GRADES),test -n "$(call grade_period,$(grade))" && \
-	  { echo "# $(grade): the core clock period of this speed grade"; \
-	    echo "set ::env(CORE_CLOCK_PERIOD) $(call grade_period,$(grade))"; echo; \
-	    cat constraints/lumbini_sync_func.sdc; } > $(HANDOFF)/sdc/$(grade)_func.sdc && \
-	  mkdir -p $(HANDOFF)/lib/$(grade) &&) true
+	$(foreach grade,$(GRADES),test -n "$(call grade_period,$(grade))" && mkdir -p $(HANDOFF)/lib/$(grade) &&) true
+	$(PYTHON_EXE) scripts/handoff_sdc.py --out $(HANDOFF)/sdc --modes $(HANDOFF_MODES) --graded-modes $(HANDOFF_GRADED_MODES) \
+	  $(foreach grade,$(GRADES),--grade $(grade) $(call grade_period,$(grade)) $(BUILD)/signoff/$(grade))
 	for mode in $(HANDOFF_MODES); do \
 	  sdc=$(HANDOFF)/work/lumbini_sync_$${mode}_model.sdc; \
 	  sed '/^[[:space:]]*set_driving_cell /d' constraints/lumbini_sync_$$mode.sdc > $$sdc && \
@@ -334,17 +347,11 @@ handoff: $(SRAM_VIEWS)
 	done
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/spef/$(TOP)_$$corner.spef || exit 1; \
-	  for run in $(foreach grade,$(GRADES),func:$(grade):$(call grade_period,$(grade))) shift:$(firstword $(GRADES)):; do \
-	    mode=$${run%%:*}; grade=$${run#*:}; period=$${grade#*:}; grade=$${grade%%:*}; \
-	    log=$(HANDOFF)/work/timing_$${grade}_$${mode}_$$corner.log; \
-	    env CORE_CLOCK_PERIOD=$$period DB=$(BUILD)/final/$(TOP).odb LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__$$corner.lib \
-	      VIEWS_DIR=$(VIEWS) SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef SDC=$(HANDOFF)/work/lumbini_sync_$${mode}_model.sdc \
-	      MODEL=$(HANDOFF)/lib/$$grade/$(TOP)_$${mode}_$$corner.lib $(PNR_RUN) flow/handoff_timing.tcl > $$log 2>&1 || \
-	      { tail -20 $$log; exit 1; }; \
-	    grep -e "^worst slack" -e "^clock split" $$log | sed "s/^/$$grade $$mode $$corner /"; \
-	  done; \
-	  $(foreach grade,$(wordlist 2,9,$(GRADES)),cp $(HANDOFF)/lib/$(firstword $(GRADES))/$(TOP)_shift_$$corner.lib $(HANDOFF)/lib/$(grade)/ &&) true; \
 	done
+	$(MAKE) --no-print-directory -j $(NUM_CORES) handoff-models
+	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_SHARED_MODES); do \
+	  $(foreach grade,$(wordlist 2,9,$(GRADES)),cp $(HANDOFF)/lib/$(firstword $(GRADES))/$(TOP)_$${mode}_$$corner.lib $(HANDOFF)/lib/$(grade)/ &&) true; \
+	done; done
 	$(foreach grade,$(GRADES),$(call VIEWS_CHECK,$(grade)) --lef $(HANDOFF)/$(TOP).lef --liberty-dir $(HANDOFF)/lib/$(grade) &&) true
 	mkdir -p $(HANDOFF)/work/bad/lib
 	awk -v CONVFMT=%.4f -v OFMT=%.4f '/^  PIN scan_in\[0\]$$/ {pin = 1} \
@@ -360,6 +367,51 @@ handoff: $(SRAM_VIEWS)
 	grep "^Liberty: no shift model at tt_025C_1v80 " $(HANDOFF)/work/bad/check.log
 	grep "^Liberty func: .* takes .* ns at ff_n40C_1v95, not less than .* ns at tt_025C_1v80$$" $(HANDOFF)/work/bad/check.log
 	tail -1 $(HANDOFF)/work/bad/check.log
+	$(SDC_CHECK) --work $(HANDOFF)/work/sdc_check > $(HANDOFF)/work/sdc_check.log || { cat $(HANDOFF)/work/sdc_check.log; exit 1; }
+	cat $(HANDOFF)/work/sdc_check.log
+	mkdir -p $(HANDOFF)/work/bad/sdc_source $(HANDOFF)/work/bad/sdc_output_delay
+	for sdc in $(HANDOFF)/sdc/*.sdc; do \
+	  sed 's/^source \[file join \[file dirname \[info script\]\] long_life_grade.tcl\]$$/source constraints\/long_life_grade.tcl/' \
+	    $$sdc > $(HANDOFF)/work/bad/sdc_source/$$(basename $$sdc) && \
+	  grep -q "^source constraints/long_life_grade.tcl$$" $(HANDOFF)/work/bad/sdc_source/$$(basename $$sdc) || exit 1; \
+	done
+	cp $(HANDOFF)/sdc/long_life_grade.tcl $(HANDOFF)/work/bad/sdc_source/
+	cp $(HANDOFF)/sdc/* $(HANDOFF)/work/bad/sdc_output_delay/
+	sed -i 's/^set estimates \[get_ports {est_valid /set estimates [get_ports {/' \
+	  $(HANDOFF)/work/bad/sdc_output_delay/$(BAD_SDC_GRADE)_func.sdc
+	! grep -q "est_valid" $(HANDOFF)/work/bad/sdc_output_delay/$(BAD_SDC_GRADE)_func.sdc
+	$(SDC_CHECK) --work $(HANDOFF)/work/bad/sdc_check_source --sdc-dir $(HANDOFF)/work/bad/sdc_source \
+	  --only $(BAD_SDC_RUN) > $(HANDOFF)/work/bad/sdc_source.log; [ $$? -eq 1 ]
+	grep "^sdc/$(BAD_SDC_GRADE)_func.sdc:[0-9]*: reads a file outside the hand-off folder: source constraints/long_life_grade.tcl$$" \
+	  $(HANDOFF)/work/bad/sdc_source.log
+	grep "^$(subst :, ,$(BAD_SDC_RUN)): session failed: .*couldn't read file \"constraints/long_life_grade.tcl\"" \
+	  $(HANDOFF)/work/bad/sdc_source.log
+	tail -1 $(HANDOFF)/work/bad/sdc_source.log
+	$(SDC_CHECK) --work $(HANDOFF)/work/bad/sdc_check_output_delay --sdc-dir $(HANDOFF)/work/bad/sdc_output_delay \
+	  --only $(BAD_SDC_RUN) > $(HANDOFF)/work/bad/sdc_output_delay.log; [ $$? -eq 1 ]
+	grep "^$(subst :, ,$(BAD_SDC_RUN)): port est_valid setup: hand-off none, sign-off [0-9.]* ns$$" \
+	  $(HANDOFF)/work/bad/sdc_output_delay.log
+	grep "^$(subst :, ,$(BAD_SDC_RUN)): check_setup: There is 1 output port missing set_output_delay\. est_valid$$" \
+	  $(HANDOFF)/work/bad/sdc_output_delay.log
+	tail -1 $(HANDOFF)/work/bad/sdc_output_delay.log
+
+# Timing models, one session for each mode, grade and corner, run side by side; a mode whose constraints do not
+# depend on the grade is modelled with the first grade only, and make handoff copies it to the others.
+HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),\
+  $(foreach mode,$(HANDOFF_GRADED_MODES),$(foreach grade,$(GRADES),$(HANDOFF)/lib/$(grade)/$(TOP)_$(mode)_$(corner).lib)) \
+  $(foreach mode,$(HANDOFF_SHARED_MODES),$(HANDOFF)/lib/$(firstword $(GRADES))/$(TOP)_$(mode)_$(corner).lib))
+model_grade = $(patsubst %/,%,$(dir $*))
+model_corner = $(strip $(foreach corner,$(HANDOFF_CORNERS),$(if $(filter %_$(corner),$*),$(corner))))
+model_mode = $(patsubst $(TOP)_%_$(model_corner),%,$(notdir $*))
+model_period = $(if $(filter $(model_mode),$(HANDOFF_GRADED_MODES)),$(call grade_period,$(model_grade)))
+model_log = $(HANDOFF)/work/timing_$(model_grade)_$(model_mode)_$(model_corner).log
+.PHONY: handoff-models
+handoff-models: $(HANDOFF_MODELS)
+$(HANDOFF)/lib/%.lib:
+	env CORE_CLOCK_PERIOD=$(model_period) DB=$(BUILD)/final/$(TOP).odb LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__$(model_corner).lib \
+	  VIEWS_DIR=$(VIEWS) SPEF=$(SIGNOFF_OUT)/parasitics/$(model_corner).spef SDC=$(HANDOFF)/work/lumbini_sync_$(model_mode)_model.sdc \
+	  MODEL=$@ $(PNR_RUN) flow/handoff_timing.tcl > $(model_log) 2>&1 || { tail -20 $(model_log); exit 1; }
+	grep -e "^worst slack" -e "^clock split" $(model_log) | sed "s/^/$(model_grade) $(model_mode) $(model_corner) /"
 
 # spare clusters of the final layout: the mix, ties and open outputs, and a cluster within 200 um of every
 # logic cell; the share is taken of the layout's own logic cells (Specification, Spare cells)
