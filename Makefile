@@ -492,6 +492,42 @@ scan-shift: $(SCAN_NETLIST) $(SRAM_VIEWS)
 	SIMULATOR="$(SIM_COMMAND)" python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --work $(SCAN_WORK) \
 	  --lef $(PLATFORM_LEF) $(foreach sram,$(SRAMS),--lef $(VIEWS)/$(sram).lef) $(if $(SPARES_USED),--used $(SPARES_USED))
 
+# Python packages of the test tools, pinned, in a virtual environment of the checkout; pip keeps no cache and
+# reads nothing from HOME, so that a clean account gets the same set
+.PHONY: setup patterns
+VENV ?= build/venv
+VENV_PYTHON := $(VENV)/bin/python
+setup: $(VENV)/installed.txt
+
+$(VENV)/installed.txt: dft/requirements.txt
+	rm -rf $(VENV)
+	python3 -m venv $(VENV)
+	env HOME=$(CURDIR)/$(VENV) PIP_NO_CACHE_DIR=1 PIP_DISABLE_PIP_VERSION_CHECK=1 \
+	  $(VENV_PYTHON) -m pip install --quiet --no-cache-dir --only-binary=:all: -r dft/requirements.txt
+	$(VENV_PYTHON) -m pip freeze > $@
+
+# Stuck-at patterns of the routed netlist (dft/atpg.py): chain flush, one reset pattern a reset port and capture
+# patterns, with the fault list and the coverage report. PATTERN_NETLIST and PATTERN_DEF may name another
+# build's final layout; the outputs stay in PATTERN_OUT.
+PATTERN_NETLIST ?= $(BUILD)/final/$(TOP).v
+PATTERN_DEF ?= $(BUILD)/final/$(TOP).def
+PATTERN_OUT ?= $(BUILD)/patterns
+PATTERN_THREADS ?= $(NUM_CORES)
+PATTERN_ARGS ?=
+FAULT_SIMULATOR := $(BUILD)/dft/fsim.so
+
+$(FAULT_SIMULATOR): dft/fsim.cpp
+	@mkdir -p $(dir $@)
+	g++ -O2 -Wall -shared -fPIC -o $@ $< -lpthread
+
+patterns: setup $(FAULT_SIMULATOR)
+	@mkdir -p $(PATTERN_OUT)
+	$(VENV_PYTHON) dft/atpg.py --design $(TOP) --prefix "$(INSTANCE_PREFIX)" --netlist $(PATTERN_NETLIST) \
+	  --def $(PATTERN_DEF) --liberty $(LIBERTY_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  $(foreach sram,$(SRAMS),--macro-lef $(KIT)/lef/$(sram).lef) --library $(FAULT_SIMULATOR) \
+	  --threads $(PATTERN_THREADS) --out $(PATTERN_OUT) $(PATTERN_ARGS) > $(PATTERN_OUT)/atpg.log 2>&1; \
+	  status=$$?; cat $(PATTERN_OUT)/atpg.log; exit $$status
+
 # RTL from an unknown start: every control output known after both resets at their minimum lengths, and the
 # same from random starts, which an X-optimistic if statement cannot hide
 FOUR_STATE_SOURCE ?= .
