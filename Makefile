@@ -254,7 +254,7 @@ check-sram-pins: $(SRAM_VIEWS)
 # Both designs rebuilt to GDS, each signed off with the project's own checks, the base in BUILD and the derivative
 # in BUILD/n64; the target fails if either fails, after both have run.
 .PHONY: signoff-one ci-one
-signoff:
+signoff: setup
 	status=0; \
 	$(MAKE) --no-print-directory signoff-one DESIGN=lumbini_sync BUILD=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory signoff-one DESIGN=lumbini_sync_n64 BUILD=$(BUILD)/n64 || status=1; \
@@ -268,7 +268,7 @@ signoff-one: final
 	for grade in $(GRADES); do \
 	  signoff run signoff/$$grade.toml -D build=$(BUILD) --out $(BUILD)/signoff/$$grade -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	for check in check-released handoff check-floorplan check-placed check-power-sources check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset reset-clear check-clear-paths netlist-bench ring-gating output-trace; do \
+	for check in check-released handoff check-floorplan check-placed check-power-sources check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset reset-clear check-clear-paths netlist-bench ring-gating output-trace patterns; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final/$(TOP).odb || status=1; \
 	done; \
 	exit $$status

@@ -128,6 +128,26 @@ class Engine:
         return detected
 
 
+    def shift_simulate(self, one, zero, state_nets, capture_nets, chains, faults, needed):
+        """Detected and unknown lanes of up to 63 faults in a chain flush; raises if the fault-free lane fails."""
+        ins, outs, lengths, offsets, bits = chains
+        stem, branch_ptr, branch_node, branch_pos, value = faults
+        detected = numpy.zeros(1, dtype=numpy.uint64)
+        unknown = numpy.zeros(1, dtype=numpy.uint64)
+        status = self.lib.shift_simulate(
+            _pointer(one, ctypes.c_uint64), _pointer(zero, ctypes.c_uint64), ctypes.c_int(len(state_nets)),
+            _pointer(state_nets, ctypes.c_int), _pointer(capture_nets, ctypes.c_int), ctypes.c_int(len(ins)),
+            _pointer(ins, ctypes.c_int), _pointer(outs, ctypes.c_int), _pointer(lengths, ctypes.c_int),
+            _pointer(offsets, ctypes.c_int), _pointer(bits, ctypes.c_ubyte), ctypes.c_int(int(lengths.max())),
+            ctypes.c_int(len(stem)), _pointer(stem, ctypes.c_int), _pointer(branch_ptr, ctypes.c_int),
+            _pointer(branch_node, ctypes.c_int), _pointer(branch_pos, ctypes.c_int), _pointer(value, ctypes.c_int),
+            ctypes.c_int(len(needed)), _pointer(needed, ctypes.c_int),
+            _pointer(detected, ctypes.c_uint64), _pointer(unknown, ctypes.c_uint64))
+        if status:
+            raise RuntimeError("the fault-free chain flush does not unload its load")
+        return int(detected[0]), int(unknown[0])
+
+
 def pack_faults(faults, indices):
     stem = numpy.array([faults[i].stem for i in indices], dtype=numpy.int32)
     pointers = [0]

@@ -7,7 +7,7 @@ import logic
 
 class Fault:
     __slots__ = ("id", "instance", "cell", "pin", "stuck", "group", "stem", "branches", "clock", "output",
-                 "representative", "fclass", "cause", "pattern", "found_by")
+                 "representative", "fclass", "cause", "pattern", "found_by", "shift", "flush_unknown")
 
     def __init__(self, index, instance, cell, pin, stuck, group, output):
         self.id = index
@@ -25,6 +25,8 @@ class Fault:
         self.cause = "-"
         self.pattern = "-"
         self.found_by = "-"
+        self.shift = False
+        self.flush_unknown = False
 
 
 def build(model):

@@ -51,18 +51,23 @@ void model_init(int nets, int nodes, int levels, const int *node_out, const int 
 static inline void evaluate(const model *m, int func, int count, const word *in_one, const word *in_zero,
                             word *out_one, word *out_zero) {
     word one = 0, zero = 0;
+    (void)count;
     for (int c = m->func_one_ptr[func]; c < m->func_one_ptr[func + 1]; c++) {
         word term = ~(word)0;
-        unsigned mask = m->cube_mask[c], value = m->cube_value[c];
-        for (int i = 0; i < count; i++)
-            if (mask >> i & 1) term &= (value >> i & 1) ? in_one[i] : in_zero[i];
+        unsigned value = m->cube_value[c];
+        for (unsigned rest = m->cube_mask[c]; rest && term; rest &= rest - 1) {
+            int i = __builtin_ctz(rest);
+            term &= (value >> i & 1) ? in_one[i] : in_zero[i];
+        }
         one |= term;
     }
     for (int c = m->func_zero_ptr[func]; c < m->func_zero_ptr[func + 1]; c++) {
         word term = ~(word)0;
-        unsigned mask = m->cube_mask[c], value = m->cube_value[c];
-        for (int i = 0; i < count; i++)
-            if (mask >> i & 1) term &= (value >> i & 1) ? in_one[i] : in_zero[i];
+        unsigned value = m->cube_value[c];
+        for (unsigned rest = m->cube_mask[c]; rest && term; rest &= rest - 1) {
+            int i = __builtin_ctz(rest);
+            term &= (value >> i & 1) ? in_one[i] : in_zero[i];
+        }
         zero |= term;
     }
     *out_one = one;
@@ -260,6 +265,133 @@ void fault_simulate(const word *good_one, const word *good_zero, int faults, con
     for (int t = 0; t < threads; t++) pthread_create(&workers[t], NULL, fault_worker, &job);
     for (int t = 0; t < threads; t++) pthread_join(workers[t], NULL);
     pthread_mutex_destroy(&job.lock);
+}
+
+// Chain flush in shift mode, one fault a lane (the last lane fault-free), from an unknown state: load the
+// flush data through every scan input, then unload and compare every cell's bit at its scan output.
+// Returns the lanes that show a known wrong bit (detected) and those that show an unknown bit where a known one
+// is expected; 0 when the fault-free lane unloads the flush data exactly, else 1.
+int shift_simulate(const word *base_one, const word *base_zero, int flops, const int *state_net,
+                   const int *capture_net, int chains, const int *chain_in, const int *chain_out,
+                   const int *chain_length, const int *chain_offset, const unsigned char *chain_bits, int longest,
+                   int faults, const int *fault_net, const int *fault_branch_ptr, const int *fault_branch_node,
+                   const int *fault_branch_pos, const int *fault_value, int needed_count, const int *needed,
+                   word *detected, word *unknown) {
+    const model *m = &the_model;
+    word *one = (word *)malloc(sizeof(word) * m->nets);
+    word *zero = (word *)malloc(sizeof(word) * m->nets);
+    memcpy(one, base_one, sizeof(word) * m->nets);
+    memcpy(zero, base_zero, sizeof(word) * m->nets);
+    word *state_one = (word *)calloc(flops, sizeof(word));
+    word *state_zero = (word *)calloc(flops, sizeof(word));
+    word *stem_mask = (word *)calloc(m->nets, sizeof(word));
+    word *stem_value = (word *)calloc(m->nets, sizeof(word));
+    int *branch_count = (int *)calloc(m->nodes + 1, sizeof(int));
+    for (int f = 0; f < faults; f++)
+        for (int b = fault_branch_ptr[f]; b < fault_branch_ptr[f + 1]; b++) branch_count[fault_branch_node[b] + 1]++;
+    for (int n = 0; n < m->nodes; n++) branch_count[n + 1] += branch_count[n];
+    int total = branch_count[m->nodes];
+    int *branch_pos = (int *)malloc(sizeof(int) * (total + 1));
+    word *branch_mask = (word *)malloc(sizeof(word) * (total + 1));
+    word *branch_value = (word *)malloc(sizeof(word) * (total + 1));
+    int *fill = (int *)calloc(m->nodes, sizeof(int));
+    int *stem_nets = (int *)malloc(sizeof(int) * (faults + 1));
+    int stems = 0;
+    for (int f = 0; f < faults; f++) {
+        word lane = (word)1 << f;
+        word value = fault_value[f] ? lane : 0;
+        if (fault_net[f] >= 0) {
+            int net = fault_net[f];
+            if (!stem_mask[net]) stem_nets[stems++] = net;
+            stem_mask[net] |= lane;
+            stem_value[net] |= value;
+        }
+        for (int b = fault_branch_ptr[f]; b < fault_branch_ptr[f + 1]; b++) {
+            int node = fault_branch_node[b];
+            int slot = branch_count[node] + fill[node]++;
+            branch_pos[slot] = fault_branch_pos[b];
+            branch_mask[slot] = lane;
+            branch_value[slot] = value;
+        }
+    }
+    word found = 0, missing = 0, good_lane = (word)1 << 63, good_error = 0;
+    word in_one[16], in_zero[16];
+    for (int cycle = 0; cycle < 2 * longest; cycle++) {
+        for (int i = 0; i < flops; i++) {
+            one[state_net[i]] = state_one[i];
+            zero[state_net[i]] = state_zero[i];
+        }
+        for (int c = 0; c < chains; c++) {
+            int position = longest - 1 - cycle;
+            if (cycle >= longest) {
+                one[chain_in[c]] = 0;
+                zero[chain_in[c]] = 0;
+            } else if (position >= chain_length[c]) {
+                one[chain_in[c]] = 0;
+                zero[chain_in[c]] = ~(word)0;
+            } else {
+                int bit = chain_bits[chain_offset[c] + position];
+                one[chain_in[c]] = bit ? ~(word)0 : 0;
+                zero[chain_in[c]] = bit ? 0 : ~(word)0;
+            }
+        }
+        for (int s = 0; s < stems; s++) {
+            int net = stem_nets[s];
+            one[net] = (one[net] & ~stem_mask[net]) | (stem_value[net] & stem_mask[net]);
+            zero[net] = (zero[net] & ~stem_mask[net]) | (~stem_value[net] & stem_mask[net]);
+        }
+        for (int k = 0; k < needed_count; k++) {
+            int n = needed[k];
+            int start = m->node_in_ptr[n], count = m->node_in_ptr[n + 1] - start;
+            for (int i = 0; i < count; i++) {
+                in_one[i] = one[m->node_in[start + i]];
+                in_zero[i] = zero[m->node_in[start + i]];
+            }
+            for (int b = branch_count[n]; b < branch_count[n + 1]; b++) {
+                int p = branch_pos[b];
+                in_one[p] = (in_one[p] & ~branch_mask[b]) | (branch_value[b] & branch_mask[b]);
+                in_zero[p] = (in_zero[p] & ~branch_mask[b]) | (~branch_value[b] & branch_mask[b]);
+            }
+            int out = m->node_out[n];
+            evaluate(m, m->node_func[n], count, in_one, in_zero, &one[out], &zero[out]);
+            if (stem_mask[out]) {
+                one[out] = (one[out] & ~stem_mask[out]) | (stem_value[out] & stem_mask[out]);
+                zero[out] = (zero[out] & ~stem_mask[out]) | (~stem_value[out] & stem_mask[out]);
+            }
+        }
+        if (cycle >= longest) {
+            int step = cycle - longest;
+            for (int c = 0; c < chains; c++) {
+                if (step >= chain_length[c]) continue;
+                int bit = chain_bits[chain_offset[c] + chain_length[c] - 1 - step];
+                word seen_one = one[chain_out[c]], seen_zero = zero[chain_out[c]];
+                word wrong = bit ? seen_zero : seen_one;
+                word right = bit ? seen_one : seen_zero;
+                found |= wrong;
+                missing |= ~(wrong | right);
+                good_error |= (wrong | ~right) & good_lane;
+            }
+        }
+        for (int i = 0; i < flops; i++) {
+            state_one[i] = one[capture_net[i]];
+            state_zero[i] = zero[capture_net[i]];
+        }
+    }
+    *detected = found & ~good_lane;
+    *unknown = missing & ~found & ~good_lane;
+    free(one);
+    free(zero);
+    free(state_one);
+    free(state_zero);
+    free(stem_mask);
+    free(stem_value);
+    free(branch_count);
+    free(branch_pos);
+    free(branch_mask);
+    free(branch_value);
+    free(fill);
+    free(stem_nets);
+    return good_error ? 1 : 0;
 }
 
 }

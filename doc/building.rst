@@ -65,8 +65,14 @@ and the GDS, and that every clock-to-output arc is shorter at ff than at tt and 
 unless the check also fails on a copy with one pin moved, one model missing and the ss model given as the ff
 one (integration notes, Hand-off views; run r59).
 
+``make patterns`` generates the stuck-at patterns of the design's routed netlist, its fault list and coverage
+report in ``BUILD/patterns`` (stuck-at test patterns, doc/patterns.rst). It first runs ``make setup``, which
+installs the pinned Python packages of ``dft/requirements.txt`` into ``build/venv`` without a cache and
+without reading HOME, and compiles the fault simulator with g++.
+
 The project needs the installed ``signoff`` command (its sign-off), OpenROAD-flow-scripts with the sky130hd
-platform, the sky130A kit with its SRAM macros, Verilator and Python 3 with NumPy. The tools that run
+platform, the sky130A kit with its SRAM macros, Verilator, g++, and Python 3 with NumPy and with the packages
+that ``make setup`` installs. The tools that run
 synthesis, layout, simulation and equivalence are named in ``tools/README.rst``.
 
 What is checked
