@@ -129,18 +129,35 @@ class Generator:
         shifting = [index for index, mask in zip(candidates, changed) if mask]
         for index in shifting:
             self.faults[index].shift = True
-        clock = 0
+        clock = macro_clock = 0
         for fault in self.faults:
             if fault.representative == fault.id and fault.clock and fault.fclass is None:
-                fault.fclass, fault.found_by, fault.pattern = "DI", "flush", 0
-                clock += 1
+                if self.clock_fault_registers(fault):
+                    fault.fclass, fault.found_by, fault.pattern = "DI", "flush", "-"
+                    clock += 1
+                else:
+                    fault.fclass, fault.cause = "AU", "macro_input"
+                    macro_clock += 1
         proven = [index for index in shifting if self.single_cell_constant(self.faults[index])]
         for index in proven:
             fault = self.faults[index]
-            fault.fclass, fault.found_by, fault.pattern = "DI", "flush", 0
-        self.log(f"shift path: {len(shifting)} faults change a shift from random states, {clock} on the clock tree, "
+            fault.fclass, fault.found_by, fault.pattern = "DI", "flush", "-"
+        self.log(f"shift path: {len(shifting)} faults change a shift from random states, {clock} on the clock tree "
+                 f"above scan registers, {macro_clock} on clocks of SRAMs alone, "
                  f"{len(proven)} hold one cell's scan data at a constant")
         self.flush_simulation([index for index in shifting if self.faults[index].fclass is None])
+
+    def clock_fault_registers(self, fault):
+        """Scan registers whose clock a clock-tree fault stops: those of the cell's output clock, or the register
+        itself for its clock pin."""
+        model = self.model
+        master, pins = model.instances[fault.instance]
+        cell = model.cells[master]
+        if cell.ff:
+            return 1 if fault.instance in model.flop_clock else 0
+        output = cell.gate_pins["clock_gate_out_pin"] if cell.clock_gate else cell.outputs[0]
+        nets = pins.get(output, [])
+        return model.clock_flops_below.get(nets[0], 0) if nets else 0
 
     def single_cell_constant(self, fault):
         """True where the fault reaches, of the pins that shift uses, only one cell's scan data (or one scan output)
@@ -233,7 +250,7 @@ class Generator:
                 for lane, index in enumerate(group):
                     fault = self.faults[index]
                     if found >> lane & 1:
-                        fault.fclass, fault.found_by, fault.pattern = "DI", "flush", 0
+                        fault.fclass, fault.found_by, fault.pattern = "DI", "flush", "-"
                         detected += 1
                     elif missing >> lane & 1:
                         fault.flush_unknown = True
@@ -482,6 +499,10 @@ class Generator:
 
     def self_check(self):
         """Every saved pattern simulated again without faults gives exactly the expected values of the file."""
+        if self.args.corrupt:
+            # a deliberately wrong expected bit, to see the check fail
+            last = [p for p in self.patterns if p["kind"] == "capture"][-1]
+            last["unload"][0] = 1 - last["unload"][0] if last["unload"][0] < 2 else 0
         captures = [p for p in self.patterns if p["kind"] == "capture"]
         for start in range(0, len(captures), 64):
             group = captures[start:start + 64]
@@ -522,7 +543,13 @@ class Generator:
 
     def write(self, out, name, timing):
         os.makedirs(out, exist_ok=True)
-        pattern_file.write_patterns(os.path.join(out, f"{name}.patterns"), name, self)
+        path = os.path.join(out, f"{name}.patterns")
+        pattern_file.write_patterns(path, name, self)
+        problems = pattern_file.check_written(path, name, self)
+        if problems:
+            os.replace(path, path + ".bad")
+            raise SystemExit(f"self-check: the written pattern file differs from the patterns: {problems[:5]}")
+        self.log(f"self-check: {path} read back, every record equal")
         pattern_file.write_faults(os.path.join(out, f"{name}.faults.tsv"), self.faults)
         report.write(os.path.join(out, f"{name}.coverage.rst"), self, timing)
 
@@ -543,6 +570,8 @@ def main():
     parser.add_argument("--random-stop", type=int, default=8)
     parser.add_argument("--conflicts", type=int, default=2000)
     parser.add_argument("--retry-factor", type=int, default=5)
+    parser.add_argument("--no-search", action="store_true", help="random patterns only")
+    parser.add_argument("--corrupt", action="store_true", help="flip one expected bit before the self-check")
     parser.add_argument("--batch", type=int, default=32)
     parser.add_argument("--merge", type=int, default=16)
     parser.add_argument("--search-step", type=int, default=2048)
@@ -566,7 +595,8 @@ def main():
     step("shift path and chain flush simulation", generator.shift_path)
     step("flush and reset patterns", lambda: (generator.flush_pattern(), generator.reset_patterns()))
     step("random patterns", generator.random_patterns)
-    step("test search", generator.sat_patterns)
+    if not args.no_search:
+        step("test search", generator.sat_patterns)
     step("self-check", generator.self_check)
     generator.settle()
     timing.append(("total before writing", time.time() - generator.started))

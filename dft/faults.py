@@ -171,6 +171,7 @@ def structural_classes(model, engine, faults):
     BL (every path blocked by tied values) for the representatives."""
     constant = tie_constants(model, engine)
     sinks = set(model.flop_capture.values())
+    sinks |= {model.gate_enable[name] for name in model.macro_gates}
     sinks |= {model.net_index[p] for p in model.outputs}
     for net, readers in model.loads.items():
         if any(reader in model.macros for reader, pin in readers):

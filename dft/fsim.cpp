@@ -162,7 +162,6 @@ static inline void set_faulty(const model *m, workspace *w, int net, word one, w
 static word one_fault(const model *m, const fault_job *job, workspace *w, int f) {
     word detected = 0;
     word in_one[16], in_zero[16];
-    int low_level = m->levels;
     int stem = job->fault_net[f];
     word value_one = job->fault_value[f] ? ~(word)0 : 0;
     word value_zero = ~value_one;
@@ -214,7 +213,6 @@ static word one_fault(const model *m, const fault_job *job, workspace *w, int f)
         }
         w->bucket_count[level] = 0;
     }
-    (void)low_level;
     for (int t = 0; t < w->touched_count; t++) {
         int net = w->touched[t];
         w->one[net] = job->good_one[net];

@@ -213,6 +213,23 @@ def build(netlist, cells, macro_directions, prefix=""):
         if clock not in clock_nets:
             raise Unsupported(f"{name}: clock gate's clock {clock} does not come from a clock port")
     model.flop_clock = flop_clock
+
+    # scan registers below each clock net; a clock gate with none below clocks only SRAMs
+    below = defaultdict(int)
+    for name in scan_flops:
+        net_name = instances[name][1]["CLK"][0]
+        while True:
+            below[net_name] += 1
+            driver = drivers.get(net_name)
+            if driver is None or driver[0] == "<port>":
+                break
+            master, pins = instances[driver[0]]
+            cell = cells[master]
+            source = cell.gate_pins.get("clock_gate_clock_pin") if cell.clock_gate else cell.inputs[0]
+            net_name = pins[source][0]
+    model.clock_flops_below = {name: below.get(name, 0) for name in clock_nets}
+    model.macro_gates = [name for name in gates
+                         if model.clock_flops_below.get(instances[name][1][cells[instances[name][0]].gate_pins["clock_gate_out_pin"]][0], 0) == 0]
     model.scan_flops = scan_flops
     model.spare_flops = spare_flops
     model.gates = gates
@@ -294,7 +311,6 @@ def build(netlist, cells, macro_directions, prefix=""):
         else:
             if path not in path_enable:
                 output = net("@path:" + "/".join(path))
-                tree_names = [f"E{i}" for i in range(len(path))]
                 truth = 1 << ((1 << len(path)) - 1)
                 nodes.append(Node(output, [gate_enable[g] for g in path], function_of(truth, len(path)),
                                   None, None, "path"))

@@ -1,7 +1,6 @@
-"""Readers for the flat gate netlist, the cell library's functions and the layout's physical-only cells."""
+"""Readers for the flat gate netlist and the cell library's functions."""
 
 import re
-from collections import Counter
 
 TOKEN = re.compile(r"\\(\S+)\s|([A-Za-z_][\w$]*)|(\d+'[bhdBHD][0-9a-fA-FxXzZ_]+)|(\d+)|(\S)")
 
@@ -225,22 +224,3 @@ def read_liberty(path, wanted):
         raise Unsupported(f"{path}: no cell {missing[:5]}")
     return cells
 
-
-def def_physical_cells(path, netlist_instances):
-    """Counts, by master, of the DEF's components that the netlist does not hold (fill, tap, decap)."""
-    counts = Counter()
-    inside = False
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("COMPONENTS"):
-                inside = True
-                continue
-            if line.startswith("END COMPONENTS"):
-                break
-            if inside:
-                match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
-                if match:
-                    name = match.group(1).replace("\\", "")
-                    if name not in netlist_instances:
-                        counts[match.group(2)] += 1
-    return counts

@@ -16,7 +16,7 @@ MEANING = {
     "UU": "unused: no path to any observation",
     "TI": "tied: stuck at the value that a tie cell holds",
     "BL": "blocked: every path passes a tied input",
-    "RE": "redundant: no test even with the macros and held ports freed",
+    "RE": "redundant: no test even with every test condition freed",
 }
 
 
@@ -145,6 +145,8 @@ def write(path, generator, timing):
         ("AU", "scan_mode"): "blocked by scan_mode held at 1",
         ("AU", "held_port"): "blocked by a reset port held released",
         ("AU", "mixed"): "testable only with more than one test condition freed",
+        ("AU", "scan_in"): "needs a scan input, which is unknown in capture",
+        ("AU", "scan_enable"): "needs scan_en high in capture",
         ("AU", "unobservable"): "no path to an observation with scan_en low in capture",
         ("PT", "flush_x"): "changes the shift, and the flush unloads an unknown bit in its place",
         ("ND", "aborted"): "search stopped at its conflict limit",
@@ -152,7 +154,8 @@ def write(path, generator, timing):
         ("ND", "unconfirmed"): "the search's test failed in the fault simulation",
         ("ND", "untargeted"): "not searched",
     }
-    rows = [(fclass, cause, count, percent(count, testable), causes.get((fclass, cause), ""))
+    rows = [(fclass, cause, count, percent(count, testable),
+             causes.get((fclass, cause), "testable only with each of these freed" if "+" in cause else ""))
             for (fclass, cause), count in missing.most_common()]
     lines += [table(("class", "cause", "faults", "share of testable", "reason"), rows), ""]
     by_unit = Counter()

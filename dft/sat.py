@@ -28,7 +28,7 @@ class Encoder:
         self.good_zero = [None] * nets
         self.sources = {}
         self.selector = {}
-        for name in ("macro_x", "macro_observed", "scan_mode", "held"):
+        for name in ("macro_x", "macro_observed", "scan_mode", "held", "scan_enable", "scan_in"):
             self.selector[name] = self.variable()
         self.definition = {}
         self.common = len(self.clauses)
@@ -61,10 +61,22 @@ class Encoder:
                 self.clauses.append([-selector, bit if value else -bit])
                 self.good_one[n], self.good_zero[n] = bit, -bit
                 self.sources[n] = bit
-            elif port == test_model.SCAN_ENABLE or port in test_model.CLOCK_PORTS:
+            elif port == test_model.SCAN_ENABLE:
+                bit = self.variable()
+                self.definition[n] = (len(self.clauses), len(self.clauses) + 1)
+                self.clauses.append([-self.selector["scan_enable"], -bit])
+                self.good_one[n], self.good_zero[n] = bit, -bit
+                self.sources[n] = bit
+            elif port in test_model.CLOCK_PORTS:
                 self.good_one[n], self.good_zero[n] = false, true
             elif port.startswith("scan_in["):
-                self.good_one[n], self.good_zero[n] = false, false
+                # unknown in capture, a free input once the test conditions are freed
+                one, zero = self.variable(), self.variable()
+                selector = self.selector["scan_in"]
+                self.definition[n] = (len(self.clauses), len(self.clauses) + 4)
+                self.clauses += [[-one, -zero], [-selector, -one], [-selector, -zero], [selector, one, zero]]
+                self.good_one[n], self.good_zero[n] = one, zero
+                self.sources[n] = one
             else:
                 bit = self.variable()
                 self.good_one[n], self.good_zero[n] = bit, -bit
@@ -241,7 +253,7 @@ def _start(model, base_clauses, base_count, good, sources, selectors, definition
     observed = {model.flop_capture[name]: 0 for name in model.scan_flops}
     for port in model.observed_outputs:
         observed[model.net_index[port]] = 1
-    macro_inputs = set()
+    macro_inputs = {model.gate_enable[name] for name in model.macro_gates}
     for n, readers in model.loads.items():
         if any(reader in model.macros for reader, pin in readers):
             macro_inputs.add(model.net_index[n])
@@ -249,13 +261,16 @@ def _start(model, base_clauses, base_count, good, sources, selectors, definition
                    macro_inputs=macro_inputs, fanout=fanout_map(model), faults=faults, budget=budget)
 
 
-TEST = "test"
 RELAXATIONS = (("macro_x", {"macro_x": False}), ("macro_input", {"macro_observed": True}),
-               ("scan_mode", {"scan_mode": False}), ("held_port", {"held": False}))
+               ("scan_mode", {"scan_mode": False}), ("held_port", {"held": False}),
+               ("scan_in", {"scan_in": False}), ("scan_enable", {"scan_enable": False}))
+FREED = {"macro_x": False, "macro_observed": True, "scan_mode": False, "held": False, "scan_enable": False,
+         "scan_in": False}
 
 
 def assumptions(selectors, changes=None):
-    values = {"macro_x": True, "macro_observed": False, "scan_mode": True, "held": True}
+    values = {"macro_x": True, "macro_observed": False, "scan_mode": True, "held": True, "scan_enable": True,
+              "scan_in": True}
     values.update(changes or {})
     return [selectors[name] if value else -selectors[name] for name, value in values.items()]
 
@@ -341,18 +356,27 @@ class Session:
 
 def _verdict(session, target, selectors):
     """Class of a fault without a test under the test conditions."""
-    everything = assumptions(selectors, {"macro_x": False, "macro_observed": True, "scan_mode": False, "held": False})
+    everything = assumptions(selectors, FREED)
     answer = session.solve(everything + [target.activation])
     if answer is None:
         result = ("ND", "aborted")
     elif not answer:
         result = ("RE", "redundant")
     else:
-        result = ("AU", "mixed")
+        result = None
         for name, change in RELAXATIONS:
             if session.solve(assumptions(selectors, change) + [target.activation]):
                 result = ("AU", name)
                 break
+        if result is None:
+            # the conditions that every test needs freed: those without which the freed search fails
+            needed = []
+            for name, change in RELAXATIONS:
+                kept = dict(FREED)
+                kept.update({key: not value for key, value in change.items()})
+                if session.solve(assumptions(selectors, kept) + [target.activation]) is False:
+                    needed.append(name)
+            result = ("AU", "+".join(needed) if needed else "mixed")
     return result
 
 

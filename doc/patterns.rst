@@ -81,7 +81,7 @@ column              meaning
 ``stuck``           0 or 1
 ``class``           ``DS``, ``DI``, ``PT``, ``AU``, ``UU``, ``TI``, ``BL``, ``RE`` or ``ND`` (below)
 ``cause``           for ``AU``, ``ND``, ``PT`` and the structural classes a short word, else ``-``
-``pattern``         for ``DS`` the first pattern that detects the fault; 0 (the flush) for ``DI``; else ``-``
+``pattern``         for ``DS`` the first pattern that detects the fault, else ``-`` (a ``DI`` fault's pattern is the flush, 0)
 ``found_by``        ``random``, ``sat``, ``reset`` or ``flush``, else ``-``
 ``representative``  ``id`` of the fault that stands for its equivalence class (itself where it is one)
 ``group``           ``logic``, or ``spare`` for the spare cells, which are counted apart
@@ -91,15 +91,19 @@ column              meaning
 class        meaning
 ===========  ======================================================================================================
 ``DS``       detected by simulation at an unmasked bit of a capture or reset pattern
-``DI``       detected by implication: the fault changes the shift, and the chain flush unloads a wrong bit
+``DI``       detected by implication: the fault breaks the shift, and the chain flush does not unload its load
 ``PT``       possibly detected: the flush unloads an unknown bit where the fault-free unload is known; no credit
 ``AU``       untestable under the test conditions; cause ``macro_x`` (needs an SRAM output), ``macro_input`` (seen
-             only at an SRAM input), ``scan_mode``, ``held_port``, ``mixed`` or ``unobservable``
+             only at an SRAM input), ``scan_mode``, ``held_port``, ``scan_in``, ``scan_enable`` (needs that port
+             free in capture), several of these joined by ``+`` (needs each of them freed), ``mixed`` (needs more
+             than one freed, but none in every test) or ``unobservable``
 ``UU``       unused: no path to a register, an output or an SRAM input
 ``TI``       tied: stuck at the value that a tie cell holds its net at
 ``BL``       blocked: every path from the fault passes an input that a tie makes idle
-``RE``       redundant: no test even with the SRAM outputs free, the SRAM inputs observed and the held ports free
-``ND``       not detected; cause ``aborted`` (search stopped at its conflict limit), ``shift`` or ``untargeted``
+``RE``       redundant: no test even with every test condition freed (SRAM outputs free, SRAM inputs observed,
+             held ports, scan inputs and ``scan_en`` free)
+``ND``       not detected; cause ``aborted`` (search stopped at its conflict limit), ``shift``, ``unconfirmed``
+             or ``untargeted``
 ===========  ======================================================================================================
 
 Fault coverage is ``DS`` and ``DI`` over every fault. Test coverage is the same over every fault but ``UU``,
@@ -131,5 +135,6 @@ flush data holds both. Random patterns come next, with fault dropping, and only 
 are kept. A search by satisfiability (python-sat's Glucose) then targets each fault left, with several targets
 a pattern and a random fill; every test is fault-simulated, and a fault counts as detected only where the
 simulation detects it. A fault without a test is searched again with the SRAM outputs free, the SRAM inputs
-observed and the held ports free, which tells ``AU`` from ``RE``. Finally every saved pattern is simulated again
+observed and the held ports, scan inputs and ``scan_en`` free, which tells ``AU`` from ``RE``, and then with
+one condition freed at a time, which gives the cause of an ``AU``. Finally every saved pattern is simulated again
 without faults and its expected values are held to the file.
