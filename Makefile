@@ -528,6 +528,11 @@ patterns: setup $(FAULT_SIMULATOR)
 	  --threads $(PATTERN_THREADS) --out $(PATTERN_OUT) $(PATTERN_ARGS) > $(PATTERN_OUT)/atpg.log 2>&1; \
 	  status=$$?; cat $(PATTERN_OUT)/atpg.log; exit $$status
 
+# the design's coverage report, for the documents
+.PHONY: coverage-table
+coverage-table:
+	cp $(PATTERN_OUT)/$(TOP).coverage.rst doc/coverage$(DOC_SUFFIX).rst
+
 # RTL from an unknown start: every control output known after both resets at their minimum lengths, and the
 # same from random starts, which an X-optimistic if statement cannot hide
 FOUR_STATE_SOURCE ?= .

@@ -66,7 +66,7 @@ unless the check also fails on a copy with one pin moved, one model missing and 
 one (integration notes, Hand-off views; run r59).
 
 ``make patterns`` generates the stuck-at patterns of the design's routed netlist, its fault list and coverage
-report in ``BUILD/patterns`` (stuck-at test patterns, doc/patterns.rst). It first runs ``make setup``, which
+report in ``BUILD/patterns`` (Stuck-at test patterns). It first runs ``make setup``, which
 installs the pinned Python packages of ``dft/requirements.txt`` into ``build/venv`` without a cache and
 without reading HOME, and compiles the fault simulator with g++.
 
