@@ -254,7 +254,7 @@ check-sram-pins: $(SRAM_VIEWS)
 # Both designs rebuilt to GDS, each signed off with the project's own checks, the base in BUILD and the derivative
 # in BUILD/n64; the target fails if either fails, after both have run.
 .PHONY: signoff-one ci-one
-signoff:
+signoff: setup
 	status=0; \
 	$(MAKE) --no-print-directory signoff-one DESIGN=lumbini_sync BUILD=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory signoff-one DESIGN=lumbini_sync_n64 BUILD=$(BUILD)/n64 || status=1; \
@@ -268,7 +268,7 @@ signoff-one: final
 	for grade in $(GRADES); do \
 	  signoff run signoff/$$grade.toml -D build=$(BUILD) --out $(BUILD)/signoff/$$grade -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	for check in check-released handoff check-floorplan check-placed check-power-sources check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset reset-clear check-clear-paths netlist-bench ring-gating output-trace; do \
+	for check in check-released handoff check-floorplan check-placed check-power-sources check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset reset-clear check-clear-paths netlist-bench ring-gating output-trace patterns; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final/$(TOP).odb || status=1; \
 	done; \
 	exit $$status
@@ -543,6 +543,47 @@ $(SCAN_WORK)/placed.v: $(SCAN_DB)
 scan-shift: $(SCAN_NETLIST) $(SRAM_VIEWS)
 	SIMULATOR="$(SIM_COMMAND)" python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --work $(SCAN_WORK) \
 	  --lef $(PLATFORM_LEF) $(foreach sram,$(SRAMS),--lef $(VIEWS)/$(sram).lef) $(if $(SPARES_USED),--used $(SPARES_USED))
+
+# Python packages of the test tools, pinned, in a virtual environment of the checkout; pip keeps no cache and
+# reads nothing from HOME, so that a clean account gets the same set
+.PHONY: setup patterns
+VENV ?= build/venv
+VENV_PYTHON := $(VENV)/bin/python
+setup: $(VENV)/installed.txt
+
+$(VENV)/installed.txt: dft/requirements.txt
+	rm -rf $(VENV)
+	python3 -m venv $(VENV)
+	env HOME=$(CURDIR)/$(VENV) PIP_NO_CACHE_DIR=1 PIP_DISABLE_PIP_VERSION_CHECK=1 \
+	  $(VENV_PYTHON) -m pip install --quiet --no-cache-dir --only-binary=:all: -r dft/requirements.txt
+	$(VENV_PYTHON) -m pip freeze > $@
+
+# Stuck-at patterns of the routed netlist (dft/atpg.py): chain flush, one reset pattern a reset port and capture
+# patterns, with the fault list and the coverage report. PATTERN_NETLIST and PATTERN_DEF may name another
+# build's final layout; the outputs stay in PATTERN_OUT.
+PATTERN_NETLIST ?= $(BUILD)/final/$(TOP).v
+PATTERN_DEF ?= $(BUILD)/final/$(TOP).def
+PATTERN_OUT ?= $(BUILD)/patterns
+PATTERN_THREADS ?= $(NUM_CORES)
+PATTERN_ARGS ?=
+FAULT_SIMULATOR := $(BUILD)/dft/fsim.so
+
+$(FAULT_SIMULATOR): dft/fsim.cpp
+	@mkdir -p $(dir $@)
+	g++ -O2 -Wall -shared -fPIC -o $@ $< -lpthread
+
+patterns: setup $(FAULT_SIMULATOR)
+	@mkdir -p $(PATTERN_OUT)
+	$(VENV_PYTHON) dft/atpg.py --design $(TOP) --prefix "$(INSTANCE_PREFIX)" --netlist $(PATTERN_NETLIST) \
+	  --def $(PATTERN_DEF) --liberty $(LIBERTY_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  $(foreach sram,$(SRAMS),--macro-lef $(KIT)/lef/$(sram).lef) --library $(FAULT_SIMULATOR) \
+	  --threads $(PATTERN_THREADS) --out $(PATTERN_OUT) $(PATTERN_ARGS) > $(PATTERN_OUT)/atpg.log 2>&1; \
+	  status=$$?; cat $(PATTERN_OUT)/atpg.log; exit $$status
+
+# the design's coverage report, for the documents
+.PHONY: coverage-table
+coverage-table:
+	cp $(PATTERN_OUT)/$(TOP).coverage.rst doc/coverage$(DOC_SUFFIX).rst
 
 # RTL from an unknown start: every control output known after both resets at their minimum lengths, and the
 # same from random starts, which an X-optimistic if statement cannot hide
