@@ -41,3 +41,10 @@ export CLOCK_TRUNK_LAYERS_TCL = $(CURDIR)/tools/clock_trunk_layers.tcl
 # repeaters, so that no cell is added; and the router's own check of the rerouted wiring.
 export ECO_DETAILED_ROUTE_ARGS = -bridge_antennas -no_timing
 export ECO_WIRING_CHECK_TCL = $(CURDIR)/tools/eco_wiring_check.tcl
+
+# Two-state runs of a netlist bench: a build in the simulator's Verilator-compatible mode, then its binary. Scripts
+# fill in {files}, {top}, {dir} (the build folder), {defines} (more -D options) and {plusargs}; unknown start
+# values are random, so a two-state run never shows X.
+TWO_STATE_BUILD = $(SIM_TOOL) verilate --binary --timing -j 4 --top-module {top} -f {files} --Mdir {dir} \
+  -DFUNCTIONAL -DUNIT_DELAY= $(SIM_DEFINES) {defines} --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style
+TWO_STATE_RUN = {dir}/V{top} +verilator+rand+reset+2 {plusargs}
