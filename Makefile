@@ -668,3 +668,28 @@ output-trace: $(READY_RESET_MODELS)
 	  > $(OUTPUT_TRACE_WORK)/clamp.log; [ $$? -eq 1 ]
 	grep "^FAIL run [0-9]*: outputs differ at " $(OUTPUT_TRACE_WORK)/clamp.log
 	tail -n 1 $(OUTPUT_TRACE_WORK)/clamp.log
+
+# Production test patterns from the hand-off (integration notes, production test), on the routed netlist.
+# pattern-sim runs every pattern in two states in parallel ranges and a sample in four states from X, where the
+# masked bits must be exactly the unknown ones; then a copy with one expected unload bit flipped must fail at it.
+.PHONY: pattern-sim
+PATTERNS ?= $(BUILD)/handoff/patterns/$(TOP).patterns
+FAULTS ?= $(BUILD)/handoff/patterns/$(TOP).faults.tsv
+PATTERN_NETLIST ?= $(BUILD)/final/$(TOP).v
+PATTERN_WORK ?= $(BUILD)/pattern_checks
+PATTERN_SAMPLE ?= 8
+PATTERN_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+PATTERN_LEFS := $(foreach sram,$(SRAMS),--lef $(KIT)/lef/$(sram).lef)
+PATTERN_SIM = TWO_STATE_BUILD="$(TWO_STATE_BUILD)" TWO_STATE_RUN="$(TWO_STATE_RUN)" SIMULATOR="$(SIM_COMMAND)" \
+  python3 scripts/pattern_sim.py sim --netlist $(PATTERN_NETLIST) --design $(TOP) --liberty $(PATTERN_LIBERTY) \
+  $(PATTERN_LEFS) --models $(READY_RESET_MODELS) --jobs $(NUM_CORES)
+pattern-sim: $(READY_RESET_MODELS)
+	@mkdir -p $(PATTERN_WORK)
+	$(PATTERN_SIM) --patterns $(PATTERNS) --work $(PATTERN_WORK)/sim --sample $(PATTERN_SAMPLE) > $(PATTERN_WORK)/sim.log; \
+	  status=$$?; cat $(PATTERN_WORK)/sim.log; exit $$status
+	python3 scripts/pattern_sim.py flip --patterns $(PATTERNS) --out $(PATTERN_WORK)/flipped.patterns > $(PATTERN_WORK)/flipped.txt
+	pattern=$$(cut -d' ' -f1 $(PATTERN_WORK)/flipped.txt); \
+	  $(PATTERN_SIM) --patterns $(PATTERN_WORK)/flipped.patterns --work $(PATTERN_WORK)/flipped --sample 0 \
+	  --first $$pattern --last $$pattern > $(PATTERN_WORK)/flipped.log; [ $$? -eq 1 ]
+	grep -xF "$$(cut -d' ' -f2- $(PATTERN_WORK)/flipped.txt)" $(PATTERN_WORK)/flipped.log
+	grep "^FAIL two-state: " $(PATTERN_WORK)/flipped.log
