@@ -671,8 +671,10 @@ output-trace: $(READY_RESET_MODELS)
 
 # Production test patterns from the hand-off (integration notes, production test), on the routed netlist.
 # pattern-sim runs every pattern in two states in parallel ranges and a sample in four states from X, where the
-# masked bits must be exactly the unknown ones; then a copy with one expected unload bit flipped must fail at it.
-.PHONY: pattern-sim
+# masked bits must be exactly the unknown ones. Then two bad inputs must fail: a copy of the pattern file with
+# one expected unload bit flipped, at that bit, and a copy of the netlist with one claimed-detected stem fault
+# of the fault list held, on its detecting pattern.
+.PHONY: pattern-sim fault-inject
 PATTERNS ?= $(BUILD)/handoff/patterns/$(TOP).patterns
 FAULTS ?= $(BUILD)/handoff/patterns/$(TOP).faults.tsv
 PATTERN_NETLIST ?= $(BUILD)/final/$(TOP).v
@@ -680,9 +682,9 @@ PATTERN_WORK ?= $(BUILD)/pattern_checks
 PATTERN_SAMPLE ?= 8
 PATTERN_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 PATTERN_LEFS := $(foreach sram,$(SRAMS),--lef $(KIT)/lef/$(sram).lef)
-PATTERN_SIM = TWO_STATE_BUILD="$(TWO_STATE_BUILD)" TWO_STATE_RUN="$(TWO_STATE_RUN)" SIMULATOR="$(SIM_COMMAND)" \
-  python3 scripts/pattern_sim.py sim --netlist $(PATTERN_NETLIST) --design $(TOP) --liberty $(PATTERN_LIBERTY) \
-  $(PATTERN_LEFS) --models $(READY_RESET_MODELS) --jobs $(NUM_CORES)
+PATTERN_TOOLS = TWO_STATE_BUILD="$(TWO_STATE_BUILD)" TWO_STATE_RUN="$(TWO_STATE_RUN)" SIMULATOR="$(SIM_COMMAND)"
+PATTERN_SIM = $(PATTERN_TOOLS) python3 scripts/pattern_sim.py sim --netlist $(PATTERN_NETLIST) --design $(TOP) \
+  --liberty $(PATTERN_LIBERTY) $(PATTERN_LEFS) --models $(READY_RESET_MODELS) --jobs $(NUM_CORES)
 pattern-sim: $(READY_RESET_MODELS)
 	@mkdir -p $(PATTERN_WORK)
 	$(PATTERN_SIM) --patterns $(PATTERNS) --work $(PATTERN_WORK)/sim --sample $(PATTERN_SAMPLE) > $(PATTERN_WORK)/sim.log; \
@@ -693,3 +695,26 @@ pattern-sim: $(READY_RESET_MODELS)
 	  --first $$pattern --last $$pattern > $(PATTERN_WORK)/flipped.log; [ $$? -eq 1 ]
 	grep -xF "$$(cut -d' ' -f2- $(PATTERN_WORK)/flipped.txt)" $(PATTERN_WORK)/flipped.log
 	grep "^FAIL two-state: " $(PATTERN_WORK)/flipped.log
+	python3 scripts/fault_inject.py hardwire --patterns $(PATTERNS) --faults $(FAULTS) --netlist $(PATTERN_NETLIST) \
+	  --liberty $(PATTERN_LIBERTY) $(PATTERN_LEFS) --out $(PATTERN_WORK)/faulty.v > $(PATTERN_WORK)/faulty.txt
+	pattern=$$(cut -d' ' -f1 $(PATTERN_WORK)/faulty.txt); \
+	  $(PATTERN_SIM) --netlist $(PATTERN_WORK)/faulty.v --header-netlist $(PATTERN_NETLIST) --patterns $(PATTERNS) \
+	  --work $(PATTERN_WORK)/faulty --sample 0 --first $$pattern --last $$pattern > $(PATTERN_WORK)/faulty.log; [ $$? -eq 1 ]
+	grep -m 1 "^MISMATCH pattern " $(PATTERN_WORK)/faulty.log
+	grep "^FAIL two-state: " $(PATTERN_WORK)/faulty.log
+	@echo "pattern simulation: fails at a flipped unload bit and on a netlist with $$(cut -d' ' -f2- $(PATTERN_WORK)/faulty.txt)"
+
+# About FAULT_SAMPLE claimed-detected faults of the fault list (DS and DI), drawn over every kind of pin and
+# search, each injected into one copy of the netlist behind a run-time select and run on its own detecting
+# pattern, which must fail at an unmasked bit. Then one unused fault run as if detected must fail the check.
+FAULT_SAMPLE ?= 100
+FAULT_INJECT = $(PATTERN_TOOLS) python3 scripts/fault_inject.py run --patterns $(PATTERNS) --faults $(FAULTS) \
+  --netlist $(PATTERN_NETLIST) --liberty $(PATTERN_LIBERTY) $(PATTERN_LEFS) --models $(READY_RESET_MODELS) \
+  --jobs $(NUM_CORES)
+fault-inject: $(READY_RESET_MODELS)
+	@mkdir -p $(PATTERN_WORK)
+	$(FAULT_INJECT) --work $(PATTERN_WORK)/faults --count $(FAULT_SAMPLE) > $(PATTERN_WORK)/faults.log; \
+	  status=$$?; cat $(PATTERN_WORK)/faults.log; exit $$status
+	$(FAULT_INJECT) --work $(PATTERN_WORK)/faults_unused --bad-class UU > $(PATTERN_WORK)/faults_unused.log; [ $$? -eq 1 ]
+	grep "^NOT CAUGHT fault .* \[bad input\] " $(PATTERN_WORK)/faults_unused.log
+	grep "^FAIL fault injection: " $(PATTERN_WORK)/faults_unused.log

@@ -437,6 +437,16 @@ class Circuit:
                                      if d == "input")))
             net, parity = single[0], parity ^ single[2]
 
+    def clock_pins(self, flop):
+        if not hasattr(self, "_clock_pins"):
+            self._clock_pins = {}
+        if flop not in self._clock_pins:
+            self._clock_pins[flop] = set(self.clock_path(flop)[3])
+        return self._clock_pins[flop]
+
+    def cells_of(self):
+        return {name for name, master in self.netlist.masters.items() if master in self.cells}
+
     def gate_set(self):
         if not hasattr(self, "_gate_set"):
             self._gate_set = set(self.gates)
@@ -486,10 +496,13 @@ class Circuit:
 
     # three-valued evaluation, bit-parallel over patterns
 
-    def evaluate(self, sources, mask):
+    def evaluate(self, sources, mask, fault=None):
         """Every net's rails from the rails of the sources (input ports, flip-flop states by instance name);
-        macro outputs, clock gate outputs and whatever is not given are unknown."""
+        macro outputs, clock gate outputs and whatever is not given are unknown. A fault (instance, pin,
+        stuck value) holds that pin."""
         netlist = self.netlist
+        fault_instance, fault_pin, stuck = fault if fault else (None, None, None)
+        held = ((mask, 0) if stuck else (0, mask)) if fault else None
         values = {}
         for port, direction in netlist.ports.items():
             if direction == "input":
@@ -501,6 +514,8 @@ class Circuit:
                 if net is not None:
                     values[net] = state if tree == ("var", self.cells[netlist.masters[flop]]["ff"]["state"]) \
                         else (state[1], state[0])
+                    if flop == fault_instance and output == fault_pin:
+                        values[net] = held
         for name in self.order:
             master = netlist.masters[name]
             pins = netlist.instances[name]
@@ -511,11 +526,18 @@ class Circuit:
                 rails, inputs = self.function(master, output)
                 arguments = []
                 for pin in inputs:
-                    arguments.extend(values.get(pins.get(pin), (0, 0)))
-                values[net] = rails(mask, *arguments)
+                    if name == fault_instance and pin == fault_pin:
+                        arguments.extend(held)
+                    else:
+                        arguments.extend(values.get(pins.get(pin), (0, 0)))
+                values[net] = held if name == fault_instance and output == fault_pin else rails(mask, *arguments)
+        self.fault, self.fault_rails = (fault, held)
         return values
 
     def pin_rails(self, values, name, pin):
+        fault = getattr(self, "fault", None)
+        if fault and fault[0] == name and fault[1] == pin:
+            return self.fault_rails
         return values.get(self.netlist.instances[name].get(pin), (0, 0))
 
     def evaluate_tree(self, tree, operand, mask):
@@ -544,6 +566,9 @@ class Circuit:
     def capture_enable(self, values, flop, mask):
         """A clock pulse at the port reaches the flip-flop where every clock gate on its path is enabled."""
         one, zero = mask, 0
+        fault = getattr(self, "fault", None)
+        if fault and (fault[0], fault[1]) in self.clock_pins(flop):
+            return 0, mask
         for gate in self.clock_path(flop)[1]:
             gate_1, gate_0 = self.pin_rails(values, gate, "GATE")
             scan_1, scan_0 = self.pin_rails(values, gate, "SCE")
@@ -575,3 +600,26 @@ def mux(select, when_one, when_zero):
     a1, a0 = when_one
     b1, b0 = when_zero
     return (s1 & a1) | (s0 & b1) | (a1 & b1), (s1 & a0) | (s0 & b0) | (a0 & b0)
+
+
+def observe(circuit, sources, scan_cells, mask, fault=None):
+    """Rails after one capture: every scan flip-flop's captured value as unloaded and every output port."""
+    values = circuit.evaluate(sources, mask, fault)
+    captured = {}
+    for name in scan_cells:
+        if fault and fault[0] == name and fault[1] == "Q":
+            captured[name] = circuit.fault_rails
+        else:
+            captured[name] = circuit.next_state(values, name, sources[name], mask)
+    outputs = {port: values.get(port, (0, 0)) for port, way in circuit.netlist.ports.items() if way == "output"}
+    circuit.fault = None
+    return captured, outputs
+
+
+def differences(good, faulty):
+    """Bits (patterns) where good and faulty values are both known and differ."""
+    found = 0
+    for key, (one, zero) in good.items():
+        other_one, other_zero = faulty[key]
+        found |= (one & other_zero) | (zero & other_one)
+    return found

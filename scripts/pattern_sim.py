@@ -99,6 +99,8 @@ def read_log(path, code):
     if unknowns:
         result["masked_known"], result["unmasked_unknown"] = map(int, unknowns.groups())
     result["passed"] = verdicts[-1][0] == "PASS" and code == 0
+    counted = re.search(r"PATTERN SIM FAIL (\d+) mismatches", text)
+    result["mismatches"] = int(counted.group(1)) if counted else 0
     if code != 0 and verdicts[-1][0] == "PASS":
         result["error"] = f"exit code {code}"
     return result
@@ -160,7 +162,7 @@ def simulate(args):
           f"chains of {min(patterns.chains.values())} to {max(patterns.chains.values())} cells, "
           f"{len(patterns.inputs)} data inputs, {len(patterns.outputs)} outputs; read in {time.time() - started:.0f} s",
           flush=True)
-    problems = check_header(patterns, args.netlist, args.liberty, args.lef, args.design)
+    problems = check_header(patterns, args.header_netlist or args.netlist, args.liberty, args.lef, args.design)
     for problem in problems:
         print(f"FAIL header: {problem}")
     if problems:
@@ -284,6 +286,7 @@ def main():
     run.add_argument("--work", required=True)
     run.add_argument("--jobs", type=int, default=4)
     run.add_argument("--sample", type=int, default=8, help="patterns run in four states")
+    run.add_argument("--header-netlist", help="netlist that the file's chains and ports are held to, if not --netlist")
     run.add_argument("--first", type=int, default=0)
     run.add_argument("--last", type=int)
     change = commands.add_parser("flip")

@@ -32,6 +32,47 @@ def character(rails, bit):
     return "1" if one >> bit & 1 else "0" if zero >> bit & 1 else "X"
 
 
+def write_faults(args, circuit, sources, scan_cells, mask, generator):
+    """A sample of faults: each capture-detected one as DS with its first pattern, scan path pins of the chained
+    flip-flops as DI, and spare cell inputs as UU."""
+    netlist = circuit.netlist
+    captures = ((1 << (args.captures + 1)) - 1) & ~1
+    good = gate_model.observe(circuit, sources, scan_cells, mask)
+    logic = [name for name in circuit.combinational + circuit.flops + circuit.gates if not name.startswith("spare_")]
+    picks = set()
+    for name in generator.sample(logic, args.fault_sample):
+        pin = generator.choice(sorted(netlist.instances[name]))
+        picks.add((name, pin, generator.randrange(2)))
+    for pin_names, pool in ((("GATE", "SCE"), circuit.gates), (("RESET_B", "SET_B"), circuit.flops)):
+        pool = [n for n in pool if not n.startswith("spare_") and set(pin_names) & set(netlist.instances[n])]
+        for name in generator.sample(pool, 10):
+            pins = [pin for pin in pin_names if pin in netlist.instances[name]]
+            picks.add((name, generator.choice(pins), generator.randrange(2)))
+    rows = []
+    chained = set(scan_cells)
+    for name, pin, stuck in sorted(picks):
+        if name in chained and pin in ("Q", "SCD", "SCE"):
+            rows.append((name, pin, stuck, "DI", "-", "-", "flush", "logic"))
+            continue
+        captured, outputs = gate_model.observe(circuit, sources, scan_cells, mask, (name, pin, stuck))
+        found = (gate_model.differences(good[0], captured) | gate_model.differences(good[1], outputs)) & captures
+        if found:
+            first = (found & -found).bit_length() - 1
+            rows.append((name, pin, stuck, "DS", "-", str(first), "random", "logic"))
+    spares = [name for name in netlist.instances if name.startswith("spare_") and name in circuit.cells_of()]
+    for name in generator.sample(spares, 10):
+        pins = [pin for pin, way in circuit.cells[netlist.masters[name]]["pins"].items()
+                if way == "input" and pin in netlist.instances[name]]
+        if pins:
+            rows.append((name, pins[0], 1, "UU", "unused", "-", "-", "spare"))
+    with open(args.faults, "w") as out:
+        out.write("id\tinstance\tcell\tpin\tstuck\tclass\tcause\tpattern\tfound_by\trepresentative\tgroup\n")
+        for number, (name, pin, stuck, kind, cause, pattern, found_by, group) in enumerate(rows, 1):
+            out.write(f"{number}\t{name}\t{netlist.masters[name]}\t{pin}\t{stuck}\t{kind}\t{cause}\t{pattern}\t"
+                      f"{found_by}\t{number}\t{group}\n")
+    print(f"wrote {len(rows)} faults to {args.faults}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -41,6 +82,8 @@ def main():
     parser.add_argument("--captures", type=int, default=12)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--faults", help="also a fault list of a sample of faults, classed by this simulation")
+    parser.add_argument("--fault-sample", type=int, default=300)
     args = parser.parse_args()
 
     circuit = load_circuit(args)
@@ -116,6 +159,8 @@ def main():
                 out.write(f"unload {index} {''.join(character(ending[name], bit) for name in chain['cells'])}\n")
             out.write("end\n")
     print(f"wrote {len(kinds)} patterns to {args.out}")
+    if args.faults:
+        write_faults(args, circuit, sources, scan_cells, mask, generator)
     return 0
 
 
