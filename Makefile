@@ -268,7 +268,7 @@ signoff-one: final
 	for grade in $(GRADES); do \
 	  signoff run signoff/$$grade.toml -D build=$(BUILD) --out $(BUILD)/signoff/$$grade -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	for check in check-released handoff check-floorplan check-placed check-power-sources check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset reset-clear check-clear-paths netlist-bench ring-gating output-trace; do \
+	for check in check-released handoff check-floorplan check-placed check-power-sources check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset reset-clear check-clear-paths netlist-bench ring-gating output-trace pattern-sim fault-inject untestable-proof; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final/$(TOP).odb || status=1; \
 	done; \
 	exit $$status
@@ -718,3 +718,21 @@ fault-inject: $(READY_RESET_MODELS)
 	$(FAULT_INJECT) --work $(PATTERN_WORK)/faults_unused --bad-class UU > $(PATTERN_WORK)/faults_unused.log; [ $$? -eq 1 ]
 	grep "^NOT CAUGHT fault .* \[bad input\] " $(PATTERN_WORK)/faults_unused.log
 	grep "^FAIL fault injection: " $(PATTERN_WORK)/faults_unused.log
+
+# The untestable verdicts of the fault list proved again: up to PROOF_SAMPLE faults of each untestable cause (AU
+# by cause, RE, BL, TI, UU), drawn with a fixed seed, each as a miter of the good and faulty capture logic on two
+# rails under the test conditions, with the reset pulse of each reset port after it, or free of them for the
+# structural classes, solved by the SMT solver; UNSAT confirms, SAT disagrees and an undecided proof fails. Then a
+# detected stem fault proved as if untestable must disagree.
+.PHONY: untestable-proof
+PROOF_SAMPLE ?= 20
+PROOF_SOLVER ?= z3
+UNTESTABLE_PROOF = python3 scripts/untestable_proof.py --faults $(FAULTS) --netlist $(PATTERN_NETLIST) \
+  --liberty $(PATTERN_LIBERTY) $(PATTERN_LEFS) --solver $(PROOF_SOLVER) --jobs $(NUM_CORES)
+untestable-proof:
+	@mkdir -p $(PATTERN_WORK)
+	$(UNTESTABLE_PROOF) --work $(PATTERN_WORK)/proof --per-cause $(PROOF_SAMPLE) > $(PATTERN_WORK)/proof.log; \
+	  status=$$?; cat $(PATTERN_WORK)/proof.log; exit $$status
+	$(UNTESTABLE_PROOF) --work $(PATTERN_WORK)/proof_detected --bad-detected > $(PATTERN_WORK)/proof_detected.log; [ $$? -eq 1 ]
+	grep "^DISAGREE fault .* AU detected_as_bad_input: capture: sat, " $(PATTERN_WORK)/proof_detected.log
+	grep "^FAIL untestable proof: " $(PATTERN_WORK)/proof_detected.log

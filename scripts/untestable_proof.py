@@ -1,0 +1,491 @@
+#!/usr/bin/env python3
+"""Proves again a sample of the fault list's untestable verdicts: for each fault a miter of the good and the
+faulty capture logic, three-valued on two rails, under the test conditions (or free, for the structural
+classes), solved by an SMT solver. UNSAT confirms the verdict, SAT is a disagreement and anything else fails."""
+
+import argparse
+import multiprocessing
+import os
+import random
+import re
+import subprocess
+import sys
+import time
+
+import gate_model
+import pattern_file
+
+STRUCTURAL = ("RE", "BL", "TI", "UU")
+CIRCUIT = None
+
+
+def rails_smt(tree, operand):
+    """SMT-LIB terms of the two rails of a function tree, operand giving a pin's pair."""
+    kind = tree[0]
+    if kind == "var":
+        return operand(tree[1])
+    if kind == "const":
+        return ("true", "false") if tree[1] else ("false", "true")
+    if kind == "not":
+        one, zero = rails_smt(tree[1], operand)
+        return zero, one
+    parts = [rails_smt(child, operand) for child in tree[1]]
+    if kind == "and":
+        return f"(and {' '.join(p[0] for p in parts)})", f"(or {' '.join(p[1] for p in parts)})"
+    if kind == "or":
+        return f"(or {' '.join(p[0] for p in parts)})", f"(and {' '.join(p[1] for p in parts)})"
+    (a1, a0), (b1, b0) = parts
+    return f"(or (and {a1} {b0}) (and {a0} {b1}))", f"(or (and {a1} {b1}) (and {a0} {b0}))"
+
+
+def mux_smt(select, when_one, when_zero):
+    (s1, s0), (a1, a0), (b1, b0) = select, when_one, when_zero
+    return (f"(or (and {s1} {a1}) (and {s0} {b1}) (and {a1} {b1}))",
+            f"(or (and {s1} {a0}) (and {s0} {b0}) (and {a0} {b0}))")
+
+
+class Miter:
+    """Good and faulty capture logic around one fault, as SMT-LIB text."""
+
+    def __init__(self, circuit, chained, fault, mode, reset_port=None):
+        self.circuit = circuit
+        self.netlist = circuit.netlist
+        self.chained = chained
+        self.instance, self.pin, self.stuck = fault
+        self.mode = mode
+        self.reset_port = reset_port
+        self.lines = []
+        self.names = {}
+        self.free = {}
+        self.count = 0
+
+    def fresh(self, prefix):
+        self.count += 1
+        return f"{prefix}{self.count}"
+
+    def define(self, one, zero):
+        """Binds the two rails to names, so that later terms stay small."""
+        names = self.fresh("a"), self.fresh("b")
+        self.lines.append(f"(define-fun {names[0]} () Bool {one})")
+        self.lines.append(f"(define-fun {names[1]} () Bool {zero})")
+        return names
+
+    def free_variable(self, key):
+        if key not in self.free:
+            name = f"v{len(self.free)}"
+            self.free[key] = name
+            self.lines.append(f"(declare-const {name} Bool)")
+        name = self.free[key]
+        return name, f"(not {name})"
+
+    def constant(self, value):
+        return ("true", "false") if value else ("false", "true")
+
+    UNKNOWN = ("false", "false")
+
+    def port(self, port):
+        """A port's rails under the conditions."""
+        test = self.mode in ("capture", "reset")
+        if port in ("clk", "axil_clk"):
+            return self.constant(0)
+        if test:
+            if port == "scan_mode":
+                return self.constant(1)
+            if port == "scan_en":
+                return self.constant(self.mode == "reset")
+            if port in ("rst_n", "axil_rst_n"):
+                return self.constant(0 if port == self.reset_port else 1)
+            if port.startswith("scan_in["):
+                return self.UNKNOWN
+        return self.free_variable(("port", port))
+
+    def state(self, flop):
+        if flop in self.chained or self.mode == "free":
+            return self.free_variable(("state", flop))
+        return self.UNKNOWN
+
+    def fault_rails(self):
+        return self.constant(self.stuck)
+
+    # good and faulty values of nets, built on demand
+
+    def value(self, net, faulty):
+        key = (net, faulty and net in self.cone_nets)
+        if key in self.names:
+            return self.names[key]
+        faulty = key[1]
+        driver = self.netlist.driver.get(net)
+        if driver is None:
+            rails = self.UNKNOWN
+        elif driver[0] == "port":
+            rails = self.port(driver[1])
+        else:
+            name, output = driver[0], driver[1]
+            master = self.netlist.masters[name]
+            cell = self.circuit.cells.get(master)
+            if cell is None:
+                rails = self.free_variable(("macro", net)) if self.mode == "free" else self.UNKNOWN
+            elif faulty and name == self.instance and output == self.pin:
+                rails = self.fault_rails()
+            elif cell["ff"]:
+                rails = self.flop_output(name, output, faulty)
+            elif cell["clock_gate"]:
+                rails = self.UNKNOWN
+            else:
+                tree = cell["functions"][output]
+                pins = self.netlist.instances[name]
+
+                def operand(pin):
+                    if faulty and name == self.instance and pin == self.pin:
+                        return self.fault_rails()
+                    return self.value(pins.get(pin), faulty) if pins.get(pin) else self.UNKNOWN
+
+                rails = self.define(*rails_smt(tree, operand))
+        self.names[key] = rails
+        return rails
+
+    def flop_pin(self, flop, pin, faulty):
+        if faulty and flop == self.instance and pin == self.pin:
+            return self.fault_rails()
+        net = self.netlist.instances[flop].get(pin)
+        return self.value(net, faulty) if net else self.UNKNOWN
+
+    def flop_output(self, flop, output, faulty):
+        """A flip-flop's state, through its clear or preset where the fault reaches them."""
+        ff = self.circuit.cells[self.netlist.masters[flop]]["ff"]
+        state = self.state(flop)
+        if flop in self.cleared:
+            state = self.clears(flop, state, faulty)
+        tree = self.circuit.cells[self.netlist.masters[flop]]["functions"][output]
+        return state if tree == ("var", ff["state"]) else (state[1], state[0])
+
+    def clears(self, flop, rails, faulty):
+        ff = self.circuit.cells[self.netlist.masters[flop]]["ff"]
+
+        def operand(pin):
+            return self.flop_pin(flop, pin, faulty)
+
+        if ff["clear"] is not None:
+            rails = self.define(*mux_smt(rails_smt(ff["clear"], operand), self.constant(0), rails))
+        if ff["preset"] is not None:
+            rails = self.define(*mux_smt(rails_smt(ff["preset"], operand), self.constant(1), rails))
+        return rails
+
+    def captured(self, flop, faulty):
+        """The value that the unload reads from a scan flip-flop after the capture (or the reset pulse)."""
+        if faulty and flop == self.instance and self.pin in self.circuit.cells[self.netlist.masters[flop]]["functions"]:
+            return self.fault_rails()
+        ff = self.circuit.cells[self.netlist.masters[flop]]["ff"]
+        state = self.state(flop)
+        if self.mode != "reset":
+            if faulty and flop in self.killed:
+                enable = self.constant(0)
+            else:
+                enable = self.constant(1)
+                for gate in self.circuit.clock_path(flop)[1]:
+                    gate_rails = self.flop_pin(gate, "GATE", faulty)
+                    scan_rails = self.flop_pin(gate, "SCE", faulty)
+                    enable = self.define(f"(and {enable[0]} (or {gate_rails[0]} {scan_rails[0]}))",
+                                         f"(or {enable[1]} (and {gate_rails[1]} {scan_rails[1]}))")
+
+            def operand(pin):
+                return state if pin == ff["state"] else self.flop_pin(flop, pin, faulty)
+
+            data = self.define(*rails_smt(ff["next"], operand))
+            state = self.define(*mux_smt(enable, data, state))
+        return self.clears(flop, state, faulty)
+
+    def build(self):
+        """The cone of the fault, its observation points and the SMT text; None where nothing observes it."""
+        netlist, circuit = self.netlist, self.circuit
+        cell = circuit.cells[netlist.masters[self.instance]]
+        direction = cell["pins"][self.pin]
+        observed, killed, ports, macro_inputs, cleared = set(), set(), set(), set(), set()
+        cone_nets, queue = set(), []
+        gate_flops = self.gate_flops()
+        if cell["ff"]:
+            if direction == "output":
+                observed.add(self.instance)
+                queue.append(netlist.instances[self.instance].get(self.pin))
+            elif self.pin == "CLK":
+                killed.add(self.instance)
+            else:
+                observed.add(self.instance)
+                if self.pin in ("RESET_B", "SET_B"):
+                    cleared.add(self.instance)
+                    queue.append(netlist.instances[self.instance].get("Q"))
+        elif cell["clock_gate"]:
+            if self.pin in ("GATE", "SCE"):
+                observed.update(gate_flops.get(self.instance, ()))
+            else:
+                killed.update(gate_flops.get(self.instance, ()))
+        elif direction == "output":
+            queue.append(netlist.instances[self.instance].get(self.pin))
+        else:
+            queue.extend(netlist.instances[self.instance].get(out) for out in cell["functions"])
+        for flop, pins in self.clock_users().items():
+            if (self.instance, self.pin) in pins:
+                killed.add(flop)
+        while queue:
+            net = queue.pop()
+            if net is None or net in cone_nets:
+                continue
+            cone_nets.add(net)
+            if netlist.ports.get(net) == "output":
+                ports.add(net)
+            for reference in netlist.loads.get(net, []):
+                name, pin = reference[0], reference[1]
+                master = netlist.masters[name]
+                load_cell = circuit.cells.get(master)
+                if load_cell is None:
+                    macro_inputs.add(net)
+                elif load_cell["ff"]:
+                    if pin == "CLK":
+                        killed.add(name)
+                    else:
+                        observed.add(name)
+                        if pin in ("RESET_B", "SET_B"):
+                            cleared.add(name)
+                            queue.append(netlist.instances[name].get("Q"))
+                elif load_cell["clock_gate"]:
+                    if pin in ("GATE", "SCE"):
+                        observed.update(gate_flops.get(name, ()))
+                    else:
+                        killed.update(gate_flops.get(name, ()))
+                else:
+                    queue.extend(netlist.instances[name].get(out) for out in load_cell["functions"])
+        self.cone_nets = cone_nets
+        self.killed = killed
+        self.cleared = cleared
+        if self.mode == "reset":
+            killed.clear()
+        points = []
+        for flop in sorted((observed | killed) & self.chained):
+            points.append((flop, "flop"))
+        strobed = [port for port in sorted(ports) if self.mode == "free" or not port.startswith("scan_out[")]
+        if self.mode == "reset":
+            strobed = []
+        points += [(port, "port") for port in strobed]
+        if self.mode == "free":
+            points += [(net, "macro input") for net in sorted(macro_inputs)]
+        self.points = points
+        if not points:
+            return None
+        differences = []
+        for point, kind in points:
+            if kind == "flop":
+                good, bad = self.captured(point, False), self.captured(point, True)
+            else:
+                good, bad = self.value(point, False), self.value(point, True)
+            differences.append(f"(or (and {good[0]} {bad[1]}) (and {good[1]} {bad[0]}))")
+        self.lines.append(f"(assert (or false {' '.join(differences)}))")
+        self.lines.append("(check-sat)")
+        return "\n".join(self.lines) + "\n"
+
+    def gate_flops(self):
+        if not hasattr(self.circuit, "_gate_flops"):
+            found = {}
+            for flop in self.circuit.flops:
+                try:
+                    gates = self.circuit.clock_path(flop)[1]
+                except ValueError:
+                    continue
+                for gate in gates:
+                    found.setdefault(gate, set()).add(flop)
+            self.circuit._gate_flops = found
+        return self.circuit._gate_flops
+
+    def clock_users(self):
+        if not hasattr(self.circuit, "_clock_users"):
+            found = {}
+            for flop in self.circuit.flops:
+                try:
+                    found[flop] = self.circuit.clock_pins(flop)
+                except ValueError:
+                    continue
+            self.circuit._clock_users = found
+        return self.circuit._clock_users
+
+
+def solve(text, path, solver, timeout):
+    with open(path, "w") as handle:
+        handle.write(text)
+        handle.write("(get-model)\n")
+    try:
+        result = subprocess.run([solver, f"-T:{timeout}", path], capture_output=True, text=True, timeout=timeout + 30)
+    except subprocess.TimeoutExpired:
+        return "timeout", ""
+    lines = result.stdout.strip().splitlines()
+    verdict = lines[0].strip() if lines else f"no answer ({result.stderr.strip()[:80]})"
+    return verdict, result.stdout
+
+
+def prove(task):
+    """One fault: the capture miter (or the free one for structural classes), and for test classes the reset
+    pulse of each reset port. Returns a result dictionary."""
+    row, work, solver, timeout, chained = task
+    circuit = CIRCUIT
+    fault = (row["instance"], row["pin"], int(row["stuck"]))
+    modes = [("free", None)] if row["class"] in STRUCTURAL else \
+        [("capture", None), ("reset", "rst_n"), ("reset", "axil_rst_n")]
+    started = time.time()
+    result = {"row": row, "verdict": "confirmed", "detail": [], "points": 0}
+    for mode, port in modes:
+        miter = Miter(circuit, chained, fault, mode, port)
+        text = miter.build()
+        label = mode if port is None else f"reset {port}"
+        result["points"] = max(result["points"], len(miter.points))
+        if text is None:
+            result["detail"].append(f"{label}: no observation point")
+            continue
+        path = os.path.join(work, f"fault_{row['id']}_{label.replace(' ', '_')}.smt2")
+        verdict, output = solve(text, path, solver, timeout)
+        if verdict == "unsat":
+            result["detail"].append(f"{label}: unsat over {len(miter.points)} points")
+            os.remove(path)
+            continue
+        if verdict == "sat":
+            model = dict(re.findall(r"\(define-fun (v\d+) \(\) Bool\s+(true|false)\)", output))
+            result["verdict"] = "disagreed"
+            result["detail"].append(f"{label}: sat, " + describe(miter, model))
+            if mode == "capture":
+                result["detail"].append(replay(circuit, chained, miter, model, fault))
+        else:
+            result["verdict"] = "undecided"
+            result["detail"].append(f"{label}: {verdict}")
+        break
+    result["seconds"] = time.time() - started
+    return result
+
+
+def describe(miter, model):
+    """The pattern in a model: the data inputs and state bits that the solver set, in short."""
+    values = {key: model.get(name, "false") == "true" for key, name in miter.free.items()}
+    ports = {key[1]: int(v) for key, v in values.items() if key[0] == "port"}
+    states = {key[1]: int(v) for key, v in values.items() if key[0] == "state"}
+    shown = ", ".join(f"{k}={v}" for k, v in sorted(ports.items())[:8])
+    return f"pattern with {len(ports)} inputs ({shown}{', ...' if len(ports) > 8 else ''}) and {len(states)} state bits set"
+
+
+def replay(circuit, chained, miter, model, fault):
+    """The solver's pattern run in the checks' own three-valued fault simulation."""
+    mask = 1
+    sources = {}
+    for port, way in circuit.netlist.ports.items():
+        if way == "input":
+            rails = miter.port(port)
+            sources[port] = (mask, 0) if rails[0] == "true" else (0, mask) if rails[1] == "true" else (0, 0)
+    for key, name in miter.free.items():
+        bit = model.get(name, "false") == "true"
+        rails = (mask, 0) if bit else (0, mask)
+        if key[0] in ("port", "state"):
+            sources[key[1]] = rails
+    scan_cells = sorted(chained)
+    for flop in scan_cells:
+        sources.setdefault(flop, (0, mask))
+    good = gate_model.observe(circuit, sources, scan_cells, mask)
+    faulty = gate_model.observe(circuit, sources, scan_cells, mask, fault)
+    outputs = {port: rails for port, rails in good[1].items() if not port.startswith("scan_out[")}
+    found = gate_model.differences(good[0], faulty[0]) | gate_model.differences(outputs, {p: faulty[1][p] for p in outputs})
+    return "the checks' own fault simulation of that pattern " + ("detects it" if found else "does not detect it")
+
+
+def sample(rows, per_group, seed):
+    groups = {}
+    for row in rows:
+        if row["class"] == "AU":
+            groups.setdefault(f"AU {row['cause']}", []).append(row)
+        elif row["class"] in STRUCTURAL:
+            groups.setdefault(row["class"], []).append(row)
+    generator = random.Random(seed)
+    chosen = {}
+    for group in sorted(groups):
+        pool = sorted(groups[group], key=lambda row: int(row["id"]))
+        chosen[group] = generator.sample(pool, min(per_group, len(pool)))
+    return chosen, {group: len(pool) for group, pool in groups.items()}
+
+
+def main():
+    global CIRCUIT
+    sys.setrecursionlimit(200000)
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--faults", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--lef", action="append", required=True, help="macro LEF views")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--per-cause", type=int, default=20)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--solver", default="z3")
+    parser.add_argument("--timeout", type=int, default=300, help="seconds a proof")
+    parser.add_argument("--bad-detected", action="store_true",
+                        help="prove instead one detected stem fault as if untestable; it must disagree")
+    args = parser.parse_args()
+    work = os.path.abspath(args.work)
+    os.makedirs(work, exist_ok=True)
+    started = time.time()
+    try:
+        rows = pattern_file.read_faults(args.faults)
+        CIRCUIT = gate_model.Circuit(gate_model.Netlist(args.netlist), gate_model.read_liberty(args.liberty),
+                                     gate_model.read_macro_pins(args.lef))
+    except ValueError as error:
+        print(f"FAIL {error}")
+        return 1
+    chained = {name for chain in CIRCUIT.chains(pattern_file.CHAINS) for name in chain["cells"]}
+    for row in rows:
+        if CIRCUIT.netlist.masters.get(row["instance"]) != row["cell"]:
+            print(f"FAIL fault {row['id']}: no instance {row['instance']} of {row['cell']} in the netlist")
+            return 1
+    if args.bad_detected:
+        pool = [row for row in rows if row["class"] == "DS" and row["found_by"] in ("random", "sat") and
+                CIRCUIT.cells[row["cell"]]["pins"].get(row["pin"]) == "output" and
+                not CIRCUIT.cells[row["cell"]]["ff"]]
+        if not pool:
+            print("FAIL no detected stem fault")
+            return 1
+        row = dict(random.Random(args.seed).choice(pool))
+        row.update({"class": "AU", "cause": "detected_as_bad_input"})
+        chosen, totals = {"AU detected_as_bad_input": [row]}, {"AU detected_as_bad_input": 1}
+    else:
+        chosen, totals = sample(rows, args.per_cause, args.seed)
+    print(f"fault list: {len(rows)} faults; untestable groups: "
+          + ", ".join(f"{group} {count}" for group, count in sorted(totals.items())), flush=True)
+    # caches shared by the worker processes
+    CIRCUIT.gate_set()
+    probe = Miter(CIRCUIT, chained, (rows[0]["instance"], rows[0]["pin"], 0), "free")
+    probe.gate_flops()
+    probe.clock_users()
+    tasks = [(row, work, args.solver, args.timeout, chained) for group in sorted(chosen) for row in chosen[group]]
+    print(f"model read in {time.time() - started:.0f} s; {len(tasks)} proofs on {args.jobs} processes", flush=True)
+    started = time.time()
+    with multiprocessing.get_context("fork").Pool(args.jobs) as pool:
+        results = pool.map(prove, tasks, chunksize=1)
+    failed = False
+    summary = {}
+    for result in results:
+        row = result["row"]
+        group = f"AU {row['cause']}" if row["class"] == "AU" else row["class"]
+        counts = summary.setdefault(group, {"sampled": 0, "confirmed": 0, "disagreed": 0, "undecided": 0})
+        counts["sampled"] += 1
+        counts[result["verdict"]] += 1
+        word = {"confirmed": "CONFIRMED", "disagreed": "DISAGREE", "undecided": "UNDECIDED"}[result["verdict"]]
+        print(f"{word} fault {row['id']} {row['instance']} {row['pin']} stuck-at-{row['stuck']} {row['class']} "
+              f"{row['cause']}: {'; '.join(result['detail'])} ({result['seconds']:.1f} s)")
+        failed = failed or result["verdict"] != "confirmed"
+    print("cause | in list | sampled | confirmed | disagreed | undecided")
+    for group in sorted(summary):
+        counts = summary[group]
+        print(f"{group} | {totals[group]} | {counts['sampled']} | {counts['confirmed']} | {counts['disagreed']} | "
+              f"{counts['undecided']}")
+    if not results:
+        print("FAIL no untestable fault in the list")
+        failed = True
+    total = {key: sum(c[key] for c in summary.values()) for key in ("sampled", "confirmed", "disagreed", "undecided")}
+    print(f"{'PASS' if not failed else 'FAIL'} untestable proof: {total['confirmed']} of {total['sampled']} verdicts "
+          f"confirmed, {total['disagreed']} disagreed, {total['undecided']} undecided; {time.time() - started:.0f} s")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
