@@ -409,11 +409,11 @@ class Circuit:
             self._clock_paths[flop] = self.trace_clock(flop)
         return self._clock_paths[flop]
 
-    def trace_clock(self, flop):
-        """The clock path of a flip-flop back to a port: (port, clock gates from the flip-flop up, every net
-        and (instance, pin) on the way, inversion parity)."""
-        net = self.netlist.instances[flop].get("CLK")
-        gates, nets, pins, parity = [], [], [(flop, "CLK")], False
+    def trace_clock(self, flop, clock_pin="CLK"):
+        """The clock path of a flip-flop (or of a macro's clock pin) back to a port: (port, clock gates from the
+        flip-flop up, every net and (instance, pin) on the way, inversion parity)."""
+        net = self.netlist.instances[flop].get(clock_pin)
+        gates, nets, pins, parity = [], [], [(flop, clock_pin)], False
         while True:
             if net is None:
                 raise ValueError(f"{flop}: clock path ends open")
@@ -431,6 +431,9 @@ class Circuit:
                 net = self.netlist.instances[name].get("CLK")
                 continue
             single = self.single_input(name)
+            cell = self.cells.get(self.netlist.masters[name])
+            if single is None and cell and not any(d == "input" for d in cell["pins"].values()):
+                return net, gates, nets, pins, parity
             if single is None:
                 raise ValueError(f"{flop}: clock path through {name} ({self.netlist.masters[name]})")
             pins.append((name, next(pin for pin, d in self.cells[self.netlist.masters[name]]["pins"].items()

@@ -17,6 +17,7 @@ import pattern_file
 
 STRUCTURAL = ("RE", "BL", "TI", "UU")
 CIRCUIT = None
+SCAN_PATH = set()
 
 
 def rails_smt(tree, operand):
@@ -171,6 +172,11 @@ class Miter:
             rails = self.define(*mux_smt(rails_smt(ff["preset"], operand), self.constant(1), rails))
         return rails
 
+    def gate_enable(self, gate, faulty):
+        gate_rails = self.flop_pin(gate, "GATE", faulty)
+        scan_rails = self.flop_pin(gate, "SCE", faulty)
+        return self.define(f"(or {gate_rails[0]} {scan_rails[0]})", f"(and {gate_rails[1]} {scan_rails[1]})")
+
     def captured(self, flop, faulty):
         """The value that the unload reads from a scan flip-flop after the capture (or the reset pulse)."""
         if faulty and flop == self.instance and self.pin in self.circuit.cells[self.netlist.masters[flop]]["functions"]:
@@ -268,11 +274,35 @@ class Miter:
         points += [(port, "port") for port in strobed]
         if self.mode == "free":
             points += [(net, "macro input") for net in sorted(macro_inputs)]
+        if self.mode == "free":
+            # A macro clock is observed as the macro's own operation: a stuck pin on its path always shows,
+            # and a clock gate on it shows through its enable.
+            affected_gates = set()
+            if cell["clock_gate"] and self.pin in ("GATE", "SCE"):
+                affected_gates.add(self.instance)
+            for net in cone_nets:
+                for reference in netlist.loads.get(net, []):
+                    if reference[0] in circuit.gate_set() and reference[1] in ("GATE", "SCE"):
+                        affected_gates.add(reference[0])
+            for (macro, pin), (path_pins, gates) in sorted(self.macro_clocks().items()):
+                if (self.instance, self.pin) in path_pins and not (cell["clock_gate"] and self.pin in ("GATE", "SCE")):
+                    points.append((f"{macro}/{pin}", "stuck clock"))
+                for gate in gates:
+                    if gate in affected_gates:
+                        points.append((gate, "gate enable"))
         self.points = points
         if not points:
             return None
         differences = []
         for point, kind in points:
+            if kind == "stuck clock":
+                differences.append("true")
+                continue
+            if kind == "gate enable":
+                good = self.gate_enable(point, False)
+                bad = self.gate_enable(point, True)
+                differences.append(f"(or (and {good[0]} {bad[1]}) (and {good[1]} {bad[0]}))")
+                continue
             if kind == "flop":
                 good, bad = self.captured(point, False), self.captured(point, True)
             else:
@@ -295,6 +325,18 @@ class Miter:
             self.circuit._gate_flops = found
         return self.circuit._gate_flops
 
+    def macro_clocks(self):
+        """Clock paths of the macros' clock pins: (macro, pin) -> (pins on the path, clock gates)."""
+        if not hasattr(self.circuit, "_macro_clocks"):
+            found = {}
+            for macro in self.circuit.macros:
+                for pin, net in self.netlist.instances[macro].items():
+                    if pin.startswith("clk") and isinstance(net, str):
+                        path = self.circuit.trace_clock(macro, pin)
+                        found[(macro, pin)] = (set(path[3]), path[1])
+            self.circuit._macro_clocks = found
+        return self.circuit._macro_clocks
+
     def clock_users(self):
         if not hasattr(self.circuit, "_clock_users"):
             found = {}
@@ -305,6 +347,43 @@ class Miter:
                     continue
             self.circuit._clock_users = found
         return self.circuit._clock_users
+
+
+def scan_path(circuit, chains):
+    """Pins whose stuck value the chain flush always sees: every chained flip-flop's scan data input, output
+    and clock path, and the buffers from each chain's scan_in to its first cell, between its cells and to its
+    scan_out."""
+    netlist = circuit.netlist
+    chained = {name for chain in chains for name in chain["cells"]}
+    pins = set()
+    ends = {f"scan_out[{index}]" for index in range(len(chains))}
+
+    def forward(net, seen):
+        """Whether the net leads through buffers to a chained scan data input or scan_out; adds the pins."""
+        if net in seen:
+            return False
+        seen.add(net)
+        reached = net in ends
+        for reference in netlist.loads.get(net, []):
+            name, pin = reference[0], reference[1]
+            if pin == "SCD" and name in chained:
+                pins.add((name, pin))
+                reached = True
+            elif len(reference) == 2 and name not in chained and name not in circuit.gate_set():
+                single = circuit.single_input(name)
+                if single and single[1] is not None and forward(single[1], seen):
+                    output = next(p for p, way in circuit.cells[netlist.masters[name]]["pins"].items() if way == "output")
+                    pins.update({(name, pin), (name, output)})
+                    reached = True
+        return reached
+
+    for index in range(len(chains)):
+        forward(f"scan_in[{index}]", set())
+    for name in chained:
+        pins.add((name, "Q"))
+        forward(netlist.instances[name]["Q"], set())
+        pins.update(circuit.clock_pins(name))
+    return pins
 
 
 def solve(text, path, solver, timeout):
@@ -326,6 +405,9 @@ def prove(task):
     row, work, solver, timeout, chained = task
     circuit = CIRCUIT
     fault = (row["instance"], row["pin"], int(row["stuck"]))
+    if (row["instance"], row["pin"]) in SCAN_PATH:
+        return {"row": row, "verdict": "disagreed", "points": 0, "seconds": 0.0,
+                "detail": ["on the scan path, which the chain flush sees at either stuck value"]}
     modes = [("free", None)] if row["class"] in STRUCTURAL else \
         [("capture", None), ("reset", "rst_n"), ("reset", "axil_rst_n")]
     started = time.time()
@@ -390,13 +472,26 @@ def replay(circuit, chained, miter, model, fault):
     return "the checks' own fault simulation of that pattern " + ("detects it" if found else "does not detect it")
 
 
+def complete(circuit, rows):
+    """What keeps the list from holding every pin of every cell at both stuck values exactly once."""
+    expected = {(name, pin, stuck) for name, master in circuit.netlist.masters.items() if master in circuit.cells
+                for pin, way in circuit.cells[master]["pins"].items() if way in ("input", "output")
+                for stuck in "01"}
+    listed = [(row["instance"], row["pin"], row["stuck"]) for row in rows]
+    twice = len(listed) - len(set(listed))
+    lacking = sorted(expected - set(listed))
+    unknown = sorted(set(listed) - expected)
+    if twice or lacking or unknown:
+        return (f"{len(listed)} rows for {len(expected)} faults: {twice} repeated, {len(lacking)} missing "
+                f"{lacking[:3]}, {len(unknown)} unknown {unknown[:3]}")
+    return None
+
+
 def sample(rows, per_group, seed):
     groups = {}
     for row in rows:
-        if row["class"] == "AU":
-            groups.setdefault(f"AU {row['cause']}", []).append(row)
-        elif row["class"] in STRUCTURAL:
-            groups.setdefault(row["class"], []).append(row)
+        if row["class"] == "AU" or row["class"] in STRUCTURAL:
+            groups.setdefault(f"{row['class']} {row['cause']}", []).append(row)
     generator = random.Random(seed)
     chosen = {}
     for group in sorted(groups):
@@ -406,7 +501,7 @@ def sample(rows, per_group, seed):
 
 
 def main():
-    global CIRCUIT
+    global CIRCUIT, SCAN_PATH
     sys.setrecursionlimit(200000)
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--faults", required=True)
@@ -432,11 +527,18 @@ def main():
     except ValueError as error:
         print(f"FAIL {error}")
         return 1
-    chained = {name for chain in CIRCUIT.chains(pattern_file.CHAINS) for name in chain["cells"]}
+    chains = CIRCUIT.chains(pattern_file.CHAINS)
+    chained = {name for chain in chains for name in chain["cells"]}
+    SCAN_PATH = scan_path(CIRCUIT, chains)
     for row in rows:
         if CIRCUIT.netlist.masters.get(row["instance"]) != row["cell"]:
             print(f"FAIL fault {row['id']}: no instance {row['instance']} of {row['cell']} in the netlist")
             return 1
+    missing = complete(CIRCUIT, rows)
+    if missing:
+        print(f"FAIL fault list: {missing}")
+        return 1
+    print(f"fault list: one row for each stuck value of each of the netlist's cell pins", flush=True)
     if args.bad_detected:
         pool = [row for row in rows if row["class"] == "DS" and row["found_by"] in ("random", "sat") and
                 CIRCUIT.cells[row["cell"]]["pins"].get(row["pin"]) == "output" and
@@ -456,6 +558,7 @@ def main():
     probe = Miter(CIRCUIT, chained, (rows[0]["instance"], rows[0]["pin"], 0), "free")
     probe.gate_flops()
     probe.clock_users()
+    probe.macro_clocks()
     tasks = [(row, work, args.solver, args.timeout, chained) for group in sorted(chosen) for row in chosen[group]]
     print(f"model read in {time.time() - started:.0f} s; {len(tasks)} proofs on {args.jobs} processes", flush=True)
     started = time.time()
@@ -465,7 +568,7 @@ def main():
     summary = {}
     for result in results:
         row = result["row"]
-        group = f"AU {row['cause']}" if row["class"] == "AU" else row["class"]
+        group = f"{row['class']} {row['cause']}"
         counts = summary.setdefault(group, {"sampled": 0, "confirmed": 0, "disagreed": 0, "undecided": 0})
         counts["sampled"] += 1
         counts[result["verdict"]] += 1
