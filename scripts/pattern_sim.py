@@ -210,12 +210,17 @@ def simulate(args):
     # four states from X on a sample
     if args.sample:
         started = time.time()
-        chosen = [number for number in sample_patterns(patterns, args.sample) if first <= number <= last]
+        if args.sample < 0:
+            # every pattern, in ranges
+            spans = [(bounds[index], bounds[index + 1] - 1) for index in range(ranges)]
+        else:
+            spans = [(number, number) for number in sample_patterns(patterns, args.sample) if first <= number <= last]
+        chosen = [low if low == high else f"{low}-{high}" for low, high in spans]
         commands = []
-        for number in chosen:
-            plusargs = (f"+patterns={shlex.quote(os.path.abspath(args.patterns))} +first={number} +last={number} "
+        for low, high in spans:
+            plusargs = (f"+patterns={shlex.quote(os.path.abspath(args.patterns))} +first={low} +last={high} "
                         f"+exact_unknowns")
-            commands.append((four_state_command(files, plusargs), os.path.join(work, f"four_state_{number}.log")))
+            commands.append((four_state_command(files, plusargs), os.path.join(work, f"four_state_{low}.log")))
         codes = run_all(args.jobs, commands, work)
         results = [read_log(log, code) for (command, log), code in zip(commands, codes)]
         sample_failed = False
@@ -227,7 +232,7 @@ def simulate(args):
                 detail = result.get("error") or (f"{result.get('masked_known')} masked but known, "
                                                  f"{result.get('unmasked_unknown')} unmasked but unknown, "
                                                  f"mismatches in {result['log']}")
-                print(f"FAIL four-state pattern {number} ({patterns.patterns[number]['kind']}): {detail}")
+                print(f"FAIL four-state patterns {number}: {detail}")
         compared = sum(r.get("unload_compared", 0) + r.get("outputs_compared", 0) for r in results)
         masked = sum(r.get("unload_masked", 0) + r.get("outputs_masked", 0) for r in results)
         known = sum(r.get("masked_known", 0) for r in results)
@@ -285,7 +290,7 @@ def main():
     run.add_argument("--models", nargs="+", required=True, help="cell and macro simulation models")
     run.add_argument("--work", required=True)
     run.add_argument("--jobs", type=int, default=4)
-    run.add_argument("--sample", type=int, default=8, help="patterns run in four states")
+    run.add_argument("--sample", type=int, default=8, help="patterns run in four states; -1 runs all")
     run.add_argument("--header-netlist", help="netlist that the file's chains and ports are held to, if not --netlist")
     run.add_argument("--first", type=int, default=0)
     run.add_argument("--last", type=int)

@@ -33,8 +33,8 @@ def character(rails, bit):
 
 
 def write_faults(args, circuit, sources, scan_cells, mask, generator):
-    """A sample of faults: each capture-detected one as DS with its first pattern, scan path pins of the chained
-    flip-flops as DI, and spare cell inputs as UU."""
+    """A sample of faults: each capture-detected one as DS with its first pattern, the chained flip-flops' scan
+    data and output pins and scan enable stuck-at-0 as DI, and spare cell inputs as UU."""
     netlist = circuit.netlist
     captures = ((1 << (args.captures + 1)) - 1) & ~1
     good = gate_model.observe(circuit, sources, scan_cells, mask)
@@ -51,7 +51,7 @@ def write_faults(args, circuit, sources, scan_cells, mask, generator):
     rows = []
     chained = set(scan_cells)
     for name, pin, stuck in sorted(picks):
-        if name in chained and pin in ("Q", "SCD", "SCE"):
+        if name in chained and (pin in ("Q", "SCD") or (pin == "SCE" and stuck == 0)):
             rows.append((name, pin, stuck, "DI", "-", "-", "flush", "logic"))
             continue
         captured, outputs = gate_model.observe(circuit, sources, scan_cells, mask, (name, pin, stuck))

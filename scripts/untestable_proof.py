@@ -432,6 +432,17 @@ def prove(task):
             result["detail"].append(f"{label}: sat, " + describe(miter, model))
             if mode == "capture":
                 result["detail"].append(replay(circuit, chained, miter, model, fault))
+            else:
+                # a structural verdict that fails: whether the test conditions detect the fault as well
+                capture = Miter(circuit, chained, fault, "capture")
+                text = capture.build()
+                if text is not None:
+                    verdict, output = solve(text, path.replace("_free.", "_capture."), solver, timeout)
+                    if verdict == "sat":
+                        model = dict(re.findall(r"\(define-fun (v\d+) \(\) Bool\s+(true|false)\)", output))
+                        result["detail"].append("capture: sat, " + replay(circuit, chained, capture, model, fault))
+                    else:
+                        result["detail"].append(f"capture: {verdict}")
         else:
             result["verdict"] = "undecided"
             result["detail"].append(f"{label}: {verdict}")
