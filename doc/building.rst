@@ -21,7 +21,8 @@ of each of its grades on the placed DEF. ``make signoff`` rebuilds both designs 
 project's own checks (scan shift, four-state start-up, AXI4-Lite readies in a core reset on the RTL and the
 routed netlist, every testbench run in four states on the routed netlist, the ring's clock gating, clock
 tree, clock trunks, SRAM pins, IR feed points, floorplan, grade script, spare cells, differential runs, the
-resets' clears in the simulator and in timing). It
+resets' clears in the simulator and in timing, and the production test patterns: every pattern simulated,
+the injected faults and the untestable verdicts proved again). It
 fails if any of them
 failed for either design, after both have run. ``DESIGN=lumbini_sync_n64`` points every single target at the
 derivative (``designs/lumbini_sync_n64.mk``), and ``make signoff-one`` signs off the one design that ``DESIGN`` names.
@@ -47,6 +48,7 @@ slow corner and once with ``--append`` for the fast (the file's header names the
 READ_RC_DIR=DIR`` reads another routed layout against that file at both corners, beside the spread of the fit on
 the layout it came from (``RC_REFERENCE``, r14), with the flow's estimate of ``clk`` against the sign-off extraction. Single steps are ``make synth``, ``make place``,
 ``make final``, ``make equiv``, ``make early``, ``make check-*``, ``make scan-shift``, ``make four-state``,
+``make pattern-sim``, ``make fault-inject``, ``make untestable-proof``,
 ``make handoff``, ``make pin-table``, ``make spare-table``, ``make picture``, ``make report-sram-paths`` and ``make
 clock-tree-plan``, which runs the tree planner on a tree stage's sinks with either design's settings
 (``TREE_SETTINGS``). ``FFT_LEN=128 make synth`` synthesizes another length of the base into a folder of its own. ``BUILD=build/NAME`` keeps a run in a folder of its own, and the layout flow redoes a stage
