@@ -688,7 +688,7 @@ PATTERN_SIM = $(PATTERN_TOOLS) python3 scripts/pattern_sim.py sim --netlist $(PA
 pattern-sim: $(READY_RESET_MODELS)
 	@mkdir -p $(PATTERN_WORK)
 	$(PATTERN_SIM) --patterns $(PATTERNS) --work $(PATTERN_WORK)/sim --sample $(PATTERN_SAMPLE) > $(PATTERN_WORK)/sim.log; \
-	  status=$$?; cat $(PATTERN_WORK)/sim.log; exit $$status
+	  echo $$? > $(PATTERN_WORK)/sim.status; cat $(PATTERN_WORK)/sim.log
 	python3 scripts/pattern_sim.py flip --patterns $(PATTERNS) --out $(PATTERN_WORK)/flipped.patterns > $(PATTERN_WORK)/flipped.txt
 	pattern=$$(cut -d' ' -f1 $(PATTERN_WORK)/flipped.txt); \
 	  $(PATTERN_SIM) --patterns $(PATTERN_WORK)/flipped.patterns --work $(PATTERN_WORK)/flipped --sample 0 \
@@ -703,6 +703,7 @@ pattern-sim: $(READY_RESET_MODELS)
 	grep -m 1 "^MISMATCH pattern " $(PATTERN_WORK)/faulty.log
 	grep "^FAIL two-state: " $(PATTERN_WORK)/faulty.log
 	@echo "pattern simulation: fails at a flipped unload bit and on a netlist with $$(cut -d' ' -f2- $(PATTERN_WORK)/faulty.txt)"
+	exit $$(cat $(PATTERN_WORK)/sim.status)
 
 # About FAULT_SAMPLE claimed-detected faults of the fault list (DS and DI), drawn over every kind of pin and
 # search, each injected into one copy of the netlist behind a run-time select and run on its own detecting
@@ -714,25 +715,36 @@ FAULT_INJECT = $(PATTERN_TOOLS) python3 scripts/fault_inject.py run --patterns $
 fault-inject: $(READY_RESET_MODELS)
 	@mkdir -p $(PATTERN_WORK)
 	$(FAULT_INJECT) --work $(PATTERN_WORK)/faults --count $(FAULT_SAMPLE) > $(PATTERN_WORK)/faults.log; \
-	  status=$$?; cat $(PATTERN_WORK)/faults.log; exit $$status
+	  echo $$? > $(PATTERN_WORK)/faults.status; cat $(PATTERN_WORK)/faults.log
 	$(FAULT_INJECT) --work $(PATTERN_WORK)/faults_unused --bad-class UU > $(PATTERN_WORK)/faults_unused.log; [ $$? -eq 1 ]
 	grep "^NOT CAUGHT fault .* \[bad input\] " $(PATTERN_WORK)/faults_unused.log
 	grep "^FAIL fault injection: " $(PATTERN_WORK)/faults_unused.log
+	exit $$(cat $(PATTERN_WORK)/faults.status)
 
 # The untestable verdicts of the fault list proved again: up to PROOF_SAMPLE faults of each untestable cause (AU
 # by cause, RE, BL, TI, UU), drawn with a fixed seed, each as a miter of the good and faulty capture logic on two
 # rails under the test conditions, with the reset pulse of each reset port after it, or free of them for the
-# structural classes, solved by the SMT solver; UNSAT confirms, SAT disagrees and an undecided proof fails. Then a
-# detected stem fault proved as if untestable must disagree.
+# structural classes, solved by the SMT solver; UNSAT confirms, SAT disagrees and an undecided proof fails. Each
+# disagreement that the test conditions detect becomes a pattern of its own, which the fault injection runs in the
+# simulator for the record. Then a detected stem fault proved as if untestable must disagree.
 .PHONY: untestable-proof
 PROOF_SAMPLE ?= 20
 PROOF_SOLVER ?= z3
 UNTESTABLE_PROOF = python3 scripts/untestable_proof.py --faults $(FAULTS) --netlist $(PATTERN_NETLIST) \
   --liberty $(PATTERN_LIBERTY) $(PATTERN_LEFS) --solver $(PROOF_SOLVER) --jobs $(NUM_CORES)
-untestable-proof:
+untestable-proof: $(READY_RESET_MODELS)
 	@mkdir -p $(PATTERN_WORK)
-	$(UNTESTABLE_PROOF) --work $(PATTERN_WORK)/proof --per-cause $(PROOF_SAMPLE) > $(PATTERN_WORK)/proof.log; \
-	  status=$$?; cat $(PATTERN_WORK)/proof.log; exit $$status
+	rm -rf $(PATTERN_WORK)/witness
+	$(UNTESTABLE_PROOF) --work $(PATTERN_WORK)/proof --per-cause $(PROOF_SAMPLE) --witness $(PATTERN_WORK)/witness \
+	  --design $(TOP) > $(PATTERN_WORK)/proof.log; echo $$? > $(PATTERN_WORK)/proof.status; cat $(PATTERN_WORK)/proof.log; \
+	if [ -f $(PATTERN_WORK)/witness/$(TOP).patterns ]; then \
+	  $(PATTERN_TOOLS) python3 scripts/fault_inject.py run --patterns $(PATTERN_WORK)/witness/$(TOP).patterns \
+	    --faults $(PATTERN_WORK)/witness/$(TOP).faults.tsv --netlist $(PATTERN_NETLIST) --liberty $(PATTERN_LIBERTY) \
+	    $(PATTERN_LEFS) --models $(READY_RESET_MODELS) --jobs $(NUM_CORES) --count 100000 \
+	    --work $(PATTERN_WORK)/witness/run > $(PATTERN_WORK)/witness.log; \
+	  grep -E "^(CAUGHT|NOT CAUGHT|PASS|FAIL) " $(PATTERN_WORK)/witness.log | sed "s/^/witness in the simulator: /"; \
+	fi
 	$(UNTESTABLE_PROOF) --work $(PATTERN_WORK)/proof_detected --bad-detected > $(PATTERN_WORK)/proof_detected.log; [ $$? -eq 1 ]
 	grep "^DISAGREE fault .* AU detected_as_bad_input: capture: sat, " $(PATTERN_WORK)/proof_detected.log
 	grep "^FAIL untestable proof: " $(PATTERN_WORK)/proof_detected.log
+	exit $$(cat $(PATTERN_WORK)/proof.status)

@@ -61,8 +61,9 @@ def four_state_command(files, plusargs):
     return shlex.split(template("SIMULATOR").format(files=shlex.quote(files), top=BENCH_TOP, plusargs=plusargs))
 
 
-def run_all(jobs, commands, cwd):
-    """Runs (command, log) pairs, at most jobs at once; the exit codes."""
+def run_all(jobs, commands, cwd, timeout=3600):
+    """Runs (command, log) pairs, at most jobs at once; the exit codes. A run past the time-out is stopped and
+    fails."""
     codes = [None] * len(commands)
     running = []
     pending = list(enumerate(commands))
@@ -71,10 +72,14 @@ def run_all(jobs, commands, cwd):
             index, (command, log) = pending.pop(0)
             handle = open(log, "w")
             running.append((index, subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd),
-                            handle))
+                            handle, time.time()))
         time.sleep(0.2)
         for item in list(running):
-            index, process, handle = item
+            index, process, handle, started = item
+            if process.poll() is None and time.time() - started > timeout:
+                process.kill()
+                process.wait()
+                handle.write(f"\nstopped after {timeout} s\n")
             if process.poll() is not None:
                 handle.close()
                 codes[index] = process.returncode

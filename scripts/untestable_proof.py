@@ -432,6 +432,7 @@ def prove(task):
             result["detail"].append(f"{label}: sat, " + describe(miter, model))
             if mode == "capture":
                 result["detail"].append(replay(circuit, chained, miter, model, fault))
+                result["witness"] = witness_sources(miter, model)
             else:
                 # a structural verdict that fails: whether the test conditions detect the fault as well
                 capture = Miter(circuit, chained, fault, "capture")
@@ -441,6 +442,7 @@ def prove(task):
                     if verdict == "sat":
                         model = dict(re.findall(r"\(define-fun (v\d+) \(\) Bool\s+(true|false)\)", output))
                         result["detail"].append("capture: sat, " + replay(circuit, chained, capture, model, fault))
+                        result["witness"] = witness_sources(capture, model)
                     else:
                         result["detail"].append(f"capture: {verdict}")
         else:
@@ -498,6 +500,63 @@ def complete(circuit, rows):
     return None
 
 
+def witness_sources(miter, model):
+    """The data inputs and scan cell states that the solver's model sets, as bits."""
+    return {key[1]: model.get(name, "false") == "true" for key, name in miter.free.items() if key[0] in ("port", "state")}
+
+
+def write_witness(circuit, chains, design, witnessed, folder):
+    """Each disagreement found under the test conditions as a capture pattern of its own, with the values
+    that the checks' three-valued simulation expects, and a fault list naming each fault's pattern, so that
+    the fault injection can run them in the simulator."""
+    import reference_patterns
+    inputs, outputs = reference_patterns.data_ports(circuit.netlist)
+    scan_cells = [name for chain in chains for name in chain["cells"]]
+    count = len(witnessed)
+    mask = (1 << count) - 1
+    sources = {}
+    for port, way in circuit.netlist.ports.items():
+        if way == "input":
+            sources[port] = (0, 0) if port.startswith("scan_in[") else (0, mask)
+    for port, value in reference_patterns.HELD:
+        sources[port] = (mask, 0)
+    for name in scan_cells:
+        sources[name] = (0, mask)
+    for bit, (row, bits) in enumerate(witnessed):
+        for key, value in bits.items():
+            if key in sources and key not in dict(reference_patterns.HELD) and key not in ("scan_en", "clk", "axil_clk"):
+                one, zero = sources[key]
+                sources[key] = (one | (1 << bit), zero & ~(1 << bit)) if value else (one & ~(1 << bit), zero | (1 << bit))
+    captured, values = gate_model.observe(circuit, sources, scan_cells, mask)
+    character = reference_patterns.character
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, f"{design}.patterns"), "w") as out:
+        out.write(f"format lumbini_sync_patterns 1\ndesign {design}\nchains {len(chains)}\n")
+        for index, chain in enumerate(chains):
+            out.write(f"chain {index} {len(chain['cells'])} scan_in[{index}] scan_out[{index}]\n")
+        for index, chain in enumerate(chains):
+            for position, name in enumerate(chain["cells"]):
+                out.write(f"cell {index} {position} {name}\n")
+        out.writelines(f"input {number} {port}\n" for number, port in enumerate(inputs))
+        out.writelines(f"output {number} {port}\n" for number, port in enumerate(outputs))
+        out.writelines(f"hold {port} {value}\n" for port, value in reference_patterns.HELD)
+        for bit in range(count):
+            out.write(f"pattern {bit} capture\n")
+            for index, chain in enumerate(chains):
+                out.write(f"load {index} {''.join(character(sources[name], bit) for name in chain['cells'])}\n")
+            out.write(f"pi {''.join(character(sources[port], bit) for port in inputs)}\n")
+            out.write(f"po {''.join(character(values[port], bit) for port in outputs)}\n")
+            for index, chain in enumerate(chains):
+                out.write(f"unload {index} {''.join(character(captured[name], bit) for name in chain['cells'])}\n")
+            out.write("end\n")
+    with open(os.path.join(folder, f"{design}.faults.tsv"), "w") as out:
+        out.write("\t".join(pattern_file.FAULT_COLUMNS) + "\n")
+        for bit, (row, bits) in enumerate(witnessed):
+            out.write("\t".join([row["id"], row["instance"], row["cell"], row["pin"], row["stuck"], "DS", "-", str(bit),
+                                 "sat", row["id"], row["group"]]) + "\n")
+    return count
+
+
 def sample(rows, per_group, seed):
     groups = {}
     for row in rows:
@@ -525,6 +584,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--solver", default="z3")
     parser.add_argument("--timeout", type=int, default=300, help="seconds a proof")
+    parser.add_argument("--witness", help="folder for the disagreements' own patterns and fault list")
+    parser.add_argument("--design", help="design name of the witness patterns")
     parser.add_argument("--bad-detected", action="store_true",
                         help="prove instead one detected stem fault as if untestable; it must disagree")
     args = parser.parse_args()
@@ -592,6 +653,10 @@ def main():
         counts = summary[group]
         print(f"{group} | {totals[group]} | {counts['sampled']} | {counts['confirmed']} | {counts['disagreed']} | "
               f"{counts['undecided']}")
+    witnessed = [(result["row"], result["witness"]) for result in results if "witness" in result]
+    if args.witness and witnessed:
+        count = write_witness(CIRCUIT, chains, args.design or CIRCUIT.netlist.top, witnessed, args.witness)
+        print(f"witness: {count} disagreements under the test conditions written as patterns to {args.witness}")
     if not results:
         print("FAIL no untestable fault in the list")
         failed = True
