@@ -333,7 +333,9 @@ class Miter:
                 for pin, net in self.netlist.instances[macro].items():
                     if pin.startswith("clk") and isinstance(net, str):
                         path = self.circuit.trace_clock(macro, pin)
-                        found[(macro, pin)] = (set(path[3]), path[1])
+                        # a clock pin held by a tie is a plain macro input
+                        if self.netlist.ports.get(path[0]) == "input":
+                            found[(macro, pin)] = (set(path[3]), path[1])
             self.circuit._macro_clocks = found
         return self.circuit._macro_clocks
 
