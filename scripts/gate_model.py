@@ -447,6 +447,21 @@ class Circuit:
             self._clock_pins[flop] = set(self.clock_path(flop)[3])
         return self._clock_pins[flop]
 
+    def position(self):
+        if not hasattr(self, "_position"):
+            self._position = {name: index for index, name in enumerate(self.order)}
+        return self._position
+
+    def flop_set(self):
+        if not hasattr(self, "_flop_set"):
+            self._flop_set = set(self.flops)
+        return self._flop_set
+
+    def macro_set(self):
+        if not hasattr(self, "_macro_set"):
+            self._macro_set = set(self.macros)
+        return self._macro_set
+
     def cells_of(self):
         return {name for name, master in self.netlist.masters.items() if master in self.cells}
 

@@ -4,6 +4,8 @@ faulty capture logic, three-valued on two rails, under the test conditions (or f
 classes), solved by an SMT solver. UNSAT confirms the verdict, SAT is a disagreement and anything else fails."""
 
 import argparse
+import heapq
+import itertools
 import multiprocessing
 import os
 import random
@@ -18,6 +20,7 @@ import pattern_file
 STRUCTURAL = ("RE", "BL", "TI", "UU")
 CIRCUIT = None
 SCAN_PATH = set()
+CONSTANTS = {}
 
 
 def rails_smt(tree, operand):
@@ -39,6 +42,41 @@ def rails_smt(tree, operand):
     return f"(or (and {a1} {b0}) (and {a0} {b1}))", f"(or (and {a1} {b1}) (and {a0} {b0}))"
 
 
+def evaluate_bool(tree, values):
+    kind = tree[0]
+    if kind == "var":
+        return values[tree[1]]
+    if kind == "const":
+        return tree[1]
+    if kind == "not":
+        return 1 - evaluate_bool(tree[1], values)
+    results = [evaluate_bool(child, values) for child in tree[1]]
+    if kind == "and":
+        return int(all(results))
+    if kind == "or":
+        return int(any(results))
+    return results[0] ^ results[1]
+
+
+def passes(tree, varying, fixed):
+    """Whether some assignment of the free other inputs lets the varying inputs change the function."""
+    free = [pin for pin, value in fixed.items() if value is None]
+    if not varying:
+        return False
+    if len(free) + len(varying) > 14:
+        return True
+    for bits in itertools.product((0, 1), repeat=len(free)):
+        values = {pin: value for pin, value in fixed.items() if value is not None}
+        values.update(zip(free, bits))
+        seen = set()
+        for changing in itertools.product((0, 1), repeat=len(varying)):
+            values.update(zip(varying, changing))
+            seen.add(evaluate_bool(tree, values))
+            if len(seen) > 1:
+                return True
+    return False
+
+
 def mux_smt(select, when_one, when_zero):
     (s1, s0), (a1, a0), (b1, b0) = select, when_one, when_zero
     return (f"(or (and {s1} {a1}) (and {s0} {b1}) (and {a1} {b1}))",
@@ -56,6 +94,7 @@ class Miter:
         self.mode = mode
         self.reset_port = reset_port
         self.lines = []
+        self.killed_extra = set()
         self.names = {}
         self.free = {}
         self.count = 0
@@ -116,7 +155,10 @@ class Miter:
             return self.names[key]
         faulty = key[1]
         driver = self.netlist.driver.get(net)
-        if driver is None:
+        constant = CONSTANTS[(self.mode, self.reset_port)].get(net)
+        if constant is not None and not faulty:
+            rails = self.constant(constant)
+        elif driver is None:
             rails = self.UNKNOWN
         elif driver[0] == "port":
             rails = self.port(driver[1])
@@ -206,60 +248,73 @@ class Miter:
         netlist, circuit = self.netlist, self.circuit
         cell = circuit.cells[netlist.masters[self.instance]]
         direction = cell["pins"][self.pin]
+        constants = CONSTANTS[(self.mode, self.reset_port)]
         observed, killed, ports, macro_inputs, cleared = set(), set(), set(), set(), set()
-        cone_nets, queue = set(), []
         gate_flops = self.gate_flops()
-        if cell["ff"]:
+        pins = netlist.instances[self.instance]
+        stuck_equal = constants.get(pins.get(self.pin)) == self.stuck
+        affected_gates = set()
+        sources = set()
+        if stuck_equal:
+            pass
+        elif cell["ff"]:
             if direction == "output":
                 observed.add(self.instance)
-                queue.append(netlist.instances[self.instance].get(self.pin))
+                sources.add(pins.get(self.pin))
             elif self.pin == "CLK":
                 killed.add(self.instance)
-            else:
-                observed.add(self.instance)
-                if self.pin in ("RESET_B", "SET_B"):
-                    cleared.add(self.instance)
-                    queue.append(netlist.instances[self.instance].get("Q"))
+            elif self.pin in ("RESET_B", "SET_B"):
+                sources.add(pins.get("Q"))
         elif cell["clock_gate"]:
             if self.pin in ("GATE", "SCE"):
-                observed.update(gate_flops.get(self.instance, ()))
+                affected_gates.add(self.instance)
             else:
                 killed.update(gate_flops.get(self.instance, ()))
         elif direction == "output":
-            queue.append(netlist.instances[self.instance].get(self.pin))
-        else:
-            queue.extend(netlist.instances[self.instance].get(out) for out in cell["functions"])
-        for flop, pins in self.clock_users().items():
-            if (self.instance, self.pin) in pins:
-                killed.add(flop)
-        while queue:
-            net = queue.pop()
-            if net is None or net in cone_nets:
-                continue
-            cone_nets.add(net)
+            sources.add(pins.get(self.pin))
+        if not stuck_equal:
+            for flop, path in self.clock_users().items():
+                if (self.instance, self.pin) in path:
+                    killed.add(flop)
+
+        # differences spread in topological order, through a cell only where some assignment of its other
+        # inputs, within the conditions' constants, lets them change its output
+        while True:
+            cone_nets, flop_pins, gate_pins = self.spread(sources - {None}, constants, not stuck_equal)
+            new = set()
+            for flop, varying in flop_pins.items():
+                if flop == self.instance or not (set(varying) & {"RESET_B", "SET_B"}):
+                    continue
+                new.add(netlist.instances[flop].get("Q"))
+            if not new - sources - {None}:
+                break
+            sources |= new
+        if cell["ff"] and direction == "input" and self.pin != "CLK" and not stuck_equal:
+            flop_pins.setdefault(self.instance, []).append(self.pin)
+        for flop, varying in flop_pins.items():
+            ff = circuit.cells[netlist.masters[flop]]["ff"]
+            if set(varying) & {"RESET_B", "SET_B"}:
+                observed.add(flop)
+                cleared.add(flop)
+            elif self.mode != "reset" and passes(ff["next"], varying, self.fixed(flop, ff["next"], varying, constants)):
+                observed.add(flop)
+        for gate, varying in gate_pins.items():
+            tree = ("or", [("var", "GATE"), ("var", "SCE")])
+            if passes(tree, varying, self.fixed(gate, tree, varying, constants)):
+                affected_gates.add(gate)
+        if self.instance in affected_gates and cell["clock_gate"]:
+            tree = ("or", [("var", "GATE"), ("var", "SCE")])
+            if not passes(tree, [self.pin], self.fixed(self.instance, tree, [self.pin], constants)):
+                affected_gates.discard(self.instance)
+        for gate in affected_gates:
+            observed.update(gate_flops.get(gate, ()))
+        for net in cone_nets:
             if netlist.ports.get(net) == "output":
                 ports.add(net)
             for reference in netlist.loads.get(net, []):
-                name, pin = reference[0], reference[1]
-                master = netlist.masters[name]
-                load_cell = circuit.cells.get(master)
-                if load_cell is None:
+                if reference[0] in self.circuit.macro_set():
                     macro_inputs.add(net)
-                elif load_cell["ff"]:
-                    if pin == "CLK":
-                        killed.add(name)
-                    else:
-                        observed.add(name)
-                        if pin in ("RESET_B", "SET_B"):
-                            cleared.add(name)
-                            queue.append(netlist.instances[name].get("Q"))
-                elif load_cell["clock_gate"]:
-                    if pin in ("GATE", "SCE"):
-                        observed.update(gate_flops.get(name, ()))
-                    else:
-                        killed.update(gate_flops.get(name, ()))
-                else:
-                    queue.extend(netlist.instances[name].get(out) for out in load_cell["functions"])
+        killed |= self.killed_extra
         self.cone_nets = cone_nets
         self.killed = killed
         self.cleared = cleared
@@ -277,15 +332,9 @@ class Miter:
         if self.mode == "free":
             # A macro clock is observed as the macro's own operation: a stuck pin on its path always shows,
             # and a clock gate on it shows through its enable.
-            affected_gates = set()
-            if cell["clock_gate"] and self.pin in ("GATE", "SCE"):
-                affected_gates.add(self.instance)
-            for net in cone_nets:
-                for reference in netlist.loads.get(net, []):
-                    if reference[0] in circuit.gate_set() and reference[1] in ("GATE", "SCE"):
-                        affected_gates.add(reference[0])
             for (macro, pin), (path_pins, gates) in sorted(self.macro_clocks().items()):
-                if (self.instance, self.pin) in path_pins and not (cell["clock_gate"] and self.pin in ("GATE", "SCE")):
+                if (self.instance, self.pin) in path_pins and not stuck_equal and \
+                        not (cell["clock_gate"] and self.pin in ("GATE", "SCE")):
                     points.append((f"{macro}/{pin}", "stuck clock"))
                 for gate in gates:
                     if gate in affected_gates:
@@ -311,6 +360,71 @@ class Miter:
         self.lines.append(f"(assert (or false {' '.join(differences)}))")
         self.lines.append("(check-sat)")
         return "\n".join(self.lines) + "\n"
+
+    def fixed(self, name, tree, varying, constants):
+        """The other inputs of a function at an instance: their constants, None where free."""
+        pins = self.netlist.instances[name]
+        fixed = {}
+        for pin in gate_model.variables(tree):
+            if pin in varying:
+                continue
+            net = pins.get(pin)
+            fixed[pin] = constants.get(net) if isinstance(net, str) else None
+        return fixed
+
+    def spread(self, sources, constants, active):
+        """Nets whose faulty value may differ, from the fault's own nets and pin, and the varying pins at
+        flip-flops and clock gates."""
+        netlist, circuit = self.netlist, self.circuit
+        position = circuit.position()
+        differing = set(sources)
+        heap = []
+        queued = set()
+
+        def load(net):
+            for reference in netlist.loads.get(net, []):
+                name = reference[0]
+                if name in circuit.combinational_set() and name not in queued:
+                    queued.add(name)
+                    heapq.heappush(heap, (position[name], name))
+
+        for net in sources:
+            load(net)
+        if active and self.instance in circuit.combinational_set() and \
+                circuit.cells[netlist.masters[self.instance]]["pins"][self.pin] == "input":
+            queued.add(self.instance)
+            heapq.heappush(heap, (position[self.instance], self.instance))
+        while heap:
+            _, name = heapq.heappop(heap)
+            cell = circuit.cells[netlist.masters[name]]
+            pins = netlist.instances[name]
+            varying = [pin for pin, direction in cell["pins"].items()
+                       if direction == "input" and pins.get(pin) in differing]
+            if active and name == self.instance and self.pin not in varying:
+                varying.append(self.pin)
+            for output, tree in cell["functions"].items():
+                net = pins.get(output)
+                if net is None or net in differing:
+                    continue
+                if active and name == self.instance and output == self.pin:
+                    continue
+                if passes(tree, varying, self.fixed(name, tree, varying, constants)):
+                    differing.add(net)
+                    load(net)
+        flop_pins, gate_pins = {}, {}
+        for net in differing:
+            for reference in netlist.loads.get(net, []):
+                name, pin = reference[0], reference[1]
+                if name in circuit.gate_set() and pin in ("GATE", "SCE"):
+                    gate_pins.setdefault(name, []).append(pin)
+                elif name in circuit.flop_set():
+                    if pin == "CLK":
+                        self.killed_extra.add(name)
+                    else:
+                        flop_pins.setdefault(name, []).append(pin)
+                elif name in circuit.gate_set():
+                    self.killed_extra.update(self.gate_flops().get(name, ()))
+        return differing, flop_pins, gate_pins
 
     def gate_flops(self):
         if not hasattr(self.circuit, "_gate_flops"):
@@ -349,6 +463,21 @@ class Miter:
                     continue
             self.circuit._clock_users = found
         return self.circuit._clock_users
+
+
+def constants(circuit):
+    """The nets that the conditions of each mode hold constant, whatever the free inputs and states."""
+    found = {}
+    for mode, port in (("capture", None), ("reset", "rst_n"), ("reset", "axil_rst_n"), ("free", None)):
+        miter = Miter(circuit, set(), (None, None, 0), mode, port)
+        sources = {}
+        for name, way in circuit.netlist.ports.items():
+            if way == "input":
+                rails = miter.port(name)
+                sources[name] = (1, 0) if rails[0] == "true" else (0, 1) if rails[1] == "true" else (0, 0)
+        values = circuit.evaluate(sources, 1)
+        found[(mode, port)] = {net: one for net, (one, zero) in values.items() if one or zero}
+    return found
 
 
 def scan_path(circuit, chains):
@@ -633,6 +762,10 @@ def main():
     probe.gate_flops()
     probe.clock_users()
     probe.macro_clocks()
+    CIRCUIT.position()
+    CIRCUIT.flop_set()
+    CIRCUIT.macro_set()
+    CONSTANTS.update(constants(CIRCUIT))
     tasks = [(row, work, args.solver, args.timeout, chained) for group in sorted(chosen) for row in chosen[group]]
     print(f"model read in {time.time() - started:.0f} s; {len(tasks)} proofs on {args.jobs} processes", flush=True)
     started = time.time()
