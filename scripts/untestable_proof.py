@@ -776,18 +776,20 @@ def main():
     for result in results:
         row = result["row"]
         group = f"{row['class']} {row['cause']}"
-        counts = summary.setdefault(group, {"sampled": 0, "confirmed": 0, "disagreed": 0, "undecided": 0})
+        counts = summary.setdefault(group, {"sampled": 0, "confirmed": 0, "disagreed": 0, "undecided": 0, "solved": 0})
         counts["sampled"] += 1
         counts[result["verdict"]] += 1
+        counts["solved"] += result["verdict"] == "confirmed" and any("unsat" in item for item in result["detail"])
         word = {"confirmed": "CONFIRMED", "disagreed": "DISAGREE", "undecided": "UNDECIDED"}[result["verdict"]]
         print(f"{word} fault {row['id']} {row['instance']} {row['pin']} stuck-at-{row['stuck']} {row['class']} "
               f"{row['cause']}: {'; '.join(result['detail'])} ({result['seconds']:.1f} s)")
         failed = failed or result["verdict"] != "confirmed"
-    print("cause | in list | sampled | confirmed | disagreed | undecided")
+    print("cause | in list | sampled | confirmed (by the solver, blocked before any observation point) | "
+          "disagreed | undecided")
     for group in sorted(summary):
         counts = summary[group]
-        print(f"{group} | {totals[group]} | {counts['sampled']} | {counts['confirmed']} | {counts['disagreed']} | "
-              f"{counts['undecided']}")
+        print(f"{group} | {totals[group]} | {counts['sampled']} | {counts['confirmed']} ({counts['solved']}, "
+              f"{counts['confirmed'] - counts['solved']}) | {counts['disagreed']} | {counts['undecided']}")
     witnessed = [(result["row"], result["witness"]) for result in results if "witness" in result]
     if args.witness and witnessed:
         count = write_witness(CIRCUIT, chains, args.design or CIRCUIT.netlist.top, witnessed, args.witness)
