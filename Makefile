@@ -268,7 +268,7 @@ signoff-one: final
 	for grade in $(GRADES); do \
 	  signoff run signoff/$$grade.toml -D build=$(BUILD) --out $(BUILD)/signoff/$$grade -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	for check in check-released handoff check-floorplan check-placed check-power-sources check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset reset-clear check-clear-paths netlist-bench ring-gating output-trace patterns; do \
+	for check in check-released handoff check-floorplan check-placed check-power-sources check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset reset-clear check-clear-paths netlist-bench ring-gating output-trace patterns pattern-sim fault-inject untestable-proof; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final/$(TOP).odb || status=1; \
 	done; \
 	exit $$status
@@ -579,6 +579,8 @@ patterns: setup $(FAULT_SIMULATOR)
 	  $(foreach sram,$(SRAMS),--macro-lef $(KIT)/lef/$(sram).lef) --library $(FAULT_SIMULATOR) \
 	  --threads $(PATTERN_THREADS) --out $(PATTERN_OUT) $(PATTERN_ARGS) > $(PATTERN_OUT)/atpg.log 2>&1; \
 	  status=$$?; cat $(PATTERN_OUT)/atpg.log; exit $$status
+	mkdir -p $(HANDOFF)/patterns
+	cp $(foreach file,patterns faults.tsv coverage.rst,$(PATTERN_OUT)/$(TOP).$(file)) $(HANDOFF)/patterns/
 
 # the design's coverage report, for the documents
 .PHONY: coverage-table
@@ -793,3 +795,82 @@ output-trace: $(READY_RESET_MODELS)
 	  > $(OUTPUT_TRACE_WORK)/clamp.log; [ $$? -eq 1 ]
 	grep "^FAIL run [0-9]*: outputs differ at " $(OUTPUT_TRACE_WORK)/clamp.log
 	tail -n 1 $(OUTPUT_TRACE_WORK)/clamp.log
+
+# Production test patterns from the hand-off (integration notes, production test), on the routed netlist.
+# pattern-sim runs every pattern in two states in parallel ranges and a sample in four states from X, where the
+# masked bits must be exactly the unknown ones. Then two bad inputs must fail: a copy of the pattern file with
+# one expected unload bit flipped, at that bit, and a copy of the netlist with one claimed-detected stem fault
+# of the fault list held, on its detecting pattern.
+.PHONY: pattern-sim fault-inject
+PATTERNS ?= $(BUILD)/handoff/patterns/$(TOP).patterns
+FAULTS ?= $(BUILD)/handoff/patterns/$(TOP).faults.tsv
+PATTERN_WORK ?= $(BUILD)/pattern_checks
+PATTERN_SAMPLE ?= 8
+PATTERN_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+PATTERN_LEFS := $(foreach sram,$(SRAMS),--lef $(KIT)/lef/$(sram).lef)
+PATTERN_TOOLS = TWO_STATE_BUILD="$(TWO_STATE_BUILD)" TWO_STATE_RUN="$(TWO_STATE_RUN)" SIMULATOR="$(SIM_COMMAND)"
+PATTERN_SIM = $(PATTERN_TOOLS) python3 scripts/pattern_sim.py sim --netlist $(PATTERN_NETLIST) --design $(TOP) \
+  --liberty $(PATTERN_LIBERTY) $(PATTERN_LEFS) --models $(READY_RESET_MODELS) --jobs $(NUM_CORES)
+pattern-sim: $(READY_RESET_MODELS)
+	@mkdir -p $(PATTERN_WORK)
+	$(PATTERN_SIM) --patterns $(PATTERNS) --work $(PATTERN_WORK)/sim --sample $(PATTERN_SAMPLE) > $(PATTERN_WORK)/sim.log; \
+	  echo $$? > $(PATTERN_WORK)/sim.status; cat $(PATTERN_WORK)/sim.log
+	python3 scripts/pattern_sim.py flip --patterns $(PATTERNS) --out $(PATTERN_WORK)/flipped.patterns > $(PATTERN_WORK)/flipped.txt
+	pattern=$$(cut -d' ' -f1 $(PATTERN_WORK)/flipped.txt); \
+	  $(PATTERN_SIM) --patterns $(PATTERN_WORK)/flipped.patterns --work $(PATTERN_WORK)/flipped --sample 0 \
+	  --first $$pattern --last $$pattern > $(PATTERN_WORK)/flipped.log; [ $$? -eq 1 ]
+	grep -xF "$$(cut -d' ' -f2- $(PATTERN_WORK)/flipped.txt)" $(PATTERN_WORK)/flipped.log
+	grep "^FAIL two-state: " $(PATTERN_WORK)/flipped.log
+	python3 scripts/fault_inject.py hardwire --patterns $(PATTERNS) --faults $(FAULTS) --netlist $(PATTERN_NETLIST) \
+	  --liberty $(PATTERN_LIBERTY) $(PATTERN_LEFS) --out $(PATTERN_WORK)/faulty.v > $(PATTERN_WORK)/faulty.txt
+	pattern=$$(cut -d' ' -f1 $(PATTERN_WORK)/faulty.txt); \
+	  $(PATTERN_SIM) --netlist $(PATTERN_WORK)/faulty.v --header-netlist $(PATTERN_NETLIST) --patterns $(PATTERNS) \
+	  --work $(PATTERN_WORK)/faulty --sample 0 --first $$pattern --last $$pattern > $(PATTERN_WORK)/faulty.log; [ $$? -eq 1 ]
+	grep -m 1 "^MISMATCH pattern " $(PATTERN_WORK)/faulty.log
+	grep "^FAIL two-state: " $(PATTERN_WORK)/faulty.log
+	@echo "pattern simulation: fails at a flipped unload bit and on a netlist with $$(cut -d' ' -f2- $(PATTERN_WORK)/faulty.txt)"
+	exit $$(cat $(PATTERN_WORK)/sim.status)
+
+# About FAULT_SAMPLE claimed-detected faults of the fault list (DS and DI), drawn over every kind of pin and
+# search, each injected into one copy of the netlist behind a run-time select and run on its own detecting
+# pattern, which must fail at an unmasked bit. Then one unused fault run as if detected must fail the check.
+FAULT_SAMPLE ?= 100
+FAULT_INJECT = $(PATTERN_TOOLS) python3 scripts/fault_inject.py run --patterns $(PATTERNS) --faults $(FAULTS) \
+  --netlist $(PATTERN_NETLIST) --liberty $(PATTERN_LIBERTY) $(PATTERN_LEFS) --models $(READY_RESET_MODELS) \
+  --jobs $(NUM_CORES)
+fault-inject: $(READY_RESET_MODELS)
+	@mkdir -p $(PATTERN_WORK)
+	$(FAULT_INJECT) --work $(PATTERN_WORK)/faults --count $(FAULT_SAMPLE) > $(PATTERN_WORK)/faults.log; \
+	  echo $$? > $(PATTERN_WORK)/faults.status; cat $(PATTERN_WORK)/faults.log
+	$(FAULT_INJECT) --work $(PATTERN_WORK)/faults_unused --bad-class UU > $(PATTERN_WORK)/faults_unused.log; [ $$? -eq 1 ]
+	grep "^NOT CAUGHT fault .* \[bad input\] " $(PATTERN_WORK)/faults_unused.log
+	grep "^FAIL fault injection: " $(PATTERN_WORK)/faults_unused.log
+	exit $$(cat $(PATTERN_WORK)/faults.status)
+
+# The untestable verdicts of the fault list proved again: up to PROOF_SAMPLE faults of each untestable cause (AU
+# by cause, RE, BL, TI, UU), drawn with a fixed seed, each as a miter of the good and faulty capture logic on two
+# rails under the test conditions, with the reset pulse of each reset port after it, or free of them for the
+# structural classes, solved by the SMT solver; UNSAT confirms, SAT disagrees and an undecided proof fails. Each
+# disagreement that the test conditions detect becomes a pattern of its own, which the fault injection runs in the
+# simulator for the record. Then a detected stem fault proved as if untestable must disagree.
+.PHONY: untestable-proof
+PROOF_SAMPLE ?= 20
+PROOF_SOLVER ?= z3
+UNTESTABLE_PROOF = python3 scripts/untestable_proof.py --faults $(FAULTS) --netlist $(PATTERN_NETLIST) \
+  --liberty $(PATTERN_LIBERTY) $(PATTERN_LEFS) --solver $(PROOF_SOLVER) --jobs $(NUM_CORES)
+untestable-proof: $(READY_RESET_MODELS)
+	@mkdir -p $(PATTERN_WORK)
+	rm -rf $(PATTERN_WORK)/witness
+	$(UNTESTABLE_PROOF) --work $(PATTERN_WORK)/proof --per-cause $(PROOF_SAMPLE) --witness $(PATTERN_WORK)/witness \
+	  --design $(TOP) > $(PATTERN_WORK)/proof.log; echo $$? > $(PATTERN_WORK)/proof.status; cat $(PATTERN_WORK)/proof.log; \
+	if [ -f $(PATTERN_WORK)/witness/$(TOP).patterns ]; then \
+	  $(PATTERN_TOOLS) python3 scripts/fault_inject.py run --patterns $(PATTERN_WORK)/witness/$(TOP).patterns \
+	    --faults $(PATTERN_WORK)/witness/$(TOP).faults.tsv --netlist $(PATTERN_NETLIST) --liberty $(PATTERN_LIBERTY) \
+	    $(PATTERN_LEFS) --models $(READY_RESET_MODELS) --jobs $(NUM_CORES) --count 100000 \
+	    --work $(PATTERN_WORK)/witness/run > $(PATTERN_WORK)/witness.log; \
+	  grep -E "^(CAUGHT|NOT CAUGHT|PASS|FAIL) " $(PATTERN_WORK)/witness.log | sed "s/^/witness in the simulator: /"; \
+	fi
+	$(UNTESTABLE_PROOF) --work $(PATTERN_WORK)/proof_detected --bad-detected > $(PATTERN_WORK)/proof_detected.log; [ $$? -eq 1 ]
+	grep "^DISAGREE fault .* AU detected_as_bad_input: capture: sat, " $(PATTERN_WORK)/proof_detected.log
+	grep "^FAIL untestable proof: " $(PATTERN_WORK)/proof_detected.log
+	exit $$(cat $(PATTERN_WORK)/proof.status)
