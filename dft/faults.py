@@ -168,7 +168,10 @@ def observability(model, constant, sinks):
 
 def structural_classes(model, engine, faults):
     """UU (no path to any observation, even with the macros' inputs observed), TI (stuck at its tied value) and
-    BL (every path blocked by tied values) for the representatives."""
+    BL (every path blocked by tied values) for the representatives.
+
+    A fault on a tied net at the other value undoes the constants that the tie gives, so it is never BL here
+    and goes to the search."""
     constant = tie_constants(model, engine)
     sinks = set(model.flop_capture.values())
     sinks |= {model.gate_enable[name] for name in model.macro_gates}
@@ -189,14 +192,15 @@ def structural_classes(model, engine, faults):
                 fault.fclass, fault.cause = "UU", "unobserved"
             elif constant.get(fault.stem) == fault.stuck:
                 fault.fclass, fault.cause = "TI", "tie"
-            elif fault.stem not in tied:
+            elif fault.stem not in tied and fault.stem not in constant:
                 fault.fclass, fault.cause = "BL", "tie"
         else:
             if not any(branch in free_reaching for branch in fault.branches):
                 fault.fclass, fault.cause = "UU", "unobserved"
             elif all(constant.get(model.nodes[node].inputs[position]) == fault.stuck for node, position in fault.branches):
                 fault.fclass, fault.cause = "TI", "tie"
-            elif not any(branch in tied_reaching for branch in fault.branches):
+            elif not any(branch in tied_reaching for branch in fault.branches) and \
+                    not any(model.nodes[node].inputs[position] in constant for node, position in fault.branches):
                 fault.fclass, fault.cause = "BL", "tie"
         if fault.fclass:
             counts[fault.fclass] += 1
