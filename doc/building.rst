@@ -76,13 +76,14 @@ grade script from the repository and on one without the output delay of ``est_va
 Hand-off constraints).
 
 ``make patterns`` generates the stuck-at patterns of the design's routed netlist, its fault list and coverage
-report in ``BUILD/patterns`` (Stuck-at test patterns). It first runs ``make setup``, which
+report in ``BUILD/patterns`` (Stuck-at test patterns), and copies the three files into the hand-off's
+``patterns`` folder, where the pattern checks read them. It first runs ``make setup``, which
 installs the pinned Python packages of ``dft/requirements.txt`` into ``build/venv`` without a cache and
 without reading HOME, and compiles the fault simulator with g++.
 
 The project needs the installed ``signoff`` command (its sign-off), OpenROAD-flow-scripts with the sky130hd
-platform, the sky130A kit with its SRAM macros, Verilator, g++, and Python 3 with NumPy and with the packages
-that ``make setup`` installs. The tools that run
+platform, the sky130A kit with its SRAM macros, Verilator, g++, Z3 (for ``make untestable-proof``), and Python 3 with NumPy and with the
+packages that ``make setup`` installs. The tools that run
 synthesis, layout, simulation and equivalence are named in ``tools/README.rst``.
 
 What is checked

@@ -421,13 +421,15 @@ Scan mode entry and exit
   and released. The bypass switches from the low pin to a low stage, so no register leaves reset on the
   way, and the values that shift left in the stages never reach the core.
 
-========= ======================== ============================================== =============================
-mode      constraints              clocks                                         held
-========= ======================== ============================================== =============================
-``func``  functional constraints   ``clk`` 13.333 ns, ``axil_clk`` 26.667 ns      ``scan_en`` 0, ``scan_mode`` 0
-                                   (11.111 and 22.222 ns at 90 MHz)
-``shift`` scan shift constraints   the 25 MHz test clock (40 ns) on both ports    ``scan_en`` 1, ``scan_mode`` 1
-========= ======================== ============================================== =============================
+=========== ======================== ============================================== ===============================
+mode        constraints              clocks                                         held
+=========== ======================== ============================================== ===============================
+``func``    functional constraints   ``clk`` 13.333 ns, ``axil_clk`` 26.667 ns      ``scan_en`` 0, ``scan_mode`` 0
+                                     (11.111 and 22.222 ns at 90 MHz)
+``shift``   scan shift constraints   the 25 MHz test clock (40 ns) on both ports    ``scan_en`` 1, ``scan_mode`` 1
+``capture`` scan capture constraints the same                                       ``scan_mode`` 1 (Production
+                                                                                    test)
+=========== ======================== ============================================== ===============================
 
 Full scan uses 16 chains. Chains never mix clock domains, and the ``axil_clk`` registers form one chain of
 their own. No chain ends on a synchronizer's first stage. Clock gates are ``ls_clock_gate`` around
@@ -1342,6 +1344,191 @@ other logic                     17.2 mW  19.3 mW   23.2 mW   upsizing for 90 MHz
 fixed SRAM power                72.0 mW  72.0 mW   86.4 mW   8 mW a macro at 75 MHz, 9.6 mW at 90 MHz
 total                           128.7 mW 130.9 mW  157.0 mW
 =============================== ======== ========= ========= ===============================================
+
+Production test
+---------------
+
+A tester checks each die for stuck-at faults through the full scan. Release 1.8 adds the capture cycle's
+constraints, stuck-at patterns with their coverage for both designs, and checks of those patterns on the
+routed netlists. The RTL and both layouts are unchanged: the base's final DEF is run r83's and the
+derivative's is run r64's.
+
+Modes
+~~~~~
+
+============= ====================== ========================================= =============================
+mode          constraints            held                                      free, at the tester's 10 ns
+============= ====================== ========================================= =============================
+``func``      functional constraints ``scan_en`` 0, ``scan_mode`` 0
+``shift``     scan shift constraints ``scan_en`` 1, ``scan_mode`` 1, both      data and scan ports
+                                     resets released
+``capture``   scan capture           ``scan_mode`` 1, both resets released     data and scan ports,
+              constraints                                                      ``scan_en``
+============= ====================== ========================================= =============================
+
+Both test modes take the test clock as the chip drives it: 25 MHz (40 ns) at ``clk``, and at ``axil_clk``
+through the path of the chip's divider, 0 to 0.6 ns later, as in functional mode. They are two related clocks of
+one period, named ``clk`` and ``axil_clk`` as in functional mode, and every port counts its 10 ns from the clock
+of its registers (chain 15 and the AXI4-Lite ports from ``axil_clk``).
+
+Test protocol
+~~~~~~~~~~~~~
+
+Every tester cycle is one test clock period, and both clock ports pulse together.
+
+1. Load. With ``scan_mode`` and ``scan_en`` at 1 and both resets released, the tester shifts the 16 chains for
+   the length of the longest chain. Shorter chains take their leading filler bits first.
+2. Capture. Within 10 ns of the last shift edge the tester applies the pattern's data inputs and lowers
+   ``scan_en``. It strobes the outputs before the next edge, pulses both clock ports once exactly one period
+   after the last shift edge, and raises ``scan_en`` within 10 ns of that capture edge. With ``scan_en`` low
+   each clock gate opens by its functional enable, so a gated register captures only where the enable that
+   the loaded state and the inputs give is high.
+3. Unload. The chains shift out while the next pattern loads. The last cell of each chain is on its
+   ``scan_out`` before the first unload edge.
+
+The pattern set starts with a chain flush, which loads a known sequence (0011 repeated) and unloads it with no
+capture, and then has one reset pattern for each reset port. A reset pattern loads the chains, stops the
+clocks, pulses its reset low for one test period, and unloads. ``scan_mode`` takes the reset pin straight to the
+clears, so every cleared register unloads 0 and every preset register 1. The pulse needs a dead time without
+clock edges before and after it. At ss the clears are reached from ``rst_n`` in 2.5 to 9.3 ns and from
+``axil_rst_n`` in 0.7 to 3.7 ns over both designs (``make report-reset-trees``, run r85), and the clear pins
+need about 0.34 ns of recovery. A dead time of at least 10 ns on each side covers these, and the protocol
+takes one test period.
+
+``scan_mode`` holds every SRAM select inactive, so the macros neither read nor write in test and their outputs
+are unknown to the patterns. The SRAMs are not tested by scan.
+
+Capture timing
+~~~~~~~~~~~~~~
+
+The capture constraints hold ``scan_mode`` and both resets and leave ``scan_en`` free at the tester's 10 ns, so
+its fall after the last shift edge is timed to every scan mux and clock gate test enable before the capture
+edge, and its rise after the capture edge before the first unload edge. The scan paths and the functional paths
+are both timed at the test period, and the paths between the two trees (the handshake and ``core_ready``),
+which launch and capture at one tester edge, keep the functional hold check at ff. The resets are not timed
+inputs in any test mode: a reset pattern pulses them with the clocks stopped, and the dead time covers them.
+The sign-off's crossing search finds no reset crossing in capture, so the resets' crossing entry is the
+functional mode's alone.
+
+On the released layouts (run r85) every mode of the three configurations passes at every corner:
+
+================================================== ===================== =====================
+figure                                             ``lumbini_sync``      ``lumbini_sync_n64``
+                                                   (both grades)
+================================================== ===================== =====================
+``scan_en`` fall to the scan flops, setup at ss    +18.711 ns            +17.056 ns
+``scan_en`` fall to the clock gates, setup at ss   +18.393 ns            +17.010 ns
+``scan_en`` rise to the scan flops, setup at ss    +18.676 ns            +17.315 ns
+``scan_en`` rise to the clock gates, setup at ss   +18.586 ns            +17.431 ns
+``scan_en`` hold at ff, scan flops                 +1.221 ns             +1.444 ns
+``scan_en`` hold at ff, clock gates                +1.549 ns             +1.763 ns
+hold at ff, ``clk`` to ``axil_clk``                +0.107 ns             +0.216 ns
+hold at ff, ``axil_clk`` to ``clk``                +0.102 ns             +0.138 ns
+worst setup at ss                                  +16.137 ns            +17.011 ns
+worst hold at ff                                   +0.102 ns             +0.057 ns
+inputs, setup at ss and hold at ff                 +22.975 / +0.118 ns   +22.468 / +0.145 ns
+outputs, setup at ss and hold at ff                +24.871 / +0.355 ns   +24.370 / +0.280 ns
+================================================== ===================== =====================
+
+The shift figures are those of the same runs. Against the single test clock of release 1.7, the shift paths
+inside the block are unchanged, and the outputs of chain 15 and the AXI4-Lite ports count the 0.6 ns offset.
+
+Fault model and coverage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fault model is single stuck-at 0 and 1 on every input and output pin of every cell of the routed netlist
+but the SRAMs. The spare cells are counted apart, and the fill, tap and antenna diode cells, which stand in the
+DEF only, have no logic pins. The generator is the project's own (``make patterns``, Stuck-at test patterns). It
+models capture in three values from the kit's Liberty functions, with the SRAM outputs unknown, settles the
+faults that break the shift by the chain flush, simulates the reset patterns, then keeps the random patterns
+that detect a new fault, and targets each fault left by a search for satisfiability with a solver package from
+the registry. Every test that the search finds is fault-simulated, and only the simulation counts a fault as
+detected. A fault without a test is searched again with the test conditions freed, which tells a fault that
+is untestable under the test conditions (``AU``, kept in the test coverage's denominator) from a redundant one
+(``RE``), and gives the cause.
+
+================================= ===================== =====================
+figure (run r87)                  ``lumbini_sync``      ``lumbini_sync_n64``
+================================= ===================== =====================
+faults, logic                     429,604               484,708
+faults after collapsing           286,883               336,792
+``DS`` detected by simulation     334,869               355,458
+``DI`` detected by the flush      79,194                111,250
+``PT`` possibly detected          5,748                 8,455
+``AU`` untestable in test         7,351                 6,929
+``ND`` not detected               163                   145
+``UU``, ``TI``, ``BL``, ``RE``    860, 193, 0, 1,226    648, 151, 0, 1,672
+fault coverage                    96.38%                96.29%
+test coverage                     96.90%                96.78%
+test coverage after collapsing    97.35%                97.00%
+patterns                          1,605                 1,761
+generation at 8 threads           144 s                 203 s
+================================= ===================== =====================
+
+Both designs are above the aim of 95% test coverage. What stays below full coverage is, as shares of the
+testable faults (base and derivative): possibly detected through the flush, 1.35% and 1.75%, mostly a scan
+flop's scan enable stuck at 0, whose cell the flush, started from an unknown state, unloads as an unknown bit
+(given no credit); observable only at an SRAM input, 0.91% and 0.81%; in need of an SRAM output, 0.71% and
+0.53%; in need of both an SRAM output and ``scan_en`` high in capture, 0.08% and 0.07%; and 162 and 143 faults
+at which the search stopped at its conflict limit. The coverage documents give every class by cause and by
+unit. The spare clusters' 1,080 and 1,185 cells (1,008 and 1,106 spares with their tie cells) have 7,056
+and 7,742 faults, all unused, since the spares' outputs drive nothing.
+
+Pattern checks
+~~~~~~~~~~~~~~
+
+Three checks of the project's own, each written apart from the generator, read the hand-off's pattern and
+fault files and the routed netlist (Stuck-at test patterns; testbench notes):
+
+- ``make pattern-sim`` runs every pattern through the protocol on the routed netlist with the kit's cell models
+  in the two-state simulator, comparing every unmasked unload bit and every strobed output, and a sample of
+  eleven patterns (the first of each kind and eight spread over the file) in four states from an unknown
+  start, where a masked bit must come out unknown and an unmasked one known.
+- ``make fault-inject`` draws about 100 faults that the list calls detected, over stems, branches, clock gate
+  pins, clears and presets and over every way of detection (random, search, flush and reset patterns),
+  injects each into one copy of the netlist behind a run-time select, and runs it on its own detecting
+  pattern, which must fail at an unmasked bit.
+- ``make untestable-proof`` proves up to 20 verdicts of each untestable cause again, as a miter of the good and
+  faulty capture logic on two rails, built by a netlist reader of its own and solved by Z3 (the generator's
+  search uses Glucose). A verdict is confirmed only by an unsatisfiable miter or by a test constant that blocks
+  the fault before every observation point, and a disagreement or an undecided proof fails the check.
+
+Each fails on its bad input: a pattern file with one expected unload bit flipped, a netlist copy with a
+detected fault held, an unused fault run as if detected, and a detected fault proved as if untestable. The
+proof found every "blocked by a tie" verdict of the first complete fault lists wrong, faults on a tied net at
+the other value, which undo the tie's constants; the generator now searches them (62 of the base's 69 are
+detected, and 7 reach only an SRAM input).
+
+================================================ ===================== =====================
+check (run r88, final netlists of r83 and r64)   ``lumbini_sync``      ``lumbini_sync_n64``
+================================================ ===================== =====================
+patterns simulated in two states                 1,605                 1,761
+unload bits compared (masked)                    15,152,694 (303,456)  24,575,042 (336,064)
+strobed outputs compared (masked)                233,892 (0)           256,668 (0)
+four-state sample: bits, masked                  105,594, 1,504        154,950, 1,824
+masked but known, unmasked but unknown           0, 0                  0, 0
+injected faults caught                           104 of 104            104 of 104
+untestable verdicts proved (disagreed)           220 (0)               231 (0)
+time of the three checks                         1 min 41 s            2 min 3 s
+================================================ ===================== =====================
+
+The proof shares the generator's fault model (single capture, three values, SRAM outputs unknown), so an error
+common to both would not show in it. The pattern simulation rests on the kit's cell models instead. Both
+simulations run at zero delay.
+
+Hand-off
+~~~~~~~~
+
+The patterns of each design are in the hand-off (``patterns/NAME.patterns``, format in the integration notes),
+beside its fault list and coverage report. Every hand-off SDC loads from the hand-off folder alone (integration
+notes, Hand-off constraints).
+
+Not covered
+~~~~~~~~~~~
+
+The SRAMs, which need a memory test of their own, at-speed (transition and path delay) faults, bridging
+faults and the analog behaviour of the pads are not covered. The reset synchronizers' first stages and the
+logic that ``scan_mode`` bypasses are tested only where the chains reach them.
 
 Verification
 ------------

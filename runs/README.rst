@@ -8,7 +8,8 @@ r69 add the derivative ``lumbini_sync_n64`` at N = 64 (runs record "r63 to r69: 
 design they ran on. Runs r70 to r73 change no design input (runs record "r70 to r73: checks after release
 1.6"), nor do r74 and r75, which add the checks of the resets' clears (runs record "r74 and r75: timing of the
 resets' clears"). Runs r76 to r84 make release 1.7, the base at 90 MHz and at 75 MHz on one layout (runs record
-"r76 to r84: release 1.7"). Cell counts of synthesis in rows r63 on are standard cells without the nine SRAMs,
+"r76 to r84: release 1.7"). Runs r85 to r90 make release 1.8, production test on both released layouts (runs
+record "r85 to r90: release 1.8"). Cell counts of synthesis in rows r63 on are standard cells without the nine SRAMs,
 which the synthesis log counts as cells too (r77's log gives 43,295). Each row
 is one run of the flow or of a trial. A run whose inputs were not yet committed names the commit that first
 held the same RTL and constraints, or says that none did. Slack is at ss_100C_1v60 with the
@@ -927,3 +928,43 @@ says otherwise. Records of the runs that decided something are beside this table
      - -
      - -
      - CI of both designs, the base at 90 MHz with the early sign-off of both grades: 1 passed, 19 min 9 s
+   * - r85
+     - eb91147 (the first capture constraints)
+     - r83's base and derivative layouts: sign-off timing and crossings of all three configurations, early sign-off on their placements
+     - +16.137 (capture, ss)
+     - 0
+     - +0.102 (capture, ff)
+     - -
+     - -
+     - -
+     - capture timed in every configuration, every mode and corner passing; scan_en +18.393 ns to the clock gates and +18.711 ns to the scan flops at ss, hold +1.221 ns at ff; reset trees up to 8.698 ns (rst_n) at ss, 9.284 ns in the derivative
+   * - r86
+     - 3fc5743
+     - r83's layouts: sign-off slack of the three configurations, make handoff with the stand-alone SDC check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 27 sessions on a copy of the hand-off folder alone, every port and the internal worst within 0.002 ps of the sign-off; fails on a repository source line and on a lost output delay; base 4 min 23 s, derivative 3 min 33 s
+   * - r87
+     - 23173e1
+     - make patterns on r83's final netlists of both designs, 8 threads
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - test coverage 96.90% (base, 1,605 patterns, 144 s) and 96.78% (derivative, 1,761 patterns, 203 s); the first complete lists (generator before 23173e1) had 69 and 27 wrong "blocked by a tie" verdicts
+   * - r88
+     - 23173e1
+     - make pattern-sim fault-inject untestable-proof on r87's files
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - every pattern passes in two states, masks equal to the four-state unknowns on 11 patterns, 104 of 104 injected faults caught, 220 and 231 untestable verdicts confirmed; 1 min 41 s and 2 min 3 s
