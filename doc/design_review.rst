@@ -225,7 +225,7 @@ and pattern generation with the scan RTL, the shift constraints and the sign-off
 estimates from cell counts and no run. Release 1.7 as delivered was read in the same way, with one proof and no
 flow, and found the late ready equal to release 1.6's replay in every state. Run r85 is the first capture
 sign-off, r86 the hand-off constraints and their check, r87 the pattern generation, r88 the pattern checks and
-r89 the release commit's ``make signoff`` from a clean checkout (runs record "r85 to r90: release 1.8").
+r91 the release commit's ``make signoff`` from a clean checkout (runs record "r85 to r91: release 1.8").
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +242,7 @@ r89 the release commit's ``make signoff`` from a clean checkout (runs record "r8
      - ``scan_en`` is free in capture at the tester's 10 ns, and the protocol puts the capture pulse one test
        period after the last shift edge, so its fall is timed to every scan mux and clock gate test enable
        before the capture edge, and its rise after it before the first unload edge.
-     - the capture items of each configuration's sign-off (r85, r89); ``make report-test-timing``: base
+     - the capture items of each configuration's sign-off (r85, r91); ``make report-test-timing``: base
        ``scan_en`` +18.393 ns at ss to the gates, +18.711 ns to the scan flops, hold +1.221 ns at ff
    * - T2 (serious)
      - Resets free in capture would make removal checks at ff through the bypass (sdfrtp removal 0.18 to
@@ -252,28 +252,29 @@ r89 the release commit's ``make signoff`` from a clean checkout (runs record "r8
        with a dead time of one test period on each side, derived from the reset trees' delay at ss (up to
        9.3 ns) in the specification and the integration notes.
      - ``make report-reset-trees`` on both layouts (r85); the reset patterns in the pattern simulation (r88,
-       r89)
+       r91)
    * - T3 (serious)
      - A stand-alone SDC check on worst setup and hold alone would pass an SDC that lost every output delay,
-       since the worst paths start at inputs. The sign-off's helper also counts from a register's pin.
+       since the worst paths start at inputs. The sign-off's port budget procedure also counts from a
+       register's pin.
      - The check compares every port's worst setup and hold and the internal worst at each corner, grade and
        mode within 1 ps, with ``check_setup`` giving nothing beyond the sign-off's own constraints, and the
        hand-off SDCs name the reference pins that the sign-off chose for the layout.
-     - ``make handoff`` (r86, r89): 27 sessions, largest difference 0.002 ps; fails on a copy with the
+     - ``make handoff`` (r86, r91): 27 sessions, largest difference 0.002 ps; fails on a copy with the
        repository's ``source`` line and on one without the output delay of ``est_valid``
    * - T4 (lesser)
      - Shift timed the test clock as one clock at both ports, while capture took a 0 to 0.6 ns offset for the
        same path.
      - Both test modes take two related clocks of 40 ns, ``axil_clk`` 0 to 0.6 ns after ``clk``, stated
        once in the integration notes as a requirement on the chip's clock unit.
-     - the shift and capture items of each sign-off (r85, r89)
+     - the shift and capture items of each sign-off (r85, r91)
    * - T5 (serious)
      - A check that an untestable fault passes a pattern sample cannot fail, since the generator's own
        simulation already found no pattern for it.
      - A sample of the untestable verdicts of each cause is proved again by a miter of the good and faulty
        capture logic, built by a netlist reader of its own and solved by Z3, a solver other than the
        generator's. A disagreement fails the check.
-     - ``make untestable-proof`` (r88, r89). It found every "blocked by a tie" verdict of the first complete
+     - ``make untestable-proof`` (r88, r91). It found every "blocked by a tie" verdict of the first complete
        lists wrong (faults on a tied net at the other value), which the generator then sent to its search.
    * - T6 (serious)
      - A sample of patterns with unloads compared cannot catch a systematically wrong generator (over-masking,
@@ -282,22 +283,22 @@ r89 the release commit's ``make signoff`` from a clean checkout (runs record "r8
        models through the protocol, with strobed outputs and unloads compared; on a sample the masked bits
        must be exactly the unknown ones in four states; about 100 claimed-detected faults of every kind are
        injected, each failing at an unmasked bit of its own pattern.
-     - ``make pattern-sim`` and ``make fault-inject`` (r88, r89)
+     - ``make pattern-sim`` and ``make fault-inject`` (r88, r91)
    * - T7 (serious)
      - Faults on the scan path (about 9% of all) cannot be seen by capture, and untestable faults could
        leave the test coverage's denominator.
      - The chain flush detects scan path faults by implication (``DI``). Test coverage keeps faults that are
        untestable under test conditions (``AU``) in its denominator; only ``UU``, ``TI``, ``BL`` and ``RE``
        leave it.
-     - the coverage reports (r87, r89)
+     - the coverage reports (r87, r91)
    * - L1 to L3 (lesser)
      - The interface gave the clocks at 75 MHz only, and the clock table had no 22.222 ns; r77 was called the
        present RTL at 90 MHz though it ran release 1.6's RTL; the runs record gave r57 at 40,546 cells once.
      - Corrected where they stood; the runs table counts standard cells without the SRAMs, as the records do.
      - the documents
    * - L4 (lesser)
-     - The hand-off SDCs sourced the grade script by a repository path and the sign-off's helper by an
-       absolute one.
+     - The hand-off SDCs sourced the grade script by a repository path and the sign-off's port budget
+       procedures by an absolute one.
      - As T3.
      - as T3
 

@@ -329,15 +329,19 @@ That is 9,630 scan flip-flops in all, the reset warning stages among them. Every
 around sky130_fd_sc_hd__sdlclkp_4, 64 in all, with its test enable on ``scan_en``, so every gate is transparent
 in shift and every gated branch and ring bank clocks.
 
-================================= =============== ====================================================
-signal                            shift           functional operation
-================================= =============== ====================================================
-``scan_en``                       1               0
-``scan_mode``                     1               0
-``rst_n``, ``axil_rst_n``         1 (released)    as described under Resets
-``clk``, ``axil_clk``             25 MHz test     90 MHz and 45 MHz, or 75 MHz and
-                                  clock on both   37.5 MHz, by grade
-================================= =============== ====================================================
+================================= =============== =============== ====================================================
+signal                            shift           capture         functional operation
+================================= =============== =============== ====================================================
+``scan_en``                       1               0, falls and    0
+                                                  rises within
+                                                  10 ns of an
+                                                  edge
+``scan_mode``                     1               1               0
+``rst_n``, ``axil_rst_n``         1 (released)    1 (released)    as described under Resets
+``clk``, ``axil_clk``             25 MHz test     one pulse of    90 MHz and 45 MHz, or 75 MHz and
+                                  clock on both   the test clock  37.5 MHz, by grade
+                                                  on both
+================================= =============== =============== ====================================================
 
 In functional mode (``scan_en`` and ``scan_mode`` at 0) the chip must hold every ``scan_in`` steady, from a
 register of its test controller or a tie, and must take ``scan_out`` into none of its registers. Its side of any
@@ -346,10 +350,52 @@ path to or from these ports must take at most 2.0 ns. The functional constraints
 release 1.6 they took the tester's shift budget of 10 ns, which at 90 MHz would leave a chain's last register
 0.711 ns to reach its ``scan_out`` pin, where it needs about 1.06 ns at ss.
 
-The shift constraints take the test clock as one clock at both clock pins, with 10 ns of budget at every port.
-``scan_mode`` at 1 takes both resets straight from their pins and holds every SRAM select inactive, so shift
-never writes or reads a macro. Capture (``scan_en`` at 0 with ``scan_mode`` at 1) has no constraints of its
-own, and the block provides no test patterns. The SRAMs are not covered by scan.
+``scan_mode`` at 1 takes both resets straight from their pins and holds every SRAM select inactive, so neither
+shift nor capture writes or reads a macro. The SRAMs are not covered by scan. The test protocol, the test
+clock and the patterns are described under Production test.
+
+Production test
+---------------
+
+A tester checks the block for stuck-at faults through its 16 chains with the patterns of the hand-off
+(``patterns/``), in the plain text format and protocol of the Stuck-at test patterns document. Every tester
+cycle is one period of the 40 ns test clock:
+
+1. Load: ``scan_mode`` and ``scan_en`` at 1 and both resets released, the chains shifted for the length of the
+   longest chain (635 cells in the base, 936 in the derivative).
+2. Capture: within 10 ns of the last shift edge the data inputs take the pattern's values and ``scan_en``
+   falls; the outputs are strobed before the next edge; both clock ports pulse once exactly one period after
+   the last shift edge; ``scan_en`` rises within 10 ns of that edge.
+3. Unload while the next pattern loads, comparing every bit that the pattern does not mask.
+
+The set opens with a chain flush (0011 repeated, loaded and unloaded with no capture) and a reset pattern for
+each reset, which stops the clocks, pulses the reset low for one test period and unloads the cleared
+registers. ``scan_mode`` takes the reset pins straight to the clears, which they reach at ss in up to 8.7 ns
+from ``rst_n`` and 1.7 ns from ``axil_rst_n`` in the base (9.3 and 3.7 ns in the derivative), and the clear pins
+need about 0.34 ns of recovery. The chip must therefore give no clock edge for at least 10 ns before the
+reset falls and after it rises. The protocol leaves one test period on each side.
+
+The chip's clock unit must bring the test clock to both clock pins in shift and capture as in functional
+operation: ``axil_clk``'s edge 0 to 0.6 ns after ``clk``'s at the pins, at every corner. The shift and capture
+constraints model it that way, as two related clocks of 40 ns, and every data and scan port, ``scan_en`` in
+capture among them, takes 10 ns of the tester's budget outside the block, counted from the block's mean clock
+arrival. Capture holds the resets released and ``scan_mode`` at 1, as shift does.
+
+========================== ================== ======================
+figure (run r91)           ``lumbini_sync``   ``lumbini_sync_n64``
+========================== ================== ======================
+flush and reset patterns   3                  3
+capture patterns           1,602              1,758
+test coverage              96.90%             96.78%
+fault coverage             96.38%             96.29%
+test clock cycles, about   1.02 million       1.65 million
+test time at 40 ns, about  41 ms              66 ms
+========================== ================== ======================
+
+A pattern takes the longest chain's length plus one cycle, since each unload overlaps the next load. The SRAM
+outputs are unknown in test, so the patterns mask every bit that depends on them, and the SRAMs need a memory
+test of their own. The specification (Production test) gives the coverage by class and cause and the checks
+of the patterns on the routed netlists.
 
 SRAM address pins
 -----------------
@@ -621,6 +667,9 @@ view                                             content
 ``sdc/lumbini_sync_shift.sdc``                   scan shift constraints
 ``sdc/lumbini_sync_capture.sdc``                 scan capture constraints
 ``sdc/long_life_grade.tcl``                      the long-life grade script, which every SDC of the folder reads
+``patterns/lumbini_sync.patterns``               stuck-at test patterns (Production test)
+``patterns/lumbini_sync.faults.tsv``             every fault with its class
+``patterns/lumbini_sync.coverage.rst``           coverage report
 ================================================ ======================================================================
 
 GRADE is ``lumbini_sync_90mhz`` (90 MHz) or ``lumbini_sync`` (75 MHz). CORNER is ss_100C_1v60, tt_025C_1v80 or
@@ -656,26 +705,26 @@ the shift model. Both modes carry setup and hold arcs at every ``scan_in`` bit a
 ``scan_out`` bit, and both carry the arcs of the data ports, because the model keeps the arcs of both inputs of
 a scan flip-flop whatever ``scan_en`` selects. An arc that a mode does not use, such as ``scan_in`` in
 functional operation or a data input in shift, is timed at the chip only where the chip's constraints of that
-mode give the port a budget. The layout tool's timer read these worst slacks in the model sessions, on r83's
-extraction and with the constraints that the models are written from, which leave out the driving cells at the
+mode give the port a budget. The layout tool's timer read these worst slacks in the model sessions of run r91,
+on its extraction, which is r83's, and with the constraints that the models are written from, which leave out the driving cells at the
 inputs. They are not sign-off figures. On the same extraction the sign-off reads +0.430 ns of functional setup
 slack at ss at 90 MHz and +2.652 ns at 75 MHz, and +0.045 ns of hold slack at ff in both grades, on
 ``s_axis_tvalid`` into the input stage (r57, at 75 MHz: +0.485 and +0.062 ns).
 
 ============== ================== ================== ==================
-corner         functional 90 MHz  functional 75 MHz  shift
+corner         functional 90 MHz  functional 75 MHz  shift and capture
                setup / hold (ns)  setup / hold (ns)  setup / hold (ns)
 ============== ================== ================== ==================
-ss_100C_1v60   +0.163 / +0.397    +2.385 / +0.397    +16.112 / +0.392
-tt_025C_1v80   +2.045 / +0.136    +3.895 / +0.136    +17.573 / +0.133
-ff_n40C_1v95   +2.818 / -0.013    +4.267 / -0.013    +18.165 / +0.049
+ss_100C_1v60   +0.163 / +0.397    +2.385 / +0.397    +16.112 / +0.397
+tt_025C_1v80   +2.045 / +0.136    +3.895 / +0.136    +17.573 / +0.136
+ff_n40C_1v95   +2.818 / -0.013    +4.267 / -0.013    +18.165 / +0.051
 ============== ================== ================== ==================
 
 In the model sessions the functional hold at ff_n40C_1v95 reads -0.013 ns in both grades, on ``s_axis_tvalid``
 into ``u_input.ring_write``, where the sign-off reads +0.053 ns on that path and +0.045 ns at worst. The session
-has no driving cell at the inputs, and its budgets count from the one register whose arrival lies nearest the
-mean (``u_input.store[1][8]``, 0.95 ns at ff), where the sign-off counts from the mean itself. Neither enters the
-model's arcs, but the figure shows how little hold the stream inputs keep at ff at 90 MHz.
+has no driving cell at the inputs, and its budgets count from the register that its own session finds nearest
+the mean (``u_input.store[1][8]``, 0.95 ns at ff), where the sign-off's session chose
+``u_specmul_down.table_address[2]`` (Hand-off constraints). Neither enters the model's arcs, but the figure shows how little hold the stream inputs keep at ff at 90 MHz.
 
 View check
 ~~~~~~~~~~
@@ -800,12 +849,12 @@ session must itself match every figure of the sign-off's lists within 1 ps, or t
 The target then runs the check once on a copy of the SDCs in which every SDC sources
 ``constraints/long_life_grade.tcl`` as the project's files do, and once on a copy whose functional SDC of the
 first grade has lost the output delay of ``est_valid``. Each run takes the first grade's functional mode at
-ss_100C_1v60 only, and the target fails unless the check fails with these lines (the base, on run r83's layout):
+ss_100C_1v60 only, and the target fails unless the check fails with these lines (the base, run r91):
 
 .. code-block:: text
 
-   sdc/lumbini_sync_90mhz_func.sdc:44: reads a file outside the hand-off folder: source constraints/long_life_grade.tcl
-   lumbini_sync_90mhz func ss_100C_1v60: session failed: Error: lumbini_sync_90mhz_func.sdc, 44 couldn't read file "constraints/long_life_grade.tcl": no such file or directory
+   sdc/lumbini_sync_90mhz_func.sdc:39: reads a file outside the hand-off folder: source constraints/long_life_grade.tcl
+   lumbini_sync_90mhz func ss_100C_1v60: session failed: Error: lumbini_sync_90mhz_func.sdc, 39 couldn't read file "constraints/long_life_grade.tcl": no such file or directory
 
    lumbini_sync_90mhz func ss_100C_1v60: check_setup: There is 1 output port missing set_output_delay. est_valid
    lumbini_sync_90mhz func ss_100C_1v60: port est_valid setup: hand-off none, sign-off 0.933143 ns
@@ -824,8 +873,9 @@ Left to the chip
   density over it.
 - The ``axil_clk`` divider, with the phase given under Clocks, and both resets with their minimum lengths.
 - ``scan_en`` and ``scan_mode`` held at 0 in functional operation, every ``scan_in`` held steady and no
-  ``scan_out`` taken into a register there (Scan), the test clock on both clock pins in shift, the capture
-  constraints and the test patterns, and the test of the SRAMs.
+  ``scan_out`` taken into a register there (Scan), the test clock on both clock pins in shift and capture as
+  Production test requires, the patterns applied by that protocol with the reset pattern's dead time, and the
+  test of the SRAMs.
 - The functional constraints and timing models of the chip's grade (Speed grades).
 - The chip's grid up to both ends of every met5 strap, and its own drop.
 - The neighbours' clock trees built to the block's mean insertion delay within 0.25 ns, and their port timing

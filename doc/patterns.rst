@@ -2,7 +2,8 @@ Stuck-at test patterns
 ======================
 
 Each design's stuck-at patterns are generated from its routed netlist by ``make patterns`` (``dft/atpg.py``)
-and handed off as three files in ``BUILD/patterns``: ``NAME.patterns``, the patterns themselves,
+and handed off as three files in the hand-off's ``patterns`` folder (``BUILD/handoff/patterns``, copied from
+``BUILD/patterns``): ``NAME.patterns``, the patterns themselves,
 ``NAME.faults.tsv``, every fault with its class, and ``NAME.coverage.rst``, the coverage report. ``NAME`` is
 ``lumbini_sync`` or ``lumbini_sync_n64``. The files are plain ASCII.
 

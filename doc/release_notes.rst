@@ -1,6 +1,87 @@
 lumbini_sync release notes
 ==========================
 
+Release 1.8
+-----------
+
+Release 1.8 adds production test to both designs. The capture cycle is timed in every sign-off configuration,
+stuck-at patterns are generated from each design's routed netlist with their coverage and checked on it, and
+every SDC of the hand-off loads from the hand-off folder alone. The RTL and both layouts are unchanged: the
+base's final DEF is run r83's and the derivative's run r64's, byte for byte. Figures come from run r91,
+``make signoff`` from a clean checkout of the release commit (runs record "r85 to r91: release 1.8").
+
+What changed, and why:
+
+- A ``capture`` mode (``constraints/lumbini_sync_capture.sdc``) joins ``func`` and ``shift`` in the three
+  sign-off configurations. It holds ``scan_mode`` and both resets and leaves ``scan_en`` free at the tester's
+  10 ns, so the fall of ``scan_en`` before the capture edge and its rise after it are timed to every scan mux
+  and clock gate test enable (design review T1). The resets stay held, and a reset pattern pulses them with
+  the clocks stopped behind a dead time that the reset trees' delay at ss gives (T2).
+- Shift and capture take the chip's test clock as two related clocks of 40 ns, ``axil_clk`` 0 to 0.6 ns after
+  ``clk``, in place of one clock on both ports (T4). The integration notes state it as a requirement on the
+  chip's clock unit.
+- ``make patterns`` generates stuck-at patterns for each design with the project's own generator (random
+  patterns, then a search for satisfiability with python-sat's Glucose, every test confirmed by fault
+  simulation), settles every fault in the usual classes, and writes the patterns, the fault list and a
+  coverage report into the hand-off. ``make setup`` installs its pinned packages, for ``.ci/run`` and
+  ``make signoff`` alike.
+- ``make pattern-sim``, ``make fault-inject`` and ``make untestable-proof`` check the patterns on the routed
+  netlists: every pattern in the simulator with the kit's cell models, masks against a four-state run,
+  about 100 injected faults, and the untestable verdicts proved again on Z3 (T5, T6). The proof found the
+  generator's first "blocked by a tie" verdicts wrong, which were then searched.
+- The hand-off SDCs are written from the project's constraints with the grade script beside them and the
+  reference pins that the sign-off chose, and a check on a copy of the hand-off folder alone holds every
+  port's and the internal worst slacks to the sign-off's within 1 ps (T3, L4). Capture models join the
+  hand-off views.
+- Documents: the interface gives both grades' clocks, run r77 is named release 1.6's RTL, and the runs table
+  counts standard cells as the records do (L1 to L3).
+
+The base at both grades keeps release 1.7's functional figures (setup +0.430 ns at ss at 90 MHz and +2.652 ns
+at 75 MHz, hold +0.045 ns at ff, 157.0 and 130.9 mW). In capture it has +16.137 ns of setup at ss and
++0.102 ns of hold at ff, with ``scan_en`` at +18.393 ns to the clock gates and +18.711 ns to the scan flops at
+ss and +1.221 ns of hold at ff. Its 1,605 patterns give a test coverage of 96.90% and a fault coverage of
+96.38%. The derivative has +17.011 ns and +0.057 ns in capture, ``scan_en`` at +17.010 ns, and 1,761 patterns
+with 96.78% test coverage and 96.29% fault coverage. Every hand-off SDC loads from the hand-off folder alone
+and reads every port's worst slack within 0.002 ps of the sign-off's.
+
+Status
+~~~~~~
+
+From a clean checkout of the release commit 23173e1, ``make signoff`` (run r91) rebuilt both layouts byte for
+byte, gave ``SIGNOFF PASS lumbini_sync_90mhz``, ``SIGNOFF PASS lumbini_sync`` and ``SIGNOFF PASS
+lumbini_sync_n64``, each from its whole sign-off with the functional, shift and capture modes and the record,
+generated and checked the patterns of both designs, passed every project check and exited 0 in 1 h 18 min 6 s.
+A first such run (r89) passed the base and broke in the derivative's sign-off when the machine's disk filled.
+CI of both designs takes 12 min 3 s (run r90). Nothing is open in ``signoff/pending``, and no bench run misses.
+Release 1.7 stays at its release commit fcb66d3, which this release did not build again.
+
+Listed weaknesses:
+
+- Faults that change the shift but whose cell the flush, started from an unknown state, unloads as an unknown
+  bit are counted possibly detected with no credit: 1.35% of the base's testable faults and 1.75% of the
+  derivative's, mostly a scan flop's scan enable stuck at 0.
+- The SRAMs are not tested by scan, and the faults in their shadow stay untestable in the test coverage's
+  denominator (1.7% of the base's testable faults, 1.4% of the derivative's). A memory test is the chip's.
+- The search stops at its conflict limit on 162 of the base's faults and 143 of the derivative's.
+- The proof of the untestable verdicts shares the generator's fault model (one capture, three values, SRAM
+  outputs unknown), and it confirms most ``AU`` causes because a test constant blocks the fault before any
+  observation point, a step of its own that was held to the solver's verdicts on 40 faults only.
+- The pattern simulations run at zero delay. Capture timing rests on the sign-off's timing alone.
+- Shift path faults are found by a one-cycle shift from 64 random states; one that changes the shift only in
+  other states would be treated as a capture target.
+- The pattern format leaves ``scan_in`` unknown in capture, so 15 of the base's faults and 14 of the
+  derivative's stay untestable for that alone.
+- The hand-off SDC check accepts the ``check_setup`` findings that the sign-off's own constraints give (register
+  clock pins held constant at the spares and the ring SRAMs' second ports, the resets' bounded inputs and the
+  first stages of their synchronizers), and its bad copies cover the first grade's functional mode at
+  ss_100C_1v60 only. A session with several corners loaded counts every budget from one corner's reference
+  pins.
+- From release 1.7, unchanged: the base's hold at ff is +0.045 ns on ``s_axis_tvalid``; the flow's tree
+  estimate lies 0.149 ns below the sign-off's; the SRAM half-cycle reads keep 1.692 ns at 90 MHz; the core
+  reset's clears into ``axil_clk`` rely on the front end's gating; the scan ports' functional budget is a
+  requirement on the chip; surviving mutants are shown harmless by reasoning; the macro's word line is not
+  simulated; metal fill is left to the chip; IR drop is static only.
+
 Release 1.7
 -----------
 

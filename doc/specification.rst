@@ -1526,9 +1526,11 @@ notes, Hand-off constraints).
 Not covered
 ~~~~~~~~~~~
 
-The SRAMs, which need a memory test of their own, at-speed (transition and path delay) faults, bridging
-faults and the analog behaviour of the pads are not covered. The reset synchronizers' first stages and the
-logic that ``scan_mode`` bypasses are tested only where the chains reach them.
+The SRAMs, which need a memory test of their own, at-speed (transition and path delay) faults and bridging
+faults are not covered. The patterns are simulated at zero delay, so capture timing rests on the sign-off's
+timing alone. The logic that ``scan_mode`` blocks, the reset synchronizers' paths into the bypass among it, is
+untestable in test (13 faults of the base and 25 of the derivative, and 62 and 66 more that also need an SRAM
+input observed).
 
 Verification
 ------------

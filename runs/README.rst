@@ -8,8 +8,8 @@ r69 add the derivative ``lumbini_sync_n64`` at N = 64 (runs record "r63 to r69: 
 design they ran on. Runs r70 to r73 change no design input (runs record "r70 to r73: checks after release
 1.6"), nor do r74 and r75, which add the checks of the resets' clears (runs record "r74 and r75: timing of the
 resets' clears"). Runs r76 to r84 make release 1.7, the base at 90 MHz and at 75 MHz on one layout (runs record
-"r76 to r84: release 1.7"). Runs r85 to r90 make release 1.8, production test on both released layouts (runs
-record "r85 to r90: release 1.8"). Cell counts of synthesis in rows r63 on are standard cells without the nine SRAMs,
+"r76 to r84: release 1.7"). Runs r85 to r91 make release 1.8, production test on both released layouts (runs
+record "r85 to r91: release 1.8"). Cell counts of synthesis in rows r63 on are standard cells without the nine SRAMs,
 which the synthesis log counts as cells too (r77's log gives 43,295). Each row
 is one run of the flow or of a trial. A run whose inputs were not yet committed names the commit that first
 held the same RTL and constraints, or says that none did. Slack is at ss_100C_1v60 with the
@@ -968,3 +968,33 @@ says otherwise. Records of the runs that decided something are beside this table
      - -
      - -
      - every pattern passes in two states, masks equal to the four-state unknowns on 11 patterns, 104 of 104 injected faults caught, 220 and 231 untestable verdicts confirmed; 1 min 41 s and 2 min 3 s
+   * - r89
+     - 23173e1, clean clone
+     - make signoff of both designs, 8 threads, with the record
+     - +0.430 (90 MHz, ss)
+     - 0
+     - +0.045 (ff)
+     - 0
+     - 0
+     - -
+     - base SIGNOFF PASS at both grades with every own check and the patterns; the derivative's sign-off broke on a full disk (Errno 28), and the run was repeated as r91
+   * - r90
+     - 23173e1, clean clone (both designs)
+     - bash .ci/run, empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - CI of both designs with the early sign-off of three modes in each configuration: 1 passed, 12 min 3 s
+   * - r91
+     - 23173e1, clean clone
+     - make signoff of both designs, 8 threads, with the record
+     - +0.430 (90 MHz, ss)
+     - 0
+     - +0.045 (ff)
+     - 0
+     - 0
+     - 43,293 and 48,316 cells of synthesis
+     - SIGNOFF PASS lumbini_sync_90mhz, lumbini_sync and lumbini_sync_n64 (29 each, with capture), every own check, patterns and pattern checks; both final DEFs as released; 1 h 18 min 6 s

@@ -10,7 +10,7 @@ trunks on met3 and met4 at twice the minimum width).
 
 ![routed layout](doc/images/routed.png)
 
-The routed base cell of release 1.7 (run r83): ring banks in the outer places of a three-by-three grid, the
+The routed base cell of releases 1.7 and 1.8 (run r83, rebuilt byte for byte in r91): ring banks in the outer places of a three-by-three grid, the
 reference table in the centre, and the logic in the channels.
 
 | cell | transform | outline | signed off at | layout |
@@ -23,9 +23,11 @@ for either clock, with the SDC of its grade (integration notes, Speed grades).
 
 ## Targets and results
 
-All figures are from run r83: `make signoff` from a clean checkout of the release commit fcb66d3, which
-rebuilt both layouts (the derivative's byte for byte as r64's) and ran the sign-off command whole at each grade
-with the project's own checks. Power and IR rest on the typical-only SRAM model and are estimates.
+All figures are from run r91: `make signoff` from a clean checkout of the release commit 23173e1 of release
+1.8, which rebuilt both layouts byte for byte (the base's as r83's, the derivative's as r64's), ran the sign-off
+command whole at each grade with its functional, shift and capture modes, generated and checked the test
+patterns of both designs, and ran the project's own checks. Power and IR rest on the typical-only SRAM model and
+are estimates.
 
 | target | limit | base at 90 MHz | base at 75 MHz | derivative at 75 MHz |
 |---|---|---|---|---|
@@ -48,24 +50,29 @@ with the project's own checks. Power and IR rest on the typical-only SRAM model 
 | outline | 1.5:1, frozen | 3,745,793 µm² | the same | 4,078,546 µm² |
 | DRC, LVS, antennas | clean | clean | clean | clean |
 | scan | 16 chains | 16, 9,630 flip-flops | the same | 16, 14,146 |
+| capture at 40 ns: setup at ss, hold at ff, `scan_en` to the test enables at ss | slack ≥ 0 | +16.137 ns setup, +0.102 ns hold (`scan_en` +18.393 ns, run r85) | the same | +17.011 ns, +0.057 ns (`scan_en` +17.010 ns) |
+| stuck-at test coverage, own patterns (fault coverage) | aim at least 95% | 96.90% (96.38%), 1,605 patterns | the same | 96.78% (96.29%), 1,761 patterns |
+| hand-off SDCs from the hand-off folder alone, against the sign-off | every port and the internal worst within 1 ps | 0.002 ps at most | the same | 0.002 ps at most |
 
 ## Status
 
-Release 1.7 is signed off. From a clean checkout of the release commit fcb66d3, `make signoff` (run r83)
-rebuilt both layouts and gave `SIGNOFF PASS lumbini_sync_90mhz`, `SIGNOFF PASS lumbini_sync` and `SIGNOFF PASS
-lumbini_sync_n64`, each from its whole sign-off with the record, passed every project check of both designs,
-and exited 0 in 1 h 46 min 27 s. CI runs both designs through placement, the base at 90 MHz with the early
-sign-off of both grades, in 19 min 9 s (run r84). Nothing is open in `signoff/pending`. The base's RTL is
-release 1.6's but for the replay's late ready behind `GRADE_90MHZ`, both outlines are frozen, and the
-derivative's layout is release 1.6's byte for byte. The listed weaknesses, the thin hold margin of the stream
-inputs at ff first among them, are in the release notes (Release 1.7, Status).
+Release 1.8 is signed off. From a clean checkout of the release commit 23173e1, `make signoff` (run r91)
+rebuilt both layouts byte for byte (the base's final DEF as r83's, the derivative's as r64's), gave `SIGNOFF PASS
+lumbini_sync_90mhz`, `SIGNOFF PASS lumbini_sync` and `SIGNOFF PASS lumbini_sync_n64` with the functional, shift
+and capture modes, generated and checked the stuck-at patterns of both designs, passed every project check, and
+exited 0 in 1 h 18 min 6 s. CI runs both designs through placement with the early sign-off of three modes in
+each configuration in 12 min 3 s (run r90). Nothing is open in `signoff/pending`. The RTL is release 1.7's and
+neither layout changed. The listed weaknesses, the flush faults counted without credit and the SRAMs' shadow
+among them, are in the release notes (Release 1.8, Status).
 
 ## More
 
 The make targets, what each check covers and the layout of the repository are in `doc/building.rst`; the
 design in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, what a chip must provide in
-`doc/integration.rst`, the design review in `doc/design_review.rst`, and the release notes with the listed
-weaknesses in `doc/release_notes.rst`. Runs are in `runs/`. The test command is `bash .ci/run`. The project
-needs the installed `signoff` command (its sign-off), OpenROAD-flow-scripts with the sky130hd platform, the
-sky130A kit with its SRAM macros, Verilator and Python 3 with NumPy; the tools that run synthesis, layout,
-simulation and equivalence are named in `tools/README.rst`.
+`doc/integration.rst`, the test patterns' format and generation in `doc/patterns.rst` with each design's
+coverage report in `doc/coverage.rst` and `doc/coverage_n64.rst`, the design review in `doc/design_review.rst`,
+and the release notes with the listed weaknesses in `doc/release_notes.rst`. Runs are in `runs/`. The test
+command is `bash .ci/run`. The project needs the installed `signoff` command (its sign-off),
+OpenROAD-flow-scripts with the sky130hd platform, the sky130A kit with its SRAM macros, Verilator, g++, Z3 and
+Python 3 with NumPy (`make setup` installs the pinned packages of the pattern generator); the tools that run
+synthesis, layout, simulation and equivalence are named in `tools/README.rst`.
