@@ -91,8 +91,8 @@ AXI4-Lite
   first registered high at the third ``axil_clk`` edge after it ends. On a core reset they are registered low
   at the first ``axil_clk`` edge after the core reset warning (edge w), which comes one or two ``clk`` cycles
   before the core reset takes effect, so no transfer is taken at any ``axil_clk`` edge from the ``clk`` edge
-  at which the core reset takes effect. Every transfer answered from the second ``axil_clk`` edge after w
-  until the core is ready again gets SLVERR, with read data 0; a table write answered so may or may not have
+  at which the core reset takes effect. Every transfer answered from the ``axil_clk`` edge after w until
+  the core is ready again gets SLVERR, with read data 0; a table write answered so may or may not have
   reached the table. After the core reset ends, the readies are registered high at the second or third
   ``clk`` edge (specification, Clocks, resets and modes, gives every edge and outcome).
 
@@ -111,7 +111,8 @@ address name             access reset        fields
 0x00C   THRESHOLD        RW     see below    [15:0] threshold, 16 fractional bits
 0x010   MIN_ENERGY       RW     0x00400      [20:0] smallest window energy that may cross
 0x014   WINDOW           RW     8            [3:0] W, peak search window in outputs (below 8 behaves as 8)
-0x018   SPACING          RW     N/2 + 1      [15:0] S, nominal distance from up-chirp to down-chirp peak
+0x018   SPACING          RW     N/2 + 1      [15:0] S, nominal distance from up-chirp to down-chirp peak;
+                                             S + D + 32 must be below 65,536
 0x01C   SHIFT_MAX        RW     8            [6:0] D, largest peak shift accepted; must be below S
 0x020   FRAME_OFFSET     RW     0            [23:0] signed offset from T to the frame start, 1/256 sample
 0x024   FRAME_LENGTH     RW     0x7FF        [11:0] frame length in samples, minus one
@@ -124,13 +125,15 @@ address name             access reset        fields
 STATUS bits
   IDLE is 1 while ENABLE is 0 and the correlator has stopped reading the table. CUT is set when a frame is cut
   short or lost before its first beat. DROP is set when an estimate's frame is dropped because the queue is
-  full. DETECT is set when an estimate is formed. A write of 1 clears CUT, DROP or DETECT. Where an event and a
-  clearing write meet in one cycle, the event wins and the bit stays set.
+  full. DETECT is set when an estimate is formed, at the ``clk`` edge after the one at which ``est_valid`` is
+  registered high. A write of 1 clears CUT, DROP or DETECT. Where an event and a clearing write meet in one
+  cycle, the event wins and the bit stays set. ``irq`` is registered at the first ``axil_clk`` edge after the
+  ``clk`` edge at which STATUS or IRQ_ENABLE changes.
 
 Counters
   The UNPAIRED fields count up to 0xFFFF and hold there. The FRAMES fields wrap. Any write to UNPAIRED or
-  FRAMES clears both of its fields; where a count and the clearing write meet in one cycle, the field
-  becomes 0 and the count is lost.
+  FRAMES clears both of its fields, whatever its strobes; where a count and the clearing write meet in one
+  cycle, the field becomes 0 and the count is lost.
 
 Reference table
   Entries 0 to 127 hold the up-chirp spectrum and 128 to 255 the down-chirp spectrum, each at entry i the bin
@@ -169,7 +172,8 @@ Ring bank port 0
 
 Register file between the two clocks
   The front end holds one request at a time, so the register file sees accesses in the order the front end
-  accepts them. Where the core logic and a host write update the same register bit in one cycle, the
-  outcome is given under STATUS bits and Counters above. Configuration registers (THRESHOLD to FRAME_LENGTH)
-  may be written at any time. A change takes effect from the next correlation output (THRESHOLD,
-  MIN_ENERGY, WINDOW), the next peak (SPACING, SHIFT_MAX) or the next estimate (FRAME_OFFSET, FRAME_LENGTH).
+  accepts them. Where the core logic and a host write update the same register bit in one cycle, the outcome
+  is given under STATUS bits and Counters above. Configuration registers (THRESHOLD to FRAME_LENGTH) may be
+  written at any time. A change takes effect from the next correlation output (THRESHOLD, MIN_ENERGY), the
+  next window opened (WINDOW), the next peak (SPACING, SHIFT_MAX) or the next estimate (FRAME_OFFSET,
+  FRAME_LENGTH).

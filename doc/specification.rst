@@ -149,9 +149,11 @@ Peak search and interpolation
   once the search is idle, that is from the output after it.
 
 Pairing
-  The estimator stores one unpaired up-chirp peak. Peaks are taken in order of arrival, and where both
-  branches report in the same cycle the down-chirp peak is taken first. With S from SPACING and D from
-  SHIFT_MAX, and all distances on the integer positions n0 of the peaks modulo 2^16:
+  The estimator stores one unpaired up-chirp peak. Peaks are taken in order of arrival, and a peak arrives at
+  its closing output (the output after its window). At one output the expiry of the stored peak (below) is
+  taken first, then a down-chirp peak, then an up-chirp peak, so an up-chirp peak that closes at the expiry is
+  stored afresh. With S from SPACING and D from SHIFT_MAX, and all distances on the integer positions n0 of
+  the peaks modulo 2^16:
 
   - A down-chirp peak at n_d pairs with the stored up-chirp peak at n_u if (n_d - n_u) mod 2^16 lies in
     [S - D, S + D]. The stored peak is then cleared. A down-chirp peak that pairs with nothing is counted as
@@ -160,7 +162,8 @@ Pairing
     metric is strictly larger. The peak that is dropped is counted as unpaired.
   - The stored up-chirp peak expires, and is counted as unpaired, once the correlator's output position
     reaches n_u + S + D + 32. The margin of 32 covers the down-chirp search window (at most 16 outputs) and
-    the interpolation divider, so a down-chirp peak within S + D always arrives before the expiry.
+    the interpolation divider, so a down-chirp peak within S + D always arrives before the expiry as
+    long as S + D + 32 is below 65,536 (lumbini_sync interface, Register map).
 
 Estimates
   With spacing σ = (P_d - P_u) mod 2^24:
@@ -271,8 +274,11 @@ Enable, idle and restart
 CTRL.ENABLE starts and stops the correlator at block boundaries. After ENABLE is set, the first block read is
 the first one whose first new sample has not yet been accepted (block b0). The peak searches ignore the
 outputs of blocks b0 and b0 + 1, and take outputs from block b0 + 2 on, because the pipelines hold points of
-earlier blocks until then. The energy queue and the peak searches and estimator are cleared at the restart.
-The window energy, the sample count and the ring run whatever the enable.
+earlier blocks until then. The energy queue, the peak searches and the estimator are cleared at the
+restart, in the cycle before the inverse FFTs give their first output of the new run. A peak of the previous
+run is taken as usual if it is reported at least two cycles before the restart, and is otherwise lost.
+Neither a lost peak nor a stored up-chirp peak that the restart clears is counted as unpaired. The window
+energy, the sample count and the ring run whatever the enable.
 
 When ENABLE is cleared, the block being read is completed and no further block is read. Once the last point
 has left the multipliers' table reads, STATUS.IDLE is set; this takes at most 32 cycles after the last point
@@ -1008,22 +1014,23 @@ the block reader delivers one point a cycle without a gap. The steps are:
    * - peak report to ``est_valid``
      - 3
 
-DEPTH is 40 points at N = 32 for both forms. Output m of block b needs every point of its block and DEPTH
-more behind it in each FFT, so it leaves the inverse FFT 2·DEPTH + 10 - m cycles after its sample was
-accepted. The peak is reported once the output W positions later has left. Within a block, outputs leave one
-a cycle; where the window runs past output N/2 - 1, the rest of it waits N/2 cycles for the next block.
-The latency is therefore
+DEPTH is 40 points at N = 32 and 140 points at N = 128, for both forms. Output m of block b needs every point
+of its block and DEPTH more behind it in each FFT, so it leaves the inverse FFT 2·DEPTH + 10 - m cycles after
+its sample was accepted. The peak is reported once the output W positions later has left. Within a block,
+outputs leave one a cycle; where the window runs past output N/2 - 1, the rest of it waits N/2 cycles for the
+next block. The latency is therefore
 
 - 2·DEPTH + 29 + W - m, where m + W < N/2 (the window ends inside the block), and
 - 2·DEPTH + 29 + W + N/2 - m, where m + W ≥ N/2 (the window ends in the next block).
 
 The worst case is m = N/2 - W, which gives 2·DEPTH + 29 + 2·W = 125 cycles at N = 32 and W = 8. A carrier
-offset moves the down-chirp peak k samples after the last preamble sample, at most SHIFT_MAX (8 at reset).
-Its sample arrives 2·k cycles later, and its output can still stand at the worst block position, so the
-bound is 2·DEPTH + 29 + 2·W + 2·SHIFT_MAX = 141 cycles at the reset values, and 393 cycles at the largest
-register values (W = 15, SHIFT_MAX = 127), against the limit of 520. (Releases up to 1.5 gave 133 cycles,
-counting the shift in cycles rather than samples.) Where the first crossing lies before the largest metric,
-the window closes earlier and the latency is shorter.
+offset moves the down-chirp peak k samples after the last preamble sample, at most SHIFT_MAX (8 at reset). Its
+sample arrives 2·k cycles later, and its output can still stand at the worst block position, so the bound is
+2·DEPTH + 29 + 2·W + 2·SHIFT_MAX = 141 cycles at the reset values, and 393 cycles at the largest register
+values (W = 15, SHIFT_MAX = 127), against the limit of 520. At N = 128 the bound is 341 cycles at the reset
+values and 593 cycles at the largest register values, and it stays within 520 cycles for SHIFT_MAX up to 90 at
+W = 15. (Releases up to 1.5 gave 133 cycles, counting the shift in cycles rather than samples.) Where the
+first crossing lies before the largest metric, the window closes earlier and the latency is shorter.
 
 Size
 ----
