@@ -1029,8 +1029,8 @@ sample arrives 2·k cycles later, and its output can still stand at the worst bl
 2·DEPTH + 29 + 2·W + 2·SHIFT_MAX = 141 cycles at the reset values, and 393 cycles at the largest register
 values (W = 15, SHIFT_MAX = 127), against the limit of 520. At N = 128 the bound is 341 cycles at the reset
 values and 593 cycles at the largest register values, and it stays within 520 cycles for SHIFT_MAX up to 90 at
-W = 15. (Releases up to 1.5 gave 133 cycles, counting the shift in cycles rather than samples.) Where the
-first crossing lies before the largest metric, the window closes earlier and the latency is shorter.
+W = 15. Where the first crossing lies before the largest metric, the window closes earlier and the latency is
+shorter.
 
 Size
 ----
