@@ -715,35 +715,52 @@ reset-clear: $(READY_RESET_MODELS)
 	grep -m 1 "reset clear: .*: core_ready fell at " $(RESET_CLEAR_WORK)/two_stages.log
 	@echo "reset clear: core_running low before every clear of core_ready; the copy with two warning stages stops"
 
-# Paths through the registers' clear and preset arcs at every corner, on the sign-off command's extraction of the
-# final layout (flow/report_clear_paths.tcl). Each reset synchronizer's last register clears its domain at one of
-# its clock edges: the core reset clears core_ready, the acknowledge and the response that the AXI4-Lite front
-# end reads in axil_clk, and the AXI4-Lite reset clears the request that the register file reads in clk. For
-# each register that drives a clear or preset pin and each capture clock, the session reports the worst setup
-# and hold slack of the paths that run from it through a cleared register's output, every line starting with
-# "clear paths", and writes no database. Into the other clock a path is judged at one cycle, within a clock over
-# the reset's minimum length, and the core reset's clears into axil_clk with core_running held at 0 (make
-# reset-clear). The session fails on a negative slack, when no register drives a clear or preset pin, and when no
-# such path reaches a register of the other clock. It then runs once with CLEAR_ARCS=0, which leaves the arcs
-# off so that no path runs through a cleared output, and once with SETUP_MARGIN=10, a margin in ns taken off
-# every setup slack before it is judged; both must fail.
-CLEAR_PATHS_RUN = env DB=$(BUILD)/final/$(TOP).odb LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__$(1).lib VIEWS_DIR=$(VIEWS) \
-  SDC=constraints/lumbini_sync_func.sdc SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef \
-  RUNNING_CELL='$(INSTANCE_PREFIX)u_axil.core_running' $(2) $(PNR_RUN) flow/report_clear_paths.tcl
+# Paths through the registers' clear and preset arcs at every corner and grade, on the sign-off command's
+# extraction of the final layout (flow/report_clear_paths.tcl). Each reset synchronizer's last register clears
+# its domain at one of its clock edges: the core reset clears core_ready, the acknowledge and the response that
+# the AXI4-Lite front end reads in axil_clk, and the AXI4-Lite reset clears the request that the register file
+# reads in clk and the front end's registers at the AXI4-Lite ports. For each register that drives a clear or
+# preset pin the session reports the worst setup and hold slack of the paths that run from it through a cleared
+# register's output to each capture clock and to each output port, every line starting with "clear paths", and
+# writes no database. Into the other clock a path is judged at one cycle, within a clock over the reset's minimum
+# length, the core reset's clears into axil_clk with core_running held at 0 (make reset-clear), and at an output
+# port against the port's own budget in one cycle. The session fails on a negative slack, when no register
+# drives a clear or preset pin, and when no such path reaches a register of the other clock or an output port.
+# It then runs once with CLEAR_ARCS=0, which leaves the arcs off so that no path runs through a cleared output,
+# once with SETUP_MARGIN=10 and once with HOLD_MARGIN=10, margins in ns taken off every setup slack and off the
+# hold slack at the ports before they are judged; each must fail.
+CLEAR_PATHS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLEAR_PATHS_RUN = env CORE_CLOCK_PERIOD=$(call grade_period,$(2)) DB=$(BUILD)/final/$(TOP).odb \
+  LIBERTY=$(LIBERTY_DIR)/sky130_fd_sc_hd__$(1).lib VIEWS_DIR=$(VIEWS) SDC=constraints/lumbini_sync_func.sdc \
+  SPEF=$(BUILD)/signoff/$(2)/parasitics/$(1).spef RUNNING_CELL='$(INSTANCE_PREFIX)u_axil.core_running' $(3) \
+  $(PNR_RUN) flow/report_clear_paths.tcl
 check-clear-paths: $(SRAM_VIEWS)
 	@mkdir -p $(BUILD)/checks
-	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
-	  $(call CLEAR_PATHS_RUN,$$corner,) > $(BUILD)/checks/clear_paths_$$corner.log 2>&1; status=$$?; \
-	  grep "^clear paths: " $(BUILD)/checks/clear_paths_$$corner.log | sed "s/^/$$corner: /"; \
-	  [ $$status -eq 0 ] && grep -qx "clear paths: every slack met" $(BUILD)/checks/clear_paths_$$corner.log || \
-	    { tail -3 $(BUILD)/checks/clear_paths_$$corner.log; failed=1; }; \
-	done; [ -z "$$failed" ]
-	! $(call CLEAR_PATHS_RUN,ss_100C_1v60,CLEAR_ARCS=0) > $(BUILD)/checks/clear_paths_arcs_off.log 2>&1
+	$(foreach grade,$(GRADES),test -n "$(call grade_period,$(grade))" &&) true
+	for grade in $(GRADES); do for corner in $(CLEAR_PATHS_CORNERS); do \
+	  log=$(BUILD)/checks/clear_paths_$${grade}_$$corner.log; \
+	  $(MAKE) --no-print-directory -s clear-paths-session CLEAR_PATHS_GRADE=$$grade CLEAR_PATHS_CORNER=$$corner \
+	    CLEAR_PATHS_LOG=$$log & \
+	done; done; wait
+	for grade in $(GRADES); do for corner in $(CLEAR_PATHS_CORNERS); do \
+	  log=$(BUILD)/checks/clear_paths_$${grade}_$$corner.log; \
+	  grep "^clear paths: " $$log | grep -v -E ", (setup|hold): -?[0-9.]+ ns$$" | sed "s/^/$$grade $$corner: /"; \
+	  grep -qx "clear paths: every slack met" $$log || { tail -3 $$log; failed=1; }; \
+	done; done; [ -z "$$failed" ]
+	! $(call CLEAR_PATHS_RUN,ss_100C_1v60,$(firstword $(GRADES)),CLEAR_ARCS=0) > $(BUILD)/checks/clear_paths_arcs_off.log 2>&1
 	grep -q "clear paths: no path runs through a cleared register to the other clock" $(BUILD)/checks/clear_paths_arcs_off.log
-	! $(call CLEAR_PATHS_RUN,ss_100C_1v60,SETUP_MARGIN=10) > $(BUILD)/checks/clear_paths_margin.log 2>&1
+	! $(call CLEAR_PATHS_RUN,ss_100C_1v60,$(firstword $(GRADES)),SETUP_MARGIN=10) > $(BUILD)/checks/clear_paths_margin.log 2>&1
 	grep -q "NEGATIVE" $(BUILD)/checks/clear_paths_margin.log
 	grep -q "clear paths: negative slack" $(BUILD)/checks/clear_paths_margin.log
-	@echo "clear paths: fail with the arcs off and with a 10 ns setup margin"
+	! $(call CLEAR_PATHS_RUN,ff_n40C_1v95,$(firstword $(GRADES)),HOLD_MARGIN=10) > $(BUILD)/checks/clear_paths_hold_margin.log 2>&1
+	grep -q "^clear paths: .* to s_axil_.*, hold: .*: NEGATIVE$$" $(BUILD)/checks/clear_paths_hold_margin.log
+	grep -q "clear paths: negative slack" $(BUILD)/checks/clear_paths_hold_margin.log
+	@echo "clear paths: fail with the arcs off, with a 10 ns setup margin and with a 10 ns hold margin at the ports"
+
+# one session of make check-clear-paths, whose log holds its verdict
+.PHONY: clear-paths-session
+clear-paths-session:
+	$(call CLEAR_PATHS_RUN,$(CLEAR_PATHS_CORNER),$(CLEAR_PATHS_GRADE),) > $(CLEAR_PATHS_LOG) 2>&1 || true
 
 # Delay of the reset trees in test (flow/report_reset_trees.tcl): from each reset port to every clear and preset
 # pin that it reaches with scan_mode at 1, the longest and shortest at each edge, on the sign-off command's

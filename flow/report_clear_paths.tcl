@@ -114,5 +114,48 @@ foreach source $sources {
     judge_paths $source axil_clk " with core_running at 0"
   }
 }
+# Output ports. A port's neighbour is not held by the reset, so the fall that a clear sends to a port must meet
+# that port's output budget in one cycle, max and min, like any other change at the port. The scan outputs are
+# reported and not judged: in functional mode the chip takes them into no register (integration notes, Scan),
+# and in the test modes the resets are held released.
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.0}]
+if {$hold_margin != 0.0} { puts "clear paths: hold slack judged against a margin of $hold_margin ns" }
+set port_paths 0
+foreach source $sources {
+  set name [get_full_name [get_cells -of_objects $source]]
+  set from_clock [get_full_name [get_property $source clocks]]
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -from $source -through $cleared_outputs -to [all_outputs] -path_delay $delay \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set judged_paths {}
+    foreach path $paths {
+      set port [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {[string match "scan_out*" $port]} {
+        puts [format "clear paths: %s (%s) to %s, %s: %.3f ns (not judged: scan output)" $name $from_clock $port \
+          $check $slack]
+        continue
+      }
+      lappend judged_paths $path
+      set judged [expr {$check eq "setup" ? $slack - $margin : $slack - $hold_margin}]
+      set line [format "clear paths: %s (%s) to %s, %s: %.3f ns" $name $from_clock $port $check $slack]
+      if {$judged < 0} {
+        append line ": NEGATIVE"
+        set failed 1
+      }
+      puts $line
+    }
+    if {![llength $judged_paths]} {
+      puts "clear paths: $name ($from_clock) to output ports, $check: none"
+      continue
+    }
+    incr port_paths [llength $judged_paths]
+    set worst [lindex $judged_paths 0]
+    puts [format "clear paths: %s (%s) to output ports, %s: %d ports, worst %.3f ns at %s" $name $from_clock \
+      $check [llength $judged_paths] [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
+  }
+}
+if {!$port_paths} { error "clear paths: no path runs through a cleared register to an output port" }
+
 if {$failed} { error "clear paths: negative slack" }
 puts "clear paths: every slack met"
