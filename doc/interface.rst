@@ -71,8 +71,8 @@ Replay stream
   AXI4-Stream rules hold: once ``m_axis_tvalid`` is high, the beat does not change until it is accepted.
   A frame's beats carry its tag on ``m_axis_tuser[5:2]``, ``m_axis_tuser[0]`` on its first beat and
   ``m_axis_tlast`` on its last. A frame that is cut short ends with a beat of data 0 with
-  ``m_axis_tuser[1]`` and ``m_axis_tlast`` set. A frame whose start was overwritten before its first beat is
-  one such beat, with ``m_axis_tuser[0]`` set as well. ``m_axis_tready`` may be low for any number of cycles,
+  ``m_axis_tuser[1]`` and ``m_axis_tlast`` set. A frame whose start was overwritten before its first beat, or
+  lies before the first sample since the core reset, is one such beat, with ``m_axis_tuser[0]`` set as well. ``m_axis_tready`` may be low for any number of cycles,
   and these rules hold for every queued frame whatever the length of the stall. A frame leaves the queue when its
   last read is issued, while up to six of its beats are still to be taken, so an estimate in that span is queued.
   FRAME_OFFSET must place the frame start no more than 4,096 samples before, and less than 32,768 samples

@@ -78,8 +78,9 @@ Input rounding
 
 Window energy
   e(s) = I8² + Q8² (16 bits unsigned) for the sample with count s. The window energy E(s) is the sum of e over
-  the N/2 + 1 samples ending at s, at most 2^15·65 < 2^21, so it is 21 bits unsigned at every N. Samples before
-  the core reset count as zero. The running sum adds e(s) and subtracts e(s - N/2 - 1), read back from the
+  the N/2 + 1 samples ending at s, at most (N/2 + 1)·2^15: 557,056 at N = 32, 1,081,344 at N = 64 and
+  2,129,920 at N = 128. It is kept exactly, unsigned, in 21 bits at N = 32 and 64 and in 22 bits at N = 128
+  (never narrower than MIN_ENERGY). Samples before the core reset count as zero. The running sum adds e(s) and subtracts e(s - N/2 - 1), read back from the
   block buffer. The sum is cleared by the core reset and the subtraction is masked until N/2 + 1 samples
   have been written, so that the sum is exact from the first sample whatever the buffer held.
 
@@ -130,7 +131,7 @@ Metric
 
 Threshold
   An output crosses when E ≥ MIN_ENERGY and metric > (THRESHOLD·E) >> 16. Both compares use the output's own
-  window energy E. The product is 37 bits and is compared in full.
+  window energy E. The product is 37 bits (38 at N = 128), and its upper 21 bits (22) are compared in full.
 
 Peak search and interpolation
   A search is idle until an output crosses. That output opens a window of W outputs (W from the WINDOW
@@ -238,6 +239,12 @@ cases set STATUS.CUT. A frame whose start is not yet written waits for it. When 
 entries taken, the new frame is dropped, STATUS.DROP is set and the drop counter advances; its ``est_`` output
 is still given.
 
+The ring holds only samples written since the core reset, after which the sample count starts at 0. Until
+4,096 samples have been written since the reset, a head start F whose distance d = w - F (modulo 2^16) is
+larger than w lies before count 0, was never written, and counts as overwritten, so its frame is sent as the
+single cut beat with STATUS.CUT. A flag set when w first reaches 4,096 ends this test, and d > 4,096 covers
+such a start from then on. A frame in the second entry is judged when it reaches the head.
+
 These rules hold for both queue entries however long ``m_axis_tready`` stays low, also past a full turn of
 the 16-bit sample count. Once the start of a waiting frame has been overwritten, the frame is marked, and
 when its turn comes it is sent as the single cut beat. The head frame is marked when its distance
@@ -330,6 +337,17 @@ AXI4-Lite reset alone (``axil_rst_n``)
   the register file as settled at the next edge if the acknowledge is low, and registers its readies high at
   the edge after that, so the first transfer is taken at the fourth ``axil_clk`` edge after the reset ends.
 
+The core's registers at the ports (``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast`` and
+``est_valid``) take no clear from the core reset, whose fall would reach the ports through the reset tree at an
+instant that no port budget covers, while the front end and the demodulator go on outside the reset. They are
+lowered synchronously by ``port_enable`` of ``ls_reset_sync``, the AND of the third stage and its input, which
+falls one edge ahead of the core reset and rises with it. They therefore fall at the edge at which the core
+reset takes effect and rise at the first edge after its release, the edges at which a clear would change them,
+and every change at these ports is a clock-to-output path within the port budgets. In scan mode the reset pin
+clears and releases them at once, as it does every other register. The AXI4-Lite front end's registers at its
+ports and ``irq`` keep the AXI4-Lite reset's clear, whose paths to the ports meet the AXI4-Lite output budget
+(Verification).
+
 No port accepts a transfer while the logic behind it is in reset. The core reset takes effect at the
 ``clk`` edge after which its registers are clear. ``s_axis_tready`` is a register of the core, so it is low
 at every ``clk`` edge after that one, and a sample accepted at that edge is lost with the reset like any
@@ -393,7 +411,8 @@ the register file sees the old request at that edge and the cleared request at t
 
 The three stages sit inside ``ls_reset_sync``, ahead of its scan bypass (``reset_n = scan_mode ? raw_reset_n
 : delayed``). They are ordinary scan flops, and a value shifted through them reaches only the multiplexer's
-unselected input, while the warning reaches only data inputs of the front end. Stages after the bypass
+unselected input, while the warning reaches only data inputs of the front end and ``port_enable`` only those
+of the port registers. Stages after the bypass
 would reset the core in mid-shift whenever a 0 passed through them. The warning itself is not bypassed.
 
 Minimum reset lengths
@@ -1589,13 +1608,15 @@ measure the clock tree, the clock trunks, the SRAM address pins, the grade scrip
 clusters (every logic cell within 200 µm of a full cluster), and check the hand-off views against the
 layout.
 
-The resets' clears are timed on the routed layout at every corner with the timer's clear and preset arcs on
+The resets' clears are timed on the routed layout at every corner and grade with the timer's clear and preset arcs on
 (``make check-clear-paths``): a path from a reset through a cleared register into the other clock's
 registers meets one cycle; a path within the reset's own clock meets the reset's minimum length once
 synchronized (9 ``clk`` or 6 ``axil_clk`` cycles, Minimum reset lengths), the first edge at which a cleared
 register takes its input again, and is also reported at one cycle; and the core reset's paths into
 ``axil_clk`` are judged with ``core_running`` at 0, where none is left. ``make reset-clear`` checks on the RTL
 what that rests on: in the ``ready_reset`` run, at every fall of ``core_ready`` from 1, ``core_running`` is 0
-and fell at an earlier time step. Both fail on bad inputs: the first with the arcs off and with a 10 ns setup
-margin, the second on a copy with two warning stages, which clears ``core_ready`` at the edge at which
-``core_running`` falls.
+and fell at an earlier time step. A path from a reset through a cleared register to an output port meets that
+port's output budget in one cycle, setup and hold, at every corner and grade, because the port's neighbour is
+not in the reset; the scan outputs, which no register takes in functional mode, are reported only. Both fail on
+bad inputs: the first with the arcs off and with a 10 ns margin on setup and on hold at the ports, the second on
+a copy with two warning stages, which clears ``core_ready`` at the edge at which ``core_running`` falls.
