@@ -160,7 +160,11 @@ end lowers its readies on the synchronizer's output, the core reset warning, so 
 the core logic is in reset. A low ``rst_n`` therefore reaches the core logic at the fourth ``clk`` edge after
 the first stage takes it, and the core leaves reset as many edges after the pin rises. Transfers that the
 front end has not answered by the first ``axil_clk`` edge after the warning are answered SLVERR
-(specification, Clocks, resets and modes, gives every edge).
+(specification, Clocks, resets and modes, gives every edge). Every output port changes only through a path
+from a clock edge within its output budget, also when a reset is asserted alone: the core's stream and
+estimate registers fall synchronously at the edge at which the core reset takes effect, and the AXI4-Lite
+reset's clears reach ``irq`` and the AXI4-Lite outputs within their budget at every corner and grade. A
+neighbour that is not in reset can therefore sample them at every edge.
 
 =============== ============ ================================= ================================================
 reset           pin          minimum low time                  clears
