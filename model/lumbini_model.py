@@ -272,6 +272,11 @@ def round_input(value12):
     return saturate(round_shift(value, 4), 8)
 
 
+# width of the window energy at each length, never narrower than MIN_ENERGY; a full-scale window reaches
+# (N/2 + 1)·2^15, which exceeds 2^21 at N = 128
+ENERGY_WIDTH = {32: 21, 64: 21, 128: 22}
+
+
 def window_energy(i8, q8, length):
     energy = i8 * i8 + q8 * q8
     assert np.max(energy, initial=0) < (1 << 16)
@@ -279,7 +284,8 @@ def window_energy(i8, q8, length):
     total = np.cumsum(energy)
     shifted = np.concatenate((np.zeros(window, dtype=np.int64), total[:-window]))
     sums = total - shifted
-    assert np.max(sums, initial=0) < (1 << 21)
+    assert np.max(sums, initial=0) < (1 << ENERGY_WIDTH[length]), \
+        f"window energy exceeds {ENERGY_WIDTH[length]} bits"
     return sums
 
 
@@ -497,8 +503,11 @@ def make_estimate(up, down, count, config):
     cfo = signed(sigma - 256 * config.spacing, 24) >> 1
     assert -(1 << 15) <= cfo < (1 << 15), "carrier estimate exceeds 16 bits"
     metric = min(up.metric, down.metric)
-    frame_start = ((timing + signed(config.frame_offset, 24)) % (1 << 24)) >> 8
-    return Estimate(timing, cfo, metric, count % 16, frame_start, up, down)
+    return Estimate(timing, cfo, metric, count % 16, frame_start(timing, config.frame_offset), up, down)
+
+
+def frame_start(timing, frame_offset):
+    return ((timing + signed(frame_offset, 24)) % (1 << 24)) >> 8
 
 
 # whole datapath on a sample stream

@@ -18,7 +18,7 @@ AMPLITUDE = 100.0
 QUIET_SIGMA = {32: 3, 64: 2}
 
 # each length's cases and the folder below the output folder that takes them
-FOLDERS = {32: "", 64: "n64"}
+FOLDERS = {32: "", 64: "n64", 128: "n128"}
 
 
 # Sizes and register values of the cases at one length, set before its cases are built. The offset of
@@ -129,6 +129,10 @@ class Case:
     extra_check: object = None
     expected_notes: list = field(default_factory=list)
     quiet_background: bool = False
+    # (k, value): FRAME_OFFSET is written with value after the k-th estimate, before the next one
+    offset_change: tuple = None
+    # estimates that belong to no planted preamble
+    unplanted: bool = False
 
 
 def config(**changes):
@@ -600,14 +604,126 @@ def close_estimates():
                                                   frame_length=close.frame_length), unpaired=close.unpaired)
 
 
+# A preamble in silence from count 0 whose frame start lies 492 samples before count 0, where no sample has
+# been written since the core reset, so the frame must be lost. The up-chirp peak lies at count 53 at N = 32
+# and 106 at N = 64, early in the first blocks that the searches take, and the offset is -552.6 samples at
+# N = 32 (0xFDD76B), so that F = 65,044 at both lengths.
+EARLY_START = {32: 37, 64: 74}
+EARLY_FRAME = -492 * 256 + 235
+
+
+def nominal_timing(start):
+    return (start + CHIRP - 1) * 256 + CHIRP * 128
+
+
+def early_start():
+    start = EARLY_START[LENGTH]
+    stream = Stream(400 if LENGTH == 32 else 600, 151)
+    stream.preamble(start, 0.0, 0.0)
+    offset = (EARLY_FRAME - nominal_timing(start)) % (1 << 24)
+    return Case("early_start", stream, config(frame_offset=offset, frame_length=0x3A), unpaired=(0, 0),
+                extra_check=check_early_start)
+
+
+def check_early_start(case, result):
+    starts = [signed16(estimate.frame_start) for estimate in result.estimates]
+    return [] if starts == [-492] else [f"frame starts {starts}, expected -492"]
+
+
+# Two preambles 160 samples apart in quiet samples. The first frame starts after its preamble. FRAME_OFFSET is
+# then written so that the second frame starts 300 samples before count 0, and that frame waits in the queue's
+# second entry while the first is held at the head.
+EARLY_QUEUE_GAP = 160
+
+
+def early_queue():
+    start = EARLY_START[LENGTH]
+    stream = Stream(500 if LENGTH == 32 else 700, 152)
+    for number in range(2):
+        stream.preamble(start + EARLY_QUEUE_GAP * number, 0.0, 0.0)
+    stream.quiet(0, stream.length)
+    second = (128 - 300 * 256 - nominal_timing(start + EARLY_QUEUE_GAP)) % (1 << 24)
+    return Case("early_queue", stream, config(frame_length=0x3A), unpaired=(0, 0), offset_change=(1, second),
+                extra_check=check_early_queue)
+
+
+def check_early_queue(case, result):
+    starts = [signed16(estimate.frame_start) for estimate in result.estimates]
+    return [] if len(starts) == 2 and starts[0] >= 0 and starts[1] == -300 else \
+        [f"frame starts {starts}, expected one after the first preamble and -300"]
+
+
+# At N = 128 a window of full-scale samples holds up to 65·2^15 = 2,129,920, above 2^21. I and Q are -2048 in
+# four of five samples and 2047 otherwise, so every full window lies between 2^21 and 2,129,920 and a 21-bit
+# sum would wrap below 32,768. MIN_ENERGY 1,916,928 lies between the wrapped and the exact sums, so only the
+# exact sum crosses. Zeros follow, so that the searches close before the end.
+FULL_SCALE_SAMPLES = 3000
+
+
+def full_scale():
+    stream = Stream(FULL_SCALE_SAMPLES + 600, 161)
+    values = np.where(stream.rng.random((2, FULL_SCALE_SAMPLES)) < 0.8, -2048, 2047)
+    stream.signal[:FULL_SCALE_SAMPLES] = (values[0] + 1j * values[1]) / 16
+    return Case("full_scale", stream, config(threshold=0x0040, min_energy=1916928, spacing=4, shift_max=3,
+                                             frame_length=7),
+                extra_check=check_full_scale, unplanted=True,
+                expected_notes=["outputs from an expiry", "depends on the integer position"])
+
+
+def check_full_scale(case, result):
+    problems = []
+    cfg = case.config
+    full = result.positions < FULL_SCALE_SAMPLES - CHIRP
+    print(f"  full_scale: window energy {int(np.min(result.energies[full]))} to {int(np.max(result.energies[full]))} "
+          f"where it holds full-scale samples alone, {len(result.estimates)} estimates")
+    if not result.estimates:
+        problems.append("no estimate")
+    if np.any(result.energies[full] < (1 << 21)):
+        problems.append("a full-scale window lies below 2^21")
+
+    # the same searches on a 21-bit sum
+    peaks = []
+    crossings = 0
+    for branch in ("up", "down"):
+        crossing = model.crosses(result.metrics[branch], result.energies % (1 << 21), cfg)
+        crossings += int(np.count_nonzero(crossing))
+        peaks.extend(model.search_peaks(branch, result.metrics[branch], crossing, result.positions, cfg.window)[0])
+    wrapped = model.pair_peaks(peaks, result.positions, cfg)[0]
+    print(f"  full_scale: with a 21-bit sum {crossings} outputs cross, {len(peaks)} peaks, {len(wrapped)} estimates")
+    if wrapped:
+        problems.append(f"{len(wrapped)} estimates with a 21-bit sum")
+    return problems
+
+
 CASES = [workload, silence_after, strong_after, noise_cross, wrap, echo, back_to_back, block_positions,
-         pairing_edges, half_sample, long_window, strong_echo, held_two, held_four, close_estimates]
+         pairing_edges, half_sample, long_window, strong_echo, held_two, held_four, close_estimates, early_start,
+         early_queue]
+LENGTH_CASES = {32: CASES, 64: CASES, 128: [full_scale]}
 
 
 # checks on a case
 
 def signed24(value):
     return value - (1 << 24) if value >= (1 << 23) else value
+
+
+def signed16(value):
+    return value - (1 << 16) if value >= (1 << 15) else value
+
+
+# frame starts of the estimates after an offset change, as the host's write gives them
+def change_offset(case, result):
+    if case.offset_change is None:
+        return
+    count, offset = case.offset_change
+    for estimate in result.estimates[count:]:
+        estimate.frame_start = model.frame_start(estimate.timing, offset)
+
+
+def offset_of(case, index):
+    if case.offset_change is not None and index >= case.offset_change[0]:
+        return case.offset_change[1]
+    return case.config.frame_offset
 
 
 def unwrap(position, near):
@@ -645,7 +761,9 @@ def check(case, result, shorter):
         problems.append("results change when the last four blocks are left out")
 
     found = {}
-    for estimate in result.estimates:
+    for index, estimate in enumerate(result.estimates):
+        if case.unplanted:
+            break
         number = match(estimate, stream.planted)
         if number is None:
             problems.append(f"estimate at {estimate.timing / 256:.2f} belongs to no preamble")
@@ -659,7 +777,7 @@ def check(case, result, shorter):
         expected_cfo = planted.gap / 2 - planted.offset
         if abs(estimate.cfo / 256 - expected_cfo) > 1.0:
             problems.append(f"carrier {estimate.cfo / 256:.2f} against {expected_cfo:.2f}")
-        delay = (signed24(case.config.frame_offset) - FRAME_OFFSET) / 256
+        delay = (signed24(offset_of(case, index)) - FRAME_OFFSET) / 256
         expected_start = planted.start + 2 * CHIRP + planted.delay + planted.gap / 2 + delay
         frame_start = unwrap(estimate.frame_start, int(expected_start))
         if abs(frame_start - expected_start) > 1.0:
@@ -696,9 +814,10 @@ def write_tokens(path, lines):
 def write_case(directory, case, result, i12, q12):
     cfg = case.config
     unpaired = (result.unpaired_down << 16) | result.unpaired_up
+    change = case.offset_change or (0, 0)
     words = [cfg.threshold, cfg.min_energy, cfg.window, cfg.spacing, cfg.shift_max, cfg.frame_offset,
-             cfg.frame_length, len(i12), len(result.estimates), case.enable_count, unpaired, result.frames, 0, 0,
-             0, 0]
+             cfg.frame_length, len(i12), len(result.estimates), case.enable_count, unpaired, result.frames,
+             change[0], change[1], 0, 0]
     write_tokens(os.path.join(directory, case.name + ".cfg.hex"), [f"{w:08x}" for w in words])
 
     table = model.table_words(LENGTH)
@@ -826,12 +945,13 @@ def main():
         directory = os.path.join(top, FOLDERS[length])
         os.makedirs(directory, exist_ok=True)
         print(f"FFT_LEN {length}: {directory}")
-        for build in CASES:
+        for build in LENGTH_CASES[length]:
             case = build()
             if args.only and case.name not in args.only:
                 continue
             i12, q12 = case.stream.samples()
             result = model.run(i12, q12, case.config, LENGTH, case.enable_count)
+            change_offset(case, result)
             shorter = model.run(i12, q12, case.config, LENGTH, case.enable_count, last_block=len(i12) // HALF - 5)
             problems, found = check(case, result, shorter)
             print(f"{case.name}: {len(i12)} samples, {len(result.estimates)} estimates, "

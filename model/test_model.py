@@ -1,6 +1,7 @@
 import os
 import sys
 import unittest
+from unittest import mock
 
 import numpy as np
 
@@ -165,6 +166,24 @@ class Datapath(unittest.TestCase):
         _, _, short = self.clean_preamble(model.Config(window=3))
         self.assertEqual([(p.branch, p.position, p.close_index) for p in short.peaks],
                          [(p.branch, p.position, p.close_index) for p in eight.peaks])
+
+    # a full-scale window holds (N/2 + 1)·2^15, above 2^21 at N = 128, where a 21-bit sum would wrap
+    def test_full_scale_window(self):
+        for length, largest in ((32, 557056), (64, 1081344), (128, 2129920)):
+            full = np.full(3 * model.chirp_length(length), -128, dtype=np.int64)
+            energy = model.window_energy(full, full, length)
+            self.assertEqual(int(np.max(energy)), largest)
+            self.assertLess(largest, 1 << model.ENERGY_WIDTH[length])
+        self.assertEqual(model.ENERGY_WIDTH[128], 22)
+        config = model.Config(threshold=0x0040, min_energy=1916928)
+        crossing = model.crosses(np.array([2080, 2081, 2081]), np.array([2129920, 2129920, 2129920 % (1 << 21)]),
+                                 config)
+        self.assertEqual(crossing.tolist(), [False, True, False])
+        narrow = dict(model.ENERGY_WIDTH)
+        narrow[128] = 21
+        with mock.patch.object(model, "ENERGY_WIDTH", narrow):
+            with self.assertRaises(AssertionError):
+                model.window_energy(full, full, 128)
 
     def test_shift_below_spacing(self):
         model.Config(spacing=SPACING, shift_max=SPACING - 1).check()
