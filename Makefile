@@ -263,12 +263,13 @@ signoff: setup
 # one design rebuilt to GDS, the sign-off command on it at each of its grades, and the project's own checks;
 # every step runs, and the target fails if any did (SIGNOFF_ARGS=--record renews its rows of runs/signoff.csv)
 SIGNOFF_ARGS ?=
+BASE_CHECKS := $(if $(filter lumbini_sync,$(DESIGN)),bench-n128)
 signoff-one: final
 	status=0; \
 	for grade in $(GRADES); do \
 	  signoff run signoff/$$grade.toml -D build=$(BUILD) --out $(BUILD)/signoff/$$grade -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	for check in check-released handoff check-floorplan check-placed check-power-sources check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset reset-clear check-clear-paths netlist-bench ring-gating output-trace patterns pattern-sim fault-inject untestable-proof; do \
+	for check in check-released handoff check-floorplan check-placed check-power-sources check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset $(BASE_CHECKS) reset-clear check-clear-paths netlist-bench ring-gating output-trace patterns pattern-sim fault-inject untestable-proof; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final/$(TOP).odb || status=1; \
 	done; \
 	exit $$status
@@ -484,8 +485,8 @@ check-placed: $(SRAM_VIEWS)
 	DB=$(BUILD)/place/placed.odb VIEWS_DIR=$(VIEWS) SDC=constraints/lumbini_sync_func.sdc REPORT_DIR=$(BUILD)/checks \
 	  $(call CHECK_PLACED_RUN,$(BUILD)/checks/check_placed.log)
 
-# reference model self-checks, and the committed cases of both lengths (N = 64 in tests/cases/n64) equal to
-# what the generator writes now into an emptied folder
+# reference model self-checks, and the committed cases of every length (N = 64 in tests/cases/n64, N = 128 in
+# tests/cases/n128) equal to what the generator writes now into an emptied folder
 model:
 	python3 model/test_model.py
 	@rm -rf $(BUILD)/cases
@@ -628,9 +629,9 @@ eco-route: $(SRAM_VIEWS) $(CELL_LEF)
 	$(MAKE) --no-print-directory -f flow/eco.mk BUILD_DIR=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES) \
 	  EDITED_DEF=$(EDITED_DEF) ECO_DIR=$(ECO_DIR) eco
 
-# continuous integration: model and unit benches, then for each design the sign-off's function checks, the flow
-# through placement with its checks, equivalence and the early sign-off
-ci: model fft-bench ring-gating
+# continuous integration: model, unit benches and the base's top at N = 128, then for each design the sign-off's
+# function checks, the flow through placement with its checks, equivalence and the early sign-off
+ci: model fft-bench ring-gating bench-n128
 	$(MAKE) --no-print-directory ci-one DESIGN=lumbini_sync BUILD=$(BUILD)
 	$(MAKE) --no-print-directory ci-one DESIGN=lumbini_sync_n64 BUILD=$(BUILD)/n64
 
@@ -690,6 +691,20 @@ ready-reset: $(READY_RESET_MODELS) $(READY_RESET_NETLIST)
 	  echo "ready reset, $$view: $$(grep -E '^(ERROR|ready reset)' $(READY_RESET_WORK)/$$view.log | tail -1)"; \
 	  grep -x -e "BENCH PASS" -e "BENCH FAIL" $(READY_RESET_WORK)/$$view.log | tail -n 1 | grep -qx "BENCH PASS" || exit 1; \
 	done
+
+# The base's top at FFT_LEN = 128, which the testbench sets with LUMBINI_SYNC_N128, on a stream whose window
+# energy exceeds 2^21 (tests/cases/n128): the full_scale case on the RTL in the simulator in four states, which
+# must end in BENCH PASS. FOUR_STATE_SOURCE may name another copy of the RTL.
+.PHONY: bench-n128
+BENCH_N128_WORK := $(BUILD)/bench_n128
+BASE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+bench-n128: BENCH_DEFINES := LUMBINI_SYNC_N128
+bench-n128: $(READY_RESET_MODELS)
+	@mkdir -p $(BENCH_N128_WORK)
+	printf "%s\n" $(READY_RESET_MODELS) $(addprefix $(FOUR_STATE_SOURCE)/,$(BASE_RTL)) tb/lumbini_sync_tb.sv > $(BENCH_N128_WORK)/files.f
+	$(call SIM_RUN,$(BENCH_N128_WORK)/files.f,lumbini_sync_tb,$(BENCH_N128_WORK)/run.log,+test=detect +case=full_scale +period_ns=$(CORE_CLOCK_PERIOD))
+	grep -E "^(ERROR|case |[0-9]+ cycles)" $(BENCH_N128_WORK)/run.log | head -8
+	grep -x -e "BENCH PASS" -e "BENCH FAIL" $(BENCH_N128_WORK)/run.log | tail -n 1 | grep -qx "BENCH PASS"
 
 # The core reset's clears into axil_clk (flow/report_clear_paths.tcl holds the front end's core_running at 0 while
 # it times them): the ready_reset run on the RTL with tb/reset_clear_check.sv bound into the front end, which

@@ -69,7 +69,7 @@
       "+test=detect +case=wrap +case2=pairing_edges +case3=strong_echo",
       "+test=latency +case=block_positions",
       "+test=close +case=close_estimates",
-      "+test=held +case=held_two +case2=held_four",
+      "+test=early_start +then=held +case=held_two +case2=held_four",
       "+test=ready_reset"
     ],
     "defines": [

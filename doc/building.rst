@@ -11,15 +11,16 @@ its own grade's.
 Sign-off and CI
 ---------------
 
-The test command is ``bash .ci/run``, which runs ``make ci``: the model's self-checks and both sets of cases, the
-FFT unit bench and the ring clock gating unit bench, then for each design the sign-off command's function
+The test command is ``bash .ci/run``, which runs ``make ci``: the model's self-checks and the cases of every
+length, the FFT unit bench, the ring clock gating unit bench and the base's top at N = 128 on a window energy
+above 2^21 in the simulator (``make bench-n128``), then for each design the sign-off command's function
 checks (bench, mutants, coverage), the differential runs of ``make output-trace``, the check of the core
 reset's clears in the simulator (``make reset-clear``), synthesis and the layout flow through placement with its checks, the IR
 feed points against the floorplan, the equivalence of the placed netlist with the RTL, and the early sign-off
 of each of its grades on the placed DEF. ``make signoff`` rebuilds both designs to GDS, the base in ``build`` and the derivative in
 ``build/n64``, and for each runs the sign-off command whole at each of its grades (the base at 90 MHz and at 75 MHz), then builds the hand-off views and runs the
 project's own checks (scan shift, four-state start-up, AXI4-Lite readies in a core reset on the RTL and the
-routed netlist, every testbench run in four states on the routed netlist, the ring's clock gating, clock
+routed netlist, for the base ``make bench-n128``, every testbench run in four states on the routed netlist, the ring's clock gating, clock
 tree, clock trunks, SRAM pins, IR feed points, floorplan, grade script, spare cells, differential runs, the
 resets' clears in the simulator and in timing, and the production test patterns: every pattern simulated,
 the injected faults and the untestable verdicts proved again). It
