@@ -79,8 +79,8 @@ set_output_delay {*}$host -min 0.0 $host_outputs
 # hold check at 0 ns; the 10 ns of the tester's shift budget would leave a chain's last register 0.7 ns at
 # 90 MHz. Chain 15 holds the axil_clk registers and the other chains the clk registers. Shift is timed in its
 # own mode, at 40 ns with 10 ns outside.
-# The derivative's layout is rebuilt as released, under release 1.6's 10 ns budget, which is the stricter at
-# 75 MHz; LAYOUT_SCAN_PORT_DELAY gives that budget to its flow alone.
+# The derivative's flow keeps the 10 ns budget, the stricter at 75 MHz, under which its outline and placement
+# settings were closed; LAYOUT_SCAN_PORT_DELAY gives that budget to its flow alone.
 set scan_delay 2.0
 if {[info exists ::env(LAYOUT_SCAN_PORT_DELAY)]} {
   set scan_delay $::env(LAYOUT_SCAN_PORT_DELAY)
