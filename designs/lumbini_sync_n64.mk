@@ -10,6 +10,6 @@ BENCH_DEFINES := LUMBINI_SYNC_N64
 DOC_SUFFIX := _n64
 # its only sign-off configuration, at 75 MHz
 GRADES := lumbini_sync_n64
-# release 1.6's synthesized netlist and final DEF (run r64), which this design must rebuild byte for byte
-RELEASED_SYNTH_SHA256 := aca1c02e8554bed94675857a9209fcc0b0e18b3fc2925ba3ced5909ca39ee6eb
-RELEASED_DEF_SHA256 := 61678860d4c8e419ec2999b11ea81753d83f36fed2fb1c9f5fc865965cb5ff31
+# release 1.9's synthesized netlist and final DEF (run r95), which this design must rebuild byte for byte
+RELEASED_SYNTH_SHA256 := 86266619c2e4cb542758a68ba65c6dcd801775e7057832cbf978b6c45ef33669
+RELEASED_DEF_SHA256 := 50eb0db8862d48f2cec170673f5e02d3d3f2bd224acc0ce65a56a78279f2a15f

@@ -38,10 +38,11 @@ routes a metal-only fix on the spares of the build's final layout, only the nets
 the simulator on the RTL and on the routed netlist. ``make output-trace`` runs every testbench run in four
 states on the RTL and on a copy with one change from ``tb/mutants``, and compares every output of the core
 (testbench notes, Differential runs). ``make check-clear-paths`` times every path from a reset through a
-register's clear or preset arc on the final layout with the sign-off extraction, at ss, tt and ff, and fails
-unless it also fails with the arcs off and with a 10 ns setup margin; ``make reset-clear`` runs ``ready_reset`` on
+register's clear or preset arc to a register or an output port on the final layout with the sign-off
+extraction, at ss, tt and ff and at each grade, and fails unless it also fails with the arcs off, with a 10 ns
+setup margin and with a 10 ns hold margin at the ports; ``make reset-clear`` runs ``ready_reset`` on
 the RTL with a check bound into the front end, and on a copy with two warning stages, where it must stop
-(specification, Verification; testbench notes, Clears of the core reset). ``make check-released`` holds the derivative's synthesized netlist and final DEF to release 1.6's, whose hashes
+(specification, Verification; testbench notes, Clears of the core reset). ``make check-released`` holds each design's synthesized netlist and final DEF to release 1.9's (run r95), whose hashes
 its design settings name, and fails on a changed copy; it is the first of ``make signoff``'s own checks. ``make
 report-sram-paths`` gives the half-cycle read slack of the SRAMs and the hold into their inputs. The flow's wire parasitics, ``flow/set_rc.tcl``, are generated
 by ``scripts/correlate_rc.py`` from a routed DEF and the sign-off extraction of the same layout, once for the
@@ -101,7 +102,8 @@ states on the routed netlist (``make netlist-bench``), the ring's clock gating a
 ring-gating``), the floorplan and scan targets, the grade script on the built tree, the spare cells and the
 hand-off views with their pin places, the differential runs of the down-chirp multiplier's ``out_valid``
 without its reset (``make output-trace``), and the resets' clears: every path through a register's clear or
-preset arc timed on the final layout at three corners (``make check-clear-paths``), and the front end's
+preset arc timed on the final layout at three corners and each grade, into registers and to the output ports
+(``make check-clear-paths``), and the front end's
 registered warning low before every clear of ``core_ready`` in the simulator (``make reset-clear``).
 
 
