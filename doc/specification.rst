@@ -1588,15 +1588,19 @@ run                          cases and purpose
 ``latency``                  a preamble ending at every block position
 ``close``                    estimates 20 to 40 samples apart, some while the head frame's last beats
                              are still on their way (when a frame leaves the queue)
-``held``                     frames held behind a replay stall of 40,000 samples and of a full turn
-                             of the count, and released at w - F = 4,096 and 4,097
+``early_start``, ``held``   frame starts before the first sample since the core reset (after
+                             power-up, after a core reset in mid-traffic, and from the second queue
+                             entry), then frames held behind a replay stall of 40,000 samples and of a
+                             full turn of the count, and released at w - F = 4,096 and 4,097
 ``ready_reset``              core resets in each phase of ``axil_clk`` with AR, AW and W taken before
                              the reset, waiting through it, or held in the front end or the register
                              file, each take, response and ``irq`` edge against this specification
 ============================ =====================================================================
 
 ``make ready-reset`` also runs ``ready_reset`` in the simulator on the RTL and on a routed netlist, and ``make
-netlist-bench`` runs every run in four states on the routed netlist, where unknown values count.
+netlist-bench`` runs every run in four states on the routed netlist, where unknown values count. ``make
+bench-n128`` runs the base's top elaborated at N = 128 on the case ``full_scale`` (windows up to 2,129,920) in
+the simulator, since no signed-off design has that length. Release 1.8 fails it and ``early_start``.
 The derivative runs the same twelve runs on cases of its own, which the model writes at N = 64 into
 ``tests/cases/n64``, with the testbench's ``LUMBINI_SYNC_N64`` define. Its ``half_sample`` case is found at
 the reset THRESHOLD, and its ``workload`` case ends a preamble at the worst block position.
