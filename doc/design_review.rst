@@ -212,6 +212,55 @@ simulation of ``ls_ring`` and ``ls_replay``, reported the cases below. The sever
        change no output (Testbenches, Limits).
      - bench runs ``detect`` with ``long_window`` and with ``strong_echo``
 
+Release 1.9
+-----------
+
+Release 1.9 mends two functional faults and one untimed path of release 1.8 as delivered, each at its cause,
+in one new layout of each design, signed off at both grades of the base and at 75 MHz for the derivative.
+Each case below failed in the project's own checks on release 1.8 before the mend and passes after it (runs
+record "r93 to r98: release 1.9").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 28 26
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - E1 (serious)
+     - ``lumbini_sync`` at N = 128 with THRESHOLD 0x0040 and MIN_ENERGY 1,916,928, fed full-scale samples whose
+       parts round to -128 or +127: a window of 65 samples of -128 holds E = 2,129,920, which the 21-bit
+       energy path kept as 32,768, below MIN_ENERGY, so no output crossed and no estimate was formed (with a
+       small MIN_ENERGY, outputs would cross that must not). The specification's "2^15·65 < 2^21" was false.
+     - The energy path (running sum, energy queue, threshold products and level) is 21 bits at N = 32 and 64
+       and 22 bits at N = 128 (``ls_fft_pkg::energy_width``), so the base and the derivative elaborate as
+       before. The model computes the exact sum at every N.
+     - ``make bench-n128`` (case ``full_scale``: 51 estimates; release 1.8 gives none); the model's
+       full-scale self-check at each N
+   * - E2 (serious)
+     - After power-up or a core reset, FRAME_OFFSET places a frame start 492 samples before count 0 (F =
+       65,044). The replay read the distance w - F as a sample still in the ring and streamed the frame's 59
+       beats from whatever the ring held, with no cut flag and no STATUS.CUT.
+     - A flag set when the write count first reaches 4,096 after the core reset; until then a start beyond the
+       write count (F before count 0) counts as overwritten and its frame is one cut beat with STATUS.CUT. The
+       head test covers a frame that reaches the head from the second entry.
+     - bench run ``early_start`` (after power-up, after a core reset in mid-traffic, from the second entry;
+       base and derivative), in the sign-off's bench on the ``held`` run's line
+   * - E3 (serious)
+     - A core reset asserted alone in mid-traffic: ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tuser``,
+       ``m_axis_tlast`` and ``est_valid`` fell through their registers' clears, through the reset tree, at an
+       instant that no check compared with the port budgets. On release 1.8's layout that fall reached
+       ``s_axis_tready`` 6.992 ns beyond the budget at ss and 90 MHz (4.770 ns at 75 MHz), inside a
+       neighbour's setup window.
+     - These registers take no clear from the core reset in functional mode and are lowered synchronously by
+       ``port_enable``, which falls one edge ahead of the core reset, at the edges at which the clear changed
+       them; the scan-mode reset still clears them at once. The AXI4-Lite reset's clears at its ports meet
+       their budget and stay.
+     - ``make check-clear-paths``, which now times every path from a reset through a cleared register to an
+       output port against the port's budget at every corner and grade (release 1.8's layout fails it); bench
+       runs ``resets`` and ``ready_reset``
+
 Release 1.8
 -----------
 
