@@ -26,9 +26,9 @@ export CLOCK_LOAD_MIN = 0.14
 export CLOCK_ROOT_LOAD = 0.30
 
 # Mean insertion delay of clk at the slow corner, and the least shortfall that a delay stage is added for.
-# The flow's estimate reads release 1.5's tree 0.11 ns short of the sign-off extraction on average (r14's
-# 0.055 ns), and the latest SRAM clock pin (the reference table's) comes 0.14 ns after the registers' mean at
-# its late arrival. Holding the SRAM pins within 0.1 ns of release 1.4's 2.942 ns keeps the mean below about
-# 2.9 ns at sign-off, so the flow aims at 2.75 ns and pads only a tree that falls short of it (r55: no stage, 2.78 ns
-# at sign-off, within the specification's 3.0 ns ± 0.25 ns).
-export CLOCK_LATENCY_TARGET = 2.75
+# The flow's estimate reads the tree 0.08 to 0.11 ns short of the sign-off extraction (r55, r95), and a stage
+# is added only where a whole one fits below the target. At 2.75 ns, r95's tree estimated at 2.642 ns took no
+# stage and came to 2.721 ns at sign-off, below the specification's 3.0 ns ± 0.25 ns. At 2.85 ns a tree short
+# by one short stage takes it, which puts the sign-off mean near the middle of the band, while the latest
+# register (3.148 ns in r95) stays below the 3.35 ns aim.
+export CLOCK_LATENCY_TARGET = 2.85
