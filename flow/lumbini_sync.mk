@@ -27,8 +27,9 @@ export CLOCK_ROOT_LOAD = 0.30
 
 # Mean insertion delay of clk at the slow corner, and the least shortfall that a delay stage is added for.
 # The flow's estimate reads the tree 0.08 to 0.11 ns short of the sign-off extraction (r55, r95), and a stage
-# is added only where a whole one fits below the target. At 2.75 ns, r95's tree estimated at 2.642 ns took no
-# stage and came to 2.721 ns at sign-off, below the specification's 3.0 ns ± 0.25 ns. At 2.85 ns a tree short
-# by one short stage takes it, which puts the sign-off mean near the middle of the band, while the latest
-# register (3.148 ns in r95) stays below the 3.35 ns aim.
-export CLOCK_LATENCY_TARGET = 2.85
+# is added only where a whole one fits below the target. A short stage at the pin adds 0.21 to 0.23 ns at ss
+# (clkbuf_2 to clkbuf_16 on r95's tree), so at 2.75 ns r95's tree, estimated at 2.642 ns, took none and came to
+# 2.721 ns at sign-off, below the specification's 3.0 ns ± 0.25 ns. At 2.90 ns such a tree takes one stage,
+# which puts the sign-off mean near 2.94 ns and the latest register (3.148 ns in r95) near 3.37 ns, below the
+# 3.5 ns cap. The stage sits ahead of the whole tree, so it moves every register and SRAM clock pin alike.
+export CLOCK_LATENCY_TARGET = 2.90
