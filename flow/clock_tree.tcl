@@ -4,6 +4,18 @@
 # and reached 3.46 to 4.1 ns at ss (runs r08 to r11).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Input buffers that the design's settings keep (KEEP_PORT_BUFFERS). The repair at the tree and route stages
+# may remove a port's input buffer to shorten a bounded path, and every port needs a buffer between it and
+# the logic.
+if {[info exists ::env(KEEP_PORT_BUFFERS)]} {
+  foreach port $::env(KEEP_PORT_BUFFERS) {
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"]
+    if {[llength $loads] != 1} { error "port $port: [llength $loads] loads, not one input buffer" }
+    set_dont_touch [get_cells -of_objects $loads]
+    puts "port $port: input buffer [get_full_name [get_cells -of_objects $loads]] kept"
+  }
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::tree_dbu $dbu

@@ -22,3 +22,8 @@ export CLOCK_LOAD = 0.22
 export CLOCK_LOAD_MIN = 0.18
 export CLOCK_ROOT_LOAD = 0.33
 export CLOCK_LATENCY_TARGET = 2.75
+
+# repair
+# The repair at the tree and route stages of run r95 removed axil_rst_n's input buffer, which the sign-off's
+# port buffer check requires, so the reset pins keep theirs.
+export KEEP_PORT_BUFFERS = rst_n axil_rst_n
