@@ -4,15 +4,29 @@
 # and reached 3.46 to 4.1 ns at ss (runs r08 to r11).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Input buffers that the design's settings keep (KEEP_PORT_BUFFERS). The repair at the tree and route stages
-# may remove a port's input buffer to shorten a bounded path, and every port needs a buffer between it and
-# the logic.
+# Input buffers that the design's settings keep (KEEP_PORT_BUFFERS). The timing repair in global placement
+# and at the tree and route stages may take out a port's input buffer to shorten a bounded path, and every
+# port needs a buffer between it and the logic. A port left without one gets a buffer 10 um inside the core
+# from its pin, which the legalization after the tree places.
 if {[info exists ::env(KEEP_PORT_BUFFERS)]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
   foreach port $::env(KEEP_PORT_BUFFERS) {
     set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"]
-    if {[llength $loads] != 1} { error "port $port: [llength $loads] loads, not one input buffer" }
-    set_dont_touch [get_cells -of_objects $loads]
-    puts "port $port: input buffer [get_full_name [get_cells -of_objects $loads]] kept"
+    set cells [get_cells -quiet -of_objects $loads]
+    if {[llength $loads] == 1 && [string match "sky130_fd_sc_hd__*buf_*" [get_property [lindex $cells 0] ref_name]]} {
+      set buffer [lindex $cells 0]
+    } else {
+      set box [[$block findBTerm $port] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set y [expr {$y > ([$core yMin] + [$core yMax]) / 2.0 / $dbu ? [$core yMax] / double($dbu) - 10.0 : [$core yMin] / double($dbu) + 10.0}]
+      set buffer [insert_buffer -net [get_full_name [get_nets -of_objects [get_ports $port]]] \
+        -buffer_cell sky130_fd_sc_hd__buf_2 -location [list $x $y] -buffer_name ${port}_input -net_name ${port}_buffered]
+    }
+    set_dont_touch $buffer
+    puts "port $port: input buffer [get_full_name $buffer] kept"
   }
 }
 

@@ -24,6 +24,6 @@ export CLOCK_ROOT_LOAD = 0.33
 export CLOCK_LATENCY_TARGET = 2.75
 
 # repair
-# The repair at the tree and route stages of run r95 removed axil_rst_n's input buffer, which the sign-off's
-# port buffer check requires, so the reset pins keep theirs.
+# In run r95 the timing repair of global placement took out axil_rst_n's input buffer, and the sign-off's
+# port buffer check failed, so the reset pins keep a buffer through every later stage.
 export KEEP_PORT_BUFFERS = rst_n axil_rst_n
