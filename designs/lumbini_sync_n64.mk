@@ -10,6 +10,6 @@ BENCH_DEFINES := LUMBINI_SYNC_N64
 DOC_SUFFIX := _n64
 # its only sign-off configuration, at 75 MHz
 GRADES := lumbini_sync_n64
-# release 1.9's synthesized netlist and final DEF (run r95), which this design must rebuild byte for byte
+# release 1.9's synthesized netlist and final DEF (run r98), which this design must rebuild byte for byte
 RELEASED_SYNTH_SHA256 := 86266619c2e4cb542758a68ba65c6dcd801775e7057832cbf978b6c45ef33669
-RELEASED_DEF_SHA256 := 50eb0db8862d48f2cec170673f5e02d3d3f2bd224acc0ce65a56a78279f2a15f
+RELEASED_DEF_SHA256 := 0013d2a4a20afefa29b70bad6468c1497d3197b9f576038481bb6913a0e4a069

@@ -42,7 +42,7 @@ register's clear or preset arc to a register or an output port on the final layo
 extraction, at ss, tt and ff and at each grade, and fails unless it also fails with the arcs off, with a 10 ns
 setup margin and with a 10 ns hold margin at the ports; ``make reset-clear`` runs ``ready_reset`` on
 the RTL with a check bound into the front end, and on a copy with two warning stages, where it must stop
-(specification, Verification; testbench notes, Clears of the core reset). ``make check-released`` holds each design's synthesized netlist and final DEF to release 1.9's (run r95), whose hashes
+(specification, Verification; testbench notes, Clears of the core reset). ``make check-released`` holds each design's synthesized netlist and final DEF to release 1.9's (runs r97 and r98), whose hashes
 its design settings name, and fails on a changed copy; it is the first of ``make signoff``'s own checks. ``make
 report-sram-paths`` gives the half-cycle read slack of the SRAMs and the hold into their inputs. The flow's wire parasitics, ``flow/set_rc.tcl``, are generated
 by ``scripts/correlate_rc.py`` from a routed DEF and the sign-off extraction of the same layout, once for the
