@@ -27,3 +27,6 @@ export CLOCK_LATENCY_TARGET = 2.75
 # In run r95 the timing repair of global placement took out axil_rst_n's input buffer, and the sign-off's
 # port buffer check failed, so the reset pins keep a buffer through every later stage.
 export KEEP_PORT_BUFFERS = rst_n axil_rst_n
+# Output hold at the ports is judged at global route with this margin. At the flow's 0.15 ns, r98's
+# est_timing[0] took no delay cell and missed hold at ff by 0.042 ns at sign-off.
+export PORT_HOLD_MARGIN = 0.25

@@ -3,7 +3,8 @@ set_case_analysis 0 [get_ports scan_mode]
 # The AXI4-Lite outputs miss hold at sign-off by up to 0.3 ns at the fast corner, because the 0.6 ns source
 # latency range of axil_clk counts early at the launch and late at the reference register. The flow's timer
 # takes that range back as reconvergence pessimism, so these paths are judged here with the pessimism kept,
-# and delay cells go ahead of the port buffer of each output that misses, where setup leaves room.
+# and delay cells go ahead of the port buffer of each output that misses, where setup leaves room. The margin
+# is the design's PORT_HOLD_MARGIN where its settings give one, else the flow's hold margin.
 proc port_slack {port side} {
   set paths [find_timing_paths -to $port -path_delay $side]
   if {![llength $paths]} { return 1e9 }
@@ -13,9 +14,10 @@ proc port_slack {port side} {
 global_route -start_incremental
 set ::sta_crpr_enabled 0
 set padded 0
+set margin [expr {[info exists ::env(PORT_HOLD_MARGIN)] ? $::env(PORT_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 foreach port [all_outputs] {
   set slack [port_slack $port min]
-  for {set stage 0} {$stage < 3 && $slack < $::env(HOLD_SLACK_MARGIN) && [port_slack $port max] > 2.0} {incr stage} {
+  for {set stage 0} {$stage < 3 && $slack < $margin && [port_slack $port max] > 2.0} {incr stage} {
     set driver [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
     set buffer ""
     foreach iterm [$driver getITerms] {
