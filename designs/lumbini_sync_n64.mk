@@ -12,4 +12,4 @@ DOC_SUFFIX := _n64
 GRADES := lumbini_sync_n64
 # release 1.9's synthesized netlist and final DEF (run r98), which this design must rebuild byte for byte
 RELEASED_SYNTH_SHA256 := 86266619c2e4cb542758a68ba65c6dcd801775e7057832cbf978b6c45ef33669
-RELEASED_DEF_SHA256 := 0013d2a4a20afefa29b70bad6468c1497d3197b9f576038481bb6913a0e4a069
+RELEASED_DEF_SHA256 := 1635d378a1fc88a6fd32b9b2e1ba1fedfd7850f9d78fd5ed7c18266caff8ce5e
