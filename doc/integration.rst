@@ -10,11 +10,9 @@ clock, core reset and scan ports from the north. Its supplies are met5 straps ac
 give what the chip must provide and what it can rely on. The behaviour at the ports is specified in the
 interface document (lumbini_sync interface), and the design in the specification (lumbini_sync specification).
 
-Figures are from release 1.7: run r83, ``make signoff`` from a clean checkout of commit fcb66d3, with its whole
-sign-off at both grades and the project's checks on the base, all of which pass. Its base layout is byte for
-byte that of run r81 (runs record "r76 to r84: release 1.7"). Release 1.5's run r57, on the same outline, pins and
-floorplan, is given beside them where the comparison helps (runs record "r49 to r58: release 1.5"). A figure of
-another run names it.
+Figures are from release 1.9: run r99, ``make signoff`` from a clean checkout of the release commit 64234f0,
+which rebuilds the released layouts of both designs byte for byte and runs their whole sign-off at every grade,
+the project's checks, the test patterns and the checks of the patterns. A figure of another run names it.
 
 Clocks
 ------
@@ -40,31 +38,29 @@ of ``clk``.
 The ``clk`` tree is built to a mean insertion delay of 3.0 ns at ss_100C_1v60 within ±0.25 ns, and to at most
 3.5 ns at any register or macro clock pin (specification, Clock and power). The neighbours on the stream ports
 must be built to the same mean within the same tolerance at each corner, because the port budgets below
-assume that the clocks of two neighbours differ by at most 0.5 ns. Release 1.5 aimed the mean below 3.0 ns,
-so that the SRAM clock pins come no more than 0.1 ns later than release 1.4's latest (2.942 ns at ss), and
-reached 2.780 ns at ss in run r57 (specification, Clock tree).
+assume that the clocks of two neighbours differ by at most 0.5 ns. The mean is aimed just below 3.0 ns, so that
+the SRAM clock pins come no more than 0.1 ns later than release 1.4's latest (2.942 ns at ss), on which the SRAM
+read and input margins rest (specification, Clock tree).
 
-The tree of run r83 has six ``clk`` levels. Each driver above the leaves takes up to 0.20 pF (0.14 pF at the
-lightest), and the root at the pin drives up to 0.30 pF, here two top drivers (release 1.5: 0.18 pF above the
-leaves, root 0.30 pF). A root of 0.33 pF, tried in run r79, drove a top driver 1,300 µm down the trunk at
-0.528 ns of clock slew, over the 0.5 ns limit, so the root stays at 0.30 pF. The mean at ss is 2.864 ns, and
-the latest SRAM clock pin comes at 2.750 ns, 0.192 ns before release 1.4's latest. Run r83 gives, on the
-sign-off extraction, the registers' arrivals and the SRAM clock pins' late arrival as the project's clock tree
-check reads them:
+The tree of run r99 has six ``clk`` levels. Each driver above the leaves may take up to 0.20 pF (0.14 pF at
+the lightest), and the root up to 0.30 pF. This tree takes 0.18 pF above the leaves, and its root drives four
+top drivers. One delay stage at the ``clk`` pin, ahead of the root, brings the mean up to the flow's aim. The
+mean at ss is 2.965 ns, and the latest SRAM clock pin comes at 3.000 ns, 0.058 ns after release 1.4's latest.
+Run r99 gives, on the sign-off extraction, the registers' arrivals and the SRAM clock pins' late arrival as the
+project's clock tree check reads them:
 
 ============== =========== ======================== ==================== ===================== ============
 corner         ``clk``     spread at the registers  latest macro clock   ``axil_clk`` mean     clock slew
                mean                                 pin (late)                                 (worst pin)
 ============== =========== ======================== ==================== ===================== ============
-ss_100C_1v60   2.864 ns    2.350 to 3.317 ns        2.750 ns             2.781 ns              0.440 ns
-tt_025C_1v80   1.601 ns    1.306 to 1.845 ns        1.566 ns             1.662 ns              0.283 ns
-ff_n40C_1v95   1.070 ns    0.872 to 1.218 ns        1.060 ns             1.204 ns              0.207 ns
+ss_100C_1v60   2.965 ns    2.268 to 3.367 ns        3.000 ns             2.986 ns              0.415 ns
+tt_025C_1v80   1.646 ns    1.250 to 1.892 ns        1.649 ns             1.768 ns              0.264 ns
+ff_n40C_1v95   1.099 ns    0.833 to 1.256 ns        1.084 ns             1.275 ns              0.187 ns
 ============== =========== ======================== ==================== ===================== ============
 
-Run r57 had means of 2.780, 1.550 and 1.031 ns and worst clock slews of 0.401, 0.255 and 0.186 ns at ss, tt
-and ff. The worst clock slew of run r83 lies at ``u_estimate.u_store_gate.u_gate/CLK`` at every corner and in
-both modes, 0.060 ns inside the long-life grade's limit of 0.5 ns on clock nets at ss, so the project's clock
-tree check passes at every corner and mode. The sign-off command judges slew against the data nets' 0.75 ns,
+The worst clock slew of run r99 lies at the reference table's ``clk0`` (``u_reftable.u_ram.u_macro/clk0``) at
+every corner and in every mode, 0.085 ns inside the long-life grade's limit of 0.5 ns on clock nets at ss, so
+the project's clock tree check passes at every corner and mode. The sign-off command judges slew against the data nets' 0.75 ns,
 and the 0.5 ns limit on clock nets rests on this check. At ss the mean lies within its tolerance and every pin
 under the 3.5 ns cap.
 
@@ -76,22 +72,19 @@ the same pins through the same trees.
 Each ring bank's ``clk0`` passes a clock gate enabled by the bank's registered select, so the macro is clocked only
 at the edge of a write or read and at the edge after it, at which it closes the access (specification, Clock
 gating). The gate stands where the pin's driver stood in release 1.4, so the pin still hangs one cell nearer the
-clock pin than the registers. In run r83 the ring banks' clock pins have late arrivals of 2.522 to 2.750 ns at ss,
-and the latest macro clock pin in the table is ring bank 4's ``clk0``. The reference table's ``clk1``, which has no
-gate, comes at 2.737 ns (r57: ring banks 2.240 to 2.757 ns, reference table 2.917 ns). The project's report of the
-SRAM read and input paths (``make report-sram-paths``) on r83 gives the half-cycle reads +1.692 ns of setup slack
-at ss at 90 MHz and +2.803 ns at 75 MHz, and the SRAM inputs +0.328 ns of hold slack at ff and +0.934 ns at ss.
-In run r57, at 75 MHz, the ring's half-cycle reads kept 3.216 ns of setup slack at ss and the ring SRAM inputs
-0.327 ns of hold slack at ff. A chip flow that re-times the block flat must keep these gates and must not move or
+clock pin than the registers. In run r99 the ring banks' clock pins have late arrivals of 2.433 to 3.000 ns at ss,
+and the latest macro clock pin in the table is ring bank 2's ``clk0``. The reference table's ``clk1``, which has no
+gate, comes at 2.614 ns. The project's report of the SRAM read and input paths (``make report-sram-paths``) on
+r99 gives the half-cycle reads +2.909 ns of setup slack at ss at 90 MHz and +4.020 ns at 75 MHz, and the SRAM
+inputs +0.335 ns of hold slack at ff and +0.786 ns at ss. A chip flow that re-times the block flat must keep these gates and must not move or
 resize them, because both margins rest on the pin's lead of one cell. They are ordinary sky130_fd_sc_hd__sdlclkp_4
 cells with their test enable on ``scan_en``, so in shift mode every gate is open.
 
-Speed grades (release 1.7)
---------------------------
+Speed grades
+------------
 
-Release 1.7 lays out the base cell once, closes it at 90 MHz and signs off the one layout at 90 MHz and at
-75 MHz. The derivative keeps release 1.6's layout (run r64) and is signed off at 75 MHz only (Derivative at
-N = 64).
+The base cell is laid out once and closed at 90 MHz, and the one layout is signed off at 90 MHz and at 75 MHz.
+The derivative has a layout of its own and is signed off at 75 MHz only (Derivative at N = 64).
 
 .. list-table::
    :header-rows: 1
@@ -130,24 +123,12 @@ model folders are equal byte for byte (``cmp``). The functional model at ff_n40C
 the last digit, the minimum period of ``clk`` (4.06780 ns in ``lib/lumbini_sync/`` against 4.06781 ns in
 ``lib/lumbini_sync_90mhz/``, rise and fall, ``diff`` of the two folders).
 
-The one change to the RTL is the parameter ``GRADE_90MHZ`` of ``lumbini_sync`` (1 by default). With it at 1 the
+The parameter ``GRADE_90MHZ`` of ``lumbini_sync`` (1 by default) serves the 90 MHz grade. With it at 1 the
 replay unit takes ``m_axis_tready`` only as the last select between values worked out for both of its levels
 (``LATE_READY`` of ``ls_replay``), so that the path from the port stays short. Both grades of the base are the
 one netlist with the parameter at 1, and the derivative sets it to 0. The behaviour, the latency and the ports
-do not change, and the host sees no difference between the grades (lumbini_sync interface).
-
-Against release 1.5, for the chip:
-
-- The outline, the pins with their order and shapes, the macro places, the supply straps and the spare plan
-  are release 1.5's. The PINS of run r83's final DEF are those of run r57, text for text. The GDS, the
-  netlists, the SPEF, the timing models and the LEF are made again from the new layout.
-- The cells take 663,416 µm² in run r83 against 642,262 µm² in r57, with the upsizing for 90 MHz, and the
-  utilization after the scan swap is 45.8%.
-- The function, the resets and their minimum lengths, and the ``scan_mode`` and shift sequences are
-  unchanged.
-- The scan ports have a functional budget of 2.0 ns instead of 10 ns, and the chip must hold them as given
-  under Scan.
-- The spare fabric is fresh: every spare is free (spare cell document).
+do not change, and the host sees no difference between the grades (lumbini_sync interface). The scan ports
+have a functional budget of 2.0 ns in both grades, and the chip must hold them as given under Scan.
 
 Resets
 ------
@@ -228,7 +209,7 @@ Pins
 
 The pin order document (lumbini_sync pin order) lists every pin with its edge, its order along the edge, its offset
 from the die's lower-left corner, its layer and its size, and the runs of each bus. It is generated from the routed
-layout of run r83, and is unchanged from release 1.2. Pins on the west and east edges are met3 shapes of
+layout of run r99, and the pins are those of release 1.2. Pins on the west and east edges are met3 shapes of
 0.80 × 0.30 µm, and those on the north and south edges are met2 shapes of 0.14 × 0.49 µm. Pins lie only at the
 mouths of the channels between the macros, never behind a macro.
 
@@ -317,19 +298,19 @@ The block has full scan in 16 chains of multiplexed scan flip-flops. Chains neve
 to 14 hold the ``clk`` registers and chain 15 the ``axil_clk`` registers. The ``clk`` registers are cut into 15
 vertical strips of equal count from west to east, and each chain runs down the west half of its strip and back
 up the east half, so that it starts and ends near the north edge. No chain ends on the first stage of a
-synchronizer, and a falling-edge register, if any, leads its chain (r83 has none). The chains have no lock-up
-latches, and the spare flip-flops are on none. The project's scan shift check on the layout of run r83 traced
-these lengths in the final netlist and shifted a pattern through all 16 chains. They are the lengths of r57.
+synchronizer, and a falling-edge register, if any, leads its chain (r99 has none). The chains have no lock-up
+latches, and the spare flip-flops are on none. The project's scan shift check on the layout of run r99 traced
+these lengths in the final netlist and shifted a pattern through all 16 chains.
 
 ==================================== =============== ================================
-chains                               clock           flip-flops each (r83)
+chains                               clock           flip-flops each (r99)
 ==================================== =============== ================================
-3, 7, 11 and 14                      ``clk``         635
-0 to 2, 4 to 6, 8 to 10, 12 and 13   ``clk``         634
+2, 5, 8, 11 and 14                   ``clk``         635
+0, 1, 3, 4, 6, 7, 9, 10, 12 and 13   ``clk``         634
 15                                   ``axil_clk``    116
 ==================================== =============== ================================
 
-That is 9,630 scan flip-flops in all, the reset warning stages among them. Every clock gate is ``ls_clock_gate``
+That is 9,631 scan flip-flops in all, the reset warning stages among them. Every clock gate is ``ls_clock_gate``
 around sky130_fd_sc_hd__sdlclkp_4, 64 in all, with its test enable on ``scan_en``, so every gate is transparent
 in shift and every gated branch and ring bank clocks.
 
@@ -374,10 +355,10 @@ cycle is one period of the 40 ns test clock:
 
 The set opens with a chain flush (0011 repeated, loaded and unloaded with no capture) and a reset pattern for
 each reset, which stops the clocks, pulses the reset low for one test period and unloads the cleared
-registers. ``scan_mode`` takes the reset pins straight to the clears, which they reach at ss in up to 8.7 ns
-from ``rst_n`` and 1.7 ns from ``axil_rst_n`` in the base (9.3 and 3.7 ns in the derivative), and the clear pins
-need about 0.34 ns of recovery. The chip must therefore give no clock edge for at least 10 ns before the
-reset falls and after it rises. The protocol leaves one test period on each side.
+registers. ``scan_mode`` takes the reset pins straight to the clears, which they reach at ss in up to 9.8 ns
+from ``rst_n`` and 2.4 ns from ``axil_rst_n`` in the base (8.4 and 2.7 ns in the derivative, ``make
+report-reset-trees``), and the clear pins need about 0.34 ns of recovery. The chip must therefore give no clock
+edge for at least 11 ns before the reset falls and after it rises. The protocol leaves one test period on each side.
 
 The chip's clock unit must bring the test clock to both clock pins in shift and capture as in functional
 operation: ``axil_clk``'s edge 0 to 0.6 ns after ``clk``'s at the pins, at every corner. The shift and capture
@@ -422,11 +403,11 @@ layers of this release can be kept (specification, Spare cells). Each cluster ho
 buf_4, nand2_2, nor2_2, and2_2, or2_2, xor2_2, mux2_2, a21oi_2, o21ai_2 and two sdfrtp_1, with one conb_1
 whose ``LO`` holds every spare input low. Every logic cell has a cluster within 200 µm (Manhattan, centre to
 centre) that holds every spare type. The spare cell document (Spare cells) lists every spare with its cell,
-cluster, place and tie net, generated from the final layout by ``make spare-table``. On the layout of run r83
+cluster, place and tie net, generated from the final layout by ``make spare-table``. On the layout of run r99
 the project's spare check finds 72 clusters of 1,008 spares (144 flip-flops) with 72 ties, and the farthest
-logic cell 193.0 µm from a cluster that holds every type (r57: 191.5 µm).
+logic cell 191.3 µm from a cluster that holds every type.
 
-A fix starts from release 1.7's routed database, ``build/final/lumbini_sync.odb`` and its DEF as ``make
+A fix starts from release 1.9's routed database, ``build/final/lumbini_sync.odb`` and its DEF as ``make
 signoff`` builds them at the release commit, and keeps every cell where it is, fill cells included:
 
 #. Choose the spares from the table, in the cluster nearest the logic that changes.
@@ -438,7 +419,7 @@ signoff`` builds them at the release commit, and keeps every cell where it is, f
    section change with it.
 #. Reroute only the nets whose pins changed with ``make eco-route`` (Metal-only ECO routing).
 #. Sign off at each grade with a configuration of its own that has the check of frozen layers against
-   release 1.7's final database (``base_layers``, ``pins`` and ``outline``), and the functional checks against
+   release 1.9's final database (``base_layers``, ``pins`` and ``outline``), and the functional checks against
    the fixed RTL, as release 1.3 did on release 1.2 (``signoff/lumbini_sync_eco1.toml`` at its release
    commit).
 
@@ -502,22 +483,20 @@ with a held net added, a dont_touch mark that names no object, and a blockage, v
 DEF. Three of them passed before the checks were mended for release 1.4: the removed segment, the held net
 on the list and the mark that names nothing.
 
-Derivative at N = 64 (release 1.6)
------------------------------------
+Derivative at N = 64
+--------------------
 
 ``lumbini_sync_n64`` is the same block at N = 64, for modems that need its detection gain (specification,
 Derivative at N = 64). Its ports, pin names, pin order and sides, register map, clocks, modes, resets, scan
 ports, grade and port budgets are the base's, and every section above holds for it except where this one
 differs. It has one speed grade, 75 MHz (Speed grades). Its hand-off views are made in its own build folder
 (``build/n64/handoff`` from ``make signoff``), named after the cell, with its functional constraints in
-``sdc/lumbini_sync_n64_func.sdc`` and its models in ``lib/lumbini_sync_n64/``. Its layout was made under
-release 1.6's scan port budget of 10 ns, which is the stricter at 75 MHz, and it is signed off with the same
-2.0 ns as the base (Scan), under which its setup slack is +0.735 ns at ss (run r80). Figures are from run r64,
-the derivative's layout with its whole sign-off and the project's checks (runs record "r63 to r69: release
-1.6").
+``sdc/lumbini_sync_n64_func.sdc`` and its models in ``lib/lumbini_sync_n64/``. Its layout is made under a
+scan port budget of 10 ns in its flow, which is the stricter at 75 MHz, and it is signed off with the same
+2.0 ns as the base (Scan). Figures are from run r99, as for the base.
 
 ============================ ================================= =================================
-item                         ``lumbini_sync`` (r83)            ``lumbini_sync_n64`` (r64)
+item                         ``lumbini_sync`` (r99)            ``lumbini_sync_n64`` (r99)
 ============================ ================================= =================================
 transform length             32                                64
 die                          2,370.38 × 1,580.25 µm            2,473.42 × 1,648.95 µm
@@ -538,21 +517,22 @@ edges: its pin order document gives every offset. A chip that plans for either c
 outline and joins the pins by name.
 
 The ``clk`` tree has six levels, as the base's, at loads of its own (specification, Derivative at N = 64).
-On run r64's sign-off extraction the project's clock tree check reads:
+On run r99's sign-off extraction the project's clock tree check reads:
 
 ============== =========== ======================== ==================== ===================== ============
 corner         ``clk``     spread at the registers  latest macro clock   ``axil_clk`` mean     clock slew
                mean                                 pin (late)                                 (worst pin)
 ============== =========== ======================== ==================== ===================== ============
-ss_100C_1v60   2.791 ns    2.145 to 3.170 ns        2.774 ns             2.641 ns              0.494 ns
-tt_025C_1v80   1.556 ns    1.184 to 1.792 ns        1.536 ns             1.604 ns              0.329 ns
-ff_n40C_1v95   1.039 ns    0.789 to 1.196 ns        1.013 ns             1.173 ns              0.238 ns
+ss_100C_1v60   2.773 ns    2.139 to 3.119 ns        2.634 ns             2.673 ns              0.425 ns
+tt_025C_1v80   1.542 ns    1.185 to 1.722 ns        1.495 ns             1.619 ns              0.267 ns
+ff_n40C_1v95   1.028 ns    0.787 to 1.141 ns        1.005 ns             1.184 ns              0.192 ns
 ============== =========== ======================== ==================== ===================== ============
 
-The neighbours are held to the same mean and tolerance as for the base. The latest macro clock pin is a ring
-bank's ``clk0``, and the ring's half-cycle reads keep 3.704 ns of setup slack at ss, the SRAM inputs 0.344 ns
-of hold slack at ff. The worst clock slew lies at the reference table's ``clk1``, 6 ps inside the 0.5 ns
-limit at ss. The derivative has 67 clock gates, the base 64.
+The neighbours are held to the same mean and tolerance as for the base. The latest macro clock pin is the
+reference table's ``clk0``, with the ring banks' ``clk0`` at 2.294 to 2.618 ns at ss. The ring's half-cycle
+reads keep 3.264 ns of setup slack at ss, and the SRAM inputs 0.289 ns of hold slack at ff. The worst clock slew
+lies at the input of a cluster-level buffer of the tree, 0.075 ns inside the 0.5 ns limit at ss, at every
+corner and in every mode. The derivative has 67 clock gates, the base 64.
 
 Its met5 straps end at the core edge, x 15.18 and 2,458.24 µm, and the chip's grid feeds both ends of each.
 Near the north edge the VDD straps at y 1,620.10 and 1,633.70 µm are cut at the pin mouths: the first runs
@@ -580,6 +560,24 @@ constant through their inverters. The sign-off holds every pin within 0.04 ns, a
 0.0381 ns at the worst, ``addr1[7]``, in run r64. The host loads each cell with the spectra of its own length
 (lumbini_sync interface, Register map). The metal-only ECO routing above is written for the base's layout,
 and a fix on the derivative starts from its own database and spare table (lumbini_sync_n64 spare cells).
+
+Release 1.9
+-----------
+
+Release 1.9 makes a new layout of each design on the outline, floorplan, pins, power grid and spare plan of
+release 1.8, from corrected RTL. For the chip:
+
+- The pins, their order and shapes, the outlines and the supply straps are unchanged, and the pin order
+  documents generated from the new layouts are those of release 1.8 but for the run they name. The GDS, the
+  netlists, the SPEF, the timing models, the LEF and the patterns are made again from the new layouts.
+- ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast`` and ``est_valid`` fall at the
+  ``clk`` edge at which the core reset takes effect and rise at the edge after its release, through
+  clock-to-output paths within their budgets (Resets). The core reset's clear no longer reaches them.
+- A frame whose start lies before the first sample since a core reset is sent as one cut beat with
+  STATUS.CUT, as an overwritten start is (lumbini_sync interface).
+- The resets and their minimum lengths, the ``scan_mode`` and shift sequences, the port budgets and the
+  register map are unchanged.
+- The spare fabric is fresh: every spare is free (spare cell documents).
 
 Release 1.5
 -----------
@@ -643,9 +641,8 @@ every clock net above the leaf level. It finds those nets from each clock's sour
 inverters, delay cells and clock gates, entered at their clock input. A net with any other load is a leaf and
 keeps the default rule. It reports the number of nets that it ruled. The layout flow also gives every ruled
 net the layer range met3 to met4 by name before global routing, because the router keeps the clock layer
-range only for nets that reach no register or clock gate. In run r83 none of the 198 trunk nets is off the
-rule or off met3 and met4, and the script rules the same 198 nets on the final database (``make check-grade``).
-Run r57 had 216.
+range only for nets that reach no register or clock gate. In run r99 none of the 201 trunk nets is off the
+rule or off met3 and met4, and the script rules the same 201 nets on the final database (``make check-grade``).
 Antenna diodes on a trunk net count as no load.
 
 Hand-off views

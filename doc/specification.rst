@@ -498,8 +498,8 @@ only tightens.
 known risk                                      design
 =============================================== =============================================================
 SRAM read data after the falling edge           a capture register at each read port, placed at the pins,
-                                                with 3.22 ns of the half cycle left at ss after the derated
-                                                access (run r57; 2.28 ns in release 1.4's r46)
+                                                with 2.91 ns of the half cycle left at ss after the derated
+                                                access at 90 MHz and 4.02 ns at 75 MHz (run r99)
 SRAM address pins limited to 0.04 ns            a dedicated clkinv_16 at every address pin, kept from
                                                 resizing, with two inverters ahead of it; sign-off holds
                                                 the pins to the views' limit
@@ -664,14 +664,17 @@ on average. The clock port adds about 0.08 ns.
 ================================ ============== ===================================================
 level                            count          reason
 ================================ ============== ===================================================
-leaf                             558            9,534 ``clk`` sinks, at most 24 and 0.10 pF each
-two cluster levels               107, 32        12 loads and 0.18 pF each, 64 gates among them (the 8
-                                                ring gates at the second level) and the reference
-                                                table's two clock pins
-two trunk levels                 10, 5          toward the centre, as far as 0.18 pF reaches
-root                             1              from the pin along the trunk to the five top drivers
-                                                and one gate, 0.30 pF
+leaf                             542            9,535 ``clk`` sinks, at most 24 and 0.10 pF each
+two cluster levels               98, 27         12 loads and 0.18 pF each, the clock gates among them
+                                                (the 8 ring gates at the second level) and the
+                                                reference table's two clock pins
+two trunk levels                 8, 4           toward the centre, as far as 0.18 pF reaches
+root                             1              from the pin along the trunk to the four top drivers,
+                                                0.30 pF
 ================================ ============== ===================================================
+
+The table gives the base's tree of run r99. A delay stage stands at the clock pin ahead of the root
+(Speed grades, Clock tree).
 
 Release 1.4's tree had seven levels at about 0.41 ns (run r38: 505, 110, 31, 11, 5 and 1 buffers, and the
 root, at 0.15 pF). Release 1.5's gates give the upper levels more nodes: at 0.14 to 0.18 pF the tree then
@@ -698,8 +701,8 @@ within the spread of the fit but for met2 resistance on r38 (+0.17%). On release
 average (run r55). In this tree the latest SRAM clock pin, the reference table's, comes about 0.14 ns
 after the registers' mean at its late arrival, and the latest register about 0.37 ns after it, so holding the
 SRAM pins within 0.1 ns of release 1.4's 2.942 ns and the registers below the release's 3.35 ns keeps the
-mean below about 2.9 ns at the sign-off. The flow pads ``clk`` with delay stages toward 2.75 ns by its estimate, never past
-it, and release 1.5's tree needs none.
+mean below about 2.9 ns at the sign-off. The flow pads ``clk`` with delay stages toward a target by its estimate,
+never past it (2.90 ns for the base, 2.75 ns for the derivative).
 
 The insertion delay of ``clk`` at every register and macro clock pin is at most 3.5 ns at ss, with clock
 transitions of at most 0.5 ns. Its mean is built to a target of 3.0 ns at ss_100C_1v60 within ±0.25 ns, and
@@ -977,7 +980,7 @@ nearby pins can stand. A cell's centre lies within 10 µm of a sample, and a clu
 that this layout must meet. The cells of each cluster are fixed at the free sites nearest its centre before
 the first global placement, and the placer works round them.
 
-In all there are 1,008 spares (144 flip-flops) and 72 ties, 1.84% of the 54,756 logic cells of run r57's layout,
+In all there are 1,008 spares (144 flip-flops) and 72 ties, 1.69% of the 59,569 logic cells of run r99's layout,
 with 11,531 µm² of cell area. Every input of a cluster is on its tie cell's ``LO`` output and every output
 is open. The flip-flops are held in reset with their clock low, so they hold 0 and are no clock sinks. The
 tie cell stands one site apart from the ``inv2`` and ``buf2`` that flank it, because its poly contact
@@ -990,7 +993,7 @@ Each spare is named ``spare_NN_TYPE``, with NN the cluster's number (from 00, ro
 south-west) and TYPE from the table above, and the tie net is ``spare_NN_low``. The integration notes list
 every spare with its place, and say how a fix uses them.
 
-Releases 1.4 and 1.5 are new base layouts, so every spare is free. Release 1.3's fix, which took 24 spares on
+Release 1.9 makes a new layout of each design, so every spare is free. Release 1.3's fix, which took 24 spares on
 release 1.2's layout, is in the RTL (Ring and replay) and needs no spare. ``make check-spares`` prints, for
 each spare type, the logic cell farthest from a free spare of that type.
 
@@ -1176,7 +1179,7 @@ outline                         value
 =============================== ====================================================
 die                             2,473.42 × 1,648.95 µm (4,078,546 µm², 1.5:1)
 core                            (15.18, 8.16) to (2,458.24, 1,637.44) µm
-utilization after the scan swap 45.0% (680,881 µm² with the taps of this core, run r64)
+utilization after the scan swap 45.0% (680,823 µm² with the taps of this core, run r99)
 bank columns (x)                35.42, 978.42, 1,754.90 µm
 bank rows (y)                   29.92, 614.72, 1,199.52 µm
 reference table                 (1,080.08, 625.60) µm
@@ -1211,29 +1214,30 @@ Clock tree
 ~~~~~~~~~~
 
 The tree's rules and aims are the base's (Clock tree), with loads of the derivative's own above the leaves
-and at the root. The derivative has 14,050 ``clk`` sinks against the base's 9,534. The base reaches six levels
+and at the root. The derivative has 14,051 ``clk`` sinks against the base's 9,535. The base reaches six levels
 only at both of its limits (0.18 pF a driver above the leaves and 0.30 pF at the root), and on the
 derivative's first placed sinks (run r63) its settings give seven levels at 0.14 pF, where the base's
 seven-level trees put the latest register at 3.38 to 3.52 ns. Above the leaves the derivative takes the
 lightest load from 0.18 to 0.22 pF that keeps the fewest levels, and the root drives up to 0.33 pF, which
-keeps six levels at 0.18 pF on the same sinks and at 0.20 pF on those of run r64. The base's settings stay as they were: on run r57's sinks they
-give r57's plan byte for byte (``make clock-tree-plan``). Run r64 builds the tree as follows:
+keeps six levels at 0.18 pF on the same sinks and on those of run r99. The base's settings stay as they were: on run r57's sinks they
+give r57's plan byte for byte (``make clock-tree-plan``). Run r99 builds the tree as follows:
 
 ================================ ============== ===================================================
 level                            count          reason
 ================================ ============== ===================================================
-leaf                             773            14,050 ``clk`` sinks, at most 24 and 0.10 pF each
-two cluster levels               121, 31        12 loads and 0.20 pF each, 67 gates among them
-two trunk levels                 8, 5           toward the centre, as far as 0.18 pF reaches
-root                             1              from the pin to the five top drivers, up to 0.33 pF
+leaf                             774            14,051 ``clk`` sinks, at most 24 and 0.10 pF each
+two cluster levels               131, 35        12 loads and 0.18 pF each, 67 gates among them
+two trunk levels                 12, 4          toward the centre, as far as 0.18 pF reaches
+root                             1              from the pin to the four top drivers and one gate, up to
+                                                0.33 pF
 ================================ ============== ===================================================
 
-The flow's estimate reads the derivative's tree 0.076 ns below the sign-off extraction (run r64: 2.715 ns
-against 2.791 ns), where it reads the base's 0.112 ns below (run r57). The latest register comes 0.38 ns after
-the mean, so a mean above about 2.97 ns would take it past the 3.35 ns aim. The flow keeps the base's aim of
-2.75 ns by its estimate and pads only a tree that falls short of it by a whole stage. Run r64's tree needs no
-stage and reads 2.791 ns at the sign-off (registers 2.145 to 3.170 ns, SRAM clock pins up to 2.774 ns, clock
-slew 0.494 ns at ss), within 3.0 ± 0.25 ns, the 3.35 ns aim and the 0.5 ns limit.
+The flow's estimate reads the derivative's tree 0.083 ns below the sign-off extraction (run r99: 2.690 ns
+against 2.773 ns), and the base's 0.101 ns below (2.864 ns against 2.965 ns). The latest register comes
+0.35 ns after the mean, so a mean above about 3.00 ns would take it past the 3.35 ns aim. The flow aims the
+derivative at 2.75 ns by its estimate and pads only a tree that falls short of it by a whole stage. Run r99's
+tree needs no stage and reads 2.773 ns at the sign-off (registers 2.139 to 3.119 ns, SRAM clock pins up to
+2.634 ns, clock slew 0.425 ns at ss), within 3.0 ± 0.25 ns, the 3.35 ns aim and the 0.5 ns limit.
 
 Speed grades
 ------------
@@ -1242,7 +1246,7 @@ Modems with a 45 MS/s front end take the synchronizer at 90 MHz, at one sample e
 The base cell ``lumbini_sync`` is laid out once, closed at 90 MHz on release 1.5's outline, pins, macro
 places, power grid, tree structure and spare plan, and signed off at both clocks, so a chip takes one GDS, LEF
 and netlist for either grade. Every section above holds at 90 MHz except where this section states
-otherwise. The derivative keeps release 1.6's structure and layout and has no 90 MHz grade.
+otherwise. The derivative keeps release 1.6's structure, has a layout of its own and has no 90 MHz grade.
 
 =================== ============== ============== ========================================= =====================
 grade               ``clk``        ``axil_clk``   sign-off configuration                    layout
@@ -1267,9 +1271,9 @@ The scan ports had a functional budget of 10 ns, the tester's shift budget, whic
 register 0.7 ns at 90 MHz where it needs about 1.06 ns at ss. In functional mode the chip holds every
 ``scan_in`` steady and takes ``scan_out`` into none of its registers (integration notes, Scan), so no transfer
 crosses them. Both grades therefore give them 2.0 ns outside the block, enough for a holding register of the
-chip's test controller at the north edge and its wire, and keep the hold check at 0 ns. The derivative's layout
-is rebuilt as released, with release 1.6's 10 ns in its flow alone (``LAYOUT_SCAN_PORT_DELAY``), which is the
-stricter budget at 75 MHz. Its sign-off takes the 2.0 ns of the base.
+chip's test controller at the north edge and its wire, and keep the hold check at 0 ns. The derivative's flow
+keeps release 1.6's 10 ns (``LAYOUT_SCAN_PORT_DELAY``), which is the stricter budget at 75 MHz. Its sign-off
+takes the 2.0 ns of the base.
 
 Where the time goes
 ~~~~~~~~~~~~~~~~~~~
@@ -1313,7 +1317,7 @@ so the latency, the estimates, the stream and STATUS.IDLE are unchanged, and no 
 hold repair then closes the window: in run r81 the ready's paths keep +0.764 ns of setup at ss with their hold
 delay, and +0.047 ns of hold at ff. No stage went ahead of the multipliers' table reads, the running-maximum loop is one cycle, and the
 SRAM reads keep their half cycle. ``lumbini_sync_n64`` sets ``GRADE_90MHZ`` to 0, which elaborates release
-1.6's replay, and its synthesized netlist and final DEF are those of run r64 (run r80).
+1.6's replay.
 
 Budgets
 ~~~~~~~
@@ -1343,9 +1347,14 @@ but the root then drove six top drivers, one of them about 1,300 µm down the tr
 0.528 ns of clock slew at ss. The grade therefore takes up to 0.20 pF above the leaves (0.14 pF at the
 lightest, the lightest that keeps the fewest levels) with the root at 0.30 pF as before. On the sinks of r76
 to r79 the planner then gives six levels at 0.17 to 0.19 pF with the root driving two to four top drivers, and
-on r57's sinks it still takes 0.18 pF (``make clock-tree-plan``). Run r83 builds six levels at 0.19 pF and reads, on
-the sign-off extraction at ss, a ``clk`` mean of 2.864 ns with the registers at 2.350 to 3.317 ns,
-SRAM clock pins up to 2.750 ns, and a worst clock slew of 0.440 ns.
+on r57's sinks it still takes 0.18 pF (``make clock-tree-plan``). Run r99 builds six levels at 0.18 pF, with
+the root driving four top drivers. By the flow's estimate that tree came to 2.642 ns, a whole delay stage
+short of the base's target of 2.90 ns, so the flow put one stage (a clkbuf_2) at the clock pin ahead of the
+root, which brought the estimate to 2.864 ns. On the sign-off extraction at ss the tree reads a ``clk`` mean of
+2.965 ns with the registers at 2.268 to 3.367 ns, SRAM clock pins up to 3.000 ns, and a worst clock slew of
+0.415 ns. The mean lies within 3.0 ± 0.25 ns and every pin under the 3.5 ns cap. The latest register comes
+0.017 ns after the 3.35 ns aim, and the latest SRAM clock pin 0.058 ns after release 1.4's 2.942 ns, within
+the 0.1 ns allowed.
 
 Power
 ~~~~~
@@ -1374,10 +1383,9 @@ total                           128.7 mW 130.9 mW  157.0 mW
 Production test
 ---------------
 
-A tester checks each die for stuck-at faults through the full scan. Release 1.8 adds the capture cycle's
-constraints, stuck-at patterns with their coverage for both designs, and checks of those patterns on the
-routed netlists. The RTL and both layouts are unchanged: the base's final DEF is run r83's and the
-derivative's is run r64's.
+A tester checks each die for stuck-at faults through the full scan. The capture cycle has constraints of its
+own, the patterns of both designs come with their coverage, and the patterns are checked on the routed
+netlists. Figures are from release 1.9's layouts (run r99).
 
 Modes
 ~~~~~
@@ -1416,9 +1424,9 @@ The pattern set starts with a chain flush, which loads a known sequence (0011 re
 capture, and then has one reset pattern for each reset port. A reset pattern loads the chains, stops the
 clocks, pulses its reset low for one test period, and unloads. ``scan_mode`` takes the reset pin straight to the
 clears, so every cleared register unloads 0 and every preset register 1. The pulse needs a dead time without
-clock edges before and after it. At ss the clears are reached from ``rst_n`` in 2.5 to 9.3 ns and from
-``axil_rst_n`` in 0.7 to 3.7 ns over both designs (``make report-reset-trees``, run r85), and the clear pins
-need about 0.34 ns of recovery. A dead time of at least 10 ns on each side covers these, and the protocol
+clock edges before and after it. At ss the clears are reached from ``rst_n`` in 2.0 to 9.8 ns and from
+``axil_rst_n`` in 0.8 to 2.7 ns over both designs (``make report-reset-trees``, run r99), and the clear pins
+need about 0.34 ns of recovery. A dead time of at least 11 ns on each side covers these, and the protocol
 takes one test period.
 
 ``scan_mode`` holds every SRAM select inactive, so the macros neither read nor write in test and their outputs
@@ -1436,28 +1444,28 @@ inputs in any test mode: a reset pattern pulses them with the clocks stopped, an
 The sign-off's crossing search finds no reset crossing in capture, so the resets' crossing entry is the
 functional mode's alone.
 
-On the released layouts (run r85) every mode of the three configurations passes at every corner:
+On the released layouts (run r99) every mode of the three configurations passes at every corner:
 
 ================================================== ===================== =====================
 figure                                             ``lumbini_sync``      ``lumbini_sync_n64``
                                                    (both grades)
 ================================================== ===================== =====================
-``scan_en`` fall to the scan flops, setup at ss    +18.711 ns            +17.056 ns
-``scan_en`` fall to the clock gates, setup at ss   +18.393 ns            +17.010 ns
-``scan_en`` rise to the scan flops, setup at ss    +18.676 ns            +17.315 ns
-``scan_en`` rise to the clock gates, setup at ss   +18.586 ns            +17.431 ns
-``scan_en`` hold at ff, scan flops                 +1.221 ns             +1.444 ns
-``scan_en`` hold at ff, clock gates                +1.549 ns             +1.763 ns
-hold at ff, ``clk`` to ``axil_clk``                +0.107 ns             +0.216 ns
-hold at ff, ``axil_clk`` to ``clk``                +0.102 ns             +0.138 ns
-worst setup at ss                                  +16.137 ns            +17.011 ns
-worst hold at ff                                   +0.102 ns             +0.057 ns
-inputs, setup at ss and hold at ff                 +22.975 / +0.118 ns   +22.468 / +0.145 ns
-outputs, setup at ss and hold at ff                +24.871 / +0.355 ns   +24.370 / +0.280 ns
+``scan_en`` fall to the scan flops, setup at ss    +18.536 ns            +16.634 ns
+``scan_en`` fall to the clock gates, setup at ss   +18.551 ns            +16.744 ns
+``scan_en`` rise to the scan flops, setup at ss    +18.351 ns            +17.132 ns
+``scan_en`` rise to the clock gates, setup at ss   +18.571 ns            +16.784 ns
+``scan_en`` hold at ff, scan flops                 +1.350 ns             +1.570 ns
+``scan_en`` hold at ff, clock gates                +1.758 ns             +1.983 ns
+hold at ff, ``clk`` to ``axil_clk``                +0.182 ns             +0.218 ns
+hold at ff, ``axil_clk`` to ``clk``                +0.164 ns             +0.111 ns
+worst setup at ss                                  +17.353 ns            +16.598 ns
+worst hold at ff                                   +0.108 ns             +0.046 ns
+inputs, setup at ss and hold at ff                 +23.185 / +0.185 ns   +22.347 / +0.046 ns
+outputs, setup at ss and hold at ff                +24.417 / +0.333 ns   +23.983 / +0.343 ns
 ================================================== ===================== =====================
 
-The shift figures are those of the same runs. Against the single test clock of release 1.7, the shift paths
-inside the block are unchanged, and the outputs of chain 15 and the AXI4-Lite ports count the 0.6 ns offset.
+The ``scan_en`` figures and those between the trees and at the inputs are from ``make report-test-timing``, the
+others from the sign-off. Shift has the same worst setup at ss and hold at ff as capture in both designs.
 
 Fault model and coverage
 ~~~~~~~~~~~~~~~~~~~~~~~~
