@@ -738,7 +738,7 @@ target on any difference:
   counted in the DEF's units with the LEF's origin and the DEF's pin orientations applied. The pin shapes in the
   GDS top cell are exactly those of the LEF, each has an equal rectangle on the drawing datatype, and every pin
   has a label that lies on one of its own shapes.
-- Each of the six models of the folder is present, is named for its mode and corner, and gives that corner's
+- Each of the nine models of the folder is present, is named for its mode and corner, and gives that corner's
   temperature and voltage.
 - The shift models have setup and hold arcs at every ``scan_in`` bit and a clock-to-output arc at every
   ``scan_out`` bit, from ``clk`` or ``axil_clk``, and every port of a shift model relates to the same clock pins

@@ -1086,7 +1086,7 @@ detection gain of the longer transform. A wrapper instantiates ``lumbini_sync`` 
 ports, grade, port budgets and interface rules are the base's, and a chip can take either cell. Every
 section above holds for the derivative with N = 64, except where this section states otherwise. It is one
 flat block with its own outline, signed off on its own (``signoff/lumbini_sync_n64.toml``). RTL that only
-N = 64 needs stands behind the parameter, so the base elaborates to the netlist of release 1.5.
+N = 64 needs stands behind the parameter, so none of it enters the base's netlist.
 
 What changes with N
 ~~~~~~~~~~~~~~~~~~~
