@@ -261,33 +261,33 @@ reaches those ends. The lowest VDD strap (y 11.90 µm) ends at x 2,350.02 µm in
 strap (y 1,552.10 µm) begins at x 27.95 µm in the west. Both are cut at the mouths of the two vertical channels,
 so their middle pieces are fed only through the met4 straps.
 
-The power of run r83 at the workload run's activity at tt_025C_1v80 is 130.9 mW at 75 MHz and 157.0 mW at
-90 MHz, against 128.7 mW in r57 at 75 MHz. All of them are estimates, because every SRAM is taken as active with
+The power of run r99 at the workload run's activity at tt_025C_1v80 is 129.7 mW at 75 MHz and 155.6 mW at
+90 MHz. Both are estimates, because every SRAM is taken as active with
 8 mW at 75 MHz, or 9.6 mW at 90 MHz, added to its Liberty power, and the SRAM model is typical only. The activity
 comes from the workload run without cell delays, so glitch power is left out. The 75 MHz sign-off configuration
-holds the power to at most 135 mW as a goal, which r83 meets, and the 90 MHz one sets no power goal. ``make
+holds the power to at most 135 mW as a goal, which r99 meets, and the 90 MHz one sets no power goal. ``make
 power-parts`` splits the sign-off's power by part:
 
-=============================== =========== =========== ===========
-part                            r57, 75 MHz r83, 75 MHz r83, 90 MHz
-=============================== =========== =========== ===========
-ring SRAMs                      2.1 mW      2.1 mW      2.5 mW
-reference table                 2.9 mW      2.9 mW      3.5 mW
-clock tree                      12.7 mW     12.9 mW     15.4 mW
-clock gates                     0.3 mW      0.3 mW      0.4 mW
-flip-flops                      21.5 mW     21.3 mW     25.6 mW
-other logic                     17.2 mW     19.3 mW     23.2 mW
-fixed SRAM power                72.0 mW     72.0 mW     86.4 mW
-total                           128.7 mW    130.9 mW    157.0 mW
-=============================== =========== =========== ===========
+=============================== =========== ===========
+part                            r99, 75 MHz r99, 90 MHz
+=============================== =========== ===========
+ring SRAMs                      2.1 mW      2.5 mW
+reference table                 2.9 mW      3.5 mW
+clock tree                      12.8 mW     15.4 mW
+clock gates                     0.3 mW      0.4 mW
+flip-flops                      21.4 mW     25.7 mW
+other logic                     18.2 mW     21.8 mW
+fixed SRAM power                72.0 mW     86.4 mW
+total                           129.7 mW    155.6 mW
+=============================== =========== ===========
 
-The clock tree of r83 has 691 cells against 724 in r57. The other logic takes 2.2 mW more at 75 MHz, for the
-upsizing for 90 MHz and the hold delay at the stream ports. The ring banks' supply current is concentrated in
+The clock tree has 694 cells, the delay stage at the ``clk`` pin among them, and the block 9,775 flip-flops
+with the spares. The ring banks' supply current is concentrated in
 the cycles of their accesses, where in release 1.4 every bank drew it at every clock edge.
 
-The static IR drop in run r83 is 0.35% (6.34 mV) on VDD and 0.33% (5.90 mV) on VSS at 75 MHz, and 0.42% (7.60 mV)
-on VDD and 0.39% (7.07 mV) on VSS at 90 MHz, against the specification's 2%, with ideal supplies at one strap width
-inside each end of every strap. Run r57 gave 0.35% (6.27 mV) on VDD and 0.32% on VSS. The drop rests on the same
+The static IR drop in run r99 is 0.36% (6.41 mV) on VDD and 0.33% (5.96 mV) on VSS at 75 MHz, and 0.43% (7.69 mV)
+on VDD and 0.40% (7.16 mV) on VSS at 90 MHz, against the specification's 2%, with ideal supplies at one strap width
+inside each end of every strap. The drop rests on the same
 SRAM power as the figures above and is an estimate too. The drop of the chip's grid up to the strap ends adds to
 the block's own.
 

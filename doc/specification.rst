@@ -602,7 +602,7 @@ one clock. The only false path is the hold check from the two reset pins, which 
    * - ``[[crossing]]``, scheme reset, ``rst_n`` and ``axil_rst_n``, functional mode
      - sign-off configuration
      - each reset is asserted and released through its own two-stage synchronizer
-     - the sign-off crossings check (passed in runs r46 and r57, with the warning stages)
+     - the sign-off crossings check (passed in run r99 at every configuration, with the warning stages)
    * - ``[[inserted]]``, ``scan_in*`` and ``scan_out*``, held with ``scan_en`` and ``scan_mode`` at 0
      - sign-off configuration
      - scan flops are swapped in after the floorplan and stitched after global placement
@@ -1314,8 +1314,8 @@ One cut closes the grade. With ``GRADE_90MHZ`` at 1 (the default of ``lumbini_sy
 ready only as the last select: the pop and the buffer, reservation and head counts are worked out for both of
 its levels, and the ready picks one (``LATE_READY`` of ``ls_replay``). The function is the same in every cycle,
 so the latency, the estimates, the stream and STATUS.IDLE are unchanged, and no register is added. The flow's
-hold repair then closes the window: in run r81 the ready's paths keep +0.764 ns of setup at ss with their hold
-delay, and +0.047 ns of hold at ff. No stage went ahead of the multipliers' table reads, the running-maximum loop is one cycle, and the
+hold repair then closes the window: in run r99 the registers whose worst path starts at the ready keep
++0.552 ns of setup at ss at 90 MHz with their hold delay, and +0.129 ns of hold at ff. No stage went ahead of the multipliers' table reads, the running-maximum loop is one cycle, and the
 SRAM reads keep their half cycle. ``lumbini_sync_n64`` sets ``GRADE_90MHZ`` to 0, which elaborates release
 1.6's replay.
 
@@ -1323,18 +1323,19 @@ Budgets
 ~~~~~~~
 
 The plan allowed three budgets for the cuts, and moving a stage was preferred to adding one. The grade spent
-the following of each, on run r83 against release 1.5's r57:
+the following of each, on run r99 against release 1.5's r57:
 
 =============================================== ================================= ===============================
 budget                                          room                              spent
 =============================================== ================================= ===============================
-power at 75 MHz, at most 135 mW                 6.3 mW above r57's 128.7 mW       2.2 mW (130.9 mW);
-                                                                                  no register added
+power at 75 MHz, at most 135 mW                 6.3 mW above r57's 128.7 mW       1.0 mW (129.7 mW);
+                                                                                  no register added for the
+                                                                                  grade
 clock tree levels                               r57 reaches six only at both of   six levels, with up to 0.20 pF
                                                 its limits                        above the leaves (Clock tree,
                                                                                   below)
-utilization on the frozen outline               about 2% (25,000 µm² of cells)    21,154 µm² of cells
-                                                                                  (45.8% after the scan swap)
+utilization on the frozen outline               about 2% (25,000 µm² of cells)    19,350 µm² of cells
+                                                                                  (46.0% after the scan swap)
 =============================================== ================================= ===============================
 
 Clock tree
@@ -1359,25 +1360,26 @@ the 0.1 ns allowed.
 Power
 ~~~~~
 
-At the workload's activity on run r83, with every SRAM taken as active, the sign-off gives 130.9 mW at
-75 MHz (8 mW a macro) and 157.0 mW at 90 MHz (9.6 mW a macro), both estimates. IR drop is 0.35% at
-75 MHz and 0.42% at 90 MHz.
+At the workload's activity on run r99, with every SRAM taken as active, the sign-off gives 129.7 mW at
+75 MHz (8 mW a macro) and 155.6 mW at 90 MHz (9.6 mW a macro), both estimates. IR drop is 0.36% at
+75 MHz and 0.43% at 90 MHz.
 
 ``make power-parts`` splits the power by part (at 75 MHz against release 1.5's r57, and at 90 MHz):
 
 =============================== ======== ========= ========= ===============================================
-part                            r57      r83,      r83,      change at 75 MHz
+part                            r57      r99,      r99,      change at 75 MHz
                                 75 MHz   75 MHz    90 MHz
 =============================== ======== ========= ========= ===============================================
 ring SRAMs                      2.1 mW   2.1 mW    2.5 mW
 reference table                 2.9 mW   2.9 mW    3.5 mW
-clock tree                      12.7 mW  12.9 mW   15.4 mW   691 tree cells against 724
+clock tree                      12.7 mW  12.8 mW   15.4 mW   694 tree cells, the delay stage among them,
+                                                             against 724
 clock gates                     0.3 mW   0.3 mW    0.4 mW
-flip-flops                      21.5 mW  21.3 mW   25.6 mW   the same 9,774 flip-flops
-other logic                     17.2 mW  19.3 mW   23.2 mW   upsizing for 90 MHz and the hold delay at the
+flip-flops                      21.5 mW  21.4 mW   25.7 mW   9,775 flip-flops against 9,774
+other logic                     17.2 mW  18.2 mW   21.8 mW   upsizing for 90 MHz and the hold delay at the
                                                              stream ports
 fixed SRAM power                72.0 mW  72.0 mW   86.4 mW   8 mW a macro at 75 MHz, 9.6 mW at 90 MHz
-total                           128.7 mW 130.9 mW  157.0 mW
+total                           128.7 mW 129.7 mW  155.6 mW
 =============================== ======== ========= ========= ===============================================
 
 Production test
