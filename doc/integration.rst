@@ -117,11 +117,10 @@ same source latency range of 0 to 0.6 ns, and every port budget stays the same i
 The scan shift and capture constraints and their models do not depend on the grade.
 
 A chip takes either grade of the base from the same GDS, LEF, netlists and SPEF, since both grades come from
-one layout and one extraction. It reads the functional SDC and the models of its grade, and the shift SDC and
-shift models, which are the same file in both model folders. In run r83 five of the six files of the two
-model folders are equal byte for byte (``cmp``). The functional model at ff_n40C_1v95 differs in one value in
-the last digit, the minimum period of ``clk`` (4.06780 ns in ``lib/lumbini_sync/`` against 4.06781 ns in
-``lib/lumbini_sync_90mhz/``, rise and fall, ``diff`` of the two folders).
+one layout and one extraction. It reads the functional SDC and the models of its grade, and the shift and capture
+SDCs and models, which are the same files in both model folders. In run r99 all nine files of the two model
+folders are equal byte for byte (``cmp``), the functional models among them, since no arc of a model depends on
+the period.
 
 The parameter ``GRADE_90MHZ`` of ``lumbini_sync`` (1 by default) serves the 90 MHz grade. With it at 1 the
 replay unit takes ``m_axis_tready`` only as the last select between values worked out for both of its levels
@@ -389,11 +388,11 @@ The SRAM views allow 0.04 ns of transition at the address and mask pins, and sig
 of the 88 driven address pins has its own clkinv_16 at the free site nearest the pin, with two inverters ahead of
 it (clkinv_8, then clkinv_16) and the address register beside them; all are fixed and kept from resizing. The mask
 pins and the unused port 1 address pins of the ring banks are tied. The reference table's ``addr1[7]`` is constant
-too, since port 1 reads only the up-chirp half, but keeps its inverters, whose first stage a tie cell drives. In
-run r83 the sign-off reads 0.0386 ns at ss at the worst pin, that same ``addr1[7]``, at both grades (r57:
-0.0393 ns). A timer that holds a tie's cone at its constant gives this pin no transition: the project's own check
-read 0.0010 ns on it until it opened the tie outputs in its session, and from run r61 it reads the sign-off's
-figure, 0.0386 ns in r83. A chip flow that re-times the block flat keeps these cells as they are.
+too, since port 1 reads only the up-chirp half, but keeps its inverters, whose first stage a tie cell drives. A
+timer that holds a tie's cone at its constant gives that pin no transition, so the project's own check opens the
+tie outputs in its session. In run r99 the sign-off and the project's check both read 0.0375 ns at ss at the
+worst pin, the reference table's ``addr1[5]``, at both grades. A chip flow that re-times the block flat keeps
+these cells as they are.
 
 Spare cells
 -----------
@@ -706,26 +705,26 @@ the shift model. Both modes carry setup and hold arcs at every ``scan_in`` bit a
 ``scan_out`` bit, and both carry the arcs of the data ports, because the model keeps the arcs of both inputs of
 a scan flip-flop whatever ``scan_en`` selects. An arc that a mode does not use, such as ``scan_in`` in
 functional operation or a data input in shift, is timed at the chip only where the chip's constraints of that
-mode give the port a budget. The layout tool's timer read these worst slacks in the model sessions of run r91,
-on its extraction, which is r83's, and with the constraints that the models are written from, which leave out the driving cells at the
-inputs. They are not sign-off figures. On the same extraction the sign-off reads +0.430 ns of functional setup
-slack at ss at 90 MHz and +2.652 ns at 75 MHz, and +0.045 ns of hold slack at ff in both grades, on
-``s_axis_tvalid`` into the input stage (r57, at 75 MHz: +0.485 and +0.062 ns).
+mode give the port a budget. The layout tool's timer read these worst slacks in the model sessions of run r99,
+on its extraction, and with the constraints that the models are written from, which leave out the driving cells
+at the inputs. They are not sign-off figures. On the same extraction the sign-off reads +0.358 ns of functional
+setup slack at ss at 90 MHz, on ``s_axis_tvalid`` into the input stage, and +1.374 ns at 75 MHz, on ``rst_n``
+into its synchronizer under the 5.0 ns bound, and +0.108 ns of hold slack at ff in both grades.
 
 ============== ================== ================== ==================
 corner         functional 90 MHz  functional 75 MHz  shift and capture
                setup / hold (ns)  setup / hold (ns)  setup / hold (ns)
 ============== ================== ================== ==================
-ss_100C_1v60   +0.163 / +0.397    +2.385 / +0.397    +16.112 / +0.397
-tt_025C_1v80   +2.045 / +0.136    +3.895 / +0.136    +17.573 / +0.136
-ff_n40C_1v95   +2.818 / -0.013    +4.267 / -0.013    +18.165 / +0.051
+ss_100C_1v60   +0.342 / +0.465    +1.500 / +0.465    +17.339 / +0.465
+tt_025C_1v80   +2.262 / +0.202    +3.110 / +0.202    +18.183 / +0.202
+ff_n40C_1v95   +2.939 / +0.086    +3.758 / +0.086    +18.516 / +0.109
 ============== ================== ================== ==================
 
-In the model sessions the functional hold at ff_n40C_1v95 reads -0.013 ns in both grades, on ``s_axis_tvalid``
-into ``u_input.ring_write``, where the sign-off reads +0.053 ns on that path and +0.045 ns at worst. The session
-has no driving cell at the inputs, and its budgets count from the register that its own session finds nearest
-the mean (``u_input.store[1][8]``, 0.95 ns at ff), where the sign-off's session chose
-``u_specmul_down.table_address[2]`` (Hand-off constraints). Neither enters the model's arcs, but the figure shows how little hold the stream inputs keep at ff at 90 MHz.
+In the model sessions the functional hold at ff_n40C_1v95 reads +0.086 ns in both grades, on ``m_axis_tready``
+into the replay's ``buffer_read_pointer[2]``, where the sign-off reads +0.129 ns on that path and +0.108 ns at
+worst. The session has no driving cell at the inputs, and its budgets count from the register that its own
+session finds nearest the mean, where the sign-off's session chose another (Hand-off constraints). Neither
+enters the model's arcs.
 
 View check
 ~~~~~~~~~~
@@ -748,7 +747,7 @@ target on any difference:
   another has. A fast model written with several corners loaded would carry the slow corner's delays and hide
   hold misses at the chip; this part of the check would fail on it.
 
-``make handoff`` in the ``make signoff`` of run r83, on its own layout and sign-off extraction, printed these lines
+``make handoff`` in the ``make signoff`` of run r99, on its own layout and sign-off extraction, printed these lines
 of the check among the port counts of each view, the same for each grade's model folder:
 
 .. code-block:: text
@@ -763,18 +762,15 @@ The target then runs the check on bad copies, and fails unless the check exits w
 three of these lines. The copy of the LEF has the rectangle of ``scan_in[0]`` moved by one met2 track
 (0.46 µm); the copy of the 90 MHz model folder lacks the shift model at tt_025C_1v80, and its functional model
 at ff_n40C_1v95 is the one of ss_100C_1v60 with only the library name and the nominal temperature and voltage
-changed. In r83 it printed, among other lines:
+changed. In r99 it printed, among other lines:
 
 .. code-block:: text
 
    pin scan_in[0]: LEF shape met2 (726960 1579760 727100 1580250) is not in the DEF
    Liberty: no shift model at tt_025C_1v80 (lumbini_sync_shift_tt_025C_1v80.lib)
-   Liberty func: est_cfo[0] from clk (rising_edge, cell_fall) takes 5.8330 ns at ff_n40C_1v95, not less than 3.0491 ns at tt_025C_1v80
+   Liberty func: est_cfo[0] from clk (rising_edge, cell_fall) takes 5.5519 ns at ff_n40C_1v95, not less than 2.9313 ns at tt_025C_1v80
    Liberty func: 319 more clock-to-output arcs out of order between ff_n40C_1v95 and tt_025C_1v80
    VIEWS FAIL: 13 mismatches
-
-The corner order was added to the check in run r59, on r57's layout. In r57, before it, the bad copies gave
-the first two lines and "VIEWS FAIL: 7 mismatches".
 
 The check does not compare the values of the arcs with sign-off's timing; it only orders them by corner. Paths through the SRAMs use their
 typical view at every corner. The GDS names VDD and VSS with one label each, so it shows which met5 pin shape
@@ -808,16 +804,16 @@ the one sky130_fd_sc_hd library that the session has loaded, or the one that the
 the SDC with an error that lists the three corners. A session with several corners loaded counts every budget
 from the pins of the named corner, which at the other corners lie off that corner's mean by a few picoseconds.
 The session must load the cell Liberty and both SRAM Liberty files before the SDC, because the grade script
-stops without the SRAM views (Long-life grade script). The pins of run r83's layout are the same in every mode
+stops without the SRAM views (Long-life grade script). The pins of run r99's layout are the same in every mode
 and in both grades:
 
-============ ======================================================================== ===========================================
-corner       ``clk``                                                                  ``axil_clk``
-============ ======================================================================== ===========================================
-ss_100C_1v60 ``u_fft_down.inverse.stage[1].twiddle.u_rotator.high_ri[19]$_DFF_P_``    ``u_axil_reset.u_sync.first_stage$_DFF_P_``
-tt_025C_1v80 ``u_fft_down.inverse.stage[1].twiddle.u_rotator.twiddle_re[10]$_DFF_P_`` ``u_axil_reset.u_sync.first_stage$_DFF_P_``
-ff_n40C_1v95 ``u_specmul_down.table_address[2]$_DFF_P_``                              ``u_axil_reset.u_sync.first_stage$_DFF_P_``
-============ ======================================================================== ===========================================
+============ ====================================================================== =====================================
+corner       ``clk``                                                                ``axil_clk``
+============ ====================================================================== =====================================
+ss_100C_1v60 ``u_replay.m_axis_tdata[8]$_DFFE_PP_``                                 ``u_axil.s_axil_rvalid$_DFFE_PP0P_``
+tt_025C_1v80 ``u_fft_down.inverse.stage[0].twiddle.u_rotator.high_ri[14]$_DFF_P_``  ``u_axil.s_axil_rvalid$_DFFE_PP0P_``
+ff_n40C_1v95 ``u_fft_up.inverse.stage[1].u_first.line_re[5][11]$_DFF_P_``           ``u_axil.s_axil_rvalid$_DFFE_PP0P_``
+============ ====================================================================== =====================================
 
 Each pin is the ``CLK`` pin of the register named. The derivative's SDCs carry the pins of its own layout
 (run r64), which differ at every corner for both clocks, and are again the same in every mode.
@@ -850,7 +846,7 @@ session must itself match every figure of the sign-off's lists within 1 ps, or t
 The target then runs the check once on a copy of the SDCs in which every SDC sources
 ``constraints/long_life_grade.tcl`` as the project's files do, and once on a copy whose functional SDC of the
 first grade has lost the output delay of ``est_valid``. Each run takes the first grade's functional mode at
-ss_100C_1v60 only, and the target fails unless the check fails with these lines (the base, run r91):
+ss_100C_1v60 only, and the target fails unless the check fails with these lines (the base, run r99):
 
 .. code-block:: text
 
@@ -858,7 +854,7 @@ ss_100C_1v60 only, and the target fails unless the check fails with these lines 
    lumbini_sync_90mhz func ss_100C_1v60: session failed: Error: lumbini_sync_90mhz_func.sdc, 39 couldn't read file "constraints/long_life_grade.tcl": no such file or directory
 
    lumbini_sync_90mhz func ss_100C_1v60: check_setup: There is 1 output port missing set_output_delay. est_valid
-   lumbini_sync_90mhz func ss_100C_1v60: port est_valid setup: hand-off none, sign-off 0.933143 ns
+   lumbini_sync_90mhz func ss_100C_1v60: port est_valid setup: hand-off none, sign-off 1.220324 ns
 
 On run r83's layouts, with the sign-off's slack check of release 1.8's three modes on the same extraction, every
 session of the base (both grades, 18 sessions) and of the derivative (9 sessions) matched the sign-off at every
@@ -870,7 +866,7 @@ Left to the chip
 ----------------
 
 - Metal density fill is not done at the block level. The layout has filler cells but no metal fill, and the
-  sign-off DRC of run r83 did not check density at either grade. The chip must fill the block's area and check
+  sign-off DRC of run r99 did not check density at either grade. The chip must fill the block's area and check
   density over it.
 - The ``axil_clk`` divider, with the phase given under Clocks, and both resets with their minimum lengths.
 - ``scan_en`` and ``scan_mode`` held at 0 in functional operation, every ``scan_in`` held steady and no
