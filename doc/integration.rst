@@ -365,16 +365,16 @@ constraints model it that way, as two related clocks of 40 ns, and every data an
 capture among them, takes 10 ns of the tester's budget outside the block, counted from the block's mean clock
 arrival. Capture holds the resets released and ``scan_mode`` at 1, as shift does.
 
-========================== ================== ======================
-figure (run r91)           ``lumbini_sync``   ``lumbini_sync_n64``
-========================== ================== ======================
-flush and reset patterns   3                  3
-capture patterns           1,602              1,758
-test coverage              96.90%             96.78%
-fault coverage             96.38%             96.29%
-test clock cycles, about   1.02 million       1.65 million
-test time at 40 ns, about  41 ms              66 ms
-========================== ================== ======================
+========================== ======================== ============================
+figure                     ``lumbini_sync`` (r99)   ``lumbini_sync_n64`` (r91)
+========================== ======================== ============================
+flush and reset patterns   3                        3
+capture patterns           1,561                    1,758
+test coverage              96.96%                   96.78%
+fault coverage             96.58%                   96.29%
+test clock cycles, about   0.99 million             1.65 million
+test time at 40 ns, about  40 ms                    66 ms
+========================== ======================== ============================
 
 A pattern takes the longest chain's length plus one cycle, since each unload overlaps the next load. The SRAM
 outputs are unknown in test, so the patterns mask every bit that depends on them, and the SRAMs need a memory
@@ -501,14 +501,14 @@ transform length             32                                64
 die                          2,370.38 × 1,580.25 µm            2,473.42 × 1,648.95 µm
 core                         (15.18, 8.16) to                  (15.18, 8.16) to
                              (2,355.20, 1,566.72) µm           (2,458.24, 1,637.44) µm
-cells of synthesis           43,293                            48,316
+cells of synthesis           43,681                            48,316
 met5 straps, VDD and VSS     58 and 58                         62 and 60
 pin order document           lumbini_sync pin order            lumbini_sync_n64 pin order
 spare cells                  72 clusters, 1,008 spares         79 clusters, 1,106 spares
                              (144 flip-flops)                  (158 flip-flops)
 scan chains 0 to 14, 15      634 or 635, 116 flip-flops        935 or 936, 116 flip-flops
-power, 75 MHz (estimate)     130.9 mW                          144.6 mW
-IR drop, 75 MHz (estimate)   0.35% (6.34 mV)                   0.38% (6.90 mV)
+power, 75 MHz (estimate)     129.7 mW                          144.6 mW
+IR drop, 75 MHz (estimate)   0.36% (6.41 mV)                   0.38% (6.90 mV)
 ============================ ================================= =================================
 
 The pins keep their order and sides at the derivative's channel mouths, which lie elsewhere on its larger
@@ -815,8 +815,8 @@ tt_025C_1v80 ``u_fft_down.inverse.stage[0].twiddle.u_rotator.high_ri[14]$_DFF_P_
 ff_n40C_1v95 ``u_fft_up.inverse.stage[1].u_first.line_re[5][11]$_DFF_P_``           ``u_axil.s_axil_rvalid$_DFFE_PP0P_``
 ============ ====================================================================== =====================================
 
-Each pin is the ``CLK`` pin of the register named. The derivative's SDCs carry the pins of its own layout
-(run r64), which differ at every corner for both clocks, and are again the same in every mode.
+Each pin is the ``CLK`` pin of the register named. The derivative's SDCs carry the pins of its own layout,
+which differ from the base's at every corner for both clocks, and are again the same in every mode.
 
 SDC check
 ~~~~~~~~~
@@ -856,9 +856,9 @@ ss_100C_1v60 only, and the target fails unless the check fails with these lines 
    lumbini_sync_90mhz func ss_100C_1v60: check_setup: There is 1 output port missing set_output_delay. est_valid
    lumbini_sync_90mhz func ss_100C_1v60: port est_valid setup: hand-off none, sign-off 1.220324 ns
 
-On run r83's layouts, with the sign-off's slack check of release 1.8's three modes on the same extraction, every
-session of the base (both grades, 18 sessions) and of the derivative (9 sessions) matched the sign-off at every
-port and internally within 0.002 ps, the rounding of the reports. ``make handoff`` with ``NUM_CORES`` at 8 took
+In run r99 every session of the base (both grades, 18 sessions) matched the sign-off at every port and
+internally within 0.002 ps, the rounding of the reports. The derivative's 9 sessions matched in the same way on
+its release 1.8 layout (run r83). On release 1.8's layouts ``make handoff`` with ``NUM_CORES`` at 8 took
 4 min 23 s for the base and 3 min 33 s for the derivative. In the base's run the views and models took under a
 minute, the SDC check 2 min 30 s (36 sessions, 8 side by side) and its two bad copies 1 min.
 

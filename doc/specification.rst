@@ -1484,29 +1484,30 @@ is untestable under the test conditions (``AU``, kept in the test coverage's den
 (``RE``), and gives the cause.
 
 ================================= ===================== =====================
-figure (run r87)                  ``lumbini_sync``      ``lumbini_sync_n64``
+figure                            ``lumbini_sync``      ``lumbini_sync_n64``
+                                  (run r99)             (run r87)
 ================================= ===================== =====================
-faults, logic                     429,604               484,708
-faults after collapsing           286,883               336,792
-``DS`` detected by simulation     334,869               355,458
-``DI`` detected by the flush      79,194                111,250
-``PT`` possibly detected          5,748                 8,455
-``AU`` untestable in test         7,351                 6,929
-``ND`` not detected               163                   145
-``UU``, ``TI``, ``BL``, ``RE``    860, 193, 0, 1,226    648, 151, 0, 1,672
-fault coverage                    96.38%                96.29%
-test coverage                     96.90%                96.78%
-test coverage after collapsing    97.35%                97.00%
-patterns                          1,605                 1,761
-generation at 8 threads           144 s                 203 s
+faults, logic                     421,890               484,708
+faults after collapsing           284,248               336,792
+``DS`` detected by simulation     328,392               355,458
+``DI`` detected by the flush      79,055                111,250
+``PT`` possibly detected          5,875                 8,455
+``AU`` untestable in test         6,690                 6,929
+``ND`` not detected               203                   145
+``UU``, ``TI``, ``BL``, ``RE``    628, 186, 0, 861      648, 151, 0, 1,672
+fault coverage                    96.58%                96.29%
+test coverage                     96.96%                96.78%
+test coverage after collapsing    97.31%                97.00%
+patterns                          1,564                 1,761
+generation at 8 threads           365 s                 203 s
 ================================= ===================== =====================
 
 Both designs are above the aim of 95% test coverage. What stays below full coverage is, as shares of the
-testable faults (base and derivative): possibly detected through the flush, 1.35% and 1.75%, mostly a scan
-flop's scan enable stuck at 0, whose cell the flush, started from an unknown state, unloads as an unknown bit
-(given no credit); observable only at an SRAM input, 0.91% and 0.81%; in need of an SRAM output, 0.71% and
-0.53%; in need of both an SRAM output and ``scan_en`` high in capture, 0.08% and 0.07%; and 162 and 143 faults
-at which the search stopped at its conflict limit. The coverage documents give every class by cause and by
+testable faults (base in run r99 and derivative in run r87): possibly detected through the flush, 1.40% and
+1.75%, mostly a scan flop's scan enable stuck at 0, whose cell the flush, started from an unknown state, unloads
+as an unknown bit (given no credit); observable only at an SRAM input, 0.98% and 0.81%; in need of an SRAM
+output, 0.50% and 0.53%; in need of both an SRAM output and ``scan_en`` high in capture, 0.08% and 0.07%; and 202
+and 143 faults at which the search stopped at its conflict limit. The coverage documents give every class by cause and by
 unit. The spare clusters' 1,080 and 1,185 cells (1,008 and 1,106 spares with their tie cells) have 7,056
 and 7,742 faults, all unused, since the spares' outputs drive nothing.
 
@@ -1565,8 +1566,9 @@ Not covered
 The SRAMs, which need a memory test of their own, at-speed (transition and path delay) faults and bridging
 faults are not covered. The patterns are simulated at zero delay, so capture timing rests on the sign-off's
 timing alone. The logic that ``scan_mode`` blocks, the reset synchronizers' paths into the bypass among it, is
-untestable in test (13 faults of the base and 25 of the derivative, and 62 and 66 more that also need an SRAM
-input observed).
+untestable in test: 39 faults of the base, 68 more that also need an SRAM input observed and one that also
+needs a reset port freed (run r99). The derivative's counts are those of its release 1.8 layout (run r87): 25
+faults, and 66 more that also need an SRAM input observed.
 
 Verification
 ------------
