@@ -501,14 +501,14 @@ transform length             32                                64
 die                          2,370.38 × 1,580.25 µm            2,473.42 × 1,648.95 µm
 core                         (15.18, 8.16) to                  (15.18, 8.16) to
                              (2,355.20, 1,566.72) µm           (2,458.24, 1,637.44) µm
-cells of synthesis           43,681                            48,316
+cells of synthesis           43,681                            48,316 (release 1.6, run r64)
 met5 straps, VDD and VSS     58 and 58                         62 and 60
 pin order document           lumbini_sync pin order            lumbini_sync_n64 pin order
 spare cells                  72 clusters, 1,008 spares         79 clusters, 1,106 spares
                              (144 flip-flops)                  (158 flip-flops)
 scan chains 0 to 14, 15      634 or 635, 116 flip-flops        935 or 936, 116 flip-flops
-power, 75 MHz (estimate)     129.7 mW                          144.6 mW
-IR drop, 75 MHz (estimate)   0.36% (6.41 mV)                   0.38% (6.90 mV)
+power, 75 MHz (estimate)     129.7 mW                          144.6 mW (release 1.6, run r64)
+IR drop, 75 MHz (estimate)   0.36% (6.41 mV)                   0.38% (6.90 mV) (run r64)
 ============================ ================================= =================================
 
 The pins keep their order and sides at the derivative's channel mouths, which lie elsewhere on its larger
@@ -537,8 +537,8 @@ Its met5 straps end at the core edge, x 15.18 and 2,458.24 µm, and the chip's g
 Near the north edge the VDD straps at y 1,620.10 and 1,633.70 µm are cut at the pin mouths: the first runs
 from the west edge to x 1,997.20 µm in three pieces, the second from x 1,344.24 µm to the east edge in two,
 and their middle pieces are fed only through the met4 straps. The sign-off configuration of the derivative
-holds its own feed points. Its power in run r64 is 144.6 mW at the workload's activity, an estimate on the
-same basis as the base's, and the static IR drop is 0.38% on each rail:
+holds its own feed points. The power of its release 1.6 layout (run r64) was 144.6 mW at the workload's
+activity, an estimate on the same basis as the base's, and the static IR drop 0.38% on each rail:
 
 =============================== ======== ========
 part                            run r57  run r64
@@ -556,7 +556,7 @@ total                           128.7 mW 144.6 mW
 Every address pin of the derivative's SRAMs has its three inverters as in the base. At N = 64 the reference
 table's port 1 reads entries 0 to 63, so ``addr1[5]`` now changes and ``addr1[6]`` and ``addr1[7]`` stay
 constant through their inverters. The sign-off holds every pin within 0.04 ns, and the project's check reads
-0.0381 ns at the worst, ``addr1[7]``, in run r64. The host loads each cell with the spectra of its own length
+0.0378 ns at the worst, ``addr1[7]``, in run r99. The host loads each cell with the spectra of its own length
 (lumbini_sync interface, Register map). The metal-only ECO routing above is written for the base's layout,
 and a fix on the derivative starts from its own database and spare table (lumbini_sync_n64 spare cells).
 
