@@ -1140,10 +1140,11 @@ all but about one output in a million.
 Size
 ~~~~
 
-Synthesis of the derivative (run r64) counts 48,316 cells and 14,146 registers, 7,779 cells and 4,516
-registers more than the base (run r57), almost all in the transforms' delay lines, the block buffer and the
-energy alignment buffer. Cells that synthesis names by a register are counted with that register's unit,
-and the other cells with the unit of the registers that they feed:
+Synthesis of release 1.6's RTL counted 48,316 cells and 14,146 registers for the derivative (run r64), 7,779
+cells and 4,516 registers more than the base (run r57), almost all in the transforms' delay lines, the block
+buffer and the energy alignment buffer. Release 1.9's synthesis of the base counts 43,681 cells and 9,631
+registers (run r99). The units below are release 1.6's. Cells that synthesis names by a register are counted
+with that register's unit, and the other cells with the unit of the registers that they feed:
 
 =================== ============= ============= ============= =============
 unit                cells, N = 32 cells, N = 64 registers, 32 registers, 64
