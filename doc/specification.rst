@@ -1601,7 +1601,7 @@ run                          cases and purpose
 ``latency``                  a preamble ending at every block position
 ``close``                    estimates 20 to 40 samples apart, some while the head frame's last beats
                              are still on their way (when a frame leaves the queue)
-``early_start``, ``held``   frame starts before the first sample since the core reset (after
+``early_start``, ``held``    frame starts before the first sample since the core reset (after
                              power-up, after a core reset in mid-traffic, and from the second queue
                              entry), then frames held behind a replay stall of 40,000 samples and of a
                              full turn of the count, and released at w - F = 4,096 and 4,097
