@@ -58,27 +58,28 @@ tt_025C_1v80   1.646 ns    1.250 to 1.892 ns        1.649 ns             1.768 n
 ff_n40C_1v95   1.099 ns    0.833 to 1.256 ns        1.084 ns             1.275 ns              0.187 ns
 ============== =========== ======================== ==================== ===================== ============
 
-The worst clock slew of run r99 lies at the reference table's ``clk0`` (``u_reftable.u_ram.u_macro/clk0``) at
-every corner and in every mode, 0.085 ns inside the long-life grade's limit of 0.5 ns on clock nets at ss, so
-the project's clock tree check passes at every corner and mode. The sign-off command judges slew against the data nets' 0.75 ns,
-and the 0.5 ns limit on clock nets rests on this check. At ss the mean lies within its tolerance and every pin
-under the 3.5 ns cap.
+The worst clock slew of run r99 lies at the reference table's ``clk0`` (``u_reftable.u_ram.u_macro/clk0``) at every
+corner and in every mode, 0.085 ns inside the long-life grade's limit of 0.5 ns on clock nets at ss, so the
+project's clock tree check passes at every corner and mode. The sign-off command judges slew against the data nets'
+0.75 ns, and the 0.5 ns limit on clock nets rests on this check. At ss the mean lies within its tolerance and every
+pin under the 3.5 ns cap.
 
 The SRAM clock pins hang one level nearer the clock pin than the registers, so their late arrival lies near the
 registers' midway figures. Registers behind a clock gate arrive as early as the others on average (run r31:
 2.989 ns against 2.997 ns at ss), since a gate drives no more than 0.04 pF. In shift mode the test clock reaches
 the same pins through the same trees.
 
-Each ring bank's ``clk0`` passes a clock gate enabled by the bank's registered select, so the macro is clocked only
-at the edge of a write or read and at the edge after it, at which it closes the access (specification, Clock
+Each ring bank's ``clk0`` passes a clock gate enabled by the bank's registered select, so the macro is clocked
+only at the edge of a write or read and at the edge after it, at which it closes the access (specification, Clock
 gating). The gate stands where the pin's driver stood in release 1.4, so the pin still hangs one cell nearer the
-clock pin than the registers. In run r99 the ring banks' clock pins have late arrivals of 2.433 to 3.000 ns at ss,
-and the latest macro clock pin in the table is ring bank 2's ``clk0``. The reference table's ``clk1``, which has no
-gate, comes at 2.614 ns. The project's report of the SRAM read and input paths (``make report-sram-paths``) on
-r99 gives the half-cycle reads +2.909 ns of setup slack at ss at 90 MHz and +4.020 ns at 75 MHz, and the SRAM
-inputs +0.335 ns of hold slack at ff and +0.786 ns at ss. A chip flow that re-times the block flat must keep these gates and must not move or
-resize them, because both margins rest on the pin's lead of one cell. They are ordinary sky130_fd_sc_hd__sdlclkp_4
-cells with their test enable on ``scan_en``, so in shift mode every gate is open.
+clock pin than the registers. In run r99 the ring banks' clock pins have late arrivals of 2.433 to 3.000 ns at
+ss, and the latest macro clock pin in the table is ring bank 2's ``clk0``. The reference table's ``clk1``, which
+has no gate, comes at 2.614 ns. The project's report of the SRAM read and input paths (``make
+report-sram-paths``) on r99 gives the half-cycle reads +2.909 ns of setup slack at ss at 90 MHz and +4.020 ns at
+75 MHz, and the SRAM inputs +0.335 ns of hold slack at ff and +0.786 ns at ss. A chip flow that re-times the
+block flat must keep these gates and must not move or resize them, because both margins rest on the pin's lead of
+one cell. They are ordinary sky130_fd_sc_hd__sdlclkp_4 cells with their test enable on ``scan_en``, so in shift
+mode every gate is open.
 
 Speed grades
 ------------

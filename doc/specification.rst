@@ -1214,14 +1214,14 @@ each, as ``flow/power_sources.tcl`` reads them from its floorplan.
 Clock tree
 ~~~~~~~~~~
 
-The tree's rules and aims are the base's (Clock tree), with loads of the derivative's own above the leaves
-and at the root. The derivative has 14,051 ``clk`` sinks against the base's 9,535. The base reaches six levels
-only at both of its limits (0.18 pF a driver above the leaves and 0.30 pF at the root), and on the
-derivative's first placed sinks (run r63) its settings give seven levels at 0.14 pF, where the base's
-seven-level trees put the latest register at 3.38 to 3.52 ns. Above the leaves the derivative takes the
-lightest load from 0.18 to 0.22 pF that keeps the fewest levels, and the root drives up to 0.33 pF, which
-keeps six levels at 0.18 pF on the same sinks and on those of run r99. The base's settings stay as they were: on run r57's sinks they
-give r57's plan byte for byte (``make clock-tree-plan``). Run r99 builds the tree as follows:
+The tree's rules and aims are the base's (Clock tree), with loads of the derivative's own above the leaves and at
+the root. The derivative has 14,051 ``clk`` sinks against the base's 9,535. The base reaches six levels only at
+both of its limits (0.18 pF a driver above the leaves and 0.30 pF at the root), and on the derivative's first
+placed sinks (run r63) its settings give seven levels at 0.14 pF, where the base's seven-level trees put the latest
+register at 3.38 to 3.52 ns. Above the leaves the derivative takes the lightest load from 0.18 to 0.22 pF that
+keeps the fewest levels, and the root drives up to 0.33 pF, which keeps six levels at 0.18 pF on the same sinks and
+on those of run r99. The base's settings stay as they were: on run r57's sinks they give r57's plan byte for byte
+(``make clock-tree-plan``). Run r99 builds the tree as follows:
 
 ================================ ============== ===================================================
 level                            count          reason
@@ -1311,14 +1311,14 @@ five registers (-0.226 ns at ff, -0.045 ns at tt).
 RTL cut
 ~~~~~~~
 
-One cut closes the grade. With ``GRADE_90MHZ`` at 1 (the default of ``lumbini_sync``), the replay takes the
-ready only as the last select: the pop and the buffer, reservation and head counts are worked out for both of
-its levels, and the ready picks one (``LATE_READY`` of ``ls_replay``). The function is the same in every cycle,
-so the latency, the estimates, the stream and STATUS.IDLE are unchanged, and no register is added. The flow's
-hold repair then closes the window: in run r99 the registers whose worst path starts at the ready keep
-+0.552 ns of setup at ss at 90 MHz with their hold delay, and +0.129 ns of hold at ff. No stage went ahead of the multipliers' table reads, the running-maximum loop is one cycle, and the
-SRAM reads keep their half cycle. ``lumbini_sync_n64`` sets ``GRADE_90MHZ`` to 0, which elaborates release
-1.6's replay.
+One cut closes the grade. With ``GRADE_90MHZ`` at 1 (the default of ``lumbini_sync``), the replay takes the ready
+only as the last select: the pop and the buffer, reservation and head counts are worked out for both of its levels,
+and the ready picks one (``LATE_READY`` of ``ls_replay``). The function is the same in every cycle, so the latency,
+the estimates, the stream and STATUS.IDLE are unchanged, and no register is added. The flow's hold repair then
+closes the window: in run r99 the registers whose worst path starts at the ready keep +0.552 ns of setup at ss at
+90 MHz with their hold delay, and +0.129 ns of hold at ff. No stage went ahead of the multipliers' table reads, the
+running-maximum loop is one cycle, and the SRAM reads keep their half cycle. ``lumbini_sync_n64`` sets
+``GRADE_90MHZ`` to 0, which elaborates release 1.6's replay.
 
 Budgets
 ~~~~~~~
@@ -1503,14 +1503,14 @@ patterns                          1,564                 1,761
 generation at 8 threads           365 s                 203 s
 ================================= ===================== =====================
 
-Both designs are above the aim of 95% test coverage. What stays below full coverage is, as shares of the
-testable faults (base in run r99 and derivative in run r87): possibly detected through the flush, 1.40% and
-1.75%, mostly a scan flop's scan enable stuck at 0, whose cell the flush, started from an unknown state, unloads
-as an unknown bit (given no credit); observable only at an SRAM input, 0.98% and 0.81%; in need of an SRAM
-output, 0.50% and 0.53%; in need of both an SRAM output and ``scan_en`` high in capture, 0.08% and 0.07%; and 202
-and 143 faults at which the search stopped at its conflict limit. The coverage documents give every class by cause and by
-unit. The spare clusters' 1,080 and 1,185 cells (1,008 and 1,106 spares with their tie cells) have 7,056
-and 7,742 faults, all unused, since the spares' outputs drive nothing.
+Both designs are above the aim of 95% test coverage. What stays below full coverage is, as shares of the testable
+faults (base in run r99 and derivative in run r87): possibly detected through the flush, 1.40% and 1.75%, mostly a
+scan flop's scan enable stuck at 0, whose cell the flush, started from an unknown state, unloads as an unknown bit
+(given no credit); observable only at an SRAM input, 0.98% and 0.81%; in need of an SRAM output, 0.50% and 0.53%;
+in need of both an SRAM output and ``scan_en`` high in capture, 0.08% and 0.07%; and 202 and 143 faults at which
+the search stopped at its conflict limit. The coverage documents give every class by cause and by unit. The spare
+clusters' 1,080 and 1,185 cells (1,008 and 1,106 spares with their tie cells) have 7,056 and 7,742 faults, all
+unused, since the spares' outputs drive nothing.
 
 Pattern checks
 ~~~~~~~~~~~~~~
