@@ -1538,16 +1538,16 @@ the other value, which undo the tie's constants; the generator now searches them
 detected, and 7 reach only an SRAM input).
 
 ================================================ ===================== =====================
-check (run r88, final netlists of r83 and r64)   ``lumbini_sync``      ``lumbini_sync_n64``
+check                                            ``lumbini_sync``      ``lumbini_sync_n64``
+                                                 (run r99)             (run r88)
 ================================================ ===================== =====================
-patterns simulated in two states                 1,605                 1,761
-unload bits compared (masked)                    15,152,694 (303,456)  24,575,042 (336,064)
-strobed outputs compared (masked)                233,892 (0)           256,668 (0)
-four-state sample: bits, masked                  105,594, 1,504        154,950, 1,824
+patterns simulated in two states                 1,564                 1,761
+unload bits compared (masked)                    14,760,516 (302,368)  24,575,042 (336,064)
+strobed outputs compared (masked)                227,906 (0)           256,668 (0)
+four-state sample: bits, masked                  105,765, 1,344        154,950, 1,824
 masked but known, unmasked but unknown           0, 0                  0, 0
 injected faults caught                           104 of 104            104 of 104
-untestable verdicts proved (disagreed)           220 (0)               231 (0)
-time of the three checks                         1 min 41 s            2 min 3 s
+untestable verdicts proved (disagreed)           230 (0)               231 (0)
 ================================================ ===================== =====================
 
 The proof shares the generator's fault model (single capture, three values, SRAM outputs unknown), so an error
