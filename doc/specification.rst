@@ -602,7 +602,7 @@ one clock. The only false path is the hold check from the two reset pins, which 
    * - ``[[crossing]]``, scheme reset, ``rst_n`` and ``axil_rst_n``, functional mode
      - sign-off configuration
      - each reset is asserted and released through its own two-stage synchronizer
-     - the sign-off crossings check (passed in run r99 at every configuration, with the warning stages)
+     - the sign-off crossings check (passed in run r99 for both designs, with the warning stages)
    * - ``[[inserted]]``, ``scan_in*`` and ``scan_out*``, held with ``scan_en`` and ``scan_mode`` at 0
      - sign-off configuration
      - scan flops are swapped in after the floorplan and stitched after global placement
