@@ -10,11 +10,9 @@ clock, core reset and scan ports from the north. Its supplies are met5 straps ac
 give what the chip must provide and what it can rely on. The behaviour at the ports is specified in the
 interface document (lumbini_sync interface), and the design in the specification (lumbini_sync specification).
 
-Figures are from release 1.7: run r83, ``make signoff`` from a clean checkout of commit fcb66d3, with its whole
-sign-off at both grades and the project's checks on the base, all of which pass. Its base layout is byte for
-byte that of run r81 (runs record "r76 to r84: release 1.7"). Release 1.5's run r57, on the same outline, pins and
-floorplan, is given beside them where the comparison helps (runs record "r49 to r58: release 1.5"). A figure of
-another run names it.
+Figures are from release 1.9: run r99, ``make signoff`` from a clean checkout of the release commit 64234f0,
+which rebuilds the released layouts of both designs byte for byte and runs their whole sign-off at every grade,
+the project's checks, the test patterns and the checks of the patterns. A figure of another run names it.
 
 Clocks
 ------
@@ -40,58 +38,54 @@ of ``clk``.
 The ``clk`` tree is built to a mean insertion delay of 3.0 ns at ss_100C_1v60 within ±0.25 ns, and to at most
 3.5 ns at any register or macro clock pin (specification, Clock and power). The neighbours on the stream ports
 must be built to the same mean within the same tolerance at each corner, because the port budgets below
-assume that the clocks of two neighbours differ by at most 0.5 ns. Release 1.5 aimed the mean below 3.0 ns,
-so that the SRAM clock pins come no more than 0.1 ns later than release 1.4's latest (2.942 ns at ss), and
-reached 2.780 ns at ss in run r57 (specification, Clock tree).
+assume that the clocks of two neighbours differ by at most 0.5 ns. The mean is aimed just below 3.0 ns, so that
+the SRAM clock pins come no more than 0.1 ns later than release 1.4's latest (2.942 ns at ss), on which the SRAM
+read and input margins rest (specification, Clock tree).
 
-The tree of run r83 has six ``clk`` levels. Each driver above the leaves takes up to 0.20 pF (0.14 pF at the
-lightest), and the root at the pin drives up to 0.30 pF, here two top drivers (release 1.5: 0.18 pF above the
-leaves, root 0.30 pF). A root of 0.33 pF, tried in run r79, drove a top driver 1,300 µm down the trunk at
-0.528 ns of clock slew, over the 0.5 ns limit, so the root stays at 0.30 pF. The mean at ss is 2.864 ns, and
-the latest SRAM clock pin comes at 2.750 ns, 0.192 ns before release 1.4's latest. Run r83 gives, on the
-sign-off extraction, the registers' arrivals and the SRAM clock pins' late arrival as the project's clock tree
-check reads them:
+The tree of run r99 has six ``clk`` levels. Each driver above the leaves may take up to 0.20 pF (0.14 pF at
+the lightest), and the root up to 0.30 pF. This tree takes 0.18 pF above the leaves, and its root drives four
+top drivers. One delay stage at the ``clk`` pin, ahead of the root, brings the mean up to the flow's aim. The
+mean at ss is 2.965 ns, and the latest SRAM clock pin comes at 3.000 ns, 0.058 ns after release 1.4's latest.
+Run r99 gives, on the sign-off extraction, the registers' arrivals and the SRAM clock pins' late arrival as the
+project's clock tree check reads them:
 
 ============== =========== ======================== ==================== ===================== ============
 corner         ``clk``     spread at the registers  latest macro clock   ``axil_clk`` mean     clock slew
                mean                                 pin (late)                                 (worst pin)
 ============== =========== ======================== ==================== ===================== ============
-ss_100C_1v60   2.864 ns    2.350 to 3.317 ns        2.750 ns             2.781 ns              0.440 ns
-tt_025C_1v80   1.601 ns    1.306 to 1.845 ns        1.566 ns             1.662 ns              0.283 ns
-ff_n40C_1v95   1.070 ns    0.872 to 1.218 ns        1.060 ns             1.204 ns              0.207 ns
+ss_100C_1v60   2.965 ns    2.268 to 3.367 ns        3.000 ns             2.986 ns              0.415 ns
+tt_025C_1v80   1.646 ns    1.250 to 1.892 ns        1.649 ns             1.768 ns              0.264 ns
+ff_n40C_1v95   1.099 ns    0.833 to 1.256 ns        1.084 ns             1.275 ns              0.187 ns
 ============== =========== ======================== ==================== ===================== ============
 
-Run r57 had means of 2.780, 1.550 and 1.031 ns and worst clock slews of 0.401, 0.255 and 0.186 ns at ss, tt
-and ff. The worst clock slew of run r83 lies at ``u_estimate.u_store_gate.u_gate/CLK`` at every corner and in
-both modes, 0.060 ns inside the long-life grade's limit of 0.5 ns on clock nets at ss, so the project's clock
-tree check passes at every corner and mode. The sign-off command judges slew against the data nets' 0.75 ns,
-and the 0.5 ns limit on clock nets rests on this check. At ss the mean lies within its tolerance and every pin
-under the 3.5 ns cap.
+The worst clock slew of run r99 lies at the reference table's ``clk0`` (``u_reftable.u_ram.u_macro/clk0``) at every
+corner and in every mode, 0.085 ns inside the long-life grade's limit of 0.5 ns on clock nets at ss, so the
+project's clock tree check passes at every corner and mode. The sign-off command judges slew against the data nets'
+0.75 ns, and the 0.5 ns limit on clock nets rests on this check. At ss the mean lies within its tolerance and every
+pin under the 3.5 ns cap.
 
 The SRAM clock pins hang one level nearer the clock pin than the registers, so their late arrival lies near the
 registers' midway figures. Registers behind a clock gate arrive as early as the others on average (run r31:
 2.989 ns against 2.997 ns at ss), since a gate drives no more than 0.04 pF. In shift mode the test clock reaches
 the same pins through the same trees.
 
-Each ring bank's ``clk0`` passes a clock gate enabled by the bank's registered select, so the macro is clocked only
-at the edge of a write or read and at the edge after it, at which it closes the access (specification, Clock
+Each ring bank's ``clk0`` passes a clock gate enabled by the bank's registered select, so the macro is clocked
+only at the edge of a write or read and at the edge after it, at which it closes the access (specification, Clock
 gating). The gate stands where the pin's driver stood in release 1.4, so the pin still hangs one cell nearer the
-clock pin than the registers. In run r83 the ring banks' clock pins have late arrivals of 2.522 to 2.750 ns at ss,
-and the latest macro clock pin in the table is ring bank 4's ``clk0``. The reference table's ``clk1``, which has no
-gate, comes at 2.737 ns (r57: ring banks 2.240 to 2.757 ns, reference table 2.917 ns). The project's report of the
-SRAM read and input paths (``make report-sram-paths``) on r83 gives the half-cycle reads +1.692 ns of setup slack
-at ss at 90 MHz and +2.803 ns at 75 MHz, and the SRAM inputs +0.328 ns of hold slack at ff and +0.934 ns at ss.
-In run r57, at 75 MHz, the ring's half-cycle reads kept 3.216 ns of setup slack at ss and the ring SRAM inputs
-0.327 ns of hold slack at ff. A chip flow that re-times the block flat must keep these gates and must not move or
-resize them, because both margins rest on the pin's lead of one cell. They are ordinary sky130_fd_sc_hd__sdlclkp_4
-cells with their test enable on ``scan_en``, so in shift mode every gate is open.
+clock pin than the registers. In run r99 the ring banks' clock pins have late arrivals of 2.433 to 3.000 ns at
+ss, and the latest macro clock pin in the table is ring bank 2's ``clk0``. The reference table's ``clk1``, which
+has no gate, comes at 2.614 ns. The project's report of the SRAM read and input paths (``make
+report-sram-paths``) on r99 gives the half-cycle reads +2.909 ns of setup slack at ss at 90 MHz and +4.020 ns at
+75 MHz, and the SRAM inputs +0.335 ns of hold slack at ff and +0.786 ns at ss. A chip flow that re-times the
+block flat must keep these gates and must not move or resize them, because both margins rest on the pin's lead of
+one cell. They are ordinary sky130_fd_sc_hd__sdlclkp_4 cells with their test enable on ``scan_en``, so in shift
+mode every gate is open.
 
-Speed grades (release 1.7)
---------------------------
+Speed grades
+------------
 
-Release 1.7 lays out the base cell once, closes it at 90 MHz and signs off the one layout at 90 MHz and at
-75 MHz. The derivative keeps release 1.6's layout (run r64) and is signed off at 75 MHz only (Derivative at
-N = 64).
+The base cell is laid out once and closed at 90 MHz, and the one layout is signed off at 90 MHz and at 75 MHz.
+The derivative has a layout of its own and is signed off at 75 MHz only (Derivative at N = 64).
 
 .. list-table::
    :header-rows: 1
@@ -124,30 +118,17 @@ same source latency range of 0 to 0.6 ns, and every port budget stays the same i
 The scan shift and capture constraints and their models do not depend on the grade.
 
 A chip takes either grade of the base from the same GDS, LEF, netlists and SPEF, since both grades come from
-one layout and one extraction. It reads the functional SDC and the models of its grade, and the shift SDC and
-shift models, which are the same file in both model folders. In run r83 five of the six files of the two
-model folders are equal byte for byte (``cmp``). The functional model at ff_n40C_1v95 differs in one value in
-the last digit, the minimum period of ``clk`` (4.06780 ns in ``lib/lumbini_sync/`` against 4.06781 ns in
-``lib/lumbini_sync_90mhz/``, rise and fall, ``diff`` of the two folders).
+one layout and one extraction. It reads the functional SDC and the models of its grade, and the shift and capture
+SDCs and models, which are the same files in both model folders. In run r99 all nine files of the two model
+folders are equal byte for byte (``cmp``), the functional models among them, since no arc of a model depends on
+the period.
 
-The one change to the RTL is the parameter ``GRADE_90MHZ`` of ``lumbini_sync`` (1 by default). With it at 1 the
+The parameter ``GRADE_90MHZ`` of ``lumbini_sync`` (1 by default) serves the 90 MHz grade. With it at 1 the
 replay unit takes ``m_axis_tready`` only as the last select between values worked out for both of its levels
 (``LATE_READY`` of ``ls_replay``), so that the path from the port stays short. Both grades of the base are the
 one netlist with the parameter at 1, and the derivative sets it to 0. The behaviour, the latency and the ports
-do not change, and the host sees no difference between the grades (lumbini_sync interface).
-
-Against release 1.5, for the chip:
-
-- The outline, the pins with their order and shapes, the macro places, the supply straps and the spare plan
-  are release 1.5's. The PINS of run r83's final DEF are those of run r57, text for text. The GDS, the
-  netlists, the SPEF, the timing models and the LEF are made again from the new layout.
-- The cells take 663,416 µm² in run r83 against 642,262 µm² in r57, with the upsizing for 90 MHz, and the
-  utilization after the scan swap is 45.8%.
-- The function, the resets and their minimum lengths, and the ``scan_mode`` and shift sequences are
-  unchanged.
-- The scan ports have a functional budget of 2.0 ns instead of 10 ns, and the chip must hold them as given
-  under Scan.
-- The spare fabric is fresh: every spare is free (spare cell document).
+do not change, and the host sees no difference between the grades (lumbini_sync interface). The scan ports
+have a functional budget of 2.0 ns in both grades, and the chip must hold them as given under Scan.
 
 Resets
 ------
@@ -228,7 +209,7 @@ Pins
 
 The pin order document (lumbini_sync pin order) lists every pin with its edge, its order along the edge, its offset
 from the die's lower-left corner, its layer and its size, and the runs of each bus. It is generated from the routed
-layout of run r83, and is unchanged from release 1.2. Pins on the west and east edges are met3 shapes of
+layout of run r99, and the pins are those of release 1.2. Pins on the west and east edges are met3 shapes of
 0.80 × 0.30 µm, and those on the north and south edges are met2 shapes of 0.14 × 0.49 µm. Pins lie only at the
 mouths of the channels between the macros, never behind a macro.
 
@@ -280,33 +261,33 @@ reaches those ends. The lowest VDD strap (y 11.90 µm) ends at x 2,350.02 µm in
 strap (y 1,552.10 µm) begins at x 27.95 µm in the west. Both are cut at the mouths of the two vertical channels,
 so their middle pieces are fed only through the met4 straps.
 
-The power of run r83 at the workload run's activity at tt_025C_1v80 is 130.9 mW at 75 MHz and 157.0 mW at
-90 MHz, against 128.7 mW in r57 at 75 MHz. All of them are estimates, because every SRAM is taken as active with
+The power of run r99 at the workload run's activity at tt_025C_1v80 is 129.7 mW at 75 MHz and 155.6 mW at
+90 MHz. Both are estimates, because every SRAM is taken as active with
 8 mW at 75 MHz, or 9.6 mW at 90 MHz, added to its Liberty power, and the SRAM model is typical only. The activity
 comes from the workload run without cell delays, so glitch power is left out. The 75 MHz sign-off configuration
-holds the power to at most 135 mW as a goal, which r83 meets, and the 90 MHz one sets no power goal. ``make
+holds the power to at most 135 mW as a goal, which r99 meets, and the 90 MHz one sets no power goal. ``make
 power-parts`` splits the sign-off's power by part:
 
-=============================== =========== =========== ===========
-part                            r57, 75 MHz r83, 75 MHz r83, 90 MHz
-=============================== =========== =========== ===========
-ring SRAMs                      2.1 mW      2.1 mW      2.5 mW
-reference table                 2.9 mW      2.9 mW      3.5 mW
-clock tree                      12.7 mW     12.9 mW     15.4 mW
-clock gates                     0.3 mW      0.3 mW      0.4 mW
-flip-flops                      21.5 mW     21.3 mW     25.6 mW
-other logic                     17.2 mW     19.3 mW     23.2 mW
-fixed SRAM power                72.0 mW     72.0 mW     86.4 mW
-total                           128.7 mW    130.9 mW    157.0 mW
-=============================== =========== =========== ===========
+=============================== =========== ===========
+part                            r99, 75 MHz r99, 90 MHz
+=============================== =========== ===========
+ring SRAMs                      2.1 mW      2.5 mW
+reference table                 2.9 mW      3.5 mW
+clock tree                      12.8 mW     15.4 mW
+clock gates                     0.3 mW      0.4 mW
+flip-flops                      21.4 mW     25.7 mW
+other logic                     18.2 mW     21.8 mW
+fixed SRAM power                72.0 mW     86.4 mW
+total                           129.7 mW    155.6 mW
+=============================== =========== ===========
 
-The clock tree of r83 has 691 cells against 724 in r57. The other logic takes 2.2 mW more at 75 MHz, for the
-upsizing for 90 MHz and the hold delay at the stream ports. The ring banks' supply current is concentrated in
+The clock tree has 694 cells, the delay stage at the ``clk`` pin among them, and the block 9,775 flip-flops
+with the spares. The ring banks' supply current is concentrated in
 the cycles of their accesses, where in release 1.4 every bank drew it at every clock edge.
 
-The static IR drop in run r83 is 0.35% (6.34 mV) on VDD and 0.33% (5.90 mV) on VSS at 75 MHz, and 0.42% (7.60 mV)
-on VDD and 0.39% (7.07 mV) on VSS at 90 MHz, against the specification's 2%, with ideal supplies at one strap width
-inside each end of every strap. Run r57 gave 0.35% (6.27 mV) on VDD and 0.32% on VSS. The drop rests on the same
+The static IR drop in run r99 is 0.36% (6.41 mV) on VDD and 0.33% (5.96 mV) on VSS at 75 MHz, and 0.43% (7.69 mV)
+on VDD and 0.40% (7.16 mV) on VSS at 90 MHz, against the specification's 2%, with ideal supplies at one strap width
+inside each end of every strap. The drop rests on the same
 SRAM power as the figures above and is an estimate too. The drop of the chip's grid up to the strap ends adds to
 the block's own.
 
@@ -317,19 +298,19 @@ The block has full scan in 16 chains of multiplexed scan flip-flops. Chains neve
 to 14 hold the ``clk`` registers and chain 15 the ``axil_clk`` registers. The ``clk`` registers are cut into 15
 vertical strips of equal count from west to east, and each chain runs down the west half of its strip and back
 up the east half, so that it starts and ends near the north edge. No chain ends on the first stage of a
-synchronizer, and a falling-edge register, if any, leads its chain (r83 has none). The chains have no lock-up
-latches, and the spare flip-flops are on none. The project's scan shift check on the layout of run r83 traced
-these lengths in the final netlist and shifted a pattern through all 16 chains. They are the lengths of r57.
+synchronizer, and a falling-edge register, if any, leads its chain (r99 has none). The chains have no lock-up
+latches, and the spare flip-flops are on none. The project's scan shift check on the layout of run r99 traced
+these lengths in the final netlist and shifted a pattern through all 16 chains.
 
 ==================================== =============== ================================
-chains                               clock           flip-flops each (r83)
+chains                               clock           flip-flops each (r99)
 ==================================== =============== ================================
-3, 7, 11 and 14                      ``clk``         635
-0 to 2, 4 to 6, 8 to 10, 12 and 13   ``clk``         634
+2, 5, 8, 11 and 14                   ``clk``         635
+0, 1, 3, 4, 6, 7, 9, 10, 12 and 13   ``clk``         634
 15                                   ``axil_clk``    116
 ==================================== =============== ================================
 
-That is 9,630 scan flip-flops in all, the reset warning stages among them. Every clock gate is ``ls_clock_gate``
+That is 9,631 scan flip-flops in all, the reset warning stages among them. Every clock gate is ``ls_clock_gate``
 around sky130_fd_sc_hd__sdlclkp_4, 64 in all, with its test enable on ``scan_en``, so every gate is transparent
 in shift and every gated branch and ring bank clocks.
 
@@ -374,10 +355,10 @@ cycle is one period of the 40 ns test clock:
 
 The set opens with a chain flush (0011 repeated, loaded and unloaded with no capture) and a reset pattern for
 each reset, which stops the clocks, pulses the reset low for one test period and unloads the cleared
-registers. ``scan_mode`` takes the reset pins straight to the clears, which they reach at ss in up to 8.7 ns
-from ``rst_n`` and 1.7 ns from ``axil_rst_n`` in the base (9.3 and 3.7 ns in the derivative), and the clear pins
-need about 0.34 ns of recovery. The chip must therefore give no clock edge for at least 10 ns before the
-reset falls and after it rises. The protocol leaves one test period on each side.
+registers. ``scan_mode`` takes the reset pins straight to the clears, which they reach at ss in up to 9.8 ns
+from ``rst_n`` and 2.4 ns from ``axil_rst_n`` in the base (8.4 and 2.7 ns in the derivative, ``make
+report-reset-trees``), and the clear pins need about 0.34 ns of recovery. The chip must therefore give no clock
+edge for at least 11 ns before the reset falls and after it rises. The protocol leaves one test period on each side.
 
 The chip's clock unit must bring the test clock to both clock pins in shift and capture as in functional
 operation: ``axil_clk``'s edge 0 to 0.6 ns after ``clk``'s at the pins, at every corner. The shift and capture
@@ -385,16 +366,16 @@ constraints model it that way, as two related clocks of 40 ns, and every data an
 capture among them, takes 10 ns of the tester's budget outside the block, counted from the block's mean clock
 arrival. Capture holds the resets released and ``scan_mode`` at 1, as shift does.
 
-========================== ================== ======================
-figure (run r91)           ``lumbini_sync``   ``lumbini_sync_n64``
-========================== ================== ======================
-flush and reset patterns   3                  3
-capture patterns           1,602              1,758
-test coverage              96.90%             96.78%
-fault coverage             96.38%             96.29%
-test clock cycles, about   1.02 million       1.65 million
-test time at 40 ns, about  41 ms              66 ms
-========================== ================== ======================
+========================== ======================== ============================
+figure                     ``lumbini_sync`` (r99)   ``lumbini_sync_n64`` (r91)
+========================== ======================== ============================
+flush and reset patterns   3                        3
+capture patterns           1,561                    1,758
+test coverage              96.96%                   96.78%
+fault coverage             96.58%                   96.29%
+test clock cycles, about   0.99 million             1.65 million
+test time at 40 ns, about  40 ms                    66 ms
+========================== ======================== ============================
 
 A pattern takes the longest chain's length plus one cycle, since each unload overlaps the next load. The SRAM
 outputs are unknown in test, so the patterns mask every bit that depends on them, and the SRAMs need a memory
@@ -408,11 +389,11 @@ The SRAM views allow 0.04 ns of transition at the address and mask pins, and sig
 of the 88 driven address pins has its own clkinv_16 at the free site nearest the pin, with two inverters ahead of
 it (clkinv_8, then clkinv_16) and the address register beside them; all are fixed and kept from resizing. The mask
 pins and the unused port 1 address pins of the ring banks are tied. The reference table's ``addr1[7]`` is constant
-too, since port 1 reads only the up-chirp half, but keeps its inverters, whose first stage a tie cell drives. In
-run r83 the sign-off reads 0.0386 ns at ss at the worst pin, that same ``addr1[7]``, at both grades (r57:
-0.0393 ns). A timer that holds a tie's cone at its constant gives this pin no transition: the project's own check
-read 0.0010 ns on it until it opened the tie outputs in its session, and from run r61 it reads the sign-off's
-figure, 0.0386 ns in r83. A chip flow that re-times the block flat keeps these cells as they are.
+too, since port 1 reads only the up-chirp half, but keeps its inverters, whose first stage a tie cell drives. A
+timer that holds a tie's cone at its constant gives that pin no transition, so the project's own check opens the
+tie outputs in its session. In run r99 the sign-off and the project's check both read 0.0375 ns at ss at the
+worst pin, the reference table's ``addr1[5]``, at both grades. A chip flow that re-times the block flat keeps
+these cells as they are.
 
 Spare cells
 -----------
@@ -422,11 +403,11 @@ layers of this release can be kept (specification, Spare cells). Each cluster ho
 buf_4, nand2_2, nor2_2, and2_2, or2_2, xor2_2, mux2_2, a21oi_2, o21ai_2 and two sdfrtp_1, with one conb_1
 whose ``LO`` holds every spare input low. Every logic cell has a cluster within 200 µm (Manhattan, centre to
 centre) that holds every spare type. The spare cell document (Spare cells) lists every spare with its cell,
-cluster, place and tie net, generated from the final layout by ``make spare-table``. On the layout of run r83
+cluster, place and tie net, generated from the final layout by ``make spare-table``. On the layout of run r99
 the project's spare check finds 72 clusters of 1,008 spares (144 flip-flops) with 72 ties, and the farthest
-logic cell 193.0 µm from a cluster that holds every type (r57: 191.5 µm).
+logic cell 191.3 µm from a cluster that holds every type.
 
-A fix starts from release 1.7's routed database, ``build/final/lumbini_sync.odb`` and its DEF as ``make
+A fix starts from release 1.9's routed database, ``build/final/lumbini_sync.odb`` and its DEF as ``make
 signoff`` builds them at the release commit, and keeps every cell where it is, fill cells included:
 
 #. Choose the spares from the table, in the cluster nearest the logic that changes.
@@ -438,7 +419,7 @@ signoff`` builds them at the release commit, and keeps every cell where it is, f
    section change with it.
 #. Reroute only the nets whose pins changed with ``make eco-route`` (Metal-only ECO routing).
 #. Sign off at each grade with a configuration of its own that has the check of frozen layers against
-   release 1.7's final database (``base_layers``, ``pins`` and ``outline``), and the functional checks against
+   release 1.9's final database (``base_layers``, ``pins`` and ``outline``), and the functional checks against
    the fixed RTL, as release 1.3 did on release 1.2 (``signoff/lumbini_sync_eco1.toml`` at its release
    commit).
 
@@ -502,35 +483,33 @@ with a held net added, a dont_touch mark that names no object, and a blockage, v
 DEF. Three of them passed before the checks were mended for release 1.4: the removed segment, the held net
 on the list and the mark that names nothing.
 
-Derivative at N = 64 (release 1.6)
------------------------------------
+Derivative at N = 64
+--------------------
 
 ``lumbini_sync_n64`` is the same block at N = 64, for modems that need its detection gain (specification,
 Derivative at N = 64). Its ports, pin names, pin order and sides, register map, clocks, modes, resets, scan
 ports, grade and port budgets are the base's, and every section above holds for it except where this one
 differs. It has one speed grade, 75 MHz (Speed grades). Its hand-off views are made in its own build folder
 (``build/n64/handoff`` from ``make signoff``), named after the cell, with its functional constraints in
-``sdc/lumbini_sync_n64_func.sdc`` and its models in ``lib/lumbini_sync_n64/``. Its layout was made under
-release 1.6's scan port budget of 10 ns, which is the stricter at 75 MHz, and it is signed off with the same
-2.0 ns as the base (Scan), under which its setup slack is +0.735 ns at ss (run r80). Figures are from run r64,
-the derivative's layout with its whole sign-off and the project's checks (runs record "r63 to r69: release
-1.6").
+``sdc/lumbini_sync_n64_func.sdc`` and its models in ``lib/lumbini_sync_n64/``. Its layout is made under a
+scan port budget of 10 ns in its flow, which is the stricter at 75 MHz, and it is signed off with the same
+2.0 ns as the base (Scan). Figures are from run r99, as for the base.
 
 ============================ ================================= =================================
-item                         ``lumbini_sync`` (r83)            ``lumbini_sync_n64`` (r64)
+item                         ``lumbini_sync`` (r99)            ``lumbini_sync_n64`` (r99)
 ============================ ================================= =================================
 transform length             32                                64
 die                          2,370.38 × 1,580.25 µm            2,473.42 × 1,648.95 µm
 core                         (15.18, 8.16) to                  (15.18, 8.16) to
                              (2,355.20, 1,566.72) µm           (2,458.24, 1,637.44) µm
-cells of synthesis           43,293                            48,316
+cells of synthesis           43,681                            48,316 (release 1.6, run r64)
 met5 straps, VDD and VSS     58 and 58                         62 and 60
 pin order document           lumbini_sync pin order            lumbini_sync_n64 pin order
 spare cells                  72 clusters, 1,008 spares         79 clusters, 1,106 spares
                              (144 flip-flops)                  (158 flip-flops)
 scan chains 0 to 14, 15      634 or 635, 116 flip-flops        935 or 936, 116 flip-flops
-power, 75 MHz (estimate)     130.9 mW                          144.6 mW
-IR drop, 75 MHz (estimate)   0.35% (6.34 mV)                   0.38% (6.90 mV)
+power, 75 MHz (estimate)     129.7 mW                          144.6 mW (release 1.6, run r64)
+IR drop, 75 MHz (estimate)   0.36% (6.41 mV)                   0.38% (6.90 mV) (run r64)
 ============================ ================================= =================================
 
 The pins keep their order and sides at the derivative's channel mouths, which lie elsewhere on its larger
@@ -538,28 +517,29 @@ edges: its pin order document gives every offset. A chip that plans for either c
 outline and joins the pins by name.
 
 The ``clk`` tree has six levels, as the base's, at loads of its own (specification, Derivative at N = 64).
-On run r64's sign-off extraction the project's clock tree check reads:
+On run r99's sign-off extraction the project's clock tree check reads:
 
 ============== =========== ======================== ==================== ===================== ============
 corner         ``clk``     spread at the registers  latest macro clock   ``axil_clk`` mean     clock slew
                mean                                 pin (late)                                 (worst pin)
 ============== =========== ======================== ==================== ===================== ============
-ss_100C_1v60   2.791 ns    2.145 to 3.170 ns        2.774 ns             2.641 ns              0.494 ns
-tt_025C_1v80   1.556 ns    1.184 to 1.792 ns        1.536 ns             1.604 ns              0.329 ns
-ff_n40C_1v95   1.039 ns    0.789 to 1.196 ns        1.013 ns             1.173 ns              0.238 ns
+ss_100C_1v60   2.773 ns    2.139 to 3.119 ns        2.634 ns             2.673 ns              0.425 ns
+tt_025C_1v80   1.542 ns    1.185 to 1.722 ns        1.495 ns             1.619 ns              0.267 ns
+ff_n40C_1v95   1.028 ns    0.787 to 1.141 ns        1.005 ns             1.184 ns              0.192 ns
 ============== =========== ======================== ==================== ===================== ============
 
-The neighbours are held to the same mean and tolerance as for the base. The latest macro clock pin is a ring
-bank's ``clk0``, and the ring's half-cycle reads keep 3.704 ns of setup slack at ss, the SRAM inputs 0.344 ns
-of hold slack at ff. The worst clock slew lies at the reference table's ``clk1``, 6 ps inside the 0.5 ns
-limit at ss. The derivative has 67 clock gates, the base 64.
+The neighbours are held to the same mean and tolerance as for the base. The latest macro clock pin is the
+reference table's ``clk0``, with the ring banks' ``clk0`` at 2.294 to 2.618 ns at ss. The ring's half-cycle
+reads keep 3.264 ns of setup slack at ss, and the SRAM inputs 0.289 ns of hold slack at ff. The worst clock slew
+lies at the input of a cluster-level buffer of the tree, 0.075 ns inside the 0.5 ns limit at ss, at every
+corner and in every mode. The derivative has 67 clock gates, the base 64.
 
 Its met5 straps end at the core edge, x 15.18 and 2,458.24 µm, and the chip's grid feeds both ends of each.
 Near the north edge the VDD straps at y 1,620.10 and 1,633.70 µm are cut at the pin mouths: the first runs
 from the west edge to x 1,997.20 µm in three pieces, the second from x 1,344.24 µm to the east edge in two,
 and their middle pieces are fed only through the met4 straps. The sign-off configuration of the derivative
-holds its own feed points. Its power in run r64 is 144.6 mW at the workload's activity, an estimate on the
-same basis as the base's, and the static IR drop is 0.38% on each rail:
+holds its own feed points. The power of its release 1.6 layout (run r64) was 144.6 mW at the workload's
+activity, an estimate on the same basis as the base's, and the static IR drop 0.38% on each rail:
 
 =============================== ======== ========
 part                            run r57  run r64
@@ -577,9 +557,27 @@ total                           128.7 mW 144.6 mW
 Every address pin of the derivative's SRAMs has its three inverters as in the base. At N = 64 the reference
 table's port 1 reads entries 0 to 63, so ``addr1[5]`` now changes and ``addr1[6]`` and ``addr1[7]`` stay
 constant through their inverters. The sign-off holds every pin within 0.04 ns, and the project's check reads
-0.0381 ns at the worst, ``addr1[7]``, in run r64. The host loads each cell with the spectra of its own length
+0.0378 ns at the worst, ``addr1[7]``, in run r99. The host loads each cell with the spectra of its own length
 (lumbini_sync interface, Register map). The metal-only ECO routing above is written for the base's layout,
 and a fix on the derivative starts from its own database and spare table (lumbini_sync_n64 spare cells).
+
+Release 1.9
+-----------
+
+Release 1.9 makes a new layout of each design on the outline, floorplan, pins, power grid and spare plan of
+release 1.8, from corrected RTL. For the chip:
+
+- The pins, their order and shapes, the outlines and the supply straps are unchanged, and the pin order
+  documents generated from the new layouts are those of release 1.8 but for the run they name. The GDS, the
+  netlists, the SPEF, the timing models, the LEF and the patterns are made again from the new layouts.
+- ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast`` and ``est_valid`` fall at the
+  ``clk`` edge at which the core reset takes effect and rise at the edge after its release, through
+  clock-to-output paths within their budgets (Resets). The core reset's clear no longer reaches them.
+- A frame whose start lies before the first sample since a core reset is sent as one cut beat with
+  STATUS.CUT, as an overwritten start is (lumbini_sync interface).
+- The resets and their minimum lengths, the ``scan_mode`` and shift sequences, the port budgets and the
+  register map are unchanged.
+- The spare fabric is fresh: every spare is free (spare cell documents).
 
 Release 1.5
 -----------
@@ -643,9 +641,8 @@ every clock net above the leaf level. It finds those nets from each clock's sour
 inverters, delay cells and clock gates, entered at their clock input. A net with any other load is a leaf and
 keeps the default rule. It reports the number of nets that it ruled. The layout flow also gives every ruled
 net the layer range met3 to met4 by name before global routing, because the router keeps the clock layer
-range only for nets that reach no register or clock gate. In run r83 none of the 198 trunk nets is off the
-rule or off met3 and met4, and the script rules the same 198 nets on the final database (``make check-grade``).
-Run r57 had 216.
+range only for nets that reach no register or clock gate. In run r99 none of the 201 trunk nets is off the
+rule or off met3 and met4, and the script rules the same 201 nets on the final database (``make check-grade``).
 Antenna diodes on a trunk net count as no load.
 
 Hand-off views
@@ -709,26 +706,26 @@ the shift model. Both modes carry setup and hold arcs at every ``scan_in`` bit a
 ``scan_out`` bit, and both carry the arcs of the data ports, because the model keeps the arcs of both inputs of
 a scan flip-flop whatever ``scan_en`` selects. An arc that a mode does not use, such as ``scan_in`` in
 functional operation or a data input in shift, is timed at the chip only where the chip's constraints of that
-mode give the port a budget. The layout tool's timer read these worst slacks in the model sessions of run r91,
-on its extraction, which is r83's, and with the constraints that the models are written from, which leave out the driving cells at the
-inputs. They are not sign-off figures. On the same extraction the sign-off reads +0.430 ns of functional setup
-slack at ss at 90 MHz and +2.652 ns at 75 MHz, and +0.045 ns of hold slack at ff in both grades, on
-``s_axis_tvalid`` into the input stage (r57, at 75 MHz: +0.485 and +0.062 ns).
+mode give the port a budget. The layout tool's timer read these worst slacks in the model sessions of run r99,
+on its extraction, and with the constraints that the models are written from, which leave out the driving cells
+at the inputs. They are not sign-off figures. On the same extraction the sign-off reads +0.358 ns of functional
+setup slack at ss at 90 MHz, on ``s_axis_tvalid`` into the input stage, and +1.374 ns at 75 MHz, on ``rst_n``
+into its synchronizer under the 5.0 ns bound, and +0.108 ns of hold slack at ff in both grades.
 
 ============== ================== ================== ==================
 corner         functional 90 MHz  functional 75 MHz  shift and capture
                setup / hold (ns)  setup / hold (ns)  setup / hold (ns)
 ============== ================== ================== ==================
-ss_100C_1v60   +0.163 / +0.397    +2.385 / +0.397    +16.112 / +0.397
-tt_025C_1v80   +2.045 / +0.136    +3.895 / +0.136    +17.573 / +0.136
-ff_n40C_1v95   +2.818 / -0.013    +4.267 / -0.013    +18.165 / +0.051
+ss_100C_1v60   +0.342 / +0.465    +1.500 / +0.465    +17.339 / +0.465
+tt_025C_1v80   +2.262 / +0.202    +3.110 / +0.202    +18.183 / +0.202
+ff_n40C_1v95   +2.939 / +0.086    +3.758 / +0.086    +18.516 / +0.109
 ============== ================== ================== ==================
 
-In the model sessions the functional hold at ff_n40C_1v95 reads -0.013 ns in both grades, on ``s_axis_tvalid``
-into ``u_input.ring_write``, where the sign-off reads +0.053 ns on that path and +0.045 ns at worst. The session
-has no driving cell at the inputs, and its budgets count from the register that its own session finds nearest
-the mean (``u_input.store[1][8]``, 0.95 ns at ff), where the sign-off's session chose
-``u_specmul_down.table_address[2]`` (Hand-off constraints). Neither enters the model's arcs, but the figure shows how little hold the stream inputs keep at ff at 90 MHz.
+In the model sessions the functional hold at ff_n40C_1v95 reads +0.086 ns in both grades, on ``m_axis_tready``
+into the replay's ``buffer_read_pointer[2]``, where the sign-off reads +0.129 ns on that path and +0.108 ns at
+worst. The session has no driving cell at the inputs, and its budgets count from the register that its own
+session finds nearest the mean, where the sign-off's session chose another (Hand-off constraints). Neither
+enters the model's arcs.
 
 View check
 ~~~~~~~~~~
@@ -741,7 +738,7 @@ target on any difference:
   counted in the DEF's units with the LEF's origin and the DEF's pin orientations applied. The pin shapes in the
   GDS top cell are exactly those of the LEF, each has an equal rectangle on the drawing datatype, and every pin
   has a label that lies on one of its own shapes.
-- Each of the six models of the folder is present, is named for its mode and corner, and gives that corner's
+- Each of the nine models of the folder is present, is named for its mode and corner, and gives that corner's
   temperature and voltage.
 - The shift models have setup and hold arcs at every ``scan_in`` bit and a clock-to-output arc at every
   ``scan_out`` bit, from ``clk`` or ``axil_clk``, and every port of a shift model relates to the same clock pins
@@ -751,7 +748,7 @@ target on any difference:
   another has. A fast model written with several corners loaded would carry the slow corner's delays and hide
   hold misses at the chip; this part of the check would fail on it.
 
-``make handoff`` in the ``make signoff`` of run r83, on its own layout and sign-off extraction, printed these lines
+``make handoff`` in the ``make signoff`` of run r99, on its own layout and sign-off extraction, printed these lines
 of the check among the port counts of each view, the same for each grade's model folder:
 
 .. code-block:: text
@@ -766,18 +763,15 @@ The target then runs the check on bad copies, and fails unless the check exits w
 three of these lines. The copy of the LEF has the rectangle of ``scan_in[0]`` moved by one met2 track
 (0.46 µm); the copy of the 90 MHz model folder lacks the shift model at tt_025C_1v80, and its functional model
 at ff_n40C_1v95 is the one of ss_100C_1v60 with only the library name and the nominal temperature and voltage
-changed. In r83 it printed, among other lines:
+changed. In r99 it printed, among other lines:
 
 .. code-block:: text
 
    pin scan_in[0]: LEF shape met2 (726960 1579760 727100 1580250) is not in the DEF
    Liberty: no shift model at tt_025C_1v80 (lumbini_sync_shift_tt_025C_1v80.lib)
-   Liberty func: est_cfo[0] from clk (rising_edge, cell_fall) takes 5.8330 ns at ff_n40C_1v95, not less than 3.0491 ns at tt_025C_1v80
+   Liberty func: est_cfo[0] from clk (rising_edge, cell_fall) takes 5.5519 ns at ff_n40C_1v95, not less than 2.9313 ns at tt_025C_1v80
    Liberty func: 319 more clock-to-output arcs out of order between ff_n40C_1v95 and tt_025C_1v80
    VIEWS FAIL: 13 mismatches
-
-The corner order was added to the check in run r59, on r57's layout. In r57, before it, the bad copies gave
-the first two lines and "VIEWS FAIL: 7 mismatches".
 
 The check does not compare the values of the arcs with sign-off's timing; it only orders them by corner. Paths through the SRAMs use their
 typical view at every corner. The GDS names VDD and VSS with one label each, so it shows which met5 pin shape
@@ -811,19 +805,19 @@ the one sky130_fd_sc_hd library that the session has loaded, or the one that the
 the SDC with an error that lists the three corners. A session with several corners loaded counts every budget
 from the pins of the named corner, which at the other corners lie off that corner's mean by a few picoseconds.
 The session must load the cell Liberty and both SRAM Liberty files before the SDC, because the grade script
-stops without the SRAM views (Long-life grade script). The pins of run r83's layout are the same in every mode
+stops without the SRAM views (Long-life grade script). The pins of run r99's layout are the same in every mode
 and in both grades:
 
-============ ======================================================================== ===========================================
-corner       ``clk``                                                                  ``axil_clk``
-============ ======================================================================== ===========================================
-ss_100C_1v60 ``u_fft_down.inverse.stage[1].twiddle.u_rotator.high_ri[19]$_DFF_P_``    ``u_axil_reset.u_sync.first_stage$_DFF_P_``
-tt_025C_1v80 ``u_fft_down.inverse.stage[1].twiddle.u_rotator.twiddle_re[10]$_DFF_P_`` ``u_axil_reset.u_sync.first_stage$_DFF_P_``
-ff_n40C_1v95 ``u_specmul_down.table_address[2]$_DFF_P_``                              ``u_axil_reset.u_sync.first_stage$_DFF_P_``
-============ ======================================================================== ===========================================
+============ ====================================================================== =====================================
+corner       ``clk``                                                                ``axil_clk``
+============ ====================================================================== =====================================
+ss_100C_1v60 ``u_replay.m_axis_tdata[8]$_DFFE_PP_``                                 ``u_axil.s_axil_rvalid$_DFFE_PP0P_``
+tt_025C_1v80 ``u_fft_down.inverse.stage[0].twiddle.u_rotator.high_ri[14]$_DFF_P_``  ``u_axil.s_axil_rvalid$_DFFE_PP0P_``
+ff_n40C_1v95 ``u_fft_up.inverse.stage[1].u_first.line_re[5][11]$_DFF_P_``           ``u_axil.s_axil_rvalid$_DFFE_PP0P_``
+============ ====================================================================== =====================================
 
-Each pin is the ``CLK`` pin of the register named. The derivative's SDCs carry the pins of its own layout
-(run r64), which differ at every corner for both clocks, and are again the same in every mode.
+Each pin is the ``CLK`` pin of the register named. The derivative's SDCs carry the pins of its own layout,
+which differ from the base's at every corner for both clocks, and are again the same in every mode.
 
 SDC check
 ~~~~~~~~~
@@ -853,7 +847,7 @@ session must itself match every figure of the sign-off's lists within 1 ps, or t
 The target then runs the check once on a copy of the SDCs in which every SDC sources
 ``constraints/long_life_grade.tcl`` as the project's files do, and once on a copy whose functional SDC of the
 first grade has lost the output delay of ``est_valid``. Each run takes the first grade's functional mode at
-ss_100C_1v60 only, and the target fails unless the check fails with these lines (the base, run r91):
+ss_100C_1v60 only, and the target fails unless the check fails with these lines (the base, run r99):
 
 .. code-block:: text
 
@@ -861,11 +855,11 @@ ss_100C_1v60 only, and the target fails unless the check fails with these lines 
    lumbini_sync_90mhz func ss_100C_1v60: session failed: Error: lumbini_sync_90mhz_func.sdc, 39 couldn't read file "constraints/long_life_grade.tcl": no such file or directory
 
    lumbini_sync_90mhz func ss_100C_1v60: check_setup: There is 1 output port missing set_output_delay. est_valid
-   lumbini_sync_90mhz func ss_100C_1v60: port est_valid setup: hand-off none, sign-off 0.933143 ns
+   lumbini_sync_90mhz func ss_100C_1v60: port est_valid setup: hand-off none, sign-off 1.220324 ns
 
-On run r83's layouts, with the sign-off's slack check of release 1.8's three modes on the same extraction, every
-session of the base (both grades, 18 sessions) and of the derivative (9 sessions) matched the sign-off at every
-port and internally within 0.002 ps, the rounding of the reports. ``make handoff`` with ``NUM_CORES`` at 8 took
+In run r99 every session of the base (both grades, 18 sessions) matched the sign-off at every port and
+internally within 0.002 ps, the rounding of the reports. The derivative's 9 sessions matched in the same way on
+its release 1.8 layout (run r83). On release 1.8's layouts ``make handoff`` with ``NUM_CORES`` at 8 took
 4 min 23 s for the base and 3 min 33 s for the derivative. In the base's run the views and models took under a
 minute, the SDC check 2 min 30 s (36 sessions, 8 side by side) and its two bad copies 1 min.
 
@@ -873,7 +867,7 @@ Left to the chip
 ----------------
 
 - Metal density fill is not done at the block level. The layout has filler cells but no metal fill, and the
-  sign-off DRC of run r83 did not check density at either grade. The chip must fill the block's area and check
+  sign-off DRC of run r99 did not check density at either grade. The chip must fill the block's area and check
   density over it.
 - The ``axil_clk`` divider, with the phase given under Clocks, and both resets with their minimum lengths.
 - ``scan_en`` and ``scan_mode`` held at 0 in functional operation, every ``scan_in`` held steady and no
