@@ -218,7 +218,7 @@ Release 1.9
 Release 1.9 mends two functional faults and one untimed path of release 1.8 as delivered, each at its cause,
 in one new layout of each design, signed off at both grades of the base and at 75 MHz for the derivative.
 Each case below failed in the project's own checks on release 1.8 before the mend and passes after it (runs
-record "r93 to r98: release 1.9").
+record "r93 to r100: release 1.9").
 
 .. list-table::
    :header-rows: 1

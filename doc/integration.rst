@@ -367,14 +367,14 @@ capture among them, takes 10 ns of the tester's budget outside the block, counte
 arrival. Capture holds the resets released and ``scan_mode`` at 1, as shift does.
 
 ========================== ======================== ============================
-figure                     ``lumbini_sync`` (r99)   ``lumbini_sync_n64`` (r91)
+figure                     ``lumbini_sync`` (r99)   ``lumbini_sync_n64`` (r99)
 ========================== ======================== ============================
 flush and reset patterns   3                        3
-capture patterns           1,561                    1,758
-test coverage              96.96%                   96.78%
-fault coverage             96.58%                   96.29%
-test clock cycles, about   0.99 million             1.65 million
-test time at 40 ns, about  40 ms                    66 ms
+capture patterns           1,561                    1,790
+test coverage              96.96%                   96.74%
+fault coverage             96.58%                   96.18%
+test clock cycles, about   0.99 million             1.68 million
+test time at 40 ns, about  40 ms                    67 ms
 ========================== ======================== ============================
 
 A pattern takes the longest chain's length plus one cycle, since each unload overlaps the next load. The SRAM
@@ -502,14 +502,14 @@ transform length             32                                64
 die                          2,370.38 × 1,580.25 µm            2,473.42 × 1,648.95 µm
 core                         (15.18, 8.16) to                  (15.18, 8.16) to
                              (2,355.20, 1,566.72) µm           (2,458.24, 1,637.44) µm
-cells of synthesis           43,681                            48,316 (release 1.6, run r64)
+cells of synthesis           43,681                            48,305
 met5 straps, VDD and VSS     58 and 58                         62 and 60
 pin order document           lumbini_sync pin order            lumbini_sync_n64 pin order
 spare cells                  72 clusters, 1,008 spares         79 clusters, 1,106 spares
                              (144 flip-flops)                  (158 flip-flops)
 scan chains 0 to 14, 15      634 or 635, 116 flip-flops        935 or 936, 116 flip-flops
-power, 75 MHz (estimate)     129.7 mW                          144.6 mW (release 1.6, run r64)
-IR drop, 75 MHz (estimate)   0.36% (6.41 mV)                   0.38% (6.90 mV) (run r64)
+power, 75 MHz (estimate)     129.7 mW                          145.4 mW
+IR drop, 75 MHz (estimate)   0.36% (6.41 mV)                   0.39% (6.99 mV)
 ============================ ================================= =================================
 
 The pins keep their order and sides at the derivative's channel mouths, which lie elsewhere on its larger
@@ -538,8 +538,9 @@ Its met5 straps end at the core edge, x 15.18 and 2,458.24 µm, and the chip's g
 Near the north edge the VDD straps at y 1,620.10 and 1,633.70 µm are cut at the pin mouths: the first runs
 from the west edge to x 1,997.20 µm in three pieces, the second from x 1,344.24 µm to the east edge in two,
 and their middle pieces are fed only through the met4 straps. The sign-off configuration of the derivative
-holds its own feed points. The power of its release 1.6 layout (run r64) was 144.6 mW at the workload's
-activity, an estimate on the same basis as the base's, and the static IR drop 0.38% on each rail:
+holds its own feed points. Its power in run r99 is 145.4 mW at the workload's activity, an estimate on the same
+basis as the base's, and the static IR drop 0.39% (6.99 mV). The split by part below is that of its release 1.6
+layout (run r64), beside the base's release 1.5 layout; the present layouts were not split:
 
 =============================== ======== ========
 part                            run r57  run r64
@@ -859,7 +860,7 @@ ss_100C_1v60 only, and the target fails unless the check fails with these lines 
 
 In run r99 every session of the base (both grades, 18 sessions) matched the sign-off at every port and
 internally within 0.002 ps, the rounding of the reports. The derivative's 9 sessions matched in the same way on
-its release 1.8 layout (run r83). On release 1.8's layouts ``make handoff`` with ``NUM_CORES`` at 8 took
+its layout in run r99. On release 1.8's layouts (run r91) ``make handoff`` with ``NUM_CORES`` at 8 took
 4 min 23 s for the base and 3 min 33 s for the derivative. In the base's run the views and models took under a
 minute, the SDC check 2 min 30 s (36 sessions, 8 side by side) and its two bad copies 1 min.
 

@@ -1,6 +1,79 @@
 lumbini_sync release notes
 ==========================
 
+Release 1.9
+-----------
+
+Release 1.9 mends two functional faults and one untimed path of release 1.8, each at its cause, and lays out
+both designs again. The interface, the register map, the pins and the outlines are unchanged. Figures come
+from run r99, ``make signoff`` from a clean checkout of the release commit (runs record "r93 to r100: release
+1.9").
+
+What changed, and why:
+
+- The window energy is as wide as its largest sum: 21 bits at N = 32 and 64 and 22 bits at N = 128, where 65
+  samples of 2^15 reach 2,129,920 and 21 bits wrapped, so a full-scale input gave no estimate at N = 128
+  (design review E1). The base and the derivative elaborate as before. ``make bench-n128`` runs the base's top
+  at N = 128 on a full-scale case.
+- A frame start that lies before the first sample since a core reset is lost like an overwritten one, as one
+  cut beat with STATUS.CUT, instead of being replayed from whatever the ring held (E2). A flag set when the
+  write count first reaches 4,096 after the reset ends the test. The bench run ``early_start`` covers it
+  after power-up, after a core reset in mid-traffic and from the second queue entry.
+- The core's registers at the ports (``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``
+  and ``est_valid``) no longer take the core reset's clear in functional mode. Its fall reached the ports
+  through the reset tree up to 6.992 ns beyond the budget at ss and 90 MHz, inside the setup window of a
+  neighbour outside the reset (E3). They are lowered synchronously at the same edges, so every change at a
+  port is a timed path. ``make check-clear-paths`` now times every path from a reset through a cleared
+  register to an output port against the port's budget at every corner and grade.
+- ``make check-released`` holds both designs' synthesized netlists and final DEFs to this release's.
+- The base's flow aims the clock tree's mean at 2.90 ns in its own estimate, which adds one delay stage at the
+  pin to this layout's tree; without it the mean came to 2.721 ns at sign-off, below the band. The
+  derivative's flow keeps the reset pins' input buffers through repair, which removed ``axil_rst_n``'s.
+- Documents: seven gaps and two wrong statements in the interface and the specification are closed (the
+  SLVERR edge around a core reset, the pairing range, the order of the expiry and the peaks, DEPTH at N = 128,
+  the W of an open window, the restart's instant and its unpaired count, the counters' strobes, and the
+  ``irq`` and DETECT edges).
+
+The base at 90 MHz has +0.358 ns of setup at ss and +0.108 ns of hold at ff, 155.6 mW and 0.43% of IR drop, and at
+75 MHz +1.374 ns, 129.7 mW and 0.36%. Its clock mean at ss is 2.965 ns, with the latest register at 3.367 ns. The
+derivative has +0.875 ns of setup and +0.046 ns of hold, 145.4 mW and 0.39% of IR drop, and a clock mean of
+2.773 ns. Their patterns give test coverages of 96.96% and 96.74%.
+
+Status
+~~~~~~
+
+From two clean checkouts of the release commit 64234f0, ``make signoff``'s two halves (run r99: ``make
+signoff-one`` of the base in one and of the derivative in the other, side by side, so that the base's own checks
+ran while the derivative's sign-off did) rebuilt both layouts to the DEFs that ``make check-released`` holds, gave
+``SIGNOFF PASS lumbini_sync_90mhz``, ``SIGNOFF PASS lumbini_sync`` and ``SIGNOFF PASS lumbini_sync_n64``, each
+from its whole sign-off with the functional, shift and capture modes and the record, generated and checked the
+patterns of both designs and passed every project check. CI of both designs passed in 22 min 28 s with a
+sign-off running beside it (run r100). Nothing is open in ``signoff/pending``, and no bench run misses.
+
+Listed weaknesses:
+
+- The scan outputs' paths from a reset's clear are reported and not judged by ``make check-clear-paths``,
+  because no register takes them in functional mode and the resets are held in the test modes; on this layout
+  the AXI4-Lite reset's reaches ``scan_out[15]`` with +12.4 ns at ss and 90 MHz.
+- The base's latest register sits at 3.367 ns at ss, above the plan's 3.35 ns aim and below the 3.5 ns cap,
+  since the one delay stage that brings the mean into its band adds 0.22 ns to every sink. The derivative's mean
+  of 2.773 ns lies 0.023 ns inside the band's lower edge.
+- The sign-off's bench takes twelve runs at most, so ``early_start`` shares a run with ``held``; a failure in
+  either fails that run. The N = 128 case runs in the simulator alone (``make bench-n128``), outside the
+  sign-off's bench, coverage and mutants, since no signed-off design has that length.
+- The sign-off counts 10 endpoints under the exceptions on the base (8 before) and 12 (8 before) on the derivative; the
+  added ones were not traced to their paths.
+- The derivative's flow keeps the reset pins' input buffers by name (``KEEP_PORT_BUFFERS``) and pads its output
+  hold at a 0.25 ns margin; the base's flow does neither, and its own layout needs neither.
+- From release 1.8, with this release's figures: faults counted possibly detected after the flush
+  (1.40% of the base's testable faults, 1.74% of the derivative's), the SRAMs' shadow in the test
+  coverage's denominator, the search's conflict limit, the untestable proof sharing the generator's fault model,
+  zero-delay pattern simulations, the shift path faults from 64 random states, ``scan_in`` unknown in capture,
+  and the hand-off SDC check's accepted ``check_setup`` findings. From release 1.7: the core reset's clears into
+  ``axil_clk`` rely on the front end's gating, the scan ports' functional budget is a requirement on the chip,
+  surviving mutants (the base's ``drain - 1`` bit) are shown harmless by reasoning, the macro's word line is not
+  simulated, metal fill is left to the chip, and IR drop is static only.
+
 Release 1.8
 -----------
 

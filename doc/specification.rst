@@ -1486,28 +1486,28 @@ is untestable under the test conditions (``AU``, kept in the test coverage's den
 
 ================================= ===================== =====================
 figure                            ``lumbini_sync``      ``lumbini_sync_n64``
-                                  (run r99)             (run r87)
+                                  (run r99)             (run r99)
 ================================= ===================== =====================
-faults, logic                     421,890               484,708
-faults after collapsing           284,248               336,792
-``DS`` detected by simulation     328,392               355,458
-``DI`` detected by the flush      79,055                111,250
-``PT`` possibly detected          5,875                 8,455
-``AU`` untestable in test         6,690                 6,929
-``ND`` not detected               203                   145
-``UU``, ``TI``, ``BL``, ``RE``    628, 186, 0, 861      648, 151, 0, 1,672
-fault coverage                    96.58%                96.29%
-test coverage                     96.96%                96.78%
+faults, logic                     421,890               488,836
+faults after collapsing           284,248               337,582
+``DS`` detected by simulation     328,392               357,562
+``DI`` detected by the flush      79,055                112,580
+``PT`` possibly detected          5,875                 8,467
+``AU`` untestable in test         6,690                 7,247
+``ND`` not detected               203                   139
+``UU``, ``TI``, ``BL``, ``RE``    628, 186, 0, 861      704, 149, 0, 1,988
+fault coverage                    96.58%                96.18%
+test coverage                     96.96%                96.74%
 test coverage after collapsing    97.31%                97.00%
-patterns                          1,564                 1,761
-generation at 8 threads           365 s                 203 s
+patterns                          1,564                 1,793
+generation at 8 threads           365 s                 358 s
 ================================= ===================== =====================
 
 Both designs are above the aim of 95% test coverage. What stays below full coverage is, as shares of the testable
-faults (base in run r99 and derivative in run r87): possibly detected through the flush, 1.40% and 1.75%, mostly a
+faults (both in run r99): possibly detected through the flush, 1.40% and 1.74%, mostly a
 scan flop's scan enable stuck at 0, whose cell the flush, started from an unknown state, unloads as an unknown bit
-(given no credit); observable only at an SRAM input, 0.98% and 0.81%; in need of an SRAM output, 0.50% and 0.53%;
-in need of both an SRAM output and ``scan_en`` high in capture, 0.08% and 0.07%; and 202 and 143 faults at which
+(given no credit); observable only at an SRAM input, 0.98% and 0.85%; in need of an SRAM output, 0.50% and 0.54%;
+in need of both an SRAM output and ``scan_en`` high in capture, 0.08% and 0.07%; and 202 and 137 faults at which
 the search stopped at its conflict limit. The coverage documents give every class by cause and by unit. The spare
 clusters' 1,080 and 1,185 cells (1,008 and 1,106 spares with their tie cells) have 7,056 and 7,742 faults, all
 unused, since the spares' outputs drive nothing.
@@ -1539,15 +1539,15 @@ detected, and 7 reach only an SRAM input).
 
 ================================================ ===================== =====================
 check                                            ``lumbini_sync``      ``lumbini_sync_n64``
-                                                 (run r99)             (run r88)
+                                                 (run r99)             (run r99)
 ================================================ ===================== =====================
-patterns simulated in two states                 1,564                 1,761
-unload bits compared (masked)                    14,760,516 (302,368)  24,575,042 (336,064)
-strobed outputs compared (masked)                227,906 (0)           256,668 (0)
-four-state sample: bits, masked                  105,765, 1,344        154,950, 1,824
+patterns simulated in two states                 1,564                 1,793
+unload bits compared (masked)                    14,760,516 (302,368)  25,022,979 (342,592)
+strobed outputs compared (masked)                227,906 (0)           261,340 (0)
+four-state sample: bits, masked                  105,765, 1,344        155,281, 1,504
 masked but known, unmasked but unknown           0, 0                  0, 0
 injected faults caught                           104 of 104            104 of 104
-untestable verdicts proved (disagreed)           230 (0)               231 (0)
+untestable verdicts proved (disagreed)           230 (0)               232 (0)
 ================================================ ===================== =====================
 
 The proof shares the generator's fault model (single capture, three values, SRAM outputs unknown), so an error
@@ -1568,8 +1568,8 @@ The SRAMs, which need a memory test of their own, at-speed (transition and path 
 faults are not covered. The patterns are simulated at zero delay, so capture timing rests on the sign-off's
 timing alone. The logic that ``scan_mode`` blocks, the reset synchronizers' paths into the bypass among it, is
 untestable in test: 39 faults of the base, 68 more that also need an SRAM input observed and one that also
-needs a reset port freed (run r99). The derivative's counts are those of its release 1.8 layout (run r87): 25
-faults, and 66 more that also need an SRAM input observed.
+needs a reset port freed (run r99). The derivative's are 64 faults, 74 more that also need an SRAM input observed
+and one that also needs a reset port freed (run r99).
 
 Verification
 ------------

@@ -9,7 +9,8 @@ design they ran on. Runs r70 to r73 change no design input (runs record "r70 to 
 1.6"), nor do r74 and r75, which add the checks of the resets' clears (runs record "r74 and r75: timing of the
 resets' clears"). Runs r76 to r84 make release 1.7, the base at 90 MHz and at 75 MHz on one layout (runs record
 "r76 to r84: release 1.7"). Runs r85 to r91 make release 1.8, production test on both released layouts (runs
-record "r85 to r91: release 1.8"). Cell counts of synthesis in rows r63 on are standard cells without the nine SRAMs,
+record "r85 to r91: release 1.8"). Runs r93 to r100 make release 1.9, the mended RTL on new layouts of both
+designs (runs record "r93 to r100: release 1.9"). Cell counts of synthesis in rows r63 on are standard cells without the nine SRAMs,
 which the synthesis log counts as cells too (r77's log gives 43,295). Each row
 is one run of the flow or of a trial. A run whose inputs were not yet committed names the commit that first
 held the same RTL and constraints, or says that none did. Slack is at ss_100C_1v60 with the
@@ -998,3 +999,73 @@ says otherwise. Records of the runs that decided something are beside this table
      - 0
      - 43,293 and 48,316 cells of synthesis
      - SIGNOFF PASS lumbini_sync_90mhz, lumbini_sync and lumbini_sync_n64 (29 each, with capture), every own check, patterns and pattern checks; both final DEFs as released; 1 h 18 min 6 s
+   * - r93
+     - 7c67ea4 RTL, ad hoc check (the clear-path check with ports)
+     - make check-clear-paths on release 1.8's base layout (r83's DEF), both grades
+     - +0.430 (90 MHz, ss)
+     - 0
+     - +0.045 (ff)
+     - -
+     - -
+     - -
+     - core reset's clears to the ports: worst -6.992 ns at ss and 90 MHz (s_axis_tready), -4.770 ns at 75 MHz; AXI4-Lite reset's +2.432 ns; the check fails
+   * - r94
+     - 7c67ea4 and 69ef45f
+     - simulator and sign-off bench, release 1.8's and the mended RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - make bench-n128 and early_start fail on release 1.8 (0 of 51 estimates; 12 errors) and pass on the mended RTL; sign-off bench 15 and 16 of 16 items
+   * - r95
+     - 6236bee (RTL 69ef45f)
+     - final (both designs, 8 threads)
+     - +0.458 (90 MHz, ss)
+     - 0
+     - +0.046 (ff)
+     - 0
+     - 0
+     - 43,681 and 48,305 cells of synthesis
+     - first new layouts; base DEF 87fc12ec, derivative 50eb0db8
+   * - r96
+     - bd2f110, development tree
+     - whole sign-off of r95 at every grade, own checks of the base
+     - +0.458 (90 MHz), +1.912 (75 MHz)
+     - 0
+     - +0.046 (ff)
+     - 0
+     - 0
+     - -
+     - base: every item but the record (new layout) and make check-clock-tree (clk mean 2.721 ns); derivative: electrical fails (axil_rst_n without a port buffer)
+   * - r97
+     - fc9f822 (target 2.90 ns)
+     - base final, slack, electrical and clocks at 90 MHz, make check-clock-tree
+     - +0.358 (90 MHz, ss)
+     - 0
+     - +0.108 (ff)
+     - 0
+     - 0
+     - -
+     - one delay stage at the clock pin: clk mean 2.965 ns, latest register 3.367 ns; DEF d964670a (2.85 ns: no stage, stopped in detailed routing)
+   * - r98
+     - 64234f0
+     - derivative final with kept reset buffers and a 0.25 ns port hold margin; base rebuilt
+     - +0.875 (75 MHz, ss)
+     - 0
+     - +0.046 (ff)
+     - 0
+     - 0
+     - -
+     - derivative DEF 1635d378 (kept buffers alone: 0013d2a4, output hold -0.042 ns at est_timing[0]); base DEF d964670a again
+   * - r99
+     - 64234f0, two clean clones
+     - make signoff in its two halves (signoff-one of each design), 8 threads, with the record
+     - +0.358 (90 MHz, ss)
+     - 0
+     - +0.108 (ff)
+     - 0
+     - 0
+     - 43,681 and 48,305 cells of synthesis
+     - SIGNOFF PASS lumbini_sync_90mhz, lumbini_sync and lumbini_sync_n64 (29 each, with capture), every own check, patterns and pattern checks; both DEFs as check-released holds; base half 1 h 25 min, derivative half 56 min 48 s, side by side
