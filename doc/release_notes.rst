@@ -48,7 +48,7 @@ ran while the derivative's sign-off did) rebuilt both layouts to the DEFs that `
 ``SIGNOFF PASS lumbini_sync_90mhz``, ``SIGNOFF PASS lumbini_sync`` and ``SIGNOFF PASS lumbini_sync_n64``, each
 from its whole sign-off with the functional, shift and capture modes and the record, generated and checked the
 patterns of both designs and passed every project check. CI of both designs passed in 22 min 28 s with a
-sign-off running beside it (run r100). Nothing is open in ``signoff/pending``, and no bench run misses.
+sign-off running beside it (run r100) and in 21 min 26 s alone (run r101). Nothing is open in ``signoff/pending``, and no bench run misses.
 
 Listed weaknesses:
 
@@ -61,6 +61,8 @@ Listed weaknesses:
 - The sign-off's bench takes twelve runs at most, so ``early_start`` shares a run with ``held``; a failure in
   either fails that run. The N = 128 case runs in the simulator alone (``make bench-n128``), outside the
   sign-off's bench, coverage and mutants, since no signed-off design has that length.
+- CI takes 21 min 26 s (run r101), above the 20 min aim, against 12 min 3 s for release 1.8; the cause was not
+  analyzed.
 - The sign-off counts 10 endpoints under the exceptions on the base (8 before) and 12 (8 before) on the derivative; the
   added ones were not traced to their paths.
 - The derivative's flow keeps the reset pins' input buffers by name (``KEEP_PORT_BUFFERS``) and pads its output

@@ -1069,3 +1069,23 @@ says otherwise. Records of the runs that decided something are beside this table
      - 0
      - 43,681 and 48,305 cells of synthesis
      - SIGNOFF PASS lumbini_sync_90mhz, lumbini_sync and lumbini_sync_n64 (29 each, with capture), every own check, patterns and pattern checks; both DEFs as check-released holds; base half 1 h 25 min, derivative half 56 min 48 s, side by side
+   * - r100
+     - 64234f0, clean clone (both designs)
+     - bash .ci/run, empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - CI of both designs with the early sign-off and the N = 128 case: 1 passed, 22 min 28 s, with r99's base sign-off running beside it
+   * - r101
+     - a500feb, clean clone (both designs)
+     - bash .ci/run, empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1 passed, 21 min 26 s with no other run beside it, above the 20 min aim (release 1.8's r90: 12 min 3 s); the cause was not analyzed

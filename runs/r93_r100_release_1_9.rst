@@ -6,7 +6,7 @@ designs out again (design review, Release 1.9). Run r93 reads release 1.8's base
 rebuilt byte for byte on this machine), r94 simulates release 1.8's RTL and the mended RTL, r95 makes the first
 new layouts, r96 signs them off in the development tree, r97 and r98 mend what r96 found in the base's clock
 tree and the derivative's port buffers and hold, r99 rebuilds and signs off both from a clean checkout of the
-release commit, and r100 is CI.
+release commit, and r100 and r101 are CI.
 
 Clears at the output ports (r93)
 --------------------------------
@@ -158,5 +158,7 @@ base's setup at 90 MHz falls from +0.430 to +0.358 ns on a different placement, 
 to +0.108 ns, and its SRAM half-cycle reads at 90 MHz from +1.692 to +2.909 ns.
 
 CI (r100) ran ``bash .ci/run`` on a clean clone of 64234f0 with an empty HOME: ``1 passed, 0 failed`` in 22 min
-28 s, with the base's sign-off of r99 running beside it (r90, alone: 12 min 3 s). Not run in this release: the
+28 s, with the base's sign-off of r99 running beside it, and on a clean clone of the documents' commit a500feb
+with nothing beside it (r101) in 21 min 26 s, above the 20 min aim; release 1.8's CI took 12 min 3 s (r90), and
+the cause of the difference was not analyzed. Not run in this release: the
 trial chip top, and any check of the design at N = 128 beyond ``make bench-n128``.
