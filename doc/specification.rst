@@ -241,9 +241,9 @@ is still given.
 
 The ring holds only samples written since the core reset, after which the sample count starts at 0. Until
 4,096 samples have been written since the reset, a head start F whose distance d = w - F (modulo 2^16) is
-larger than w lies before count 0, was never written, and counts as overwritten, so its frame is sent as the
-single cut beat with STATUS.CUT. A flag set when w first reaches 4,096 ends this test, and d > 4,096 covers
-such a start from then on. A frame in the second entry is judged when it reaches the head.
+larger than w and below 32,768 lies before count 0, was never written, and counts as overwritten, so its frame
+is sent as the single cut beat with STATUS.CUT. A flag set when w first reaches 4,096 ends this test, and
+d > 4,096 covers such a start from then on. A frame in the second entry is judged when it reaches the head.
 
 These rules hold for both queue entries however long ``m_axis_tready`` stays low, also past a full turn of
 the 16-bit sample count. Once the start of a waiting frame has been overwritten, the frame is marked, and
@@ -282,10 +282,10 @@ CTRL.ENABLE starts and stops the correlator at block boundaries. After ENABLE is
 the first one whose first new sample has not yet been accepted (block b0). The peak searches ignore the
 outputs of blocks b0 and b0 + 1, and take outputs from block b0 + 2 on, because the pipelines hold points of
 earlier blocks until then. The energy queue, the peak searches and the estimator are cleared at the
-restart, in the cycle before the inverse FFTs give their first output of the new run. A peak of the previous
-run is taken as usual if it is reported at least two cycles before the restart, and is otherwise lost.
-Neither a lost peak nor a stored up-chirp peak that the restart clears is counted as unpaired. The window
-energy, the sample count and the ring run whatever the enable.
+restart, in the cycle before the inverse FFTs give the output that the first point of block b0 completes (7
+cycles after that point). A peak of the previous run is taken as usual if it is reported at least two cycles
+before the restart, and is otherwise lost. Neither a lost peak nor a stored up-chirp peak that the restart
+clears is counted as unpaired. The window energy, the sample count and the ring run whatever the enable.
 
 When ENABLE is cleared, the block being read is completed and no further block is read. Once the last point
 has left the multipliers' table reads, STATUS.IDLE is set; this takes at most 32 cycles after the last point
