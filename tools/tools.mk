@@ -31,6 +31,11 @@ SIM_OPTIONS = --seed 1 --threads 1 --build-threads 1 -DFUNCTIONAL -DUNIT_DELAY= 
 SIM_RUN = timeout 900 $(SIM_TOOL) sim -f $(1) --top $(2) $(SIM_OPTIONS) $(4) > $(3) 2>&1 || \
   { grep -v "warning" $(3) | tail -20; exit 1; }
 
+# the same for a run whose bench is meant to fail: the simulator may exit 0 or 1 on a failing bench, so only a
+# higher status (a time-out or a crash) fails here, and the caller judges the log's verdict
+SIM_RUN_TO_FAIL = timeout 900 $(SIM_TOOL) sim -f $(1) --top $(2) $(SIM_OPTIONS) $(4) > $(3) 2>&1; \
+  status=$$?; [ $$status -le 1 ] || { grep -v "warning" $(3) | tail -20; exit 1; }
+
 # the same for scripts, which fill in {files}, {top} and {plusargs}
 SIM_COMMAND = $(SIM_TOOL) sim -f {files} --top {top} $(SIM_OPTIONS) {plusargs}
 
