@@ -269,7 +269,7 @@ signoff-one: final
 	for grade in $(GRADES); do \
 	  signoff run signoff/$$grade.toml -D build=$(BUILD) --out $(BUILD)/signoff/$$grade -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	for check in check-released handoff check-floorplan check-placed check-power-sources check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset $(BASE_CHECKS) reset-clear check-clear-paths netlist-bench ring-gating output-trace patterns pattern-sim fault-inject untestable-proof; do \
+	for check in check-released handoff check-floorplan check-placed check-power-sources check-sram-pins check-clock-tree check-clock-trunk check-grade check-spares scan-shift four-state ready-reset $(BASE_CHECKS) reset-clear check-clear-paths netlist-bench ring-gating output-trace bench-mutants patterns pattern-sim fault-inject untestable-proof; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final/$(TOP).odb || status=1; \
 	done; \
 	exit $$status
@@ -635,7 +635,7 @@ ci: model fft-bench ring-gating bench-n128
 	$(MAKE) --no-print-directory ci-one DESIGN=lumbini_sync BUILD=$(BUILD)
 	$(MAKE) --no-print-directory ci-one DESIGN=lumbini_sync_n64 BUILD=$(BUILD)/n64
 
-ci-one: function output-trace reset-clear synth place check-placed check-floorplan check-power-sources equiv early
+ci-one: function output-trace bench-mutants reset-clear synth place check-placed check-floorplan check-power-sources equiv early
 
 # power by part and by each clock gate's branch, from the sign-off's per-instance power of the final layout,
 # beside that of the layout in POWER_BEFORE (release 1.4's by default)
@@ -808,6 +808,30 @@ report-test-timing: $(SRAM_VIEWS)
 	    $(PNR_RUN) flow/report_test_timing.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
 	  grep "^test timing: " $$log | sed "s/^test timing: /$$mode $$corner: /"; \
 	done; done
+
+# Mutants that a run of the bench must show at the ports (testbench notes, Mutants caught at the ports): the run
+# on the RTL must end in BENCH PASS and the same run on a copy with the patch applied in BENCH FAIL with the
+# error that names the change's effect. The wrap run reads a frame across the counter's wrap, where a copy whose
+# ring_filled is never set takes the head start above the wrapped count for one before count 0 and cuts it.
+.PHONY: bench-mutants
+BENCH_MUTANTS_WORK := $(BUILD)/bench_mutants
+BENCH_MUTANT_PATCH := tb/mutants/replay_ring_filled_never_set.patch
+BENCH_MUTANT_RUN := +test=detect +case=wrap
+BENCH_MUTANT_ERROR := ^ERROR.*cut at beat [0-9]*, but sample [0-9]* was not overwritten
+bench-mutants: $(READY_RESET_MODELS)
+	rm -rf $(BENCH_MUTANTS_WORK) && mkdir -p $(BENCH_MUTANTS_WORK)/mutant/rtl
+	cp $(RTL) $(BENCH_MUTANTS_WORK)/mutant/rtl/
+	patch -p1 -s --no-backup-if-mismatch -d $(BENCH_MUTANTS_WORK)/mutant -i $(CURDIR)/$(BENCH_MUTANT_PATCH)
+	! cmp -s rtl/ls_replay.sv $(BENCH_MUTANTS_WORK)/mutant/rtl/ls_replay.sv
+	printf "%s\n" $(READY_RESET_MODELS) $(RTL) tb/lumbini_sync_tb.sv > $(BENCH_MUTANTS_WORK)/design.f
+	printf "%s\n" $(READY_RESET_MODELS) $(addprefix $(BENCH_MUTANTS_WORK)/mutant/,$(RTL)) tb/lumbini_sync_tb.sv \
+	  > $(BENCH_MUTANTS_WORK)/mutant.f
+	$(call SIM_RUN,$(BENCH_MUTANTS_WORK)/design.f,lumbini_sync_tb,$(BENCH_MUTANTS_WORK)/design.log,$(BENCH_MUTANT_RUN) +period_ns=$(CORE_CLOCK_PERIOD))
+	grep -x -e "BENCH PASS" -e "BENCH FAIL" $(BENCH_MUTANTS_WORK)/design.log | tail -n 1 | grep -qx "BENCH PASS"
+	$(call SIM_RUN_TO_FAIL,$(BENCH_MUTANTS_WORK)/mutant.f,lumbini_sync_tb,$(BENCH_MUTANTS_WORK)/mutant.log,$(BENCH_MUTANT_RUN) +period_ns=$(CORE_CLOCK_PERIOD))
+	grep -x -e "BENCH PASS" -e "BENCH FAIL" $(BENCH_MUTANTS_WORK)/mutant.log | tail -n 1 | grep -qx "BENCH FAIL"
+	grep -m 1 "$(BENCH_MUTANT_ERROR)" $(BENCH_MUTANTS_WORK)/mutant.log
+	@echo "bench mutants: $(BENCH_MUTANT_RUN) passes on the RTL and fails on $(notdir $(BENCH_MUTANT_PATCH))"
 
 # differential runs (testbench notes, Limits): every run of the bench on the RTL and on a copy whose down-chirp
 # multiplier's out_valid has no reset, every output of the core traced and compared change for change, with

@@ -14,15 +14,15 @@ Sign-off and CI
 The test command is ``bash .ci/run``, which runs ``make ci``: the model's self-checks and the cases of every
 length, the FFT unit bench, the ring clock gating unit bench and the base's top at N = 128 on a window energy
 above 2^21 in the simulator (``make bench-n128``), then for each design the sign-off command's function
-checks (bench, mutants, coverage), the differential runs of ``make output-trace``, the check of the core
-reset's clears in the simulator (``make reset-clear``), synthesis and the layout flow through placement with its checks, the IR
+checks (bench, mutants, coverage), the differential runs of ``make output-trace``, the mutant that ``make
+bench-mutants`` must see at the ports, the check of the core reset's clears in the simulator (``make reset-clear``), synthesis and the layout flow through placement with its checks, the IR
 feed points against the floorplan, the equivalence of the placed netlist with the RTL, and the early sign-off
 of each of its grades on the placed DEF. ``make signoff`` rebuilds both designs to GDS, the base in ``build`` and the derivative in
 ``build/n64``, and for each runs the sign-off command whole at each of its grades (the base at 90 MHz and at 75 MHz), then builds the hand-off views and runs the
 project's own checks (scan shift, four-state start-up, AXI4-Lite readies in a core reset on the RTL and the
 routed netlist, for the base ``make bench-n128``, every testbench run in four states on the routed netlist, the ring's clock gating, clock
 tree, clock trunks, SRAM pins, IR feed points, floorplan, grade script, spare cells, differential runs, the
-resets' clears in the simulator and in timing, and the production test patterns: every pattern simulated,
+mutant caught at the ports, the resets' clears in the simulator and in timing, and the production test patterns: every pattern simulated,
 the injected faults and the untestable verdicts proved again). It
 fails if any of them
 failed for either design, after both have run. ``DESIGN=lumbini_sync_n64`` points every single target at the
@@ -37,7 +37,9 @@ routes a metal-only fix on the spares of the build's final layout, only the nets
 (integration notes, Metal-only ECO routing). ``make ready-reset`` runs the testbench's ``ready_reset`` run in
 the simulator on the RTL and on the routed netlist. ``make output-trace`` runs every testbench run in four
 states on the RTL and on a copy with one change from ``tb/mutants``, and compares every output of the core
-(testbench notes, Differential runs). ``make check-clear-paths`` times every path from a reset through a
+(testbench notes, Differential runs). ``make bench-mutants`` runs the wrap run on the RTL, which must pass,
+and on a copy whose replay never sets ``ring_filled`` (``tb/mutants``), which must fail on the frame read across
+the counter's wrap (testbench notes, Mutants caught at the ports). ``make check-clear-paths`` times every path from a reset through a
 register's clear or preset arc to a register or an output port on the final layout with the sign-off
 extraction, at ss, tt and ff and at each grade, and fails unless it also fails with the arcs off, with a 10 ns
 setup margin and with a 10 ns hold margin at the ports; ``make reset-clear`` runs ``ready_reset`` on

@@ -1593,8 +1593,8 @@ run                          cases and purpose
 ``detect`` (three runs)      a preamble followed by silence and by strong data, peaks half a sample
                              between outputs, lone crossings in each branch, echoes, a window of 15
                              outputs, echoes above the peak in the half block that the search
-                             ignores, peaks across the counter's wrap, down-chirp peaks just outside
-                             S ± D
+                             ignores, peaks across the counter's wrap, a frame read across it,
+                             down-chirp peaks just outside S ± D
 ``restart``                  table accesses around a disable, STATUS.IDLE bounds, restart
 ``stalls``                   back-to-back frames and stalls of 1,000 cycles with the read slots owed
 ``overflow``                 the queue full, a frame cut in mid-frame and one lost before its beat

@@ -209,12 +209,43 @@ def noise_cross():
     return Case("noise_cross", stream, config(frame_length=0xFF), unpaired=(4, 3))
 
 
+# Preambles across the ring wrap at 8,192 and 61,440 and across the counter wrap at 65,536, in silence. The fourth
+# preamble, at 64,900, lies before the counter wrap, and its frame of 768 samples (FRAME_LENGTH 0x2FF) is read
+# across it: once the written count has wrapped, the head start lies above the count by less than the ring,
+# which the replay must read as a start before the count rather than one before count 0. Its noise ends before
+# that of the preamble at 65,512, so the samples of the other three are those they had without it.
+WRAP_FRAME_PREAMBLE = 64900
+WRAP_FRAME_LENGTH = 0x2FF
+
+
 def wrap():
     stream = Stream(66560, 105)
-    for start, delay, offset in ((8192 - 24, 0.3, 0.5), (61440 - 30, 0.6, -1.4), (65536 - 24, 0.2, -1.0)):
+    for start, delay, offset in ((8192 - 24, 0.3, 0.5), (61440 - 30, 0.6, -1.4), (65536 - 24, 0.2, -1.0),
+                                 (WRAP_FRAME_PREAMBLE, 0.1, 1.1)):
         stream.noise(start - 250, start + 2 * CHIRP + 250, 10)
         stream.preamble(start, delay, offset)
-    return Case("wrap", stream, config(frame_length=0x7F), unpaired=(0, 0))
+    return Case("wrap", stream, config(frame_length=WRAP_FRAME_LENGTH), unpaired=(0, 0), extra_check=check_wrap)
+
+
+# exactly one frame starts before the counter wrap and ends after it, and the noise of the preambles does not
+# overlap
+def check_wrap(case, result):
+    problems = []
+    spans = sorted((planted.start - 250, planted.start + 2 * CHIRP + 250) for planted in case.stream.planted)
+    if any(spans[k][1] > spans[k + 1][0] for k in range(len(spans) - 1)):
+        problems.append(f"noise of two preambles overlaps: {spans}")
+    across = []
+    for estimate in result.estimates:
+        number = match(estimate, case.stream.planted)
+        if number is None:
+            continue
+        start = unwrap(estimate.frame_start, case.stream.planted[number].last + 1)
+        if start < 1 << 16 <= start + case.config.frame_length:
+            across.append(start)
+    print(f"  wrap: frames read across the counter wrap start at {across}")
+    if len(across) != 1:
+        problems.append(f"{len(across)} frames read across the counter wrap, expected one")
+    return problems
 
 
 def echo():
