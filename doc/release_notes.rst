@@ -50,6 +50,13 @@ from its whole sign-off with the functional, shift and capture modes and the rec
 patterns of both designs and passed every project check. CI of both designs passed in 22 min 28 s with a
 sign-off running beside it (run r100) and in 21 min 26 s alone (run r101). Nothing is open in ``signoff/pending``, and no bench run misses.
 
+After the release, the wrap case gained a frame that starts before the sample counter's wrap and is read across
+it, the one place where the replay's ring flag decides, and ``make bench-mutants`` runs the detect run on it on
+the RTL and on a copy that never sets the flag, which must fail (testbench notes, Mutants caught at the ports).
+The design is unchanged. From clean checkouts of edf9bff, both designs were signed off again with the same DEFs
+and figures (run r102; the base's lock check ran on its own), and CI passed in 15 min 27 s beside the
+derivative's sign-off (run r103; runs record "r102 and r103: a frame read across the counter's wrap").
+
 Listed weaknesses:
 
 - The scan outputs' paths from a reset's clear are reported and not judged by ``make check-clear-paths``,
@@ -62,7 +69,7 @@ Listed weaknesses:
   either fails that run. The N = 128 case runs in the simulator alone (``make bench-n128``), outside the
   sign-off's bench, coverage and mutants, since no signed-off design has that length.
 - CI takes 21 min 26 s (run r101), above the 20 min aim, against 12 min 3 s for release 1.8; the cause was not
-  analyzed.
+  analyzed, nor why r103 took 15 min 27 s beside a sign-off.
 - The sign-off counts 10 endpoints under the exceptions on the base (8 before) and 12 (8 before) on the derivative; the
   added ones were not traced to their paths.
 - The derivative's flow keeps the reset pins' input buffers by name (``KEEP_PORT_BUFFERS``) and pads its output

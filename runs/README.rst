@@ -10,7 +10,9 @@ design they ran on. Runs r70 to r73 change no design input (runs record "r70 to 
 resets' clears"). Runs r76 to r84 make release 1.7, the base at 90 MHz and at 75 MHz on one layout (runs record
 "r76 to r84: release 1.7"). Runs r85 to r91 make release 1.8, production test on both released layouts (runs
 record "r85 to r91: release 1.8"). Runs r93 to r100 make release 1.9, the mended RTL on new layouts of both
-designs (runs record "r93 to r100: release 1.9"). Cell counts of synthesis in rows r63 on are standard cells without the nine SRAMs,
+designs (runs record "r93 to r100: release 1.9"). Runs r102 and r103 sign both off again and run CI on release 1.9's
+design with a frame read across the counter's wrap added to the wrap case (runs record "r102 and r103: a frame
+read across the counter's wrap"). Cell counts of synthesis in rows r63 on are standard cells without the nine SRAMs,
 which the synthesis log counts as cells too (r77's log gives 43,295). Each row
 is one run of the flow or of a trial. A run whose inputs were not yet committed names the commit that first
 held the same RTL and constraints, or says that none did. Slack is at ss_100C_1v60 with the
@@ -1089,3 +1091,23 @@ says otherwise. Records of the runs that decided something are beside this table
      - -
      - -
      - 1 passed, 21 min 26 s with no other run beside it, above the 20 min aim (release 1.8's r90: 12 min 3 s); the cause was not analyzed
+   * - r102
+     - edf9bff, two clean clones
+     - make signoff-one of each design, 8 threads, with the record
+     - +0.358 (90 MHz, ss)
+     - 0
+     - +0.108 (ff)
+     - 0
+     - 0
+     - 43,681 and 48,305 cells of synthesis
+     - the wrap case's frame read across the counter's wrap: SIGNOFF PASS lumbini_sync_90mhz, lumbini_sync (28 each, lock run on its own) and lumbini_sync_n64 (29), every own check with make bench-mutants; both DEFs as check-released holds, figures as r99 (``r102_r103_wrap_frame.rst``)
+   * - r103
+     - edf9bff, clean clone (both designs)
+     - bash .ci/run, empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1 passed, 15 min 27 s, with r102's derivative half running beside it

@@ -66,7 +66,10 @@ again. From clean checkouts of the release commit 64234f0, the two halves of `ma
 checked the stuck-at patterns of both designs and passed every project check. `make check-released` holds the
 base to its final DEF of run r97 (d964670a...) and the derivative to its of run r98 (1635d378...), with their
 synthesized netlists. CI runs both designs through placement with the early sign-off of three modes in each
-configuration and the N = 128 case in 21 min 26 s (run r101), above the 20 min aim. Nothing is open in `signoff/pending`. The listed weaknesses are in
+configuration and the N = 128 case in 21 min 26 s (run r101), above the 20 min aim. Since the release the wrap case
+also reads a frame across the sample counter's wrap, and `make bench-mutants` requires a replay that never sets its
+ring flag to fail there; with it, both designs were signed off again from clean checkouts of edf9bff with the same
+DEFs and figures (run r102), and CI passed in 15 min 27 s beside a sign-off (run r103). Nothing is open in `signoff/pending`. The listed weaknesses are in
 the release notes (Release 1.9, Status).
 
 The metal-only ECO routing stage (`make eco-route`) stays in the tree for a later fix on the spares, outside `make
